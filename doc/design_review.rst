@@ -1,0 +1,110 @@
+Hyades-EQ design review
+=======================
+
+The plan was reviewed before design work against the requirements, by
+working concrete cases through it: ordinary operation, limits and mode
+changes, and the budgets. The table keeps each fault that was shown with a
+failing case, its severity, the fix that the specification now carries, and
+the test or run that covers it. Bench runs are named by their ``+test=``
+argument (tb/tb_hyades_eq.sv). Runs of the layout are recorded in runs/.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 35 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - The update was ``c <- c + mu sign(e) sign(x)``. With ``x > 0`` and the
+       output above its target (``e > 0``), equal sign bits raised the tap,
+       which raised the output and the error again, so every tap ran to
+       saturation within about 128 updates.
+     - serious
+     - ``c <- sat_12(c - mu_c sign(e) sign(x))``: equal sign bits select
+       ``c - mu_c``. The target rule keeps its plus sign.
+     - bench ``converge`` (adapts from a detuned set on a partial-response
+       channel, error falls and taps settle, against the model), ``workload``
+   * - R2
+     - The store control and adaptation registers sit behind clock gates that
+       are closed during reset, so from a random start they kept "set live",
+       the old index and ``hz_ready`` through reset, and the first switch
+       wrote a random set over the store. An error pipeline gated with the
+       update enable would hold stale errors through a hold-off.
+     - serious
+     - Every gate's enable includes the synchronized reset. The error stage
+       runs whenever adaptation is on, and the hold-off acts on the update
+       enables only.
+     - bench ``resets`` (first switch after reset writes nothing back),
+       gate-level runs from random and all-ones starts in sign-off, the
+       four-state reset simulation
+   * - R3
+     - A core reset just after the core raised the acknowledge cleared the
+       read data while the register side's synchronizer already held the
+       acknowledge, so firmware received ``reg_ack`` with zero data. A short
+       register-side reset while the core still held the acknowledge let the
+       next request see the old acknowledge and complete before the core ran
+       it.
+     - serious
+     - The core captures the access when it takes it and holds its
+       acknowledge and read data until the request falls, through a core
+       reset. The register front end leaves reset waiting until its
+       synchronized acknowledge reads low before it takes a request.
+     - bench ``resets`` (each reset alone in mid-handshake, read and write,
+       and an access in the first cycle after each reset ends)
+   * - R4
+     - The backward pass cannot start before the look-ahead exists and then
+       needs several add-compare-select steps in series. A realistic step
+       with 12-bit metrics takes 300 to 400 ps at SS, so two detector stages
+       needed about 3,000 ps against about 1,500.
+     - serious
+     - Four detector stages of two steps each after the branch-metric stage,
+       with 6-bit clipped branch metrics and exact 9-bit path metrics that
+       need no normalization. Decisions are registered at ``E+6``, the error
+       sign at ``E+7`` and the taps at ``E+9``, within the limit of 10.
+     - placed timing of the detector at SS (runs/), bench ``latency``
+       (``adapt_latency_cycles``)
+   * - R5
+     - Sums that grow from slice to slice along the row need about 16
+       full-adder levels and 90 um of wire per stage, about 1,100 ps.
+     - moderate
+     - One carry-save tree a phase, reduced locally in each tap slice, with
+       its root at the east end.
+     - placed timing of the array at SS (runs/)
+   * - R6
+     - The add-compare-select units alone exceed the plan's first detector
+       estimate, and the array and tap slices its first array estimate.
+     - moderate
+     - Per-unit estimates corrected, the east strip made twice the west one,
+       and the detector's area levers named ahead of ``TAPS``.
+     - first synthesis count by unit, with ``TAPS`` set from it (runs/)
+   * - R7
+     - After reset the old index reads 0, so a first switch to head 0, zone 0
+       took the never-loaded write-back register, ran the filter from zero
+       taps, and the next switch wrote that set over stored set 0.
+     - moderate
+     - The bypass and the write-back apply only while a set is live.
+     - bench ``store`` (switch to index 0 first after reset)
+   * - R8
+     - The error picked its phase at the error stage but the tap slices picked
+       their sample signs later, so a write of the phase field paired one
+       phase's error with another phase's samples for an update or two.
+     - minor
+     - The phase travels with the error from the decision stage, and a write
+       of ``CTRL`` starts a hold-off.
+     - bench ``limits`` (phase change mid-run, against the model)
+   * - R9
+     - The scan flop at SS has 75 to 81 ps from clock to output plus 24 ps of
+       setup, and repeated wire costs about 0.7 ps/um on average layers.
+     - minor
+     - 755 ps of logic a stage and 0.7 ps/um in the budgets.
+     - placed timing at SS (runs/)
+   * - R10
+     - Every target holds at SS, 0.63 V, 100 C, so 3% is 18.9 mV, while
+       sign-off computes drop at the typical corner unless told.
+     - minor
+     - The limit applies at SS, and the sign-off limits set the power corner
+       to SS.
+     - sign-off ``ir`` at SS

@@ -1,0 +1,213 @@
+Hyades-EQ interface
+===================
+
+This page gives what you see at the ports and registers of ``hyades_eq``.
+Cycle numbers, ``sat_N`` and the set layout are those of the specification
+(doc/specification.rst).
+
+Ports
+-----
+
+=================  ====  =====  ========  ======  ==============================================
+Port               Dir   Width  Clock     Edge    Function
+=================  ====  =====  ========  ======  ==============================================
+``smp_rd0``        in    24     clk_core  west    reader 0, four 6-bit samples, phase p in 6p+5:6p
+``smp_rd1``        in    24     clk_core  west    reader 1, same layout
+``eq_sample``      out   40     clk_core  east    four 10-bit equalized samples, phase p in 10p+9:10p
+``eq_decision``    out   4      clk_core  east    tentative decisions, bit p = 1 for a[n] = +1
+``hz_head``        in    4      clk_core  north   head of the next set
+``hz_zone``        in    6      clk_core  north   zone of the next set
+``hz_switch``      in    1      clk_core  north   switch request, taken while ``hz_ready`` is high
+``hz_ready``       out   1      clk_core  north   a switch is accepted; rises when the new set is staged
+``reg_req``        in    1      clk_reg   north   register request, four-phase
+``reg_write``      in    1      clk_reg   north   1 for a write
+``reg_addr``       in    8      clk_reg   north   word address
+``reg_wdata``      in    32     clk_reg   north   write data
+``reg_ack``        out   1      clk_reg   north   acknowledge, four-phase
+``reg_rdata``      out   32     clk_reg   north   read data, valid while ``reg_ack`` is high
+``clk_reg``        in    1      -         north   register port clock, 250 MHz
+``rst_reg_n``      in    1      -         north   register port reset, active low, asynchronous
+``clk_core``       in    1      -         south   core clock, 1.0625 GHz
+``rst_core_n``     in    1      -         south   core reset, active low, asynchronous
+``scan_en``        in    1      -         south   scan shift enable
+``scan_mode``      in    1      -         south   scan mode, the clock gates' test enable
+``scan_in``        in    8      -         south   scan chain inputs, chain 7 on clk_reg
+``scan_out``       out   8      -         south   scan chain outputs
+=================  ====  =====  ========  ======  ==============================================
+
+Every output is driven straight from a register. The samples flow every
+cycle with no valid or ready signal, and the outputs are valid in every cycle
+after the pipeline has filled.
+
+The port budgets of the specification apply at the block's pins, counted from
+the mean clock arrival at the registers: 375 ps of input delay on ``smp_*``,
+425 ps of output delay on ``eq_*``, 450 ps on ``hz_*`` in and out, 2.0 ns on
+``reg_*`` in and out, 40% of the period on ``scan_*``, and 4.0 ns on every
+port in scan shift. The constraints drive each input with an ASAP7 ``BUFx2``
+buffer and load each output with 4 fF, which is a short wire to a flop of the
+neighbouring block. Chip integration must change both if the neighbour is
+farther away.
+
+Registers
+---------
+
+An access is one 32-bit word at an 8-bit word address. Unmapped addresses read
+zero and ignore writes, and are acknowledged like any other. Fields not listed
+read zero.
+
+=========  =============  ======  ==========  ===================================================
+Address    Name           Access  Reset       Fields
+=========  =============  ======  ==========  ===================================================
+0x00       ``ID``         RO      see below   ``0x48455100 + TAPS``
+0x01       ``CTRL``       RW      0           [0] ``TAP_ADAPT``, [1] ``TARGET_ADAPT``, [3:2] ``PHASE``
+0x02       ``OFFSET``     RW      0           [31:0] offset, written from [6:0] as signed, clamped to -32..+32, read sign-extended
+0x03       ``STATUS``     RO      0x800       [0] ``LIVE``, [10:1] ``LIVE_INDEX``, [11] ``HOLDOFF``, [12] ``LOADING``
+0x04       ``ERR_SUM``    RW      0           [31:0] sum of error magnitudes; any write clears it
+0x05       ``STORE_CMD``  RW      0           [9:0] ``INDEX``, [16] ``WRITE``; a write starts a store access
+0x08-0x0F  ``STORE_DATA`` RW      0           set buffer, word *w* holds set bits ``32w+31:32w``
+0x10       ``MU_TAP``     RW      0           [5:0] ``mu_c``
+0x11       ``MU_TARGET``  RW      0           [5:0] ``mu_g``
+0x12       ``TARGET1``    RW      0           [31:0] ``g1``, written from [11:0], read sign-extended
+0x13       ``TARGET2``    RW      0           [31:0] ``g2``, same
+0x20+k     ``TAP0_k``     RW      0           reader 0 tap *k*, k = 0 to 8, written from [11:0], read sign-extended
+0x30+k     ``TAP1_k``     RW      0           reader 1 tap *k*, same
+=========  =============  ======  ==========  ===================================================
+
+``ID`` tells the firmware the block's ``TAPS``. A ``TAP`` address with
+``k >= TAPS`` reads zero and ignores the data of a write.
+
+``STATUS`` shows whether a set is live and its index, whether the hold-off is
+running, and whether a set load is in progress. ``HOLDOFF`` reads 1 in cycles
+*L* to ``L+14`` after an event at edge *L*, and through a core reset.
+``LOADING`` reads 1 in cycles 1 to 3 of a load.
+
+``ERR_SUM`` adds the error magnitudes of all four phases of every block while
+adaptation is on, as the specification describes. It saturates at
+``0xFFFFFFFF``.
+
+``TAP``, ``TARGET`` and ``MU`` registers are the live set. Reading one returns
+its live value, adaptation included. Writing one changes the live value
+directly. A write of ``CTRL``, ``OFFSET``, ``TARGET1``, ``TARGET2`` or a
+``TAP`` starts a hold-off.
+
+Store access
+~~~~~~~~~~~~
+
+To load a set into the store, write its eight words into ``STORE_DATA`` and
+then write ``STORE_CMD`` with ``WRITE`` = 1 and the set's index. To read a set
+from the store, write ``STORE_CMD`` with ``WRITE`` = 0 and the index, and then
+read ``STORE_DATA``. The acknowledge of the ``STORE_CMD`` write returns after
+the macro operation, so the next access sees its result. The store holds a set
+as it was last written, by the port or by a write-back. The live set's stored
+copy is therefore older than the live registers until the next switch writes it
+back.
+
+Register port handshake
+-----------------------
+
+The firmware raises ``reg_req`` with ``reg_write``, ``reg_addr`` and
+``reg_wdata`` and holds them until ``reg_ack`` rises. It then drops
+``reg_req``, and the block drops ``reg_ack``. ``reg_rdata`` holds the read data
+(zero after a write) from the edge that raises ``reg_ack`` until the next
+access completes. The firmware must not raise ``reg_req`` again before
+``reg_ack`` has fallen.
+
+On ``clk_reg`` the front end does the following, one step an edge:
+
+1. In idle, at an edge that samples ``reg_req`` = 1 while its synchronized
+   acknowledge reads 0, it captures ``reg_write``, ``reg_addr`` and
+   ``reg_wdata`` into its held registers.
+2. At the next edge it raises the request to the core.
+3. At an edge at which its synchronized acknowledge reads 1, it copies the
+   core's read data register into ``reg_rdata`` and raises ``reg_ack``.
+4. At an edge that samples ``reg_req`` = 0 while ``reg_ack`` is high, it drops
+   ``reg_ack`` and the request to the core, and returns to idle.
+
+Each synchronizer has two flops, so the request reaches the core at the
+second ``clk_core`` edge after it rises, and the acknowledge reaches the front
+end at the second ``clk_reg`` edge.
+
+On ``clk_core`` the access engine does the following:
+
+1. At edge *C*, if in the cycle before it the synchronized request reads 1,
+   the acknowledge is low, the engine is idle and the core is not in reset, the
+   engine takes the access (address, write flag and data from the held
+   registers).
+2. The access is executed at edge *L*, the first edge from ``C+3`` on whose
+   previous cycle is not cycle 1, 2 or 3 of a set load. A register write takes
+   effect at *L*. A register read copies the register's value of cycle
+   ``L-1`` into the read data register at *L*. A write loads zero into it.
+   For a ``STORE_CMD`` write the macro operation is at *L*, a read of the
+   store writes the set buffer at ``L+1``, and ``STORE_CMD`` itself reads back
+   its last written value.
+3. The acknowledge rises at *L*, or at ``L+1`` for a ``STORE_CMD`` write,
+   if the synchronized request reads 1 in the cycle before. The engine is then
+   idle.
+4. The acknowledge falls at every edge whose previous cycle has the
+   synchronized request at 0, in reset or not. Otherwise it holds.
+
+A write that starts a hold-off also stops adaptation updates at edges ``C+4``
+to *L*. The hold-off then stops them at ``L+1`` to ``L+17``.
+
+Collisions
+----------
+
+The outcome of every case in which requests can meet on one resource:
+
+================================================  =====================================================================
+Case                                              Outcome
+================================================  =====================================================================
+switch and register port store access             The switch wins. The access waits while cycles 1 to 3 of a load run,
+                                                  then executes. A switch accepted at the edge of an access's macro
+                                                  operation uses the macros only from its edge 2, so it is never
+                                                  delayed, and it stages its set at edge 3.
+second switch during a load                       Ignored at edges 2 and 3 of the load, because ``hz_ready`` is low.
+                                                  Accepted at edge 4, in the same edge in which the first set goes live.
+switch to the live index                          The staging register takes the write-back register, so adaptation
+                                                  since the last load is kept, and the macros are written back as usual.
+switch to index 0 first after reset               No set is live, so nothing is written back and stored set 0 is read.
+port write, adaptation update and set load on     The set load wins, then the port write, then the update. A port write
+one coefficient                                   never meets a set load, because accesses wait during a load. An update
+                                                  at the write's own edge is lost on the written register only. No update
+                                                  follows until the hold-off ends at ``L+18``.
+port store write to the live index                Stored, and overwritten by the write-back of the next switch.
+``OFFSET`` write while samples flow               Sample cycles selected from cycle *L* on use the new offset. The
+                                                  output keeps flowing with no gap, and the hold-off runs.
+``PHASE`` change while samples flow               Errors from cycle ``L+1`` on use the new phase, each with its own
+                                                  phase's samples. The write starts a hold-off.
+``ERR_SUM`` write and accumulation at one edge    The write wins and the sum reads zero.
+================================================  =====================================================================
+
+Resets
+------
+
+A reset of one domain alone acts on its own domain only.
+
+==========================================  ================================================================
+Case                                        Outcome
+==========================================  ================================================================
+core reset, samples flowing                 Input registers, alignment history, pipeline and outputs read zero
+                                            from the first reset edge. Outputs carry the data captured after the
+                                            reset from 6 cycles after its end.
+core reset during a set load                The load is abandoned. No set is live after the reset, and the
+                                            store keeps what was written before the reset.
+core reset, access acknowledged             The acknowledge and read data hold until the request falls, so the
+                                            access completes with its own data.
+core reset, access taken but not            The engine forgets the access. After the reset it takes the access
+acknowledged                                again from the start and acknowledges it. A store write may then be
+                                            done twice, with the same result.
+core reset, request raised during it        ``reg_ack`` stays low until the core leaves reset, then the access is
+                                            executed.
+register reset, access in flight            The front end returns to idle with ``reg_ack`` and ``reg_rdata`` at
+                                            zero. If the request had been raised to the core (step 2 above), the
+                                            core executes the access exactly once but it is not acknowledged. If
+                                            the reset's first edge is the edge of step 2, it is dropped.
+register reset, core still acknowledging    The front end does not take a new request until its synchronized
+                                            acknowledge reads 0.
+access in the first cycle after a reset     Core reset: a request pending at the core is taken at the first edge
+                                            after the reset (*C*). Register reset: ``reg_req`` in the first cycle
+                                            after the reset is captured at the first edge after the reset, once
+                                            the acknowledge reads 0.
+``hz_switch`` in the first cycle after a    Ignored, because ``hz_ready`` rises only at the first edge after the
+core reset                                  reset. Samples in that cycle are captured.
+==========================================  ================================================================

@@ -1,0 +1,439 @@
+Hyades-EQ specification
+=======================
+
+Hyades-EQ is the two-reader adaptive equalizer of a hard disk drive read
+channel. It sits between timing recovery and the main detector. Every cycle of
+its 1.0625 GHz core clock it takes four 6-bit samples from each of two readers,
+aligns the readers down-track, filters both with one adaptive FIR array, and
+sums them into four 10-bit equalized samples (4.25 GS/s). A tentative Viterbi
+detector decides the samples against a three-tap partial-response target, and
+the error against the target-filtered decisions adapts the taps and the target
+by sign-sign LMS. A store of 16 single-port SRAM macros keeps one coefficient
+set for each head and zone.
+
+The block is one flat level, ``hyades_eq``, on ASAP7. Its sizing parameter is
+``TAPS``, the taps per reader, from 6 to 9 (8 unless the size section says
+otherwise). Ports, registers and the outcome of every collision are given in
+the interface specification (doc/interface.rst). The ideas taken from the
+reference document, Rudell, *A Low-Power High-Speed Digital Adaptive Equalizer
+for Magnetic Disk Drive Channels Utilizing Class IV Partial Response
+Signalling* (UCB/ERL M94/14), are block-parallel filters that share one
+coefficient set (section 2.4), the sign-sign update with both ``c + mu`` and
+``c - mu`` computed every cycle and picked by the sign product (section 4.3),
+stored coefficients wider than the applied ones (section 4.3), and the lesson
+of section 6.2 that a late feedback path breaks adaptation.
+
+Conventions
+-----------
+
+Every number is two's complement unless it is called unsigned. A register
+written at edge *k* holds its new value in cycle *k*, the cycle that edge *k*
+starts. A signal that is on an input port in cycle *k* is sampled by edge
+*k+1*. A latency in cycles is the difference of these cycle numbers, so a
+sample on ``smp_rd0`` in cycle 0 whose result is on ``eq_sample`` in cycle 6
+has a latency of 6 cycles.
+
+``sat_N(v)`` clamps ``v`` to the range of an N-bit signed number.
+``sign(v)`` is the sign bit of ``v``: 1 when ``v`` is negative, 0 otherwise,
+so a zero counts as positive.
+
+Sample *n* of a reader is phase ``p = n mod 4`` of sample cycle ``n div 4``.
+Phase 0 is the earliest of the four samples in time. On the ports, phase *p*
+sits in bits ``6p+5:6p`` of ``smp_rd0`` and ``smp_rd1``, and in bits
+``10p+9:10p`` of ``eq_sample`` and bit *p* of ``eq_decision``.
+
+Data path
+---------
+
+Input registers
+~~~~~~~~~~~~~~~
+
+The samples on ``smp_rd0`` and ``smp_rd1`` are captured every cycle. There is
+no valid signal and no backpressure. While the core is in reset the input
+registers and the whole alignment history are held at zero.
+
+Alignment delay
+~~~~~~~~~~~~~~~
+
+The register ``OFFSET`` holds a value ``d`` from -32 to +32. A positive
+offset delays reader 0 by ``d`` samples and a negative one delays reader 1 by
+``-d`` samples. With ``d0 = max(d, 0)`` and ``d1 = max(-d, 0)`` the aligned
+streams are
+
+    x0[n] = raw0[n - d0]
+    x1[n] = raw1[n - d1]
+
+where ``raw_r[n]`` is sample *n* as captured. The later reader is the one that
+is not delayed. Its samples pass through the same registers as the delayed
+reader's, so the latency from the later reader to the output does not depend
+on the offset. The delay line holds nine sample cycles (36 samples) of each
+reader. The aligned samples of sample cycle *t* are formed from the offset
+that ``OFFSET`` holds in the cycle in which they are selected, so a write of
+``OFFSET`` at edge *L* changes the alignment of every sample cycle that is
+selected from cycle *L* on. Samples that were captured before the last reset
+read as zero.
+
+FIR array
+~~~~~~~~~
+
+Each reader *r* has ``TAPS`` coefficients ``c[r][k]``, stored with 12 bits.
+The applied coefficient is the top 8 bits, ``A[r][k] = c[r][k] >>> 4``
+(bits 11:4). Both readers are filtered with one shared coefficient set for all
+four phases and summed:
+
+    S[n] = sum over r in {0,1} and k in 0..TAPS-1 of A[r][k] * x[r][n-k]
+    y[n] = sat_10((S[n] + 8) >>> 4)
+
+A product takes 14 bits and the sum of 18 products fits 19 bits. The shift
+by 4 with the rounding constant 8 rounds half up. With an applied coefficient
+of 64 a sample of value ``v`` gives ``4v`` at the output, so the output has
+two more bits of resolution than the input and about 2 bits of headroom above
+a full-scale sample at unit gain.
+
+Each phase has its own carry-save tree. Every tap slice reduces its own four
+products, and the slices' partial sums meet in a tree whose root sits at the
+east end of the array, next to the carry-propagate adder. No sum runs along
+the row from slice to slice.
+
+Pipeline
+~~~~~~~~
+
+Counting the edge that captures a sample cycle as edge 1:
+
+======  ===========================================================
+Edge    Stage
+======  ===========================================================
+1       input registers by the west edge
+2       alignment select
+3       products and first half of the carry-save reduction
+4       second half of the reduction
+5       carry-propagate add, rounding and saturation
+6       output registers by the east edge (``eq_sample``)
+======  ===========================================================
+
+A sample cycle that is on ``smp_rd0`` and ``smp_rd1`` in cycle 0 therefore
+appears on ``eq_sample`` in cycle 6, for every offset (figure
+``eq_latency_cycles``, limit 8). The alignment select of edge 2 uses the
+``OFFSET`` value of cycle 1, and the products of edge 3 use the coefficients
+of cycle 2. A coefficient register written at edge *U* is therefore first seen
+on ``eq_sample`` in cycle ``U+4``.
+
+Detector
+--------
+
+Target
+~~~~~~
+
+The target is ``G(D) = g0 + g1 D + g2 D^2`` on binary decisions
+``a[n] = +1`` for a decision bit of 1 and ``a[n] = -1`` for 0. The main tap
+``g0`` is fixed at 64. ``g1`` and ``g2`` are 12-bit registers whose applied
+values are their top 10 bits, ``g1a = g1 >>> 2`` and ``g2a = g2 >>> 2``, in
+output units. For the eight hypotheses ``h = (b0, b1, b2)`` of the decision
+bits ``a[n], a[n-1], a[n-2]`` the expected sample is
+
+    T_h = 64 a0 + g1a a1 + g2a a2
+
+Branch metrics
+~~~~~~~~~~~~~~
+
+Let ``Y(s)`` be the four samples that are on ``eq_sample`` in cycle *s*. For
+each of them and each hypothesis the branch metric is
+
+    BM_h(y) = min(|y - T_h|, 63)
+
+computed with the ``g1`` and ``g2`` of cycle ``s-1`` and registered at edge
+*s*, together with ``Y(s)``. Each branch metric is computed once and used by
+both passes below.
+
+Sliding block
+~~~~~~~~~~~~~
+
+The detector has four states, ``(a[n], a[n-1])``. In output cycle *t* one
+block decides the four samples of ``Y(t)``. The block spans twelve samples:
+the four of ``Y(t-1)`` as warm-up, the four of ``Y(t)``, and the four of
+``Y(t+1)`` as look-ahead. No state passes from one block to the next, and
+neighbouring blocks overlap by eight samples.
+
+Number the block's samples ``w0..w3, c0..c3, l0..l3`` in time order. The
+forward metric ``F`` starts at zero in all four states before ``w0`` and runs
+over ``w0..w3, c0..c3``:
+
+    F_k(b0, b1) = min over b2 of  F_(k-1)(b1, b2) + BM_k(b0, b1, b2)
+
+The backward metric ``B`` starts at zero in all four states after ``l3`` and
+runs backward over ``l3..l0, c3..c1``:
+
+    B_(k-1)(b1, b2) = min over b0 of  BM_k(b0, b1, b2) + B_k(b0, b1)
+
+The forward pass takes eight add-compare-select steps and the backward pass
+seven. Neither can leave its range: ``F`` stays at most 504 and ``B`` at most
+441, so both are held as exact unsigned 9-bit numbers with no normalization,
+and their sum fits 10 bits. This is the reason for the 6-bit clip of the
+branch metrics. For each current sample ``c_j`` the decision is
+
+    M1 = min over states with a[c_j] = +1 of  F(s) + B(s)
+    M0 = min over states with a[c_j] = -1 of  F(s) + B(s)
+    d[c_j] = 1 if M1 < M0, else 0
+
+so a tie decides 0. ``F(s) + B(s)`` is the best metric over the whole block
+of a path through state *s*, so the decision is the block's maximum-likelihood
+sequence bit for the clipped metric.
+
+Timing
+~~~~~~
+
+Counting from edge *E* at which ``Y(t)`` is written into ``eq_sample``:
+
+======  ===========================================================
+Edge    Step
+======  ===========================================================
+E+1     branch metrics of the look-ahead ``Y(t+1)`` registered
+E+2     forward steps 1-2, backward steps 1-2
+E+3     forward steps 3-4, backward steps 3-4
+E+4     forward steps 5-6, backward steps 5-6
+E+5     forward steps 7-8, backward step 7
+E+6     merge, decisions ``D(t)`` registered
+E+7     error signs registered, ``eq_decision`` written
+E+8     update command registered in the copies by the tap slices
+E+9     tap and target registers updated
+======  ===========================================================
+
+The decisions of ``Y(t)`` are on ``eq_decision`` in cycle ``E+7``, 13 cycles
+after the later reader's sample.
+
+Adaptation
+----------
+
+Error
+~~~~~
+
+For phase *p* of block *t*, with ``n = 4t + p``:
+
+    e[n] = y[n] - (64 a[n] + g1a a[n-1] + g2a a[n-2])
+
+where ``y[n]`` is from ``Y(t)``, the decisions of phases ``p-1`` and ``p-2``
+below 0 come from the previous block ``D(t-1)``, and ``g1a``, ``g2a`` are
+those of cycle ``E+6``. The error takes 13 bits. Edge ``E+7`` registers the
+sign of every phase's error, and adds ``|e[4t]| + |e[4t+1]| + |e[4t+2]| +
+|e[4t+3]|`` to ``ERR_SUM`` (saturating at ``2^32 - 1``) when adaptation is on
+(``TAP_ADAPT`` or ``TARGET_ADAPT`` set in cycle ``E+6``).
+
+Update rules
+~~~~~~~~~~~~
+
+Only one phase in four adapts. The phase is the field ``PHASE`` of ``CTRL`` as
+it stands in cycle ``E+6``, and it travels with the error from there, so the
+error of one phase is always paired with the samples of the same phase. With
+``p`` that phase and ``n = 4t + p``, an update at edge ``E+9`` does
+
+    c[r][k] <- sat_12(c[r][k] - mu_c * s * q)      for every r and k < TAPS
+    g[j]    <- sat_12(g[j] + mu_g * s * a[n-j])     for j = 1, 2
+
+with ``s = +1`` if ``e[n] >= 0`` and -1 otherwise, and ``q = +1`` if
+``x[r][n-k] >= 0`` and -1 otherwise. ``x[r][n-k]`` is the aligned sample that
+``y[n]`` was computed from. In terms of sign bits, equal sign bits of the
+error and the sample select ``c - mu_c``, and different ones ``c + mu_c``.
+The target rule keeps its plus sign because the error falls as ``g a`` rises.
+``mu_c`` and ``mu_g`` are 6-bit unsigned steps in units of the stored least
+significant bit, taken from the values of cycle ``E+8``. Every tap computes
+``c + mu_c`` and ``c - mu_c`` each cycle from its own register, and the sign
+product selects one. The coefficient register, step add, select and saturation
+close in one cycle.
+
+The taps update only while ``TAP_ADAPT`` is set and the targets only while
+``TARGET_ADAPT`` is set, both as they stand in cycle ``E+6``.
+
+Adaptation latency
+~~~~~~~~~~~~~~~~~~
+
+A tap value reflects ``y[n]`` nine cycles after ``y[n]`` is on ``eq_sample``
+(figure ``adapt_latency_cycles``, limit 10). The ninth cycle comes from a copy
+of the update command (error sign, phase, enable) by each group of tap slices,
+which gives the wire from the east end to the slices a cycle of its own.
+
+Hold-off
+~~~~~~~~
+
+A late error must never update a set that it was not computed from. These
+*events* take effect at an edge *L*:
+
+* the live registers take a staged set (edge 4 of a set load);
+* a register port write to ``CTRL``, ``OFFSET``, ``TARGET1``, ``TARGET2`` or
+  any ``TAP`` address;
+* the last edge of a core reset.
+
+No tap or target update happens at edges ``L+1`` to ``L+17``, and the first
+one can happen at ``L+18``. This covers the oldest data that an update at
+``L+18`` depends on: its block's warm-up samples were computed from
+coefficients of cycle ``L+3`` and its previous block's decisions from cycle
+``L+2`` or later, and an ``OFFSET`` change reaches the products one cycle
+after a coefficient change. A register port write that causes an event also
+stops updates from three edges after the port's request is taken, up to the
+write itself (see the interface specification). During a set load no update
+happens at edges 2 and 3, and the set taken at edge 4 replaces every live
+value.
+
+At one edge the live registers take, in this order of priority: a staged set,
+a register port write, an adaptation update. The first two never meet,
+because register port accesses wait while a set load runs.
+
+Only the update enables are held off. Branch metrics, decisions and errors
+run on, so no stale error is left when updates resume.
+
+Coefficient store
+-----------------
+
+Set layout
+~~~~~~~~~~
+
+The store holds 1,024 sets of 256 bits. The set index is
+``{head[3:0], zone[5:0]}``. Index bits 9:8 choose one of four deep banks and
+bits 7:0 the row. Each deep bank is four macros wide, 64 bits each, so a set is
+read or written in one macro cycle. Width slices 0 and 1 (bits 127:0) hold
+reader 0's half of a set and slices 2 and 3 reader 1's half.
+
+=========  =====================================================
+Bits       Field
+=========  =====================================================
+107:0      reader 0 taps 0 to 8, tap *k* in bits ``12k+11:12k``
+119:108    target ``g1``
+125:120    tap step ``mu_c``
+127:126    reserved, zero
+235:128    reader 1 taps 0 to 8, tap *k* in bits ``128+12k+11:128+12k``
+247:236    target ``g2``
+253:248    target step ``mu_g``
+255:254    reserved, zero
+=========  =====================================================
+
+Tap fields at and above ``TAPS`` are ignored when a set is loaded and written
+as zero when a set is written back. The reserved bits are written back as
+zero.
+
+Set load
+~~~~~~~~
+
+``hz_ready`` high means that the block accepts a switch. A switch is accepted
+at an edge at which ``hz_switch`` is 1, ``hz_ready`` is 1 and the core is not
+in reset. Counting that edge as edge 1:
+
+======  ===========================================================
+Edge    Action
+======  ===========================================================
+1       index ``{hz_head, hz_zone}`` captured, ``hz_ready`` falls
+2       the four macros of the new set's bank read; if a set is live,
+        the live set copied into the write-back register
+3       staging register written, ``hz_ready`` rises; if a set is
+        live, the write-back register written to the old index
+4       live registers take the staged set, which becomes live with
+        the new index (a hold-off event)
+======  ===========================================================
+
+The set load therefore takes 3 cycles from request to staging register
+(figure ``load_latency_cycles``, limit 4). If a set is live and the new index
+equals the live index, the staging register takes the write-back register at
+edge 3 and not the macros, which still hold the old copy. After a reset no set
+is live, so the first switch writes nothing back and always reads the macros.
+A switch to index 0 first after reset therefore loads stored set 0.
+
+A switch can be accepted again at edge 4, because ``hz_ready`` is high in
+cycle 3. Its edge 2 then copies the set that edge 4 made live. A pulse on
+``hz_switch`` while ``hz_ready`` is low (edges 2 and 3 of a load, or during
+and just after a reset) is ignored. An ``hz_switch`` held high is accepted
+every third cycle.
+
+The last adaptation update that reaches the write-back register is the one at
+edge 1. Edge 2 copies the live set as it stands after edge 1.
+
+Register port
+-------------
+
+The register port is a four-phase request and acknowledge handshake on
+``clk_reg`` (250 MHz) from the firmware processor, asynchronous to the core.
+Every register lives in the core domain, so firmware writes, adaptation
+updates and set loads meet in one clock. The front end on ``clk_reg`` holds
+the address, write flag and data and passes a level request to the core
+through a two-flop synchronizer; the acknowledge returns the same way. The
+cycle-level sequence and the register map are given in the interface
+specification.
+
+Clocks, resets and modes
+------------------------
+
+==========  ==========  ==================  ================================
+Clock       Port        Period              Use
+==========  ==========  ==================  ================================
+clk_core    clk_core    0.941 ns            everything but the port front end
+clk_reg     clk_reg     4.0 ns, asynchronous  register port front end
+==========  ==========  ==================  ================================
+
+Each domain has an active-low reset pin, ``rst_core_n`` and ``rst_reg_n``.
+Each pin is an asynchronous input that passes through a two-flop reset
+synchronizer of its domain, and every other flop of the domain is reset
+synchronously from the synchronizer's output. If a reset pin falls in cycle
+*k* of its clock, the first reset edge is ``k+3`` and the flops stay in reset
+up to the edge that follows the pin's rise by two edges. The reset of one
+domain alone never disturbs the other domain. What it does to a register
+access in flight is given in the interface specification.
+
+A few registers keep their value through a reset on purpose. The register
+port's held address, data and write flag keep theirs so that a request that the
+core has already seen still carries its own address. The core's acknowledge and
+read data registers clear only when the request falls, so that an access that
+the core has executed completes with its own data even if the core is reset
+meanwhile. The synchronizers' flops have no reset.
+
+========  ====================================  ============================
+Mode      Clocks                                Held by case analysis
+========  ====================================  ============================
+func      as above                              ``scan_en`` = 0, ``scan_mode`` = 0
+shift     both 10 ns (100 MHz)                  ``scan_en`` = 1, ``scan_mode`` = 1,
+                                                both resets inactive
+========  ====================================  ============================
+
+Scan is full scan with muxed flops. There are eight chains, ``scan_in[7:0]``
+to ``scan_out[7:0]``. Chains 0 to 6 are on ``clk_core`` and chain 7 on
+``clk_reg``, so no chain crosses a clock, and no chain ends on a
+synchronizer's first stage. Because ASAP7's scan flop has only an inverted
+output, a chain inverts or not depending on its length. Until the chains are
+stitched the scan ports stand in the RTL and ``scan_out`` is tied low.
+
+Clock gating
+------------
+
+The adaptation registers (taps, targets, the error stage and the update
+command) and the store's control, staging and write-back registers sit behind
+clock gates, instantiated through the wrapper ``eq_clock_gate``. Each gate's
+test enable is ``scan_mode``, and each gate's enable includes the synchronized
+reset, so that gated registers take their synchronous reset. The error stage
+is clocked whenever adaptation is on. The macros' chip enable is low when
+they are idle.
+
+Sizes and margins
+-----------------
+
+Stage budget
+~~~~~~~~~~~~
+
+At the slow corner a stage has the period of 941 ps less 28 ps of setup
+uncertainty, 5% derate and about 100 ps of scan flop overhead (clock to output
+and setup of the SDFH flop), which leaves about 755 ps of logic and wire. The
+tap update loop needs about 450 ps of that and two add-compare-select steps of
+9-bit metrics about 600 ps. Wire with good repeaters costs about 0.7 ps per
+micrometre on the average layer, so a full west-to-east run of the array
+costs about 180 ps.
+
+Outline
+~~~~~~~
+
+The core area is the synthesized cell area plus the macros' 11,236 um2, over
+the starting utilization of 52%, in a rectangle of aspect 2:1 with its long
+side west to east. The figures of the first synthesis and the outline that
+they give are in the size section of the run records (runs/).
+
+Power and IR drop
+~~~~~~~~~~~~~~~~~
+
+The targets hold at SS, 0.63 V and 100 C, so the static drop must stay under
+3% of 0.63 V, 18.9 mV, on each rail. Power is taken at that corner with
+about 150 mW in the cells and 48 mW in the macros (3 mW each, all active).
+Sign-off computes power and drop at the SS corner.
