@@ -1,0 +1,61 @@
+# Run-time ASAP7 platform
+
+# Copy the kit's platform without the withdrawn store macro. Every later
+# step reads PLATFORM_DIR, never the installed platform.
+PLATFORM_SOURCE ?= $(FLOW_HOME)/platforms/asap7
+PLATFORM_WITHDRAWN := fakeram_256x128
+PLATFORM_DIR := $(CURDIR)/build/platform/asap7
+export PLATFORM_DIR
+
+PLATFORM_INPUTS := build/platform/asap7.inputs
+PLATFORM_STAMP := build/platform/asap7.done
+WITHDRAWN_CHECK := tclsh scripts/check_withdrawn.tcl -shape $(PLATFORM_WITHDRAWN)
+
+# Netlists and layouts to check, to which the flow adds its own
+WITHDRAWN_CHECK_FILES ?= build/synth/hyades_eq.v
+
+.PHONY: platform platform-inputs check-withdrawn check-withdrawn-selftest
+
+platform: $(PLATFORM_STAMP)
+
+# Sum the contents of every input. The file is rewritten only when the sum
+# changes, so that the copy is redone only for a real change.
+$(PLATFORM_INPUTS): platform-inputs
+	@mkdir -p $(dir $@)
+	@test -d $(PLATFORM_SOURCE) || { echo "platform: $(PLATFORM_SOURCE) not found"; exit 1; }
+	@{ cd $(PLATFORM_SOURCE) && find -L . -type f -print0 | LC_ALL=C sort -z | xargs -0 sha256sum; } > $@.new
+	@sha256sum flow/platform.mk scripts/check_withdrawn.tcl >> $@.new
+	@echo "withdrawn $(PLATFORM_WITHDRAWN)" >> $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else echo "platform: inputs changed"; mv $@.new $@; fi
+
+platform-inputs: ;
+
+$(PLATFORM_STAMP): $(PLATFORM_INPUTS)
+	@echo "platform: copying $(PLATFORM_SOURCE) to $(PLATFORM_DIR) without $(PLATFORM_WITHDRAWN)"
+	@rm -f $@
+	@mkdir -p $(PLATFORM_DIR)
+	rsync -rL --delete --delete-excluded --exclude='*$(PLATFORM_WITHDRAWN)*' $(PLATFORM_SOURCE)/ $(PLATFORM_DIR)/
+	sed -i -E 's#[^[:space:]=]*$(PLATFORM_WITHDRAWN)[^[:space:]]*##g' $(PLATFORM_DIR)/config.mk
+	$(WITHDRAWN_CHECK) $(PLATFORM_DIR)
+	@touch $@
+
+# Withdrawn shape in the views and netlists
+check-withdrawn: $(PLATFORM_STAMP)
+	$(WITHDRAWN_CHECK) $(PLATFORM_DIR) $(WITHDRAWN_CHECK_FILES)
+
+# Run the check on known cases: the clean one must pass, the others fail
+check-withdrawn-selftest:
+	@echo "selftest: clean netlist must pass"
+	$(WITHDRAWN_CHECK) tests/cases/withdrawn/store_clean.v
+	@echo "selftest: netlist naming the withdrawn shape must fail"
+	@$(WITHDRAWN_CHECK) tests/cases/withdrawn/store_withdrawn.v; status=$$?; \
+	    if [ $$status -ne 1 ]; then echo "selftest: FAIL, expected exit 1, got $$status"; exit 1; fi
+	@echo "selftest: packed netlist naming the withdrawn shape must fail"
+	@mkdir -p build/selftest/withdrawn
+	@gzip -c tests/cases/withdrawn/store_withdrawn.v > build/selftest/withdrawn/store_withdrawn.v.gz
+	@$(WITHDRAWN_CHECK) build/selftest/withdrawn/store_withdrawn.v.gz; status=$$?; \
+	    if [ $$status -ne 1 ]; then echo "selftest: FAIL, expected exit 1, got $$status"; exit 1; fi
+	@echo "selftest: missing input must fail"
+	@$(WITHDRAWN_CHECK) tests/cases/withdrawn/store_clean.v tests/cases/withdrawn/absent.v; status=$$?; \
+	    if [ $$status -ne 2 ]; then echo "selftest: FAIL, expected exit 2, got $$status"; exit 1; fi
+	@echo "selftest: PASS"

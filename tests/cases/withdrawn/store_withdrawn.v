@@ -1,0 +1,10 @@
+// Store slice still on the withdrawn 256x128 macro
+module eq_sram (clk, enable, write, address, write_data, read_data);
+  input clk;
+  input enable;
+  input write;
+  input [7:0] address;
+  input [127:0] write_data;
+  output [127:0] read_data;
+  fakeram_256x128 u_ram (.clk(clk), .ce_in(enable), .we_in(write), .addr_in(address), .wd_in(write_data), .rd_out(read_data));
+endmodule
