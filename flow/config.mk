@@ -1,0 +1,54 @@
+# Hyades-EQ layout settings
+
+REPO_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+
+# Design and inputs
+export DESIGN_NAME = hyades_eq
+export PLATFORM = asap7
+export PLATFORM_DIR ?= $(REPO_DIR)/build/platform/asap7
+export SYNTH_NETLIST_FILES ?= $(REPO_DIR)/build/synth/hyades_eq.v
+export SDC_FILE ?= $(REPO_DIR)/constraints/hyades_eq_func.sdc
+
+# Libraries and corners
+# LVT comes first because the first threshold named gives the flops, taps and clock buffers.
+export ASAP7_USE_VT = LVT RVT SLVT
+export CORNER = WC
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x64.lef
+export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib
+export CORNERS = slow fast
+# The macro has one typical view, so it stands in both corners.
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+
+# Floorplan
+export CORE_UTILIZATION = 52
+export CORE_ASPECT_RATIO = 0.5
+# The margin is a multiple of the 0.27 um rows and the 0.048 um M4 tracks, so that a macro on the
+# row grid has its pins on tracks.
+export CORE_MARGIN = 2.16
+export PRE_FLOORPLAN_TCL = $(REPO_DIR)/flow/floorplan.tcl
+export POST_FLOORPLAN_TCL = $(REPO_DIR)/flow/scan_swap.tcl
+export MACRO_PLACEMENT_TCL = $(REPO_DIR)/flow/macros.tcl
+export POST_MACRO_PLACE_TCL = $(REPO_DIR)/flow/pins.tcl
+export TAPCELL_TCL = $(REPO_DIR)/flow/tapcell.tcl
+export PDN_TCL = $(REPO_DIR)/flow/pdn.tcl
+export PRE_FINAL_REPORT_TCL = $(REPO_DIR)/flow/layer_rc.tcl
+
+# Macro keep-outs
+# Pin channels are 17 um wide, so 1 um keep-outs leave rows of 15 um there; a row under 14 um gets no tap.
+export MACRO_ROWS_HALO_X = 1.0
+export MACRO_ROWS_HALO_Y = 1.08
+
+# Routing layers
+# M8 and M9 carry the power grid only.
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+
+# Placement
+export GPL_TIMING_DRIVEN = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+# Cells fill under 30% of the rows beside the macros, so the density is set from that lower bound.
+export PLACE_DENSITY_LB_ADDON = 0.20
+
+# Run control
+export NUM_CORES ?= 4
