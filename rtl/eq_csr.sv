@@ -1,0 +1,295 @@
+// Control and status registers
+
+module eq_csr #(
+    parameter int TAPS = 8
+) (
+    input  logic                 clk,
+    input  logic                 rst,
+
+    // Register port
+    input  logic                 request,
+    input  logic                 held_write,
+    input  logic [7:0]           held_address,
+    input  logic [31:0]          held_data,
+    output logic                 acknowledge,
+    output logic [31:0]          read_data,
+
+    // Control
+    output logic                 tap_adapt,
+    output logic                 target_adapt,
+    output logic [1:0]           phase,
+    output logic [5:0]           delay0,
+    output logic [5:0]           delay1,
+
+    // Live register writes
+    output logic                 write_tap,
+    output logic                 write_reader,
+    output logic [3:0]           write_index,
+    output logic [11:0]          write_data,
+    output logic                 write_g1,
+    output logic                 write_g2,
+    output logic                 write_mu_tap,
+    output logic                 write_mu_target,
+    output logic                 clear_err_sum,
+    output logic                 event_write,
+    output logic                 hold,
+
+    // Live values
+    input  logic [TAPS*12-1:0]   taps0,
+    input  logic [TAPS*12-1:0]   taps1,
+    input  logic [11:0]          g1,
+    input  logic [11:0]          g2,
+    input  logic [5:0]           mu_tap,
+    input  logic [5:0]           mu_target,
+    input  logic [31:0]          err_sum,
+    input  logic                 holdoff,
+
+    // Store
+    input  logic                 live,
+    input  logic [9:0]           live_index,
+    input  logic                 loading,
+    output logic                 port_go,
+    output logic                 port_write,
+    output logic [9:0]           port_index,
+    output logic [255:0]         port_data,
+    input  logic [255:0]         read_set
+);
+
+    localparam logic [7:0] ADDRESS_ID = 8'h00;
+    localparam logic [7:0] ADDRESS_CTRL = 8'h01;
+    localparam logic [7:0] ADDRESS_OFFSET = 8'h02;
+    localparam logic [7:0] ADDRESS_STATUS = 8'h03;
+    localparam logic [7:0] ADDRESS_ERR_SUM = 8'h04;
+    localparam logic [7:0] ADDRESS_STORE_CMD = 8'h05;
+    localparam logic [7:0] ADDRESS_MU_TAP = 8'h10;
+    localparam logic [7:0] ADDRESS_MU_TARGET = 8'h11;
+    localparam logic [7:0] ADDRESS_TARGET1 = 8'h12;
+    localparam logic [7:0] ADDRESS_TARGET2 = 8'h13;
+    localparam logic [31:0] IDENTITY = 32'h4845_5100 + TAPS;
+
+    typedef enum logic [1:0] {
+        ENGINE_IDLE,
+        ENGINE_WAIT,
+        ENGINE_STORE
+    } engine_state_t;
+
+    logic               request_sync;
+    engine_state_t      engine;
+    logic [1:0]         settle;
+    logic               start;
+    logic               execute;
+    logic               finish;
+    logic               register_write;
+
+    logic               access_write;
+    logic [7:0]         access_address;
+    logic [31:0]        access_data;
+    logic               address_tap;
+    logic               address_buffer;
+    logic               address_store_cmd;
+    logic               address_event;
+
+    logic signed [6:0]  offset_request;
+    logic [5:0]         delay0_request;
+    logic [5:0]         delay1_request;
+    logic [6:0]         offset;
+    logic               store_write;
+    logic [9:0]         store_index;
+    logic [255:0]       buffer;
+    logic [11:0]        tap_value;
+    logic [31:0]        read_value;
+
+    // Synchronize the request
+    eq_sync u_request_sync (
+        .clk (clk),
+        .d   (request),
+        .q   (request_sync)
+    );
+
+    // Decode the access address
+    assign address_tap = access_address[7:5] == 3'b001 && access_address[3:0] <= 4'd8;
+    assign address_buffer = access_address[7:3] == 5'b00001;
+    assign address_store_cmd = access_address == ADDRESS_STORE_CMD;
+    assign address_event = address_tap
+                        || access_address == ADDRESS_CTRL
+                        || access_address == ADDRESS_OFFSET
+                        || access_address == ADDRESS_TARGET1
+                        || access_address == ADDRESS_TARGET2;
+
+    // Time the access
+    assign start = engine == ENGINE_IDLE && request_sync && !acknowledge && !rst;
+    assign execute = engine == ENGINE_WAIT && settle == 2'd0 && !loading && !rst;
+    assign register_write = execute && access_write;
+    assign finish = !rst && ((execute && !(access_write && address_store_cmd))
+                             || engine == ENGINE_STORE);
+
+    // Step the access engine
+    always_ff @(posedge clk) begin
+        if (rst) begin
+            engine <= ENGINE_IDLE;
+            settle <= '0;
+        end else begin
+            case (engine)
+                ENGINE_IDLE: begin
+                    if (start) begin
+                        engine <= ENGINE_WAIT;
+                        settle <= 2'd2;
+                    end
+                end
+                ENGINE_WAIT: begin
+                    if (execute) begin
+                        engine <= access_write && address_store_cmd ? ENGINE_STORE : ENGINE_IDLE;
+                    end else if (settle != 2'd0) begin
+                        settle <= settle - 2'd1;
+                    end
+                end
+                default: begin
+                    engine <= ENGINE_IDLE;
+                end
+            endcase
+        end
+    end
+
+    // Capture the held access
+    always_ff @(posedge clk) begin
+        if (rst) begin
+            access_write <= 1'b0;
+            access_address <= '0;
+            access_data <= '0;
+        end else if (start) begin
+            access_write <= held_write;
+            access_address <= held_address;
+            access_data <= held_data;
+        end
+    end
+
+    // Hold off updates until a hold-off write lands
+    always_ff @(posedge clk) begin
+        if (rst) begin
+            hold <= 1'b0;
+        end else begin
+            hold <= engine == ENGINE_WAIT && access_write && address_event && !execute;
+        end
+    end
+
+    // Hold the acknowledge and read data
+    //
+    // Neither register takes the core reset. Both clear only when the request
+    // falls, so that an executed access completes with its own data.
+    always_ff @(posedge clk) begin
+        if (!request_sync) begin
+            acknowledge <= 1'b0;
+        end else if (finish) begin
+            acknowledge <= 1'b1;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (!request_sync) begin
+            read_data <= '0;
+        end else if (execute) begin
+            read_data <= read_value;
+        end
+    end
+
+    // Drive the live register writes
+    assign write_tap = register_write && address_tap;
+    assign write_reader = access_address[4];
+    assign write_index = access_address[3:0];
+    assign write_data = access_data[11:0];
+    assign write_g1 = register_write && access_address == ADDRESS_TARGET1;
+    assign write_g2 = register_write && access_address == ADDRESS_TARGET2;
+    assign write_mu_tap = register_write && access_address == ADDRESS_MU_TAP;
+    assign write_mu_target = register_write && access_address == ADDRESS_MU_TARGET;
+    assign clear_err_sum = register_write && access_address == ADDRESS_ERR_SUM;
+    assign event_write = register_write && address_event;
+
+    // Drive the store operation
+    assign port_go = register_write && address_store_cmd;
+    assign port_write = access_data[16];
+    assign port_index = access_data[9:0];
+    assign port_data = buffer;
+
+    // Clamp the offset
+    assign offset_request = access_data[6:0];
+    assign delay0_request = offset_request > 7'sd32 ? 6'd32
+                          : offset_request > 7'sd0 ? offset_request[5:0]
+                          : 6'd0;
+    assign delay1_request = offset_request < -7'sd32 ? 6'd32
+                          : offset_request < 7'sd0 ? 6'(-offset_request)
+                          : 6'd0;
+
+    // Write the control registers
+    always_ff @(posedge clk) begin
+        if (rst) begin
+            tap_adapt <= 1'b0;
+            target_adapt <= 1'b0;
+            phase <= '0;
+            delay0 <= '0;
+            delay1 <= '0;
+            store_write <= 1'b0;
+            store_index <= '0;
+        end else if (register_write) begin
+            if (access_address == ADDRESS_CTRL) begin
+                tap_adapt <= access_data[0];
+                target_adapt <= access_data[1];
+                phase <= access_data[3:2];
+            end
+            if (access_address == ADDRESS_OFFSET) begin
+                delay0 <= delay0_request;
+                delay1 <= delay1_request;
+            end
+            if (address_store_cmd) begin
+                store_write <= access_data[16];
+                store_index <= access_data[9:0];
+            end
+        end
+    end
+
+    // Write the set buffer
+    always_ff @(posedge clk) begin
+        if (rst) begin
+            buffer <= '0;
+        end else if (engine == ENGINE_STORE && !store_write) begin
+            buffer <= read_set;
+        end else if (register_write && address_buffer) begin
+            buffer[32*access_address[2:0] +: 32] <= access_data;
+        end
+    end
+
+    // Read back the offset
+    assign offset = {1'b0, delay0} - {1'b0, delay1};
+
+    // Select the tap to read
+    always_comb begin
+        tap_value = '0;
+        for (int k = 0; k < TAPS; k++) begin
+            if (access_address[3:0] == 4'(k)) begin
+                tap_value = access_address[4] ? taps1[12*k +: 12] : taps0[12*k +: 12];
+            end
+        end
+    end
+
+    // Select the read value
+    always_comb begin
+        read_value = '0;
+        if (!access_write) begin
+            casez (access_address)
+                ADDRESS_ID:        read_value = IDENTITY;
+                ADDRESS_CTRL:      read_value = {28'd0, phase, target_adapt, tap_adapt};
+                ADDRESS_OFFSET:    read_value = {{25{offset[6]}}, offset};
+                ADDRESS_STATUS:    read_value = {19'd0, loading, holdoff, live_index, live};
+                ADDRESS_ERR_SUM:   read_value = err_sum;
+                ADDRESS_STORE_CMD: read_value = {15'd0, store_write, 6'd0, store_index};
+                8'b0000_1???:      read_value = buffer[32*access_address[2:0] +: 32];
+                ADDRESS_MU_TAP:    read_value = {26'd0, mu_tap};
+                ADDRESS_MU_TARGET: read_value = {26'd0, mu_target};
+                ADDRESS_TARGET1:   read_value = {{20{g1[11]}}, g1};
+                ADDRESS_TARGET2:   read_value = {{20{g2[11]}}, g2};
+                8'b001?_????:      read_value = {{20{tap_value[11]}}, tap_value};
+                default:           read_value = '0;
+            endcase
+        end
+    end
+
+endmodule

@@ -1,0 +1,31 @@
+// Store macro simulation model
+
+module fakeram_256x64 (
+    output logic [63:0] rd_out,
+    input  logic [7:0]  addr_in,
+    input  logic        we_in,
+    input  logic [63:0] wd_in,
+    input  logic        clk,
+    input  logic        ce_in
+);
+
+    logic [63:0] mem [256];
+
+    // Replace the word on a write
+    //
+    // The kit's own model ORs the new word into the old one, which no real
+    // macro does, so this model is used in its place.
+    always_ff @(posedge clk) begin
+        if (ce_in && we_in) begin
+            mem[addr_in] <= wd_in;
+        end
+    end
+
+    // Register read data, hold it otherwise
+    always_ff @(posedge clk) begin
+        if (ce_in && !we_in) begin
+            rd_out <= mem[addr_in];
+        end
+    end
+
+endmodule
