@@ -61,7 +61,7 @@ Address    Name           Access  Reset       Fields
 0x00       ``ID``         RO      see below   ``0x48455100 + TAPS``
 0x01       ``CTRL``       RW      0           [0] ``TAP_ADAPT``, [1] ``TARGET_ADAPT``, [3:2] ``PHASE``
 0x02       ``OFFSET``     RW      0           [31:0] offset, written from [6:0] as signed, clamped to -32..+32, read sign-extended
-0x03       ``STATUS``     RO      0x800       [0] ``LIVE``, [10:1] ``LIVE_INDEX``, [11] ``HOLDOFF``, [12] ``LOADING``
+0x03       ``STATUS``     RO      0x800       [0] ``LIVE``, [10:1] ``LIVE_INDEX``, [11] ``HOLDOFF``
 0x04       ``ERR_SUM``    RW      0           [31:0] sum of error magnitudes; any write clears it
 0x05       ``STORE_CMD``  RW      0           [9:0] ``INDEX``, [16] ``WRITE``; a write starts a store access
 0x08-0x0F  ``STORE_DATA`` RW      0           set buffer, word *w* holds set bits ``32w+31:32w``
@@ -76,10 +76,10 @@ Address    Name           Access  Reset       Fields
 ``ID`` tells the firmware the block's ``TAPS``. A ``TAP`` address with
 ``k >= TAPS`` reads zero and ignores the data of a write.
 
-``STATUS`` shows whether a set is live and its index, whether the hold-off is
-running, and whether a set load is in progress. ``HOLDOFF`` reads 1 in cycles
-*L* to ``L+14`` after an event at edge *L*, and through a core reset.
-``LOADING`` reads 1 in cycles 1 to 3 of a load.
+``STATUS`` shows whether a set is live and its index, and whether the hold-off
+is running. ``HOLDOFF`` reads 1 in cycles *L* to ``L+14`` after an event at
+edge *L*, and through a core reset. A set load in progress cannot be read,
+because accesses wait while a load runs.
 
 ``ERR_SUM`` adds the error magnitudes of all four phases of every block while
 adaptation is on, as the specification describes. It saturates at
@@ -157,6 +157,9 @@ The outcome of every case in which requests can meet on one resource:
 ================================================  =====================================================================
 Case                                              Outcome
 ================================================  =====================================================================
+switches without a gap                            ``hz_switch`` held high is accepted every third cycle. Register port
+                                                  accesses wait until a cycle outside a load comes, so they wait for as
+                                                  long as the switches follow each other without a gap.
 switch and register port store access             The switch wins. The access waits while cycles 1 to 3 of a load run,
                                                   then executes. A switch accepted at the edge of an access's macro
                                                   operation uses the macros only from its edge 2, so it is never
@@ -181,7 +184,12 @@ port store write to the live index                Stored, and overwritten by the
 Resets
 ------
 
-A reset of one domain alone acts on its own domain only.
+A reset of one domain alone acts on its own domain only. Each reset pin must
+be held low for at least four cycles of its own clock, with that clock
+running. At power-up both resets must be applied, with both clocks running,
+because the acknowledge of the core clears only when the request from the
+register side reads low. The store's contents are not reset, so a set must be
+written through the port before it is first loaded.
 
 ==========================================  ================================================================
 Case                                        Outcome

@@ -214,9 +214,12 @@ For phase *p* of block *t*, with ``n = 4t + p``:
 where ``y[n]`` is from ``Y(t)``, the decisions of phases ``p-1`` and ``p-2``
 below 0 come from the previous block ``D(t-1)``, and ``g1a``, ``g2a`` are
 those of cycle ``E+6``. The error takes 13 bits. Edge ``E+7`` registers the
-sign of every phase's error, and adds ``|e[4t]| + |e[4t+1]| + |e[4t+2]| +
-|e[4t+3]|`` to ``ERR_SUM`` (saturating at ``2^32 - 1``) when adaptation is on
-(``TAP_ADAPT`` or ``TARGET_ADAPT`` set in cycle ``E+6``).
+sign of the selected phase's error (see below) and the block's error
+magnitude ``|e[4t]| + |e[4t+1]| + |e[4t+2]| + |e[4t+3]|``. Edge ``E+8`` adds
+that magnitude to ``ERR_SUM``, saturating at ``2^32 - 1``, when adaptation was
+on for the block (``TAP_ADAPT`` or ``TARGET_ADAPT`` set in cycle ``E+6``). The
+add has a stage of its own because the error, its magnitude and a 32-bit
+saturating add do not fit one cycle together.
 
 Update rules
 ~~~~~~~~~~~~

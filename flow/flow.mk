@@ -21,7 +21,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(FLO
   PLATFORM_DIR=$(abspath $(PLATFORM_DIR)) \
   SYNTH_NETLIST_FILES=$(abspath $(FLOW_NETLIST)) SDC_FILE=$(abspath $(FLOW_SDC))
 
-.PHONY: floorplan place place-report check-floorplan check-floorplan-selftest flow-tool FORCE
+.PHONY: unit-paths floorplan place place-report check-floorplan check-floorplan-selftest flow-tool FORCE
 
 flow-tool:
 	@test -n "$(PNR_EXE)" || { echo "flow: PNR_EXE is not set; include tools/tools.mk"; exit 1; }
@@ -94,3 +94,10 @@ check-floorplan-selftest: flow-tool
 	  status=$$?; grep "check_floorplan:" build/selftest/floorplan/absent.log; \
 	  if [ $$status -eq 0 ]; then echo "check-floorplan-selftest: FAIL, a missing layout passed"; exit 1; fi
 	@echo "check-floorplan-selftest: PASS"
+
+# Worst placed path into each unit
+unit-paths: place
+	mkdir -p $(FLOW_REPORTS)
+	$(ORFS) run RUN_SCRIPT=$(abspath flow/unit_paths.tcl) RUN_LOG_NAME_STEM=3_unit_paths STAGE=3_place \
+	  FLOW_REPORT=$(abspath $(FLOW_REPORTS)/unit_paths.rpt)
+	@grep -E "^Startpoint|^Endpoint|slack" $(FLOW_REPORTS)/unit_paths.rpt

@@ -1,0 +1,47 @@
+# Hyades-EQ build
+
+.DEFAULT_GOAL := help
+SHELL := /bin/bash
+
+include tools/tools.mk
+include flow/platform.mk
+include flow/flow.mk
+
+SIGNOFF_CONFIG := signoff/hyades_eq.toml
+SIGNOFF_CORES ?= 8
+PLACED_DEF = $(FLOW_RESULTS)/3_place.def
+PLACED_NETLIST = $(FLOW_RESULTS)/3_place.v
+
+.PHONY: help test function mutants flow-ci early signoff check-own
+
+help:
+	@echo "make test        what CI runs: function checks, flow through placement, equivalence, early sign-off, own checks"
+	@echo "make function    sign-off's lock, design and bench checks on the RTL"
+	@echo "make sim         every bench run in the simulator"
+	@echo "make synth       synthesis into build/synth"
+	@echo "make place       floorplan and placement into build/flow"
+	@echo "make equivalence equivalence of the last netlist and the RTL"
+	@echo "make early       early sign-off of the placed design"
+	@echo "make signoff     the whole sign-off"
+
+# Function checks on the RTL
+function:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out build/signoff/function -j $(SIGNOFF_CORES)
+
+mutants:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out build/signoff/mutants -j $(SIGNOFF_CORES)
+
+# Flow through placement, with its own checks
+flow-ci: check-withdrawn-selftest check-floorplan-selftest place check-floorplan
+	$(MAKE) --no-print-directory equivalence EQUIV_NETLIST=$(PLACED_NETLIST)
+	$(MAKE) --no-print-directory check-withdrawn WITHDRAWN_CHECK_FILES="$(SYNTH_NETLIST) $(PLACED_NETLIST) $(PLACED_DEF)"
+
+# Constraints and taps of the placed design
+early: place
+	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF) --out build/signoff/early -j $(SIGNOFF_CORES)
+
+# Everything that CI runs
+test: tools-check function flow-ci early
+	@echo "test: PASS"
+
+$(PLACED_NETLIST): $(PLACED_DEF) ;
