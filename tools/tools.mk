@@ -113,3 +113,76 @@ tools-check:
 	@for command in $(SYNTH) $(PNR_EXE) $(SIM) $(EQUIV) signoff openroad klayout verilator; do \
 	    command -v $$command > /dev/null || { echo "tools: FAIL, $$command is not installed"; exit 1; }; done
 	@echo "tools: all found"
+
+# Gate-level simulation
+# The kit models only its RVT cells, so the LVT and SLVT names are made from
+# them by renaming. The primitives are left out of those copies because the
+# RVT file already defines them.
+SIM_CELLS := build/sim/cells/asap7_cells.v
+SIM_MACROS := views/fakeram_256x64.sv
+SIM_SEED ?= 1
+
+$(SIM_CELLS): $(PLATFORM_STAMP)
+	@mkdir -p $(dir $@)
+	@models="$(filter-out %/dff.v,$(wildcard $(PLATFORM_DIR)/verilog/stdcell/*.v))"; \
+	    test -n "$$models" || { echo "sim: no cell models in $(PLATFORM_DIR)/verilog/stdcell"; exit 1; }; \
+	    cat $$models > $@.new; \
+	    for vt in L SL; do \
+	        sed -e '/^primitive/,/^endprimitive/d' -e "s/_ASAP7_75t_R\b/_ASAP7_75t_$$vt/g" $$models >> $@.new; \
+	    done
+	@mv $@.new $@
+	@echo "sim: cell models in $@"
+
+.PHONY: scan-sim scan-sim-selftest reset-sim reset-sim-selftest
+
+# Scan shift through every chain of the placed netlist
+SCAN_NETLIST ?= $(FLOW_RESULTS)/3_place.v
+SCAN_CHAINS ?= $(FLOW_RESULTS)/scan_chains.txt
+SCAN_SIM_DIR := build/sim/scan
+
+scan-sim: $(SIM_CELLS)
+	@test -f $(SCAN_NETLIST) -a -f $(SCAN_CHAINS) || { echo "scan-sim: FAIL, no $(SCAN_NETLIST) or $(SCAN_CHAINS); run make place"; exit 1; }
+	@mkdir -p $(SCAN_SIM_DIR)
+	@echo "scan-sim: $(SCAN_NETLIST), log in $(SCAN_SIM_DIR)/scan.log"
+	@$(SIM) sim --top tb_scan --seed $(SIM_SEED) -nospecify $(SIM_CELLS) $(SIM_MACROS) $(SCAN_NETLIST) \
+	    tests/scan/tb_scan.sv +chains=$(SCAN_CHAINS) > $(SCAN_SIM_DIR)/scan.log 2>&1; status=$$?; \
+	    grep "^scan:" $(SCAN_SIM_DIR)/scan.log; \
+	    if [ $$status -ne 0 ]; then tail -5 $(SCAN_SIM_DIR)/scan.log; echo "scan-sim: FAIL, exit $$status"; exit 1; fi
+	@echo "scan-sim: PASS"
+
+# The same run on a copy with one chain cut must fail on that chain
+scan-sim-selftest: $(SIM_CELLS)
+	@test -f $(SCAN_NETLIST) -a -f $(SCAN_CHAINS) || { echo "scan-sim-selftest: FAIL, no $(SCAN_NETLIST) or $(SCAN_CHAINS); run make place"; exit 1; }
+	@mkdir -p $(SCAN_SIM_DIR)
+	@python3 tests/cases/scan/cut_chain.py $(SCAN_NETLIST) $(SCAN_CHAINS) $(SCAN_SIM_DIR)/cut.v
+	@$(SIM) sim --top tb_scan --seed $(SIM_SEED) -nospecify $(SIM_CELLS) $(SIM_MACROS) $(SCAN_SIM_DIR)/cut.v \
+	    tests/scan/tb_scan.sv +chains=$(SCAN_CHAINS) > $(SCAN_SIM_DIR)/cut.log 2>&1; status=$$?; \
+	    grep "^scan:" $(SCAN_SIM_DIR)/cut.log; \
+	    if [ $$status -eq 0 ] || ! grep -q "^scan: chain 3, .*: FAIL" $(SCAN_SIM_DIR)/cut.log; then \
+	        echo "scan-sim-selftest: FAIL, the cut chain was not failed"; exit 1; fi
+	@echo "scan-sim-selftest: PASS"
+
+# Outputs after reset from an unknown start, on the synthesized netlist
+RESET_NETLIST ?= $(SYNTH_NETLIST)
+RESET_SIM_DIR := build/sim/reset
+
+reset-sim: $(SIM_CELLS) $(RESET_NETLIST)
+	@mkdir -p $(RESET_SIM_DIR)
+	@echo "reset-sim: $(RESET_NETLIST), log in $(RESET_SIM_DIR)/reset.log"
+	@$(SIM) sim --top tb_reset --seed $(SIM_SEED) -nospecify $(SIM_CELLS) $(SIM_MACROS) $(RESET_NETLIST) \
+	    tests/reset/tb_reset.sv > $(RESET_SIM_DIR)/reset.log 2>&1; status=$$?; \
+	    grep "^reset:" $(RESET_SIM_DIR)/reset.log; \
+	    if [ $$status -ne 0 ]; then tail -5 $(RESET_SIM_DIR)/reset.log; echo "reset-sim: FAIL, exit $$status"; exit 1; fi
+	@echo "reset-sim: PASS"
+
+# The same run without the register port's reset must fail
+reset-sim-selftest: $(SIM_CELLS) $(RESET_NETLIST)
+	@mkdir -p $(RESET_SIM_DIR)
+	@sed -f tests/cases/reset/cut_reg_reset.sed $(RESET_NETLIST) > $(RESET_SIM_DIR)/cut.v
+	@if cmp -s $(RESET_NETLIST) $(RESET_SIM_DIR)/cut.v; then echo "reset-sim-selftest: FAIL, the cut found nothing"; exit 1; fi
+	@$(SIM) sim --top tb_reset --seed $(SIM_SEED) -nospecify $(SIM_CELLS) $(SIM_MACROS) $(RESET_SIM_DIR)/cut.v \
+	    tests/reset/tb_reset.sv > $(RESET_SIM_DIR)/cut.log 2>&1; status=$$?; \
+	    grep "^reset:" $(RESET_SIM_DIR)/cut.log; \
+	    if [ $$status -eq 0 ] || ! grep -q "^reset: 0 passed, 1 failed" $(RESET_SIM_DIR)/cut.log; then \
+	        echo "reset-sim-selftest: FAIL, the cut reset was not failed"; exit 1; fi
+	@echo "reset-sim-selftest: PASS"
