@@ -53,7 +53,7 @@ module eq_adapt (
     logic [3:0][12:0] error;
     logic [3:0]       negative;
     logic [14:0]      block_sum;
-    logic [14:0]      block_magnitude;
+    logic [12:0]      block_magnitude;
     logic             block_valid;
     logic [32:0]      sum_next;
     logic             sum_enable;
@@ -114,6 +114,9 @@ module eq_adapt (
     end
 
     // Sum the magnitudes of the block
+    //
+    // An error is at most 1600 in magnitude, so the block sum stays below
+    // 8192 and its register drops the two top bits.
     always_comb begin
         block_sum = '0;
         for (int p = 0; p < 4; p++) begin
@@ -143,7 +146,7 @@ module eq_adapt (
             update_phase    <= phase;
             target_plus1    <= negative[phase] ^ bits[phase+1];
             target_plus2    <= negative[phase] ^ bits[3'(phase)];
-            block_magnitude <= block_sum;
+            block_magnitude <= block_sum[12:0];
         end
     end
 

@@ -57,16 +57,121 @@ module eq_fir #(
     localparam int MIDDLE_WIDTH  = 15 + FIRST_LEVELS;
     localparam int SECOND_LEAVES = MIDDLE_ROWS + 1;
     localparam int SECOND_LEVELS = levels_to_two(SECOND_LEAVES);
+    localparam int NEGATIVE_BITS = $clog2(2 * TAPS + 1);
+
+    // Reduce carry-save rows by one level
+    //
+    // With live set, each sum is an OR instead of an XOR, so the result has
+    // a 1 at every bit that can ever be 1 rather than a value.
+    function automatic logic [LEAVES-1:0][18:0] reduce(input logic [LEAVES-1:0][18:0] rows, input int count,
+                                                 input int width, input bit live);
+        logic [18:0] a;
+        logic [18:0] b;
+        logic [18:0] c;
+        logic [18:0] mask;
+        int          adders;
+        reduce = '0;
+        mask   = 19'((1 << width) - 1);
+        adders = count / 3;
+        for (int adder = 0; adder < adders; adder++) begin
+            a = rows[3*adder];
+            b = rows[3*adder+1];
+            c = rows[3*adder+2];
+            reduce[2*adder]   = (live ? (a | b | c) : (a ^ b ^ c)) & mask;
+            reduce[2*adder+1] = (((a & b) | (a & c) | (b & c)) << 1) & mask;
+        end
+        for (int rest = 0; rest < count % 3; rest++) begin
+            reduce[2*adders+rest] = rows[3*adders+rest];
+        end
+    endfunction
+
+    // Count the live bits below a position
+    function automatic int ones_below(input logic [LEAVES*19-1:0] live, input int position);
+        ones_below = 0;
+        for (int index = 0; index < position; index++) begin
+            ones_below += int'(live[index]);
+        end
+    endfunction
+
+    // Keep the live bits of a constant, lowest first
+    function automatic logic [LEAVES*19-1:0] gather(input logic [LEAVES*19-1:0] value, input logic [LEAVES*19-1:0] live);
+        gather = '0;
+        for (int position = 0; position < LEAVES * 19; position++) begin
+            if (live[position]) begin
+                gather[ones_below(live, position)] = value[position];
+            end
+        end
+    endfunction
 
     // Booth row offsets of every product
     localparam int OFFSET = 2 * TAPS * 21 * 512;
 
     localparam logic [18:0] CORRECTION = 19'(8 - OFFSET);
 
-    // Reset the carry-save registers to the sum of zero products, so that
-    // the output reads zero after a reset and not the offsets.
-    localparam logic [MIDDLE_ROWS-1:0][MIDDLE_WIDTH-1:0] MIDDLE_ZERO  = (MIDDLE_ROWS*MIDDLE_WIDTH)'(OFFSET);
-    localparam logic [1:0][18:0]                         PARTIAL_ZERO = 38'(OFFSET);
+    // Booth rows of a slice as eq_tap lays them out
+    localparam logic [18:0] ROW0_LIVE = 19'h003FF;
+    localparam logic [18:0] ROW1_LIVE = 19'h00FFD;
+    localparam logic [18:0] ROW2_LIVE = 19'h03FF4;
+    localparam logic [18:0] ROW0_ZERO = 19'h00200;
+    localparam logic [18:0] ROW1_ZERO = 19'h00800;
+    localparam logic [18:0] ROW2_ZERO = 19'h02000;
+
+    // Run the first half on every slice alike
+    function automatic logic [MIDDLE_ROWS-1:0][MIDDLE_WIDTH-1:0] first_half(input bit live);
+        logic [LEAVES-1:0][18:0] slice;
+        logic [LEAVES-1:0][18:0] rows;
+        int                      count;
+        slice    = '0;
+        slice[0] = live ? ROW0_LIVE : ROW0_ZERO;
+        slice[1] = live ? ROW1_LIVE : ROW1_ZERO;
+        slice[2] = live ? ROW2_LIVE : ROW2_ZERO;
+        slice    = reduce(slice, 3, 15, live);
+        for (int leaf = 0; leaf < LEAVES; leaf++) begin
+            rows[leaf] = slice[leaf % 2];
+        end
+        count = LEAVES;
+        for (int level = 0; level < FIRST_LEVELS; level++) begin
+            rows  = reduce(rows, count, 16 + level, live);
+            count = count / 3 * 2 + count % 3;
+        end
+        for (int row = 0; row < MIDDLE_ROWS; row++) begin
+            first_half[row] = rows[row][MIDDLE_WIDTH-1:0];
+        end
+    endfunction
+
+    // Run the second half on the live bits of the middle rows
+    function automatic logic [1:0][18:0] second_half_live();
+        logic [LEAVES-1:0][18:0] rows;
+        logic [MIDDLE_ROWS-1:0][MIDDLE_WIDTH-1:0] middle_live;
+        int                      count;
+        rows        = '0;
+        middle_live = first_half(1'b1);
+        rows[0]     = 19'(((1 << NEGATIVE_BITS) - 1) << 4);
+        for (int row = 0; row < MIDDLE_ROWS; row++) begin
+            rows[row+1] = 19'(middle_live[row]);
+        end
+        count = SECOND_LEAVES;
+        for (int level = 0; level < SECOND_LEVELS; level++) begin
+            rows  = reduce(rows, count, 19, 1'b1);
+            count = count / 3 * 2 + count % 3;
+        end
+        return rows[1:0];
+    endfunction
+
+    // Registered bits of the trees
+    //
+    // Only bits that can be 1 are registered. The middle rows reset to what
+    // zero samples give, which sums to the offsets and fits the live bits.
+    localparam logic [MIDDLE_ROWS*MIDDLE_WIDTH-1:0] MIDDLE_LIVE  = first_half(1'b1);
+    localparam logic [MIDDLE_ROWS*MIDDLE_WIDTH-1:0] MIDDLE_ZERO  = first_half(1'b0);
+    localparam logic [37:0]                         PARTIAL_ZERO = 38'(OFFSET);
+    localparam logic [37:0]                         PARTIAL_LIVE = second_half_live() | PARTIAL_ZERO;
+
+    localparam int MIDDLE_BITS  = $countones(MIDDLE_LIVE);
+    localparam int PARTIAL_BITS = $countones(PARTIAL_LIVE);
+
+    localparam logic [MIDDLE_BITS-1:0]  MIDDLE_RESET  = MIDDLE_BITS'(gather(MIDDLE_ZERO, MIDDLE_LIVE));
+    localparam logic [PARTIAL_BITS-1:0] PARTIAL_RESET = PARTIAL_BITS'(gather(PARTIAL_ZERO, PARTIAL_LIVE));
 
     logic [1:0][3:0][5:0]      aligned;
     logic [1:0][TAPS-2:0][5:0] history;
@@ -208,11 +313,17 @@ module eq_fir #(
 
     // Phase trees
     for (genvar phase = 0; phase < 4; phase++) begin : g_tree
-        logic [4:0]                             negatives;
-        logic [MIDDLE_ROWS-1:0][MIDDLE_WIDTH-1:0] middle;
-        logic [4:0]                             middle_negatives;
-        logic [SECOND_LEAVES-1:0][18:0]         second_leaves;
-        logic [1:0][18:0]                       partial;
+        logic [4:0]                               negatives;
+        logic [MIDDLE_ROWS*MIDDLE_WIDTH-1:0]      middle_in;
+        logic [MIDDLE_BITS-1:0]                   middle_next;
+        logic [MIDDLE_BITS-1:0]                   middle;
+        logic [MIDDLE_ROWS*MIDDLE_WIDTH-1:0]      middle_rows;
+        logic [NEGATIVE_BITS-1:0]                 middle_negatives;
+        logic [SECOND_LEAVES-1:0][18:0]           second_leaves;
+        logic [37:0]                              partial_in;
+        logic [PARTIAL_BITS-1:0]                  partial_next;
+        logic [PARTIAL_BITS-1:0]                  partial;
+        logic [37:0]                              partial_rows;
         logic signed [14:0]                     scaled;
         logic [9:0]                             sample;
 
@@ -264,21 +375,35 @@ module eq_fir #(
             end
         end
 
+        // Register the live bits of the middle rows
+        assign middle_in = g_first[FIRST_LEVELS-1].rows_out;
+
+        for (genvar position = 0; position < MIDDLE_ROWS * MIDDLE_WIDTH; position++) begin : g_middle_bit
+            if (MIDDLE_LIVE[position]) begin : g_live
+                localparam int INDEX = ones_below(MIDDLE_LIVE, position);
+
+                assign middle_next[INDEX]   = middle_in[position];
+                assign middle_rows[position] = middle[INDEX];
+            end else begin : g_dead
+                assign middle_rows[position] = 1'b0;
+            end
+        end
+
         always_ff @(posedge clk) begin
             if (rst) begin
-                middle           <= MIDDLE_ZERO;
+                middle           <= MIDDLE_RESET;
                 middle_negatives <= '0;
             end else begin
-                middle           <= g_first[FIRST_LEVELS-1].rows_out;
-                middle_negatives <= negatives;
+                middle           <= middle_next;
+                middle_negatives <= NEGATIVE_BITS'(negatives);
             end
         end
 
         // Reduce the second half
-        assign second_leaves[0] = {10'd0, middle_negatives, 4'd0};
+        assign second_leaves[0] = 19'({middle_negatives, 4'd0});
 
         for (genvar row = 0; row < MIDDLE_ROWS; row++) begin : g_middle
-            assign second_leaves[row+1] = 19'(middle[row]);
+            assign second_leaves[row+1] = 19'(middle_rows[MIDDLE_WIDTH*row +: MIDDLE_WIDTH]);
         end
 
         for (genvar level = 0; level < SECOND_LEVELS; level++) begin : g_second
@@ -313,16 +438,30 @@ module eq_fir #(
             end
         end
 
+        // Register the live bits of the two rows
+        assign partial_in = g_second[SECOND_LEVELS-1].rows_out;
+
+        for (genvar position = 0; position < 38; position++) begin : g_partial_bit
+            if (PARTIAL_LIVE[position]) begin : g_live
+                localparam int INDEX = ones_below(PARTIAL_LIVE, position);
+
+                assign partial_next[INDEX]       = partial_in[position];
+                assign partial_rows[position] = partial[INDEX];
+            end else begin : g_dead
+                assign partial_rows[position] = 1'b0;
+            end
+        end
+
         always_ff @(posedge clk) begin
             if (rst) begin
-                partial <= PARTIAL_ZERO;
+                partial <= PARTIAL_RESET;
             end else begin
-                partial <= g_second[SECOND_LEVELS-1].rows_out;
+                partial <= partial_next;
             end
         end
 
         // Add, round and saturate
-        assign scaled = 15'((partial[0] + partial[1] + CORRECTION) >> 4);
+        assign scaled = 15'((partial_rows[18:0] + partial_rows[37:19] + CORRECTION) >> 4);
 
         always_ff @(posedge clk) begin
             if (rst) begin

@@ -67,13 +67,30 @@ module eq_viterbi (
         return (below[0][0] && below[0][1]) || (below[1][0] && below[1][1]);
     endfunction
 
+    // Widen early metrics for the next step
+    //
+    // The window starts from zero metrics and a branch is at most 63, so a
+    // metric is at most 126 after two steps and 252 after four. These are
+    // stored without the top bits that stay 0.
+    function automatic logic [3:0][8:0] widen_two(input logic [3:0][6:0] metric);
+        for (int state = 0; state < 4; state++) begin
+            widen_two[state] = 9'(metric[state]);
+        end
+    endfunction
+
+    function automatic logic [3:0][8:0] widen_four(input logic [3:0][7:0] metric);
+        for (int state = 0; state < 4; state++) begin
+            widen_four[state] = 9'(metric[state]);
+        end
+    endfunction
+
     logic [3:0][7:0][5:0] incoming;
     logic [3:0][3:0][7:0][5:0] metrics;
     logic [3:1][7:0][5:0] late_metrics;
     logic [5:0][39:0] y_line;
 
-    logic [3:0][8:0] forward_w1;
-    logic [3:0][8:0] forward_w3;
+    logic [3:0][6:0] forward_w1;
+    logic [3:0][7:0] forward_w3;
     logic [3:0][8:0] forward_c0;
     logic [3:0][8:0] forward_c1;
     logic [3:0][8:0] forward_c0_late;
@@ -81,15 +98,19 @@ module eq_viterbi (
     logic [3:0][8:0] forward_c2;
     logic [3:0][8:0] forward_c3;
 
-    logic [3:0][8:0] backward_l1;
-    logic [3:0][8:0] backward_c3;
+    logic [3:0][6:0] backward_l1;
+    logic [3:0][7:0] backward_c3;
     logic [3:0][8:0] backward_c2;
     logic [3:0][8:0] backward_c1;
-    logic [3:0][8:0] backward_c3_late;
+    logic [3:0][7:0] backward_c3_late;
     logic [3:0][8:0] backward_c0;
     logic [3:0][8:0] backward_c1_late;
     logic [3:0][8:0] backward_c2_late;
-    logic [3:0][8:0] backward_c3_last;
+    logic [3:0][7:0] backward_c3_last;
+    logic [3:0][8:0] forward_w1_next;
+    logic [3:0][8:0] forward_w3_next;
+    logic [3:0][8:0] backward_l1_next;
+    logic [3:0][8:0] backward_c3_next;
 
     // Branch metrics
     always_comb begin
@@ -111,6 +132,11 @@ module eq_viterbi (
     end
 
     // Add-compare-select, two steps a cycle
+    assign forward_w1_next  = forward_step(forward_step('0, metrics[2][0]), metrics[2][1]);
+    assign forward_w3_next  = forward_step(forward_step(widen_two(forward_w1), metrics[3][2]), metrics[3][3]);
+    assign backward_l1_next = backward_step(backward_step('0, metrics[0][3]), metrics[0][2]);
+    assign backward_c3_next = backward_step(backward_step(widen_two(backward_l1), metrics[1][1]), metrics[1][0]);
+
     always_ff @(posedge clk) begin
         if (rst) begin
             forward_w1       <= '0;
@@ -131,19 +157,22 @@ module eq_viterbi (
             backward_c2_late <= '0;
             backward_c3_last <= '0;
         end else begin
-            forward_w1       <= forward_step(forward_step('0, metrics[2][0]), metrics[2][1]);
-            forward_w3       <= forward_step(forward_step(forward_w1, metrics[3][2]), metrics[3][3]);
-            forward_c0       <= forward_step(forward_w3, metrics[3][0]);
-            forward_c1       <= forward_step(forward_step(forward_w3, metrics[3][0]), metrics[3][1]);
+            for (int state = 0; state < 4; state++) begin
+                forward_w1[state]  <= forward_w1_next[state][6:0];
+                forward_w3[state]  <= forward_w3_next[state][7:0];
+                backward_l1[state] <= backward_l1_next[state][6:0];
+                backward_c3[state] <= backward_c3_next[state][7:0];
+            end
+
+            forward_c0       <= forward_step(widen_four(forward_w3), metrics[3][0]);
+            forward_c1       <= forward_step(forward_step(widen_four(forward_w3), metrics[3][0]), metrics[3][1]);
             forward_c0_late  <= forward_c0;
             forward_c1_late  <= forward_c1;
             forward_c2       <= forward_step(forward_c1, late_metrics[2]);
             forward_c3       <= forward_step(forward_step(forward_c1, late_metrics[2]), late_metrics[3]);
 
-            backward_l1      <= backward_step(backward_step('0, metrics[0][3]), metrics[0][2]);
-            backward_c3      <= backward_step(backward_step(backward_l1, metrics[1][1]), metrics[1][0]);
-            backward_c2      <= backward_step(backward_c3, metrics[3][3]);
-            backward_c1      <= backward_step(backward_step(backward_c3, metrics[3][3]), metrics[3][2]);
+            backward_c2      <= backward_step(widen_four(backward_c3), metrics[3][3]);
+            backward_c1      <= backward_step(backward_step(widen_four(backward_c3), metrics[3][3]), metrics[3][2]);
             backward_c3_late <= backward_c3;
             backward_c0      <= backward_step(backward_c1, late_metrics[1]);
             backward_c1_late <= backward_c1;
@@ -161,7 +190,7 @@ module eq_viterbi (
             decision[0] <= decide(forward_c0_late, backward_c0);
             decision[1] <= decide(forward_c1_late, backward_c1_late);
             decision[2] <= decide(forward_c2, backward_c2_late);
-            decision[3] <= decide(forward_c3, backward_c3_last);
+            decision[3] <= decide(forward_c3, widen_four(backward_c3_last));
             decided_y   <= y_line[5];
         end
     end
