@@ -141,8 +141,10 @@ On ``clk_core`` the access engine does the following:
    store writes the set buffer at ``L+1``, and ``STORE_CMD`` itself reads back
    its last written value.
 3. The acknowledge rises at *L*, or at ``L+1`` for a ``STORE_CMD`` write,
-   if the synchronized request reads 1 in the cycle before. The engine is then
-   idle.
+   if the synchronized request has read 1 in every cycle since *C*. An access
+   whose request fell meanwhile, which only a register-side reset causes, is
+   executed but not acknowledged, so that a request raised after that reset
+   never takes its result. The engine is then idle.
 4. The acknowledge falls at every edge whose previous cycle has the
    synchronized request at 0, in reset or not. Otherwise it holds.
 
@@ -202,14 +204,17 @@ core reset during a set load                The load is abandoned. No set is liv
 core reset, access acknowledged             The acknowledge and read data hold until the request falls, so the
                                             access completes with its own data.
 core reset, access taken but not            The engine forgets the access. After the reset it takes the access
-acknowledged                                again from the start and acknowledges it. A store write may then be
-                                            done twice, with the same result.
+acknowledged                                again from the start and acknowledges it. A register write is then
+                                            done on the reset registers. A ``STORE_CMD`` write writes the set
+                                            buffer as the reset left it, all zeros, so reload the buffer and
+                                            repeat the command after such a reset.
 core reset, request raised during it        ``reg_ack`` stays low until the core leaves reset, then the access is
                                             executed.
 register reset, access in flight            The front end returns to idle with ``reg_ack`` and ``reg_rdata`` at
                                             zero. If the request had been raised to the core (step 2 above), the
-                                            core executes the access exactly once but it is not acknowledged. If
-                                            the reset's first edge is the edge of step 2, it is dropped.
+                                            core executes the access exactly once but never acknowledges it, even
+                                            if a new request is up by then. If the reset's first edge is the
+                                            edge of step 2, it is dropped.
 register reset, core still acknowledging    The front end does not take a new request until its synchronized
                                             acknowledge reads 0.
 access in the first cycle after a reset     Core reset: a request pending at the core is taken at the first edge

@@ -12,8 +12,8 @@ by sign-sign LMS. A store of 16 single-port SRAM macros keeps one coefficient
 set for each head and zone.
 
 The block is one flat level, ``hyades_eq``, on ASAP7. Its sizing parameter is
-``TAPS``, the taps per reader, from 6 to 9 (8 unless the size section says
-otherwise). Ports, registers and the outcome of every collision are given in
+``TAPS``, the taps per reader, from 6 to 9. It is 9, the value that comes
+nearest the planned size of about 50,000 cells (see the size section). Ports, registers and the outcome of every collision are given in
 the interface specification (doc/interface.rst). The ideas taken from the
 reference document, Rudell, *A Low-Power High-Speed Digital Adaptive Equalizer
 for Magnetic Disk Drive Channels Utilizing Class IV Partial Response
@@ -424,6 +424,15 @@ tap update loop needs about 450 ps of that and two add-compare-select steps of
 9-bit metrics about 600 ps. Wire with good repeaters costs about 0.7 ps per
 micrometre on the average layer, so a full west-to-east run of the array
 costs about 180 ps.
+
+Size
+~~~~
+
+At the first synthesis the design counted 28,712 cells at ``TAPS`` = 8 and
+30,087 at ``TAPS`` = 9, each tap adding about 690 cells. ``TAPS`` is therefore
+9. The detector is smaller than first estimated, about 10,000 cells, because
+its branch metrics are clipped to 6 bits and its path metrics are exact 9-bit
+numbers. Run record r01 gives the count by unit.
 
 Outline
 ~~~~~~~

@@ -88,6 +88,7 @@ module eq_csr #(
     logic               address_buffer;
     logic               address_store_cmd;
     logic               address_event;
+    logic               dropped;
 
     logic signed [6:0]  offset_request;
     logic [5:0]         delay0_request;
@@ -172,6 +173,19 @@ module eq_csr #(
         end
     end
 
+    // Note a request that falls during its access
+    //
+    // A register-side reset drops the request while the core still runs the
+    // access. The access then completes without an acknowledge, so that a
+    // new request raised after the reset never takes this access's result.
+    always_ff @(posedge clk) begin
+        if (rst || engine == ENGINE_IDLE) begin
+            dropped <= 1'b0;
+        end else if (!request_sync) begin
+            dropped <= 1'b1;
+        end
+    end
+
     // Hold the acknowledge and read data
     //
     // Neither register takes the core reset. Both clear only when the request
@@ -179,7 +193,7 @@ module eq_csr #(
     always_ff @(posedge clk) begin
         if (!request_sync) begin
             acknowledge <= 1'b0;
-        end else if (finish) begin
+        end else if (finish && !dropped) begin
             acknowledge <= 1'b1;
         end
     end
@@ -253,7 +267,11 @@ module eq_csr #(
         end else if (engine == ENGINE_STORE && !store_write) begin
             buffer <= read_set;
         end else if (register_write && address_buffer) begin
-            buffer[32*access_address[2:0] +: 32] <= access_data;
+            for (int word = 0; word < 8; word++) begin
+                if (access_address[2:0] == 3'(word)) begin
+                    buffer[32*word +: 32] <= access_data;
+                end
+            end
         end
     end
 
@@ -278,7 +296,7 @@ module eq_csr #(
                 ADDRESS_ID:        read_value = IDENTITY;
                 ADDRESS_CTRL:      read_value = {28'd0, phase, target_adapt, tap_adapt};
                 ADDRESS_OFFSET:    read_value = {{25{offset[6]}}, offset};
-                ADDRESS_STATUS:    read_value = {19'd0, loading, holdoff, live_index, live};
+                ADDRESS_STATUS:    read_value = {20'd0, holdoff, live_index, live};
                 ADDRESS_ERR_SUM:   read_value = err_sum;
                 ADDRESS_STORE_CMD: read_value = {15'd0, store_write, 6'd0, store_index};
                 8'b0000_1???:      read_value = buffer[32*access_address[2:0] +: 32];
