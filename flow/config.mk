@@ -50,5 +50,30 @@ export GPL_ROUTABILITY_DRIVEN = 1
 # Cells fill under 30% of the rows beside the macros, so the density is set from that lower bound.
 export PLACE_DENSITY_LB_ADDON = 0.20
 
+# Scan
+# The pins are placed with the floorplan, so the flow skips its placement without pins, and the chains
+# are stitched after the full global placement instead.
+export POST_GLOBAL_PLACE_TCL = $(REPO_DIR)/flow/scan_stitch.tcl
+
+# Clock tree
+# The tree step's own repair is skipped, because the port delays must first follow the built tree.
+# The finishing hook reads the constraints again from TREE_SDC_FILE, since SDC_FILE is unset by then.
+export PRE_CTS_TCL = $(REPO_DIR)/flow/cts_prepare.tcl
+export POST_CTS_TCL = $(REPO_DIR)/flow/cts_finish.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export TREE_SDC_FILE := $(SDC_FILE)
+# Skew is bounded, or the tree builder spends it on timing and the port registers drift from the
+# mean arrival. The sink slew aim leaves room under the 60 ps limit at the register clock pins.
+export CLOCK_MAX_SKEW = 30
+export CTS_ARGS = -max_skew $(CLOCK_MAX_SKEW) -max_sink_slew 60
+
+# Timing repair
+export SETUP_SLACK_MARGIN = 0
+export HOLD_SLACK_MARGIN = 10
+
+# Routing
+# Detailed routing starts only from a global route whose worst setup slack is above this, in ps.
+export ROUTE_START_SLACK = -20
+
 # Run control
 export NUM_CORES ?= 4

@@ -13,7 +13,7 @@ FLOW_STAMPS = $(FLOW_WORK)/stamps
 
 FLOORPLAN_INPUTS = $(FLOW_NETLIST) $(FLOW_SDC) flow/config.mk flow/floorplan.tcl flow/scan_swap.tcl \
   flow/macros.tcl flow/pins.tcl flow/tapcell.tcl flow/pdn.tcl $(PLATFORM_INPUTS)
-PLACE_INPUTS = $(FLOW_RESULTS)/2_floorplan.odb $(FLOW_RESULTS)/2_floorplan.sdc flow/config.mk
+PLACE_INPUTS = $(FLOW_RESULTS)/2_floorplan.odb $(FLOW_RESULTS)/2_floorplan.sdc flow/config.mk flow/scan_stitch.tcl
 
 # The stock flow runs each stage again when any file is newer, so it is called step by step here.
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(FLOW_CONFIG) \
@@ -101,3 +101,119 @@ unit-paths: place
 	$(ORFS) run RUN_SCRIPT=$(abspath flow/unit_paths.tcl) RUN_LOG_NAME_STEM=3_unit_paths STAGE=3_place \
 	  FLOW_REPORT=$(abspath $(FLOW_REPORTS)/unit_paths.rpt)
 	@grep -E "^Startpoint|^Endpoint|slack" $(FLOW_REPORTS)/unit_paths.rpt
+
+# Layout flow from the clock tree to GDS
+
+CTS_INPUTS = $(FLOW_RESULTS)/3_place.odb $(FLOW_RESULTS)/3_place.sdc $(FLOW_SDC) flow/config.mk \
+  flow/cts_prepare.tcl flow/cts_finish.tcl
+GRT_INPUTS = $(FLOW_RESULTS)/4_cts.odb $(FLOW_RESULTS)/4_cts.sdc flow/config.mk
+ROUTE_INPUTS = $(FLOW_RESULTS)/5_1_grt.odb $(FLOW_RESULTS)/5_1_grt.sdc flow/config.mk
+FINAL_INPUTS = $(FLOW_RESULTS)/5_route.odb $(FLOW_RESULTS)/5_route.sdc flow/config.mk flow/layer_rc.tcl
+
+flow_setting = $$($(ORFS) -s print-$(1) | sed 's/^$(1): //')
+
+.PHONY: cts grt route final final-report check-clock check-clock-selftest check-slvt check-slvt-selftest
+
+$(FLOW_STAMPS)/cts.sum: $(FLOW_RESULTS)/3_place.def
+$(FLOW_STAMPS)/grt.sum: $(FLOW_RESULTS)/4_cts.def
+$(FLOW_STAMPS)/route.sum: $(FLOW_RESULTS)/5_1_grt.odb
+$(FLOW_STAMPS)/final.sum: $(FLOW_RESULTS)/5_route.odb
+
+# Clock tree, with timing repair against the built tree
+cts: flow-tool $(FLOW_RESULTS)/4_cts.def
+
+$(FLOW_RESULTS)/4_cts.def: $(FLOW_STAMPS)/cts.sum
+	$(ORFS) do-cts
+	$(ORFS) run RUN_SCRIPT=$(abspath flow/write_def.tcl) RUN_LOG_NAME_STEM=4_write_def STAGE=4_cts
+
+# Global routing with repair, which stops on overflow
+grt: flow-tool $(FLOW_RESULTS)/5_1_grt.odb
+
+$(FLOW_RESULTS)/5_1_grt.odb: $(FLOW_STAMPS)/grt.sum
+	$(ORFS) do-5_1_grt
+	@sed -n '/Final congestion report/,/Total wirelength/p' $(FLOW_LOGS)/5_1_grt.log | grep -E "^Total|wirelength"
+
+# Detailed routing and fill
+# Detailed routing starts only from a global route whose worst setup slack is above ROUTE_START_SLACK.
+route: flow-tool $(FLOW_RESULTS)/5_route.odb
+
+$(FLOW_RESULTS)/5_route.odb: $(FLOW_STAMPS)/route.sum
+	@slack=$$(python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["globalroute__timing__setup__ws"])' \
+	  $(FLOW_LOGS)/5_1_grt.json) || { echo "route: FAIL, no setup slack in $(FLOW_LOGS)/5_1_grt.json"; exit 1; }; \
+	  limit=$(call flow_setting,ROUTE_START_SLACK); \
+	  echo "route: global route setup slack $$slack ps, start limit $$limit ps"; \
+	  python3 -c 'import sys; sys.exit(float(sys.argv[1]) < float(sys.argv[2]))' $$slack $$limit \
+	  || { echo "route: FAIL, repair timing at global route before detailed routing"; exit 1; }
+	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+# Final database, DEF, extraction and GDS
+# The store macros have no layout, so they stay empty boxes in the GDS.
+final: flow-tool $(FLOW_RESULTS)/6_final.gds
+
+$(FLOW_RESULTS)/6_final.gds: $(FLOW_STAMPS)/final.sum
+	$(ORFS) do-finish
+	$(ORFS) do-gds
+
+# Slack, size, threshold share, clock figures and a picture of the routed block
+final-report: final
+	mkdir -p $(FLOW_REPORTS)
+	$(ORFS) run RUN_SCRIPT=$(abspath flow/final_report.tcl) RUN_LOG_NAME_STEM=6_final_report \
+	  FLOW_REPORT=$(abspath $(FLOW_REPORTS)/final.rpt)
+	LAYOUT_DEF=$(FLOW_RESULTS)/6_final.def LAYOUT_LEFS="$(CHECK_LEFS)" \
+	  LAYOUT_IMAGE=$(FLOW_REPORTS)/final.png klayout -zz -r flow/place_image.py > $(FLOW_REPORTS)/final_image.log 2>&1 \
+	  || { tail -5 $(FLOW_REPORTS)/final_image.log; exit 1; }
+	set -o pipefail; tclsh scripts/check_slvt.tcl $(FLOW_RESULTS)/6_final.v | tee -a $(FLOW_REPORTS)/final.rpt
+	$(MAKE) --no-print-directory check-clock CLOCK_STAGE=6_final; status=$$?; \
+	  cat $(FLOW_REPORTS)/clock_6_final.rpt >> $(FLOW_REPORTS)/final.rpt; exit $$status
+	@echo "flow: report $(FLOW_REPORTS)/final.rpt, picture $(FLOW_REPORTS)/final.png"
+
+# Clock figures of a layout
+# CLOCK_STAGE names the layout. The final one is read with its SPEF. An earlier one is estimated from
+# the platform's wire values without the router's layers, which gives the tree about twice its skew.
+CLOCK_STAGE ?= 6_final
+CLOCK_CHECK = CHECK_LEFS="$(CHECK_LEFS)" CHECK_RC=$(PLATFORM_DIR)/setRC.tcl \
+  CHECK_SLOW_LIBS="$(call flow_setting,SLOW_LIB_FILES)" CHECK_FAST_LIBS="$(call flow_setting,FAST_LIB_FILES)" \
+  $(PNR_EXE) -exit -no_splash scripts/check_clock.tcl
+
+check-clock: flow-tool
+	mkdir -p $(FLOW_REPORTS)
+	@CHECK_DEF=$(FLOW_RESULTS)/$(CLOCK_STAGE).def CHECK_SDC=$(FLOW_SDC) CHECK_CONFIG=flow/config.mk \
+	  CHECK_CLOCKS="clk_core clk_reg" $(if $(filter 6_final,$(CLOCK_STAGE)),CHECK_SPEF=$(FLOW_RESULTS)/6_final.spef) \
+	  $(CLOCK_CHECK) > $(FLOW_REPORTS)/clock_$(CLOCK_STAGE).log 2>&1; \
+	  status=$$?; grep -E "^  |^check_clock:" $(FLOW_REPORTS)/clock_$(CLOCK_STAGE).log | tee $(FLOW_REPORTS)/clock_$(CLOCK_STAGE).rpt; \
+	  exit $$status
+
+check-clock-selftest: flow-tool
+	@mkdir -p build/selftest/clock
+	@echo "check-clock-selftest: the skewed case must fail with misses"
+	@CHECK_DEF=tests/cases/clock/skewed.def CHECK_SDC=tests/cases/clock/skewed.sdc \
+	  CHECK_CONFIG=tests/cases/clock/skewed_config.mk CHECK_CLOCKS=clk \
+	  $(CLOCK_CHECK) > build/selftest/clock/skewed.log 2>&1; \
+	  status=$$?; grep -E "^  |^check_clock:" build/selftest/clock/skewed.log; \
+	  if [ $$status -ne 1 ] || ! grep -q "FAIL, [0-9]* misses" build/selftest/clock/skewed.log; then \
+	    echo "check-clock-selftest: FAIL, the skewed case was not failed on its skew"; exit 1; fi
+	@echo "check-clock-selftest: a missing layout must fail"
+	@CHECK_DEF=tests/cases/clock/absent.def CHECK_SDC=tests/cases/clock/skewed.sdc \
+	  CHECK_CONFIG=tests/cases/clock/skewed_config.mk CHECK_CLOCKS=clk \
+	  $(CLOCK_CHECK) > build/selftest/clock/absent.log 2>&1; \
+	  status=$$?; grep "check_clock:" build/selftest/clock/absent.log; \
+	  if [ $$status -ne 2 ]; then echo "check-clock-selftest: FAIL, a missing layout was not refused"; exit 1; fi
+	@echo "check-clock-selftest: PASS"
+
+# SLVT share of a netlist
+SLVT_NETLIST ?= $(FLOW_RESULTS)/6_final.v
+
+check-slvt:
+	tclsh scripts/check_slvt.tcl $(SLVT_NETLIST)
+
+check-slvt-selftest:
+	@echo "check-slvt-selftest: a netlist of mostly SLVT cells must fail"
+	@tclsh scripts/check_slvt.tcl tests/cases/slvt/mostly_slvt.v; status=$$?; \
+	  if [ $$status -ne 1 ]; then echo "check-slvt-selftest: FAIL, expected exit 1, got $$status"; exit 1; fi
+	@echo "check-slvt-selftest: a hierarchical netlist must be refused"
+	@tclsh scripts/check_slvt.tcl tests/cases/slvt/two_modules.v; status=$$?; \
+	  if [ $$status -ne 2 ]; then echo "check-slvt-selftest: FAIL, expected exit 2, got $$status"; exit 1; fi
+	@echo "check-slvt-selftest: a missing netlist must be refused"
+	@tclsh scripts/check_slvt.tcl tests/cases/slvt/absent.v; status=$$?; \
+	  if [ $$status -ne 2 ]; then echo "check-slvt-selftest: FAIL, expected exit 2, got $$status"; exit 1; fi
+	@echo "check-slvt-selftest: PASS"

@@ -1,0 +1,3 @@
+# Skewed clock case settings
+
+export CLOCK_MAX_SKEW = 30
