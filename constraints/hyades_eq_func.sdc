@@ -38,7 +38,11 @@ set_case_analysis 0 [get_ports scan_mode]
 # Port drivers and loads
 # Neighbouring blocks drive every input, clocks included, through about a
 # BUFx2 (drive 2, within the limit of 8).
-set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+# A block timing view is written without it, because the view would add the
+# driver's delay to every arc.
+if {![info exists ::timing_view] || !$::timing_view} {
+    set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+}
 # Each output sees a BUFx2 input (0.5 fF) beyond some 20 um of wire
 # (0.17 fF/um).
 set_load 4 [all_outputs]
