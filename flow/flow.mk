@@ -21,7 +21,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(FLO
   PLATFORM_DIR=$(abspath $(PLATFORM_DIR)) \
   SYNTH_NETLIST_FILES=$(abspath $(FLOW_NETLIST)) SDC_FILE=$(abspath $(FLOW_SDC))
 
-.PHONY: unit-paths floorplan place place-report check-floorplan check-floorplan-selftest flow-tool FORCE
+.PHONY: handoff unit-paths floorplan place place-report check-floorplan check-floorplan-selftest flow-tool FORCE
 
 flow-tool:
 	@test -n "$(PNR_EXE)" || { echo "flow: PNR_EXE is not set; include tools/tools.mk"; exit 1; }
@@ -159,8 +159,8 @@ final-report: final
 	mkdir -p $(FLOW_REPORTS)
 	$(ORFS) run RUN_SCRIPT=$(abspath flow/final_report.tcl) RUN_LOG_NAME_STEM=6_final_report \
 	  FLOW_REPORT=$(abspath $(FLOW_REPORTS)/final.rpt)
-	LAYOUT_DEF=$(FLOW_RESULTS)/6_final.def LAYOUT_LEFS="$(CHECK_LEFS)" \
-	  LAYOUT_IMAGE=$(FLOW_REPORTS)/final.png klayout -zz -r flow/place_image.py > $(FLOW_REPORTS)/final_image.log 2>&1 \
+	LAYOUT_GDS=$(FLOW_RESULTS)/6_final.gds LAYOUT_LYP=$(PLATFORM_DIR)/KLayout/asap7.lyp QT_QPA_PLATFORM=offscreen \
+	  LAYOUT_IMAGE=$(FLOW_REPORTS)/final.png klayout -zz -r flow/layout_image.py > $(FLOW_REPORTS)/final_image.log 2>&1 \
 	  || { tail -5 $(FLOW_REPORTS)/final_image.log; exit 1; }
 	set -o pipefail; tclsh scripts/check_slvt.tcl $(FLOW_RESULTS)/6_final.v | tee -a $(FLOW_REPORTS)/final.rpt
 	$(MAKE) --no-print-directory check-clock CLOCK_STAGE=6_final; status=$$?; \
@@ -217,3 +217,17 @@ check-slvt-selftest:
 	@tclsh scripts/check_slvt.tcl tests/cases/slvt/absent.v; status=$$?; \
 	  if [ $$status -ne 2 ]; then echo "check-slvt-selftest: FAIL, expected exit 2, got $$status"; exit 1; fi
 	@echo "check-slvt-selftest: PASS"
+
+# Hand-off views of the finished block
+HANDOFF_DIR = build/handoff
+
+handoff: final
+	rm -rf $(HANDOFF_DIR)
+	mkdir -p $(HANDOFF_DIR)
+	for corner in slow fast; do \
+	  $(ORFS) run RUN_SCRIPT=$(abspath flow/handoff.tcl) RUN_LOG_NAME_STEM=7_handoff_$$corner \
+	    HANDOFF_DIR=$(abspath $(HANDOFF_DIR)) HANDOFF_CORNER=$$corner HANDOFF_SDC=$(abspath $(FLOW_SDC)) || exit 1; \
+	done
+	cp $(FLOW_RESULTS)/6_final.gds $(HANDOFF_DIR)/hyades_eq.gds
+	cp constraints/hyades_eq_func.sdc constraints/hyades_eq_shift.sdc $(HANDOFF_DIR)/
+	@ls -l $(HANDOFF_DIR)

@@ -39,13 +39,14 @@ set site_width [expr {double([[[lindex [$block getRows] 0] getSite] getWidth]) /
 set macro_grid 2.16
 
 # Lay out a row
-# A pair is two macros back to back, pins facing out. The second macro abuts the first, because a
-# gap narrower than the M4 spacing between their obstructions is a routing rule violation.
+# A pair is two macros back to back, pins facing out. The second macro starts one site beyond the
+# next site, so that the gap between their M4 obstructions (0.074 um) meets the 0.072 um spacing of
+# wide M4; a gap of 0.02 um broke it.
 # Channels between pairs are 17 um so that rows in them stay 15 um long inside 1 um keep-outs.
 set slot_width [expr {ceil($macro_width / $site_width - 1e-6) * $site_width}]
-set pair_width [expr {2 * $slot_width}]
+set pair_width [expr {2 * $slot_width + $site_width}]
 set channel [expr {round(17.0 / $site_width) * $site_width}]
-set row_length [expr {8 * $slot_width + 3 * $channel}]
+set row_length [expr {4 * $pair_width + 3 * $channel}]
 
 # Give the east strip twice the width of the west one
 set west_strip [expr {floor(($core_right - $core_left - $row_length) / 3.0 / $site_width) * $site_width}]
@@ -68,7 +69,7 @@ foreach {y slices} $rows {
       set west [dict get $macros $slice $west_bank]
       set east [dict get $macros $slice $east_bank]
       place_macro -macro_name [$west getName] -location [list $x $y] -orientation R0 -exact
-      place_macro -macro_name [$east getName] -location [list [expr {$x + $macro_width}] $y] -orientation MY -exact
+      place_macro -macro_name [$east getName] -location [list [expr {$x + $slot_width + $site_width}] $y] -orientation MY -exact
       $west setPlacementStatus FIRM
       $east setPlacementStatus FIRM
       set x [expr {$x + $pair_width + $channel}]
