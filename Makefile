@@ -22,7 +22,9 @@ help:
 	@echo "make place       floorplan and placement into build/flow"
 	@echo "make equivalence equivalence of the last netlist and the RTL"
 	@echo "make early       early sign-off of the placed design"
-	@echo "make signoff     the whole sign-off"
+	@echo "make final-report clock tree, routing, GDS and a picture"
+	@echo "make handoff     GDS, LEF, Liberty for each corner, netlist, SPEF and constraints"
+	@echo "make signoff     the whole sign-off of the finished layout, with the project's own checks"
 
 # Function checks on the RTL
 function:
@@ -32,13 +34,28 @@ mutants:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out build/signoff/mutants -j $(SIGNOFF_CORES)
 
 # Flow through placement, with its own checks
-flow-ci: check-withdrawn-selftest check-floorplan-selftest place check-floorplan
+flow-ci: check-withdrawn-selftest check-floorplan-selftest check-clock-selftest check-slvt-selftest place check-floorplan
+	$(MAKE) --no-print-directory scan-sim scan-sim-selftest reset-sim reset-sim-selftest
 	$(MAKE) --no-print-directory equivalence EQUIV_NETLIST=$(PLACED_NETLIST)
 	$(MAKE) --no-print-directory check-withdrawn WITHDRAWN_CHECK_FILES="$(SYNTH_NETLIST) $(PLACED_NETLIST) $(PLACED_DEF)"
 
 # Constraints and taps of the placed design
 early: place
 	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF) --out build/signoff/early -j $(SIGNOFF_CORES)
+
+# Own checks of the finished layout
+FINAL_NETLIST = $(FLOW_RESULTS)/6_final.v
+FINAL_DEF = $(FLOW_RESULTS)/6_final.def
+
+check-own: final check-floorplan
+	$(MAKE) --no-print-directory check-clock check-slvt
+	$(MAKE) --no-print-directory scan-sim scan-sim-selftest SCAN_NETLIST=$(FINAL_NETLIST)
+	$(MAKE) --no-print-directory reset-sim reset-sim-selftest RESET_NETLIST=$(FINAL_NETLIST)
+	$(MAKE) --no-print-directory check-withdrawn WITHDRAWN_CHECK_FILES="$(SYNTH_NETLIST) $(FINAL_NETLIST) $(FINAL_DEF)"
+
+# Whole sign-off of the finished layout
+signoff: check-own
+	signoff run $(SIGNOFF_CONFIG) --out build/signoff/hyades_eq -j $(SIGNOFF_CORES)
 
 # Everything that CI runs
 test: tools-check function flow-ci early
