@@ -178,7 +178,7 @@ reset-sim: $(SIM_CELLS) $(RESET_NETLIST)
 # The same run without the register port's reset must fail
 reset-sim-selftest: $(SIM_CELLS) $(RESET_NETLIST)
 	@mkdir -p $(RESET_SIM_DIR)
-	@sed -f tests/cases/reset/cut_reg_reset.sed $(RESET_NETLIST) > $(RESET_SIM_DIR)/cut.v
+	@python3 tests/cases/reset/cut_reg_reset.py $(RESET_NETLIST) $(RESET_SIM_DIR)/cut.v
 	@if cmp -s $(RESET_NETLIST) $(RESET_SIM_DIR)/cut.v; then echo "reset-sim-selftest: FAIL, the cut found nothing"; exit 1; fi
 	@$(SIM) sim --top tb_reset --seed $(SIM_SEED) -nospecify $(SIM_CELLS) $(SIM_MACROS) $(RESET_SIM_DIR)/cut.v \
 	    tests/reset/tb_reset.sv > $(RESET_SIM_DIR)/cut.log 2>&1; status=$$?; \
