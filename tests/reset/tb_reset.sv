@@ -98,7 +98,9 @@ module tb_reset;
         if (core_edge >= 3 && !finished) begin
             core_checked++;
             if ($isunknown(hz_ready)) report_unknown("hz_ready", $sformatf("%b", hz_ready), core_edge);
-            if ($isunknown(scan_out)) report_unknown("scan_out", $sformatf("%b", scan_out), core_edge);
+            // Skip scan_out[7], which shows the last flop of chain 7 in function. That flop holds
+            // register port data, which keeps its value through a reset by design.
+            if ($isunknown(scan_out[6:0])) report_unknown("scan_out", $sformatf("%b", scan_out), core_edge);
             if (core_release_edge >= 0 && core_edge <= core_release_edge + PIPELINE_CYCLES) begin
                 if ($isunknown({eq_sample, eq_decision})) pipeline_x++;
             end else begin
