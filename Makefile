@@ -55,7 +55,7 @@ check-own: final check-floorplan
 
 # Whole sign-off of the finished layout
 signoff: check-own
-	signoff run $(SIGNOFF_CONFIG) --out build/signoff/hyades_eq -j $(SIGNOFF_CORES)
+	signoff run $(SIGNOFF_CONFIG) --out build/signoff/hyades_eq -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS)
 
 # Everything that CI runs
 test: tools-check function flow-ci early

@@ -449,3 +449,28 @@ The targets hold at SS, 0.63 V and 100 C, so the static drop must stay under
 3% of 0.63 V, 18.9 mV, on each rail. Power is taken at that corner with
 about 150 mW in the cells and 48 mW in the macros (3 mW each, all active).
 Sign-off computes power and drop at the SS corner.
+
+150 mW at 0.63 V is 238 mA a rail. With the cells at about 43% density in the
+band and the strips, the local current density is about 21 uA/um2. A strap
+fed at both ends with pitch *P* and current *i* per unit length drops
+``i R P^2 / 8``, which sets the pitches level by level:
+
+==========================  ===========================  ==========
+Level                       Pitch and width              Drop
+==========================  ===========================  ==========
+M1 and M2 rails             every row, 0.018 um          0.5 mV
+via stack from M2 to M5     one cut a crossing           1.4 mV
+M5 straps                   2.7 um, 0.12 um              0.8 mV
+vias M5 to M6               about 4 cuts                 0.9 mV
+M6 straps                   5.4 um, 0.288 um             2.2 mV
+vias M6 to M7               0.078 um cut pitch           0.5 mV
+M7 straps                   10.8 um, 0.544 um            0.6 mV
+M8 straps                   5.4 um, 1.6 um               0.4 mV
+M9 straps (block pins)      10.8 um, 1.6 um              below 0.2 mV
+total                                                    about 7.5 mV, 1.2%
+==========================  ===========================  ==========
+
+M5 straps stand at 2.7 um because at a wider pitch the vias down to the thin
+rails dominate the drop. M5 and M6 also cross the macros and join their M4
+power pins. The cut pitches of the M6 to M7 and M8 to M9 vias are wider than
+the grid generator's default, which breaks the via spacing rules.

@@ -53,7 +53,7 @@ export PLACE_DENSITY_LB_ADDON = 0.20
 # Scan
 # The pins are placed with the floorplan, so the flow skips its placement without pins, and the chains
 # are stitched after the full global placement instead.
-export POST_GLOBAL_PLACE_TCL = $(REPO_DIR)/flow/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL = $(REPO_DIR)/flow/global_place_post.tcl
 
 # Clock tree
 # The tree step's own repair is skipped, because the port delays must first follow the built tree.
