@@ -186,3 +186,25 @@ reset-sim-selftest: $(SIM_CELLS) $(RESET_NETLIST)
 	    if [ $$status -eq 0 ] || ! grep -q "^reset: 0 passed, 1 failed" $(RESET_SIM_DIR)/cut.log; then \
 	        echo "reset-sim-selftest: FAIL, the cut reset was not failed"; exit 1; fi
 	@echo "reset-sim-selftest: PASS"
+
+# Bench runs in the simulator
+# Each run of design.json's bench, with the kit's clock gate model and the core period that sign-off adds.
+BENCH_DIR := build/sim/bench
+BENCH_SEQ_MODEL = $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
+
+.PHONY: sim
+sim: $(PLATFORM_STAMP)
+	@mkdir -p $(BENCH_DIR)
+	@python3 -c 'import json; d = json.load(open("design.json")); print("\n".join(d["files"] + d["bench"]["files"]))' > $(BENCH_DIR)/files.f
+	@python3 -c 'import json; print("\n".join(json.load(open("design.json"))["bench"]["plusargs"]))' > $(BENCH_DIR)/runs.txt
+	@passed=0; failed=0; \
+	    while read -r run; do \
+	        name=$$(echo "$$run" | tr -d '+' | tr ' =' '_-'); \
+	        $(SIM) sim -f $(BENCH_DIR)/files.f -v $(BENCH_SEQ_MODEL) --top tb_hyades_eq --seed $(SIM_SEED) \
+	            $$run +period_ns=0.941 > $(BENCH_DIR)/$$name.log 2>&1; \
+	        if [ $$? -eq 0 ] && tail -1 $(BENCH_DIR)/$$name.log | grep -q "BENCH PASS"; then \
+	            passed=$$((passed + 1)); echo "sim: $$run PASS"; \
+	        else \
+	            failed=$$((failed + 1)); echo "sim: $$run FAIL, see $(BENCH_DIR)/$$name.log"; fi; \
+	    done < $(BENCH_DIR)/runs.txt; \
+	    echo "sim: $$passed passed, $$failed failed"; test $$failed -eq 0
