@@ -12,11 +12,11 @@ SIGNOFF_CORES ?= 8
 PLACED_DEF = $(FLOW_RESULTS)/3_place.def
 PLACED_NETLIST = $(FLOW_RESULTS)/3_place.v
 
-.PHONY: help test function mutants flow-ci early signoff check-own
+.PHONY: help test function flow-ci early signoff check-own
 
 help:
 	@echo "make test        what CI runs: function checks, flow through placement, equivalence, early sign-off, own checks"
-	@echo "make function    sign-off's lock, design and bench checks on the RTL"
+	@echo "make function    sign-off's lock, design, bench, coverage and mutant checks on the RTL"
 	@echo "make sim         every bench run in the simulator"
 	@echo "make synth       synthesis into build/synth"
 	@echo "make place       floorplan and placement into build/flow"
@@ -28,10 +28,7 @@ help:
 
 # Function checks on the RTL
 function:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out build/signoff/function -j $(SIGNOFF_CORES)
-
-mutants:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out build/signoff/mutants -j $(SIGNOFF_CORES)
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/function -j $(SIGNOFF_CORES)
 
 # Flow through placement, with its own checks
 flow-ci: check-withdrawn-selftest check-floorplan-selftest check-clock-selftest check-slvt-selftest place check-floorplan
@@ -58,7 +55,7 @@ signoff: check-own
 	signoff run $(SIGNOFF_CONFIG) --out build/signoff/hyades_eq -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS)
 
 # Everything that CI runs
-test: tools-check function flow-ci early
+test: tools-check function sim flow-ci early
 	@echo "test: PASS"
 
 $(PLACED_NETLIST): $(PLACED_DEF) ;

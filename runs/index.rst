@@ -21,7 +21,7 @@ area without taps, and the macros' 11,236 um2 come on top.
      - Cells
      - Area (um2)
    * - :doc:`r01-first-synthesis`
-     - see record
+     - 36e4df6
      - synthesis, TAPS 8 and 9
      - 0 (estimate)
      - 0
@@ -31,7 +31,7 @@ area without taps, and the macros' 11,236 um2 come on top.
      - 28,712 / 30,087
      - 3,918 / 4,132
    * - :doc:`r02-first-placement`
-     - see record
+     - 36e4df6
      - detailed placement, TAPS 9
      - 0 (worst +39.5)
      - 0
@@ -40,3 +40,46 @@ area without taps, and the macros' 11,236 um2 come on top.
      - not run
      - 37,922
      - 5,151
+   * - :doc:`r03-function`
+     - a908717
+     - RTL: bench, coverage, mutants
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+   * - :doc:`r04-first-layout`
+     - 3a7b0de
+     - GDS, whole sign-off FAIL (port buffers)
+     - 0 (worst +29.1)
+     - 0
+     - +9.7
+     - 0
+     - 0
+     - 33,861
+     - 5,001
+   * - :doc:`r05-signoff`
+     - ecb08a3
+     - GDS, whole sign-off PASS
+     - 0 (worst +70.3)
+     - 0
+     - +9.5
+     - 0
+     - 0
+     - 33,617
+     - 5,016
+
+runs/signoff.csv holds the main figures of the last whole sign-off. It is
+written by ``signoff run signoff/hyades_eq.toml --record`` (``make signoff
+SIGNOFF_ARGS=--record``) and is not edited by hand.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit f97e165. At that commit the design starts the
+floorplan at 52.4% utilization, which gives a core of 244.08 by 122.04 um and
+a die of 248.40 by 126.36 um (31,388 um2). An RTL change after the freeze
+needs a reason from a report, a review or a failing test, and is recorded
+here.
