@@ -65,3 +65,9 @@ hold = { scan_en = 0, scan_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and chains are stitched after placement"
+
+# the clock gate wrapper holds the kit's ICG cell, whose latch only its own
+# model gives; mutated RTL is read without it, so the wrapper runs as written
+[[mutants.keep]]
+module = "eq_clock_gate"
+reason = "wraps the kit's integrated clock gate cell, which is simulated by its own model"
