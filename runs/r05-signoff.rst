@@ -1,7 +1,8 @@
 r05: whole sign-off passes
 ==========================
 
-``make signoff SIGNOFF_ARGS=--record`` at commit ecb08a3 (flow on 8 threads,
+``make signoff SIGNOFF_ARGS=--record`` at commit ecb08a3, with the mutant entry of the
+sign-off configuration that commit 6022973 adds (flow on 8 threads,
 sign-off on 12), after the port buffers of r04 were fixed: synthesis,
 placement with scan stitching, clock tree, routing, GDS, the project's own
 checks, and the whole sign-off in both modes. It took 16.5 minutes. The

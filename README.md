@@ -38,7 +38,7 @@ frozen at commit f97e165.
 | DRC, LVS | clean | 0 violations, clean | r05 |
 | Withdrawn 256x128 shape | in no view or netlist | none | r05, own check |
 
-All figures come from commit ecb08a3. runs/index.rst lists every run and
+All figures come from commit ecb08a3, run with the sign-off configuration of commit 6022973. runs/index.rst lists every run and
 runs/r05-signoff.rst the sign-off report's verdict lines. The main figures are
 recorded in runs/signoff.csv.
 
