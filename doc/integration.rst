@@ -4,8 +4,7 @@ Hyades-EQ integration notes
 These notes are for you if you place ``hyades_eq`` in the drive SoC. The
 block is a hard macro of about 248 by 126 um on ASAP7, with its signal pins on
 M4 and M5 along the four edges and its supply on M9 straps. What you see at the
-ports and registers is specified in the interface specification
-(doc/interface.rst).
+ports and registers is specified in *Hyades-EQ interface*.
 
 Placement in the SoC
 --------------------

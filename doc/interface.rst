@@ -3,7 +3,7 @@ Hyades-EQ interface
 
 This page gives what you see at the ports and registers of ``hyades_eq``.
 Cycle numbers, ``sat_N`` and the set layout are those of the specification
-(doc/specification.rst).
+(*Hyades-EQ specification*).
 
 Ports
 -----

@@ -13,11 +13,13 @@ set for each head and zone.
 
 The block is one flat level, ``hyades_eq``, on ASAP7. Its sizing parameter is
 ``TAPS``, the taps per reader, from 6 to 9. It is 9, the value that comes
-nearest the planned size of about 50,000 cells (see the size section). Ports, registers and the outcome of every collision are given in
-the interface specification (doc/interface.rst). The ideas taken from the
-reference document, Rudell, *A Low-Power High-Speed Digital Adaptive Equalizer
-for Magnetic Disk Drive Channels Utilizing Class IV Partial Response
-Signalling* (UCB/ERL M94/14), are block-parallel filters that share one
+nearest the planned size of about 50,000 cells (see the size section). Ports,
+registers and the outcome of every collision are given in *Hyades-EQ
+interface*.
+
+The ideas taken from the reference document, Rudell, *A Low-Power High-Speed
+Digital Adaptive Equalizer for Magnetic Disk Drive Channels Utilizing Class IV
+Partial Response Signalling*, are block-parallel filters that share one
 coefficient set (section 2.4), the sign-sign update with both ``c + mu`` and
 ``c - mu`` computed every cycle and picked by the sign product (section 4.3),
 stored coefficients wider than the applied ones (section 4.3), and the lesson

@@ -49,5 +49,6 @@ mutants in control logic           14 of 20    20 of 20
             note: survivor 28 (all): rtl/eq_store.sv:197: u_rst_core.rst_n stuck at 1 as the condition of 'if (rst) begin', in the logic of u_store.staged_mu_tap
 
 The four survivors and why no port-level test can see them are in the
-verification notes (doc/verification.rst). The only uncovered branch is the
+verification notes (*Hyades-EQ verification*, section Coverage and
+mutants). The only uncovered branch is the
 saturation of ``ERR_SUM``, which needs at least 671,089 cycles.
