@@ -6,7 +6,9 @@ working concrete cases through it: ordinary operation, limits and mode
 changes, and the budgets. The table keeps each fault that was shown with a
 failing case, its severity, the fix that the specification now carries, and
 the test or run that covers it. Bench runs are named by their ``+test=``
-argument (tb/tb_hyades_eq.sv). Runs of the layout are recorded in runs/.
+argument (tb/tb_hyades_eq.sv). Sign-off's ``faults`` check plants each
+listed fault (tests/faults/) in a copy of the project and requires the named
+bench run to fail. Runs of the layout are recorded in runs/.
 
 .. list-table::
    :header-rows: 1
@@ -26,7 +28,9 @@ argument (tb/tb_hyades_eq.sv). Runs of the layout are recorded in runs/.
      - ``c <- sat_12(c - mu_c sign(e) sign(x))``: equal sign bits select
        ``c - mu_c``. The target rule keeps its plus sign.
      - bench ``converge`` (adapts from a detuned set on a partial-response
-       channel, error falls and taps settle, against the model), ``workload``
+       channel, error falls and taps settle, against the model), ``workload``;
+       sign-off fault ``update_sign``, which plants the inverted update and
+       fails ``workload``
    * - R2
      - The store control and adaptation registers sit behind clock gates that
        are closed during reset, so from a random start they kept "set live",
@@ -53,7 +57,8 @@ argument (tb/tb_hyades_eq.sv). Runs of the layout are recorded in runs/.
        reset. The register front end leaves reset waiting until its
        synchronized acknowledge reads low before it takes a request.
      - bench ``resets`` (each reset alone in mid-handshake, read and write,
-       and an access in the first cycle after each reset ends)
+       and an access in the first cycle after each reset ends); sign-off
+       fault ``ack_cleared_by_reset``, which fails ``resets``
    * - R4
      - The backward pass cannot start before the look-ahead exists and then
        needs several add-compare-select steps in series. A realistic step
@@ -86,7 +91,8 @@ argument (tb/tb_hyades_eq.sv). Runs of the layout are recorded in runs/.
        taps, and the next switch wrote that set over stored set 0.
      - moderate
      - The bypass and the write-back apply only while a set is live.
-     - bench ``store`` (switch to index 0 first after reset)
+     - bench ``store`` (switch to index 0 first after reset); sign-off fault
+       ``bypass_without_live``, which fails ``store``
    * - R8
      - The error picked its phase at the error stage but the tap slices picked
        their sample signs later, so a write of the phase field paired one

@@ -71,3 +71,16 @@ reason = "scan flops are swapped in after the floorplan and chains are stitched 
 [[mutants.keep]]
 module = "eq_clock_gate"
 reason = "wraps the kit's integrated clock gate cell, which is simulated by its own model"
+
+# faults of the plan that the review found, each planted in a copy
+[[fault]]
+patch = "tests/faults/update_sign.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/bypass_without_live.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/ack_cleared_by_reset.patch"
+fails = "bench"
