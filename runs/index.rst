@@ -70,6 +70,16 @@ area without taps, and the macros' 11,236 um2 come on top.
      - 0
      - 33,617
      - 5,016
+   * - :doc:`r06-signoff-final`
+     - 359a75c
+     - GDS, whole sign-off PASS with faults and record
+     - 0 (worst +70.3)
+     - 0
+     - +9.5
+     - 0
+     - 0
+     - 33,617
+     - 5,016
 
 runs/signoff.csv holds the main figures of the last whole sign-off. It is
 written by ``signoff run signoff/hyades_eq.toml --record`` (``make signoff

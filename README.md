@@ -16,9 +16,9 @@ The picture shows the routed metal from M3 to M9 of run r05, drawn from the
 GDS by `make final-report` (flow/layout_image.py). doc/images/placement.png
 shows the placed cells of run r02.
 
-**Status: signed off.** The whole sign-off of run r05 gives SIGNOFF PASS in
-both modes (`func` and `shift`), and the project's own checks pass. The RTL is
-frozen at commit f97e165.
+**Status: signed off.** The whole sign-off gives SIGNOFF PASS in both modes
+(`func` and `shift`) in run r05 and again at the release commit in run r06,
+and the project's own checks pass. The RTL is frozen at commit f97e165.
 
 ## Targets and results
 
@@ -38,8 +38,10 @@ frozen at commit f97e165.
 | DRC, LVS | clean | 0 violations, clean | r05 |
 | Withdrawn 256x128 shape | in no view or netlist | none | r05, own check |
 
-All figures come from commit ecb08a3, run with the sign-off configuration of commit 6022973. runs/index.rst lists every run and
-runs/r05-signoff.rst the sign-off report's verdict lines. The main figures are
+All figures come from run r05 at commit ecb08a3, run with the sign-off
+configuration of commit 6022973, and run r06 at commit 359a75c gave the same
+figures. runs/index.rst lists every run, and runs/r05-signoff.rst and
+runs/r06-signoff-final.rst give the sign-off report's verdict lines. The main figures are
 recorded in runs/signoff.csv.
 
 ## Using the repository
