@@ -33,7 +33,7 @@ module hyades_eq_model #(
 
     assign scan_out = '0;
 
-    // Arithmetic helpers
+    // Arithmetic functions
 
     function automatic int saturate(input int value, input int bits);
         int high;
