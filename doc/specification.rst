@@ -269,12 +269,13 @@ A late error must never update a set that it was not computed from. These
 
 No tap or target update happens at edges ``L+1`` to ``L+17``, and the first
 one can happen at ``L+18``. This covers the oldest data that an update at
-``L+18`` depends on: its block's warm-up samples were computed from
-coefficients of cycle ``L+3`` and its previous block's decisions from cycle
-``L+2`` or later, and an ``OFFSET`` change reaches the products one cycle
-after a coefficient change. A register port write that causes an event also
+``L+18`` depends on: its block's warm-up samples were computed from the
+coefficients of cycle ``L+4``, its previous block's decisions from samples of
+cycle ``L+3`` or later, and an ``OFFSET`` change reaches the products one
+cycle after a coefficient change, so every input of that update comes from
+after the event with a cycle to spare. A register port write that causes an event also
 stops updates from three edges after the port's request is taken, up to the
-write itself (see the interface specification). During a set load no update
+write itself (see *Hyades-EQ interface*). During a set load no update
 happens at edges 2 and 3, and the set taken at edge 4 replaces every live
 value.
 
