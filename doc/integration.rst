@@ -26,16 +26,16 @@ Timing budgets
 The block meets its own side of these budgets, counted from the mean clock
 arrival at its port registers. Your side must meet the rest of the cycle.
 
-=============================  ===========  ==========================
-Ports                          Clock        Delay outside the block
-=============================  ===========  ==========================
-``smp_rd0``, ``smp_rd1``       clk_core     375 ps before the edge
-``eq_sample``, ``eq_decision`` clk_core     425 ps after the edge
-``hz_*``                       clk_core     450 ps, in and out
-``reg_*``                      clk_reg      2.0 ns, in and out
-``scan_*``                     either       40% of the period
-every port in scan shift       10 ns clock  4.0 ns
-=============================  ===========  ==========================
+===============================  ===========  ==========================
+Ports                            Clock        Delay outside the block
+===============================  ===========  ==========================
+``smp_rd0``, ``smp_rd1``         clk_core     375 ps before the edge
+``eq_sample``, ``eq_decision``   clk_core     425 ps after the edge
+``hz_*``                         clk_core     450 ps, in and out
+``reg_*``                        clk_reg      2.0 ns, in and out
+``scan_*``                       either       40% of the period
+every port in scan shift         10 ns clock  4.0 ns
+===============================  ===========  ==========================
 
 The constraints assume a ``BUFx2`` driver on every input and a load of 4 fF
 on every output. If a neighbour sits farther away, give the block's

@@ -18,7 +18,7 @@ Port               Dir   Width  Clock     Edge    Function
 ``hz_head``        in    4      clk_core  north   head of the next set
 ``hz_zone``        in    6      clk_core  north   zone of the next set
 ``hz_switch``      in    1      clk_core  north   switch request, taken while ``hz_ready`` is high
-``hz_ready``       out   1      clk_core  north   a switch is accepted; rises when the new set is staged
+``hz_ready``       out   1      clk_core  north   a switch is accepted; rises after reset and when a new set is staged
 ``reg_req``        in    1      clk_reg   north   register request, four-phase
 ``reg_write``      in    1      clk_reg   north   1 for a write
 ``reg_addr``       in    8      clk_reg   north   word address
@@ -55,23 +55,23 @@ An access is one 32-bit word at an 8-bit word address. Unmapped addresses read
 zero and ignore writes, and are acknowledged like any other. Fields not listed
 read zero.
 
-=========  =============  ======  ==========  ===================================================
-Address    Name           Access  Reset       Fields
-=========  =============  ======  ==========  ===================================================
-0x00       ``ID``         RO      see below   ``0x48455100 + TAPS``
-0x01       ``CTRL``       RW      0           [0] ``TAP_ADAPT``, [1] ``TARGET_ADAPT``, [3:2] ``PHASE``
-0x02       ``OFFSET``     RW      0           [31:0] offset, written from [6:0] as signed, clamped to -32..+32, read sign-extended
-0x03       ``STATUS``     RO      0x800       [0] ``LIVE``, [10:1] ``LIVE_INDEX``, [11] ``HOLDOFF``
-0x04       ``ERR_SUM``    RW      0           [31:0] sum of error magnitudes; any write clears it
-0x05       ``STORE_CMD``  RW      0           [9:0] ``INDEX``, [16] ``WRITE``; a write starts a store access
-0x08-0x0F  ``STORE_DATA`` RW      0           set buffer, word *w* holds set bits ``32w+31:32w``
-0x10       ``MU_TAP``     RW      0           [5:0] ``mu_c``
-0x11       ``MU_TARGET``  RW      0           [5:0] ``mu_g``
-0x12       ``TARGET1``    RW      0           [31:0] ``g1``, written from [11:0], read sign-extended
-0x13       ``TARGET2``    RW      0           [31:0] ``g2``, same
-0x20+k     ``TAP0_k``     RW      0           reader 0 tap *k*, k = 0 to 8, written from [11:0], read sign-extended
-0x30+k     ``TAP1_k``     RW      0           reader 1 tap *k*, same
-=========  =============  ======  ==========  ===================================================
+=========  ===============  ======  ==========  ===================================================
+Address    Name             Access  Reset       Fields
+=========  ===============  ======  ==========  ===================================================
+0x00       ``ID``           RO      see below   ``0x48455100 + TAPS``
+0x01       ``CTRL``         RW      0           [0] ``TAP_ADAPT``, [1] ``TARGET_ADAPT``, [3:2] ``PHASE``
+0x02       ``OFFSET``       RW      0           [31:0] offset, written from [6:0] as signed, clamped to -32..+32, read sign-extended
+0x03       ``STATUS``       RO      0x800       [0] ``LIVE``, [10:1] ``LIVE_INDEX``, [11] ``HOLDOFF``
+0x04       ``ERR_SUM``      RW      0           [31:0] sum of error magnitudes; any write clears it
+0x05       ``STORE_CMD``    RW      0           [9:0] ``INDEX``, [16] ``WRITE``; a write starts a store access
+0x08-0x0F  ``STORE_DATA``   RW      0           set buffer, word *w* holds set bits ``32w+31:32w``
+0x10       ``MU_TAP``       RW      0           [5:0] ``mu_c``
+0x11       ``MU_TARGET``    RW      0           [5:0] ``mu_g``
+0x12       ``TARGET1``      RW      0           [31:0] ``g1``, written from [11:0], read sign-extended
+0x13       ``TARGET2``      RW      0           [31:0] ``g2``, same
+0x20+k     ``TAP0_k``       RW      0           reader 0 tap *k*, k = 0 to 8, written from [11:0], read sign-extended
+0x30+k     ``TAP1_k``       RW      0           reader 1 tap *k*, same
+=========  ===============  ======  ==========  ===================================================
 
 ``ID`` tells the firmware the block's ``TAPS``. A ``TAP`` address with
 ``k >= TAPS`` reads zero and ignores the data of a write.
@@ -88,7 +88,7 @@ adaptation is on, as the specification describes. It saturates at
 ``TAP``, ``TARGET`` and ``MU`` registers are the live set. Reading one returns
 its live value, adaptation included. Writing one changes the live value
 directly. A write of ``CTRL``, ``OFFSET``, ``TARGET1``, ``TARGET2`` or a
-``TAP`` starts a hold-off.
+``TAP`` starts a hold-off, and so does a store write to the live index.
 
 Store access
 ~~~~~~~~~~~~
@@ -96,11 +96,18 @@ Store access
 To load a set into the store, write its eight words into ``STORE_DATA`` and
 then write ``STORE_CMD`` with ``WRITE`` = 1 and the set's index. To read a set
 from the store, write ``STORE_CMD`` with ``WRITE`` = 0 and the index, and then
-read ``STORE_DATA``. The acknowledge of the ``STORE_CMD`` write returns after
-the macro operation, so the next access sees its result. The store holds a set
-as it was last written, by the port or by a write-back. The live set's stored
-copy is therefore older than the live registers until the next switch writes it
-back.
+read ``STORE_DATA``. The acknowledge of the ``STORE_CMD`` write rises at the
+edge of the macro operation, and a store read fills ``STORE_DATA`` one edge
+later, long before the next access can be taken. The store holds a set as it
+was last written, by the port or by a write-back. The live set's stored copy is
+older than the live registers while adaptation runs, until the next switch
+writes it back.
+
+A store write to the live index while a set is live also loads the set buffer
+into the live registers at the same edge and starts a hold-off. The new set
+then takes effect at once, adaptation goes on from it, and the next switch
+writes back the written set with any adaptation since, never the values from
+before the write.
 
 Register port handshake
 -----------------------
@@ -140,16 +147,24 @@ On ``clk_core`` the access engine does the following:
    For a ``STORE_CMD`` write the macro operation is at *L*, a read of the
    store writes the set buffer at ``L+1``, and ``STORE_CMD`` itself reads back
    its last written value.
-3. The acknowledge rises at *L*, or at ``L+1`` for a ``STORE_CMD`` write,
-   if the synchronized request has read 1 in every cycle since *C*. An access
+3. The acknowledge rises at *L*, the edge that executes the access, if the
+   synchronized request has read 1 in every cycle since *C*. An access
    whose request fell meanwhile, which only a register-side reset causes, is
    executed but not acknowledged, so that a request raised after that reset
    never takes its result. The engine is then idle.
 4. The acknowledge falls at every edge whose previous cycle has the
    synchronized request at 0, in reset or not. Otherwise it holds.
 
+The engine starts an access on the level of the synchronized request, never on
+its edge, so a request that rose while the core was in reset is taken after
+the reset. Because the acknowledge rises at the edge that executes the access
+and keeps its value through a core reset, an executed access is never taken a
+second time.
+
 A write that starts a hold-off also stops adaptation updates at edges ``C+4``
-to *L*. The hold-off then stops them at ``L+1`` to ``L+17``.
+to *L*. The hold-off then stops them at ``L+1`` to ``L+17``. A store write
+counts as such a write when it writes the live index, with the live index as it
+stands in the cycle before each of those edges.
 
 Collisions
 ----------
@@ -175,7 +190,10 @@ port write, adaptation update and set load on     The set load wins, then the po
 one coefficient                                   never meets a set load, because accesses wait during a load. An update
                                                   at the write's own edge is lost on the written register only. No update
                                                   follows until the hold-off ends at ``L+18``.
-port store write to the live index                Stored, and overwritten by the write-back of the next switch.
+port store write to the live index                Stored, and taken by the live registers at the same edge, which starts a
+                                                  hold-off. Adaptation goes on from the written set, and the next switch
+                                                  writes it back. A switch accepted at the write's edge writes back the
+                                                  written set.
 ``OFFSET`` write while samples flow               Sample cycles selected from cycle *L* on use the new offset. The
                                                   output keeps flowing with no gap, and the hold-off runs.
 ``PHASE`` change while samples flow               Errors from cycle ``L+1`` on use the new phase, each with its own
@@ -201,13 +219,16 @@ core reset, samples flowing                 Input registers, alignment history, 
                                             reset from 6 cycles after its end.
 core reset during a set load                The load is abandoned. No set is live after the reset, and the
                                             store keeps what was written before the reset.
-core reset, access acknowledged             The acknowledge and read data hold until the request falls, so the
-                                            access completes with its own data.
+core reset, access executed                 The acknowledge rose at the edge that executed the access. It and the
+                                            read data hold until the request falls, so the access completes with
+                                            its own data and is never executed again. A core reset at the next
+                                            edge still clears ``STORE_DATA``, so a store read that it meets
+                                            leaves zeros there.
 core reset, access taken but not            The engine forgets the access. After the reset it takes the access
-acknowledged                                again from the start and acknowledges it. A register write is then
-                                            done on the reset registers. A ``STORE_CMD`` write writes the set
-                                            buffer as the reset left it, all zeros, so reload the buffer and
-                                            repeat the command after such a reset.
+executed                                    again from the start, executes it once and acknowledges it. A
+                                            register write is then done on the reset registers. A ``STORE_CMD``
+                                            write writes the set buffer as the reset left it, all zeros, so
+                                            reload the buffer and repeat the command after such a reset.
 core reset, request raised during it        ``reg_ack`` stays low until the core leaves reset, then the access is
                                             executed.
 register reset, access in flight            The front end returns to idle with ``reg_ack`` and ``reg_rdata`` at
@@ -222,5 +243,8 @@ access in the first cycle after a reset     Core reset: a request pending at the
                                             after the reset is captured at the first edge after the reset, once
                                             the acknowledge reads 0.
 ``hz_switch`` in the first cycle after a    Ignored, because ``hz_ready`` rises only at the first edge after the
-core reset                                  reset. Samples in that cycle are captured.
+core reset                                  reset. Samples in that cycle are captured. Counted from the pin, a
+                                            switch is accepted from the third cycle after the one in which
+                                            ``rst_core_n`` rises if edge ``k+1`` samples the rise, and always from
+                                            the fourth (see *Hyades-EQ specification*).
 ==========================================  ================================================================

@@ -60,7 +60,7 @@ Alignment delay
 The register ``OFFSET`` holds a value ``d`` from -32 to +32. A positive
 offset delays reader 0 by ``d`` samples and a negative one delays reader 1 by
 ``-d`` samples. With ``d0 = max(d, 0)`` and ``d1 = max(-d, 0)`` the aligned
-streams are
+streams are::
 
     x0[n] = raw0[n - d0]
     x1[n] = raw1[n - d1]
@@ -81,7 +81,7 @@ FIR array
 Each reader *r* has ``TAPS`` coefficients ``c[r][k]``, stored with 12 bits.
 The applied coefficient is the top 8 bits, ``A[r][k] = c[r][k] >>> 4``
 (bits 11:4). Both readers are filtered with one shared coefficient set for all
-four phases and summed:
+four phases and summed::
 
     S[n] = sum over r in {0,1} and k in 0..TAPS-1 of A[r][k] * x[r][n-k]
     y[n] = sat_10((S[n] + 8) >>> 4)
@@ -131,7 +131,7 @@ The target is ``G(D) = g0 + g1 D + g2 D^2`` on binary decisions
 ``g0`` is fixed at 64. ``g1`` and ``g2`` are 12-bit registers whose applied
 values are their top 10 bits, ``g1a = g1 >>> 2`` and ``g2a = g2 >>> 2``, in
 output units. For the eight hypotheses ``h = (b0, b1, b2)`` of the decision
-bits ``a[n], a[n-1], a[n-2]`` the expected sample is
+bits ``a[n], a[n-1], a[n-2]`` the expected sample is::
 
     T_h = 64 a0 + g1a a1 + g2a a2
 
@@ -139,7 +139,7 @@ Branch metrics
 ~~~~~~~~~~~~~~
 
 Let ``Y(s)`` be the four samples that are on ``eq_sample`` in cycle *s*. For
-each of them and each hypothesis the branch metric is
+each of them and each hypothesis the branch metric is::
 
     BM_h(y) = min(|y - T_h|, 63)
 
@@ -158,12 +158,12 @@ neighbouring blocks overlap by eight samples.
 
 Number the block's samples ``w0..w3, c0..c3, l0..l3`` in time order. The
 forward metric ``F`` starts at zero in all four states before ``w0`` and runs
-over ``w0..w3, c0..c3``:
+over ``w0..w3, c0..c3``::
 
     F_k(b0, b1) = min over b2 of  F_(k-1)(b1, b2) + BM_k(b0, b1, b2)
 
 The backward metric ``B`` starts at zero in all four states after ``l3`` and
-runs backward over ``l3..l0, c3..c1``:
+runs backward over ``l3..l0, c3..c1``::
 
     B_(k-1)(b1, b2) = min over b0 of  BM_k(b0, b1, b2) + B_k(b0, b1)
 
@@ -171,7 +171,7 @@ The forward pass takes eight add-compare-select steps and the backward pass
 seven. Neither can leave its range: ``F`` stays at most 504 and ``B`` at most
 441, so both are held as exact unsigned 9-bit numbers with no normalization,
 and their sum fits 10 bits. This is the reason for the 6-bit clip of the
-branch metrics. For each current sample ``c_j`` the decision is
+branch metrics. For each current sample ``c_j`` the decision is::
 
     M1 = min over states with a[c_j] = +1 of  F(s) + B(s)
     M0 = min over states with a[c_j] = -1 of  F(s) + B(s)
@@ -209,7 +209,7 @@ Adaptation
 Error
 ~~~~~
 
-For phase *p* of block *t*, with ``n = 4t + p``:
+For phase *p* of block *t*, with ``n = 4t + p``::
 
     e[n] = y[n] - (64 a[n] + g1a a[n-1] + g2a a[n-2])
 
@@ -229,7 +229,7 @@ Update rules
 Only one phase in four adapts. The phase is the field ``PHASE`` of ``CTRL`` as
 it stands in cycle ``E+6``, and it travels with the error from there, so the
 error of one phase is always paired with the samples of the same phase. With
-``p`` that phase and ``n = 4t + p``, an update at edge ``E+9`` does
+``p`` that phase and ``n = 4t + p``, an update at edge ``E+9`` does::
 
     c[r][k] <- sat_12(c[r][k] - mu_c * s * q)      for every r and k < TAPS
     g[j]    <- sat_12(g[j] + mu_g * s * a[n-j])     for j = 1, 2
@@ -265,6 +265,8 @@ A late error must never update a set that it was not computed from. These
 * the live registers take a staged set (edge 4 of a set load);
 * a register port write to ``CTRL``, ``OFFSET``, ``TARGET1``, ``TARGET2`` or
   any ``TAP`` address;
+* a register port store write to the live set's index, which the live
+  registers take as well (see *Port store writes*);
 * the last edge of a core reset.
 
 No tap or target update happens at edges ``L+1`` to ``L+17``, and the first
@@ -280,11 +282,18 @@ happens at edges 2 and 3, and the set taken at edge 4 replaces every live
 value.
 
 At one edge the live registers take, in this order of priority: a staged set,
-a register port write, an adaptation update. The first two never meet,
-because register port accesses wait while a set load runs.
+a register port write (of one register, or of the set buffer by a store write
+to the live index), an adaptation update. The first two never meet, because
+register port accesses wait while a set load runs.
 
 Only the update enables are held off. Branch metrics, decisions and errors
 run on, so no stale error is left when updates resume.
+
+Turning adaptation on is a write of ``CTRL`` and therefore an event, however
+long adaptation was off and whatever switches came meanwhile. The error stage
+is clocked only while adaptation is on, so it holds an old error through a
+pause, but it takes a new one at ``L+1``, and the first update at ``L+18`` uses
+the error registered at ``L+16``.
 
 Coefficient store
 -----------------
@@ -350,6 +359,22 @@ every third cycle.
 The last adaptation update that reaches the write-back register is the one at
 edge 1. Edge 2 copies the live set as it stands after edge 1.
 
+Port store writes
+~~~~~~~~~~~~~~~~~
+
+A register port store write (``STORE_CMD`` with ``WRITE`` = 1) writes the set
+buffer into the macros at its edge *L*. If a set is live in cycle ``L-1`` and
+the write's ``INDEX`` equals the live index, the live registers take the set
+buffer at *L* too, with the field rules of a set load, and the write is a
+hold-off event. The live set and its stored copy then agree, so a later
+write-back or a switch to the same index carries the written set, and
+adaptation goes on from it. Without this, the write-back of the next switch
+would put the old live values over a set that the port had written and seen
+acknowledged.
+
+A switch accepted at *L* copies the live set at its edge 2 after *L*, so it
+writes back the set that the port wrote.
+
 Register port
 -------------
 
@@ -365,12 +390,12 @@ specification.
 Clocks, resets and modes
 ------------------------
 
-==========  ==========  ==================  ================================
-Clock       Port        Period              Use
-==========  ==========  ==================  ================================
-clk_core    clk_core    0.941 ns            everything but the port front end
-clk_reg     clk_reg     4.0 ns, asynchronous  register port front end
-==========  ==========  ==================  ================================
+==========  ==========  =====================  ================================
+Clock       Port        Period                 Use
+==========  ==========  =====================  ================================
+clk_core    clk_core    0.941 ns               everything but the port front end
+clk_reg     clk_reg     4.0 ns, asynchronous     register port front end
+==========  ==========  =====================  ================================
 
 Each domain has an active-low reset pin, ``rst_core_n`` and ``rst_reg_n``.
 Each pin is an asynchronous input that passes through a two-flop reset
@@ -380,6 +405,14 @@ synchronously from the synchronizer's output. If a reset pin falls in cycle
 up to the edge that follows the pin's rise by two edges. The reset of one
 domain alone never disturbs the other domain. What it does to a register
 access in flight is given in the interface specification.
+
+Counted from the core reset pin, if ``rst_core_n`` rises in cycle *k* so that
+edge ``k+1`` is the first to sample it high, the last reset edge is ``k+2``,
+``hz_ready`` rises at edge ``k+3``, and a switch on ``hz_switch`` in cycle
+``k+3`` is accepted at edge ``k+4``. A switch in cycle ``k+2`` or earlier is
+ignored. The pin is asynchronous, so a rise close to edge ``k+1`` can be first
+sampled at ``k+2``. A switch is therefore always accepted from the fourth cycle
+after the cycle in which the pin rises, and ``hz_ready`` shows exactly when.
 
 A few registers keep their value through a reset on purpose. The register
 port's held address, data and write flag keep theirs so that a request that the
