@@ -78,7 +78,6 @@ module eq_csr #(
     logic [1:0]         settle;
     logic               start;
     logic               execute;
-    logic               finish;
     logic               register_write;
 
     logic               access_write;
@@ -88,6 +87,7 @@ module eq_csr #(
     logic               address_buffer;
     logic               address_store_cmd;
     logic               address_event;
+    logic               live_store_write;
     logic               dropped;
 
     logic signed [6:0]  offset_request;
@@ -117,12 +117,18 @@ module eq_csr #(
                         || access_address == ADDRESS_TARGET1
                         || access_address == ADDRESS_TARGET2;
 
+    // A store write to the live index loads the live set as well
+    assign live_store_write = address_store_cmd && access_data[16]
+                           && live && access_data[9:0] == live_index;
+
     // Time the access
+    //
+    // The acknowledge rises at the edge that executes the access, store
+    // writes included, so that a core reset one edge later cannot make the
+    // engine take an executed access again.
     assign start = engine == ENGINE_IDLE && request_sync && !acknowledge && !rst;
     assign execute = engine == ENGINE_WAIT && settle == 2'd0 && !loading && !rst;
     assign register_write = execute && access_write;
-    assign finish = !rst && ((execute && !(access_write && address_store_cmd))
-                             || engine == ENGINE_STORE);
 
     // Step the access engine
     always_ff @(posedge clk) begin
@@ -169,7 +175,7 @@ module eq_csr #(
         if (rst) begin
             hold <= 1'b0;
         end else begin
-            hold <= engine == ENGINE_WAIT && access_write && address_event && !execute;
+            hold <= engine == ENGINE_WAIT && access_write && (address_event || live_store_write) && !execute;
         end
     end
 
@@ -193,7 +199,7 @@ module eq_csr #(
     always_ff @(posedge clk) begin
         if (!request_sync) begin
             acknowledge <= 1'b0;
-        end else if (finish && !dropped) begin
+        end else if (execute && !dropped) begin
             acknowledge <= 1'b1;
         end
     end

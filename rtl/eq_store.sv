@@ -53,6 +53,8 @@ module eq_store #(
 
     load_state_t state;
     logic        accept;
+    logic        take_staged;
+    logic        take_port;
     logic [9:0]  new_index;
     logic        bypass;
     logic        save;
@@ -69,6 +71,13 @@ module eq_store #(
     logic [5:0]         saved_mu_tap;
     logic [5:0]         saved_mu_target;
     logic [255:0]       saved_set;
+
+    logic [TAPS*12-1:0] stage_taps0;
+    logic [TAPS*12-1:0] stage_taps1;
+    logic [11:0]        stage_g1;
+    logic [11:0]        stage_g2;
+    logic [5:0]         stage_mu_tap;
+    logic [5:0]         stage_mu_target;
 
     logic               macro_enable;
     logic               macro_write;
@@ -96,7 +105,7 @@ module eq_store #(
         end
     end
 
-    assign take = state == STAGE;
+    assign take_staged = state == STAGE;
     assign load_idle = state == IDLE;
     assign loading = state != IDLE;
 
@@ -119,7 +128,7 @@ module eq_store #(
     // Make the staged set live
     eq_clock_gate u_gate_live (
         .clk         (clk),
-        .enable      (take || rst),
+        .enable      (take_staged || rst),
         .test_enable (scan_mode),
         .gated_clock (live_clock)
     );
@@ -195,28 +204,44 @@ module eq_store #(
 
     always_ff @(posedge stage_clock) begin
         if (rst) begin
-            staged_taps0 <= '0;
-            staged_taps1 <= '0;
-            staged_g1 <= '0;
-            staged_g2 <= '0;
-            staged_mu_tap <= '0;
-            staged_mu_target <= '0;
+            stage_taps0 <= '0;
+            stage_taps1 <= '0;
+            stage_g1 <= '0;
+            stage_g2 <= '0;
+            stage_mu_tap <= '0;
+            stage_mu_target <= '0;
         end else if (bypass) begin
-            staged_taps0 <= saved_taps0;
-            staged_taps1 <= saved_taps1;
-            staged_g1 <= saved_g1;
-            staged_g2 <= saved_g2;
-            staged_mu_tap <= saved_mu_tap;
-            staged_mu_target <= saved_mu_target;
+            stage_taps0 <= saved_taps0;
+            stage_taps1 <= saved_taps1;
+            stage_g1 <= saved_g1;
+            stage_g2 <= saved_g2;
+            stage_mu_tap <= saved_mu_tap;
+            stage_mu_target <= saved_mu_target;
         end else begin
-            staged_taps0 <= read_set[TAPS*12-1:0];
-            staged_taps1 <= read_set[128 +: TAPS*12];
-            staged_g1 <= read_set[119:108];
-            staged_g2 <= read_set[247:236];
-            staged_mu_tap <= read_set[125:120];
-            staged_mu_target <= read_set[253:248];
+            stage_taps0 <= read_set[TAPS*12-1:0];
+            stage_taps1 <= read_set[128 +: TAPS*12];
+            stage_g1 <= read_set[119:108];
+            stage_g2 <= read_set[247:236];
+            stage_mu_tap <= read_set[125:120];
+            stage_mu_target <= read_set[253:248];
         end
     end
+
+    // Hand the live registers a set
+    //
+    // A port store write to the live index loads the set buffer into the live
+    // set, so that the next write-back or same-index switch carries the
+    // written set. Port accesses never run in a load's cycle 3, so the two
+    // sources never meet, and the select can use the load state alone.
+    assign take_port = port_go && port_write && live && port_index == live_index;
+    assign take = take_staged || take_port;
+
+    assign staged_taps0     = take_staged ? stage_taps0 : port_data[TAPS*12-1:0];
+    assign staged_taps1     = take_staged ? stage_taps1 : port_data[128 +: TAPS*12];
+    assign staged_g1        = take_staged ? stage_g1 : port_data[119:108];
+    assign staged_g2        = take_staged ? stage_g2 : port_data[247:236];
+    assign staged_mu_tap    = take_staged ? stage_mu_tap : port_data[125:120];
+    assign staged_mu_target = take_staged ? stage_mu_target : port_data[253:248];
 
     // Select the macro operation of the next edge
     //
