@@ -60,7 +60,11 @@
       "+test=resets",
       "+test=limits",
       "+test=random +seed=1",
-      "+test=random +seed=2"
+      "+test=random +seed=2",
+      "+test=store_live",
+      "+test=restart",
+      "+test=store_reset",
+      "+test=reset_switch"
     ]
   },
   "spec": "doc/specification.rst",

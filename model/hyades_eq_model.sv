@@ -146,7 +146,6 @@ module hyades_eq_model #(
     logic engine_write;
     logic [7:0] engine_address;
     logic [31:0] engine_wdata;
-    logic store_ack_pending;
     logic engine_dropped;
     logic store_read_pending;
     logic [255:0] store_read_data;
@@ -259,6 +258,11 @@ module hyades_eq_model #(
     function automatic logic is_event_write(input logic [7:0] address);
         return address == 8'h01 || address == 8'h02 || address == 8'h12 || address == 8'h13
             || (address >= 8'h20 && address <= 8'h28) || (address >= 8'h30 && address <= 8'h38);
+    endfunction
+
+    // Store write to the live index, with the live index of the cycle before the edge
+    function automatic logic is_live_store_write(input logic [7:0] address, input logic [31:0] data);
+        return address == 8'h05 && data[16] && live && int'(data[9:0]) == live_index;
     endfunction
 
     // Detector block over warm-up, current and look-ahead branch metrics
@@ -520,7 +524,8 @@ module hyades_eq_model #(
 
         update_allowed = !in_reset && since_event >= HOLDOFF_UPDATE_CYCLES
             && load_cycle != 1 && load_cycle != 2
-            && !(engine_busy && engine_count == 3 && engine_write && is_event_write(engine_address));
+            && !(engine_busy && engine_count == 3 && engine_write
+                 && (is_event_write(engine_address) || is_live_store_write(engine_address, engine_wdata)));
 
         // Adaptation update, the lowest priority on the live set
 
@@ -551,13 +556,6 @@ module hyades_eq_model #(
         if (in_reset) begin
             engine_busy <= 1'b0;
             engine_count <= 0;
-            store_ack_pending <= 1'b0;
-            store_read_pending <= 1'b0;
-        end else if (store_ack_pending) begin
-            ack_rise = 1'b1;
-            store_ack_pending <= 1'b0;
-            store_read_pending <= 1'b0;
-            engine_busy <= 1'b0;
         end else if (engine_busy) begin
             if (engine_count >= 2 && !(load_cycle >= 1 && load_cycle <= 3))
                 execute = 1'b1;
@@ -571,15 +569,20 @@ module hyades_eq_model #(
             engine_wdata <= held_wdata;
         end
 
-        if (!in_reset && store_ack_pending && store_read_pending)
+        // Store read data reaches the set buffer one edge after the macro read
+        if (in_reset) begin
+            store_read_pending <= 1'b0;
+        end else if (store_read_pending) begin
             set_buffer <= store_read_data;
+            store_read_pending <= 1'b0;
+        end
 
         if (execute) begin
             read_value = read_register(engine_address);
             core_rdata <= engine_write ? 32'd0 : read_value;
             k = int'(engine_address[3:0]);
             if (engine_write) begin
-                event_now = is_event_write(engine_address);
+                event_now = is_event_write(engine_address) || is_live_store_write(engine_address, engine_wdata);
                 case (engine_address) inside
                     8'h01: ctrl <= int'(engine_wdata[3:0]);
                     8'h02: begin
@@ -590,10 +593,23 @@ module hyades_eq_model #(
                     8'h05: begin
                         store_index <= int'(engine_wdata[9:0]);
                         store_write_flag <= engine_wdata[16];
+                        store_read_pending <= !engine_wdata[16];
                         if (engine_wdata[16])
                             store[engine_wdata[9:0]] <= set_buffer;
                         else
                             store_read_data <= store[engine_wdata[9:0]];
+
+                        // the live set takes a store write to its own index
+                        if (is_live_store_write(engine_address, engine_wdata)) begin
+                            for (int t = 0; t < TAPS; t++) begin
+                                next_tap[0][t] = field_signed(set_buffer, 12 * t, 12);
+                                next_tap[1][t] = field_signed(set_buffer, 128 + 12 * t, 12);
+                            end
+                            next_g1 = field_signed(set_buffer, 108, 12);
+                            next_mu_c = int'(set_buffer[125:120]);
+                            next_g2 = field_signed(set_buffer, 236, 12);
+                            next_mu_g = int'(set_buffer[253:248]);
+                        end
                     end
                     [8'h08:8'h0F]: set_buffer[32 * (engine_address - 8'h08) +: 32] <= engine_wdata;
                     8'h10: next_mu_c = int'(engine_wdata[5:0]);
@@ -605,13 +621,8 @@ module hyades_eq_model #(
                     default: ;
                 endcase
             end
-            if (engine_write && engine_address == 8'h05) begin
-                store_ack_pending <= 1'b1;
-                store_read_pending <= !engine_wdata[16];
-            end else begin
-                ack_rise = 1'b1;
-                engine_busy <= 1'b0;
-            end
+            ack_rise = 1'b1;
+            engine_busy <= 1'b0;
         end
 
         // An access whose request falls while it runs is not acknowledged

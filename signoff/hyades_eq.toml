@@ -84,3 +84,16 @@ fails = "bench"
 [[fault]]
 patch = "tests/faults/ack_cleared_by_reset.patch"
 fails = "bench"
+
+# faults of the plan that the second reading found
+[[fault]]
+patch = "tests/faults/store_live_not_taken.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/ctrl_not_event.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/store_ack_late.patch"
+fails = "bench"

@@ -210,6 +210,10 @@ module tb_hyades_eq;
     int channel_bits [48];
     logic [31:0] channel_state = 32'h0BAD_CAFE;
 
+    // Samples as driven, by the core cycle in which they are on the ports
+    localparam int HISTORY_CYCLES = 64;
+    int driven_sample [HISTORY_CYCLES][2][4];
+
     function automatic int clamp_sample(input int value);
         return value > 31 ? 31 : value < -32 ? -32 : value;
     endfunction
@@ -256,6 +260,8 @@ module tb_hyades_eq;
                 value[impulse_reader] = impulse_value;
             smp_rd0[6 * p +: 6] = 6'(value[0]);
             smp_rd1[6 * p +: 6] = 6'(value[1]);
+            driven_sample[core_cycle % HISTORY_CYCLES][0][p] = int'($signed(smp_rd0[6 * p +: 6]));
+            driven_sample[core_cycle % HISTORY_CYCLES][1][p] = int'($signed(smp_rd1[6 * p +: 6]));
         end
     end
 
@@ -920,6 +926,8 @@ module tb_hyades_eq;
     task automatic tracked_put(input int index, input logic [255:0] set);
         store_put(index, set);
         expected_store[index] = set;
+        if (expected_is_live && index == expected_live_index)
+            expected_live = sanitize(set);
     endtask
 
     task automatic tracked_switch(input int index);
@@ -1020,21 +1028,22 @@ module tb_hyades_eq;
 
         $display("port store write to the live index");
         tracked_put(12'h3FF, case_sets[7]);
+        tracked_check("live registers after a store write to the live index");
         store_expect(12'h3FF, case_sets[7], "port write to the live index");
         tracked_switch(12'h2AA);
         tracked_check("set 0x2AA loaded");
-        store_expect(12'h3FF, expected_store[12'h3FF], "write-back over the port write");
+        store_expect(12'h3FF, expected_store[12'h3FF], "write-back of the port write");
 
         $display("switch meeting a port store write");
         for (int delta = -3; delta <= 3; delta++) begin
             value = case_sets[8 + (delta & 1)] ^ 256'(delta + 7);
             for (int w = 0; w < 8; w++)
                 reg_write_word(ADDR_STORE_DATA + 8'(w), value[32 * w +: 32]);
-            old_copy = expected_store[12'h0F0];
             expected_store[expected_live_index] = expected_live;
             timed_store_command(1'b1, 12'h0F0, delta, 12'h0F0);
+            // A write held back by the load executes after edge 4, on the new live index
             expected_store[12'h0F0] = value;
-            expected_live = sanitize(delta < 0 ? old_copy : value);
+            expected_live = sanitize(value);
             expected_live_index = 12'h0F0;
             tracked_check($sformatf("switch %0d edges from a port store write", delta));
             store_expect(12'h0F0, value, "port store write beside a switch");
@@ -1480,6 +1489,339 @@ module tb_hyades_eq;
         end
     endtask
 
+    // Output predicted by the bench
+
+    // eq_sample of a cycle from the driven samples and a set that has been
+    // live since four cycles before it, with OFFSET at 0 and no reset in the window
+    function automatic int predicted_output(input logic [255:0] set, input int cycle, input int phase);
+        int sample;
+        int sum;
+        int position;
+        sample = 4 * (cycle - 6) + phase;
+        sum = 0;
+        for (int r = 0; r < 2; r++)
+            for (int k = 0; k < TAPS; k++) begin
+                position = sample - k;
+                sum += (set_tap(set, r, k) >>> 4) * driven_sample[(position / 4) % HISTORY_CYCLES][r][position % 4];
+            end
+        sum = (sum + 8) >>> 4;
+        return sum > 511 ? 511 : sum < -512 ? -512 : sum;
+    endfunction
+
+    function automatic logic [255:0] with_steps(input logic [255:0] set, input int mu_tap, input int mu_target);
+        logic [255:0] stepped;
+        stepped = set;
+        stepped[125:120] = 6'(mu_tap);
+        stepped[253:248] = 6'(mu_target);
+        return stepped;
+    endfunction
+
+    // Check a live set against a reference that has adapted for at most a number of updates
+    task automatic near_check(input logic [255:0] value, input logic [255:0] reference, input int updates,
+                              input string what);
+        int tap_limit;
+        int target_limit;
+        int difference;
+        if (value[125:120] !== reference[125:120] || value[253:248] !== reference[253:248])
+            fail($sformatf("%s: steps %0d and %0d, expected %0d and %0d", what, value[125:120], value[253:248],
+                           reference[125:120], reference[253:248]));
+        tap_limit = updates * int'(reference[125:120]);
+        target_limit = updates * int'(reference[253:248]);
+        for (int r = 0; r < 2; r++)
+            for (int k = 0; k < TAPS; k++) begin
+                difference = set_tap(value, r, k) - set_tap(reference, r, k);
+                if (difference > tap_limit || difference < -tap_limit)
+                    fail($sformatf("%s: reader %0d tap %0d is %0d, %0d steps of %0d allowed from %0d", what, r, k,
+                                   set_tap(value, r, k), updates, reference[125:120], set_tap(reference, r, k)));
+            end
+        for (int j = 1; j <= 2; j++) begin
+            difference = int'($signed(value[128 * (j - 1) + 108 +: 12])) - int'($signed(reference[128 * (j - 1) + 108 +: 12]));
+            if (difference > target_limit || difference < -target_limit)
+                fail($sformatf("%s: g%0d moved %0d, more than %0d updates allow", what, j, difference, updates));
+        end
+    endtask
+
+    int ack_rises = 0;
+
+    always @(posedge reg_ack)
+        ack_rises++;
+
+    task automatic test_store_live();
+        localparam int INDEX_A = 12'h1C7;
+        localparam int INDEX_B = 12'h2E1;
+        logic [255:0] written;
+        logic [255:0] value;
+        int write_raise;
+        int updates;
+        int target;
+
+        start_up();
+        store_put(INDEX_A, case_sets[0]);
+        store_put(INDEX_B, case_sets[1]);
+        switch_set(INDEX_A);
+        source_mode = SOURCE_CHANNEL;
+        wait_core(40);
+
+        // Reserved bits are set in this set, so the write-back must clear them
+        $display("store write to the live index, adaptation off");
+        written = case_sets[2];
+        store_put(INDEX_A, written);
+        live_expect(sanitize(written), "live set after a store write to its index");
+        status_expect(1'b1, INDEX_A, "store write to the live index");
+        store_expect(INDEX_A, written, "store write to the live index");
+        switch_set(INDEX_B);
+        live_expect(sanitize(case_sets[1]), "set B loaded");
+        store_expect(INDEX_A, sanitize(written), "write-back of the written set");
+        switch_set(INDEX_A);
+        live_expect(sanitize(written), "written set loaded again");
+
+        $display("same-index switch after a store write to the live index, adaptation off");
+        written = sanitize(case_sets[3]);
+        store_put(INDEX_A, written);
+        wait_core(40);
+        switch_set(INDEX_A);
+        live_expect(written, "same-index switch after the write");
+        store_expect(INDEX_A, written, "write-back of a same-index switch");
+
+        // Count the updates from the hold-off's end at L+18 of the store
+        // write to the edge L of the CTRL write, both six edges after their raise
+        $display("store write to the live index, adaptation on");
+        reg_write_word(ADDR_CTRL, TAP_ADAPT | TARGET_ADAPT);
+        wait_core(100);
+        written = with_steps(sanitize(case_sets[4]), 2, 1);
+        store_put(INDEX_A, written);
+        write_raise = request_raise_core_cycle;
+        wait_core(60);
+        reg_write_word(ADDR_CTRL, 0);
+        updates = request_raise_core_cycle - write_raise - 17;
+        read_live(value);
+        $display("live set checked against the written set over %0d updates", updates);
+        near_check(value, written, updates, "adaptation from the written set");
+        check(value !== written, "adaptation did not go on from the written set");
+        switch_set(INDEX_B);
+        store_expect(INDEX_A, value, "write-back of the written set with its adaptation");
+        switch_set(INDEX_A);
+        live_expect(value, "adapted written set loaded again");
+
+        $display("same-index switch after a store write to the live index, adaptation on");
+        reg_write_word(ADDR_CTRL, TAP_ADAPT | TARGET_ADAPT | (1 << 2));
+        written = with_steps(sanitize(case_sets[5]), 3, 2);
+        store_put(INDEX_A, written);
+        write_raise = request_raise_core_cycle;
+        wait_core(50);
+        switch_set(INDEX_A);
+        reg_write_word(ADDR_CTRL, 1 << 2);
+        updates = request_raise_core_cycle - write_raise - 17;
+        read_live(value);
+        near_check(value, written, updates, "same-index switch after the write");
+        store_get(INDEX_A, value);
+        near_check(value, written, updates, "write-back of a same-index switch after the write");
+
+        // The switch is accepted from one edge before to one edge after the
+        // write's edge L. A switch accepted at L or later copies the written
+        // set at its edge 2, and a write held back by a load executes at
+        // edge 5 on the new live index.
+        $display("switch near the edge of a store write to the live index, adaptation on");
+        reg_write_word(ADDR_CTRL, TAP_ADAPT | TARGET_ADAPT | (2 << 2));
+        for (int delta = -1; delta <= 1; delta++)
+            for (int same = 0; same < 2; same++) begin
+                target = same ? INDEX_A : INDEX_B;
+                switch_set(INDEX_A);
+                written = with_steps(sanitize(case_sets[2 + (2 * delta + same + 2) % 8] ^ 256'(delta * 2 + same + 77)),
+                                     1 + same, 1);
+                for (int w = 0; w < 8; w++)
+                    reg_write_word(ADDR_STORE_DATA + 8'(w), written[32 * w +: 32]);
+                timed_store_command(1'b1, INDEX_A, delta, target);
+                $display("switch to 0x%03h %0d edges from the store write", target, delta);
+                status_expect(1'b1, target, "switch near a store write to the live index");
+                if (same) begin
+                    reg_expect(ADDR_MU_TAP, 32'(written[125:120]), "tap step of the written set");
+                    reg_expect(ADDR_MU_TARGET, 32'(written[253:248]), "target step of the written set");
+                end
+                store_expect(INDEX_A, written, $sformatf("store after a switch %0d edges from the write", delta));
+            end
+        reg_write_word(ADDR_CTRL, 0);
+    endtask
+
+    task automatic test_restart();
+        localparam int INDEX_A = 12'h0C5;
+        localparam int INDEX_B = 12'h35A;
+        logic [255:0] frozen;
+        int pauses [4] = '{100, 143, 260, 117};
+        int ctrl;
+        int raises_before;
+        int write_edge;
+        int changed;
+
+        start_up();
+
+        // A tap step of 16 moves every applied tap by one, so that an update shows on eq_sample
+        store_put(INDEX_A, with_steps(sanitize(case_sets[0]), 16, 4));
+        store_put(INDEX_B, with_steps(sanitize(case_sets[1]), 16, 4));
+        switch_set(INDEX_A);
+        channel_lag = '{0, 0};
+        source_mode = SOURCE_CHANNEL;
+
+        for (int round = 0; round < 4; round++) begin
+            ctrl = (round == 2 ? TAP_ADAPT : TAP_ADAPT | TARGET_ADAPT) | (round << 2);
+            $display("round %0d: adapt, pause %0d cycles, turn adaptation on again with CTRL %0d", round,
+                     pauses[round], ctrl);
+            reg_write_word(ADDR_CTRL, 32'(ctrl));
+            wait_core(300);
+            reg_write_word(ADDR_CTRL, 32'(ctrl & 12));
+            if (round != 3)
+                switch_set(round % 2 == 0 ? INDEX_B : INDEX_A);
+            wait_core(pauses[round]);
+            read_live(frozen);
+
+            // Let the previous acknowledge drain, so that the front end
+            // captures at its first edge and L is six edges after the raise.
+            // Outputs up to L+21 carry the taps of L+17 and earlier.
+            repeat (4) @(negedge clk_reg);
+            raises_before = raise_count;
+            fork
+                reg_write_word(ADDR_CTRL, 32'(ctrl));
+                begin
+                    wait (raise_count != raises_before);
+                    write_edge = request_raise_core_cycle + 6;
+                    @(negedge clk_core);
+                    while (core_cycle <= write_edge + 21) begin
+                        for (int p = 0; p < 4; p++)
+                            if (output_sample(eq_sample, p) != predicted_output(frozen, core_cycle, p))
+                                fail($sformatf("eq_sample phase %0d in cycle L+%0d is %0d, the paused taps give %0d",
+                                               p, core_cycle - write_edge, output_sample(eq_sample, p),
+                                               predicted_output(frozen, core_cycle, p)));
+                        @(negedge clk_core);
+                    end
+                    changed = 0;
+                    for (int p = 0; p < 4; p++)
+                        if (output_sample(eq_sample, p) != predicted_output(frozen, core_cycle, p))
+                            changed++;
+                    $display("taps held through L+17, first update at L+18 moved %0d phases in cycle L+22", changed);
+                    check(changed > 0, "no update at L+18 after adaptation was turned on");
+                end
+            join
+            wait_core(200);
+        end
+        reg_write_word(ADDR_CTRL, 0);
+    endtask
+
+    task automatic test_store_reset();
+        localparam int INDEX = 12'h26B;
+        logic [255:0] stored_set;
+        logic [255:0] data;
+        logic [255:0] expected;
+        logic [255:0] value;
+        logic [31:0] command;
+        logic executed;
+        int raises_before;
+        int rises_before;
+
+        start_up();
+
+        // The first reset edge is three edges after the pin falls, and the
+        // access executes at L, six edges after its raise
+        for (int write = 1; write >= 0; write--)
+            for (int delta = -3; delta <= 3; delta++) begin
+                stored_set = case_sets[6 + (delta & 3)] ^ 256'(delta + 11);
+                data = case_sets[2 + (delta & 3)] ^ 256'(delta + 23);
+                store_put(INDEX, stored_set);
+                for (int w = 0; w < 8; w++)
+                    reg_write_word(ADDR_STORE_DATA + 8'(w), data[32 * w +: 32]);
+                command = (write ? 32'h0001_0000 : 32'd0) | 32'(INDEX);
+                repeat (4) @(negedge clk_reg);
+                raises_before = raise_count;
+                rises_before = ack_rises;
+                fork
+                    reg_write_word(ADDR_STORE_CMD, command);
+                    begin
+                        wait (raise_count != raises_before);
+                        while (core_cycle < request_raise_core_cycle + 3 + delta)
+                            @(negedge clk_core);
+                        rst_core_n = 1'b0;
+                        repeat (4) @(negedge clk_core);
+                        rst_core_n = 1'b1;
+                    end
+                join
+                check(ack_rises - rises_before == 1, $sformatf("reg_ack rose %0d times", ack_rises - rises_before));
+                wait_core(8);
+
+                // Executed at L before a reset from L+1 on, else executed once after it
+                executed = delta >= 1;
+                $display("store %s, first reset edge at L%s%0d: %s", write ? "write" : "read", delta < 0 ? "" : "+",
+                         delta, executed ? "executed before the reset" : "executed after the reset");
+                reg_expect(ADDR_STORE_CMD, executed ? 32'd0 : command, "STORE_CMD after the reset");
+                if (write) begin
+                    expected = executed ? data : '0;
+                    store_expect(INDEX, expected, "store write across a core reset");
+                end else begin
+                    expected = executed ? '0 : stored_set;
+                    for (int w = 0; w < 8; w++) begin
+                        logic [31:0] word;
+                        reg_read_word(ADDR_STORE_DATA + 8'(w), word);
+                        value[32 * w +: 32] = word;
+                    end
+                    if (value !== expected)
+                        fail($sformatf("store read across a core reset: STORE_DATA %h, expected %h", value, expected));
+                end
+            end
+    endtask
+
+    task automatic test_reset_switch();
+        localparam int INDEX = 12'h19E;
+        logic [255:0] set;
+        int rise_cycle;
+
+        start_up();
+        set = sanitize(case_sets[0]);
+        store_put(INDEX, set);
+        constant_sample = '{'{9, -5, 14, 3}, '{-7, 11, 2, 6}};
+        source_mode = SOURCE_CONSTANT;
+
+        // Raise the pin at a negative edge, so that the next edge k+1 is the first to sample it
+        for (int pulse = 3; pulse >= 2; pulse--) begin
+            $display("core reset with a switch pulse in cycle k+%0d", pulse);
+            core_reset(6);
+            rise_cycle = core_cycle;
+            {hz_head, hz_zone} = 10'(INDEX);
+            for (int cycle = 1; cycle <= 12; cycle++) begin
+                @(negedge clk_core);
+                check(core_cycle == rise_cycle + cycle, "bench lost the cycle count");
+                hz_switch = cycle == pulse;
+                if (cycle <= 2)
+                    check(hz_ready === 1'b0, $sformatf("hz_ready high in cycle k+%0d", cycle));
+                else if (cycle == 3)
+                    check(hz_ready === 1'b1, "hz_ready did not rise at edge k+3");
+                else if (pulse == 3)
+                    check(hz_ready === (cycle >= 6), $sformatf("hz_ready %b in cycle k+%0d of a switch accepted at k+4",
+                                                               hz_ready, cycle));
+                else
+                    check(hz_ready === 1'b1, $sformatf("hz_ready fell in cycle k+%0d after an ignored switch", cycle));
+
+                // The set live at k+7 reaches eq_sample in cycle k+11
+                for (int p = 0; p < 4; p++)
+                    if (pulse == 3 && cycle >= 11)
+                        check(output_sample(eq_sample, p) == predicted_output(set, core_cycle, p),
+                              $sformatf("eq_sample phase %0d in cycle k+%0d is %0d, the loaded set gives %0d", p,
+                                        cycle, output_sample(eq_sample, p), predicted_output(set, core_cycle, p)));
+                    else
+                        check(output_sample(eq_sample, p) == 0,
+                              $sformatf("eq_sample phase %0d in cycle k+%0d is %0d with no set live", p, cycle,
+                                        output_sample(eq_sample, p)));
+                if (pulse == 3 && cycle == 11) begin
+                    $display("loaded set on eq_sample in cycle k+11: %0d %0d %0d %0d", output_sample(eq_sample, 0),
+                             output_sample(eq_sample, 1), output_sample(eq_sample, 2), output_sample(eq_sample, 3));
+                    check(eq_sample !== '0, "the loaded set gives no output");
+                end
+            end
+            hz_switch = 1'b0;
+            if (pulse == 3)
+                status_expect(1'b1, INDEX, "switch in cycle k+3");
+            else
+                status_expect(1'b0, 0, "switch in cycle k+2");
+        end
+    endtask
+
     // Run
 
     initial begin
@@ -1501,6 +1843,10 @@ module tb_hyades_eq;
             "resets": test_resets();
             "limits": test_limits();
             "random": test_random();
+            "store_live": test_store_live();
+            "restart": test_restart();
+            "store_reset": test_store_reset();
+            "reset_switch": test_reset_switch();
             default: fail($sformatf("unknown test %s", test_name));
         endcase
 
