@@ -10,6 +10,12 @@ argument (tb/tb_hyades_eq.sv). Sign-off's ``faults`` check plants each
 listed fault (tests/faults/) in a copy of the project and requires the named
 bench run to fail. Runs of the layout are recorded in runs/.
 
+R11 to R14 come from a second reading of the plan against the requirements,
+after the first full sign-off. Each case was run as a directed bench test on
+the design as it then stood. R11 and R13 failed there and were fixed in the
+RTL. R12 and R14 held for the plan but not for the design, whose specification
+already had the rule, and their tests were added.
+
 .. list-table::
    :header-rows: 1
    :widths: 5 30 8 35 22
@@ -114,3 +120,55 @@ bench run to fail. Runs of the layout are recorded in runs/.
      - The limit applies at SS, and the sign-off limits set the power corner
        to SS.
      - sign-off ``ir`` at SS
+   * - R11
+     - A port store write of new values to the live set's index was
+       acknowledged, but the next switch wrote the unchanged live registers
+       back over it, and a switch to the same index staged the old live values
+       from the write-back register. No adaptation had run, yet the written
+       set was lost without an error.
+     - serious
+     - A store write to the live index while a set is live also loads the set
+       buffer into the live registers at the same edge, and is a hold-off
+       event. Write-back and the same-index bypass then carry the written set.
+     - bench ``store_live`` (write to the live set with adaptation off and on,
+       switches away, back and to the same index, and a switch accepted one
+       edge before, at and after the write); sign-off fault
+       ``store_live_not_taken``, which fails ``store`` and ``store_live``
+   * - R12
+     - In the plan, turning adaptation on was no hold-off event. The error
+       stage, clocked only while adaptation is on, kept the old set's error
+       through a pause in which the drive switched sets, and the first updates
+       after adaptation came back on would apply it to the new set.
+     - moderate
+     - Every write of ``CTRL`` is an event, the one that turns adaptation on
+       included, and the error stage takes a new error at the edge after
+       adaptation comes on, 17 edges before the first update.
+     - bench ``restart`` (pause, switch and restart in four rounds, with the
+       output checked unchanged to ``L+21``); sign-off fault
+       ``ctrl_not_event``, which fails ``restart`` and nine other runs
+   * - R13
+     - An access engine that starts on the request's edge loses a request
+       that rises during a core reset, and one whose acknowledge is reset
+       repeats an executed write. The design started on the level, but a
+       ``STORE_CMD`` write acknowledged one edge after its macro write, so a
+       core reset whose first edge fell there made the engine take the write
+       again after the reset, with the cleared set buffer.
+     - serious
+     - The engine starts on the level (core out of reset, engine idle,
+       synchronized request high, acknowledge low), acknowledges every access
+       at the edge that executes it, and keeps the acknowledge and read data
+       through a core reset.
+     - bench ``store_reset`` (store write and read with the first reset edge
+       swept from ``L-3`` to ``L+3``), ``resets``; sign-off fault
+       ``store_ack_late``, which fails ``store_reset``
+   * - R14
+     - ``rst_core_n`` reaches the core through a two-flop synchronizer, so a
+       switch sent in the first cycles after the pin rises is ignored, and the
+       plan gave no count from the pin after which a switch is always taken.
+     - minor
+     - ``hz_ready`` rises at the first edge after the reset with no set
+       loaded, and the specification gives the count from the pin: a switch
+       in the third cycle after the pin's rise is accepted when the first
+       edge samples it, and always from the fourth.
+     - bench ``reset_switch`` (a switch in the third cycle after the pin rises
+       is accepted, one in the second is ignored)

@@ -13,36 +13,71 @@ specification at the ports on its own, without the model.
 Runs
 ----
 
-Each run is selected with ``+test=NAME`` and has its own watchdog. All eight
-take about a second of simulation together in Verilator, the way sign-off
-runs them, and about 10 s in the team simulator.
+Each run is selected with ``+test=NAME`` and has its own watchdog. All twelve
+take a few seconds of simulation together in Verilator, the way sign-off runs
+them, and about 18 s in the team simulator.
 
-==================  ==============================================================
-Run                 What it checks at the ports
-==================  ==============================================================
-workload            sustained two-reader partial-response channel data with tap and
-                    target adaptation on, every cycle, no stall; prints
-                    ``samples_per_cycle`` and gives the activity for power
-converge            adaptation from a detuned set: the error sum falls below a third,
-                    every tap settles within the dither of sign-sign LMS, and the
-                    combined response of both readers lies within 4 output units of
-                    the target at every delay
-latency             ``eq_latency_cycles`` at offsets -32, 0, +17 and +32, the
-                    coefficient-to-output delay of a port write,
-                    ``adapt_latency_cycles`` from the turn of a tap ramp, and
-                    ``load_latency_cycles`` from ``hz_switch`` to ``hz_ready``
-store               sets written and read through the port, switches with write-back,
-                    a switch to index 0 first after reset, a switch to the live
-                    index, back-to-back switches, and a switch meeting a port access
-resets              each reset alone in mid-traffic and in mid-handshake, read and
-                    write, an access in the first cycle after each reset, and a first
-                    switch after reset that writes nothing back
-limits              coefficient, target and output saturation, both ends of the
-                    offset, an offset change and a phase change while samples flow,
-                    full-range samples on every tap, and port fields that change
-                    after their capture edge
-random (seeds 1, 2) random register accesses, switches and sample streams
-==================  ==============================================================
+====================  ==============================================================
+Run                   What it checks at the ports
+====================  ==============================================================
+workload              sustained two-reader partial-response channel data with tap and
+                      target adaptation on, every cycle, no stall; prints
+                      ``samples_per_cycle`` and gives the activity for power
+converge              adaptation from a detuned set: the error sum falls below a third,
+                      every tap settles within the dither of sign-sign LMS, and the
+                      combined response of both readers lies within 4 output units of
+                      the target at every delay
+latency               ``eq_latency_cycles`` at offsets -32, 0, +17 and +32, the
+                      coefficient-to-output delay of a port write,
+                      ``adapt_latency_cycles`` from the turn of a tap ramp, and
+                      ``load_latency_cycles`` from ``hz_switch`` to ``hz_ready``
+store                 sets written and read through the port, switches with write-back,
+                      a switch to index 0 first after reset, a switch to the live
+                      index, back-to-back switches, and a switch meeting a port access
+resets                each reset alone in mid-traffic and in mid-handshake, read and
+                      write, an access in the first cycle after each reset, and a first
+                      switch after reset that writes nothing back
+limits                coefficient, target and output saturation, both ends of the
+                      offset, an offset change and a phase change while samples flow,
+                      full-range samples on every tap, and port fields that change
+                      after their capture edge
+random (seeds 1, 2)   random register accesses, switches and sample streams
+store_live            store writes to the live set's index with adaptation off and on:
+                      the live registers take the written set at once, and write-back,
+                      a switch back and a same-index switch carry it; a switch
+                      accepted one edge before, at and after the write
+restart               adaptation paused, a switch, and adaptation turned on again in
+                      four rounds with different phases and pauses; the output is
+                      predicted from the paused taps and must not change before
+                      ``L+22``
+store_reset           a store write and a store read with the first core-reset edge
+                      swept from ``L-3`` to ``L+3``: one acknowledge each, and the store
+                      and ``STORE_DATA`` as the interface's reset table gives
+reset_switch          ``hz_ready`` and ``hz_switch`` counted from the rise of
+                      ``rst_core_n``: a switch in cycle ``k+3`` is accepted, one in
+                      ``k+2`` ignored
+====================  ==============================================================
+
+Sign-off's ``faults`` check plants six faults of the plan (tests/faults/) in
+copies of the project and requires the bench to fail on each. Each was also
+run in the simulator (``make sim`` on a patched copy), where these runs
+failed:
+
+==========================  ==================================================
+Fault                       Runs that fail
+==========================  ==================================================
+``update_sign``             every run but store_reset and reset_switch
+``bypass_without_live``     store, random 1 and 2
+``ack_cleared_by_reset``    resets, random 1 and 2, store_reset
+``store_live_not_taken``    store, random 1 and 2, store_live
+``ctrl_not_event``          every run but store_reset and reset_switch
+``store_ack_late``          store, store_live, store_reset
+==========================  ==================================================
+
+The runs store_live and store_reset also failed on the RTL of commit cca0a46,
+before the fixes of R11 and R13 (*Hyades-EQ design review*). restart and
+reset_switch passed there, because that design already had the rules that
+they test.
 
 Figures
 -------
