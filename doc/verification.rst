@@ -82,7 +82,9 @@ they test.
 Figures
 -------
 
-From sign-off's bench check on the RTL at commit a908717:
+From sign-off's bench check on the RTL at commit 2d7c9b8 (run with
+``--only lock,design,bench,coverage,mutants,faults``), the same as at
+commit a908717:
 
 ==========================  ========  ============
 Figure                      Limit     Measured
@@ -96,34 +98,34 @@ Figure                      Limit     Measured
 Coverage and mutants
 --------------------
 
-Sign-off's coverage and mutant checks at commit a908717 (run with
-``--only lock,design,bench,mutants,coverage``):
+Sign-off's coverage and mutant checks at commit 2d7c9b8, in the same run:
 
 =================================  ==========  ==========
 Item                               Bar         Result
 =================================  ==========  ==========
 RTL lines                          90%         99.6%
 RTL branches                       90%         99.5%
-mutants over all modules           26 of 30    26 of 30
+mutants over all modules           26 of 30    27 of 30
 mutants in control logic           14 of 20    20 of 20
 =================================  ==========  ==========
 
-Four mutants of the default draw survive. Each takes away a reset, or opens a
-clock gate, on a register whose value no output can show:
+Three mutants of the default draw survive. Each takes away a reset, or opens
+a clock gate, on a register whose value no output can show:
 
 * ``eq_adapt``: the block error magnitude loses its reset. It is added to
   ``ERR_SUM`` only after adaptation has been on for a cycle, when it holds a
   fresh value.
 * ``eq_adapt``: the error stage's clock gate is always open. This costs power
-  only.
+  only, since the hold-off that follows turning adaptation on outlasts the
+  stage (R12 in *Hyades-EQ design review*).
 * ``eq_viterbi``: one bit of the reset value of the output sample delay line is
   inverted. The line is flushed within eight cycles of the reset, long before
   a register port access can turn adaptation on.
-* ``eq_store``: the staged ``mu_c`` loses its reset. The staging register is
-  always written at edge 3 of a load before the live registers take it.
 
 No port-level test can see these, so they are listed here and not answered
-with a test. The design is not changed for them.
+with a test. The design is not changed for them. At commit a908717 a fourth
+survivor of that draw, the staged ``mu_c`` without its reset, was listed; the
+RTL change of R11 changed the draw, and that mutant was not drawn again.
 
 Known gaps
 ----------
@@ -132,7 +134,7 @@ Known gaps
   cycles at the largest block error, far beyond the bench's time budget.
 * The stop of updates from edge ``C+4`` to *L* of a register write cannot be
   seen at the ports. Every such edge falls in a set load, whose own rule
-  already stops updates.
+  already stops updates. This holds for a store write to the live index too.
 * A mutant of another draw (``--seed 2``) that inverts the clock of the
   store's save-register gate survives, because it only moves a capture of the
   same values half a cycle earlier, which a zero-delay simulation cannot see.
