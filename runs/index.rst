@@ -80,6 +80,16 @@ area without taps, and the macros' 11,236 um2 come on top.
      - 0
      - 33,617
      - 5,016
+   * - :doc:`r07-store-fixes`
+     - 5adddf0
+     - GDS, whole sign-off PASS after the R11 and R13 fixes
+     - 0 (worst +21.6)
+     - 0
+     - +9.6
+     - 0
+     - 0
+     - 33,721
+     - 5,004
 
 runs/signoff.csv holds the main figures of the last whole sign-off. It is
 written by ``signoff run signoff/hyades_eq.toml --record`` (``make signoff
@@ -93,3 +103,8 @@ floorplan at 52.4% utilization, which gives a core of 244.08 by 122.04 um and
 a die of 248.40 by 126.36 um (31,388 um2). An RTL change after the freeze
 needs a reason from a report, a review or a failing test, and is recorded
 here.
+
+Commit 97908ca changes ``eq_csr`` and ``eq_store`` after the freeze, for R11
+and R13 of *Hyades-EQ design review*. The reason is the failing bench runs
+``store_live`` and ``store_reset`` on the frozen RTL. The outline stays as it
+was, and the design now starts the floorplan at 52.1% utilization (r07).

@@ -12,37 +12,38 @@ block is one flat level, `hyades_eq`, on ASAP7.
 
 ![Hyades-EQ after routing, 248 by 126 um: the store macros in two rows along the north and south edges, the FIR array and detector in the band between them, the power grid over all](doc/images/layout.png)
 
-The picture shows the routed metal from M3 to M9 of run r05, drawn from the
+The picture shows the routed metal from M3 to M9 of run r07, drawn from the
 GDS by `make final-report` (flow/layout_image.py). doc/images/placement.png
 shows the placed cells of run r02.
 
 **Status: signed off.** The whole sign-off gives SIGNOFF PASS in both modes
-(`func` and `shift`) in run r05 and again at the release commit in run r06,
-and the project's own checks pass. The RTL is frozen at commit f97e165.
+(`func` and `shift`) in run r07, from an empty build folder, and the project's
+own checks pass. The RTL was frozen at commit f97e165 and changed after that
+only by commit 97908ca, which fixes two faults that bench runs showed (R11 and
+R13 in doc/design_review.rst).
 
 ## Targets and results
 
 | Target (specification) | Limit | Measured | Run |
 |---|---|---|---|
-| Throughput | 4 samples a cycle, no stall | 4.00 | r05, bench `workload` |
-| Later reader to output | at most 8 cycles, constant | 6 at offsets -32, 0, +17, +32 | r05, bench |
-| Output to adapted tap | at most 10 cycles | 9 | r05, bench `latency` |
-| Set load, request to staging | at most 4 cycles | 3 | r05, bench `latency` |
-| Core clock 941 ps at SS with OCV, 28 ps uncertainty | setup slack >= 0 | +70.3 ps | r05 |
-| Hold at FF, 8 ps uncertainty | hold slack >= 0 | +9.5 ps | r05 |
-| Scan shift at 100 MHz | setup and hold >= 0 | +5,572 ps, +9.5 ps | r05 |
-| Port budgets (375, 425, 450 ps, 2.0 ns) | met from the mean arrival | met, port registers within 12.1 ps of it | r05 |
-| SLVT share | at most 28% | 11.6% | r05, own check |
-| Static IR drop at SS | at most 3% a rail | 0.55% (3.5 mV) | r05 |
-| Starting utilization | 52% | 52.4% | r05, own check |
-| DRC, LVS | clean | 0 violations, clean | r05 |
-| Withdrawn 256x128 shape | in no view or netlist | none | r05, own check |
+| Throughput | 4 samples a cycle, no stall | 4.00 | r07, bench `workload` |
+| Later reader to output | at most 8 cycles, constant | 6 at offsets -32, 0, +17, +32 | r07, bench |
+| Output to adapted tap | at most 10 cycles | 9 | r07, bench `latency` |
+| Set load, request to staging | at most 4 cycles | 3 | r07, bench `latency` |
+| Core clock 941 ps at SS with OCV, 28 ps uncertainty | setup slack >= 0 | +21.6 ps | r07 |
+| Hold at FF, 8 ps uncertainty | hold slack >= 0 | +9.6 ps | r07 |
+| Scan shift at 100 MHz | setup and hold >= 0 | +5,536 ps, +9.6 ps | r07 |
+| Port budgets (375, 425, 450 ps, 2.0 ns) | met from the mean arrival | met, port registers within 12.2 ps of it | r07 |
+| SLVT share | at most 28% | 10.4% | r07, own check |
+| Static IR drop at SS | at most 3% a rail | 0.55% (3.5 mV) | r07 |
+| Starting utilization | 52% | 52.1% | r07, own check |
+| DRC, LVS | clean | 0 violations, clean | r07 |
+| Withdrawn 256x128 shape | in no view or netlist | none | r07, own check |
 
-All figures come from run r05 at commit ecb08a3, run with the sign-off
-configuration of commit 6022973, and run r06 at commit 359a75c gave the same
-figures. runs/index.rst lists every run, and runs/r05-signoff.rst and
-runs/r06-signoff-final.rst give the sign-off report's verdict lines. The main figures are
-recorded in runs/signoff.csv.
+All figures come from run r07 at commit 5adddf0. runs/index.rst lists every
+run, and runs/r07-store-fixes.rst gives the sign-off report's verdict lines and
+compares the figures with r06, the last run on the frozen RTL, whose setup
+slack was +70.3 ps. The main figures are recorded in runs/signoff.csv.
 
 ## Using the repository
 
