@@ -7,7 +7,7 @@ changes, and the budgets. The table keeps each fault that was shown with a
 failing case, its severity, the fix that the specification now carries, and
 the test or run that covers it. Bench runs are named by their ``+test=``
 argument (tb/tb_hyades_eq.sv). Sign-off's ``faults`` check plants each
-listed fault (tests/faults/) in a copy of the project and requires the named
+listed fault (tests/cases/faults/) in a copy of the project and requires the named
 bench run to fail. Runs of the layout are recorded in runs/.
 
 R11 to R14 come from a second reading of the plan against the requirements,

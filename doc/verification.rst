@@ -58,7 +58,7 @@ reset_switch          ``hz_ready`` and ``hz_switch`` counted from the rise of
                       ``k+2`` ignored
 ====================  ==============================================================
 
-Sign-off's ``faults`` check plants six faults of the plan (tests/faults/) in
+Sign-off's ``faults`` check plants six faults of the plan (tests/cases/faults/) in
 copies of the project and requires the bench to fail on each. Each was also
 run in the simulator (``make sim`` on a patched copy), where these runs
 failed:

@@ -74,26 +74,26 @@ reason = "wraps the kit's integrated clock gate cell, which is simulated by its 
 
 # faults of the plan that the review found, each planted in a copy
 [[fault]]
-patch = "tests/faults/update_sign.patch"
+patch = "tests/cases/faults/update_sign.patch"
 fails = "bench"
 
 [[fault]]
-patch = "tests/faults/bypass_without_live.patch"
+patch = "tests/cases/faults/bypass_without_live.patch"
 fails = "bench"
 
 [[fault]]
-patch = "tests/faults/ack_cleared_by_reset.patch"
+patch = "tests/cases/faults/ack_cleared_by_reset.patch"
 fails = "bench"
 
 # faults of the plan that the second reading found
 [[fault]]
-patch = "tests/faults/store_live_not_taken.patch"
+patch = "tests/cases/faults/store_live_not_taken.patch"
 fails = "bench"
 
 [[fault]]
-patch = "tests/faults/ctrl_not_event.patch"
+patch = "tests/cases/faults/ctrl_not_event.patch"
 fails = "bench"
 
 [[fault]]
-patch = "tests/faults/store_ack_late.patch"
+patch = "tests/cases/faults/store_ack_late.patch"
 fails = "bench"
