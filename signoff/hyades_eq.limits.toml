@@ -3,8 +3,9 @@
 kind = "block"
 kit = "asap7"
 
-# planned size is about 50,000 cells; the ceiling is twice that
-cells = 100000
+# planned size is about 30,000 cells at TAPS 9, the count of the first
+# synthesis; the ceiling is twice that
+cells = 60000
 
 [limits]
 ir_drop_pct = 3
@@ -101,3 +102,9 @@ max = 10
 [[goal]]
 figure = "bench_max_load_latency_cycles"
 max = 4
+
+# outline fixed at RTL freeze: 2:1, 52% starting utilization (Requirement 5),
+# a die of 248.40 by 126.36 um
+[[goal]]
+figure = "die_area_um2"
+max = 31400
