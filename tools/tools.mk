@@ -56,13 +56,14 @@ $(SYNTH_NETLIST): $(PLATFORM_STAMP) $(RTL_FILES) $(SYNTH_SDC) tools/synth.tcl to
 # Equivalence check of the last netlist against the RTL
 # eqcheck refuses a path through a link and inputs in its own folder, so it
 # runs in the real folder with its inputs one level below. An x of the RTL
-# may take any value (golden_x dont_care) only where the reference's
-# findings show one.
+# must match any value (golden_x free): the reference's x findings are the
+# parallel multiplexers' defaults of registers without a final else, which the
+# hold multiplexer after them never selects.
 EQUIV_NETLIST ?= $(SYNTH_NETLIST)
 EQCHECK_DIR = $(realpath build)/eqcheck
 EQCHECK_LIBS = $(realpath $(SYNTH_LIBS))
 EQCHECK_REMOVED_PORTS ?= scan_out
-EQCHECK_GOLDEN_X ?= auto
+EQCHECK_GOLDEN_X ?= free
 EQCHECK_THREADS ?= 4
 EQCHECK_BUDGET_S ?= 3600
 comma := ,
@@ -82,11 +83,7 @@ equivalence: $(EQUIV_NETLIST) $(PLATFORM_STAMP)
 	    || { tail -20 $(EQCHECK_DIR)/reference.log; echo "eqcheck: FAIL, no reference"; exit 1; }
 	@grep -E '^(x|z|undriven|full_case|parallel_case) ' $(EQCHECK_DIR)/in/reference.findings \
 	    | sed 's/^/eqcheck: RTL finding: /' || true
-	@golden_x=$(EQCHECK_GOLDEN_X); \
-	    if [ $$golden_x = auto ]; then golden_x=free; \
-	        if grep -qE '^(x|undriven|full_case|parallel_case) ' $(EQCHECK_DIR)/in/reference.findings; then \
-	            golden_x=dont_care; fi; fi; \
-	    echo "eqcheck: golden_x $$golden_x"; echo $$golden_x > $(EQCHECK_DIR)/golden_x
+	@echo "eqcheck: golden_x $(EQCHECK_GOLDEN_X)"
 	@echo "eqcheck: copying $(EQUIV_NETLIST) without $(EQCHECK_REMOVED_PORTS)"
 	@PORTS="$(EQCHECK_REMOVED_PORTS)" perl -0pe 'for my $$p (split " ", $$ENV{PORTS}) { \
 	    s/(module\s+\S+\s*\([^;]*?)\s*,\s*\Q$$p\E\b/$$1/; \
@@ -99,7 +96,7 @@ equivalence: $(EQUIV_NETLIST) $(PLATFORM_STAMP)
 	@cp -r $(SYNTH_DIR)/stages $(EQCHECK_DIR)/in/stages
 	@sed -e "s|@TOP@|$(DESIGN_TOP)|g" \
 	    -e "s|@LIBERTY@|'$(subst $(space),'$(comma) ',$(strip $(EQCHECK_LIBS)))'|" \
-	    -e "s|@GOLDEN_X@|$$(cat $(EQCHECK_DIR)/golden_x)|" -e "s|@THREADS@|$(EQCHECK_THREADS)|" \
+	    -e "s|@GOLDEN_X@|$(EQCHECK_GOLDEN_X)|" -e "s|@THREADS@|$(EQCHECK_THREADS)|" \
 	    -e "s|@BUDGET@|$(EQCHECK_BUDGET_S)|" tools/eqcheck.yaml.in > $(EQCHECK_DIR)/job.yaml
 	@echo "eqcheck: proving $(EQUIV_NETLIST) against the RTL, log in $(EQCHECK_DIR)/run.log"
 	@cd $(EQCHECK_DIR) && $(EQUIV) --config job.yaml > run.log 2>&1; status=$$?; \
