@@ -478,6 +478,29 @@ the starting utilization of 52%, in a rectangle of aspect 2:1 with its long
 side west to east. The figures of the first synthesis and the outline that
 they give are in the size section of the run records (runs/).
 
+Hold margin
+~~~~~~~~~~~
+
+Sign-off checks hold at FF with 8 ps of hold uncertainty in the constraints,
+which already covers clock jitter and the spread of the tree between corners.
+The post-route ECO repairs hold to a further 5 ps, which covers what the ECO
+cannot see:
+
+* Sign-off extracts the wires itself. On the layout of run r07 its worst hold
+  slack at FF was 0.2 ps below the flow's own extraction (+9.6 against
+  +9.8 ps).
+* In the chip the clock reaches the block through the chip's tree, whose slew
+  differs from the constraints' driver. Inside the block, launch and capture
+  share the path from the clock pin to the first branch, so this cancels: on
+  the r07 layout, clock pin transitions from 5 to 80 ps left the worst hold
+  slack at FF unchanged. The port paths have their own budgets.
+* The store macro has a typical view only. The constraints derate its delay
+  by 10% early and late, so this is not part of the margin.
+
+The 5 ps is the measured 0.2 ps rounded up, because the extraction difference
+was measured on one layout. Earlier stages repair hold to 10 ps, since they
+time estimated wires.
+
 Power and IR drop
 ~~~~~~~~~~~~~~~~~
 

@@ -23,6 +23,10 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 # Floorplan
 export CORE_UTILIZATION = 52
 export CORE_ASPECT_RATIO = 0.5
+# The outline stays at the one that 52% gave at RTL freeze (452 rows of 0.27 um, 4,520 sites of 0.054 um,
+# a die of 248.40 by 126.36 um), so that a small netlist change moves no macro, pin or strap.
+export CORE_ROWS = 452
+export CORE_SITES = 4520
 # The margin is a multiple of the 0.27 um rows and the 0.048 um M4 tracks, so that a macro on the
 # row grid has its pins on tracks.
 export CORE_MARGIN = 2.16
@@ -74,6 +78,12 @@ export HOLD_SLACK_MARGIN = 10
 # Routing
 # Detailed routing starts only from a global route whose worst setup slack is above this, in ps.
 export ROUTE_START_SLACK = -20
+
+# Post-route ECO
+# Setup is repaired to zero, since the flow's extraction read the last layout 7.5 ps worse than sign-off.
+# The hold margin is derived in the specification's sizes and margins section.
+export ECO_SETUP_MARGIN = 0
+export ECO_HOLD_MARGIN = 5
 
 # Run control
 export NUM_CORES ?= 4

@@ -59,6 +59,15 @@ for {set candidate [expr {$nominal_rows - 4}]} {$candidate <= $nominal_rows + 4}
 }
 set core_height [expr {$rows * $row_height}]
 set sites [expr {int(round($core_height / $aspect / $site_width))}]
+set derived "rows $rows, sites $sites"
+
+# Keep the outline of the RTL freeze
+# The derivation above is still reported, so that a netlist that has drifted from the outline shows.
+if {[info exists ::env(CORE_ROWS)] && [info exists ::env(CORE_SITES)]} {
+  set rows $::env(CORE_ROWS)
+  set sites $::env(CORE_SITES)
+  set core_height [expr {$rows * $row_height}]
+}
 set core_width [expr {$sites * $site_width}]
 set start_utilization [expr {($cell_area + $macro_area) / ($core_width * $core_height)}]
 
@@ -83,6 +92,7 @@ set lines [list \
   [format "target core height             %10.3f um" $target_height] \
   [format "rows                 %8d  %10.3f um (gap above north macros %.3f um)" $rows $core_height $best_gap] \
   [format "sites                %8d  %10.3f um" $sites $core_width] \
+  "derived from the netlist: $derived" \
   [format "core area                      %10.1f um2" [expr {$core_width * $core_height}]] \
   [format "aspect width/height            %10.3f" [expr {$core_width / $core_height}]] \
   [format "start utilization              %10.3f" $start_utilization] \

@@ -22,7 +22,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(FLO
   PLATFORM_DIR=$(abspath $(PLATFORM_DIR)) \
   SYNTH_NETLIST_FILES=$(abspath $(FLOW_NETLIST)) SDC_FILE=$(abspath $(FLOW_SDC))
 
-.PHONY: handoff unit-paths floorplan place place-report check-floorplan check-floorplan-selftest flow-tool FORCE
+.PHONY: handoff detector-report unit-paths floorplan place place-report check-floorplan check-floorplan-selftest flow-tool FORCE
 
 flow-tool:
 	@test -n "$(PNR_EXE)" || { echo "flow: PNR_EXE is not set; include tools/tools.mk"; exit 1; }
@@ -103,21 +103,31 @@ unit-paths: place
 	  FLOW_REPORT=$(abspath $(FLOW_REPORTS)/unit_paths.rpt)
 	@grep -E "^Startpoint|^Endpoint|slack" $(FLOW_REPORTS)/unit_paths.rpt
 
+# Detector placement, clock arrivals and worst paths of one stage's database
+DETECTOR_STAGE ?= 6_final
+
+detector-report:
+	mkdir -p $(FLOW_REPORTS)
+	$(ORFS) run RUN_SCRIPT=$(abspath flow/detector_report.tcl) RUN_LOG_NAME_STEM=detector_$(DETECTOR_STAGE) \
+	  STAGE=$(DETECTOR_STAGE) FLOW_REPORT=$(abspath $(FLOW_REPORTS)/detector_$(DETECTOR_STAGE).rpt)
+
 # Layout flow from the clock tree to GDS
 
 CTS_INPUTS = $(FLOW_RESULTS)/3_place.odb $(FLOW_RESULTS)/3_place.sdc $(FLOW_SDC) flow/config.mk \
   flow/cts_prepare.tcl flow/cts_finish.tcl
 GRT_INPUTS = $(FLOW_RESULTS)/4_cts.odb $(FLOW_RESULTS)/4_cts.sdc flow/config.mk
 ROUTE_INPUTS = $(FLOW_RESULTS)/5_1_grt.odb $(FLOW_RESULTS)/5_1_grt.sdc flow/config.mk
+ECO_INPUTS = $(FLOW_RESULTS)/5_3_fillcell.odb $(FLOW_RESULTS)/5_1_grt.sdc flow/config.mk flow/eco.tcl
 FINAL_INPUTS = $(FLOW_RESULTS)/5_route.odb $(FLOW_RESULTS)/5_route.sdc flow/config.mk flow/layer_rc.tcl
 
 flow_setting = $$($(ORFS) -s print-$(1) | sed 's/^$(1): //')
 
-.PHONY: cts grt route final final-report check-clock check-clock-selftest check-slvt check-slvt-selftest
+.PHONY: cts grt route eco final final-report check-clock check-clock-selftest check-slvt check-slvt-selftest
 
 $(FLOW_STAMPS)/cts.sum: $(FLOW_RESULTS)/3_place.def
 $(FLOW_STAMPS)/grt.sum: $(FLOW_RESULTS)/4_cts.def
 $(FLOW_STAMPS)/route.sum: $(FLOW_RESULTS)/5_1_grt.odb
+$(FLOW_STAMPS)/eco.sum: $(FLOW_RESULTS)/5_3_fillcell.odb
 $(FLOW_STAMPS)/final.sum: $(FLOW_RESULTS)/5_route.odb
 
 # Clock tree, with timing repair against the built tree
@@ -136,16 +146,30 @@ $(FLOW_RESULTS)/5_1_grt.odb: $(FLOW_STAMPS)/grt.sum
 
 # Detailed routing and fill
 # Detailed routing starts only from a global route whose worst setup slack is above ROUTE_START_SLACK.
-route: flow-tool $(FLOW_RESULTS)/5_route.odb
+route: flow-tool $(FLOW_RESULTS)/5_3_fillcell.odb
 
-$(FLOW_RESULTS)/5_route.odb: $(FLOW_STAMPS)/route.sum
+$(FLOW_RESULTS)/5_3_fillcell.odb: $(FLOW_STAMPS)/route.sum
 	@slack=$$(python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["globalroute__timing__setup__ws"])' \
 	  $(FLOW_LOGS)/5_1_grt.json) || { echo "route: FAIL, no setup slack in $(FLOW_LOGS)/5_1_grt.json"; exit 1; }; \
 	  limit=$(call flow_setting,ROUTE_START_SLACK); \
 	  echo "route: global route setup slack $$slack ps, start limit $$limit ps"; \
 	  python3 -c 'import sys; sys.exit(float(sys.argv[1]) < float(sys.argv[2]))' $$slack $$limit \
 	  || { echo "route: FAIL, repair timing at global route before detailed routing"; exit 1; }
-	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	$(ORFS) do-5_2_route do-5_3_fillcell
+
+# Timing ECO on the routed database
+# Setup and hold are repaired to the margins of flow/config.mk on extracted wires, and only the changed
+# nets are routed again. The result stands in for the routed database of the final stage.
+eco: flow-tool $(FLOW_RESULTS)/5_route.odb
+
+$(FLOW_RESULTS)/5_route.odb: $(FLOW_STAMPS)/eco.sum
+	mkdir -p $(FLOW_REPORTS)
+	$(ORFS) run RUN_SCRIPT=$(abspath flow/eco.tcl) RUN_LOG_NAME_STEM=5_4_eco \
+	  ECO_REPORT=$(abspath $(FLOW_REPORTS)/eco.rpt)
+	cp $(FLOW_RESULTS)/5_1_grt.sdc $(FLOW_RESULTS)/5_route.sdc
+	cp $(FLOW_RESULTS)/5_4_eco.odb $(FLOW_RESULTS)/5_route.odb
+	@cat $(FLOW_REPORTS)/eco.rpt
+
 
 # Final database, DEF, extraction and GDS
 # The store macros have no layout, so they stay empty boxes in the GDS.

@@ -24,11 +24,13 @@ pins = text[text.index("\nPINS"):text.index("\nEND PINS")] if "\nPINS" in text e
 picture = pya.Layout()
 picture.dbu = 0.001
 canvas = picture.create_cell("placed")
-kinds = ["die", "macro", "cell", "tap", "pin"]
+units_by_prefix = [("u_viterbi", "detector"), ("u_fir", "filter"), ("u_adapt", "adaptation"),
+                   ("u_align", "aligners"), ("u_store", "store")]
+kinds = ["die", "macro", "cell", "tap"] + [unit for _, unit in units_by_prefix] + ["pin"]
 layers = {kind: picture.layer(index, 0) for index, kind in enumerate(kinds, 1)}
 canvas.shapes(layers["die"]).insert(pya.DBox(*die))
-pattern = r"^\s*-\s+\S+\s+(\S+).*?\+\s+(?:PLACED|FIXED|FIRM|COVER)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+(\S+)"
-for master, x, y, orient in re.findall(pattern, components, re.M | re.S):
+pattern = r"^\s*-\s+(\S+)\s+(\S+).*?\+\s+(?:PLACED|FIXED|FIRM|COVER)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+(\S+)"
+for name, master, x, y, orient in re.findall(pattern, components, re.M | re.S):
     if master not in sizes:
         continue
     width, height = sizes[master]
@@ -37,6 +39,9 @@ for master, x, y, orient in re.findall(pattern, components, re.M | re.S):
     left = float(x) / units
     bottom = float(y) / units
     kind = "macro" if master.startswith("fakeram") else "tap" if master.startswith("TAPCELL") else "cell"
+    if kind == "cell":
+        bare = name.lstrip("\\")
+        kind = next((unit for prefix, unit in units_by_prefix if bare.startswith(prefix)), "cell")
     canvas.shapes(layers[kind]).insert(pya.DBox(left, bottom, left + width, bottom + height))
 for x, y in re.findall(r"\+\s+(?:PLACED|FIXED|FIRM)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)", pins):
     canvas.shapes(layers["pin"]).insert(pya.DBox(float(x) / units - 0.4, float(y) / units - 0.4, float(x) / units + 0.4, float(y) / units + 0.4))
@@ -47,7 +52,8 @@ view.show_layout(picture, False)
 view.set_config("background-color", "#ffffff")
 view.set_config("grid-visible", "false")
 view.clear_layers()
-colours = {"die": "#404040", "macro": "#8a9bb8", "cell": "#3c8c5a", "tap": "#b0b0b0", "pin": "#d02020"}
+colours = {"die": "#404040", "macro": "#8a9bb8", "cell": "#707070", "tap": "#c8c8c8", "pin": "#d02020",
+           "detector": "#c0392b", "filter": "#2e86c1", "adaptation": "#d4ac0d", "aligners": "#8e44ad", "store": "#27ae60"}
 for index, kind in enumerate(kinds, 1):
     layer = pya.LayerPropertiesNode()
     layer.source = f"{index}/0"

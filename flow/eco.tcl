@@ -1,0 +1,180 @@
+# Post-route timing ECO
+
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 5_3_fillcell.odb 5_1_grt.sdc
+set_propagated_clock [all_clocks]
+
+set block [ord::get_db_block]
+set results $::env(RESULTS_DIR)
+set setup_margin $::env(ECO_SETUP_MARGIN)
+set hold_margin $::env(ECO_HOLD_MARGIN)
+set lines {}
+set fill_masters $::env(FILL_CELLS)
+
+proc note {line} {
+  upvar 1 lines lines
+  puts "eco: $line"
+  lappend lines $line
+}
+
+# Extract the routed wires and read them at both corners
+proc extract {spef} {
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef $spef
+  foreach corner {slow fast} {
+    read_spef -corner $corner $spef
+  }
+}
+
+# Count endpoints under a margin at one corner
+proc short_endpoints {kind corner margin} {
+  set count 0
+  set paths [find_timing_paths -path_delay $kind -corner $corner -group_path_count 100000 \
+    -endpoint_path_count 1 -slack_max [expr {$margin - 1e-3}]]
+  return [llength $paths]
+}
+
+proc slack_line {label setup_margin hold_margin} {
+  set fields [list $label]
+  foreach corner {slow fast} {
+    lappend fields [format "setup %s %.1f ps (%d under %g)" $corner [sta::worst_slack -max -corner $corner] \
+      [short_endpoints max $corner $setup_margin] $setup_margin]
+    lappend fields [format "hold %s %.1f ps (%d under %g)" $corner [sta::worst_slack -min -corner $corner] \
+      [short_endpoints min $corner $hold_margin] $hold_margin]
+  }
+  return [join $fields ", "]
+}
+
+extract $results/5_4_eco_before.spef
+note [slack_line "before" $setup_margin $hold_margin]
+
+# Note every cell's master and place
+set before [dict create]
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master getName] in $fill_masters} {
+    continue
+  }
+  dict set before [$inst getName] [list [$master getName] [$inst getLocation] [$inst getOrient]]
+}
+
+# Repair setup first, then hold
+# Each repair runs only where an endpoint is under its margin, because the repair otherwise also pads
+# endpoints that meet the margin. Hold repair keeps the setup margin, so it cannot trade one miss for another.
+set setup_short [expr {[short_endpoints max slow $setup_margin] + [short_endpoints max fast $setup_margin]}]
+set hold_short [expr {[short_endpoints min slow $hold_margin] + [short_endpoints min fast $hold_margin]}]
+remove_fillers
+global_route -start_incremental
+if {$setup_short > 0} {
+  repair_timing -setup -setup_margin $setup_margin -verbose
+} else {
+  note "setup repair skipped, no endpoint under $setup_margin ps"
+}
+if {$hold_short > 0} {
+  repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin -verbose
+} else {
+  note "hold repair skipped, no endpoint under $hold_margin ps"
+}
+
+# Legalize only new and resized cells
+set held {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]
+      && [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend held $inst
+  }
+}
+detailed_placement
+foreach inst $held {
+  $inst setPlacementStatus PLACED
+}
+
+# Find the cells and nets that changed
+set added {}
+set resized {}
+set moved {}
+set touched [dict create]
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master getName] in $fill_masters} {
+    continue
+  }
+  set name [$inst getName]
+  if {![dict exists $before $name]} {
+    lappend added "$name [$master getName]"
+  } else {
+    lassign [dict get $before $name] old_master location orient
+    if {$old_master ne [$master getName]} {
+      lappend resized "$name $old_master [$master getName]"
+    } elseif {$location ne [$inst getLocation] || $orient ne [$inst getOrient]} {
+      lappend moved $name
+    } else {
+      continue
+    }
+  }
+  foreach pin [$inst getITerms] {
+    set net [$pin getNet]
+    if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] ni {POWER GROUND}} {
+      dict set touched [$net getName] $net
+    }
+  }
+}
+set kept 0
+foreach inst [$block getInsts] {
+  if {[dict exists $before [$inst getName]]} {
+    incr kept
+  }
+}
+set removed [expr {[dict size $before] - $kept}]
+note "cells added [llength $added], resized [llength $resized], moved [llength $moved], removed $removed"
+set by_master [dict create]
+foreach entry $added {
+  dict incr by_master "added [lindex $entry 1]"
+}
+foreach entry $resized {
+  dict incr by_master "resized to [lindex $entry 2]"
+}
+dict for {change count} $by_master {
+  lappend lines [format "  %5d %s" $count $change]
+}
+
+# Route the changed nets again
+# Their old wires are removed, so that the detailed router takes them from the new guides.
+if {[dict size $touched] > 0} {
+  dict for {name net} $touched {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+  global_route -end_incremental
+  set drc_report $::env(REPORTS_DIR)/5_4_eco_drc.rpt
+  detailed_route -output_drc $drc_report -verbose 1
+  set violations 0
+  if {[file exists $drc_report]} {
+    set violations [llength [regexp -all -inline -line {^violation type} [read [open $drc_report]]]]
+  }
+  note "nets routed again [dict size $touched], router violations $violations"
+  if {$violations > 0} {
+    error "eco: $violations router violations remain, see $drc_report"
+  }
+} else {
+  global_route -end_incremental
+  note "no cell changed, so the routing is kept"
+}
+
+# Fill and connect
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement
+
+extract $results/5_4_eco.spef
+note [slack_line "after" $setup_margin $hold_margin]
+
+orfs_write_db $results/5_4_eco.odb
+set report [open $::env(ECO_REPORT) w]
+puts $report [join $lines "\n"]
+close $report
