@@ -220,15 +220,20 @@ check-slvt-selftest:
 	@echo "check-slvt-selftest: PASS"
 
 # Hand-off views of the finished block
+# Each timing view comes from a session with only its own corner loaded.
 HANDOFF_DIR = build/handoff
+HANDOFF_RECORDS = $(FLOW_REPORTS)/handoff
 
 handoff: final
-	rm -rf $(HANDOFF_DIR)
-	mkdir -p $(HANDOFF_DIR)
+	rm -rf $(HANDOFF_DIR) $(HANDOFF_RECORDS)
+	mkdir -p $(HANDOFF_DIR) $(HANDOFF_RECORDS)
 	for corner in slow fast; do \
-	  $(ORFS) run RUN_SCRIPT=$(abspath flow/handoff.tcl) RUN_LOG_NAME_STEM=7_handoff_$$corner \
-	    HANDOFF_DIR=$(abspath $(HANDOFF_DIR)) HANDOFF_CORNER=$$corner HANDOFF_SDC=$(abspath $(FLOW_SDC)) || exit 1; \
+	  $(ORFS) CORNERS=$$corner run RUN_SCRIPT=$(abspath flow/handoff.tcl) RUN_LOG_NAME_STEM=7_handoff_$$corner \
+	    HANDOFF_DIR=$(abspath $(HANDOFF_DIR)) HANDOFF_CORNERS=$$corner HANDOFF_ABSTRACT=$$([ $$corner = slow ] && echo 1 || echo 0) \
+	    HANDOFF_SDC=$(abspath constraints/hyades_eq_func.sdc) > /dev/null || { tail -20 $(FLOW_LOGS)/7_handoff_$$corner.log; exit 1; }; \
+	  grep "^handoff:" $(FLOW_LOGS)/7_handoff_$$corner.log; \
 	done
-	cp $(FLOW_RESULTS)/6_final.gds $(HANDOFF_DIR)/hyades_eq.gds
 	cp constraints/hyades_eq_func.sdc constraints/hyades_eq_shift.sdc $(HANDOFF_DIR)/
+	cp $(FLOW_RESULTS)/6_final.gds $(HANDOFF_DIR)/hyades_eq.gds
+	cp $(FLOW_RESULTS)/6_final.spef $(HANDOFF_DIR)/hyades_eq.spef
 	@ls -l $(HANDOFF_DIR)
