@@ -220,9 +220,11 @@ check-slvt-selftest:
 	@echo "check-slvt-selftest: PASS"
 
 # Hand-off views of the finished block
-# Each timing view comes from a session with only its own corner loaded.
+# Each timing view and each budget reference comes from a session with only its own corner loaded.
 HANDOFF_DIR = build/handoff
 HANDOFF_RECORDS = $(FLOW_REPORTS)/handoff
+HANDOFF_MODES = func shift
+HANDOFF_LAYOUT = $(FLOW_RESULTS)/6_final.odb
 
 handoff: final
 	rm -rf $(HANDOFF_DIR) $(HANDOFF_RECORDS)
@@ -233,7 +235,18 @@ handoff: final
 	    HANDOFF_SDC=$(abspath constraints/hyades_eq_func.sdc) > /dev/null || { tail -20 $(FLOW_LOGS)/7_handoff_$$corner.log; exit 1; }; \
 	  grep "^handoff:" $(FLOW_LOGS)/7_handoff_$$corner.log; \
 	done
-	cp constraints/hyades_eq_func.sdc constraints/hyades_eq_shift.sdc $(HANDOFF_DIR)/
+	for mode in $(HANDOFF_MODES); do \
+	  for corner in slow fast; do \
+	    stem=7_reference_$${mode}_$$corner; \
+	    $(ORFS) CORNERS=$$corner run RUN_SCRIPT=$(abspath flow/port_reference.tcl) RUN_LOG_NAME_STEM=$$stem \
+	      HANDOFF_CORNERS=$$corner HANDOFF_SDC=$(abspath constraints/hyades_eq_$$mode.sdc) \
+	      HANDOFF_RECORD=$(abspath $(HANDOFF_RECORDS))/$$stem.txt > /dev/null || { tail -20 $(FLOW_LOGS)/$$stem.log; exit 1; }; \
+	    grep "^port_reference:" $(FLOW_LOGS)/$$stem.log; \
+	  done; \
+	  tclsh scripts/write_handoff_sdc.tcl constraints/hyades_eq_$$mode.sdc $(HANDOFF_DIR)/hyades_eq_$$mode.sdc \
+	    "$(HANDOFF_LAYOUT) (sha256 $$(sha256sum $(HANDOFF_LAYOUT) | cut -c1-16)), built at commit $$(git rev-parse --short HEAD 2>/dev/null || echo unknown)" \
+	    $(HANDOFF_RECORDS)/7_reference_$${mode}_slow.txt $(HANDOFF_RECORDS)/7_reference_$${mode}_fast.txt || exit 1; \
+	done
 	cp $(FLOW_RESULTS)/6_final.gds $(HANDOFF_DIR)/hyades_eq.gds
 	cp $(FLOW_RESULTS)/6_final.spef $(HANDOFF_DIR)/hyades_eq.spef
 	@ls -l $(HANDOFF_DIR)
