@@ -250,3 +250,44 @@ handoff: final
 	cp $(FLOW_RESULTS)/6_final.gds $(HANDOFF_DIR)/hyades_eq.gds
 	cp $(FLOW_RESULTS)/6_final.spef $(HANDOFF_DIR)/hyades_eq.spef
 	@ls -l $(HANDOFF_DIR)
+
+# Hand-off checks
+# The views in HANDOFF_VIEWS are read as an integrator would: the standalone constraints against the
+# project's on the final layout.
+HANDOFF_VIEWS ?= $(HANDOFF_DIR)
+HANDOFF_CHECKS ?= $(FLOW_REPORTS)/handoff_check
+HANDOFF_CHECK_MODES ?= $(HANDOFF_MODES)
+HANDOFF_PORTS = smp_rd0[0] smp_rd1[23] eq_sample[0] eq_decision[3] hz_head[0] hz_switch hz_ready \
+  reg_addr[7] reg_wdata[0] reg_ack reg_rdata[0] scan_in[7] scan_out[0]
+
+.PHONY: handoff-check handoff-sdc-check
+
+handoff-check: handoff-sdc-check
+	@echo "handoff-check: PASS"
+
+# Port slack of the standalone and the project constraints, one mode and corner a session
+handoff-sdc-check: flow-tool
+	@mkdir -p $(HANDOFF_CHECKS)
+	@failed=0; \
+	for mode in $(HANDOFF_CHECK_MODES); do \
+	  for corner in slow fast; do \
+	    for source in project standalone; do \
+	      sdc=constraints/hyades_eq_$$mode.sdc; [ $$source = standalone ] && sdc=$(HANDOFF_VIEWS)/hyades_eq_$$mode.sdc; \
+	      test -f $$sdc || { echo "handoff-sdc-check: FAIL, no $$sdc; run make handoff"; exit 1; }; \
+	      stem=8_slack_$${mode}_$${corner}_$$source; \
+	      $(ORFS) CORNERS=$$corner run RUN_SCRIPT=$(abspath flow/port_slack.tcl) RUN_LOG_NAME_STEM=$$stem \
+	        HANDOFF_CORNERS=$$corner HANDOFF_SDC=$(abspath $$sdc) HANDOFF_PORTS="$(HANDOFF_PORTS)" \
+	        HANDOFF_RECORD=$(abspath $(HANDOFF_CHECKS))/$$stem.txt HANDOFF_REPORT=$(abspath $(HANDOFF_CHECKS))/$$stem.rpt \
+	        > /dev/null || { tail -20 $(FLOW_LOGS)/$$stem.log; echo "handoff-sdc-check: FAIL, $$stem did not run"; exit 1; }; \
+	    done; \
+	    if diff $(HANDOFF_CHECKS)/8_slack_$${mode}_$${corner}_project.txt $(HANDOFF_CHECKS)/8_slack_$${mode}_$${corner}_standalone.txt \
+	      > $(HANDOFF_CHECKS)/8_slack_$${mode}_$${corner}.diff; then \
+	      echo "handoff-sdc-check: $$mode at $$corner, $$(wc -l < $(HANDOFF_CHECKS)/8_slack_$${mode}_$${corner}_project.txt) ports, same slack"; \
+	    else \
+	      failed=$$((failed + 1)); echo "handoff-sdc-check: $$mode at $$corner, slack differs (port corner setup hold):"; \
+	      sed 's/^/  /' $(HANDOFF_CHECKS)/8_slack_$${mode}_$${corner}.diff; \
+	    fi; \
+	  done; \
+	done; \
+	if [ $$failed -ne 0 ]; then echo "handoff-sdc-check: FAIL, $$failed differ"; exit 1; fi
+	@echo "handoff-sdc-check: PASS"

@@ -100,7 +100,7 @@ foreach line [lrange $lines 1 end] {
   lappend text $line
 }
 if {$sourced != 1 || $resolved == 0} {
-  puts stderr "write_handoff_sdc: $project sources the helper $sourced times and asks for $resolved references"
+  puts stderr "write_handoff_sdc: $project sources the budget procedures $sourced times and asks for $resolved references"
   exit 1
 }
 
