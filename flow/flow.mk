@@ -253,16 +253,20 @@ handoff: final
 
 # Hand-off checks
 # The views in HANDOFF_VIEWS are read as an integrator would: the standalone constraints against the
-# project's on the final layout.
+# project's on the final layout, the abstract and Liberty in a top, and the abstract against the GDS.
 HANDOFF_VIEWS ?= $(HANDOFF_DIR)
 HANDOFF_CHECKS ?= $(FLOW_REPORTS)/handoff_check
 HANDOFF_CHECK_MODES ?= $(HANDOFF_MODES)
 HANDOFF_PORTS = smp_rd0[0] smp_rd1[23] eq_sample[0] eq_decision[3] hz_head[0] hz_switch hz_ready \
   reg_addr[7] reg_wdata[0] reg_ack reg_rdata[0] scan_in[7] scan_out[0]
+READBACK_CHECK = READBACK_DIR=$(HANDOFF_VIEWS) READBACK_TOP=tests/handoff/hyades_top.v \
+  READBACK_LEFS="$(filter-out %fakeram_256x64.lef,$(CHECK_LEFS))" READBACK_SITE=asap7sc7p5t \
+  READBACK_TRACKS=$(PLATFORM_DIR)/openRoad/make_tracks.tcl READBACK_RC=$(PLATFORM_DIR)/setRC.tcl \
+  $(PNR_EXE) -exit -no_splash scripts/handoff_readback.tcl
 
-.PHONY: handoff-check handoff-sdc-check
+.PHONY: handoff-check handoff-sdc-check handoff-readback handoff-lef-check handoff-check-selftest
 
-handoff-check: handoff-sdc-check
+handoff-check: handoff-sdc-check handoff-readback handoff-lef-check
 	@echo "handoff-check: PASS"
 
 # Port slack of the standalone and the project constraints, one mode and corner a session
@@ -291,3 +295,68 @@ handoff-sdc-check: flow-tool
 	done; \
 	if [ $$failed -ne 0 ]; then echo "handoff-sdc-check: FAIL, $$failed differ"; exit 1; fi
 	@echo "handoff-sdc-check: PASS"
+
+# Abstract and Liberty in a top, one corner a session
+handoff-readback: flow-tool
+	@mkdir -p $(HANDOFF_CHECKS)
+	@for corner in slow fast; do \
+	  libs="$(call flow_setting,SLOW_LIB_FILES)"; [ $$corner = fast ] && libs="$(call flow_setting,FAST_LIB_FILES)"; \
+	  READBACK_CORNER=$$corner READBACK_LIBS="$$(echo $$libs | tr ' ' '\n' | grep -v fakeram_256x64 | tr '\n' ' ')" \
+	    READBACK_REPORT=$(HANDOFF_CHECKS)/readback_$$corner.rpt \
+	    $(READBACK_CHECK) > $(HANDOFF_CHECKS)/readback_$$corner.log 2>&1; status=$$?; \
+	  grep "^readback:" $(HANDOFF_CHECKS)/readback_$$corner.log; \
+	  if [ $$status -ne 0 ]; then tail -3 $(HANDOFF_CHECKS)/readback_$$corner.log; echo "handoff-readback: FAIL at $$corner"; exit 1; fi; \
+	done
+	@echo "handoff-readback: PASS"
+
+# Abstract against the GDS
+handoff-lef-check:
+	@mkdir -p $(HANDOFF_CHECKS)
+	@COMPARE_LEF=$(HANDOFF_VIEWS)/hyades_eq.lef COMPARE_GDS=$(HANDOFF_VIEWS)/hyades_eq.gds \
+	  COMPARE_LYT=$(PLATFORM_DIR)/KLayout/asap7.lyt QT_QPA_PLATFORM=offscreen \
+	  klayout -zz -r scripts/compare_lef_gds.py > $(HANDOFF_CHECKS)/lef_gds.log 2>&1; status=$$?; \
+	  grep "^compare_lef_gds:" $(HANDOFF_CHECKS)/lef_gds.log; \
+	  if [ $$status -ne 0 ] || ! grep -q "^compare_lef_gds: PASS" $(HANDOFF_CHECKS)/lef_gds.log; then \
+	    tail -3 $(HANDOFF_CHECKS)/lef_gds.log; echo "handoff-lef-check: FAIL"; exit 1; fi
+	@echo "handoff-lef-check: PASS"
+
+# Each check on broken views must fail
+HANDOFF_BROKEN = build/selftest/handoff
+
+handoff-check-selftest: flow-tool
+	@test -f $(HANDOFF_DIR)/hyades_eq.lef || { echo "handoff-check-selftest: FAIL, no views in $(HANDOFF_DIR); run make handoff"; exit 1; }
+	@rm -rf $(HANDOFF_BROKEN)
+	@for kind in reference arrival pin; do \
+	  mkdir -p $(HANDOFF_BROKEN)/$$kind; \
+	  for view in $(HANDOFF_DIR)/*; do ln -s $(abspath $$view) $(HANDOFF_BROKEN)/$$kind/; done; \
+	done
+	@echo "handoff-check-selftest: swapped core clock references must give other slack"
+	@rm $(HANDOFF_BROKEN)/reference/hyades_eq_func.sdc
+	@python3 tests/cases/handoff/break_views.py reference $(HANDOFF_DIR)/hyades_eq_func.sdc $(HANDOFF_BROKEN)/reference/hyades_eq_func.sdc
+	@$(MAKE) --no-print-directory handoff-sdc-check HANDOFF_VIEWS=$(HANDOFF_BROKEN)/reference \
+	  HANDOFF_CHECKS=$(HANDOFF_BROKEN)/reference/checks HANDOFF_CHECK_MODES=func > $(HANDOFF_BROKEN)/reference.log 2>&1; \
+	  status=$$?; grep "^handoff-sdc-check:" $(HANDOFF_BROKEN)/reference.log; \
+	  if [ $$status -eq 0 ] || ! grep -q "slack differs" $(HANDOFF_BROKEN)/reference.log; then \
+	    echo "handoff-check-selftest: FAIL, the swapped references were not found"; exit 1; fi
+	@echo "handoff-check-selftest: a core clock 600 ps late must miss its input budget"
+	@rm $(HANDOFF_BROKEN)/arrival/hyades_eq_func.sdc
+	@python3 tests/cases/handoff/break_views.py arrival $(HANDOFF_DIR)/hyades_eq_func.sdc $(HANDOFF_BROKEN)/arrival/hyades_eq_func.sdc
+	@$(MAKE) --no-print-directory handoff-readback HANDOFF_VIEWS=$(HANDOFF_BROKEN)/arrival \
+	  HANDOFF_CHECKS=$(HANDOFF_BROKEN)/arrival/checks > $(HANDOFF_BROKEN)/arrival.log 2>&1; \
+	  status=$$?; grep -E "^readback: .*FAIL|^handoff-readback:" $(HANDOFF_BROKEN)/arrival.log; \
+	  if [ $$status -eq 0 ] || ! grep -q "^readback: FAIL at slow" $(HANDOFF_BROKEN)/arrival.log; then \
+	    echo "handoff-check-selftest: FAIL, the late arrival was not failed"; exit 1; fi
+	@echo "handoff-check-selftest: a moved pin must differ from the GDS"
+	@rm $(HANDOFF_BROKEN)/pin/hyades_eq.lef
+	@python3 tests/cases/handoff/break_views.py pin $(HANDOFF_DIR)/hyades_eq.lef $(HANDOFF_BROKEN)/pin/hyades_eq.lef
+	@$(MAKE) --no-print-directory handoff-lef-check HANDOFF_VIEWS=$(HANDOFF_BROKEN)/pin \
+	  HANDOFF_CHECKS=$(HANDOFF_BROKEN)/pin/checks > $(HANDOFF_BROKEN)/pin.log 2>&1; \
+	  status=$$?; grep -E "MISS|FAIL" $(HANDOFF_BROKEN)/pin.log | head -3; \
+	  if [ $$status -eq 0 ] || ! grep -q "MISS pin" $(HANDOFF_BROKEN)/pin.log; then \
+	    echo "handoff-check-selftest: FAIL, the moved pin was not found"; exit 1; fi
+	@echo "handoff-check-selftest: missing views must fail"
+	@$(MAKE) --no-print-directory handoff-readback handoff-lef-check HANDOFF_VIEWS=$(HANDOFF_BROKEN)/absent \
+	  HANDOFF_CHECKS=$(HANDOFF_BROKEN)/absent > $(HANDOFF_BROKEN)/absent.log 2>&1; \
+	  status=$$?; grep -E "FAIL" $(HANDOFF_BROKEN)/absent.log | head -3; \
+	  if [ $$status -eq 0 ]; then echo "handoff-check-selftest: FAIL, missing views passed"; exit 1; fi
+	@echo "handoff-check-selftest: PASS"
