@@ -23,7 +23,8 @@ help:
 	@echo "make equivalence equivalence of the last netlist and the RTL"
 	@echo "make early       early sign-off of the placed design"
 	@echo "make final-report clock tree, routing, GDS and a picture"
-	@echo "make handoff     GDS, LEF, Liberty for each corner, netlist, SPEF and constraints"
+	@echo "make handoff     GDS, LEF, Liberty for each corner, netlist, SPEF and standalone constraints"
+	@echo "make handoff-check the hand-off views read back as an integrator would"
 	@echo "make signoff     the whole sign-off of the finished layout, with the project's own checks"
 
 # Function checks on the RTL

@@ -67,9 +67,58 @@ for drop must leave room for both.
 Hand-off views
 --------------
 
-``make handoff`` builds the views into build/handoff from a finished layout:
-the GDS, the abstract LEF, a Liberty timing view for each corner, the
-netlist, the extracted SPEF and the constraints. The timing views are written
-one corner a session, from constraints without driving cells, because a view
-written with several corners loaded takes the slow clock-to-output at the fast
-corner, and a driving cell adds its delay to every arc.
+``make handoff`` builds the views into build/handoff from a finished layout.
+
+==========================  ==================================================
+File                        Contents
+==========================  ==================================================
+``hyades_eq.gds``           the layout, with pins on the platform's pin layers
+``hyades_eq.lef``           the abstract
+``hyades_eq_slow.lib``      timing view at SS, 0.63 V and 100 C
+``hyades_eq_fast.lib``      timing view at FF
+``hyades_eq.v``             the final netlist
+``hyades_eq.spef``          the extracted wires
+``hyades_eq_func.sdc``      functional constraints, standalone
+``hyades_eq_shift.sdc``     scan shift constraints, standalone
+==========================  ==================================================
+
+The abstract closes M1 to M7 over the whole block. On M8 only the grid's
+straps are obstructions, and the M9 straps are the ``VDD`` and ``VSS`` pins,
+so you can route between the straps on both layers.
+
+Each timing view is written in a session with only its own corner loaded,
+and from constraints without driving cells. A view written with both corners
+loaded took the slow corner's minimum period at the fast corner, and a
+driving cell can add its delay to every arc. Note that the views carry no
+on-chip variation derate, so you must apply your own at the top.
+
+The project's constraints place the port delays at the mean clock arrival of
+the port registers, which they compute on the layout with procedures of the
+sign-off tool. The standalone constraints name the register that those
+procedures pick for each clock instead, and their header gives the mean
+arrival of each clock at each corner. The register depends on the corner, so
+set ``hyades_eq_corner`` to ``slow`` or ``fast`` before you read the file and
+time one corner a session. Without it the slow corner's registers are taken.
+The files are generated from the layout by ``scripts/write_handoff_sdc.tcl``
+and are rebuilt with the views.
+
+Checking the views
+------------------
+
+``make handoff-check`` reads the views in build/handoff as you would, and
+passes only when each of these passes:
+
+- ``handoff-sdc-check`` times 13 ports of every group on the final layout in
+  each mode and at each corner, once with the project's constraints and once
+  with the standalone ones, and fails where any slack differs.
+- ``handoff-readback`` places the block as a macro in a small top
+  (tests/handoff/hyades_top.v) from the abstract and each corner's view, and
+  times one port of each group against its budget above. The top's port
+  delays are the budgets shifted by the mean arrival from the header of the
+  standalone constraints.
+- ``handoff-lef-check`` compares the outline and every pin shape of the
+  abstract with the GDS, and checks that each signal pin lies on an edge.
+
+The read-back does not read the netlist, the SPEF or the shift constraints,
+and it times the top without derates. ``make handoff-check-selftest`` runs
+the checks on broken copies of the views, each of which must fail.

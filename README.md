@@ -64,7 +64,8 @@ names them, gives their versions and tells which tool runs each step.
 | `make sim` | every bench run in the simulator |
 | `make final-report` | clock tree, routing, GDS, report and picture |
 | `make signoff` | the project's own checks and the whole sign-off of the finished layout |
-| `make handoff` | GDS, LEF, Liberty for each corner, netlist, SPEF and constraints in build/handoff |
+| `make handoff` | GDS, LEF, Liberty for each corner, netlist, SPEF and standalone constraints in build/handoff |
+| `make handoff-check` | the hand-off views read back: standalone against project constraints, the block in a top at each corner, the LEF against the GDS |
 
 build/ holds every result and is never committed. Each stage is redone only
 when its inputs' content changes.
@@ -81,5 +82,5 @@ when its inputs' content changes.
   sixteen 256x64 macros.
 - doc/verification.rst: the bench runs, coverage, mutants and known gaps.
 - doc/integration.rst: placing the block in the SoC, budgets, clocks, resets,
-  power and the hand-off views.
+  power, the hand-off views and their checks.
 - runs/: the table of runs and a record of each run that decided something.
