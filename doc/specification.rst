@@ -447,6 +447,49 @@ reset, so that gated registers take their synchronous reset. The error stage
 is clocked whenever adaptation is on. The macros' chip enable is low when
 they are idle.
 
+Floorplan
+---------
+
+The die is 248.40 by 126.36 um, the outline that the starting utilization of
+52% gave at RTL freeze, and the core stands 2.16 um inside it. The store
+macros stand in two rows of eight, flush with the north and south core
+edges. The north row holds reader 1's slices 2 and 3, the south row reader
+0's slices 0 and 1. A slice's four macros stand as two back-to-back pairs,
+pins facing out into channels of 17 um that hold the bank select and the
+macros' hold buffers. The rows start 19.6 um from the west core edge and end
+39.3 um from the east one.
+
+The FIR array fills the band between the rows, each reader's taps next to the
+macros that hold its coefficients. The input registers and the aligners sit
+in the west strip by the sample pins. The adaptation unit sits at the east
+end of the band, and the detector fills the east strip by the equalized
+outputs.
+
+==========  =====  ======================================================
+Edge        Layer  Pins
+==========  =====  ======================================================
+west        M4     ``smp_rd0``, ``smp_rd1``
+east        M4     ``eq_sample``, ``eq_decision``
+north       M5     ``hz_*``, ``reg_*``, ``clk_reg``, ``rst_reg_n``
+south       M5     ``clk_core`` (middle of the edge), ``rst_core_n``, ``scan_*``
+==========  =====  ======================================================
+
+Clock tree
+----------
+
+The tree of ``clk_core`` is balanced over every register with a skew limit
+of 30 ps, which keeps the port registers near the mean arrival that the port
+budgets count from. The store macros' clock pins are taken off the clock
+while the tree is built and are then hung on the nearest register leaf, each
+through a buffer of its own, so that a macro is clocked with the registers
+around it. The clock gates drive local subtrees.
+
+The detector's registers hang on one branch of the tree, driven from their
+centre. Its add-compare-select stages run from register to register with
+little slack, and with launch and capture on one branch they share the tree
+down to it, so that only the leaves differ. ``clk_reg`` has a small tree of
+its own by the north pins.
+
 Sizes and margins
 -----------------
 

@@ -70,9 +70,15 @@ export TREE_SDC_FILE := $(SDC_FILE)
 # mean arrival. The sink slew aim leaves room under the 60 ps limit at the register clock pins.
 export CLOCK_MAX_SKEW = 30
 export CTS_ARGS = -max_skew $(CLOCK_MAX_SKEW) -max_sink_slew 60
+# The detector's registers hang on a branch of their own (cts_prepare.tcl), driven from their centre.
+export CTS_UNIT_BRANCHES ?= u_viterbi
+export CTS_BRANCH_CELL = BUFx16f_ASAP7_75t_R
 
 # Timing repair
-export SETUP_SLACK_MARGIN = 0
+# Setup is repaired to 40 ps. The detector's add-compare-select paths are short in wire and long in
+# cells, so a repair that stopped at zero left their slack to chance: +14 and +66 ps on two netlists
+# 0.5% apart. Repaired to 40 ps, the two ended within 6 ps of each other (run record r08).
+export SETUP_SLACK_MARGIN = 40
 export HOLD_SLACK_MARGIN = 10
 
 # Routing

@@ -85,10 +85,59 @@ foreach corner {slow fast} {
   say $report "clock arrival at $corner, ps: detector [spread $inside], rest of core [spread $outside]"
 }
 
-# Report the detector's worst setup paths with their clock paths
+# Measure the wire of the worst paths
+# The length is the sum of the bounding boxes of the nets along the path, and the span is the distance
+# from the launching to the capturing register.
 set ends [get_pins -quiet "u_viterbi.*/D"]
 if {[llength $ends] == 0} {
   error "detector_report: no register inputs found in u_viterbi"
+}
+proc pin_place {pin} {
+  set iterm [[ord::get_db_block] findITerm [string map {\\ ""} [get_full_name $pin]]]
+  if {$iterm eq "NULL"} {
+    return {}
+  }
+  set box [$iterm getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+say $report "worst paths into the detector at slow: slack ps, cells, net length um, span um"
+foreach path [find_timing_paths -to $ends -path_delay max -corner slow -group_path_count 5 -endpoint_path_count 1] {
+  set places {}
+  set nets [dict create]
+  foreach point [get_property $path points] {
+    set pin [get_property $point pin]
+    set place [pin_place $pin]
+    if {$place ne ""} {
+      lappend places $place
+    }
+    set net [get_nets -quiet -of_objects $pin]
+    if {$net ne ""} {
+      dict set nets [get_full_name $net] 1
+    }
+  }
+  set length 0.0
+  dict for {name unused} $nets {
+    set db_net [$block findNet [string map {\\ ""} $name]]
+    if {$db_net eq "NULL"} {
+      continue
+    }
+    set xs {}
+    set ys {}
+    foreach iterm [$db_net getITerms] {
+      set box [$iterm getBBox]
+      lappend xs [expr {([$box xMin] + [$box xMax]) / 2}]
+      lappend ys [expr {([$box yMin] + [$box yMax]) / 2}]
+    }
+    if {[llength $xs] > 1} {
+      set length [expr {$length + ([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] \
+        + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / $dbu}]
+    }
+  }
+  lassign [lindex $places 0] x0 y0
+  lassign [lindex $places end] x1 y1
+  set span [expr {(abs($x1 - $x0) + abs($y1 - $y0)) / $dbu}]
+  say $report [format "  %7.1f %4d %7.1f %6.1f  %s -> %s" [get_property $path slack] [expr {[llength [get_property $path points]] / 2}] \
+    $length $span [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
 }
 say $report "worst setup paths into the detector at slow"
 close $report
