@@ -187,10 +187,13 @@ final-report: final
 	LAYOUT_GDS=$(FLOW_RESULTS)/6_final.gds LAYOUT_LYP=$(PLATFORM_DIR)/KLayout/asap7.lyp QT_QPA_PLATFORM=offscreen \
 	  LAYOUT_IMAGE=$(FLOW_REPORTS)/final.png klayout -zz -r flow/layout_image.py > $(FLOW_REPORTS)/final_image.log 2>&1 \
 	  || { tail -5 $(FLOW_REPORTS)/final_image.log; exit 1; }
+	LAYOUT_DEF=$(FLOW_RESULTS)/6_final.def LAYOUT_LEFS="$(CHECK_LEFS)" \
+	  LAYOUT_IMAGE=$(FLOW_REPORTS)/final_units.png klayout -zz -r flow/place_image.py > $(FLOW_REPORTS)/final_units.log 2>&1 \
+	  || { tail -5 $(FLOW_REPORTS)/final_units.log; exit 1; }
 	set -o pipefail; tclsh scripts/check_slvt.tcl $(FLOW_RESULTS)/6_final.v | tee -a $(FLOW_REPORTS)/final.rpt
 	$(MAKE) --no-print-directory check-clock CLOCK_STAGE=6_final; status=$$?; \
 	  cat $(FLOW_REPORTS)/clock_6_final.rpt >> $(FLOW_REPORTS)/final.rpt; exit $$status
-	@echo "flow: report $(FLOW_REPORTS)/final.rpt, picture $(FLOW_REPORTS)/final.png"
+	@echo "flow: report $(FLOW_REPORTS)/final.rpt, pictures $(FLOW_REPORTS)/final.png and final_units.png"
 
 # Clock figures of a layout
 # CLOCK_STAGE names the layout. The final one is read with its SPEF. An earlier one is estimated from

@@ -38,7 +38,7 @@ for name, master, x, y, orient in re.findall(pattern, components, re.M | re.S):
         width, height = height, width
     left = float(x) / units
     bottom = float(y) / units
-    kind = "macro" if master.startswith("fakeram") else "tap" if master.startswith("TAPCELL") else "cell"
+    kind = "macro" if master.startswith("fakeram") else "tap" if master.startswith(("TAPCELL", "FILLER", "DECAP")) else "cell"
     if kind == "cell":
         bare = name.lstrip("\\")
         kind = next((unit for prefix, unit in units_by_prefix if bare.startswith(prefix)), "cell")
@@ -52,7 +52,7 @@ view.show_layout(picture, False)
 view.set_config("background-color", "#ffffff")
 view.set_config("grid-visible", "false")
 view.clear_layers()
-colours = {"die": "#404040", "macro": "#8a9bb8", "cell": "#707070", "tap": "#c8c8c8", "pin": "#d02020",
+colours = {"die": "#404040", "macro": "#8a9bb8", "cell": "#707070", "tap": "#e6e6e6", "pin": "#d02020",
            "detector": "#c0392b", "filter": "#2e86c1", "adaptation": "#d4ac0d", "aligners": "#8e44ad", "store": "#27ae60"}
 for index, kind in enumerate(kinds, 1):
     layer = pya.LayerPropertiesNode()
