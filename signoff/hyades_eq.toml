@@ -97,3 +97,8 @@ fails = "bench"
 [[fault]]
 patch = "tests/cases/faults/store_ack_late.patch"
 fails = "bench"
+
+# a fault that the bound hold-off check was written for, also seen at the ports
+[[fault]]
+patch = "tests/cases/faults/holdoff_write_ignored.patch"
+fails = "bench"
