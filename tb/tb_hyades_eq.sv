@@ -1822,6 +1822,77 @@ module tb_hyades_eq;
         end
     endtask
 
+    // ERR_SUM saturation, a long run outside the bench's list
+
+    task automatic test_err_sum_saturation();
+        localparam logic [31:0] SATURATED = 32'hFFFF_FFFF;
+        localparam int POLL_CYCLES = 50000;
+        int block_error;
+        longint blocks_needed;
+        int clear_cycle;
+        int blocks;
+        logic [31:0] value;
+        logic [31:0] previous_value;
+
+        start_up();
+
+        // Full-scale taps and samples drive every output to +511. Every branch
+        // metric then clips, ties decide 0, and with both targets at +511 each
+        // phase's error is 511 + 64 + 511 + 511.
+        $display("largest error: taps, targets and samples at full scale, steps zero");
+        for (int k = 0; k < TAPS; k++) begin
+            reg_write_word(ADDR_TAP0 + 8'(k), 32'h7FF);
+            reg_write_word(ADDR_TAP1 + 8'(k), 32'h7FF);
+        end
+        reg_write_word(ADDR_TARGET1, 32'h7FF);
+        reg_write_word(ADDR_TARGET2, 32'h7FF);
+        constant_sample = '{'{31, 31, 31, 31}, '{31, 31, 31, 31}};
+        source_mode = SOURCE_CONSTANT;
+        wait_core(40);
+        check(eq_sample === {4{10'h1FF}}, $sformatf("eq_sample %h, expected +511 in every phase", eq_sample));
+        check(eq_decision === 4'b0000, $sformatf("eq_decision %b, expected 0000", eq_decision));
+        block_error = 4 * (511 + 64 + 511 + 511);
+        blocks_needed = (64'(SATURATED) + block_error - 1) / block_error;
+        $display("block error %0d, saturation after %0d blocks", block_error, blocks_needed);
+
+        // Accumulate from zero, one block a cycle
+        reg_write_word(ADDR_CTRL, TAP_ADAPT | TARGET_ADAPT);
+        reg_write_word(ADDR_ERR_SUM, 0);
+        clear_cycle = core_cycle;
+        value = '0;
+        while (value !== SATURATED) begin
+            previous_value = value;
+            wait_core(POLL_CYCLES);
+            reg_read_word(ADDR_ERR_SUM, value);
+            blocks = core_cycle - clear_cycle;
+            $display("core cycle %0d: ERR_SUM 0x%08h, %0d cycles after the clear", core_cycle, value, blocks);
+            if (value !== SATURATED) begin
+                check(value > previous_value && value % block_error == 0,
+                      $sformatf("ERR_SUM 0x%08h after 0x%08h is not a larger whole number of blocks", value, previous_value));
+                check(value / block_error + 64 > blocks && value / block_error < blocks + 64,
+                      $sformatf("ERR_SUM holds %0d blocks, %0d cycles after the clear", value / block_error, blocks));
+            end else begin
+                check(blocks >= blocks_needed, $sformatf("ERR_SUM saturated %0d cycles after the clear", blocks));
+            end
+            if (blocks > blocks_needed + 2 * POLL_CYCLES)
+                fail($sformatf("ERR_SUM 0x%08h has not saturated %0d cycles after the clear", value, blocks));
+        end
+
+        $display("saturated, holding");
+        wait_core(1000);
+        reg_expect(ADDR_ERR_SUM, SATURATED, "ERR_SUM 1000 cycles after saturation");
+
+        $display("clear after saturation, adaptation on and off");
+        reg_write_word(ADDR_ERR_SUM, 32'h1234_5678);
+        reg_read_word(ADDR_ERR_SUM, value);
+        check(value !== SATURATED && value % block_error == 0 && value / block_error < 64,
+              $sformatf("ERR_SUM 0x%08h after a clear with adaptation on", value));
+        reg_write_word(ADDR_CTRL, 0);
+        reg_write_word(ADDR_ERR_SUM, 0);
+        wait_core(100);
+        reg_expect(ADDR_ERR_SUM, 32'd0, "ERR_SUM after a clear with adaptation off");
+    endtask
+
     // Run
 
     initial begin
@@ -1847,6 +1918,7 @@ module tb_hyades_eq;
             "restart": test_restart();
             "store_reset": test_store_reset();
             "reset_switch": test_reset_switch();
+            "err_sum_saturation": test_err_sum_saturation();
             default: fail($sformatf("unknown test %s", test_name));
         endcase
 
