@@ -188,14 +188,25 @@ reset-sim-selftest: $(SIM_CELLS) $(RESET_NETLIST)
 	@echo "reset-sim-selftest: PASS"
 
 # Bench runs in the simulator
-# Each run of design.json's bench, with the kit's clock gate model and the core period that sign-off adds.
+# Each run of design.json's bench, with the kit's clock gate model, the core period that sign-off adds
+# and the bound checks of BENCH_CHECKS. SIM_PATCH runs them on a copy of the RTL with that patch applied.
 BENCH_DIR := build/sim/bench
 BENCH_SEQ_MODEL = $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
+SIM_PATCH ?=
 
-.PHONY: sim
-sim: $(PLATFORM_STAMP)
+.PHONY: sim bench-files
+bench-files:
 	@mkdir -p $(BENCH_DIR)
 	@python3 -c 'import json; d = json.load(open("design.json")); print("\n".join(d["files"] + d["bench"]["files"]))' > $(BENCH_DIR)/files.f
+	@for file in $(BENCH_CHECKS); do echo $$file >> $(BENCH_DIR)/files.f; done
+	@patch_file="$(SIM_PATCH)"; \
+	    if [ -n "$$patch_file" ]; then \
+	        rm -rf $(BENCH_DIR)/patched && mkdir -p $(BENCH_DIR)/patched && cp -r rtl $(BENCH_DIR)/patched/ && \
+	        patch -s -p1 -d $(BENCH_DIR)/patched < "$$patch_file" || { echo "sim: FAIL, $$patch_file does not apply"; exit 1; }; \
+	        sed -i 's#^rtl/#$(BENCH_DIR)/patched/rtl/#' $(BENCH_DIR)/files.f; \
+	        echo "sim: RTL patched with $$patch_file"; fi
+
+sim: $(PLATFORM_STAMP) bench-files
 	@python3 -c 'import json; print("\n".join(json.load(open("design.json"))["bench"]["plusargs"]))' > $(BENCH_DIR)/runs.txt
 	@passed=0; failed=0; \
 	    while read -r run; do \
@@ -208,3 +219,51 @@ sim: $(PLATFORM_STAMP)
 	            failed=$$((failed + 1)); echo "sim: $$run FAIL, see $(BENCH_DIR)/$$name.log"; fi; \
 	    done < $(BENCH_DIR)/runs.txt; \
 	    echo "sim: $$passed passed, $$failed failed"; test $$failed -eq 0
+
+# ERR_SUM saturation, a long run outside design.json's list
+LONG_RUN := +test=err_sum_saturation
+LONG_LOG := $(BENCH_DIR)/err_sum_saturation.log
+
+.PHONY: sim-long sim-long-selftest
+sim-long: $(PLATFORM_STAMP) bench-files
+	@echo "sim-long: $(LONG_RUN), log in $(LONG_LOG)"
+	@start=$$(date +%s); \
+	    $(SIM) sim -f $(BENCH_DIR)/files.f -v $(BENCH_SEQ_MODEL) --top tb_hyades_eq --seed $(SIM_SEED) \
+	        $(LONG_RUN) +period_ns=0.941 +watchdog_us=800 2>&1 | tee $(LONG_LOG) \
+	        | grep --line-buffered -E "^(block error|core cycle|saturated|clear|BENCH)|ERROR"; \
+	    status=$${PIPESTATUS[0]}; \
+	    echo "sim-long: $$(($$(date +%s) - start)) s"; \
+	    if [ $$status -ne 0 ] || ! tail -1 $(LONG_LOG) | grep -q "BENCH PASS"; then echo "sim-long: FAIL"; exit 1; fi
+	@echo "sim-long: PASS"
+
+# The same run on RTL whose ERR_SUM wraps must fail
+sim-long-selftest:
+	@if $(MAKE) --no-print-directory sim-long SIM_PATCH=tests/cases/err_sum/err_sum_wraps.patch; then \
+	    echo "sim-long-selftest: FAIL, the wrapping ERR_SUM was not failed"; exit 1; fi
+	@grep -m1 "mismatch reg_rdata" $(LONG_LOG) || true
+	@if ! grep -qE "^BENCH FAIL.*(ERR_SUM|differ in reg cycle)" $(LONG_LOG); then \
+	    echo "sim-long-selftest: FAIL, the run did not fail on ERR_SUM"; exit 1; fi
+	@$(MAKE) --no-print-directory bench-files > /dev/null
+	@echo "sim-long-selftest: PASS"
+
+# Each planted fault must fail the workload run on its own bound check
+CHECK_FAULTS := tests/cases/checks/error_magnitude_reset.patch:u_reset_checks \
+                tests/cases/checks/sample_line_reset.patch:u_reset_checks \
+                tests/cases/checks/error_gate_open.patch:u_gate_checks \
+                tests/cases/checks/save_gate_clock.patch:u_gate_checks \
+                tests/cases/faults/holdoff_write_ignored.patch:u_holdoff_checks
+
+.PHONY: sim-checks-selftest
+sim-checks-selftest: $(PLATFORM_STAMP)
+	@for entry in $(CHECK_FAULTS); do \
+	    patch_file=$${entry%%:*}; checker=$${entry##*:}; log=$(BENCH_DIR)/$$(basename $$patch_file .patch).log; \
+	    $(MAKE) --no-print-directory bench-files SIM_PATCH=$$patch_file > /dev/null || exit 1; \
+	    $(SIM) sim -f $(BENCH_DIR)/files.f -v $(BENCH_SEQ_MODEL) --top tb_hyades_eq --seed $(SIM_SEED) \
+	        +test=workload +period_ns=0.941 > $$log 2>&1; status=$$?; \
+	    first=$$(grep -m1 -E "ERROR|BENCH FAIL" $$log); \
+	    if [ $$status -eq 0 ] || ! echo "$$first" | grep -q "\.$$checker:"; then \
+	        echo "sim-checks-selftest: FAIL, $$patch_file was not failed first by $$checker, see $$log"; exit 1; fi; \
+	    echo "sim-checks-selftest: $$patch_file failed: $$first" | cut -c1-220; \
+	done
+	@$(MAKE) --no-print-directory bench-files > /dev/null
+	@echo "sim-checks-selftest: PASS"
