@@ -12,12 +12,18 @@ SIGNOFF_CORES ?= 8
 PLACED_DEF = $(FLOW_RESULTS)/3_place.def
 PLACED_NETLIST = $(FLOW_RESULTS)/3_place.v
 
+# Checks bound into the RTL
+# The simulator runs compile them, but sign-off's bench does not, because it
+# may not reach inside the design.
+BENCH_CHECKS := tb/eq_reset_checks.sv tb/eq_gate_checks.sv tb/eq_holdoff_checks.sv
+
 .PHONY: help test function flow-ci early signoff check-own
 
 help:
 	@echo "make test        what CI runs: function checks, flow through placement, equivalence, early sign-off, own checks"
 	@echo "make function    sign-off's lock, design, bench, coverage and mutant checks on the RTL"
-	@echo "make sim         every bench run in the simulator"
+	@echo "make sim         every bench run in the simulator, with the bound checks"
+	@echo "make sim-long    the ERR_SUM saturation run in the simulator"
 	@echo "make synth       synthesis into build/synth"
 	@echo "make place       floorplan and placement into build/flow"
 	@echo "make equivalence equivalence of the last netlist and the RTL"
@@ -55,7 +61,7 @@ signoff: check-own
 	signoff run $(SIGNOFF_CONFIG) --out build/signoff/hyades_eq -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS)
 
 # Everything that CI runs
-test: tools-check function sim flow-ci early
+test: tools-check function sim sim-checks-selftest sim-long sim-long-selftest flow-ci early
 	@echo "test: PASS"
 
 $(PLACED_NETLIST): $(PLACED_DEF) ;

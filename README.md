@@ -55,13 +55,14 @@ names them, gives their versions and tells which tool runs each step.
 
 | Command | What it does |
 |---|---|
-| `make test` | what CI runs: sign-off's lock, design, bench, coverage and mutant checks, the bench in the simulator, the flow through placement with the floorplan, scan, reset and withdrawn-shape checks and the self-tests of every own check, equivalence of the placed netlist with the RTL, and the early sign-off |
+| `make test` | what CI runs: sign-off's lock, design, bench, coverage and mutant checks, the bench in the simulator with the bound checks, the ERR_SUM saturation run, the flow through placement with the floorplan, scan, reset and withdrawn-shape checks and the self-tests of every own check, equivalence of the placed netlist with the RTL, and the early sign-off |
 | `make function` | sign-off's lock, design, bench, coverage and mutant checks on the RTL |
 | `make synth` | synthesis into build/synth |
 | `make place-report` | floorplan and placement into build/flow, with slack, congestion and a picture |
 | `make equivalence` | equivalence of the last netlist with the RTL |
 | `make early` | early sign-off of the placed design |
-| `make sim` | every bench run in the simulator |
+| `make sim` | every bench run in the simulator, with the checks bound into the RTL |
+| `make sim-long` | the ERR_SUM saturation run in the simulator, about 50 s |
 | `make final-report` | clock tree, routing, GDS, report and picture |
 | `make signoff` | the project's own checks and the whole sign-off of the finished layout |
 | `make handoff` | GDS, LEF, Liberty for each corner, netlist, SPEF and constraints in build/handoff |
