@@ -8,14 +8,17 @@ reset has acted: ``eq_sample``, ``eq_decision`` and ``hz_ready`` on the core
 clock, ``reg_ack`` and ``reg_rdata`` on the register clock. ``scan_out`` is
 left to the scan shift simulation. Both the model and the bench were written
 from the specification, separately from the RTL. Each run also checks the
-specification at the ports on its own, without the model.
+specification at the ports on its own, without the model. In the simulator,
+checks bound into the RTL (see *Bound checks*) also watch registers and enables
+that no port shows.
 
 Runs
 ----
 
 Each run is selected with ``+test=NAME`` and has its own watchdog. All twelve
 take a few seconds of simulation together in Verilator, the way sign-off runs
-them, and about 18 s in the team simulator.
+them, and about a minute in the team simulator with the bound checks
+(``make sim``).
 
 ====================  ==============================================================
 Run                   What it checks at the ports
@@ -58,10 +61,13 @@ reset_switch          ``hz_ready`` and ``hz_switch`` counted from the rise of
                       ``k+2`` ignored
 ====================  ==============================================================
 
-Sign-off's ``faults`` check plants six faults of the plan (tests/cases/faults/) in
-copies of the project and requires the bench to fail on each. Each was also
-run in the simulator (``make sim`` on a patched copy), where these runs
-failed:
+Sign-off's ``faults`` check plants seven faults (tests/cases/faults/) in
+copies of the project and requires the bench to fail on each. Six come from
+the plan, and ``holdoff_write_ignored`` lets updates go on while a hold-off
+write waits for its edge. Each was also run in the simulator on a patched
+copy without the bound checks, as sign-off runs the bench
+(``make sim SIM_PATCH=tests/cases/faults/NAME.patch BENCH_CHECKS=``), where
+these runs failed:
 
 ==========================  ==================================================
 Fault                       Runs that fail
@@ -72,6 +78,7 @@ Fault                       Runs that fail
 ``store_live_not_taken``    store, random 1 and 2, store_live
 ``ctrl_not_event``          every run but store_reset and reset_switch
 ``store_ack_late``          store, store_live, store_reset
+``holdoff_write_ignored``   every run but resets, store_reset and reset_switch
 ==========================  ==================================================
 
 The runs store_live and store_reset also failed on the RTL of commit cca0a46,
@@ -79,12 +86,124 @@ before the fixes of R11 and R13 (*Hyades-EQ design review*). restart and
 reset_switch passed there, because that design already had the rules that
 they test.
 
+ERR_SUM saturation run
+----------------------
+
+``ERR_SUM`` saturates only after more than 670,000 blocks at the largest
+error, far beyond the time budget of the bench. The test
+``+test=err_sum_saturation`` is therefore not among design.json's runs, and
+``make sim-long`` runs it in the simulator with a watchdog of 800 us. It
+writes every tap and both targets to +2047 through the register port, with the
+steps left at zero, and drives +31 on every sample. Every output is then +511,
+every branch metric clips, the ties decide 0, and each phase's error is ``511
++ 64 + 511 + 511``, so ``ERR_SUM`` grows by 6,388 a cycle and saturates after
+672,350 blocks. The bound of 1,600 a phase would need ``a[n] = +1`` after two
+decisions of -1 in every phase, which no sequence gives.
+
+With adaptation on, the test clears ``ERR_SUM`` and reads it every 50,000
+cycles. Each reading below saturation must be a whole number of blocks, larger
+than the last and within 64 blocks of the cycles since the clear. Saturation
+must come no earlier than block 672,350, and ``ERR_SUM`` must still read
+``0xFFFFFFFF`` 1,000 cycles later. A write then clears it while adaptation
+runs, and a second write with adaptation off leaves zero. The model's
+``ERR_SUM`` is compared at every read as in the other runs.
+
+At commit eddfbbf the run took 41 s and 46 s in two runs (``make sim-long``),
+so ``make test`` runs it with its self-test. ``make sim-long-selftest`` runs
+it on a copy whose ``ERR_SUM`` wraps (tests/cases/err_sum/err_sum_wraps.patch)
+and passes only if the run fails on ``ERR_SUM``:
+
+.. code-block:: text
+
+   sim: RTL patched with tests/cases/err_sum/err_sum_wraps.patch
+   core cycle 651358: ERR_SUM 0xf7a32b28, 650386 cycles after the clear
+   mismatch reg_rdata dut 0aafc000 model ffffffff
+   BENCH FAIL core cycle 701384 reg cycle 165176: dut and model differ in reg cycle 165176
+   sim-long: FAIL
+   sim-long-selftest: PASS
+
+Bound checks
+------------
+
+The modules in tb/eq_reset_checks.sv, tb/eq_gate_checks.sv and
+tb/eq_holdoff_checks.sv are bound into the RTL's modules. Each was written
+from the documents named in the table, not from the RTL. ``make sim`` and
+``make sim-long`` compile them (``BENCH_CHECKS`` in the Makefile), but they
+are not in design.json's bench, because sign-off's design check fails a bench
+that reaches inside the design (item ``bench/inside``, which names every
+``bind``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 50 30
+
+   * - Check
+     - What it checks
+     - Source
+   * - ``u_reset_checks`` on ``eq_align``
+     - After every core reset edge, the input registers, the alignment history
+       and the aligned samples are 0.
+     - *Hyades-EQ specification*: Input registers, Clocks, resets and modes;
+       *Hyades-EQ interface*: Resets
+   * - ``u_reset_checks`` on ``eq_viterbi``
+     - After every core reset edge, the branch metrics, the sample line, the
+       decisions and the decided samples are 0.
+     - *Hyades-EQ interface*: Resets (the pipeline reads zero from the first
+       reset edge)
+   * - ``u_reset_checks`` on ``eq_adapt``
+     - After every core reset edge, the error stage with the block error
+       magnitude, ``ERR_SUM``, the update commands, the targets and the steps
+       are 0, and ``HOLDOFF`` is 1.
+     - *Hyades-EQ interface*: Registers; *Hyades-EQ specification*: Clock
+       gating
+   * - ``u_gate_checks`` on every ``eq_clock_gate``
+     - The gated clock rises only with the core clock, and the enable is high
+       in every core reset cycle. The error stage's gate is enabled exactly
+       while ``TAP_ADAPT`` or ``TARGET_ADAPT`` is set, outside a reset.
+     - *Hyades-EQ specification*: Clock gating, Hold-off
+   * - ``u_holdoff_checks`` on ``eq_adapt``
+     - No tap or target update command for an edge from ``C+4`` to ``L+17``
+       of a hold-off write, or from ``L+1`` to ``L+17`` of a set load's edge 4
+       or the last reset edge.
+     - *Hyades-EQ specification*: Hold-off, Timing; *Hyades-EQ interface*:
+       Register port handshake
+
+The reset checks run in the cycle after each edge at which the synchronized
+core reset is high, and compare with ``===``, so an unknown value fails in the
+simulator's four states as well. The gate checks take ``CTRL`` and the core
+reset from the model, and find the error stage's gate by its instance name.
+The hold-off check follows the access engine from the interface: it
+synchronizes the front end's request over two core edges, takes an access at
+*C* when the engine is idle and the acknowledge is low, and executes it at the
+first edge from ``C+3`` whose previous cycle is not cycle 1, 2 or 3 of a set
+load, which it follows from ``hz_switch`` and ``hz_ready``. An update command
+in cycle *k* updates at edge ``k+2``, one edge for the copies by the tap slices
+and one for the taps. The check prints each hold-off write that a set load
+held back, because only those have edges from ``C+4`` to *L*. In the twelve
+runs five hold-off writes are held back, and one of them, in store_live,
+meets adaptation that is on.
+
+``make sim-checks-selftest`` runs the workload test on a copy of the RTL with
+each fault of tests/cases/checks/ and with
+tests/cases/faults/holdoff_write_ignored.patch, and passes only if each run
+fails first on its own check. These are the first errors, shortened:
+
+.. code-block:: text
+
+   error_magnitude_reset.patch: dut.u_adapt.u_reset_checks: block error magnitude x after a reset edge
+   sample_line_reset.patch: dut.u_viterbi.u_reset_checks: sample line stage 3 is 0004000000 after a reset edge
+   error_gate_open.patch: dut.u_adapt.u_error_gate.u_gate_checks: error stage gate enable 1 with adaptation off
+   save_gate_clock.patch: dut.u_store.u_gate_save.u_gate_checks: gated clock rose while the core clock was low
+   holdoff_write_ignored.patch: dut.u_adapt.u_holdoff_checks: update commanded for edge 1507, in the hold-off
+       of the write of 0x01 taken at edge 1503
+   sim-checks-selftest: PASS
+
 Figures
 -------
 
-From sign-off's bench check on the RTL at commit 2d7c9b8 (run with
+From sign-off's bench check on the RTL at commit eddfbbf (run with
 ``--only lock,design,bench,coverage,mutants,faults``), the same as at
-commit a908717:
+commits 2d7c9b8 and a908717:
 
 ==========================  ========  ============
 Figure                      Limit     Measured
@@ -98,19 +217,28 @@ Figure                      Limit     Measured
 Coverage and mutants
 --------------------
 
-Sign-off's coverage and mutant checks at commit 2d7c9b8, in the same run:
+Sign-off's coverage and mutant checks at commit eddfbbf (run with
+``signoff run signoff/hyades_eq.toml --only lock,design,bench,coverage,mutants,faults
+-j 3``), and the mutant check of the draw ``--seed 2`` at commit c0d1aaa
+(``--only mutants --seed 2``), whose RTL and sign-off bench are the same:
 
-=================================  ==========  ==========
-Item                               Bar         Result
-=================================  ==========  ==========
-RTL lines                          90%         99.6%
-RTL branches                       90%         99.5%
-mutants over all modules           26 of 30    27 of 30
-mutants in control logic           14 of 20    20 of 20
-=================================  ==========  ==========
+=================================  ==========  ===============  ===============
+Item                               Bar         Default draw     ``--seed 2``
+=================================  ==========  ===============  ===============
+RTL lines                          90%         99.6%            not run
+RTL branches                       90%         99.5%            not run
+mutants over all modules           26 of 30    27 of 30         30 of 30
+mutants in control logic           14 of 20    20 of 20         18 of 20
+=================================  ==========  ===============  ===============
 
-Three mutants of the default draw survive. Each takes away a reset, or opens
-a clock gate, on a register whose value no output can show:
+Each of the six checks passes in the run of commit eddfbbf, and the fault
+check catches all seven faults. The lines that
+sign-off's runs do not reach are the saturation of ``ERR_SUM``
+(rtl/eq_adapt.sv, lines 179 and 180), which only ``make sim-long`` reaches.
+
+Three mutants of the default draw survive, as at commit 2d7c9b8. Each takes
+away a reset, or opens a clock gate, on a register whose value no output can
+show:
 
 * ``eq_adapt``: the block error magnitude loses its reset. It is added to
   ``ERR_SUM`` only after adaptation has been on for a cycle, when it holds a
@@ -118,25 +246,33 @@ a clock gate, on a register whose value no output can show:
 * ``eq_adapt``: the error stage's clock gate is always open. This costs power
   only, since the hold-off that follows turning adaptation on outlasts the
   stage (R12 in *Hyades-EQ design review*).
-* ``eq_viterbi``: one bit of the reset value of the output sample delay line is
-  inverted. The line is flushed within eight cycles of the reset, long before
-  a register port access can turn adaptation on.
+* ``eq_viterbi``: bit 146 of the reset value of the output sample delay line
+  (stage 3) is inverted. Stage 3 reaches the decided samples in cycle ``R+3``
+  after the last reset edge *R*. A ``CTRL`` write raised during the reset is
+  taken at ``R+1`` and takes effect at ``R+4`` at the earliest, so adaptation
+  is never on in that cycle.
 
-No port-level test can see these, so they are listed here and not answered
-with a test. The design is not changed for them. At commit a908717 a fourth
-survivor of that draw, the staged ``mu_c`` without its reset, was listed; the
-RTL change of R11 changed the draw, and that mutant was not drawn again.
+The draw ``--seed 2`` leaves two control mutants, each of which holds a clock
+gate open (``take`` stuck at 1 in the target registers' enable, and
+``update_go`` stuck at 1 in the enable of the update command copy of reader
+1's east group). These cost power only. The mutant that inverted the clock of
+the store's save-register gate, listed here before commit 97908ca, is no
+longer drawn at that seed.
+
+None of these can be answered in sign-off's bench. Their changes reach no
+port, the design check fails a bench that reaches inside the design, and the
+mutant runs read the design flattened, with the clock gate and macro instances
+as its only names. The bound checks catch the same faults in the simulator
+instead (tests/cases/checks/), except the two of ``--seed 2``, whose gates
+have no enable condition in the specification to check. The design is not
+changed for any of them.
 
 Known gaps
 ----------
 
-* The saturation of ``ERR_SUM`` is not reached. It needs at least 671,089
-  cycles at the largest block error, far beyond the bench's time budget.
-* The stop of updates from edge ``C+4`` to *L* of a register write cannot be
-  seen at the ports. Every such edge falls in a set load, whose own rule
-  already stops updates. This holds for a store write to the live index too.
-* A mutant of another draw (``--seed 2``) that inverts the clock of the
-  store's save-register gate survives, because it only moves a capture of the
-  same values half a cycle earlier, which a zero-delay simulation cannot see.
+* The bound checks run in the simulator only (``make sim``), so sign-off's
+  bench, coverage and mutant checks do not count them.
+* The held gates of the two ``--seed 2`` survivors are not checked, since the
+  specification gives no condition for those enables.
 * ``TAPS`` other than 9 is tested only on edited copies in the simulator
   (6, 7 and 8 pass), since sign-off builds the design at its default.
