@@ -256,8 +256,9 @@ The draw ``--seed 2`` leaves two control mutants, each of which holds a clock
 gate open (``take`` stuck at 1 in the target registers' enable, and
 ``update_go`` stuck at 1 in the enable of the update command copy of reader
 1's east group). These cost power only. The mutant that inverted the clock of
-the store's save-register gate, listed here before commit 97908ca, is no
-longer drawn at that seed.
+the store's save-register gate, listed here before, is not drawn at that seed
+on the RTL of commit c0d1aaa. The gate check fails on the same change
+(tests/cases/checks/save_gate_clock.patch).
 
 None of these can be answered in sign-off's bench. Their changes reach no
 port, the design check fails a bench that reaches inside the design, and the
@@ -272,7 +273,7 @@ Known gaps
 
 * The bound checks run in the simulator only (``make sim``), so sign-off's
   bench, coverage and mutant checks do not count them.
-* The held gates of the two ``--seed 2`` survivors are not checked, since the
-  specification gives no condition for those enables.
+* The enables of the two gates that the ``--seed 2`` survivors hold open are
+  not checked, since the specification gives no condition for them.
 * ``TAPS`` other than 9 is tested only on edited copies in the simulator
   (6, 7 and 8 pass), since sign-off builds the design at its default.
