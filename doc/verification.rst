@@ -268,6 +268,37 @@ instead (tests/cases/checks/), except the two of ``--seed 2``, whose gates
 have no enable condition in the specification to check. The design is not
 changed for any of them.
 
+Equivalence
+-----------
+
+``make equivalence`` proves a netlist equal to the RTL, with the scan ports
+taken off and scan held off (tools/README.rst names the prover). The proof
+starts with both reset pins held low for four ticks of both clocks, and takes
+every x of the RTL as a free value that the netlist must match whatever it
+holds. At commit b1556ba it proved the synthesized netlist, and it failed a
+copy of that netlist in which one ``NOR2`` of ``u_align0`` was made an ``OR2``
+(difference on ``eq_sample[10]``). tools/logs/eqcheck.txt has the lines.
+
+Earlier the proof took the RTL's x as don't-care, because the reference that
+synthesis writes from the RTL names an ``x Const``, and in one log an ``x
+Index``. The 21 x constants of the reference are the defaults of the parallel
+multiplexers that elaboration writes for a register assigned in an ``if`` and
+``else if`` chain without a final ``else``, for example the access engine's
+captured access, the ``CTRL`` fields, the bank select and the set buffer. Each
+multiplexer is selected only when one of its conditions holds, and otherwise
+the hold multiplexer behind it keeps the register's value, so no x can reach a
+register or a port. The ``x Index`` came from an RTL at ``TAPS`` = 8 that was
+never committed. No committed RTL gives it (checked at commits 36e4df6,
+41fb6cf and 97908ca, at ``TAPS`` 8 and 9). Where the interface defines a value
+that the RTL could leave open, the RTL gives it: an unmapped address reads 0.
+
+The testbench backs this at the ports. From the first reset edge on, it
+compares every output with the model's in four states (``!==``), so an
+unknown value on any output fails the run. On a copy of the RTL whose unmapped
+addresses read x (tests/cases/equivalence/unmapped_read_x.patch, ``make sim
+SIM_PATCH=...``) the runs limits, random 1 and random 2 fail with ``mismatch
+reg_rdata dut xxxxxxxx model 00000000``. The proof was not run on that copy.
+
 Known gaps
 ----------
 
