@@ -90,6 +90,16 @@ area without taps, and the macros' 11,236 um2 come on top.
      - 0
      - 33,721
      - 5,004
+   * - :doc:`r08-closure`
+     - 435705e
+     - GDS, whole sign-off PASS with the outline goal, detector branch, repair margin and ECO stage
+     - 0 (worst +70.4)
+     - 0
+     - +10.2
+     - 0
+     - 0
+     - 34,798
+     - 5,108
 
 runs/signoff.csv holds the main figures of the last whole sign-off. It is
 written by ``signoff run signoff/hyades_eq.toml --record`` (``make signoff
