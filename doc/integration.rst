@@ -2,9 +2,13 @@ Hyades-EQ integration notes
 ===========================
 
 These notes are for you if you place ``hyades_eq`` in the drive SoC. The
-block is a hard macro of about 248 by 126 um on ASAP7, with its signal pins on
-M4 and M5 along the four edges and its supply on M9 straps. What you see at the
-ports and registers is specified in *Hyades-EQ interface*.
+block is a hard macro of 248.40 by 126.36 um on ASAP7, with its signal pins
+on M4 and M5 along the four edges and its supply on M9 straps. What you see at
+the ports and registers is specified in *Hyades-EQ interface*.
+
+Every figure on this page comes from run r08, the whole sign-off
+(``make signoff SIGNOFF_ARGS=--record``) of the layout at commit 435705e,
+unless it is a limit of the specification.
 
 Placement in the SoC
 --------------------
@@ -23,19 +27,49 @@ your grid.
 Timing budgets
 --------------
 
-The block meets its own side of these budgets, counted from the mean clock
-arrival at its port registers. Your side must meet the rest of the cycle.
+Each port group has a fixed share of its clock's cycle outside the block. For
+an input it is the time from the launching clock edge at your register to the
+block's pin, and for an output the time from the pin to the capturing edge at
+your register. The block uses the rest of the cycle, counted from the mean
+clock arrival at its own port registers. That share includes the 28 ps of
+setup uncertainty, and for an input the setup time of the capturing register.
 
-===============================  ===========  ==========================
-Ports                            Clock        Delay outside the block
-===============================  ===========  ==========================
-``smp_rd0``, ``smp_rd1``         clk_core     375 ps before the edge
-``eq_sample``, ``eq_decision``   clk_core     425 ps after the edge
-``hz_*``                         clk_core     450 ps, in and out
-``reg_*``                        clk_reg      2.0 ns, in and out
-``scan_*``                       either       40% of the period
-every port in scan shift         10 ns clock  4.0 ns
-===============================  ===========  ==========================
+====================================  ========  =========  =================  =========
+Ports                                 Clock     Period     Outside the block  Inside
+====================================  ========  =========  =================  =========
+``smp_rd0``, ``smp_rd1`` in           clk_core  941 ps     375 ps (39.9%)     566 ps
+``eq_sample``, ``eq_decision`` out    clk_core  941 ps     425 ps (45.2%)     516 ps
+``hz_head``, ``hz_zone``,             clk_core  941 ps     450 ps (47.8%)     491 ps
+``hz_switch`` in
+``hz_ready`` out                      clk_core  941 ps     450 ps (47.8%)     491 ps
+``reg_*`` in and out                  clk_reg   4,000 ps   2,000 ps (50%)     2,000 ps
+``scan_en``, ``scan_mode``,           clk_core  941 ps     376 ps (40%)       565 ps
+``scan_in[6:0]``, ``scan_out[6:0]``
+``scan_in[7]``, ``scan_out[7]``       clk_reg   4,000 ps   1,600 ps (40%)     2,400 ps
+every port in scan shift              either    10 ns      4.0 ns (40%)       6.0 ns
+====================================  ========  =========  =================  =========
+
+For hold the constraints take a delay of 0 ps outside on every port, in and
+out. An input may therefore change at the mean arrival, and an output changes
+no earlier than the block's own clock-to-output delay after it.
+
+The budgets count from a clock edge at the block's mean arrival, not at its
+``clk_core`` or ``clk_reg`` pin. Your clock must reach the neighbouring
+register at that time, so you must balance your tree to the block's clock pin
+with the block's insertion delay taken as a latency of the pin:
+
+========  ================  ================  ====================  ==========
+Clock     Mean arrival, SS  Mean arrival, FF  Port registers off    Limit
+                                              the mean, SS and FF
+========  ================  ================  ====================  ==========
+clk_core  285.6 ps          156.3 ps          7.1 ps and 5.2 ps     47 ps
+clk_reg   134.4 ps          74.5 ps           1.2 ps and 1.3 ps     200 ps
+========  ================  ================  ====================  ==========
+
+The arrivals are those of the sign-off's timing of the functional mode, from
+the clock pin driven by a ``BUFx2``. If your tree reaches the pin at another
+slew, the arrival moves a little, and the standalone constraints below let
+you time the block with your own clock.
 
 The constraints assume a ``BUFx2`` driver on every input and a load of 4 fF
 on every output. If a neighbour sits farther away, give the block's
@@ -46,23 +80,124 @@ Clocks and resets
 
 ``clk_core`` runs at 1.0625 GHz and ``clk_reg`` at 250 MHz, asynchronous to
 each other. Both resets are active low and asynchronous at the pins, and each
-passes a two-flop synchronizer inside the block. At power-up, apply both
+passes a two-flop synchronizer inside the block, so both the assertion and the
+release of a reset act only while its clock runs. At power-up, apply both
 resets with both clocks running, for at least four cycles of each clock. Each
 reset can later be applied alone, with the outcomes that the interface
 specification gives.
 
+The synchronizer takes two edges. Counted in cycles of the reset's own clock,
+with the pin changing in cycle *k*:
+
+===================================================  =====================
+Event                                                Edge or cycle
+===================================================  =====================
+pin falls in cycle *k*, first edge that resets       edge *k+3*
+pin rises in cycle *k*, first sampled at edge *k+1*  last reset edge *k+2*
+``hz_ready`` rises after a core reset                edge *k+3*
+first ``hz_switch`` that is accepted                 in cycle *k+3*
+``hz_switch`` accepted in every case                 from cycle *k+4*
+===================================================  =====================
+
+A switch in cycle *k+3* is accepted at edge *k+4* only when edge *k+1* samples
+the rise. A rise close to edge *k+1* can be sampled first at *k+2*, so from
+cycle *k+4* on a switch is always accepted. ``hz_ready`` shows the exact
+cycle.
+
 Set the mode pins to ``scan_en`` = 0 and ``scan_mode`` = 0 in function. In
 scan shift both clocks run at 100 MHz with ``scan_en`` = 1, ``scan_mode`` = 1
-and both resets inactive. Chains 0 to 6 shift on ``clk_core`` and chain 7 on
-``clk_reg``.
+and both resets inactive.
 
-Power
------
+Scan chains
+-----------
 
-The block draws about 150 mW in its cells and 48 mW in its 16 macros at SS,
-0.63 V and 100 C. Its own static drop is held under 3% of the supply, 18.9
-mV, on each rail. The drop in your grid comes on top, so the chip's budget
-for drop must leave room for both.
+The block has eight chains of muxed scan flops. Each chain starts at its
+``scan_in`` pin, runs through the flops in the order below and ends at its
+``scan_out`` pin through a buffer. The chains are stitched by location after
+placement. The core clock's flops are split into seven bands of equal count
+from south to north, chain 0 the southernmost. Within a band the flops are
+taken in columns 5 um wide from west to east, up and down by turns, starting
+in the south of the westernmost column. Chain 7 holds the register clock's
+flops in the same order. No chain ends on a synchronizer's first stage.
+
+ASAP7's scan flop has only an inverted output, so each flop passes the
+complement of its own state to the next. A chain of an odd length inverts from
+``scan_in`` to ``scan_out`` and one of an even length does not.
+
+=====  ========  =====  =======  ============================  ====================================
+Chain  Clock     Flops  Inverts  First flop, after scan_in     Last flop, before scan_out
+=====  ========  =====  =======  ============================  ====================================
+0      clk_core  653    yes      ``u_align0.captured[1]``      ``u_viterbi.backward_c0[18]``
+1      clk_core  653    yes      ``u_align0.captured[18]``     ``u_viterbi.backward_c0[26]``
+2      clk_core  653    yes      ``u_align0.history[112]``     ``u_viterbi.backward_c1_late[11]``
+3      clk_core  653    yes      ``u_align0.history[95]``      ``u_viterbi.backward_c1_late[16]``
+4      clk_core  653    yes      ``u_align1.history[139]``     ``u_viterbi.backward_c2_late[26]``
+5      clk_core  653    yes      ``u_align1.history[130]``     ``u_viterbi.backward_c2_late[20]``
+6      clk_core  654    no       ``u_align1.captured[6]``      ``eq_sample[38]``
+7      clk_reg   80     no       ``u_regs.held_address[2]``    ``u_regs.held_data[26]``
+=====  ========  =====  =======  ============================  ====================================
+
+The whole order, one line a flop with its chain and position counted from
+``scan_in``, is written by the flow to
+build/flow/results/asap7/hyades_eq/base/scan_chains.txt. In the netlist each
+name carries a suffix of the flop's kind, such as ``$_SDFF_PP0_``. A flop at an
+odd position holds the complement of the bit that entered at ``scan_in``. The
+project's scan shift simulation shifted all eight chains of the final netlist
+in this order in run r08, each with the inversion given above.
+
+Power and IR drop
+-----------------
+
+The sign-off takes power at SS, 0.63 V and 100 C, with the activity of the
+bench's ``workload`` run (two-reader channel data with tap and target
+adaptation on) simulated on the final netlist, with ``clk_core`` at 942 ps,
+within 1% of its period, and ``clk_reg`` at 4 ns.
+
+======================  ========  ==================================================
+Part                    Power     Contents
+======================  ========  ==================================================
+standard cells          16.2 mW   internal 9.6, switching 6.2 and leakage 0.4 mW,
+                                  of which the clock tree is 2.6 mW
+macros, their own view  47.7 mW   the typical view of ``fakeram_256x64`` at the
+                                  workload's activity, 3.0 mW a macro
+macros, added           48.0 mW   the limits' 3 mW a macro, all active
+total                   111.9 mW
+======================  ========  ==================================================
+
+The sign-off adds the limits' 3 mW a macro to what the macro's own view gives,
+so the total counts the macros at 95.7 mW, twice the specification's 48 mW.
+The total is therefore high by about 48 mW. Glitch power is left out, because
+the activity comes from a simulation without cell delays.
+
+The static drop is limited to 3% of the 0.63 V supply, 18.9 mV, on each rail,
+and this limit covers the block and your grid together. The sign-off measures
+the block's own drop from its M9 pins at the power above. What is left is
+your grid's share, from the pins back to the supply:
+
+======  ===================  ==================  ===================
+Rail    Block, from M9 pins  Share of the limit  Left for your grid
+======  ===================  ==================  ===================
+VDD     3.5 mV (0.55%)       18%                 15.4 mV (2.45%)
+VSS     3.3 mV (0.53%)       18%                 15.6 mV (2.47%)
+======  ===================  ==================  ===================
+
+The worst drop of each rail lies at a store macro. The figures are static and
+count the macros' power as above, so they are on the safe side.
+
+Estimates
+---------
+
+The store macro ``fakeram_256x64`` has a typical view only. Every figure that
+involves the 16 macros is therefore an estimate:
+
+* Timing at SS and at FF takes the macro's typical delays with a derate of
+  10% early and late. This holds for every path from or to a macro pin, the
+  paths from the macros' read data through the bank multiplexer to the
+  staging register and the hold paths into the macros' inputs among them.
+* Power and the IR drop take the macro's typical view at the workload's
+  activity and add the limits' 3 mW for each macro, as given above.
+* The timing views ``hyades_eq_slow.lib`` and ``hyades_eq_fast.lib`` carry
+  the same estimate in every arc that passes through the store.
 
 Hand-off views
 --------------
