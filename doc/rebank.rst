@@ -50,7 +50,44 @@ What changes
 * Each macro pin set sits on the macro's west edge in M4, so the macros stand
   as back-to-back pairs whose pins face channels of at least 10 um, which
   hold the bank select and the hold buffers of the macros' inputs.
-* IR drop is taken with 3 mW for every macro, all active, 48 mW in all.
+* Power and IR drop add 3 mW for every macro, all active, 48 mW in all, to
+  what the macro's typical view gives (see *Costs*).
+
+Costs
+-----
+
+The figures below are from run r08, the whole sign-off (``make signoff
+SIGNOFF_ARGS=--record``) of the layout at commit 435705e.
+
+========================  ===============================  =================================
+Item                      Store                            Block
+========================  ===============================  =================================
+macro area                16 x 702 um2 = 11,236 um2        37.7% of the 29,787.5 um2 core,
+                                                           against 5,108 um2 of cells
+macro power at SS         16 x 3 mW = 48 mW, as the        43% of the sign-off's 111.9 mW
+                          limits take it
+worst static drop         at a macro on both rails         3.5 mV on VDD, 3.3 mV on VSS
+bank multiplexer stage    +247.6 ps of setup slack at SS   worst of the block +70.4 ps
+========================  ===============================  =================================
+
+The macros take more than twice the core area of the standard cells. The
+sign-off adds the limits' 3 mW a macro to the 47.7 mW that the macro's typical
+view gives at the workload's activity, so it counts the macros at 95.7 mW of
+the 111.9 mW. It does not split the drop by its sources, but the worst point
+of each rail lies at a store macro (``u_store.g_bank[3].g_slice[1]`` on VDD,
+``u_store.g_bank[2].g_slice[3]`` on VSS).
+
+The bank multiplexer sits between edges 2 and 3 of a set load, from the
+macros' read data to the staging register. The worst setup path into the
+staging register at SS starts at the bank select register
+``u_store.read_bank[0]`` and ends at ``u_store.stage_taps0[31]``, with
++247.6 ps of slack. The worst path from the bank select ends in the register
+port's set buffer (``u_csr.buffer[36]``), with +234.4 ps. At FF the worst path
+into the staging register starts at a macro's read data, with +502.9 ps. These
+are the worst paths of each endpoint in the sign-off's timing table
+(timing/func/SS/sta.tsv and timing/func/FF/sta.tsv). Its path report lists
+only the worst paths of each group, and none of them is in the store. A path
+that starts at a macro's read data is timed with the macro's typical view.
 
 Withdrawn shape
 ---------------
