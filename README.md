@@ -10,60 +10,98 @@ taps and the target by sign-sign LMS. A store of 16 single-port
 `fakeram_256x64` macros keeps one coefficient set for each head and zone. The
 block is one flat level, `hyades_eq`, on ASAP7.
 
-![Hyades-EQ after routing, 248 by 126 um: the store macros in two rows along the north and south edges, the FIR array and detector in the band between them, the power grid over all](doc/images/layout.png)
+![Hyades-EQ after routing in run r08, 248.40 by 126.36 um: store macros in two rows, standard cells coloured by unit, pins on the four edges](doc/images/layout.png)
 
-The picture shows the routed metal from M3 to M9 of run r07, drawn from the
-GDS by `make final-report` (flow/layout_image.py). doc/images/placement.png
-shows the placed cells of run r02.
+*The routed layout of run r08, north up, with no power grid drawn. The 16
+store macros (blue-grey) stand as back-to-back pairs in two rows. Standard
+cells are coloured by unit: detector red, FIR array blue, adaptation yellow,
+aligners purple, store logic green and other logic grey. Fill is light grey
+and the pins are red.*
 
-**Status: signed off.** The whole sign-off gives SIGNOFF PASS in both modes
-(`func` and `shift`) in run r07, from an empty build folder, and the project's
-own checks pass. The RTL was frozen at commit f97e165 and changed after that
-only by commit 97908ca, which fixes two faults that bench runs showed (R11 and
-R13 in doc/design_review.rst).
+## Status
+
+Release 1.0 is commit `RELEASE_COMMIT`.
+
+Its layout is that of commit 435705e. Run r08, the whole sign-off of that
+layout (`make signoff SIGNOFF_ARGS=--record`), gives SIGNOFF PASS in both
+modes (`func` and `shift`), and the project's own checks pass. Every figure
+below comes from run r08. The RTL was frozen at commit f97e165 and changed
+after that only by commit 97908ca, which fixes two faults that bench runs
+showed (R11 and R13 in doc/design_review.rst).
+
+What is closed: every target of the specification in the table below, 29
+checks of the sign-off, and the project's own checks of the floorplan, the
+clock tree, the SLVT share, the scan chains, the reset and the withdrawn
+memory shape. The sign-off's checks frozen, antenna, rebuilt and levels do not
+apply to this block, and its record check wrote runs/signoff.csv instead of
+comparing with it.
+
+What is open or rests on estimates:
+
+- The store macro has a typical view only. Paths to and from the macros are
+  timed with its typical delays and a 10% derate. doc/integration.rst lists
+  what this affects.
+- The IR drop is static and is fed at the block's own M9 pins. The chip grid's
+  drop comes on top.
+- ASAP7 has no LVS deck. The sign-off traced the GDS's metal and vias to the
+  cells' pins and extracted no device.
+- The DRC deck ran on 65 of the die's 325 windows, and 69,087 markers in 12
+  rules that stock blocks break too are not judged.
+- The netlist is proved equal to the RTL with scan held off, which the
+  project's scan shift simulation covers, and 35 of 15,234 compare points rest
+  on 20,000 random cycles, not on a proof.
+- The sign-off's power adds the limits' 3 mW a macro to the macro's typical
+  view, so its 111.9 mW counts the macros at 95.7 mW, twice the
+  specification's 48 mW. The IR drop is computed at that power.
+- The bench never reaches the saturation of `ERR_SUM`, and it cannot see the
+  stop of updates from edge `C+4` to *L* of a register write at the ports.
+- Three mutants of the sign-off's default draw and one of another draw
+  survive. No output can show them (doc/verification.rst).
+- `TAPS` other than 9 is tested only on edited copies in the simulator.
 
 ## Targets and results
 
-| Target (specification) | Limit | Measured | Run |
-|---|---|---|---|
-| Throughput | 4 samples a cycle, no stall | 4.00 | r07, bench `workload` |
-| Later reader to output | at most 8 cycles, constant | 6 at offsets -32, 0, +17, +32 | r07, bench |
-| Output to adapted tap | at most 10 cycles | 9 | r07, bench `latency` |
-| Set load, request to staging | at most 4 cycles | 3 | r07, bench `latency` |
-| Core clock 941 ps at SS with OCV, 28 ps uncertainty | setup slack >= 0 | +21.6 ps | r07 |
-| Hold at FF, 8 ps uncertainty | hold slack >= 0 | +9.6 ps | r07 |
-| Scan shift at 100 MHz | setup and hold >= 0 | +5,536 ps, +9.6 ps | r07 |
-| Port budgets (375, 425, 450 ps, 2.0 ns) | met from the mean arrival | met, port registers within 12.2 ps of it | r07 |
-| SLVT share | at most 28% | 10.4% | r07, own check |
-| Static IR drop at SS | at most 3% a rail | 0.55% (3.5 mV) | r07 |
-| Starting utilization | 52% | 52.1% | r07, own check |
-| DRC, LVS | clean | 0 violations, clean | r07 |
-| Withdrawn 256x128 shape | in no view or netlist | none | r07, own check |
+| Target (specification) | Limit | Measured in run r08 |
+|---|---|---|
+| Throughput | 4 samples a cycle, no stall | 4.00 (bench `workload`) |
+| Later reader to output | at most 8 cycles, constant | 6 in every run and offset |
+| Output to adapted tap | at most 10 cycles | 9 |
+| Set load, request to staging | at most 4 cycles | 3 |
+| Core clock 941 ps at SS with OCV, 28 ps uncertainty | setup slack >= 0 | +70.4 ps |
+| Hold at FF, 8 ps uncertainty | hold slack >= 0 | +10.2 ps |
+| Scan shift at 100 MHz | setup and hold slack >= 0 | +5,459 ps, +10.2 ps |
+| Port budgets (375, 425, 450 ps, 2.0 ns) | met from the mean arrival, port registers within 47 ps of it | met, port registers within 7.1 ps of it |
+| Outline | at most 31,400 um2 | 31,388 um2 (248.40 by 126.36 um) |
+| Starting utilization | 52% | 52.1% (own check) |
+| SLVT share | at most 28% | 11.7% (own check) |
+| Static IR drop at SS | at most 3% a rail | 0.55% (3.5 mV) |
+| DRC, LVS | clean | 0 violations, LVS clean by tracing |
+| Withdrawn 256x128 shape | in no view or netlist | none (own check) |
 
-All figures come from run r07 at commit 5adddf0. runs/index.rst lists every
-run, and runs/r07-store-fixes.rst gives the sign-off report's verdict lines and
-compares the figures with r06, the last run on the frozen RTL, whose setup
-slack was +70.3 ps. The main figures are recorded in runs/signoff.csv.
+"Own check" marks a figure of the project's own checks, which `make signoff`
+runs before the sign-off. Power at SS on the bench's workload is 111.9 mW
+(doc/integration.rst gives its split). runs/index.rst lists the earlier runs.
 
 ## Using the repository
 
 The project needs the machine's `signoff` command, which is its sign-off, and
-OpenROAD-flow-scripts with
-the ASAP7 platform, OpenROAD, KLayout and Verilator, and four team tools for
-synthesis, place and route, simulation and equivalence. tools/README.rst
-names them, gives their versions and tells which tool runs each step.
+OpenROAD-flow-scripts with the ASAP7 platform, OpenROAD, KLayout and
+Verilator, and four team tools for synthesis, place and route, simulation and
+equivalence. tools/README.rst names them, gives their versions and tells which
+tool runs each step.
 
 | Command | What it does |
 |---|---|
-| `make test` | what CI runs: sign-off's lock, design, bench, coverage and mutant checks, the bench in the simulator, the flow through placement with the floorplan, scan, reset and withdrawn-shape checks and the self-tests of every own check, equivalence of the placed netlist with the RTL, and the early sign-off |
+| `make test` | what CI runs: a check that every tool is installed, sign-off's lock, design, bench, coverage and mutant checks, the bench in the simulator, the flow through placement with the floorplan, scan, reset and withdrawn-shape checks and the self-tests of every own check, equivalence of the placed netlist with the RTL, and the early sign-off |
 | `make function` | sign-off's lock, design, bench, coverage and mutant checks on the RTL |
 | `make synth` | synthesis into build/synth |
-| `make place-report` | floorplan and placement into build/flow, with slack, congestion and a picture |
+| `make place` | floorplan and placement into build/flow |
+| `make place-report` | the same, with slack, congestion and a picture |
 | `make equivalence` | equivalence of the last netlist with the RTL |
 | `make early` | early sign-off of the placed design |
 | `make sim` | every bench run in the simulator |
 | `make final-report` | clock tree, routing, GDS, report and picture |
-| `make signoff` | the project's own checks and the whole sign-off of the finished layout |
+| `make signoff` | the project's own checks and the whole sign-off of the finished layout (`SIGNOFF_ARGS=--record` writes runs/signoff.csv) |
 | `make handoff` | GDS, LEF, Liberty for each corner, netlist, SPEF and standalone constraints in build/handoff |
 | `make handoff-check` | the hand-off views read back: standalone against project constraints, the block in a top at each corner, the LEF against the GDS |
 
@@ -82,5 +120,5 @@ when its inputs' content changes.
   sixteen 256x64 macros.
 - doc/verification.rst: the bench runs, coverage, mutants and known gaps.
 - doc/integration.rst: placing the block in the SoC, budgets, clocks, resets,
-  power, the hand-off views and their checks.
+  scan chains, power, the hand-off views and their checks.
 - runs/: the table of runs and a record of each run that decided something.
