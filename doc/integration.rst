@@ -116,8 +116,8 @@ The block has eight chains of muxed scan flops. Each chain starts at its
 ``scan_out`` pin through a buffer. The chains are stitched by location after
 placement. The core clock's flops are split into seven bands of equal count
 from south to north, chain 0 the southernmost. Within a band the flops are
-taken in columns 5 um wide from west to east, up and down by turns, starting
-in the south of the westernmost column. Chain 7 holds the register clock's
+taken in columns 5 um wide from west to east, northward in one column and
+southward in the next. Chain 7 holds the register clock's
 flops in the same order. No chain ends on a synchronizer's first stage.
 
 ASAP7's scan flop has only an inverted output, so each flop passes the
