@@ -53,10 +53,15 @@ What is open or rests on estimates:
 - The sign-off's power adds the limits' 3 mW a macro to the macro's typical
   view, so its 111.9 mW counts the macros at 95.7 mW, twice the
   specification's 48 mW. The IR drop is computed at that power.
-- The bench never reaches the saturation of `ERR_SUM`, and it cannot see the
-  stop of updates from edge `C+4` to *L* of a register write at the ports.
-- Three mutants of the sign-off's default draw and one of another draw
-  survive. No output can show them (doc/verification.rst).
+- The saturation of `ERR_SUM` is reached only by `make sim-long`, and the
+  stop of updates from edge `C+4` to *L* of a register write is seen only by
+  a check bound into the RTL. Both run in the simulator in `make test`, not in
+  the sign-off's bench, which may not reach inside the design.
+- Three mutants of the sign-off's default draw survive its mutant check,
+  because no output can show them. The checks bound into the RTL fail on each
+  of them in the simulator (`make sim-checks-selftest`). Two mutants of the
+  draw `--seed 2` hold clock gates open and are not checked
+  (doc/verification.rst).
 - `TAPS` other than 9 is tested only on edited copies in the simulator.
 
 ## Targets and results
