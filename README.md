@@ -20,7 +20,8 @@ and the pins are red.*
 
 ## Status
 
-Release 1.0 is commit `RELEASE_COMMIT`.
+Release 1.0 is the commit tagged `v1.0`, whose whole sign-off from a clean
+checkout is recorded as run r09.
 
 Its layout is that of commit 435705e. Run r08, the whole sign-off of that
 layout (`make signoff SIGNOFF_ARGS=--record`), gives SIGNOFF PASS in both
