@@ -6,9 +6,10 @@ block is a hard macro of 248.40 by 126.36 um on ASAP7, with its signal pins
 on M4 and M5 along the four edges and its supply on M9 straps. What you see at
 the ports and registers is specified in *Hyades-EQ interface*.
 
-Every figure on this page comes from run r08, the whole sign-off
-(``make signoff SIGNOFF_ARGS=--record``) of the layout at commit 435705e,
-unless it is a limit of the specification.
+Every figure on this page that is not a limit of the specification comes
+from run r09, the whole sign-off (``make signoff SIGNOFF_ARGS=--record``) of
+release 1.0 (commit 999ca6f). Run r08 gave the same figures on the same
+layout.
 
 Placement in the SoC
 --------------------
@@ -143,7 +144,7 @@ build/flow/results/asap7/hyades_eq/base/scan_chains.txt. In the netlist each
 name carries a suffix of the flop's kind, such as ``$_SDFF_PP0_``. A flop at an
 odd position holds the complement of the bit that entered at ``scan_in``. The
 project's scan shift simulation shifted all eight chains of the final netlist
-in this order in run r08, each with the inversion given above.
+in this order in runs r08 and r09, each with the inversion given above.
 
 Power and IR drop
 -----------------

@@ -56,8 +56,9 @@ What changes
 Costs
 -----
 
-The figures below are from run r08, the whole sign-off (``make signoff
-SIGNOFF_ARGS=--record``) of the layout at commit 435705e.
+The figures below are from run r09, the whole sign-off (``make signoff
+SIGNOFF_ARGS=--record``) of release 1.0 (commit 999ca6f), which equal those
+of run r08 on the same layout.
 
 ========================  ===============================  =================================
 Item                      Store                            Block

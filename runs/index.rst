@@ -100,6 +100,16 @@ area without taps, and the macros' 11,236 um2 come on top.
      - 0
      - 34,798
      - 5,108
+   * - :doc:`r09-release`
+     - 999ca6f
+     - release 1.0 from a clean checkout: GDS, whole sign-off PASS, hand-off views built and read back
+     - 0 (worst +70.4)
+     - 0
+     - +10.2
+     - 0
+     - 0
+     - 34,798
+     - 5,108
 
 runs/signoff.csv holds the main figures of the last whole sign-off. It is
 written by ``signoff run signoff/hyades_eq.toml --record`` (``make signoff

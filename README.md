@@ -10,9 +10,9 @@ taps and the target by sign-sign LMS. A store of 16 single-port
 `fakeram_256x64` macros keeps one coefficient set for each head and zone. The
 block is one flat level, `hyades_eq`, on ASAP7.
 
-![Hyades-EQ after routing in run r08, 248.40 by 126.36 um: store macros in two rows, standard cells coloured by unit, pins on the four edges](doc/images/layout.png)
+![Hyades-EQ after routing in run r09, 248.40 by 126.36 um: store macros in two rows, standard cells coloured by unit, pins on the four edges](doc/images/layout.png)
 
-*The routed layout of run r08, north up, with no power grid drawn. The 16
+*The routed layout of run r09, north up, with no power grid drawn. The 16
 store macros (blue-grey) stand as back-to-back pairs in two rows. Standard
 cells are coloured by unit: detector red, FIR array blue, adaptation yellow,
 aligners purple, store logic green and other logic grey. Fill is light grey
@@ -20,13 +20,12 @@ and the pins are red.*
 
 ## Status
 
-Release 1.0 is the commit tagged `v1.0`, whose whole sign-off from a clean
-checkout is recorded as run r09.
-
-Its layout is that of commit 435705e. Run r08, the whole sign-off of that
-layout (`make signoff SIGNOFF_ARGS=--record`), gives SIGNOFF PASS in both
-modes (`func` and `shift`), and the project's own checks pass. Every figure
-below comes from run r08. The RTL was frozen at commit f97e165 and changed
+Release 1.0 is commit 999ca6f, tagged `v1.0`. Its whole sign-off from a
+clean checkout and an empty build folder, run r09 (runs/r09-release.rst),
+gives SIGNOFF PASS in both modes (`func` and `shift`), the hand-off views are
+built and read back, and the project's own checks pass. The layout is that of
+commit 435705e, whose sign-off run r08 gave the same figures. Every figure
+below comes from run r09. The RTL was frozen at commit f97e165 and changed
 after that only by commit 97908ca, which fixes two faults that bench runs
 showed (R11 and R13 in doc/design_review.rst).
 
@@ -67,7 +66,7 @@ What is open or rests on estimates:
 
 ## Targets and results
 
-| Target (specification) | Limit | Measured in run r08 |
+| Target (specification) | Limit | Measured in run r09 |
 |---|---|---|
 | Throughput | 4 samples a cycle, no stall | 4.00 (bench `workload`) |
 | Later reader to output | at most 8 cycles, constant | 6 in every run and offset |
@@ -107,7 +106,9 @@ tool runs each step.
 | `make early` | early sign-off of the placed design |
 | `make sim` | every bench run in the simulator, with the checks bound into the RTL |
 | `make sim-long` | the ERR_SUM saturation run in the simulator, about 50 s |
-| `make final-report` | clock tree, routing, GDS, report and picture |
+| `make eco` | the post-route timing ECO on the routed database, with its report in build/flow/reports/eco.rpt |
+| `make final-report` | clock tree, routing, ECO, GDS, report and pictures |
+| `make detector-report` | the detector's register placement, clock arrivals and worst paths of one stage's database |
 | `make signoff` | the project's own checks and the whole sign-off of the finished layout (`SIGNOFF_ARGS=--record` writes runs/signoff.csv) |
 | `make handoff` | GDS, LEF, Liberty for each corner, netlist, SPEF and standalone constraints in build/handoff |
 | `make handoff-check` | the hand-off views read back: standalone against project constraints, the block in a top at each corner, the LEF against the GDS |
