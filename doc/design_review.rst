@@ -10,6 +10,10 @@ argument (tb/tb_hyades_eq.sv). Sign-off's ``faults`` check plants each
 listed fault (tests/cases/faults/) in a copy of the project and requires the named
 bench run to fail. Runs of the layout are recorded in runs/.
 
+R15 to R20 come from a review of the floorplan, clock tree and hold margin
+that the closure work after run r07 added to the plan, worked on the layout of
+release 1.0 (run r09).
+
 R11 to R14 come from a second reading of the plan against the requirements,
 after the first full sign-off. Each case was run as a directed bench test on
 the design as it then stood. R11 and R13 failed there and were fixed in the
@@ -172,3 +176,57 @@ already had the rule, and their tests were added.
        edge samples it, and always from the fourth.
      - bench ``reset_switch`` (a switch in the third cycle after the pin rises
        is accepted, one in the second is ignored)
+   * - R15
+     - The plan hangs the detector's registers on one branch of the tree, but
+       the tree builder copies the branch's buffer into six drivers of 246 to
+       363 registers, each fed from another leaf, which meet only 102 ps into
+       the tree at SS. The worst path inside the detector, ``metrics[745]`` to
+       ``backward_c1[6]``, crosses two copies with 43.9 ps of adverse skew
+       after pessimism removal (+77.2 ps of slack).
+     - moderate
+     - Not fixed in release 1.0. Neither a bar on gate copies nor a
+       dont_touch on the buffer stopped the copying. The specification now
+       describes the tree as built, and the 40 ps repair margin, not the
+       branch, carries the detector's slack (run record r08).
+     - run r09 (setup +70.4 ps at SS); open
+   * - R16
+     - The ECO counted hold before setup repair and skipped hold repair on
+       that count, so a path that setup repair shortened below the hold
+       margin would pass unrepaired.
+     - moderate
+     - The ECO counts hold again after setup repair.
+     - flow/eco.tcl; the release layout gives the same database as before
+   * - R17
+     - The ECO raised an error only on router violations, so an endpoint that
+       repair left under its margin went on to the final stage.
+     - moderate
+     - The ECO fails if any endpoint stays under the setup or hold margin
+       after its last extraction.
+     - flow/eco.tcl, seen to fail with a setup margin of 300 ps
+   * - R18
+     - The ECO's hold margin of 5 ps was argued from the worst slacks of the
+       flow and sign-off, 0.2 ps apart, but per endpoint sign-off's
+       parasitics read hold at FF up to 6.5 ps worse (a store macro's
+       ``wd_in[42]``, 37.0 against 30.5 ps) and 4.3 ps worse at a register.
+     - moderate
+     - The margin is 8 ps, derived in the specification's sizes and margins
+       section from the per-endpoint difference.
+     - flow/config.mk; release layout unchanged by the ECO at 8 ps
+   * - R19
+     - The macro clock hook-up walks into the detector's branch, so four
+       macros hang on detector drivers, not on the leaves of the store's
+       registers (``g_bank[2].g_slice[1]``, ``g_bank[2].g_slice[3]``,
+       ``g_bank[3].g_slice[1]``, ``g_bank[3].g_slice[3]``).
+     - minor
+     - Not fixed in release 1.0, because the timing holds: hold at FF into
+       those macros is 27.2 to 36.4 ps and setup at SS at least 253.5 ps.
+     - run r09; open
+   * - R20
+     - The outline section derived the core from the synthesized area, while
+       the floorplan keeps the outline of the RTL freeze. The two agree only
+       while the cell area stays between 3,956 and 4,552 um2, and ``TAPS`` 7
+       would start at about 50.8%.
+     - minor
+     - The outline section now states that the outline is fixed and gives
+       the band, outside which the floorplan check fails.
+     - floorplan check in ``make test``

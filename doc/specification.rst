@@ -484,10 +484,13 @@ while the tree is built and are then hung on the nearest register leaf, each
 through a buffer of its own, so that a macro is clocked with the registers
 around it. The clock gates drive local subtrees.
 
-The detector's registers hang on one branch of the tree, driven from their
-centre. Its add-compare-select stages run from register to register with
-little slack, and with launch and capture on one branch they share the tree
-down to it, so that only the leaves differ. ``clk_reg`` has a small tree of
+The detector's 1,776 registers are put on a branch of their own before the
+tree is built, driven from their centre, because its add-compare-select
+stages run from register to register with little slack. The tree builder then
+copies the branch's buffer into six drivers of 246 to 363 registers, each fed
+from another leaf of the tree, so a path between two copies still sees the
+skew of the tree (R15 in *Hyades-EQ design review*). The detector's slack
+rests on the repair margin of 40 ps instead. ``clk_reg`` has a small tree of
 its own by the north pins.
 
 Sizes and margins
@@ -518,31 +521,39 @@ Outline
 
 The core area is the synthesized cell area plus the macros' 11,236 um2, over
 the starting utilization of 52%, in a rectangle of aspect 2:1 with its long
-side west to east. The figures of the first synthesis and the outline that
-they give are in the size section of the run records (runs/).
+side west to east. At RTL freeze this gave 452 rows and 4,520 sites, a die of
+248.40 by 126.36 um, and the floorplan keeps that outline since. The starting
+utilization then stays within 52% +- 1 point only while the cell area stays
+between 3,956 and 4,552 um2 (4,281 um2 at release 1.0). The floorplan check
+fails outside that band, and the outline must then be derived again. The
+figures of the first synthesis are in the size section of the run records
+(runs/).
 
 Hold margin
 ~~~~~~~~~~~
 
 Sign-off checks hold at FF with 8 ps of hold uncertainty in the constraints,
 which already covers clock jitter and the spread of the tree between corners.
-The post-route ECO repairs hold to a further 5 ps, which covers what the ECO
+The post-route ECO repairs hold to a further 8 ps, which covers what the ECO
 cannot see:
 
-* Sign-off extracts the wires itself. On the layout of run r07 its worst hold
-  slack at FF was 0.2 ps below the flow's own extraction (+9.6 against
-  +9.8 ps).
+* Sign-off extracts the wires itself. Timed with the same netlist,
+  constraints and libraries on the layout of release 1.0, its parasitics read
+  hold at FF up to 6.5 ps worse than the flow's at a store macro's data input
+  and up to 4.3 ps worse at a register, with a median of 0.5 ps. The worst
+  slacks of the two differ by only 0.2 ps, because the endpoints that differ
+  most are not the worst ones.
 * In the chip the clock reaches the block through the chip's tree, whose slew
   differs from the constraints' driver. Inside the block, launch and capture
   share the path from the clock pin to the first branch, so this cancels: on
-  the r07 layout, clock pin transitions from 5 to 80 ps left the worst hold
-  slack at FF unchanged. The port paths have their own budgets.
+  the layout of run r07, clock pin transitions from 5 to 80 ps left the worst
+  hold slack at FF unchanged. The port paths have their own budgets.
 * The store macro has a typical view only. The constraints derate its delay
   by 10% early and late, so this is not part of the margin.
 
-The 5 ps is the measured 0.2 ps rounded up, because the extraction difference
-was measured on one layout. Earlier stages repair hold to 10 ps, since they
-time estimated wires.
+The 8 ps is the largest per-endpoint difference, 6.5 ps, rounded up. The ECO
+fails if any endpoint stays under it. Earlier stages repair hold to 10 ps,
+since they time estimated wires.
 
 Power and IR drop
 ~~~~~~~~~~~~~~~~~

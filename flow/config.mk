@@ -71,6 +71,7 @@ export TREE_SDC_FILE := $(SDC_FILE)
 export CLOCK_MAX_SKEW = 30
 export CTS_ARGS = -max_skew $(CLOCK_MAX_SKEW) -max_sink_slew 60
 # The detector's registers hang on a branch of their own (cts_prepare.tcl), driven from their centre.
+# The tree builder copies the branch's buffer into six drivers, each fed from another leaf of the tree.
 export CTS_UNIT_BRANCHES ?= u_viterbi
 export CTS_BRANCH_CELL = BUFx16f_ASAP7_75t_R
 
@@ -89,7 +90,7 @@ export ROUTE_START_SLACK = -20
 # Setup is repaired to zero, since the flow's extraction read the last layout 7.5 ps worse than sign-off.
 # The hold margin is derived in the specification's sizes and margins section.
 export ECO_SETUP_MARGIN = 0
-export ECO_HOLD_MARGIN = 5
+export ECO_HOLD_MARGIN = 8
 
 # Run control
 export NUM_CORES ?= 4

@@ -62,16 +62,19 @@ foreach inst [$block getInsts] {
 # Repair setup first, then hold
 # Each repair runs only where an endpoint is under its margin, because the repair otherwise also pads
 # endpoints that meet the margin. Hold repair keeps the setup margin, so it cannot trade one miss for another.
-set setup_short [expr {[short_endpoints max slow $setup_margin] + [short_endpoints max fast $setup_margin]}]
-set hold_short [expr {[short_endpoints min slow $hold_margin] + [short_endpoints min fast $hold_margin]}]
+proc short_count {kind margin} {
+  expr {[short_endpoints $kind slow $margin] + [short_endpoints $kind fast $margin]}
+}
 remove_fillers
 global_route -start_incremental
-if {$setup_short > 0} {
+if {[short_count max $setup_margin] > 0} {
   repair_timing -setup -setup_margin $setup_margin -verbose
 } else {
   note "setup repair skipped, no endpoint under $setup_margin ps"
 }
-if {$hold_short > 0} {
+
+# Count hold again, since setup repair can shorten a path
+if {[short_count min $hold_margin] > 0} {
   repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin -verbose
 } else {
   note "hold repair skipped, no endpoint under $hold_margin ps"
@@ -173,6 +176,16 @@ check_placement
 
 extract $results/5_4_eco.spef
 note [slack_line "after" $setup_margin $hold_margin]
+
+# Fail on any endpoint still under its margin
+set setup_left [short_count max $setup_margin]
+set hold_left [short_count min $hold_margin]
+if {$setup_left > 0 || $hold_left > 0} {
+  set report [open $::env(ECO_REPORT) w]
+  puts $report [join $lines "\n"]
+  close $report
+  error "eco: $setup_left endpoints under the setup margin and $hold_left under the hold margin remain"
+}
 
 orfs_write_db $results/5_4_eco.odb
 set report [open $::env(ECO_REPORT) w]

@@ -70,8 +70,13 @@ r07        yes     40      +61.2 ps            +69.8 ps
 =========  ======  ======  ==================  ==================
 
 The margin is the larger part of the fix. The branch alone cut the adverse
-skew inside the detector from 20 to 8 ps on the r07 netlist but cost the r06
-netlist 27 ps, so on its own it only moved the chance. The r06 netlist gave
+skew of the worst detector path from 20 to 8 ps on the r07 netlist but cost
+the r06 netlist 27 ps, so on its own it only moved the chance. A later review
+of the release layout (R15 in *Hyades-EQ design review*) found that the tree
+builder copies the branch's buffer into six drivers fed from different
+leaves, and that the worst path inside the detector there crosses two copies
+with 43.9 ps of adverse skew. The branch is therefore not one subtree, and
+the 40 ps margin carries the detector. The r06 netlist gave
 the same layout and slack on 4 threads in the flow of r06 as on 8 threads in
 this flow without the branch and the margin. Together the two
 netlists end 5 ps apart on the core clock and 16 ps apart in the detector,

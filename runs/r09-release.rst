@@ -116,3 +116,13 @@ Not checked or open
 * The bound checks, the ERR_SUM saturation run and their self-tests run in
   ``make test`` and not in sign-off. Sign-off's mutant check leaves the three
   mutants that only they catch.
+* A review of the release layout found R15 to R20 (*Hyades-EQ design
+  review*). R15 (the detector's branch is copied into six drivers) and R19
+  (four macros hang on detector drivers) stay open, since the timing holds.
+  The ECO changes for R16 to R18 came after the release. Run on a copy of the
+  release's routed database, the changed ECO stage wrote the same database
+  byte for byte, so the flow at the later commits gives the release layout.
+  With a setup margin of 300 ps it failed as it must::
+
+      eco: after, setup slow 12.1 ps (6938 under 300), hold slow 26.3 ps (0 under 8), setup fast 250.5 ps (2057 under 300), hold fast 10.4 ps (0 under 8)
+      Error: eco.tcl, 188 eco: 8995 endpoints under the setup margin and 0 under the hold margin remain
