@@ -277,7 +277,7 @@ starts with both reset pins held low for four ticks of both clocks, and takes
 every x of the RTL as a free value that the netlist must match whatever it
 holds. At commit b1556ba it proved the synthesized netlist, and it failed a
 copy of that netlist in which one ``NOR2`` of ``u_align0`` was made an ``OR2``
-(difference on ``eq_sample[10]``). tools/logs/eqcheck.txt has the lines.
+(difference on ``eq_sample[10]``). The log excerpts in tools/logs/ have the lines.
 
 Earlier the proof took the RTL's x as don't-care, because the reference that
 synthesis writes from the RTL names an ``x Const``, and in one log an ``x

@@ -27,7 +27,6 @@ Verdict lines::
     PASS  mutants      3 of 3 items passed, 952 s
     PASS  goals        6 of 6 items passed, 0 s
     PASS  faults       7 of 7 items passed, 186 s
-    N/A   lock         there is no ../shared/lock, so nothing was compared
     N/A   record       18 figures were written to runs/signoff.csv, not compared
     SIGNOFF PASS hyades_eq: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, record
 
