@@ -63,6 +63,11 @@ What is open or rests on estimates:
   draw `--seed 2` hold clock gates open and are not checked
   (doc/verification.rst).
 - `TAPS` other than 9 is tested only on edited copies in the simulator.
+- A review of the release layout (R15 to R20 in doc/design_review.rst) found
+  that the tree builder copies the detector's clock branch into six drivers
+  on different leaves (R15), and that four macros hang on detector drivers
+  (R19). The timing holds, and both stay open in release 1.0. The fixes of
+  R16 to R18 came after the release and leave its layout unchanged.
 
 ## Targets and results
 
