@@ -6,6 +6,7 @@ SHELL := /bin/bash
 include tools/tools.mk
 include flow/platform.mk
 include flow/flow.mk
+include flow/functional_eco.mk
 
 SIGNOFF_CONFIG := signoff/hyades_eq.toml
 SIGNOFF_CORES ?= 8

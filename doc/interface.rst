@@ -64,6 +64,7 @@ Address    Name             Access  Reset       Fields
 0x03       ``STATUS``       RO      0x800       [0] ``LIVE``, [10:1] ``LIVE_INDEX``, [11] ``HOLDOFF``
 0x04       ``ERR_SUM``      RW      0           [31:0] sum of error magnitudes; any write clears it
 0x05       ``STORE_CMD``    RW      0           [9:0] ``INDEX``, [16] ``WRITE``; a write starts a store access
+0x06       ``SAT``          RW      0           [0] ``TAP_SAT``, [1] ``TARGET_SAT``; any write clears both
 0x08-0x0F  ``STORE_DATA``   RW      0           set buffer, word *w* holds set bits ``32w+31:32w``
 0x10       ``MU_TAP``       RW      0           [5:0] ``mu_c``
 0x11       ``MU_TARGET``    RW      0           [5:0] ``mu_g``
@@ -84,6 +85,14 @@ because accesses wait while a load runs.
 ``ERR_SUM`` adds the error magnitudes of all four phases of every block while
 adaptation is on, as the specification describes. It saturates at
 ``0xFFFFFFFF``.
+
+``SAT`` (from release 1.1) holds two sticky bits. ``TAP_SAT`` is set by an
+adaptation update that leaves a tap of either reader at +2047 or -2048, and
+``TARGET_SAT`` by one that leaves ``g1`` or ``g2`` there, clamped or not. A
+register port write of a limit value, a set load and a store write never set
+them. An update at edge *U* sets its bit at edge ``U+1``, so a read executed at
+``U+2`` or later returns it. Any write to ``SAT`` clears both bits at the edge
+that executes it and starts no hold-off. A core reset clears them.
 
 ``TAP``, ``TARGET`` and ``MU`` registers are the live set. Reading one returns
 its live value, adaptation included. Writing one changes the live value
@@ -199,6 +208,8 @@ port store write to the live index                Stored, and taken by the live 
 ``PHASE`` change while samples flow               Errors from cycle ``L+1`` on use the new phase, each with its own
                                                   phase's samples. The write starts a hold-off.
 ``ERR_SUM`` write and accumulation at one edge    The write wins and the sum reads zero.
+``SAT`` write and a set at one edge               The set wins. The write clears only the bits set before its edge, and a
+                                                  bit set at the write's edge reads 1 afterwards.
 ================================================  =====================================================================
 
 Resets
@@ -217,6 +228,9 @@ Case                                        Outcome
 core reset, samples flowing                 Input registers, alignment history, pipeline and outputs read zero
                                             from the first reset edge. Outputs carry the data captured after the
                                             reset from 6 cycles after its end.
+core reset with ``SAT`` set                 Both bits clear at the first reset edge. The reset's last edge is an
+                                            event, so no update can set them again before ``L+18``, and an access
+                                            to ``SAT`` taken in the first cycle after the reset reads zero.
 core reset during a set load                The load is abandoned. No set is live after the reset, and the
                                             store keeps what was written before the reset.
 core reset, access executed                 The acknowledge rose at the edge that executed the access. It and the

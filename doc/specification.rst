@@ -256,6 +256,32 @@ A tap value reflects ``y[n]`` nine cycles after ``y[n]`` is on ``eq_sample``
 of the update command (error sign, phase, enable) by each group of tap slices,
 which gives the wire from the east end to the slices a cycle of its own.
 
+Saturation status
+~~~~~~~~~~~~~~~~~
+
+From release 1.1 the register ``SAT`` tells the firmware that adaptation has
+driven a coefficient to the end of its range, which is the sign that the head
+and zone need a new starting set. ``TAP_SAT`` is set by an update that leaves
+any tap of either reader at +2047 or -2048, and ``TARGET_SAT`` by one that
+leaves ``g1`` or ``g2`` there. It makes no difference whether ``sat_12``
+clamped the step, the step landed exactly on the limit or the step was zero.
+Only updates set the bits. A register port write of a limit value, a set load
+and a store write to the live index never do, nor does a coefficient that
+merely holds a limit value between updates.
+
+A register in the control unit notes each edge at which the taps or the
+targets take an update. At the next edge the bits are set if a coefficient of
+that kind then holds a limit value. An update at edge ``E+9`` therefore sets
+its bit at edge ``E+10``, and a read executed at ``E+11`` or later returns
+it. The compare reads the coefficient registers after the update, so it is
+not in series with the update loop, and the loop gains only the input load
+of one compare gate on each coefficient bit.
+
+Both bits are sticky. Any register port write to ``SAT`` clears them at the
+edge that executes it, whatever the data, and a core reset clears them. A bit
+that is set at the edge of a write stays set, so no saturation is ever lost.
+Writing ``SAT`` is not an event, so it starts no hold-off.
+
 Hold-off
 ~~~~~~~~
 
