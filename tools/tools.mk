@@ -188,13 +188,14 @@ reset-sim-selftest: $(SIM_CELLS) $(RESET_NETLIST)
 # Each run of design.json's bench, with the kit's clock gate model, the core period that sign-off adds
 # and the bound checks of BENCH_CHECKS. SIM_PATCH runs them on a copy of the RTL with that patch applied.
 BENCH_DIR := build/sim/bench
+DESIGN_JSON ?= design.json
 BENCH_SEQ_MODEL = $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
 SIM_PATCH ?=
 
 .PHONY: sim bench-files
 bench-files:
 	@mkdir -p $(BENCH_DIR)
-	@python3 -c 'import json; d = json.load(open("design.json")); print("\n".join(d["files"] + d["bench"]["files"]))' > $(BENCH_DIR)/files.f
+	@python3 -c 'import json; d = json.load(open("$(DESIGN_JSON)")); print("\n".join(d["files"] + d["bench"]["files"]))' > $(BENCH_DIR)/files.f
 	@for file in $(BENCH_CHECKS); do echo $$file >> $(BENCH_DIR)/files.f; done
 	@patch_file="$(SIM_PATCH)"; \
 	    if [ -n "$$patch_file" ]; then \
@@ -204,7 +205,7 @@ bench-files:
 	        echo "sim: RTL patched with $$patch_file"; fi
 
 sim: $(PLATFORM_STAMP) bench-files
-	@python3 -c 'import json; print("\n".join(json.load(open("design.json"))["bench"]["plusargs"]))' > $(BENCH_DIR)/runs.txt
+	@python3 -c 'import json; print("\n".join(json.load(open("$(DESIGN_JSON)"))["bench"]["plusargs"]))' > $(BENCH_DIR)/runs.txt
 	@passed=0; failed=0; \
 	    while read -r run; do \
 	        name=$$(echo "$$run" | tr -d '+' | tr ' =' '_-'); \
