@@ -90,8 +90,9 @@ adaptation is on, as the specification describes. It saturates at
 adaptation update that leaves a tap of either reader at +2047 or -2048, and
 ``TARGET_SAT`` by one that leaves ``g1`` or ``g2`` there, clamped or not. A
 register port write of a limit value, a set load and a store write never set
-them. An update at edge *U* sets its bit at edge ``U+1``, so a read executed at
-``U+2`` or later returns it. Any write to ``SAT`` clears both bits at the edge
+them, even when they execute at the edge of an update, since they win on the
+registers that they write. An update at edge *U* sets its bit at edge
+``U+1``, so a read executed at ``U+2`` or later returns it. Any write to ``SAT`` clears both bits at the edge
 that executes it and starts no hold-off. A core reset clears them.
 
 ``TAP``, ``TARGET`` and ``MU`` registers are the live set. Reading one returns

@@ -273,9 +273,15 @@ A register in the control unit notes each edge at which the taps or the
 targets take an update. At the next edge the bits are set if a coefficient of
 that kind then holds a limit value. An update at edge ``E+9`` therefore sets
 its bit at edge ``E+10``, and a read executed at ``E+11`` or later returns
-it. The compare reads the coefficient registers after the update, so it is
-not in series with the update loop, and the loop gains only the input load
-of one compare gate on each coefficient bit.
+it. A register port write can execute at the edge of an update (when *L* is
+``C+3``), and then wins on the register that it writes, so that register is
+left out of the compare at the next edge. A set load or a store write to the
+live index at an update's edge wins on every coefficient, so that edge sets
+no bit.
+
+The compare reads the coefficient registers after the update, so it is not
+in series with the update loop. The loop gains only the input load of one or
+two compare gates on each coefficient register's output.
 
 Both bits are sticky. Any register port write to ``SAT`` clears them at the
 edge that executes it, whatever the data, and a core reset clears them. A bit

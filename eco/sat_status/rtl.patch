@@ -19,21 +19,22 @@ index 6dc9011..ea678ed 100644
      logic             target_clock;
      logic [11:0]      stepped_g1;
 diff --git a/rtl/eq_csr.sv b/rtl/eq_csr.sv
-index 8470fbb..5253bbf 100644
+index 8470fbb..f90c047 100644
 --- a/rtl/eq_csr.sv
 +++ b/rtl/eq_csr.sv
-@@ -44,6 +44,10 @@ module eq_csr #(
+@@ -44,6 +44,11 @@ module eq_csr #(
      input  logic [31:0]          err_sum,
      input  logic                 holdoff,
  
 +    // Coefficient updates
++    input  logic                 take,
 +    input  logic                 tap_update,
 +    input  logic                 target_update,
 +
      // Store
      input  logic                 live,
      input  logic [9:0]           live_index,
-@@ -61,6 +65,7 @@ module eq_csr #(
+@@ -61,6 +66,7 @@ module eq_csr #(
      localparam logic [7:0] ADDRESS_STATUS = 8'h03;
      localparam logic [7:0] ADDRESS_ERR_SUM = 8'h04;
      localparam logic [7:0] ADDRESS_STORE_CMD = 8'h05;
@@ -41,12 +42,15 @@ index 8470fbb..5253bbf 100644
      localparam logic [7:0] ADDRESS_MU_TAP = 8'h10;
      localparam logic [7:0] ADDRESS_MU_TARGET = 8'h11;
      localparam logic [7:0] ADDRESS_TARGET1 = 8'h12;
-@@ -99,6 +104,13 @@ module eq_csr #(
+@@ -99,6 +105,16 @@ module eq_csr #(
      logic [255:0]       buffer;
      logic [11:0]        tap_value;
      logic [31:0]        read_value;
 +    logic               tap_updated;
 +    logic               target_updated;
++    logic               tap_written;
++    logic               g1_written;
++    logic               g2_written;
 +    logic               tap_limit;
 +    logic               target_limit;
 +    logic               clear_saturation;
@@ -55,7 +59,7 @@ index 8470fbb..5253bbf 100644
  
      // Synchronize the request
      eq_sync u_request_sync (
-@@ -222,6 +234,7 @@ module eq_csr #(
+@@ -222,6 +238,7 @@ module eq_csr #(
      assign write_mu_tap = register_write && access_address == ADDRESS_MU_TAP;
      assign write_mu_target = register_write && access_address == ADDRESS_MU_TARGET;
      assign clear_err_sum = register_write && access_address == ADDRESS_ERR_SUM;
@@ -63,18 +67,27 @@ index 8470fbb..5253bbf 100644
      assign event_write = register_write && address_event;
  
      // Drive the store operation
-@@ -281,6 +294,48 @@ module eq_csr #(
+@@ -281,6 +298,62 @@ module eq_csr #(
          end
      end
  
 +    // Note the edges that update coefficients
++    //
++    // A set load or a port write at an update's edge wins on the registers
++    // that it writes, so those registers are left out of the compare.
 +    always_ff @(posedge clk) begin
 +        if (rst) begin
 +            tap_updated <= 1'b0;
 +            target_updated <= 1'b0;
++            tap_written <= 1'b0;
++            g1_written <= 1'b0;
++            g2_written <= 1'b0;
 +        end else begin
-+            tap_updated <= tap_update;
-+            target_updated <= target_update;
++            tap_updated <= tap_update && !take;
++            target_updated <= target_update && !take;
++            tap_written <= write_tap;
++            g1_written <= write_g1;
++            g2_written <= write_g2;
 +        end
 +    end
 +
@@ -86,11 +99,16 @@ index 8470fbb..5253bbf 100644
 +    always_comb begin
 +        tap_limit = 1'b0;
 +        for (int k = 0; k < TAPS; k++) begin
-+            tap_limit = tap_limit || at_limit(taps0[12*k +: 12]) || at_limit(taps1[12*k +: 12]);
++            if (!(tap_written && !write_reader && write_index == 4'(k))) begin
++                tap_limit = tap_limit || at_limit(taps0[12*k +: 12]);
++            end
++            if (!(tap_written && write_reader && write_index == 4'(k))) begin
++                tap_limit = tap_limit || at_limit(taps1[12*k +: 12]);
++            end
 +        end
 +    end
 +
-+    assign target_limit = at_limit(g1) || at_limit(g2);
++    assign target_limit = (at_limit(g1) && !g1_written) || (at_limit(g2) && !g2_written);
 +
 +    // Saturation status
 +    //
@@ -112,7 +130,7 @@ index 8470fbb..5253bbf 100644
      // Read back the offset
      assign offset = {1'b0, delay0} - {1'b0, delay1};
  
-@@ -305,6 +360,7 @@ module eq_csr #(
+@@ -305,6 +378,7 @@ module eq_csr #(
                  ADDRESS_STATUS:    read_value = {20'd0, holdoff, live_index, live};
                  ADDRESS_ERR_SUM:   read_value = err_sum;
                  ADDRESS_STORE_CMD: read_value = {15'd0, store_write, 6'd0, store_index};
@@ -147,7 +165,7 @@ index b7afb3e..2f382f9 100644
              logic copy_enable;
              logic copy_clock;
 diff --git a/rtl/hyades_eq.sv b/rtl/hyades_eq.sv
-index 3b8e833..ed43e5a 100644
+index 3b8e833..e8b9d9f 100644
 --- a/rtl/hyades_eq.sv
 +++ b/rtl/hyades_eq.sv
 @@ -92,6 +92,8 @@ module hyades_eq #(
@@ -159,16 +177,17 @@ index 3b8e833..ed43e5a 100644
      logic               update_go;
      logic               update_sign;
      logic [1:0]         update_phase;
-@@ -166,6 +168,8 @@ module hyades_eq #(
+@@ -166,6 +168,9 @@ module hyades_eq #(
          .mu_target       (mu_target),
          .err_sum         (err_sum),
          .holdoff         (holdoff),
++        .take            (take),
 +        .tap_update      (tap_update),
 +        .target_update   (target_update),
          .live            (live),
          .live_index      (live_index),
          .loading         (loading),
-@@ -251,7 +255,8 @@ module hyades_eq #(
+@@ -251,7 +256,8 @@ module hyades_eq #(
          .update_sign  (update_sign),
          .update_phase (update_phase),
          .load_idle    (load_idle),
@@ -178,7 +197,7 @@ index 3b8e833..ed43e5a 100644
      );
  
      // Tentative detector
-@@ -297,6 +302,7 @@ module hyades_eq #(
+@@ -297,6 +303,7 @@ module hyades_eq #(
          .g2_applied       (g2_applied),
          .err_sum          (err_sum),
          .holdoff          (holdoff),
