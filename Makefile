@@ -32,9 +32,13 @@ help:
 	@echo "make eco         the post-route timing ECO on the routed database"
 	@echo "make final-report clock tree, routing, ECO, GDS, report and pictures"
 	@echo "make detector-report the detector's placement, clock arrivals and worst paths"
+	@echo "make eco-src     the sources of release 1.1, patched from eco/sat_status into build/eco"
+	@echo "make eco-final   release 1.1: the SAT ECO on the routed database of release 1.0, to GDS"
+	@echo "make eco-signoff the project's own checks, equivalence and sign-off of release 1.1"
 	@echo "make handoff     GDS, LEF, Liberty for each corner, netlist, SPEF and standalone constraints"
+	@echo "                 of release 1.1 (RELEASE=1.0 for release 1.0, into build/handoff_1.0)"
 	@echo "make handoff-check the hand-off views read back as an integrator would"
-	@echo "make signoff     the whole sign-off of the finished layout, with the project's own checks"
+	@echo "make signoff     the whole sign-off of release 1.0 and release 1.1, with the project's own checks"
 
 # Function checks on the RTL
 function:
@@ -60,9 +64,10 @@ check-own: final check-floorplan
 	$(MAKE) --no-print-directory reset-sim reset-sim-selftest RESET_NETLIST=$(FINAL_NETLIST)
 	$(MAKE) --no-print-directory check-withdrawn WITHDRAWN_CHECK_FILES="$(SYNTH_NETLIST) $(FINAL_NETLIST) $(FINAL_DEF)"
 
-# Whole sign-off of the finished layout
+# Whole sign-off of release 1.0 and of its ECO, release 1.1
 signoff: check-own
 	signoff run $(SIGNOFF_CONFIG) --out build/signoff/hyades_eq -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS)
+	$(MAKE) --no-print-directory eco-signoff
 
 # Everything that CI runs
 test: tools-check function sim sim-checks-selftest sim-long sim-long-selftest flow-ci early

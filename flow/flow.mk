@@ -248,45 +248,59 @@ check-slvt-selftest:
 
 # Hand-off views of the finished block
 # Each timing view and each budget reference comes from a session with only its own corner loaded.
+# Release 1.1, the SAT ECO on release 1.0, is built by default. RELEASE=1.0 builds the views of
+# release 1.0 into a folder of their own.
+RELEASE ?= 1.1
+ifeq ($(RELEASE),1.0)
+HANDOFF_VARIANT = base
+HANDOFF_FINAL = final
+HANDOFF_DIR = build/handoff_1.0
+else
+HANDOFF_VARIANT = $(ECO_NAME)
+HANDOFF_FINAL = eco-final
 HANDOFF_DIR = build/handoff
-HANDOFF_RECORDS = $(FLOW_REPORTS)/handoff
+endif
+HANDOFF_RESULTS = $(FLOW_WORK)/results/asap7/hyades_eq/$(HANDOFF_VARIANT)
+HANDOFF_LOGS = $(FLOW_WORK)/logs/asap7/hyades_eq/$(HANDOFF_VARIANT)
+HANDOFF_ORFS = $(ORFS) FLOW_VARIANT=$(HANDOFF_VARIANT)
+HANDOFF_RECORDS = $(FLOW_REPORTS)/handoff_$(HANDOFF_VARIANT)
 HANDOFF_MODES = func shift
-HANDOFF_LAYOUT = $(FLOW_RESULTS)/6_final.odb
+HANDOFF_LAYOUT = $(HANDOFF_RESULTS)/6_final.odb
 
-handoff: final
+handoff: $(HANDOFF_FINAL)
 	rm -rf $(HANDOFF_DIR) $(HANDOFF_RECORDS)
 	mkdir -p $(HANDOFF_DIR) $(HANDOFF_RECORDS)
 	for corner in slow fast; do \
-	  $(ORFS) CORNERS=$$corner run RUN_SCRIPT=$(abspath flow/handoff.tcl) RUN_LOG_NAME_STEM=7_handoff_$$corner \
+	  $(HANDOFF_ORFS) CORNERS=$$corner run RUN_SCRIPT=$(abspath flow/handoff.tcl) RUN_LOG_NAME_STEM=7_handoff_$$corner \
 	    HANDOFF_DIR=$(abspath $(HANDOFF_DIR)) HANDOFF_CORNERS=$$corner HANDOFF_ABSTRACT=$$([ $$corner = slow ] && echo 1 || echo 0) \
-	    HANDOFF_SDC=$(abspath constraints/hyades_eq_func.sdc) > /dev/null || { tail -20 $(FLOW_LOGS)/7_handoff_$$corner.log; exit 1; }; \
-	  grep "^handoff:" $(FLOW_LOGS)/7_handoff_$$corner.log; \
+	    HANDOFF_SDC=$(abspath constraints/hyades_eq_func.sdc) > /dev/null || { tail -20 $(HANDOFF_LOGS)/7_handoff_$$corner.log; exit 1; }; \
+	  grep "^handoff:" $(HANDOFF_LOGS)/7_handoff_$$corner.log; \
 	done
 	for mode in $(HANDOFF_MODES); do \
 	  for corner in slow fast; do \
 	    stem=7_reference_$${mode}_$$corner; \
-	    $(ORFS) CORNERS=$$corner run RUN_SCRIPT=$(abspath flow/port_reference.tcl) RUN_LOG_NAME_STEM=$$stem \
+	    $(HANDOFF_ORFS) CORNERS=$$corner run RUN_SCRIPT=$(abspath flow/port_reference.tcl) RUN_LOG_NAME_STEM=$$stem \
 	      HANDOFF_CORNERS=$$corner HANDOFF_SDC=$(abspath constraints/hyades_eq_$$mode.sdc) \
-	      HANDOFF_RECORD=$(abspath $(HANDOFF_RECORDS))/$$stem.txt > /dev/null || { tail -20 $(FLOW_LOGS)/$$stem.log; exit 1; }; \
-	    grep "^port_reference:" $(FLOW_LOGS)/$$stem.log; \
+	      HANDOFF_RECORD=$(abspath $(HANDOFF_RECORDS))/$$stem.txt > /dev/null || { tail -20 $(HANDOFF_LOGS)/$$stem.log; exit 1; }; \
+	    grep "^port_reference:" $(HANDOFF_LOGS)/$$stem.log; \
 	  done; \
 	  tclsh scripts/write_handoff_sdc.tcl constraints/hyades_eq_$$mode.sdc $(HANDOFF_DIR)/hyades_eq_$$mode.sdc \
 	    "$(HANDOFF_LAYOUT) (sha256 $$(sha256sum $(HANDOFF_LAYOUT) | cut -c1-16)), built at commit $$(git rev-parse --short HEAD 2>/dev/null || echo unknown)" \
 	    $(HANDOFF_RECORDS)/7_reference_$${mode}_slow.txt $(HANDOFF_RECORDS)/7_reference_$${mode}_fast.txt || exit 1; \
 	done
-	cp $(FLOW_RESULTS)/6_final.gds $(HANDOFF_DIR)/hyades_eq.gds
-	cp $(FLOW_RESULTS)/6_final.spef $(HANDOFF_DIR)/hyades_eq.spef
+	cp $(HANDOFF_RESULTS)/6_final.gds $(HANDOFF_DIR)/hyades_eq.gds
+	cp $(HANDOFF_RESULTS)/6_final.spef $(HANDOFF_DIR)/hyades_eq.spef
 	@ls -l $(HANDOFF_DIR)
 
 # Hand-off checks
 # The views in HANDOFF_VIEWS are read as an integrator would: the standalone constraints against the
 # project's on the final layout, the abstract and Liberty in a top, and the abstract against the GDS.
 HANDOFF_VIEWS ?= $(HANDOFF_DIR)
-HANDOFF_CHECKS ?= $(FLOW_REPORTS)/handoff_check
+HANDOFF_CHECKS ?= $(FLOW_REPORTS)/handoff_check_$(HANDOFF_VARIANT)
 HANDOFF_CHECK_MODES ?= $(HANDOFF_MODES)
 HANDOFF_PORTS = smp_rd0[0] smp_rd1[23] eq_sample[0] eq_decision[3] hz_head[0] hz_switch hz_ready \
   reg_addr[7] reg_wdata[0] reg_ack reg_rdata[0] scan_in[7] scan_out[0]
-READBACK_CHECK = READBACK_DIR=$(HANDOFF_VIEWS) READBACK_TOP=tests/handoff/hyades_top.v \
+READBACK_CHECK = READBACK_DIR=$(HANDOFF_VIEWS) READBACK_TOP=tests/cases/handoff/hyades_top.v \
   READBACK_LEFS="$(filter-out %fakeram_256x64.lef,$(CHECK_LEFS))" READBACK_SITE=asap7sc7p5t \
   READBACK_TRACKS=$(PLATFORM_DIR)/openRoad/make_tracks.tcl READBACK_RC=$(PLATFORM_DIR)/setRC.tcl \
   $(PNR_EXE) -exit -no_splash scripts/handoff_readback.tcl
@@ -306,10 +320,10 @@ handoff-sdc-check: flow-tool
 	      sdc=constraints/hyades_eq_$$mode.sdc; [ $$source = standalone ] && sdc=$(HANDOFF_VIEWS)/hyades_eq_$$mode.sdc; \
 	      test -f $$sdc || { echo "handoff-sdc-check: FAIL, no $$sdc; run make handoff"; exit 1; }; \
 	      stem=8_slack_$${mode}_$${corner}_$$source; \
-	      $(ORFS) CORNERS=$$corner run RUN_SCRIPT=$(abspath flow/port_slack.tcl) RUN_LOG_NAME_STEM=$$stem \
+	      $(HANDOFF_ORFS) CORNERS=$$corner run RUN_SCRIPT=$(abspath flow/port_slack.tcl) RUN_LOG_NAME_STEM=$$stem \
 	        HANDOFF_CORNERS=$$corner HANDOFF_SDC=$(abspath $$sdc) HANDOFF_PORTS="$(HANDOFF_PORTS)" \
 	        HANDOFF_RECORD=$(abspath $(HANDOFF_CHECKS))/$$stem.txt HANDOFF_REPORT=$(abspath $(HANDOFF_CHECKS))/$$stem.rpt \
-	        > /dev/null || { tail -20 $(FLOW_LOGS)/$$stem.log; echo "handoff-sdc-check: FAIL, $$stem did not run"; exit 1; }; \
+	        > /dev/null || { tail -20 $(HANDOFF_LOGS)/$$stem.log; echo "handoff-sdc-check: FAIL, $$stem did not run"; exit 1; }; \
 	    done; \
 	    if diff $(HANDOFF_CHECKS)/8_slack_$${mode}_$${corner}_project.txt $(HANDOFF_CHECKS)/8_slack_$${mode}_$${corner}_standalone.txt \
 	      > $(HANDOFF_CHECKS)/8_slack_$${mode}_$${corner}.diff; then \

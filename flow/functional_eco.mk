@@ -31,10 +31,100 @@ $(ECO_DESIGN): $(ECO_PATCHES) $(foreach item,$(ECO_COPIED),$(shell find $(item) 
 	@touch $@
 	@echo "eco-src: patched sources in $(ECO_SRC)"
 
-ECO_RTL = $(addprefix $(ECO_SRC)/,$(RTL_FILES))
+ECO_RTL := $(addprefix $(ECO_SRC)/,$(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))'))
 ECO_SYNTH_DIR = $(ECO_BUILD)/synth
 ECO_SYNTH_NETLIST = $(ECO_SYNTH_DIR)/$(DESIGN_TOP).v
 
 # Synthesis of the patched copy, with the release's script and settings
-eco-synth: $(ECO_DESIGN)
+eco-synth: $(ECO_SYNTH_NETLIST)
+
+# Cones of the changed registers, with the estimate of the frozen table's counts
+ECO_RESULTS = $(FLOW_WORK)/results/asap7/hyades_eq/$(ECO_NAME)
+ECO_REPORTS = $(FLOW_WORK)/reports/eco_$(ECO_NAME)
+ECO_CONE_PATCH = $(ECO_BUILD)/cones.txt
+ECO_ESTIMATE = $(ECO_BUILD)/estimate.txt
+RELEASE_RESULTS = $(FLOW_RESULTS)
+
+# The cones may reuse only nets of the control unit, so that no new load lands inside the tap update loop
+ECO_REUSE = u_csr.
+
+.PHONY: eco-cones eco-layout eco-final
+
+eco-cones: $(ECO_CONE_PATCH)
+
+$(ECO_CONE_PATCH): $(ECO_SYNTH_NETLIST) $(RELEASE_RESULTS)/6_final.v $(SYNTH_NETLIST) $(ECO_DIR)/registers.txt scripts/eco_cones.py
+	python3 scripts/eco_cones.py --netlist $(ECO_SYNTH_NETLIST) --release $(RELEASE_RESULTS)/6_final.v \
+	  --synthesized $(SYNTH_NETLIST) --registers $(ECO_DIR)/registers.txt --lef $(CHECK_LEFS) \
+	  --prefix eco_$(ECO_NAME) --reuse $(ECO_REUSE) --patch $@ --report $(ECO_ESTIMATE)
+
+# The synthesis rule itself is the release's, called with the copy's files
+ifneq ($(SYNTH_DIR),$(ECO_SYNTH_DIR))
+$(ECO_SYNTH_NETLIST): $(ECO_DESIGN)
 	@$(MAKE) --no-print-directory synth SYNTH_DIR=$(ECO_SYNTH_DIR) RTL_FILES="$(ECO_RTL)"
+endif
+
+# ECO on the release's final database, written as the routed database of a flow variant
+FUNCTIONAL_ECO_INPUTS = $(RELEASE_RESULTS)/6_final.odb $(RELEASE_RESULTS)/6_final.sdc $(RELEASE_RESULTS)/scan_chains.txt \
+  $(ECO_CONE_PATCH) flow/config.mk flow/functional_eco.tcl
+ECO_ORFS = $(ORFS) FLOW_VARIANT=$(ECO_NAME)
+
+eco-layout: flow-tool $(ECO_RESULTS)/5_route.odb
+
+$(FLOW_STAMPS)/functional_eco_$(ECO_NAME).sum: FORCE
+	@mkdir -p $(@D)
+	@{ echo "tool $(PNR_EXE) platform $(PLATFORM_DIR) cores $(NUM_CORES)"; sha256sum $(FUNCTIONAL_ECO_INPUTS); } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "flow: ECO $(ECO_NAME) inputs changed"; fi
+
+$(ECO_RESULTS)/5_route.odb: $(FLOW_STAMPS)/functional_eco_$(ECO_NAME).sum
+	mkdir -p $(ECO_RESULTS) $(ECO_REPORTS)
+	$(ECO_ORFS) run RUN_SCRIPT=$(abspath flow/functional_eco.tcl) RUN_LOG_NAME_STEM=5_5_functional_eco \
+	  ECO_START_DB=../base/6_final.odb ECO_START_SDC=../base/6_final.sdc \
+	  ECO_PATCH=$(abspath $(ECO_CONE_PATCH)) ECO_CHAINS=$(abspath $(RELEASE_RESULTS)/scan_chains.txt) \
+	  ECO_PREFIX=eco_$(ECO_NAME) ECO_REPORT=$(abspath $(ECO_REPORTS)/functional_eco.rpt)
+	cp $(RELEASE_RESULTS)/6_final.sdc $(ECO_RESULTS)/5_route.sdc
+	cp $(ECO_RESULTS)/5_5_functional_eco.odb $(ECO_RESULTS)/5_route.odb
+	@cat $(ECO_REPORTS)/functional_eco.rpt
+
+# Final database, DEF, netlist, parasitics and GDS of the ECO
+eco-final: flow-tool $(ECO_RESULTS)/6_final.gds
+
+$(ECO_RESULTS)/6_final.gds: $(ECO_RESULTS)/5_route.odb
+	$(ECO_ORFS) do-finish
+	$(ECO_ORFS) do-gds
+
+# Equivalence of the ECO's netlist and the patched RTL
+# The release's netlist must fail the same proof, which shows that the proof sees the change.
+ECO_EQUIV = $(MAKE) --no-print-directory equivalence RTL_FILES="$(ECO_RTL)" SYNTH_DIR=$(ECO_SYNTH_DIR)
+
+.PHONY: eco-equivalence eco-equivalence-selftest eco-check-own eco-signoff
+
+eco-equivalence: $(ECO_RESULTS)/6_final.gds $(ECO_SYNTH_NETLIST)
+	@$(ECO_EQUIV) EQUIV_NETLIST=$(ECO_RESULTS)/6_final.v EQCHECK_DIR=$(realpath build)/eqcheck_$(ECO_NAME)
+
+eco-equivalence-selftest: $(ECO_SYNTH_NETLIST)
+	@echo "eco-equivalence-selftest: the release's netlist must differ from the patched RTL"
+	@if $(ECO_EQUIV) EQUIV_NETLIST=$(RELEASE_RESULTS)/6_final.v EQCHECK_DIR=$(realpath build)/eqcheck_$(ECO_NAME)_release \
+	    > $(ECO_BUILD)/equivalence_release.log 2>&1; then \
+	    cat $(ECO_BUILD)/equivalence_release.log; echo "eco-equivalence-selftest: FAIL, the release's netlist passed"; exit 1; fi
+	@grep -E "^eqcheck: (FAIL|proving)" $(ECO_BUILD)/equivalence_release.log
+	@grep -q "^eqcheck: proving" $(ECO_BUILD)/equivalence_release.log \
+	    || { tail -5 $(ECO_BUILD)/equivalence_release.log; echo "eco-equivalence-selftest: FAIL, the proof did not run"; exit 1; }
+	@echo "eco-equivalence-selftest: PASS"
+
+# The project's own checks on the ECO's layout
+eco-check-own: $(ECO_RESULTS)/6_final.gds
+	CHECK_DEF=$(ECO_RESULTS)/6_final.def CHECK_NETLIST=$(ECO_SYNTH_NETLIST) CHECK_CONFIG=flow/config.mk \
+	  CHECK_LEFS="$(CHECK_LEFS)" $(PNR_EXE) -exit -no_splash scripts/check_floorplan.tcl
+	$(MAKE) --no-print-directory check-clock check-slvt FLOW_RESULTS=$(ECO_RESULTS) FLOW_REPORTS=$(ECO_REPORTS)
+	$(MAKE) --no-print-directory scan-sim scan-sim-selftest SCAN_NETLIST=$(ECO_RESULTS)/6_final.v \
+	  SCAN_CHAINS=$(ECO_RESULTS)/scan_chains.txt SCAN_SIM_DIR=build/sim/scan_$(ECO_NAME)
+	$(MAKE) --no-print-directory reset-sim reset-sim-selftest RESET_NETLIST=$(ECO_RESULTS)/6_final.v \
+	  RESET_SIM_DIR=build/sim/reset_$(ECO_NAME)
+	$(MAKE) --no-print-directory check-withdrawn \
+	  WITHDRAWN_CHECK_FILES="$(ECO_SYNTH_NETLIST) $(ECO_RESULTS)/6_final.v $(ECO_RESULTS)/6_final.def"
+
+# Whole sign-off of the ECO
+ECO_SIGNOFF_CONFIG = signoff/hyades_eq_$(ECO_NAME).toml
+
+eco-signoff: eco-check-own eco-equivalence eco-equivalence-selftest
+	signoff run $(ECO_SIGNOFF_CONFIG) --out build/signoff/hyades_eq_$(ECO_NAME) -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS)

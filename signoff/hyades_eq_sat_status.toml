@@ -73,3 +73,31 @@ reason = "scan flops are swapped in after the floorplan and chains are stitched 
 module = "eq_clock_gate"
 reason = "wraps the kit's integrated clock gate cell, which is simulated by its own model"
 
+
+# The ECO starts from the routed database of release 1.0
+# Only the new registers join the clock tree, each on the nearest leaf net of
+# the core clock, so the tree itself is kept.
+[frozen]
+start = "build/flow/results/asap7/hyades_eq/base/6_final.def"
+keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
+except = ["u_csr.tap_updated*", "u_csr.target_updated*", "u_csr.saturation*"]
+reason = "the SAT change adds these four registers, hung on leaf nets of the core clock"
+
+# ECO targets
+# The estimate comes from the cones of the patched netlist before the first
+# layout run: 286 cells added, 55 removed and 809 nets routed again.
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_added"
+max = 572
+
+[[goal]]
+figure = "cells_removed"
+max = 110
+
+[[goal]]
+figure = "nets_rerouted"
+max = 1618
