@@ -10,6 +10,9 @@ argument (tb/tb_hyades_eq.sv). Sign-off's ``faults`` check plants each
 listed fault (tests/cases/faults/) in a copy of the project and requires the named
 bench run to fail. Runs of the layout are recorded in runs/.
 
+R21 onward come from a review of the release 1.1 change (the ``SAT`` register
+and the ECO method) against the requirements before the work.
+
 R15 to R20 come from a review of the floorplan, clock tree and hold margin
 that the closure work after run r07 added to the plan, worked on the layout of
 release 1.0 (run r09).
@@ -230,3 +233,137 @@ already had the rule, and their tests were added.
      - The outline section now states that the outline is fixed and gives
        the band, outside which the floorplan check fails.
      - floorplan check in ``make test``
+   * - R21
+     - With updates running every cycle, a write of ``TAP0_0`` = 0x7FF
+       executes at *L* = ``C+3``, and the update whose command was registered
+       at ``C+1`` also takes effect at *L* (the collision table loses it on the
+       written register only). The patched RTL notes that update edge and at
+       ``L+1`` finds the written tap at the limit, so ``TAP_SAT`` reads 1 from
+       ``L+1``. The next update, at ``L+18``, lowered the tap to 0x7FB, and
+       the bit stayed set. A write of ``TARGET1`` = 0x800 sets ``TARGET_SAT``
+       the same way, and a store write to the live index whose set buffer
+       holds a limit value sets ``TAP_SAT`` through the live registers' take,
+       17 edges before any update. The specification says that none of these
+       sets a bit. All three were run in the simulator on the patched copy
+       with a directed probe that is not kept.
+     - moderate
+     - Note for each coefficient whether the update took effect on it:
+       register ``tap_update && !take``, the tap that a port write wrote
+       (``write_tap``, reader and index), and ``target_update && !take &&
+       !write_g1`` and ``!write_g2``, for one edge, and leave a written or
+       taken coefficient out of the compare at ``U+1``. This adds a few flops
+       in the control unit and nothing on the update loop. *Saturation
+       status* states the rule, and the collision table gains the row of a
+       port write or live store write and an update at one edge.
+     - bench ``limits`` (with both adaptations on and updates every cycle, a
+       limit value written to a tap, to ``TARGET1`` and by a store write to
+       the live index, each executed at an edge that has an update; a switch
+       to a set with no limit value, accepted at ``L+2``, is taken before any
+       later update, and ``SAT`` must then read 0), with the model gaining
+       the same rule; the ECO's planted fault, a port write that sets the
+       flag, is what the present patch does
+   * - R22
+     - The method moves the data inputs of ``u_csr.read_data[0]`` and
+       ``[1]`` to their cones from the patched netlist, 130 cells each, which
+       rebuild the bit's whole read multiplexer. In the release layout (run
+       r09) each bit's old input comes from a gate with no other load
+       (``u_csr._1015_`` and ``u_csr._1040_``, AO32), so the sweep of step 1
+       removes these and 57 gates behind them, 59 start cells in all. The
+       ``placement`` item of ``[frozen]``, which must be kept, fails on any
+       removed start cell. ``scripts/eco_cones.py`` reads only the patched
+       netlist, whose gates have other names, so its estimate of the cells
+       removed cannot count them before the run.
+     - moderate
+     - Patch ``read_data[1:0]`` by hand, since their old logic already gives
+       zero at 0x06: keep the old input gate and OR in the ``SAT`` bit
+       through a gate that is 1 only while an access to 0x06 executes with
+       the request high. Nothing is then left dead. The cone script also
+       reads the release database and counts the gates that a change leaves
+       without a load, and any start cell that is still removed is listed
+       under ``except`` with its reason.
+     - the ECO's ``frozen`` check (placement) and goals (``cells_removed``
+       within twice an estimate that counts dead gates); equivalence of the
+       ECO's netlist with the patched RTL
+   * - R23
+     - Step 3 hangs a new register on the nearest leaf net of its clock's
+       tree, and the tree of ``clk_core`` includes the leaves behind the
+       clock gates. Between the read data registers and the store and
+       adaptation registers that feed the update flags (about x 141, y 70 um
+       in the release layout), the nearest registers are on
+       ``clknet_leaf_1_u_fir__01023_``, behind the tap gate of reader 1,
+       group 1, and on ``clknet_leaf_6_u_store__0267_``, behind the store's
+       save gate. A register on the first gets an edge only while that group
+       is written, taken or updated. ``tap_updated`` there holds 1 after the
+       last update, so a later port write of a limit value to a tap of
+       another group sets ``TAP_SAT``, and a ``SAT`` register there misses a
+       clear while no update runs. On the second a register gets an edge only
+       at a switch.
+     - moderate
+     - Take only a leaf whose driver chain up to the clock port holds no
+       clock gate, such as the leaves of the control unit's own registers
+       (``clknet_leaf_96_clk_core``), and fail the ECO if a new register's
+       leaf is behind a gate.
+     - equivalence of the ECO's netlist with the patched RTL (clock gates are
+       proved as enables); the ECO record names each new register's leaf and
+       its driver chain
+   * - R24
+     - Step 4 routes every net whose pins changed, and a leaf that gains a
+       new register is such a net. For a register beside
+       ``u_csr.read_data[0]`` the leaf is ``clknet_leaf_96_clk_core``, which
+       has 18 clock pins of the release. Routing that net again moves their
+       clock wire and their arrival, which touches the clock tree beyond the
+       new registers. The ``clock_tree`` item of ``[frozen]`` compares cells,
+       places and sinks, with the new registers excepted, so it still passes.
+     - moderate
+     - Keep the leaf's existing wire and route only a branch from it to the
+       new clock pin. The ECO record gives the arrival at every existing
+       register of each touched leaf, before and after, at both corners, and
+       the ECO fails if one moves by more than the extraction's rounding.
+     - the ECO record's arrival table from the clock check on both layouts;
+       sign-off ``slack`` and ``clocks``
+   * - R25
+     - *Saturation status* says that the loop gains only the input load of
+       one compare gate on each coefficient bit. In the patched copy's
+       synthesis (``make eco-synth``) 202 of the 240 coefficient bits (216
+       of taps, 24 of targets) feed two gates of the compare and 38 feed one,
+       and 44 cells of the compare's cone also sit in the coefficient
+       registers' own next-state logic, which the cone method copies. Each of
+       the 240 register outputs also gains a branch wire and changes pins, so
+       step 4 routes these nets of the loop again.
+     - minor
+     - State the cost as it is: one or two gate inputs and a branch wire on
+       each coefficient bit, with the compare gates placed beside their
+       registers and the nets' existing wire kept as in R24. The ECO record
+       gives the slack on the coefficient registers' endpoints and on the
+       array paths that start at them, before and after, at SS and FF.
+     - the ECO record's slack table; sign-off ``slack``
+   * - R26
+     - Step 3 reports the new chain lengths but writes no chain file. The scan
+       shift simulation reads each chain's order and length from the flow
+       variant's ``scan_chains.txt`` and expects the complement at
+       ``scan_out`` for an odd length. With the new registers beside their
+       fan-in in the release layout, both ``SAT`` bits go into chain 3
+       between ``read_data[0]`` and ``read_data[1]`` and the update flags
+       into chains 4 and 5 (653 to 655, 654 and 654 flops). The ECO's variant
+       has no chain file, and the release's file is one or two flops short on
+       those chains, so the run cannot start or fails. The step also picks the
+       link that the register "shortens least", while an inserted register can
+       only lengthen a link.
+     - minor
+     - The ECO writes its variant's ``scan_chains.txt`` with every chain in
+       its new order, inserts each register at the link that it lengthens
+       least among the chains of its own clock, and the scan shift simulation
+       and its cut-chain self-test read that file.
+     - scan shift simulation of the ECO's netlist and its self-test
+   * - R27
+     - The method builds the hand-off views of the newest release only. After
+       the ECO, ``make handoff`` writes release 1.1's views, and no variable or
+       target is named that still writes release 1.0's, which chip integration
+       holds as signed off. The read-back of release 1.1's views is not named
+       either.
+     - minor
+     - Name a make variable that selects the release for ``make handoff`` and
+       ``make handoff-check`` (release 1.1 by default), and state it in the
+       README and in the ECO note.
+     - ``make handoff`` and ``make handoff-check`` for both releases in the
+       ECO record
