@@ -21,7 +21,8 @@ BENCH_CHECKS := tb/eq_reset_checks.sv tb/eq_gate_checks.sv tb/eq_holdoff_checks.
 .PHONY: help test function flow-ci early signoff check-own
 
 help:
-	@echo "make test        what CI runs: function checks, flow through placement, equivalence, early sign-off, own checks"
+	@echo "make test        what CI runs: function checks, flow through placement, equivalence, early sign-off,"
+	@echo "                 own checks, and the ECO's patched copy, synthesis, equivalence and bench"
 	@echo "make function    sign-off's lock, design, bench, coverage and mutant checks on the RTL"
 	@echo "make sim         every bench run in the simulator, with the bound checks"
 	@echo "make sim-long    the ERR_SUM saturation run in the simulator"
@@ -70,7 +71,7 @@ signoff: check-own
 	$(MAKE) --no-print-directory eco-signoff
 
 # Everything that CI runs
-test: tools-check function sim sim-checks-selftest sim-long sim-long-selftest flow-ci early
+test: tools-check function sim sim-checks-selftest sim-long sim-long-selftest flow-ci early eco-ci
 	@echo "test: PASS"
 
 $(PLACED_NETLIST): $(PLACED_DEF) ;

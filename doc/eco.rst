@@ -7,7 +7,8 @@ existing cell stay as they were. Chip integration then keeps its floorplan,
 and the timing of the block's neighbours is not disturbed. Release 1.1 is such
 an ECO on release 1.0, named ``sat_status`` after the register that it adds
 (see *Saturation status* in *Hyades-EQ specification*). This note describes
-the method, so that the next ECO can follow it.
+the method, so that the next ECO can follow it. Run record r10 (runs/) gives
+the figures of release 1.1.
 
 Sources
 -------
@@ -21,13 +22,17 @@ File                      Contents
 ========================  ==========================================================
 ``rtl.patch``             the RTL change, for ``patch -p1`` from the repository root
 ``bench.patch``           the change to the model and the testbench
-``registers.txt``         the registers whose next state the change alters or adds
-``faults/*.patch``        faults of the change, planted by the ECO's sign-off
+``registers.txt``         the registers that the change adds or whose logic it
+                          takes from the patched synthesis
+``faults/*.patch``        faults of the change, planted in the patched copy by the
+                          ECO's sign-off
 ========================  ==========================================================
 
 ``make eco-src`` copies the sources to ``build/eco/NAME/src``, applies both
-patches and points the copy's design description at it. ``make eco-synth``
-synthesizes the copy with the release's script and settings.
+patches and writes a design description that points at the copy.
+``make eco-synth`` synthesizes the copy with the release's script and
+settings. The fault patches name files of the copy, so run ``make eco-src``
+before a sign-off that plants them.
 
 Logic
 -----
@@ -37,52 +42,80 @@ copy. ``scripts/eco_cones.py`` reads the patched netlist and collects the
 fan-in cone of every register in ``registers.txt``, back to registers, ports,
 macro outputs and clock gates. Registers keep their names through synthesis,
 placement and routing, so each input of a cone is found in the released
-database by the name of the register or port that drives it. The script
-writes the cone as a list of new cells and their connections, and estimates
-the cells added and removed and the nets routed again before the first run.
+database by the name of the register that drives it. A cone may also end at a
+net of the release whose logic is the same gate for gate, with buffers and
+inverter pairs ignored, but only at nets of the units that ``ECO_REUSE``
+names. For ``sat_status`` that is the control unit alone, so that no new load
+lands inside the tap update loop. The script writes the cones as a list of new
+cells and their connections, and estimates the cells added and removed and the
+nets routed again before the layout is touched.
 
-The register list is written by hand from the RTL change. A register left out
-of it keeps its old logic, which the equivalence proof then finds, so the
-list cannot be wrong without a failing check.
+Where the release's logic already gives the old value, a hand patch is
+smaller than a cone. The release's read multiplexer reads zero at ``SAT``'s
+address, so the ECO script ORs each ``SAT`` bit into the old next state of its
+read data register, gated by the release's read capture enable and a decode of
+the address. The script names that enable net and checks that it feeds both
+read data registers before it uses it. The equivalence proof then covers both
+kinds of patch.
+
+The register list and the hand patch are written from the RTL change. A
+register whose logic is left out keeps its old logic, which the equivalence
+proof finds, so neither can be wrong without a failing check.
 
 Layout
 ------
 
 The ECO script (``flow/functional_eco.tcl``) runs on the release's final
-database:
+database and writes the routed database of a flow variant named after the
+ECO:
 
-1. It removes the fill, creates the new cells and connects them, moves the
-   data inputs of the changed registers to their new cones, and removes every
-   gate that is then left without a load.
-2. It locks every existing cell and places the new ones near the pins that
-   they connect, then legalizes only them.
-3. It connects each new register to the nearest leaf net of the clock tree of
-   its clock, and swaps it for the scan flop of the release's scan insertion.
-   It stitches the register into the scan chain whose nearest link it
-   shortens least, and connects its scan enable to the nearest branch of the
-   scan enable tree.
-4. It routes only the nets whose pins changed, inserts fill again, and writes
-   the database. The final stage then writes the DEF, netlist, parasitics and
-   GDS in a flow variant of the ECO's name.
+1. It extracts the release's wires and reports the slack at both corners. It
+   removes the fill, creates the new registers as the scan flops of the
+   release's scan insertion, creates and connects the cone cells and the hand
+   patch, and removes every gate that is then left without a load.
+2. It places each new cell at the mean of the pins that it connects, drawing
+   an input to its driver and an output to its loads, and legalizes the new
+   cells with every existing cell locked.
+3. It connects each new register to the leaf net of the core clock whose
+   sinks' centre is nearest. Only leaves that reach the clock port through
+   buffers and inverters count, never one behind a clock gate.
+4. It stitches each new register into the scan link of its clock's chains
+   that it lengthens least, takes the scan enable of the link's later flop,
+   and writes the new chain file.
+5. It repairs slew, capacitance, setup and hold of the new logic, with every
+   existing cell marked as not to be touched, so that only new cells are
+   sized and only buffers are added. It legalizes the new cells again.
+6. It removes the wires of every net whose pins changed, routes them
+   globally and in detail, fills, and extracts. It fails on a router
+   violation, on an existing cell that moved or changed, or on any endpoint
+   under the margins of the timing ECO (0 ps setup, 8 ps hold).
 
-The script reports the new cells by type, the removed cells, the changed nets
-and the new chain lengths, and the worst slack at both corners before and
-after.
+``make eco-final`` then runs the flow's final stage on the variant, which
+writes the DEF, netlist, parasitics and GDS of the new release. The script's
+report (``build/flow/reports/eco_NAME/functional_eco.rpt``) lists the cells
+added by type and removed, the new registers with their leaf and chain
+position, the chain lengths, and the slack before and after.
+
+Note that a leaf net that gains a register is routed again whole, so the
+clock arrival of its existing registers moves by the new wire. The clock
+check of the new layout gives the insertion delay and skew, which you compare
+with the release's.
 
 Checks
 ------
 
 The ECO has its own sign-off configuration, ``signoff/hyades_eq_NAME.toml``.
 It includes the locked limits unchanged, reads the patched copy's design and
-bench, and names the release's final database as the start of its
-``[frozen]`` table. The table keeps the ports, pins, pin order, outline,
-placement and clock tree, with the new registers excepted from the clock
-tree. Its goals hold ``cells_moved`` to zero and the cells added and removed
-and the nets rerouted to twice the estimate. Equivalence proves the ECO's
-netlist equal to the patched RTL, and must fail on the release's netlist.
-The project's own checks (scan shift, reset, floorplan, clock, threshold
-share, withdrawn shape) run on the ECO's layout as on the release's.
+bench, and names the release's final DEF as the start of its ``[frozen]``
+table. The table keeps the ports, pins, pin order, outline, placement and
+clock tree, with the new registers excepted from the clock tree. Its goals
+hold ``cells_moved`` to zero and the cells added and removed and the nets
+routed again to twice the estimate. ``make eco-equivalence`` proves the ECO's
+netlist equal to the patched RTL, and ``make eco-equivalence-selftest``
+requires the release's netlist to fail the same proof. The project's own
+checks run on the ECO's layout as on the release's (``make eco-check-own``).
 
-``make signoff`` rebuilds the release, applies the ECO, and runs the checks
-and the sign-off of both. ``make handoff`` builds the views of the newest
-release.
+``make signoff`` rebuilds release 1.0, applies the ECO, and runs the checks
+and the sign-off of both. ``make handoff`` and ``make handoff-check`` build
+and read back the views of release 1.1, and of release 1.0 with
+``RELEASE=1.0``.

@@ -65,16 +65,19 @@ Item                      Store                            Block
 ========================  ===============================  =================================
 macro area                16 x 702 um2 = 11,236 um2        37.7% of the 29,787.5 um2 core,
                                                            against 5,108 um2 of cells
-macro power at SS         16 x 3 mW = 48 mW, as the        43% of the sign-off's 111.9 mW
-                          limits take it
+macro power, specified    16 x 3 mW = 48 mW, all active    the specification's figure
+macro power, counted      95.7 mW, as the sign-off         of the sign-off's 111.9 mW
+                          counted it at SS
 worst static drop         at a macro on both rails         3.5 mV on VDD, 3.3 mV on VSS
 bank multiplexer stage    +247.6 ps of setup slack at SS   worst of the block +70.4 ps
 ========================  ===============================  =================================
 
 The macros take more than twice the core area of the standard cells. The
-sign-off adds the limits' 3 mW a macro to the 47.7 mW that the macro's typical
-view gives at the workload's activity, so it counts the macros at 95.7 mW of
-the 111.9 mW. It does not split the drop by its sources, but the worst point
+specification puts the store at 48 mW, 3 mW for each macro with all active.
+The sign-off counted 95.7 mW, because it adds the limits' 3 mW a macro to the
+47.7 mW that the macro's typical view already gives at the workload's
+activity, so its 111.9 mW is high by about 48 mW (see *Hyades-EQ integration
+notes*). It does not split the drop by its sources, but the worst point
 of each rail lies at a store macro (``u_store.g_bank[3].g_slice[1]`` on VDD,
 ``u_store.g_bank[2].g_slice[3]`` on VSS).
 

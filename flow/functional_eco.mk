@@ -128,3 +128,10 @@ ECO_SIGNOFF_CONFIG = signoff/hyades_eq_$(ECO_NAME).toml
 
 eco-signoff: eco-check-own eco-equivalence eco-equivalence-selftest
 	signoff run $(ECO_SIGNOFF_CONFIG) --out build/signoff/hyades_eq_$(ECO_NAME) -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS)
+
+# What CI runs of the ECO: the patched copy, its synthesis, its equivalence with the patched RTL,
+# and sign-off's function checks of the patched bench
+.PHONY: eco-ci
+eco-ci: $(ECO_SYNTH_NETLIST)
+	signoff run $(ECO_SIGNOFF_CONFIG) --only lock,design,bench --out build/signoff/eco_function -j $(SIGNOFF_CORES)
+	@$(ECO_EQUIV) EQUIV_NETLIST=$(ECO_SYNTH_NETLIST) EQCHECK_DIR=$(realpath build)/eqcheck_$(ECO_NAME)_synth

@@ -440,6 +440,30 @@ while {[llength $frontier] > 0} {
 }
 note "core clock leaf nets without a gate [llength $leaf_nets]"
 
+# Find every net of the core clock's tree, clock gates included
+set core_clock_nets [dict create]
+set frontier [list $clock_port_net]
+while {[llength $frontier] > 0} {
+  set next {}
+  foreach net $frontier {
+    dict set core_clock_nets [$net getName] 1
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal] || [[$iterm getMTerm] getName] eq "SE"} {
+        continue
+      }
+      set master [[[$iterm getInst] getMaster] getName]
+      if {[regexp {^(BUF|CKINV|INV|ICG)} $master]} {
+        foreach output [[$iterm getInst] getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL" && ![dict exists $core_clock_nets [[$output getNet] getName]]} {
+            lappend next [$output getNet]
+          }
+        }
+      }
+    }
+  }
+  set frontier $next
+}
+
 proc sink_centre {net} {
   set sum_x 0.0
   set sum_y 0.0
@@ -473,8 +497,9 @@ foreach inst $new_registers {
 }
 
 # Stitch each new register into the scan chain link that it lengthens least
-# The chain file gives every link. The new register takes the place of the link's later flop at its
-# scan input, and its scan enable comes from that flop's branch of the scan enable tree.
+# The chain file gives every link, and only chains of the core clock are taken. The new register
+# takes the place of the link's later flop at its scan input, and its scan enable comes from that
+# flop's branch of the scan enable tree.
 set chain_file [open $::env(ECO_CHAINS)]
 set chains [dict create]
 foreach line [split [read $chain_file] "\n"] {
@@ -497,6 +522,10 @@ foreach inst $new_registers {
   set best {}
   set best_cost 1e30
   dict for {chain names} $chains {
+    set first_clock [[[$block findInst [lindex $names 0]] findITerm CLK] getNet]
+    if {![dict exists $core_clock_nets [$first_clock getName]]} {
+      continue
+    }
     for {set index 1} {$index < [llength $names]} {incr index} {
       set before [$block findInst [lindex $names [expr {$index - 1}]]]
       set after [$block findInst [lindex $names $index]]

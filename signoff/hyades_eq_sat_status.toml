@@ -80,24 +80,26 @@ reason = "wraps the kit's integrated clock gate cell, which is simulated by its 
 [frozen]
 start = "build/flow/results/asap7/hyades_eq/base/6_final.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-except = ["u_csr.tap_updated*", "u_csr.target_updated*", "u_csr.saturation*"]
-reason = "the SAT change adds these four registers, hung on leaf nets of the core clock"
+except = ["u_csr.tap_updated*", "u_csr.target_updated*", "u_csr.tap_written*", "u_csr.g1_written*",
+  "u_csr.g2_written*", "u_csr.saturation*"]
+reason = "the SAT change adds these seven registers, each hung on the nearest ungated leaf net of the core clock"
 
 # ECO targets
-# The estimate comes from the cones of the patched netlist before the first
-# layout run: 286 cells added, 55 removed and 809 nets routed again.
+# The estimate comes before the first layout run from the cones of the patched
+# netlist (334 cells, 637 nets) and the hand patch of the read data registers
+# (7 cells, 18 nets): 341 cells added, none removed and 655 nets routed again.
 [[goal]]
 figure = "cells_moved"
 max = 0
 
 [[goal]]
 figure = "cells_added"
-max = 572
+max = 682
 
 [[goal]]
 figure = "cells_removed"
-max = 110
+max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 1618
+max = 1310
