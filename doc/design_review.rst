@@ -274,16 +274,14 @@ already had the rule, and their tests were added.
        netlist, whose gates have other names, so its estimate of the cells
        removed cannot count them before the run.
      - moderate
-     - Patch ``read_data[1:0]`` by hand, since their old logic already gives
-       zero at 0x06: keep the old input gate and OR in the ``SAT`` bit
-       through a gate that is 1 only while an access to 0x06 executes with
-       the request high. Nothing is then left dead. The cone script also
-       reads the release database and counts the gates that a change leaves
-       without a load, and any start cell that is still removed is listed
-       under ``except`` with its reason.
-     - the ECO's ``frozen`` check (placement) and goals (``cells_removed``
-       within twice an estimate that counts dead gates); equivalence of the
-       ECO's netlist with the patched RTL
+     - Fixed before the layout run. The read data registers take SAT through a
+       hand patch in the ECO script that ORs each bit into the old next state,
+       gated by the release's read capture enable (u_csr._0098_, checked to feed
+       both registers) and a decode of 0x06. The register list names only the
+       new registers, so no gate is left without a load.
+     - ECO run r10: cells removed 0, frozen placement 0 changes, goals
+       cells_removed 0 (at most 0); eco-equivalence proves the ECO's netlist
+       equal to the patched RTL
    * - R23
      - Step 3 hangs a new register on the nearest leaf net of its clock's
        tree, and the tree of ``clk_core`` includes the leaves behind the
@@ -299,13 +297,11 @@ already had the rule, and their tests were added.
        clear while no update runs. On the second a register gets an edge only
        at a switch.
      - moderate
-     - Take only a leaf whose driver chain up to the clock port holds no
-       clock gate, such as the leaves of the control unit's own registers
-       (``clknet_leaf_96_clk_core``), and fail the ECO if a new register's
-       leaf is behind a gate.
-     - equivalence of the ECO's netlist with the patched RTL (clock gates are
-       proved as enables); the ECO record names each new register's leaf and
-       its driver chain
+     - Fixed before the layout run. A leaf counts only if it reaches the clock
+       port through buffers and inverters, and the ECO report names each new
+       register's leaf.
+     - ECO run r10: all seven registers on clknet_leaf_*_clk_core leaves, none
+       behind a gate; eco-equivalence (clock gates proved as enables)
    * - R24
      - Step 4 routes every net whose pins changed, and a leaf that gains a
        new register is such a net. For a register beside
@@ -315,12 +311,15 @@ already had the rule, and their tests were added.
        new registers. The ``clock_tree`` item of ``[frozen]`` compares cells,
        places and sinks, with the new registers excepted, so it still passes.
      - moderate
-     - Keep the leaf's existing wire and route only a branch from it to the
-       new clock pin. The ECO record gives the arrival at every existing
-       register of each touched leaf, before and after, at both corners, and
-       the ECO fails if one moves by more than the extraction's rounding.
-     - the ECO record's arrival table from the clock check on both layouts;
-       sign-off ``slack`` and ``clocks``
+     - Not fixed as proposed. The ECO removes the wire of every net whose pins
+       changed, so that the detailed router takes it from the new guides, and a
+       leaf that gains a register is therefore routed again whole. The clock
+       check compares the trees instead: at SS the core clock's insertion moved
+       from 278.0 / 284.3 / 296.7 ps (min, mean, max) to 278.2 / 284.5 / 296.8
+       ps with the skew at 18.7 ps both times, and at FF the skew went from 19.3
+       to 19.1 ps. doc/eco.rst states the effect. No table of arrivals per
+       register is made.
+     - clock check of both layouts in ECO run r10; sign-off slack and clocks
    * - R25
      - *Saturation status* says that the loop gains only the input load of
        one compare gate on each coefficient bit. In the patched copy's
@@ -331,12 +330,14 @@ already had the rule, and their tests were added.
        the 240 register outputs also gains a branch wire and changes pins, so
        step 4 routes these nets of the loop again.
      - minor
-     - State the cost as it is: one or two gate inputs and a branch wire on
-       each coefficient bit, with the compare gates placed beside their
-       registers and the nets' existing wire kept as in R24. The ECO record
-       gives the slack on the coefficient registers' endpoints and on the
-       array paths that start at them, before and after, at SS and FF.
-     - the ECO record's slack table; sign-off ``slack``
+     - Fixed in the specification, which now gives one or two gate inputs on
+       each coefficient register's output. The cones may reuse nets of the
+       control unit only (ECO_REUSE), so no gate of the tap slices or the
+       adaptation unit gains a load beyond the register outputs. The record
+       gives the slack of the coefficient registers and the targets' paths
+       before and after.
+     - ECO run r10's slack table (scripts/endpoint_slack.py on both sign-off
+       runs); sign-off slack
    * - R26
      - Step 3 reports the new chain lengths but writes no chain file. The scan
        shift simulation reads each chain's order and length from the flow
@@ -350,11 +351,11 @@ already had the rule, and their tests were added.
        link that the register "shortens least", while an inserted register can
        only lengthen a link.
      - minor
-     - The ECO writes its variant's ``scan_chains.txt`` with every chain in
-       its new order, inserts each register at the link that it lengthens
-       least among the chains of its own clock, and the scan shift simulation
-       and its cut-chain self-test read that file.
-     - scan shift simulation of the ECO's netlist and its self-test
+     - Fixed before the layout run. The ECO writes its variant's
+       scan_chains.txt, takes only links of core clock chains, and doc/eco.rst
+       says that a register goes where it lengthens a link least.
+     - scan shift simulation of the ECO's netlist with chain 3 at 660 flops, and
+       its cut-chain self-test, in make eco-check-own
    * - R27
      - The method builds the hand-off views of the newest release only. After
        the ECO, ``make handoff`` writes release 1.1's views, and no variable or
@@ -362,8 +363,7 @@ already had the rule, and their tests were added.
        holds as signed off. The read-back of release 1.1's views is not named
        either.
      - minor
-     - Name a make variable that selects the release for ``make handoff`` and
-       ``make handoff-check`` (release 1.1 by default), and state it in the
-       README and in the ECO note.
-     - ``make handoff`` and ``make handoff-check`` for both releases in the
-       ECO record
+     - Fixed. make handoff and make handoff-check take RELEASE=1.0 for the views
+       of release 1.0 (into build/handoff_1.0), and build release 1.1's by
+       default. The README and doc/eco.rst name the variable.
+     - make handoff and make handoff-check for both releases (ECO run r10)

@@ -1,7 +1,7 @@
 r09: release 1.0
 ================
 
-Release 1.0 is commit 999ca6f, tagged ``v1.0``. It was cloned into a new
+Release 1.0 is commit 999ca6f. It was cloned into a new
 folder, with build/ a link to an empty folder, and built with::
 
     make signoff SIGNOFF_ARGS=--record SIGNOFF_CORES=12 NUM_CORES=8
