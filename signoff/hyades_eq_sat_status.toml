@@ -73,3 +73,12 @@ reason = "scan flops are swapped in after the floorplan and chains are stitched 
 module = "eq_clock_gate"
 reason = "wraps the kit's integrated clock gate cell, which is simulated by its own model"
 
+# a port write of a limit value into a TAP register sets TAP_SAT
+[[fault]]
+patch = "eco/sat_status/faults/flag_set_by_write.patch"
+fails = "bench"
+
+# a SAT write clears a bit that is set at its own edge
+[[fault]]
+patch = "eco/sat_status/faults/write_over_set.patch"
+fails = "bench"
