@@ -406,7 +406,7 @@
  
          $display("offset and phase changes in mid-run");
          store_put(12'h0C3, case_sets[0]);
-@@ -1433,6 +1597,47 @@
+@@ -1433,6 +1597,53 @@
              wait_core(60);
          end
          reg_write_word(ADDR_CTRL, 0);
@@ -414,10 +414,17 @@
 +        // With zero input every decision is 0 and the error is 64 + g1a + g2a.
 +        // Targets of +1000 keep it positive for about a thousand updates, so
 +        // every update lowers the taps and the targets by one step, and a
-+        // written +2047 leaves the limit with its first update after the
-+        // hold-off. An update also runs at the write's own edge, on every
-+        // other coefficient.
-+        $display("port writes of limit values with adaptation on");
++        // loaded or written +2047 leaves the limit with its first update after
++        // the hold-off. An update also runs at the edge of a port write, on
++        // every other coefficient.
++        $display("set load of limit values with adaptation on");
++        limit_set = '0;
++        limit_set[12 * 2 +: 12] = 12'h7FF;
++        limit_set[119:108] = 12'd1000;
++        limit_set[247:236] = 12'h7FF;
++        limit_set[125:120] = 6'd1;
++        limit_set[253:248] = 6'd1;
++        store_put(12'h0C4, limit_set);
 +        constant_sample = '{default: '{default: 0}};
 +        source_mode = SOURCE_CONSTANT;
 +        tap0 = '{default: 0};
@@ -431,6 +438,11 @@
 +        reg_write_word(ADDR_SAT, 0);
 +        wait_core(40);
 +        reg_expect(ADDR_SAT, 32'd0, "SAT with every coefficient inside its range");
++        switch_set(12'h0C4);
++        wait_core(40);
++        reg_expect(ADDR_SAT, 32'd0, "SAT after a set load of limit values");
++
++        $display("port writes of limit values with adaptation on");
 +        reg_write_word(ADDR_TAP0 + 4, 32'h0000_07FF);
 +        wait_core(30);
 +        reg_expect(ADDR_SAT, 32'd0, "SAT after a port write of +2047 into TAP0_4 with adaptation on");
@@ -440,21 +452,15 @@
 +        reg_expect(ADDR_SAT, 32'd0, "SAT after a port write of +2047 into TARGET1 with adaptation on");
 +
 +        $display("store write of limit values to the live index with adaptation on");
-+        limit_set = '0;
-+        limit_set[12 * 2 +: 12] = 12'h7FF;
-+        limit_set[119:108] = 12'd1000;
-+        limit_set[247:236] = 12'h7FF;
-+        limit_set[125:120] = 6'd1;
-+        limit_set[253:248] = 6'd1;
 +        reg_write_word(ADDR_SAT, 0);
-+        store_put(12'h0C3, limit_set);
++        store_put(12'h0C4, limit_set);
 +        wait_core(30);
 +        reg_expect(ADDR_SAT, 32'd0, "SAT after a store write of limit values to the live index");
 +        reg_write_word(ADDR_CTRL, 0);
      endtask
  
      task automatic test_random();
-@@ -1465,7 +1670,7 @@
+@@ -1465,7 +1676,7 @@
              begin
                  while (operations < 90) begin
                      address = 8'(random_below(64));
@@ -463,7 +469,7 @@
                          0: reg_write_word(ADDR_CTRL, 32'(random_below(4) == 0 ? 0 : random_below(16)) | 32'h3);
                          1: reg_write_word(ADDR_OFFSET, 32'(random_below(81) - 40));
                          2: reg_write_word(ADDR_MU_TAP + 8'(random_below(2)), 32'(random_below(64)));
-@@ -1475,6 +1680,8 @@
+@@ -1475,6 +1686,8 @@
                          5: reg_write_word(ADDR_ERR_SUM, 0);
                          6: reg_write_word(ADDR_STORE_DATA + 8'(random_below(8)), xorshift(random_state));
                          7: reg_write_word(ADDR_STORE_CMD, 32'(indices[random_below(4)]) | (random_below(2) ? 32'h0001_0000 : 0));
