@@ -74,6 +74,17 @@ module = "eq_clock_gate"
 reason = "wraps the kit's integrated clock gate cell, which is simulated by its own model"
 
 
+# faults of the SAT change, planted in the patched copy
+# a port write of a limit value into a TAP register sets TAP_SAT
+[[fault]]
+patch = "eco/sat_status/faults/flag_set_by_write.patch"
+fails = "bench"
+
+# a SAT write clears a bit that is set at its own edge
+[[fault]]
+patch = "eco/sat_status/faults/write_over_set.patch"
+fails = "bench"
+
 # The ECO starts from the routed database of release 1.0
 # Only the new registers join the clock tree, each on the nearest leaf net of
 # the core clock, so the tree itself is kept.
