@@ -247,21 +247,17 @@ already had the rule, and their tests were added.
        sets a bit. All three were run in the simulator on the patched copy
        with a directed probe that is not kept.
      - moderate
-     - Note for each coefficient whether the update took effect on it:
-       register ``tap_update && !take``, the tap that a port write wrote
-       (``write_tap``, reader and index), and ``target_update && !take &&
-       !write_g1`` and ``!write_g2``, for one edge, and leave a written or
-       taken coefficient out of the compare at ``U+1``. This adds a few flops
-       in the control unit and nothing on the update loop. *Saturation
-       status* states the rule, and the collision table gains the row of a
-       port write or live store write and an update at one edge.
-     - bench ``limits`` (with both adaptations on and updates every cycle, a
-       limit value written to a tap, to ``TARGET1`` and by a store write to
-       the live index, each executed at an edge that has an update; a switch
-       to a set with no limit value, accepted at ``L+2``, is taken before any
-       later update, and ``SAT`` must then read 0), with the model gaining
-       the same rule; the ECO's planted fault, a port write that sets the
-       flag, is what the present patch does
+     - Fixed in eco/sat_status/rtl.patch before the layout run. The control unit
+       also registers the tap write (tap_written) and the target writes
+       (g1_written, g2_written) of each edge, leaves the written register out of
+       the compare one edge later, and notes no update edge while a set is taken
+       (tap_update && !take). Saturation status in the specification and the SAT
+       paragraph of the interface state the rule.
+     - bench limits: with adaptation on, port writes of limit values into a tap
+       and TARGET1 and a store write of limit values to the live index, each
+       executed at an update's edge, must leave SAT at 0; it failed on the first
+       form of the patch (core cycle 22934, reg_rdata 1 against the model's 0)
+       and passes now; the ECO's planted fault flag_set_by_write
    * - R22
      - The method moves the data inputs of ``u_csr.read_data[0]`` and
        ``[1]`` to their cones from the patched netlist, 130 cells each, which

@@ -82,9 +82,10 @@ ECO:
 4. It stitches each new register into the scan link of its clock's chains
    that it lengthens least, takes the scan enable of the link's later flop,
    and writes the new chain file.
-5. It repairs slew, capacitance, setup and hold of the new logic, with every
-   existing cell marked as not to be touched, so that only new cells are
-   sized and only buffers are added. It legalizes the new cells again.
+5. It repairs slew, capacitance, setup and hold of the new logic. Every
+   existing cell and every net that no new cell touches are marked as not to
+   be touched, so that only new cells are sized and buffers go only on the
+   nets of the new logic. It legalizes the new cells again.
 6. It removes the wires of every net whose pins changed, routes them
    globally and in detail, fills, and extracts. It fails on a router
    violation, on an existing cell that moved or changed, or on any endpoint

@@ -299,6 +299,67 @@ addresses read x (tests/cases/equivalence/unmapped_read_x.patch, ``make sim
 SIM_PATCH=...``) the runs limits, random 1 and random 2 fail with ``mismatch
 reg_rdata dut xxxxxxxx model 00000000``. The proof was not run on that copy.
 
+Release 1.1
+-----------
+
+Release 1.1 adds ``SAT`` as an ECO (doc/eco.rst). Its bench and model change
+is eco/sat_status/bench.patch, which ``make eco-src`` applies with the RTL
+change to a copy in build/eco/sat_status/src. The release's own bench, model
+and RTL are unchanged and still pass ``make sim``. The model sets a bit one
+edge after an update leaves a coefficient that the update moved at +2047 or
+-2048, whether the step was clamped, landed exactly or was zero. The bits are
+sticky, any ``SAT`` write clears them with a set at the write's edge winning,
+and a core reset clears them. The twelve runs stay as they are, and the cases
+went into three of them:
+
+* ``limits`` reads ``SAT`` after reset and after a write of ones, writes limit
+  values into taps and targets with adaptation off, clamps taps at -2048 and
+  +2047 and ``g1`` at each limit, clears by writing 3 and 0, and sweeps a
+  ``SAT`` write across the edge of the last set (reads 0, 0, 1, 1, 1). It
+  holds every tap and target alone at each limit with a zero step, loads a set
+  of limit values, and then, with both adaptations on and updates every cycle,
+  writes a limit value into a tap, into ``TARGET1`` and by a store write to
+  the live index, each executed at an update's edge, after which ``SAT`` must
+  read 0 (R21).
+* ``resets`` sets both bits with zero-step limits in mid-traffic, then raises
+  a ``SAT`` read during a core reset of 30 cycles, still pending when the
+  reset ends, which must read 0.
+* ``random`` reads and writes 0x06 among its addresses. Its unmapped address
+  0x06 became 0x17.
+
+The figures below come from sign-off's function checks on the patched copy at
+commit a06fa94 (``--only design,bench,faults,coverage,mutants``):
+
+=====================================  ====================================
+Check                                  Result
+=====================================  ====================================
+bench, twelve runs                     pass, about 2 s in Verilator
+coverage                               99.6% of lines (545 of 547), 99.5% of
+                                       branches (211 of 212)
+mutants                                27 of 30, 20 of 20 in control
+faults of the change                   2 of 2 caught by ``limits``
+=====================================  ====================================
+
+The two faults are ``flag_set_by_write`` (a port write into a tap counts as an
+update, so a written limit sets ``TAP_SAT``) and ``write_over_set`` (a ``SAT``
+write clears a bit set at its own edge), in eco/sat_status/faults/. The three
+survivors are those of release 1.0. A survivor of the new logic, reader 0's
+limit compare stuck at 0, was found in an earlier draw of the bench and is now
+caught by the case that holds each coefficient alone at a limit. The first
+form of the RTL change set ``SAT`` on a port write at an update's edge, and
+``limits`` failed on it at core cycle 22934 (R21).
+
+The random runs never read ``SAT`` at 1 at seeds 1 and 2, because adaptation
+pulls taps near a limit back inward. That a reset clears the bits at its first
+edge is not seen at the ports; the bench shows only that a read taken at the
+first edge after the reset returns 0.
+
+``make eco-equivalence`` proves the ECO's final netlist equal to the patched
+RTL, and ``make eco-equivalence-selftest`` requires the release's final
+netlist to fail the same proof, which it does. ``make test`` also synthesizes
+the patched copy, proves that netlist equal to the patched RTL and runs
+sign-off's lock, design and bench checks on it.
+
 Known gaps
 ----------
 

@@ -52,7 +52,7 @@ ECO_REUSE = u_csr.
 
 eco-cones: $(ECO_CONE_PATCH)
 
-$(ECO_CONE_PATCH): $(ECO_SYNTH_NETLIST) $(RELEASE_RESULTS)/6_final.v $(SYNTH_NETLIST) $(ECO_DIR)/registers.txt scripts/eco_cones.py
+$(ECO_CONE_PATCH): $(ECO_SYNTH_NETLIST) $(RELEASE_RESULTS)/6_final.gds $(SYNTH_NETLIST) $(ECO_DIR)/registers.txt scripts/eco_cones.py
 	python3 scripts/eco_cones.py --netlist $(ECO_SYNTH_NETLIST) --release $(RELEASE_RESULTS)/6_final.v \
 	  --synthesized $(SYNTH_NETLIST) --registers $(ECO_DIR)/registers.txt --lef $(CHECK_LEFS) \
 	  --prefix eco_$(ECO_NAME) --reuse $(ECO_REUSE) --patch $@ --report $(ECO_ESTIMATE)
@@ -70,7 +70,7 @@ ECO_ORFS = $(ORFS) FLOW_VARIANT=$(ECO_NAME)
 
 eco-layout: flow-tool $(ECO_RESULTS)/5_route.odb
 
-$(FLOW_STAMPS)/functional_eco_$(ECO_NAME).sum: FORCE
+$(FLOW_STAMPS)/functional_eco_$(ECO_NAME).sum: $(RELEASE_RESULTS)/6_final.gds FORCE
 	@mkdir -p $(@D)
 	@{ echo "tool $(PNR_EXE) platform $(PLATFORM_DIR) cores $(NUM_CORES)"; sha256sum $(FUNCTIONAL_ECO_INPUTS); } > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "flow: ECO $(ECO_NAME) inputs changed"; fi
@@ -135,3 +135,17 @@ eco-signoff: eco-check-own eco-equivalence eco-equivalence-selftest
 eco-ci: $(ECO_SYNTH_NETLIST)
 	signoff run $(ECO_SIGNOFF_CONFIG) --only lock,design,bench --out build/signoff/eco_function -j $(SIGNOFF_CORES)
 	@$(ECO_EQUIV) EQUIV_NETLIST=$(ECO_SYNTH_NETLIST) EQCHECK_DIR=$(realpath build)/eqcheck_$(ECO_NAME)_synth
+
+# Slack, size, threshold share and pictures of the ECO's layout, with the added cells drawn in black
+.PHONY: eco-report
+eco-report: $(ECO_RESULTS)/6_final.gds
+	mkdir -p $(ECO_REPORTS)
+	$(ECO_ORFS) run RUN_SCRIPT=$(abspath flow/final_report.tcl) RUN_LOG_NAME_STEM=6_final_report \
+	  FLOW_REPORT=$(abspath $(ECO_REPORTS)/final.rpt)
+	LAYOUT_GDS=$(ECO_RESULTS)/6_final.gds LAYOUT_LYP=$(PLATFORM_DIR)/KLayout/asap7.lyp QT_QPA_PLATFORM=offscreen \
+	  LAYOUT_IMAGE=$(ECO_REPORTS)/final.png klayout -zz -r flow/layout_image.py > $(ECO_REPORTS)/final_image.log 2>&1 \
+	  || { tail -5 $(ECO_REPORTS)/final_image.log; exit 1; }
+	LAYOUT_DEF=$(ECO_RESULTS)/6_final.def LAYOUT_LEFS="$(CHECK_LEFS)" LAYOUT_HIGHLIGHT=$(ECO_RESULTS)/eco_added_cells.txt \
+	  LAYOUT_IMAGE=$(ECO_REPORTS)/final_units.png klayout -zz -r flow/place_image.py > $(ECO_REPORTS)/final_units.log 2>&1 \
+	  || { tail -5 $(ECO_REPORTS)/final_units.log; exit 1; }
+	@echo "flow: report $(ECO_REPORTS)/final.rpt, pictures $(ECO_REPORTS)/final.png and final_units.png"

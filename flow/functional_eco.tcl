@@ -589,11 +589,33 @@ proc legalize_new {} {
 legalize_new
 
 # Repair the new logic only
-# The existing cells may not change, so repair can only size the new cells and buffer nets.
+# Existing cells and the nets that no new cell touches are held, so repair can only size the new cells
+# and buffer the nets that they drive or load.
 estimate_parasitics -placement
 foreach inst [$block getInsts] {
   if {[dict exists $existing [$inst getName]]} {
     $inst setDoNotTouch 1
+  }
+}
+set new_names [dict create]
+foreach inst $placed_new {
+  dict set new_names [$inst getName] 1
+}
+set held_nets {}
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
+    continue
+  }
+  set touched_by_new 0
+  foreach iterm [$net getITerms] {
+    if {[dict exists $new_names [[$iterm getInst] getName]]} {
+      set touched_by_new 1
+      break
+    }
+  }
+  if {!$touched_by_new} {
+    $net setDoNotTouch 1
+    lappend held_nets $net
   }
 }
 repair_design
@@ -604,6 +626,9 @@ foreach inst [$block getInsts] {
   if {[dict exists $existing [$inst getName]]} {
     $inst setDoNotTouch 0
   }
+}
+foreach net $held_nets {
+  $net setDoNotTouch 0
 }
 
 # Find the cells and nets that changed
@@ -642,9 +667,12 @@ if {[llength $moved] > 0} {
   stop "existing cells moved or resized, such as [lindex $moved 0]"
 }
 set by_master [dict create]
+set added_file [open $results/eco_added_cells.txt w]
 foreach entry $added {
   dict incr by_master [lindex $entry 1]
+  puts $added_file [lindex $entry 0]
 }
+close $added_file
 dict for {master count} $by_master {
   lappend lines [format "  %5d added %s" $count $master]
 }

@@ -26,7 +26,12 @@ picture.dbu = 0.001
 canvas = picture.create_cell("placed")
 units_by_prefix = [("u_viterbi", "detector"), ("u_fir", "filter"), ("u_adapt", "adaptation"),
                    ("u_align", "aligners"), ("u_store", "store")]
-kinds = ["die", "macro", "cell", "tap"] + [unit for _, unit in units_by_prefix] + ["pin"]
+kinds = ["die", "macro", "cell", "tap"] + [unit for _, unit in units_by_prefix] + ["pin", "highlight"]
+
+# Cells named in LAYOUT_HIGHLIGHT, such as those an ECO added, are drawn larger on top
+highlighted = set()
+if os.environ.get("LAYOUT_HIGHLIGHT"):
+    highlighted = {line.strip().replace("\\", "") for line in open(os.environ["LAYOUT_HIGHLIGHT"]) if line.strip()}
 layers = {kind: picture.layer(index, 0) for index, kind in enumerate(kinds, 1)}
 canvas.shapes(layers["die"]).insert(pya.DBox(*die))
 pattern = r"^\s*-\s+(\S+)\s+(\S+).*?\+\s+(?:PLACED|FIXED|FIRM|COVER)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+(\S+)"
@@ -43,6 +48,8 @@ for name, master, x, y, orient in re.findall(pattern, components, re.M | re.S):
         bare = name.lstrip("\\")
         kind = next((unit for prefix, unit in units_by_prefix if bare.startswith(prefix)), "cell")
     canvas.shapes(layers[kind]).insert(pya.DBox(left, bottom, left + width, bottom + height))
+    if name.lstrip("\\").replace("\\", "") in highlighted:
+        canvas.shapes(layers["highlight"]).insert(pya.DBox(left - 0.6, bottom - 0.6, left + width + 0.6, bottom + height + 0.6))
 for x, y in re.findall(r"\+\s+(?:PLACED|FIXED|FIRM)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)", pins):
     canvas.shapes(layers["pin"]).insert(pya.DBox(float(x) / units - 0.4, float(y) / units - 0.4, float(x) / units + 0.4, float(y) / units + 0.4))
 
@@ -53,7 +60,8 @@ view.set_config("background-color", "#ffffff")
 view.set_config("grid-visible", "false")
 view.clear_layers()
 colours = {"die": "#404040", "macro": "#8a9bb8", "cell": "#707070", "tap": "#e6e6e6", "pin": "#d02020",
-           "detector": "#c0392b", "filter": "#2e86c1", "adaptation": "#d4ac0d", "aligners": "#8e44ad", "store": "#27ae60"}
+           "detector": "#c0392b", "filter": "#2e86c1", "adaptation": "#d4ac0d", "aligners": "#8e44ad", "store": "#27ae60",
+           "highlight": "#000000"}
 for index, kind in enumerate(kinds, 1):
     layer = pya.LayerPropertiesNode()
     layer.source = f"{index}/0"
