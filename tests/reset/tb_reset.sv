@@ -151,6 +151,7 @@ module tb_reset;
 
     initial begin
         logic [31:0] id;
+        logic [31:0] status;
 
         // Hold both resets from an unknown start, then release them
         $display("reset: both resets low from the start, all flops unknown");
@@ -168,12 +169,19 @@ module tb_reset;
             end
         join
 
-        // Run on, with one read of ID
+        // Run on, with one read of ID and one of address 0x06
+        // Address 0x06 is SAT from release 1.1 and unmapped before, so it reads zero in both.
         repeat (RUN_CYCLES / 2) @(negedge clk_core);
         read_register(8'h00, id);
         $display("reset: ID reads %h", id);
         if (id[31:8] !== ID_BASE) begin
             $error("reset: ID reads %h, expected %h in bits 31:8", id, ID_BASE);
+        end
+        read_register(8'h06, status);
+        $display("reset: address 06 reads %h", status);
+        if (status !== 32'd0) begin
+            unknown++;
+            $error("reset: address 06 reads %h, expected 00000000", status);
         end
         repeat (RUN_CYCLES / 2) @(negedge clk_core);
         finished = 1'b1;
