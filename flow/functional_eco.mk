@@ -149,3 +149,19 @@ eco-report: $(ECO_RESULTS)/6_final.gds
 	  LAYOUT_IMAGE=$(ECO_REPORTS)/final_units.png klayout -zz -r flow/place_image.py > $(ECO_REPORTS)/final_units.log 2>&1 \
 	  || { tail -5 $(ECO_REPORTS)/final_units.log; exit 1; }
 	@echo "flow: report $(ECO_REPORTS)/final.rpt, pictures $(ECO_REPORTS)/final.png and final_units.png"
+
+# Clock arrival of every register of the release and of the ECO, and how far the shared ones moved
+.PHONY: eco-clock-compare
+# It reads the finished layouts and builds nothing, so that it can follow a run at any thread count.
+eco-clock-compare: flow-tool
+	mkdir -p $(ECO_REPORTS)
+	@for variant in base $(ECO_NAME); do \
+	  results=$(FLOW_WORK)/results/asap7/hyades_eq/$$variant; \
+	  test -f $$results/6_final.spef || { echo "eco-clock-compare: FAIL, no finished layout in $$results"; exit 1; }; \
+	  CHECK_DEF=$$results/6_final.def CHECK_SPEF=$$results/6_final.spef CHECK_SDC=$(FLOW_SDC) CHECK_CONFIG=flow/config.mk \
+	    CHECK_CLOCKS="clk_core clk_reg" CHECK_ARRIVALS=$(abspath $(ECO_REPORTS))/arrivals_$$variant.txt \
+	    $(CLOCK_CHECK) > $(ECO_REPORTS)/arrivals_$$variant.log 2>&1 \
+	    || { tail -3 $(ECO_REPORTS)/arrivals_$$variant.log; echo "eco-clock-compare: FAIL, clock check of $$variant"; exit 1; }; \
+	done
+	python3 scripts/compare_arrivals.py $(ECO_REPORTS)/arrivals_base.txt $(ECO_REPORTS)/arrivals_$(ECO_NAME).txt \
+	  | tee $(ECO_REPORTS)/arrivals.rpt

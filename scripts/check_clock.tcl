@@ -108,6 +108,12 @@ proc run_checks {} {
     dict set port_registers [get_full_name $cell] 1
   }
 
+  # Write every register's arrival if asked, for a comparison of two layouts
+  set arrivals ""
+  if {[info exists ::env(CHECK_ARRIVALS)] && $::env(CHECK_ARRIVALS) ne ""} {
+    set arrivals [open $::env(CHECK_ARRIVALS) w]
+  }
+
   # Measure each clock at each corner
   puts [format "  %-9s %-6s %9s %27s %9s %9s %14s" clock corner registers \
     "insertion min/mean/max ps" "skew ps" "on ports" "from mean ps"]
@@ -134,6 +140,9 @@ proc run_checks {} {
           error "no arrival of $clock at [get_full_name $pin] at the $corner corner"
         }
         lappend times $time
+        if {$arrivals ne ""} {
+          puts $arrivals "$clock $corner [get_full_name $pin] $time"
+        }
         if {[dict exists $port_registers [get_full_name [get_property $pin instance]]]} {
           lappend port_times $time
         }
@@ -160,6 +169,10 @@ proc run_checks {} {
     }
   }
   puts "check_clock: skew limit $skew_limit ps (CLOCK_MAX_SKEW in $::env(CHECK_CONFIG))"
+  if {$arrivals ne ""} {
+    close $arrivals
+    puts "check_clock: arrivals in $::env(CHECK_ARRIVALS)"
+  }
 }
 
 if {[catch run_checks message]} {
