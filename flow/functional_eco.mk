@@ -70,7 +70,7 @@ ECO_ORFS = $(ORFS) FLOW_VARIANT=$(ECO_NAME)
 
 eco-layout: flow-tool $(ECO_RESULTS)/5_route.odb
 
-$(FLOW_STAMPS)/functional_eco_$(ECO_NAME).sum: $(RELEASE_RESULTS)/6_final.gds FORCE
+$(FLOW_STAMPS)/functional_eco_$(ECO_NAME).sum: $(RELEASE_RESULTS)/6_final.gds $(ECO_CONE_PATCH) FORCE
 	@mkdir -p $(@D)
 	@{ echo "tool $(PNR_EXE) platform $(PLATFORM_DIR) cores $(NUM_CORES)"; sha256sum $(FUNCTIONAL_ECO_INPUTS); } > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "flow: ECO $(ECO_NAME) inputs changed"; fi
