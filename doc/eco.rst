@@ -73,9 +73,10 @@ ECO:
    removes the fill, creates the new registers as the scan flops of the
    release's scan insertion, creates and connects the cone cells and the hand
    patch, and removes every gate that is then left without a load.
-2. It places each new cell at the mean of the pins that it connects, drawing
-   an input to its driver and an output to its loads, and legalizes the new
-   cells with every existing cell locked.
+2. It places each new cell that reads existing cells at the mean of those
+   drivers, so that their outputs carry only a short branch, and every other
+   new cell at the mean of the pins that it connects. It then legalizes the
+   new cells with every existing cell locked.
 3. It connects each new register to the leaf net of the core clock whose
    sinks' centre is nearest. Only leaves that reach the clock port through
    buffers and inverters count, never one behind a clock gate.
@@ -98,9 +99,11 @@ added by type and removed, the new registers with their leaf and chain
 position, the chain lengths, and the slack before and after.
 
 Note that a leaf net that gains a register is routed again whole, so the
-clock arrival of its existing registers moves by the new wire. The clock
-check of the new layout gives the insertion delay and skew, which you compare
-with the release's.
+clock arrival of its existing registers moves by the new wire, and that every
+existing output that a new cell reads carries one more load.
+``make eco-clock-compare`` gives the clock arrival of every register in both
+layouts, and ``make eco-path-compare`` the worst slack of chosen register
+groups, such as the tap update loop, in both.
 
 Checks
 ------

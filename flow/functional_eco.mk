@@ -165,3 +165,21 @@ eco-clock-compare: flow-tool
 	done
 	python3 scripts/compare_arrivals.py $(ECO_REPORTS)/arrivals_base.txt $(ECO_REPORTS)/arrivals_$(ECO_NAME).txt \
 	  | tee $(ECO_REPORTS)/arrivals.rpt
+
+# Worst slack of the tap update loop and of the other paths that the ECO loads, in both releases
+# The groups are FROM and TO patterns of register names. It reads the finished layouts and builds nothing.
+ECO_PATH_GROUPS = loop *u_tap.coefficient* *u_tap.coefficient* \
+  take u_store.live_index* *u_tap.coefficient* \
+  targets u_adapt.g* u_adapt.block_magnitude*
+
+.PHONY: eco-path-compare
+eco-path-compare: flow-tool
+	mkdir -p $(ECO_REPORTS)
+	@for variant in base $(ECO_NAME); do \
+	  test -f $(FLOW_WORK)/results/asap7/hyades_eq/$$variant/6_final.spef \
+	    || { echo "eco-path-compare: FAIL, no finished layout of $$variant"; exit 1; }; \
+	  $(ORFS) FLOW_VARIANT=$$variant run RUN_SCRIPT=$(abspath flow/path_slack.tcl) RUN_LOG_NAME_STEM=path_slack \
+	    FLOW_REPORT=$(abspath $(ECO_REPORTS))/paths_$$variant.rpt PATH_GROUPS="$(ECO_PATH_GROUPS)" > /dev/null \
+	    || { echo "eco-path-compare: FAIL, timing of $$variant"; exit 1; }; \
+	  sed "s/^/$$variant: /" $(ECO_REPORTS)/paths_$$variant.rpt; \
+	done | tee $(ECO_REPORTS)/paths.rpt

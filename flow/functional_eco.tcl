@@ -336,8 +336,30 @@ foreach entry $removed_cells {
 }
 
 # Place the new cells near what they connect
-# Each input is drawn to its driver and each output to its loads. Existing cells stay where they are.
+# A cell that reads existing cells sits at the mean of those drivers, so that the wire on their outputs
+# stays short and the long wire is driven by the new logic. This keeps the load on the coefficient
+# registers, whose outputs start the tap update loop, to a gate input and a short branch. Every other
+# new cell is drawn to its drivers and its loads. Existing cells stay where they are.
 set placed_new [concat $new_cells $new_registers]
+
+proc existing_drivers {inst} {
+  set drivers {}
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isInputSignal] || [[$iterm getMTerm] getName] in {CLK SE SI}} {
+      continue
+    }
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} {
+      continue
+    }
+    foreach other [$net getITerms] {
+      if {[$other isOutputSignal] && [dict exists $::existing [[$other getInst] getName]]} {
+        lappend drivers [[$other getInst] getLocation]
+      }
+    }
+  }
+  return $drivers
+}
 proc pin_anchor {iterm} {
   set net [$iterm getNet]
   if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} {
@@ -375,11 +397,27 @@ proc point_of {item} {
 }
 
 set core [$block getCoreArea]
+set anchored [dict create]
 foreach inst $placed_new {
   set planned([$inst getName]) [list [expr {([$core xMin] + [$core xMax]) / 2}] [expr {([$core yMin] + [$core yMax]) / 2}]]
+  set drivers [existing_drivers $inst]
+  if {[llength $drivers] > 0 && [$inst findITerm SI] eq "NULL"} {
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach point $drivers {
+      set sum_x [expr {$sum_x + [lindex $point 0]}]
+      set sum_y [expr {$sum_y + [lindex $point 1]}]
+    }
+    set planned([$inst getName]) [list [expr {int($sum_x / [llength $drivers])}] [expr {int($sum_y / [llength $drivers])}]]
+    dict set anchored [$inst getName] 1
+  }
 }
+note "new cells placed beside the existing cells that they read [dict size $anchored]"
 for {set round 0} {$round < 30} {incr round} {
   foreach inst $placed_new {
+    if {[dict exists $anchored [$inst getName]]} {
+      continue
+    }
     set sum_x 0.0
     set sum_y 0.0
     set count 0
