@@ -327,13 +327,15 @@ already had the rule, and their tests were added.
        step 4 routes these nets of the loop again.
      - minor
      - Fixed in the specification, which now gives one or two gate inputs on
-       each coefficient register's output. The cones may reuse nets of the
-       control unit only (ECO_REUSE), so no gate of the tap slices or the
-       adaptation unit gains a load beyond the register outputs. The record
-       gives the slack of the coefficient registers and the targets' paths
-       before and after.
-     - ECO run r10's slack table (scripts/endpoint_slack.py on both sign-off
-       runs); sign-off slack
+       each coefficient register's output. The ECO places every new gate that
+       reads an existing register beside it, and the cones reuse nets of the
+       control unit only (ECO_REUSE). Run r10 measured the cost: the loop's
+       worst setup slack at SS went from 161.2 to 149.6 ps by the flow's
+       extraction (15.0 ps lost with the gates near the control unit), and the
+       take path of a port store write into the taps, whose logic the cone
+       copies, from +148.2 to +115.8 ps at sign-off.
+     - run r10's slack table (make eco-path-compare, scripts/endpoint_slack.py
+       on both sign-off runs); sign-off slack
    * - R26
      - Step 3 reports the new chain lengths but writes no chain file. The scan
        shift simulation reads each chain's order and length from the flow

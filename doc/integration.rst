@@ -6,10 +6,34 @@ block is a hard macro of 248.40 by 126.36 um on ASAP7, with its signal pins
 on M4 and M5 along the four edges and its supply on M9 straps. What you see at
 the ports and registers is specified in *Hyades-EQ interface*.
 
-Every figure on this page that is not a limit of the specification comes
-from run r09, the whole sign-off (``make signoff SIGNOFF_ARGS=--record``) of
-release 1.0 (commit 999ca6f). Run r08 gave the same figures on the same
-layout.
+These notes describe release 1.1 (commit 8416a85). Every figure on this page
+that is not a limit of the specification comes from run r10, the whole
+sign-off (``make signoff SIGNOFF_ARGS=--record``) of release 1.1, unless it
+names release 1.0, whose figures come from run r09 (commit 999ca6f).
+
+Changes in release 1.1
+----------------------
+
+Release 1.1 adds the register ``SAT`` at address 0x06, whose two sticky bits
+tell the firmware that adaptation drove a tap or a target to a limit (see
+*Hyades-EQ interface*). It was made as an ECO on the routed layout of release
+1.0 (doc/eco.rst), so most of your integration stays as it was:
+
+* Nothing changed at the pins. The outline, every pin shape and the pin order
+  are those of release 1.0, and so is the place of every cell of release 1.0.
+  The sign-off's frozen table checked all four against the layout of release
+  1.0. The abstract is the same.
+* Scan chain 3 is 660 flops long instead of 653, since the seven new
+  registers joined it, so it no longer inverts. The other chains are
+  unchanged (see *Scan chains*).
+* The timing views, the netlist, the SPEF and the GDS are new, and the mean
+  clock arrivals, power and drop below are those of release 1.1. The budgets
+  are unchanged.
+
+``make handoff`` builds the views of release 1.1 into build/handoff. If you
+still integrate release 1.0, ``make handoff RELEASE=1.0`` builds its views
+into build/handoff_1.0, and ``make handoff-check RELEASE=1.0`` reads them
+back.
 
 Placement in the SoC
 --------------------
@@ -63,7 +87,7 @@ with the block's insertion delay taken as a latency of the pin:
 Clock     Mean arrival, SS  Mean arrival, FF  Port registers off    Limit
                                               the mean, SS and FF
 ========  ================  ================  ====================  ==========
-clk_core  285.6 ps          156.3 ps          7.1 ps and 5.2 ps     47 ps
+clk_core  286.1 ps          156.5 ps          7.0 ps and 5.3 ps     47 ps
 clk_reg   134.4 ps          74.5 ps           1.2 ps and 1.3 ps     200 ps
 ========  ================  ================  ====================  ==========
 
@@ -131,20 +155,31 @@ Chain  Clock     Flops  Inverts  First flop, after scan_in     Last flop, before
 0      clk_core  653    yes      ``u_align0.captured[1]``      ``u_viterbi.backward_c0[18]``
 1      clk_core  653    yes      ``u_align0.captured[18]``     ``u_viterbi.backward_c0[26]``
 2      clk_core  653    yes      ``u_align0.history[112]``     ``u_viterbi.backward_c1_late[11]``
-3      clk_core  653    yes      ``u_align0.history[95]``      ``u_viterbi.backward_c1_late[16]``
+3      clk_core  660    no       ``u_align0.history[95]``      ``u_viterbi.backward_c1_late[16]``
 4      clk_core  653    yes      ``u_align1.history[139]``     ``u_viterbi.backward_c2_late[26]``
 5      clk_core  653    yes      ``u_align1.history[130]``     ``u_viterbi.backward_c2_late[20]``
 6      clk_core  654    no       ``u_align1.captured[6]``      ``eq_sample[38]``
 7      clk_reg   80     no       ``u_regs.held_address[2]``    ``u_regs.held_data[26]``
 =====  ========  =====  =======  ============================  ====================================
 
+In release 1.0 chain 3 held 653 flops and inverted. The ECO of release 1.1
+put its seven registers into chain 3 where each lengthened the chain least:
+``u_csr.saturation[0]``, ``u_csr.saturation[1]`` and ``u_csr.tap_updated``
+at positions 227 to 229, ``u_csr.tap_written`` at 253,
+``u_csr.target_updated`` at 270, ``u_csr.g1_written`` at 292 and
+``u_csr.g2_written`` at 300, counted from ``scan_in``. The other chains are
+those of release 1.0.
+
 The whole order, one line a flop with its chain and position counted from
-``scan_in``, is written by the flow to
-build/flow/results/asap7/hyades_eq/base/scan_chains.txt. In the netlist each
-name carries a suffix of the flop's kind, such as ``$_SDFF_PP0_``. A flop at an
-odd position holds the complement of the bit that entered at ``scan_in``. The
-project's scan shift simulation shifted all eight chains of the final netlist
-in this order in runs r08 and r09, each with the inversion given above.
+``scan_in``, is written to
+build/flow/results/asap7/hyades_eq/sat_status/scan_chains.txt (release 1.1)
+and build/flow/results/asap7/hyades_eq/base/scan_chains.txt (release 1.0). In
+the netlist each name carries a suffix of the flop's kind, such as
+``$_SDFF_PP0_``. A flop at an odd position holds the complement of the bit
+that entered at ``scan_in``. The project's scan shift simulation shifted all
+eight chains of each release's final netlist in its order in run r10, each
+with the inversion given above for release 1.1 and with chain 3 inverting for
+release 1.0.
 
 Power and IR drop
 -----------------
@@ -162,7 +197,7 @@ standard cells          16.2 mW   internal 9.6, switching 6.2 and leakage 0.4 mW
 macros, their own view  47.7 mW   the typical view of ``fakeram_256x64`` at the
                                   workload's activity, 3.0 mW a macro
 macros, added           48.0 mW   the limits' 3 mW a macro, all active
-total                   111.9 mW
+total                   112.0 mW
 ======================  ========  ==================================================
 
 The sign-off adds the limits' 3 mW a macro to what the macro's own view gives,
@@ -248,7 +283,7 @@ passes only when each of these passes:
   each mode and at each corner, once with the project's constraints and once
   with the standalone ones, and fails where any slack differs.
 - ``handoff-readback`` places the block as a macro in a small top
-  (tests/handoff/hyades_top.v) from the abstract and each corner's view, and
+  (tests/cases/handoff/hyades_top.v) from the abstract and each corner's view, and
   times one port of each group against its budget above. The top's port
   delays are the budgets shifted by the mean arrival from the header of the
   standalone constraints.

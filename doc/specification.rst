@@ -281,7 +281,8 @@ no bit.
 
 The compare reads the coefficient registers after the update, so it is not
 in series with the update loop. The loop gains only the input load of one or
-two compare gates on each coefficient register's output.
+two compare gates on each coefficient register's output, which took 11.6 ps
+of the loop's 161.2 ps of setup slack at SS in run r10.
 
 Both bits are sticky. Any register port write to ``SAT`` clears them at the
 edge that executes it, whatever the data, and a core reset clears them. A bit

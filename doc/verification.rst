@@ -328,7 +328,8 @@ went into three of them:
   0x06 became 0x17.
 
 The figures below come from sign-off's function checks on the patched copy at
-commit a06fa94 (``--only design,bench,faults,coverage,mutants``):
+commit a06fa94 (``--only design,bench,faults,coverage,mutants``), and the
+whole sign-off of release 1.1 in run r10 gave the same:
 
 =====================================  ====================================
 Check                                  Result

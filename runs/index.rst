@@ -111,9 +111,21 @@ area without taps, and the macros' 11,236 um2 come on top.
      - 34,798
      - 5,108
 
-runs/signoff.csv holds the main figures of the last whole sign-off. It is
-written by ``signoff run signoff/hyades_eq.toml --record`` (``make signoff
-SIGNOFF_ARGS=--record``) and is not edited by hand.
+   * - :doc:`r10-eco-sat`
+     - 8416a85
+     - release 1.1, the SAT ECO on release 1.0 from a clean checkout: both releases signed off (PASS), frozen table and ECO goals met, hand-off views of both built and read back
+     - 0 (worst +70.3)
+     - 0
+     - +10.2
+     - 0
+     - 0
+     - 35,127
+     - 5,137
+
+runs/signoff.csv holds the main figures of the last whole sign-off of each
+release, the rows ``hyades_eq`` for release 1.0 and ``hyades_eq-sat_status``
+for release 1.1. It is written by ``signoff run ... --record`` (``make
+signoff SIGNOFF_ARGS=--record``) and is not edited by hand.
 
 RTL freeze
 ----------
@@ -128,3 +140,7 @@ Commit 97908ca changes ``eq_csr`` and ``eq_store`` after the freeze, for R11
 and R13 of *Hyades-EQ design review*. The reason is the failing bench runs
 ``store_live`` and ``store_reset`` on the frozen RTL. The outline stays as it
 was, and the design now starts the floorplan at 52.1% utilization (r07).
+
+Release 1.1 leaves the frozen RTL as it is. Its change is the patch
+eco/sat_status/rtl.patch, applied to a copy, with the reason and review in
+*Hyades-EQ design review* (R21 to R27) and the run in r10.

@@ -17,3 +17,21 @@ hyades_eq,setup_slack_ns,0.070366
 hyades_eq,synth_cells,29373
 hyades_eq,timed_endpoints,21178
 hyades_eq,wire_length_um,305288
+hyades_eq-sat_status,bench_adapt_latency_cycles,9
+hyades_eq-sat_status,bench_eq_latency_cycles,6
+hyades_eq-sat_status,bench_load_latency_cycles,3
+hyades_eq-sat_status,bench_samples_per_cycle,4
+hyades_eq-sat_status,cell_area_um2,5137.26
+hyades_eq-sat_status,core_area_um2,29787.5
+hyades_eq-sat_status,die_area_um2,31387.8
+hyades_eq-sat_status,eq_latency_spread_cycles,0
+hyades_eq-sat_status,excepted_endpoints,304
+hyades_eq-sat_status,exceptions,18
+hyades_eq-sat_status,hold_slack_ns,0.0102
+hyades_eq-sat_status,max_delays_ns,14.941
+hyades_eq-sat_status,period_ns,0.941
+hyades_eq-sat_status,power_mw,111.956
+hyades_eq-sat_status,setup_slack_ns,0.070264
+hyades_eq-sat_status,synth_cells,29770
+hyades_eq-sat_status,timed_endpoints,21206
+hyades_eq-sat_status,wire_length_um,309208
