@@ -104,6 +104,24 @@ equivalence: $(EQUIV_NETLIST) $(PLATFORM_STAMP)
 	    if [ $$status -ne 0 ]; then echo "eqcheck: FAIL, exit $$status"; exit 1; fi; \
 	    echo "eqcheck: PASS"
 
+# Equivalence with a patched copy of the RTL
+# EQUIV_RTL names the copy's files, EQUIV_SYNTH_DIR its synthesis, whose stages the proof reads, and
+# EQUIV_NAME the proof's folder. equivalence-must-fail passes only when the proof runs and fails,
+# with its log in EQUIV_LOG.
+EQUIV_PATCHED = $(MAKE) --no-print-directory equivalence RTL_FILES="$(EQUIV_RTL)" SYNTH_DIR=$(EQUIV_SYNTH_DIR) \
+    EQUIV_NETLIST=$(EQUIV_NETLIST) EQCHECK_DIR=$(realpath build)/eqcheck_$(EQUIV_NAME)
+
+.PHONY: equivalence-patched equivalence-must-fail
+equivalence-patched:
+	@$(EQUIV_PATCHED)
+
+equivalence-must-fail:
+	@if $(EQUIV_PATCHED) > $(EQUIV_LOG) 2>&1; then \
+	    cat $(EQUIV_LOG); echo "equivalence-must-fail: FAIL, $(EQUIV_NETLIST) passed"; exit 1; fi
+	@grep -E "^eqcheck: (FAIL|proving)" $(EQUIV_LOG)
+	@grep -q "^eqcheck: proving" $(EQUIV_LOG) \
+	    || { tail -5 $(EQUIV_LOG); echo "equivalence-must-fail: FAIL, the proof did not run"; exit 1; }
+
 # Team tools on the path
 .PHONY: tools-check
 tools-check:
