@@ -94,21 +94,18 @@ $(ECO_RESULTS)/6_final.gds: $(ECO_RESULTS)/5_route.odb
 
 # Equivalence of the ECO's netlist and the patched RTL
 # The release's netlist must fail the same proof, which shows that the proof sees the change.
-ECO_EQUIV = $(MAKE) --no-print-directory equivalence RTL_FILES="$(ECO_RTL)" SYNTH_DIR=$(ECO_SYNTH_DIR)
+ECO_EQUIV = EQUIV_RTL="$(ECO_RTL)" EQUIV_SYNTH_DIR=$(ECO_SYNTH_DIR)
 
 .PHONY: eco-equivalence eco-equivalence-selftest eco-check-own eco-signoff
 
 eco-equivalence: $(ECO_RESULTS)/6_final.gds $(ECO_SYNTH_NETLIST)
-	@$(ECO_EQUIV) EQUIV_NETLIST=$(ECO_RESULTS)/6_final.v EQCHECK_DIR=$(realpath build)/eqcheck_$(ECO_NAME)
+	@$(MAKE) --no-print-directory equivalence-patched $(ECO_EQUIV) EQUIV_NETLIST=$(ECO_RESULTS)/6_final.v \
+	  EQUIV_NAME=$(ECO_NAME)
 
 eco-equivalence-selftest: $(ECO_SYNTH_NETLIST)
 	@echo "eco-equivalence-selftest: the release's netlist must differ from the patched RTL"
-	@if $(ECO_EQUIV) EQUIV_NETLIST=$(RELEASE_RESULTS)/6_final.v EQCHECK_DIR=$(realpath build)/eqcheck_$(ECO_NAME)_release \
-	    > $(ECO_BUILD)/equivalence_release.log 2>&1; then \
-	    cat $(ECO_BUILD)/equivalence_release.log; echo "eco-equivalence-selftest: FAIL, the release's netlist passed"; exit 1; fi
-	@grep -E "^eqcheck: (FAIL|proving)" $(ECO_BUILD)/equivalence_release.log
-	@grep -q "^eqcheck: proving" $(ECO_BUILD)/equivalence_release.log \
-	    || { tail -5 $(ECO_BUILD)/equivalence_release.log; echo "eco-equivalence-selftest: FAIL, the proof did not run"; exit 1; }
+	@$(MAKE) --no-print-directory equivalence-must-fail $(ECO_EQUIV) EQUIV_NETLIST=$(RELEASE_RESULTS)/6_final.v \
+	  EQUIV_NAME=$(ECO_NAME)_release EQUIV_LOG=$(ECO_BUILD)/equivalence_release.log
 	@echo "eco-equivalence-selftest: PASS"
 
 # The project's own checks on the ECO's layout
@@ -134,7 +131,8 @@ eco-signoff: eco-check-own eco-equivalence eco-equivalence-selftest
 .PHONY: eco-ci
 eco-ci: $(ECO_SYNTH_NETLIST)
 	signoff run $(ECO_SIGNOFF_CONFIG) --only lock,design,bench --out build/signoff/eco_function -j $(SIGNOFF_CORES)
-	@$(ECO_EQUIV) EQUIV_NETLIST=$(ECO_SYNTH_NETLIST) EQCHECK_DIR=$(realpath build)/eqcheck_$(ECO_NAME)_synth
+	@$(MAKE) --no-print-directory equivalence-patched $(ECO_EQUIV) EQUIV_NETLIST=$(ECO_SYNTH_NETLIST) \
+	  EQUIV_NAME=$(ECO_NAME)_synth
 
 # Slack, size, threshold share and pictures of the ECO's layout, with the added cells drawn in black
 .PHONY: eco-report
