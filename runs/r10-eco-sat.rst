@@ -20,10 +20,10 @@ All nine exited 0. ``make signoff`` took 48 minutes. The clone stood beside
 the project, so sign-off's lock check compared the locked limits and passed
 for both configurations.
 
-Release 1.0 came out as before: synthesis gave 29,389 cells, and the final
-database, DEF, GDS and SPEF of the flow equal those of the layout of r08 and
-r09 (6_final.odb sha256 37a1079a2f12..., the same file as a rebuild at commit
-05223dd). Its sign-off gave the figures of r09 again.
+Release 1.0 came out as before. Synthesis gave 29,389 cells, the flow's
+final database is the same file as a rebuild at commit 05223dd (6_final.odb
+sha256 37a1079a2f12...), and its hand-off views have the sizes of r09. Its
+sign-off gave the figures of r09 again.
 
 Estimate before the first run
 -----------------------------
@@ -107,8 +107,9 @@ cells_moved         0 (goal 0)
 nets_rerouted       669 (goal at most 1,310)
 ==================  =========================================
 
-The estimate held: 329 cells against 341, because repair downsized and
-removed a few of its own buffers, and 669 nets against 655.
+The estimate held: 329 cells against 341, because timing repair rebuilt ten
+cones of the new logic with fewer cells (its log: ``Rebuilt 10 cones of
+logic``), and 669 nets against 655.
 
 Verdict lines
 -------------
@@ -174,8 +175,9 @@ core clock skew, SS (own check)  30 ps           18.7 ps         18.7 ps
 ===============================  ==============  ==============  ==============
 
 Both columns come from run r10. The release's equal those of r09. The worst
-path of the block is the same in both releases, from ``u_viterbi.decision``
-or ``u_adapt.g1`` into ``u_adapt.block_magnitude[10]``.
+path of the block ends at ``u_adapt.block_magnitude[10]`` in both releases. It
+starts at ``u_viterbi.decision[2]`` in release 1.0 and at ``u_adapt.g1[3]``
+in release 1.1, whose outputs the new compare also reads.
 
 The new logic reads the coefficient registers one edge after an update, so
 no gate of it stands in the tap update loop, which runs from a coefficient
@@ -284,6 +286,13 @@ What failed on the way
 
 Not checked or open
 -------------------
+
+* Sign-off's ``rtl`` check left 46 of 15,255 compare points of release 1.1
+  to 20,000 random cycles, against 35 of 15,234 in release 1.0. The eleven
+  more are registers of the detector and of ``block_magnitude``, whose logic
+  the ECO did not touch, and none is in the new logic. The project's proof
+  (``make eco-equivalence``) found the ECO's netlist equal to the patched RTL
+  with no point open.
 
 * The random runs never read ``SAT`` at 1. The directed cases set and read
   both bits, clamped and exact, for every tap and target.

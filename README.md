@@ -58,9 +58,12 @@ What is open or rests on estimates, in both releases:
   cells' pins and extracted no device.
 - The DRC deck ran on 65 of the die's 325 windows, and about 69,000 markers in
   12 rules that stock blocks break too are not judged.
-- The netlist is proved equal to the RTL with scan held off, which the
-  project's scan shift simulation covers, and about 35 of 15,000 compare
-  points rest on 20,000 random cycles, not on a proof.
+- The sign-off proves the netlist equal to the RTL with scan held off, which
+  the project's scan shift simulation covers, and 35 of 15,234 compare points
+  in release 1.0 and 46 of 15,255 in release 1.1 rest on 20,000 random cycles,
+  not on a proof. None of release 1.1's are in the new logic, and the
+  project's own proof (`make eco-equivalence`) found release 1.1's netlist
+  equal to the patched RTL with no point left open.
 - The sign-off's power adds the limits' 3 mW a macro to the macro's typical
   view, so its total counts the macros at 95.7 mW, twice the specification's
   48 mW (the row in signoff/pending). The IR drop is computed at that power.
