@@ -69,6 +69,10 @@ module hyades_eq_model #(
         return decision ? 1 : -1;
     endfunction
 
+    function automatic logic at_limit(input int value);
+        return value == 2047 || value == -2048;
+    endfunction
+
     // Register domain: reset synchronizer and front end
 
     logic reg_reset_meta;
@@ -178,6 +182,11 @@ module hyades_eq_model #(
     // hold-off, cycles since the last event
     int since_event;
 
+    // saturation status, and the updates of the last edge that left a coefficient at a limit
+    logic [1:0] saturation;
+    logic tap_left_at_limit;
+    logic target_left_at_limit;
+
     // data path
     int raw_history [2][36];
     int aligned [2][12];
@@ -244,6 +253,7 @@ module hyades_eq_model #(
             8'h03: return {20'd0, (since_event < HOLDOFF_FLAG_CYCLES), live_index[9:0], live};
             8'h04: return err_sum;
             8'h05: return {15'd0, store_write_flag, 6'd0, store_index[9:0]};
+            8'h06: return {30'd0, saturation};
             [8'h08:8'h0F]: return set_buffer[32 * (address - 8'h08) +: 32];
             8'h10: return 32'(mu_c);
             8'h11: return 32'(mu_g);
@@ -364,6 +374,11 @@ module hyades_eq_model #(
         int step;
         int offset_value;
         logic err_sum_written;
+        logic saturation_written;
+        logic tap_updated [2][TAPS];
+        logic g1_updated;
+        logic g2_updated;
+        logic tap_at_limit;
 
         core_reset_meta <= rst_core_n;
         core_reset_sync <= core_reset_meta;
@@ -460,6 +475,7 @@ module hyades_eq_model #(
         // Error stage
 
         err_sum_written = 1'b0;
+        saturation_written = 1'b0;
         if (in_reset) begin
             error_negative <= 1'b0;
             error_magnitude <= 0;
@@ -534,18 +550,24 @@ module hyades_eq_model #(
         next_g2 = g2;
         next_mu_c = mu_c;
         next_mu_g = mu_g;
+        tap_updated = '{default: '{default: 1'b0}};
+        g1_updated = 1'b0;
+        g2_updated = 1'b0;
         if (update_allowed && command_tap_enable) begin
             for (int r = 0; r < 2; r++)
                 for (int t = 0; t < TAPS; t++) begin
                     // equal sign bits of error and sample select c - mu_c
                     step = (command_negative == command_x_negative[r][t]) ? -mu_c : mu_c;
                     next_tap[r][t] = saturate(tap[r][t] + step, 12);
+                    tap_updated[r][t] = 1'b1;
                 end
         end
         if (update_allowed && command_target_enable) begin
             step = command_negative ? -mu_g : mu_g;
             next_g1 = saturate(g1 + step * command_a1, 12);
             next_g2 = saturate(g2 + step * command_a2, 12);
+            g1_updated = 1'b1;
+            g2_updated = 1'b1;
         end
 
         // Access engine
@@ -605,19 +627,35 @@ module hyades_eq_model #(
                                 next_tap[0][t] = field_signed(set_buffer, 12 * t, 12);
                                 next_tap[1][t] = field_signed(set_buffer, 128 + 12 * t, 12);
                             end
+                            tap_updated = '{default: '{default: 1'b0}};
+                            g1_updated = 1'b0;
+                            g2_updated = 1'b0;
                             next_g1 = field_signed(set_buffer, 108, 12);
                             next_mu_c = int'(set_buffer[125:120]);
                             next_g2 = field_signed(set_buffer, 236, 12);
                             next_mu_g = int'(set_buffer[253:248]);
                         end
                     end
+                    8'h06: saturation_written = 1'b1;
                     [8'h08:8'h0F]: set_buffer[32 * (engine_address - 8'h08) +: 32] <= engine_wdata;
                     8'h10: next_mu_c = int'(engine_wdata[5:0]);
                     8'h11: next_mu_g = int'(engine_wdata[5:0]);
-                    8'h12: next_g1 = int'($signed(engine_wdata[11:0]));
-                    8'h13: next_g2 = int'($signed(engine_wdata[11:0]));
-                    [8'h20:8'h2F]: if (k < TAPS) next_tap[0][k] = int'($signed(engine_wdata[11:0]));
-                    [8'h30:8'h3F]: if (k < TAPS) next_tap[1][k] = int'($signed(engine_wdata[11:0]));
+                    8'h12: begin
+                        next_g1 = int'($signed(engine_wdata[11:0]));
+                        g1_updated = 1'b0;
+                    end
+                    8'h13: begin
+                        next_g2 = int'($signed(engine_wdata[11:0]));
+                        g2_updated = 1'b0;
+                    end
+                    [8'h20:8'h2F]: if (k < TAPS) begin
+                        next_tap[0][k] = int'($signed(engine_wdata[11:0]));
+                        tap_updated[0][k] = 1'b0;
+                    end
+                    [8'h30:8'h3F]: if (k < TAPS) begin
+                        next_tap[1][k] = int'($signed(engine_wdata[11:0]));
+                        tap_updated[1][k] = 1'b0;
+                    end
                     default: ;
                 endcase
             end
@@ -680,10 +718,33 @@ module hyades_eq_model #(
                 next_mu_c = int'(staging[125:120]);
                 next_g2 = field_signed(staging, 236, 12);
                 next_mu_g = int'(staging[253:248]);
+                tap_updated = '{default: '{default: 1'b0}};
+                g1_updated = 1'b0;
+                g2_updated = 1'b0;
                 live <= 1'b1;
                 live_index <= load_index;
                 event_now = 1'b1;
             end
+        end
+
+        // Saturation status
+        //
+        // Only a coefficient that took this edge's update counts, so that a
+        // port write, a store write or a set load at the same edge sets nothing.
+        // The bits are set one edge later, and a set wins over a SAT write.
+        tap_at_limit = 1'b0;
+        for (int r = 0; r < 2; r++)
+            for (int t = 0; t < TAPS; t++)
+                if (tap_updated[r][t] && at_limit(next_tap[r][t]))
+                    tap_at_limit = 1'b1;
+        if (in_reset) begin
+            saturation <= '0;
+            tap_left_at_limit <= 1'b0;
+            target_left_at_limit <= 1'b0;
+        end else begin
+            saturation <= (saturation_written ? 2'b00 : saturation) | {target_left_at_limit, tap_left_at_limit};
+            tap_left_at_limit <= tap_at_limit;
+            target_left_at_limit <= (g1_updated && at_limit(next_g1)) || (g2_updated && at_limit(next_g2));
         end
 
         // Live set and control registers

@@ -39,6 +39,7 @@ module eq_adapt (
     output logic [9:0]  g2_applied,
     output logic [31:0] err_sum,
     output logic        holdoff,
+    output logic        target_update,
 
     // Tap update command
     output logic        update_go,
@@ -68,7 +69,6 @@ module eq_adapt (
     logic             copy_go;
     logic             copy_plus1;
     logic             copy_plus2;
-    logic             target_update;
     logic             target_enable;
     logic             target_clock;
     logic [11:0]      stepped_g1;

@@ -28,7 +28,8 @@ module eq_fir #(
     input  logic                 update_sign,
     input  logic [1:0]           update_phase,
     input  logic                 load_idle,
-    input  logic [5:0]           mu_tap
+    input  logic [5:0]           mu_tap,
+    output logic                 tap_update
 );
 
     function automatic int rows_after(input int rows, input int levels);
@@ -234,6 +235,11 @@ module eq_fir #(
         logic            write_row;
 
         assign write_row = write_tap && (write_reader == 1'(reader));
+
+        // Report the update edges of the first group
+        if (reader == 0) begin : g_update
+            assign tap_update = copy_go[0] && load_idle;
+        end
 
         for (genvar group = 0; group < 2; group++) begin : g_group
             logic copy_enable;

@@ -92,6 +92,8 @@ module hyades_eq #(
     logic [9:0]         g2_applied;
     logic [31:0]        err_sum;
     logic               holdoff;
+    logic               tap_update;
+    logic               target_update;
     logic               update_go;
     logic               update_sign;
     logic [1:0]         update_phase;
@@ -166,6 +168,9 @@ module hyades_eq #(
         .mu_target       (mu_target),
         .err_sum         (err_sum),
         .holdoff         (holdoff),
+        .take            (take),
+        .tap_update      (tap_update),
+        .target_update   (target_update),
         .live            (live),
         .live_index      (live_index),
         .loading         (loading),
@@ -251,7 +256,8 @@ module hyades_eq #(
         .update_sign  (update_sign),
         .update_phase (update_phase),
         .load_idle    (load_idle),
-        .mu_tap       (mu_tap)
+        .mu_tap       (mu_tap),
+        .tap_update   (tap_update)
     );
 
     // Tentative detector
@@ -297,6 +303,7 @@ module hyades_eq #(
         .g2_applied       (g2_applied),
         .err_sum          (err_sum),
         .holdoff          (holdoff),
+        .target_update    (target_update),
         .update_go        (update_go),
         .update_sign      (update_sign),
         .update_phase     (update_phase)
