@@ -44,7 +44,9 @@ limits                coefficient, target and output saturation, both ends of th
                       offset, an offset change and a phase change while samples flow,
                       full-range samples on every tap, and port fields that change
                       after their capture edge
-random (seeds 1, 2)   random register accesses, switches and sample streams
+random (seeds 1, 2)   random register accesses, switches and sample streams, then
+                      adaptation walked to a limit under random register traffic,
+                      with ``SAT`` read at 1 (see *Release 1.1*)
 store_live            store writes to the live set's index with adaptation off and on:
                       the live registers take the written set at once, and write-back,
                       a switch back and a same-index switch carry it; a switch
@@ -61,10 +63,11 @@ reset_switch          ``hz_ready`` and ``hz_switch`` counted from the rise of
                       ``k+2`` ignored
 ====================  ==============================================================
 
-Sign-off's ``faults`` check plants seven faults (tests/cases/faults/) in
+Sign-off's ``faults`` check plants nine faults (tests/cases/faults/) in
 copies of the project and requires the bench to fail on each. Six come from
-the plan, and ``holdoff_write_ignored`` lets updates go on while a hold-off
-write waits for its edge. Each was also run in the simulator on a patched
+the plan, ``holdoff_write_ignored`` lets updates go on while a hold-off
+write waits for its edge, and the two ``sat_`` faults are those of release
+1.1 (see *Release 1.1*). Each was also run in the simulator on a patched
 copy without the bound checks, as sign-off runs the bench
 (``make sim SIM_PATCH=tests/cases/faults/NAME.patch BENCH_CHECKS=``), where
 these runs failed:
@@ -79,6 +82,8 @@ Fault                       Runs that fail
 ``ctrl_not_event``          every run but store_reset and reset_switch
 ``store_ack_late``          store, store_live, store_reset
 ``holdoff_write_ignored``   every run but resets, store_reset and reset_switch
+``sat_flag_set_by_write``   limits, random 2
+``sat_write_over_set``      limits
 ==========================  ==================================================
 
 The runs store_live and store_reset also failed on the RTL of commit cca0a46,
@@ -302,15 +307,13 @@ reg_rdata dut xxxxxxxx model 00000000``. The proof was not run on that copy.
 Release 1.1
 -----------
 
-Release 1.1 adds ``SAT`` as an ECO (doc/eco.rst). Its bench and model change
-is eco/sat_status/bench.patch, which ``make eco-src`` applies with the RTL
-change to a copy in build/eco/sat_status/src. The release's own bench, model
-and RTL are unchanged and still pass ``make sim``. The model sets a bit one
-edge after an update leaves a coefficient that the update moved at +2047 or
--2048, whether the step was clamped, landed exactly or was zero. The bits are
-sticky, any ``SAT`` write clears them with a set at the write's edge winning,
-and a core reset clears them. The twelve runs stay as they are, and the cases
-went into three of them:
+Release 1.1 adds ``SAT`` as an ECO (doc/eco.rst). Its bench and model change,
+first kept as a patch beside the ECO, is now in tb/ and model/, and its RTL
+change in rtl/. The model sets a bit one edge after an update leaves a
+coefficient that the update moved at +2047 or -2048, whether the step was
+clamped, landed exactly or was zero. The bits are sticky, any ``SAT`` write
+clears them with a set at the write's edge winning, and a core reset clears
+them. The twelve runs stay as they are, and the cases went into three of them:
 
 * ``limits`` reads ``SAT`` after reset and after a write of ones, writes limit
   values into taps and targets with adaptation off, clamps taps at -2048 and
@@ -325,35 +328,72 @@ went into three of them:
   a ``SAT`` read during a core reset of 30 cycles, still pending when the
   reset ends, which must read 0.
 * ``random`` reads and writes 0x06 among its addresses. Its unmapped address
-  0x06 became 0x17.
+  0x06 became 0x17. After its random traffic it walks the taps and then one
+  target to a limit by adaptation alone (see below).
 
-The figures below come from sign-off's function checks on the patched copy at
-commit a06fa94 (``--only design,bench,faults,coverage,mutants``), and the
-whole sign-off of release 1.1 in run r10 gave the same:
+The figures below come from sign-off's function checks, first on the patched
+copy at commit a06fa94 (``--only design,bench,faults,coverage,mutants``),
+where the whole sign-off of release 1.1 in run r10 gave the same, and then on
+tb/, model/ and rtl/ with the walks of the random runs (``signoff run
+signoff/hyades_eq.toml --only design,bench,coverage,mutants,faults``):
 
-=====================================  ====================================
-Check                                  Result
-=====================================  ====================================
-bench, twelve runs                     pass, about 2 s in Verilator
-coverage                               99.6% of lines (545 of 547), 99.5% of
-                                       branches (211 of 212)
-mutants                                27 of 30, 20 of 20 in control
-faults of the change                   2 of 2 caught by ``limits``
-=====================================  ====================================
+=====================  ==============================  ==============================
+Check                  Patched copy, a06fa94           With the walks
+=====================  ==============================  ==============================
+bench, twelve runs     pass, about 2 s in Verilator    pass, 1.9 s in Verilator
+bench figures          not listed                      6, 9 and 3 cycles, 4.00
+                                                       samples a cycle
+coverage               99.6% of lines (545 of 547),    the same
+                       99.5% of branches (211 of 212)
+mutants                27 of 30, 20 of 20 in control   the same, with the same three
+                                                       survivors
+faults                 2 of 2 of the change caught by  9 of 9 caught, the two of the
+                       ``limits``                      change by ``limits``
+=====================  ==============================  ==============================
 
-The two faults are ``flag_set_by_write`` (a port write into a tap counts as an
-update, so a written limit sets ``TAP_SAT``) and ``write_over_set`` (a ``SAT``
-write clears a bit set at its own edge), in eco/sat_status/faults/. The three
-survivors are those of release 1.0. A survivor of the new logic, reader 0's
-limit compare stuck at 0, was found in an earlier draw of the bench and is now
-caught by the case that holds each coefficient alone at a limit. The first
-form of the RTL change set ``SAT`` on a port write at an update's edge, and
-``limits`` failed on it at core cycle 22934 (R21).
+The two faults of the change, first planted in the ECO's patched copy, are
+``sat_flag_set_by_write`` (a port write into a tap counts as an update, so a
+written limit sets ``TAP_SAT``) and ``sat_write_over_set`` (a ``SAT`` write
+clears a bit set at its own edge), now in tests/cases/faults/ against rtl/.
+The three survivors are those of release 1.0. A survivor of the new logic,
+reader 0's limit compare stuck at 0, was found in an earlier draw of the bench
+and is now caught by the case that holds each coefficient alone at a limit.
+The first form of the RTL change set ``SAT`` on a port write at an update's
+edge, and ``limits`` failed on it at core cycle 22934 (R21).
 
-The random runs never read ``SAT`` at 1 at seeds 1 and 2, because adaptation
-pulls taps near a limit back inward. That a reset clears the bits at its first
-edge is not seen at the ports; the bench shows only that a read taken at the
-first edge after the reset returns 0.
+Random traffic alone never reads ``SAT`` at 1 at seeds 1 and 2, because
+adaptation pulls taps near a limit back inward. Each random run therefore
+ends with two walks on zero samples, which count as positive, so every tap
+moves the same way. In the first, equal targets of 300 to 1799 in size fix
+the error's sign, and the taps walk to +2047 for negative targets and to
+-2048 for positive ones. In the second, one target starts within 64 of -2048
+and the other near its negative, and the lower one walks to -2048. The seed
+draws the direction of the taps, the target that falls, the start values and
+a step of 16 to 63. During each walk 30 random operations run: ``SAT`` reads,
+``SAT`` writes of random data, reads of random addresses, and writes of
+``CTRL`` (with the walk's enables), ``OFFSET``, a tap and ``STORE_DATA``.
+Every read is compared with the model, and the run fails unless some ``SAT``
+read returns ``TAP_SAT`` and some returns ``TARGET_SAT``. The runs printed these counts, the same in sign-off's
+bench and in the simulator, run as ``make sim`` runs it:
+
+==============  ==============================  =========  ============  ===============
+Run             Walks                           SAT reads  ``TAP_SAT``   ``TARGET_SAT``
+==============  ==============================  =========  ============  ===============
+random 1        taps and ``g2`` to -2048        24         19            9
+random 2        taps and ``g1`` to -2048        26         6             10
+==============  ==============================  =========  ============  ===============
+
+Over seeds 1 to 40 in the simulator every random run passed, with the taps
+walking to +2047 in 19 runs and to -2048 in 21. On copies of the RTL whose
+``TAP_SAT`` never sets, or whose ``SAT`` reads 0, both random runs fail with
+``mismatch reg_rdata dut 00000000 model 00000001``, where the bench without
+the walks passed them. A bench whose walks take a zero step fails on the end
+count (``no SAT read returned TAP_SAT``), and one whose target walk alone
+takes a zero step fails with ``no SAT read returned TARGET_SAT``.
+
+That a reset clears the bits at its first edge is not seen at the ports; the
+bench shows only that a read taken at the first edge after the reset returns
+0.
 
 ``make eco-equivalence`` proves the ECO's final netlist equal to the patched
 RTL, and ``make eco-equivalence-selftest`` requires the release's final

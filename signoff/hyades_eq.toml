@@ -102,3 +102,13 @@ fails = "bench"
 [[fault]]
 patch = "tests/cases/faults/holdoff_write_ignored.patch"
 fails = "bench"
+
+# a port write into a tap counted as a tap update, so a written limit sets TAP_SAT
+[[fault]]
+patch = "tests/cases/faults/sat_flag_set_by_write.patch"
+fails = "bench"
+
+# a SAT write that clears a bit set at its own edge
+[[fault]]
+patch = "tests/cases/faults/sat_write_over_set.patch"
+fails = "bench"

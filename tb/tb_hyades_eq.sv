@@ -350,6 +350,9 @@ module tb_hyades_eq;
     realtime ack_seen_time = 0;
     int access_count = 0;
     int delivered_count = 0;
+    int saturation_reads = 0;
+    int tap_saturation_reads = 0;
+    int target_saturation_reads = 0;
     logic counting = 1'b0;
 
     always @(negedge clk_core)
@@ -417,6 +420,15 @@ module tb_hyades_eq;
             fail("reg_rdata did not hold after the access");
         firmware_busy = 1'b0;
         access_count++;
+
+        // Count SAT reads by bit
+        if (!write && address == ADDR_SAT) begin
+            saturation_reads++;
+            if (rdata[0])
+                tap_saturation_reads++;
+            if (rdata[1])
+                target_saturation_reads++;
+        end
     endtask
 
     task automatic reg_write_word(input logic [7:0] address, input logic [31:0] data);
@@ -1646,6 +1658,87 @@ module tb_hyades_eq;
         reg_write_word(ADDR_CTRL, 0);
     endtask
 
+    // Random register traffic while adaptation walks coefficients to a limit
+    //
+    // Zero samples count as positive, so every tap takes the same step, and
+    // the output stays 0. The targets written below hold the error's sign
+    // long enough for adaptation alone to take a coefficient to its limit.
+    // No switch or reset runs meanwhile.
+    task automatic saturation_walk(input logic target_walk);
+        int ctrl;
+        int lower;
+        int start;
+        int level;
+        int reader;
+        int tap;
+        int step;
+        int reads_before;
+        int set_before;
+        logic [31:0] value;
+
+        source_mode = SOURCE_ZERO;
+        reg_write_word(ADDR_CTRL, 0);
+        reads_before = saturation_reads;
+        set_before = target_walk ? target_saturation_reads : tap_saturation_reads;
+
+        if (target_walk) begin
+            // Start one target near -2048 and the other near its negative.
+            // The error starts positive, so both fall, and the lower one
+            // reaches -2048 before the error turns.
+            lower = random_below(2);
+            start = -2047 + random_below(64);
+            level = -start - random_below(100);
+            step = 16 + random_below(48);
+            reg_write_word(ADDR_TARGET1 + 8'(lower), 32'(start));
+            reg_write_word(ADDR_TARGET1 + 8'(1 - lower), 32'(level));
+            reg_write_word(ADDR_MU_TARGET, 32'(step));
+            ctrl = TARGET_ADAPT | (random_below(2) ? TAP_ADAPT : 0);
+            $display("g%0d walks from %0d to -2048 under random traffic, g%0d at %0d, step %0d, CTRL %0d", lower + 1,
+                     start, 2 - lower, level, step, ctrl);
+        end else begin
+            // Equal targets of 300 or more in size make every decision 0, so
+            // the error takes their sign. Positive targets then lower the
+            // taps and negative ones raise them.
+            level = 300 + random_below(1500);
+            if (random_below(2))
+                level = -level;
+            reader = random_below(2);
+            tap = random_below(TAPS);
+            start = level < 0 ? 2047 - random_below(64) : -2048 + random_below(64);
+            step = 16 + random_below(48);
+            reg_write_word(ADDR_TARGET1, 32'(level));
+            reg_write_word(ADDR_TARGET2, 32'(level));
+            reg_write_word((reader ? ADDR_TAP1 : ADDR_TAP0) + 8'(tap), 32'(start));
+            reg_write_word(ADDR_MU_TAP, 32'(step));
+            ctrl = TAP_ADAPT;
+            $display("taps walk to %0d under random traffic, reader %0d tap %0d from %0d, targets %0d, step %0d",
+                     level < 0 ? 2047 : -2048, reader, tap, start, level, step);
+        end
+
+        reg_write_word(ADDR_SAT, xorshift(random_state));
+        reg_write_word(ADDR_CTRL, 32'(ctrl | (random_below(4) << 2)));
+        for (int operations = 0; operations < 30; operations++) begin
+            case (random_below(11))
+                0, 1, 2: reg_read_word(ADDR_SAT, value);
+                3: reg_write_word(ADDR_SAT, xorshift(random_state));
+                4, 5: reg_read_word(8'(random_below(64)), value);
+                6: reg_write_word(ADDR_CTRL, 32'(ctrl | (random_below(4) << 2)));
+                7: reg_write_word(ADDR_OFFSET, 32'(random_below(81) - 40));
+                8: reg_write_word(ADDR_STORE_DATA + 8'(random_below(8)), xorshift(random_state));
+                9: reg_write_word((random_below(2) ? ADDR_TAP0 : ADDR_TAP1) + 8'(random_below(TAPS)),
+                                  32'(random_below(1600) - 800));
+                default: wait_core(random_below(60));
+            endcase
+        end
+        $display("SAT read %0d times in the walk, %0s set in %0d", saturation_reads - reads_before,
+                 target_walk ? "TARGET_SAT" : "TAP_SAT",
+                 (target_walk ? target_saturation_reads : tap_saturation_reads) - set_before);
+
+        reg_write_word(ADDR_CTRL, 0);
+        reg_write_word(ADDR_SAT, 0);
+        reg_expect(ADDR_SAT, 32'd0, "SAT cleared with adaptation off");
+    endtask
+
     task automatic test_random();
         int indices [4] = '{12'h000, 12'h1A5, 12'h2C3, 12'h3FF};
         int operations;
@@ -1700,6 +1793,13 @@ module tb_hyades_eq;
             logic [255:0] set;
             store_get(indices[i], set);
         end
+
+        saturation_walk(1'b0);
+        saturation_walk(1'b1);
+        $display("SAT read %0d times in the run, TAP_SAT set in %0d, TARGET_SAT set in %0d", saturation_reads,
+                 tap_saturation_reads, target_saturation_reads);
+        check(tap_saturation_reads > 0, "no SAT read returned TAP_SAT");
+        check(target_saturation_reads > 0, "no SAT read returned TARGET_SAT");
     endtask
 
     // Output predicted by the bench
