@@ -10,7 +10,13 @@ argument (tb/tb_hyades_eq.sv). Sign-off's ``faults`` check plants each
 listed fault (tests/cases/faults/) in a copy of the project and requires the named
 bench run to fail. Runs of the layout are recorded in runs/.
 
-R21 onward come from a review of the release 1.1 change (the ``SAT`` register
+R28 onward come from a review of the release 1.2 clock plan and of the fold
+of release 1.1's change into the sources, worked against the release 1.1
+layout (run r10) before the work. The plan then put each macro on the store
+leaf that clocked most of its data registers, moved each clock gate up its
+unit's subtree only, and balanced the roots by their mean arrival at SS.
+
+R21 to R27 come from a review of the release 1.1 change (the ``SAT`` register
 and the ECO method) against the requirements before the work.
 
 R15 to R20 come from a review of the floorplan, clock tree and hold margin
@@ -365,3 +371,93 @@ already had the rule, and their tests were added.
        of release 1.0 (into build/handoff_1.0), and build release 1.1's by
        default. The README and doc/eco.rst name the variable.
      - make handoff and make handoff-check for both releases (ECO run r10)
+   * - R28
+     - Only 6 of the store's 531 registers are ungated. The store registers
+       that exchange data with a macro are mostly staging and write-back
+       registers behind the stage and save gates, so the plan's rule (the leaf
+       that clocks most of them) would feed the macro from a gated net. The
+       stage gate passes only the third edge of a load, so the macro would miss
+       the read edge and the staging register would take stale read data, and
+       port store reads and writes would get no macro edge at all.
+     - serious
+     - Fixed before the layout. The macros are sinks of the store's root, whose
+       net reaches the pin through buffers only, and the tree builder builds
+       their subtree with the store's ungated registers. The macro clock check
+       fails a macro behind a clock gate.
+     - ``make check-macro-clock`` (run r11); its self-test case with a macro
+       behind a gate; sign-off ``gatesim`` and ``equiv``
+   * - R29
+     - A gate could move only up its unit's subtree, to the unit's root. The
+       store's root carries 6 registers and 4 gate pins, while the stage
+       gate's subtree is 130 to 150 ps deep, so with the store's mean set to
+       the global mean, ``hz_ready`` and ``state`` would sit about 120 ps
+       early, past sign-off's 47 ps port window and the 30 ps skew limit.
+       Adaptation (86 of 98 registers gated) is the same case.
+     - serious
+     - Fixed before the layout. A gate may move up to the trunk. The balance
+       pads every root first, then moves and pads each gate, in two rounds,
+       and balances by each head's own subtree, so the store's ungated
+       registers and its gated ones both land on the target. Gates never hang
+       on a pad chain, which their load would slow.
+     - ``make check-clock`` per register at SS and FF (run r11); sign-off
+       port skew
+   * - R30
+     - With the macros fed from the nearest store leaf, the feeds would run 26
+       to 113 um (release 1.1: 3 to 45 um), and the macro clock would trail its
+       data registers by about 35 to 45 ps at FF, against 27 to 36 ps of hold
+       slack into the macros in release 1.1.
+     - moderate
+     - Fixed by R28's change: the tree builder builds the macros' own subtree
+       below the store root, balanced with the store's registers, and the
+       balance times the root with the macros among its sinks.
+     - sign-off hold at FF into the macros, and the hold buffers of the
+       repair (run r11)
+   * - R31
+     - After the fold, ``eco-src`` applies release 1.1's patch to sources that
+       already hold it, so the patched copy equals rtl/ and the ECO's
+       equivalence self-test, run by ``make signoff``, fails. ``make handoff
+       RELEASE=1.0`` would write release 1.2's layout as release 1.0's views.
+     - moderate
+     - Fixed. The ECO's targets need an ``ECO_NAME`` and are left out of
+       ``make test`` and ``make signoff``. Earlier releases are built at their
+       own commits by ``make release-views``, and ``make release-fold-check``
+       compares release 1.1's patched copy with the sources.
+     - ``make release-views RELEASE=1.1`` and ``make release-fold-check``
+       (run r11)
+   * - R32
+     - Scan chains are stitched by place, so a link can join registers on two
+       roots. Such a link keeps only the trunk's pessimism credit (about 6 ps
+       at FF, against 17 ps on the worst shift hold path of release 1.1).
+     - moderate
+     - The repair's hold margin covers it. The record counts the hold buffers
+       against release 1.1's.
+     - sign-off shift hold at FF, the scan shift simulation (run r11)
+   * - R33
+     - Paths between roots lose reconvergence credit (about 18 ps on the
+       path from ``decision[0]`` to ``block_magnitude[7]``), and one pair of
+       runs cannot decide whether the 40 ps repair margin is still needed,
+       since two netlists 0.5% apart ended 52 ps apart without it in run r08.
+     - moderate
+     - The record gives both runs of the margin trial with the cross-root
+       worst paths, and keeps the margin.
+     - run r11, margin trial
+   * - R34
+     - Roots are balanced by their means at SS only, each subtree within the
+       tree builder's 30 ps bound. Long trunk branches are wire, which does not
+       shrink at FF like the cells of the pads, so the spread at FF and the
+       core-wide maximum less minimum are not bounded by the plan.
+     - minor
+     - The clock check reports every register's arrival and the skew at SS
+       and FF, and the detector check times every register pair inside the
+       detector.
+     - ``make check-clock`` and ``make check-detector-skew`` (run r11)
+   * - R35
+     - The clock pin (124.19, 0.04) lies under the south macro
+       ``g_bank[0].g_slice[1]``, 1.34 um inside its west edge, with no
+       channel above it. Without a buffer at the pin, the chip's driver
+       would see about 11 fF and the block's insertion delay would depend on
+       it.
+     - minor
+     - Fixed before the layout. An input buffer stands in the channel west of
+       the macro, at (121.0, 3.2), and the trunk runs north from it.
+     - sign-off clock figures and port skew (run r11)
