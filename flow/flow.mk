@@ -22,7 +22,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(FLO
   PLATFORM_DIR=$(abspath $(PLATFORM_DIR)) \
   SYNTH_NETLIST_FILES=$(abspath $(FLOW_NETLIST)) SDC_FILE=$(abspath $(FLOW_SDC))
 
-.PHONY: handoff detector-report unit-paths floorplan place place-report check-floorplan check-floorplan-selftest flow-tool FORCE
+.PHONY: handoff clock-report detector-report unit-paths floorplan place place-report check-floorplan check-floorplan-selftest flow-tool FORCE
 
 flow-tool:
 	@test -n "$(PNR_EXE)" || { echo "flow: PNR_EXE is not set; include tools/tools.mk"; exit 1; }
@@ -103,6 +103,13 @@ unit-paths: place
 	  FLOW_REPORT=$(abspath $(FLOW_REPORTS)/unit_paths.rpt)
 	@grep -E "^Startpoint|^Endpoint|slack" $(FLOW_REPORTS)/unit_paths.rpt
 
+# Trunk, roots, gates and pads of the final clock tree, with their arrivals at both corners
+clock-report: final
+	mkdir -p $(FLOW_REPORTS)
+	$(ORFS) run RUN_SCRIPT=$(abspath flow/clock_report.tcl) RUN_LOG_NAME_STEM=6_clock_report \
+	  FLOW_REPORT=$(abspath $(FLOW_REPORTS)/clock_tree.rpt) > /dev/null
+	@cat $(FLOW_REPORTS)/clock_tree.rpt
+
 # Detector placement, clock arrivals and worst paths of one stage's database
 DETECTOR_STAGE ?= 6_final
 
@@ -114,15 +121,16 @@ detector-report:
 # Layout flow from the clock tree to GDS
 
 CTS_INPUTS = $(FLOW_RESULTS)/3_place.odb $(FLOW_RESULTS)/3_place.sdc $(FLOW_SDC) flow/config.mk \
-  flow/cts_prepare.tcl flow/cts_finish.tcl
-GRT_INPUTS = $(FLOW_RESULTS)/4_cts.odb $(FLOW_RESULTS)/4_cts.sdc flow/config.mk
+  flow/clock_tree.tcl flow/clock_heads.tcl flow/clock_balance.tcl flow/cts_finish.tcl
+GRT_INPUTS = $(FLOW_RESULTS)/4_cts.odb $(FLOW_RESULTS)/4_cts.sdc flow/config.mk flow/clock_heads.tcl flow/clock_trim.tcl
 ROUTE_INPUTS = $(FLOW_RESULTS)/5_1_grt.odb $(FLOW_RESULTS)/5_1_grt.sdc flow/config.mk
 ECO_INPUTS = $(FLOW_RESULTS)/5_3_fillcell.odb $(FLOW_RESULTS)/5_1_grt.sdc flow/config.mk flow/eco.tcl
 FINAL_INPUTS = $(FLOW_RESULTS)/5_route.odb $(FLOW_RESULTS)/5_route.sdc flow/config.mk flow/layer_rc.tcl
 
 flow_setting = $$($(ORFS) -s print-$(1) | sed 's/^$(1): //')
 
-.PHONY: cts grt route eco final final-report check-clock check-clock-selftest check-slvt check-slvt-selftest
+.PHONY: cts grt route eco final final-report check-clock check-clock-selftest check-slvt check-slvt-selftest \
+  check-macro-clock check-macro-clock-selftest check-detector-skew check-detector-skew-selftest clock-image
 
 $(FLOW_STAMPS)/cts.sum: $(FLOW_RESULTS)/3_place.def
 $(FLOW_STAMPS)/grt.sum: $(FLOW_RESULTS)/4_cts.def
@@ -228,6 +236,87 @@ check-clock-selftest: flow-tool
 	  if [ $$status -ne 2 ]; then echo "check-clock-selftest: FAIL, a missing layout was not refused"; exit 1; fi
 	@echo "check-clock-selftest: PASS"
 
+# Store macro clock feeds
+# Each macro's clock is walked up its own buffers to the net that feeds them, and the registers below
+# that net must be store registers, some of which exchange data with the macro.
+CLOCK_CHECK_REPORTS ?= $(FLOW_REPORTS)
+MACRO_CLOCK_CHECK = CHECK_LEFS="$(CHECK_LEFS)" CHECK_SLOW_LIBS="$(call flow_setting,SLOW_LIB_FILES)" \
+  $(PNR_EXE) -exit -no_splash scripts/check_macro_clock.tcl
+
+check-macro-clock: flow-tool
+	mkdir -p $(CLOCK_CHECK_REPORTS)
+	@CHECK_DEF=$(FLOW_RESULTS)/$(CLOCK_STAGE).def $(MACRO_CLOCK_CHECK) > $(CLOCK_CHECK_REPORTS)/macro_clock_$(CLOCK_STAGE).log 2>&1; \
+	  status=$$?; grep -E "^  |^check_macro_clock:" $(CLOCK_CHECK_REPORTS)/macro_clock_$(CLOCK_STAGE).log \
+	  | tee $(CLOCK_CHECK_REPORTS)/macro_clock_$(CLOCK_STAGE).rpt; exit $$status
+
+check-macro-clock-selftest: flow-tool
+	@mkdir -p build/selftest/macro_clock
+	@echo "check-macro-clock-selftest: macros on a detector leaf and behind a gate must fail beside one on the store leaf"
+	@CHECK_DEF=tests/cases/clock/macro_clock.def $(MACRO_CLOCK_CHECK) > build/selftest/macro_clock/hung.log 2>&1; \
+	  status=$$?; grep -E "^  |^check_macro_clock:" build/selftest/macro_clock/hung.log; \
+	  if [ $$status -ne 1 ] || ! grep -q "^  MISS u_store.detector_ram: .*clocks u_viterbi" build/selftest/macro_clock/hung.log \
+	    || ! grep -q "^  MISS u_store.gated_ram: .*behind clock gate u_store.u_read_gate" build/selftest/macro_clock/hung.log \
+	    || ! grep -q "^  ok   u_store.store_ram:" build/selftest/macro_clock/hung.log; then \
+	    echo "check-macro-clock-selftest: FAIL, the macros on the detector leaf and behind the gate were not failed alone"; exit 1; fi
+	@echo "check-macro-clock-selftest: a layout without macros must be refused"
+	@CHECK_DEF=tests/cases/clock/skewed.def $(MACRO_CLOCK_CHECK) > build/selftest/macro_clock/none.log 2>&1; \
+	  status=$$?; grep "check_macro_clock:" build/selftest/macro_clock/none.log; \
+	  if [ $$status -ne 2 ]; then echo "check-macro-clock-selftest: FAIL, a layout without macros was not refused"; exit 1; fi
+	@echo "check-macro-clock-selftest: a missing layout must be refused"
+	@CHECK_DEF=tests/cases/clock/absent.def $(MACRO_CLOCK_CHECK) > build/selftest/macro_clock/absent.log 2>&1; \
+	  status=$$?; grep "check_macro_clock:" build/selftest/macro_clock/absent.log; \
+	  if [ $$status -ne 2 ]; then echo "check-macro-clock-selftest: FAIL, a missing layout was not refused"; exit 1; fi
+	@echo "check-macro-clock-selftest: PASS"
+
+# Clock skew inside the detector
+# Every pair of detector registers joined by a setup path is timed at the slow corner on the routed
+# layout and its SPEF, and the worst launch arrival less capture arrival and CRPR must stay in the limit.
+DETECTOR_PATTERN ?= u_viterbi.*
+DETECTOR_SKEW_LIMIT ?= 20
+DETECTOR_SKEW_CHECK = CHECK_LEFS="$(CHECK_LEFS)" CHECK_RC=$(PLATFORM_DIR)/setRC.tcl \
+  CHECK_SLOW_LIBS="$(call flow_setting,SLOW_LIB_FILES)" DETECTOR_SKEW_LIMIT=$(DETECTOR_SKEW_LIMIT) \
+  $(PNR_EXE) -exit -no_splash scripts/check_detector_skew.tcl
+
+check-detector-skew: flow-tool
+	mkdir -p $(CLOCK_CHECK_REPORTS)
+	@CHECK_DEF=$(FLOW_RESULTS)/6_final.def CHECK_SPEF=$(FLOW_RESULTS)/6_final.spef CHECK_SDC=$(FLOW_SDC) \
+	  DETECTOR_PATTERN='$(DETECTOR_PATTERN)' $(DETECTOR_SKEW_CHECK) > $(CLOCK_CHECK_REPORTS)/detector_skew.log 2>&1; \
+	  status=$$?; grep -E "^  |^check_detector_skew:" $(CLOCK_CHECK_REPORTS)/detector_skew.log \
+	  | tee $(CLOCK_CHECK_REPORTS)/detector_skew.rpt; exit $$status
+
+check-detector-skew-selftest: flow-tool
+	@mkdir -p build/selftest/detector_skew
+	@echo "check-detector-skew-selftest: a detector register clocked four buffers late must fail"
+	@CHECK_DEF=tests/cases/clock/detector_skew.def CHECK_SDC=tests/cases/clock/skewed.sdc \
+	  DETECTOR_PATTERN='u_viterbi.*' $(DETECTOR_SKEW_CHECK) > build/selftest/detector_skew/late.log 2>&1; \
+	  status=$$?; grep -E "^check_detector_skew:|^  " build/selftest/detector_skew/late.log; \
+	  if [ $$status -ne 1 ] || ! grep -q "FAIL, worst adverse skew .* (u_viterbi.late to u_viterbi.early)" \
+	    build/selftest/detector_skew/late.log; then \
+	    echo "check-detector-skew-selftest: FAIL, the late detector register was not failed"; exit 1; fi
+	@echo "check-detector-skew-selftest: a missing SPEF must be refused"
+	@CHECK_DEF=tests/cases/clock/detector_skew.def CHECK_SPEF=tests/cases/clock/absent.spef \
+	  CHECK_SDC=tests/cases/clock/skewed.sdc $(DETECTOR_SKEW_CHECK) > build/selftest/detector_skew/absent.log 2>&1; \
+	  status=$$?; grep "check_detector_skew:" build/selftest/detector_skew/absent.log; \
+	  if [ $$status -ne 2 ]; then echo "check-detector-skew-selftest: FAIL, a missing SPEF was not refused"; exit 1; fi
+	@echo "check-detector-skew-selftest: a missing layout must be refused"
+	@CHECK_DEF=tests/cases/clock/absent.def CHECK_SDC=tests/cases/clock/skewed.sdc \
+	  $(DETECTOR_SKEW_CHECK) > build/selftest/detector_skew/absent_def.log 2>&1; \
+	  status=$$?; grep "check_detector_skew:" build/selftest/detector_skew/absent_def.log; \
+	  if [ $$status -ne 2 ]; then echo "check-detector-skew-selftest: FAIL, a missing layout was not refused"; exit 1; fi
+	@echo "check-detector-skew-selftest: PASS"
+
+# Picture of the core clock tree by level
+CLOCK_IMAGE_DEF ?= $(FLOW_RESULTS)/6_final.def
+CLOCK_IMAGE_CLOCK ?= clk_core
+CLOCK_IMAGE ?= $(FLOW_REPORTS)/clock_tree.png
+
+clock-image:
+	mkdir -p $(dir $(CLOCK_IMAGE))
+	LAYOUT_DEF=$(CLOCK_IMAGE_DEF) LAYOUT_LEFS="$(CHECK_LEFS)" LAYOUT_CLOCK=$(CLOCK_IMAGE_CLOCK) LAYOUT_IMAGE=$(CLOCK_IMAGE) \
+	  QT_QPA_PLATFORM=offscreen klayout -zz -r flow/clock_image.py > $(basename $(CLOCK_IMAGE)).log 2>&1 \
+	  || { tail -5 $(basename $(CLOCK_IMAGE)).log; exit 1; }
+	@grep -E "^clock image:|^  " $(basename $(CLOCK_IMAGE)).log
+
 # SLVT share of a netlist
 SLVT_NETLIST ?= $(FLOW_RESULTS)/6_final.v
 
@@ -248,18 +337,10 @@ check-slvt-selftest:
 
 # Hand-off views of the finished block
 # Each timing view and each budget reference comes from a session with only its own corner loaded.
-# Release 1.1, the SAT ECO on release 1.0, is built by default. RELEASE=1.0 builds the views of
-# release 1.0 into a folder of their own.
-RELEASE ?= 1.1
-ifeq ($(RELEASE),1.0)
+# Earlier releases' views are built at their own commits (make release-views, flow/releases.mk).
 HANDOFF_VARIANT = base
 HANDOFF_FINAL = final
-HANDOFF_DIR = build/handoff_1.0
-else
-HANDOFF_VARIANT = $(ECO_NAME)
-HANDOFF_FINAL = eco-final
 HANDOFF_DIR = build/handoff
-endif
 HANDOFF_RESULTS = $(FLOW_WORK)/results/asap7/hyades_eq/$(HANDOFF_VARIANT)
 HANDOFF_LOGS = $(FLOW_WORK)/logs/asap7/hyades_eq/$(HANDOFF_VARIANT)
 HANDOFF_ORFS = $(ORFS) FLOW_VARIANT=$(HANDOFF_VARIANT)
@@ -305,9 +386,9 @@ READBACK_CHECK = READBACK_DIR=$(HANDOFF_VIEWS) READBACK_TOP=tests/cases/handoff/
   READBACK_TRACKS=$(PLATFORM_DIR)/openRoad/make_tracks.tcl READBACK_RC=$(PLATFORM_DIR)/setRC.tcl \
   $(PNR_EXE) -exit -no_splash scripts/handoff_readback.tcl
 
-.PHONY: handoff-check handoff-sdc-check handoff-readback handoff-lef-check handoff-check-selftest
+.PHONY: handoff-check handoff-sdc-check handoff-readback handoff-lef-check handoff-pin-check handoff-check-selftest
 
-handoff-check: handoff-sdc-check handoff-readback handoff-lef-check
+handoff-check: handoff-sdc-check handoff-readback handoff-lef-check handoff-pin-check
 	@echo "handoff-check: PASS"
 
 # Port slack of the standalone and the project constraints, one mode and corner a session
@@ -361,6 +442,22 @@ handoff-lef-check:
 	    tail -3 $(HANDOFF_CHECKS)/lef_gds.log; echo "handoff-lef-check: FAIL"; exit 1; fi
 	@echo "handoff-lef-check: PASS"
 
+# Pins and outline of the abstract against release 1.1
+# Every pin must keep the place, layer, direction and use that it had in release 1.1.
+HANDOFF_PIN_REFERENCE = tests/cases/handoff/release_1.1_pins.txt
+
+handoff-pin-check:
+	@mkdir -p $(HANDOFF_CHECKS)
+	@python3 scripts/lef_pins.py $(HANDOFF_VIEWS)/hyades_eq.lef $(HANDOFF_CHECKS)/pins.txt "$(HANDOFF_VIEWS)/hyades_eq.lef" \
+	  || { echo "handoff-pin-check: FAIL, no pin list of $(HANDOFF_VIEWS)/hyades_eq.lef"; exit 1; }
+	@if diff <(grep -v "^#" $(HANDOFF_PIN_REFERENCE)) <(grep -v "^#" $(HANDOFF_CHECKS)/pins.txt) > $(HANDOFF_CHECKS)/pins.diff; then \
+	  echo "handoff-pin-check: PASS, outline and $$(grep -c " direction " $(HANDOFF_CHECKS)/pins.txt) pins as in release 1.1"; \
+	else \
+	  echo "handoff-pin-check: differences from release 1.1 (< release 1.1, > $(HANDOFF_VIEWS)):"; \
+	  grep "^[<>]" $(HANDOFF_CHECKS)/pins.diff | sed 's/^/  /'; \
+	  echo "handoff-pin-check: FAIL, $$(grep -c "^[<>]" $(HANDOFF_CHECKS)/pins.diff) lines differ"; exit 1; \
+	fi
+
 # Each check on broken views must fail
 HANDOFF_BROKEN = build/selftest/handoff
 
@@ -395,6 +492,12 @@ handoff-check-selftest: flow-tool
 	  status=$$?; grep -E "MISS|FAIL" $(HANDOFF_BROKEN)/pin.log | head -3; \
 	  if [ $$status -eq 0 ] || ! grep -q "MISS pin" $(HANDOFF_BROKEN)/pin.log; then \
 	    echo "handoff-check-selftest: FAIL, the moved pin was not found"; exit 1; fi
+	@echo "handoff-check-selftest: a moved pin must differ from release 1.1"
+	@$(MAKE) --no-print-directory handoff-pin-check HANDOFF_VIEWS=$(HANDOFF_BROKEN)/pin \
+	  HANDOFF_CHECKS=$(HANDOFF_BROKEN)/pin/checks > $(HANDOFF_BROKEN)/pin_list.log 2>&1; \
+	  status=$$?; grep -E "^  [<>]|FAIL" $(HANDOFF_BROKEN)/pin_list.log | head -3; \
+	  if [ $$status -eq 0 ] || ! grep -q "^  [<>] pin .* rect " $(HANDOFF_BROKEN)/pin_list.log; then \
+	    echo "handoff-check-selftest: FAIL, the moved pin was not found in the pin list"; exit 1; fi
 	@echo "handoff-check-selftest: missing views must fail"
 	@$(MAKE) --no-print-directory handoff-readback handoff-lef-check HANDOFF_VIEWS=$(HANDOFF_BROKEN)/absent \
 	  HANDOFF_CHECKS=$(HANDOFF_BROKEN)/absent > $(HANDOFF_BROKEN)/absent.log 2>&1; \

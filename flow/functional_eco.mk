@@ -1,6 +1,13 @@
-# Functional ECO on the routed database of release 1.0
+# Functional ECO on the routed database of the current release
 
-ECO_NAME ?= sat_status
+# Each ECO has its patches and registers in eco/ECO_NAME and its sign-off in signoff/hyades_eq_ECO_NAME.toml.
+# Release 1.1's ECO, sat_status, was the last one and is rebuilt at its own commit by make release-views.
+ECO_NAME ?=
+ifneq ($(filter eco-%,$(MAKECMDGOALS)),)
+ifeq ($(ECO_NAME),)
+$(error functional ECO: no ECO_NAME given; release 1.1's ECO is rebuilt by make release-views RELEASE=1.1)
+endif
+endif
 ECO_DIR = eco/$(ECO_NAME)
 ECO_BUILD = build/eco/$(ECO_NAME)
 ECO_SRC = $(ECO_BUILD)/src

@@ -1,0 +1,271 @@
+# Store macro clock feeds
+
+set store u_store
+set misses 0
+set macro_count 0
+
+proc unit {name} {
+  set dot [string first . $name]
+  if {$dot < 0} {
+    return top
+  }
+  return [string range $name 0 [expr {$dot - 1}]]
+}
+
+proc plural {count noun} {
+  return [expr {$count == 1 ? "1 $noun" : "$count ${noun}s"}]
+}
+
+proc counts {units} {
+  if {[dict size $units] == 0} {
+    return none
+  }
+  return [join [lmap {name count} [lsort -stride 2 $units] {format "%s %d" $name $count}] ", "]
+}
+
+proc net_pins {net direction} {
+  return [get_pins -quiet -of_objects $net -filter "direction == $direction"]
+}
+
+# Name the driver of a net, an instance or a port
+proc net_driver {net} {
+  set drivers [net_pins $net output]
+  if {[llength $drivers] == 1} {
+    return [lindex $drivers 0]
+  }
+  if {[llength $drivers] > 1} {
+    error "net [get_full_name $net] has [llength $drivers] drivers"
+  }
+  set ports [get_ports -quiet -of_objects $net]
+  if {[llength $ports] == 0} {
+    error "net [get_full_name $net] has no driver"
+  }
+  return ""
+}
+
+# The store macros have a memory view
+proc is_macro {cell} {
+  return [expr {[get_property $cell is_macro] || [get_property $cell is_memory]}]
+}
+
+proc is_repeater {cell} {
+  return [expr {[get_property $cell is_buffer] || [get_property $cell is_inverter]}]
+}
+
+# Tell whether a pin is on a register, not a port, macro or clock gate
+proc is_register {pin} {
+  if {[get_property $pin is_port]} {
+    return 0
+  }
+  set cell [get_property $pin instance]
+  return [expr {[get_property $cell is_sequential] && ![is_macro $cell] && ![get_property $cell is_clock_gate]}]
+}
+
+# Collect the registers clocked below a net, through repeaters and clock gates, macros left out
+proc registers_below {feed} {
+  set registers [dict create]
+  set others 0
+  set queue [list $feed]
+  set seen [dict create [get_full_name $feed] 1]
+  while {[llength $queue] > 0} {
+    set queue [lassign $queue net]
+    foreach pin [net_pins $net input] {
+      set cell [get_property $pin instance]
+      if {[is_macro $cell]} {
+        continue
+      }
+      if {[is_repeater $cell] || [get_property $cell is_clock_gate]} {
+        foreach output [get_pins -of_objects $cell -filter "direction == output"] {
+          set next [get_nets -quiet -of_objects $output]
+          if {[llength $next] == 1 && ![dict exists $seen [get_full_name $next]]} {
+            dict set seen [get_full_name $next] 1
+            lappend queue $next
+          }
+        }
+      } elseif {[get_property $cell is_sequential] && [get_property $pin is_register_clock]} {
+        dict set registers [get_full_name $cell] 1
+      } else {
+        incr others
+      }
+    }
+  }
+  return [list $registers $others]
+}
+
+proc run_checks {} {
+  global store misses macro_count
+
+  # Read the inputs
+  foreach name {CHECK_DEF CHECK_LEFS CHECK_SLOW_LIBS} {
+    if {![info exists ::env($name)] || [string trim $::env($name)] eq ""} {
+      error "$name is not set"
+    }
+  }
+  foreach path [concat $::env(CHECK_DEF) $::env(CHECK_LEFS) $::env(CHECK_SLOW_LIBS)] {
+    if {![file readable $path]} {
+      error "cannot read $path"
+    }
+  }
+
+  # Load the layout
+  puts "check_macro_clock: reading $::env(CHECK_DEF)"
+  foreach lib $::env(CHECK_SLOW_LIBS) {
+    read_liberty $lib
+  }
+  foreach lef $::env(CHECK_LEFS) {
+    read_lef $lef
+  }
+  read_def $::env(CHECK_DEF)
+  if {[ord::get_db_block] eq "NULL"} {
+    error "no design in $::env(CHECK_DEF)"
+  }
+  set macros [lsort [lmap cell [get_cells *] {
+    if {[is_macro $cell]} { get_full_name $cell } else { continue }
+  }]]
+  set macro_count [llength $macros]
+  if {$macro_count == 0} {
+    error "no macro in $::env(CHECK_DEF)"
+  }
+  puts "check_macro_clock: $macro_count macros"
+
+  foreach name $macros {
+    set macro [get_cells $name]
+    set clock_pins [get_pins -quiet -of_objects $macro -filter "is_register_clock == 1"]
+    if {[llength $clock_pins] != 1} {
+      error "$name has [llength $clock_pins] clock pins"
+    }
+    set clock_pin [lindex $clock_pins 0]
+    set net [get_nets -quiet -of_objects $clock_pin]
+    if {[llength $net] == 0} {
+      error "the clock pin of $name is not connected"
+    }
+
+    # Walk up the macro's clock to the lowest net that also clocks a register
+    set chain 0
+    while 1 {
+      lassign [registers_below $net] registers others
+      if {[dict size $registers] > 0} {
+        break
+      }
+      set driver [net_driver $net]
+      if {$driver eq ""} {
+        break
+      }
+      set cell [get_property $driver instance]
+      if {![is_repeater $cell]} {
+        break
+      }
+      set inputs [get_pins -of_objects $cell -filter "direction == input"]
+      if {[llength $inputs] != 1} {
+        error "repeater [get_full_name $cell] has [llength $inputs] inputs"
+      }
+      set net [get_nets -of_objects [lindex $inputs 0]]
+      if {[incr chain] > 100} {
+        error "the clock of $name passes more than 100 buffers in a row"
+      }
+    }
+    set feed $net
+    set driver [net_driver $feed]
+    if {$driver eq ""} {
+      set driver_name "port [get_full_name [get_ports -of_objects $feed]]"
+    } else {
+      set driver_name [get_full_name [get_property $driver instance]]
+    }
+    set units {}
+    foreach register [dict keys $registers] {
+      dict incr units [unit $register]
+    }
+
+    # Find a clock gate between the feed net and the clock port
+    # A gated feed would pass the macro only the edges that its gate's registers take.
+    set gate ""
+    set net $feed
+    for {set level 0} {$level < 200} {incr level} {
+      set upper [net_driver $net]
+      if {$upper eq ""} {
+        break
+      }
+      set cell [get_property $upper instance]
+      if {[get_property $cell is_clock_gate]} {
+        set gate [get_full_name $cell]
+        break
+      }
+      if {![is_repeater $cell]} {
+        break
+      }
+      set net [get_nets -of_objects [lindex [get_pins -of_objects $cell -filter "direction == input"] 0]]
+    }
+
+    # Find the registers that exchange data with the macro
+    set inputs [get_pins -of_objects $macro -filter "direction == input"]
+    set inputs [lsearch -all -inline -not -exact $inputs $clock_pin]
+    set outputs [get_pins -of_objects $macro -filter "direction == output"]
+    set data {}
+    if {[llength $inputs] > 0} {
+      foreach pin [get_fanin -to $inputs -startpoints_only] {
+        if {[is_register $pin]} {
+          dict set data [get_full_name [get_property $pin instance]] 1
+        }
+      }
+    }
+    if {[llength $outputs] > 0} {
+      foreach pin [get_fanout -from $outputs -endpoints_only] {
+        if {[is_register $pin]} {
+          dict set data [get_full_name [get_property $pin instance]] 1
+        }
+      }
+    }
+    set data_units {}
+    foreach register [dict keys $data] {
+      dict incr data_units [unit $register]
+    }
+    set clocked_data 0
+    foreach register [dict keys $registers] {
+      if {[dict exists $data $register] && [unit $register] eq $store} {
+        incr clocked_data
+      }
+    }
+
+    # Judge the feed
+    set reasons {}
+    if {[dict size $registers] == 0} {
+      lappend reasons "no register"
+    }
+    set strangers [lsearch -all -inline -not -exact [dict keys $units] $store]
+    if {[llength $strangers] > 0} {
+      lappend reasons "clocks [join $strangers {, }]"
+    }
+    if {[dict size $registers] > 0 && $clocked_data == 0} {
+      lappend reasons "no data register of the macro"
+    }
+    if {$gate ne ""} {
+      lappend reasons "behind clock gate $gate"
+    }
+    set verdict ok
+    if {[llength $reasons] > 0} {
+      set verdict MISS
+      incr misses
+    }
+    set line [format "  %-4s %s: feed %s (driver %s, %s), %s (%s), %d of %d data registers (%s)" \
+      $verdict $name [get_full_name $feed] $driver_name [plural $chain buffer] \
+      [plural [dict size $registers] register] [counts $units] $clocked_data [dict size $data] [counts $data_units]]
+    if {$others > 0} {
+      append line ", $others other loads"
+    }
+    if {[llength $reasons] > 0} {
+      append line "; [join $reasons {; }]"
+    }
+    puts $line
+  }
+}
+
+if {[catch run_checks message]} {
+  puts "check_macro_clock: FAIL, cannot check: $message"
+  exit 2
+}
+if {$misses > 0} {
+  puts "check_macro_clock: FAIL, $misses of $macro_count macros are not fed beside their own $store registers"
+  exit 1
+}
+puts "check_macro_clock: PASS, $macro_count macros fed beside their own $store registers"
+exit 0
