@@ -60,20 +60,42 @@ export PLACE_DENSITY_LB_ADDON = 0.20
 export POST_GLOBAL_PLACE_TCL = $(REPO_DIR)/flow/global_place_post.tcl
 
 # Clock tree
-# The tree step's own repair is skipped, because the port delays must first follow the built tree.
-# The finishing hook reads the constraints again from TREE_SDC_FILE, since SDC_FILE is unset by then.
-export PRE_CTS_TCL = $(REPO_DIR)/flow/cts_prepare.tcl
+# The trunk and one root for each region are placed by script (clock_tree.tcl), the tree builder builds a
+# subtree below each root and each clock gate, and the roots and gates are then balanced by moving gates up
+# their branch and padding early heads (clock_balance.tcl). The tree step's own repair is skipped, because
+# the port delays must first follow the built tree. The finishing hook reads the constraints again from
+# TREE_SDC_FILE, since SDC_FILE is unset by then.
+export PRE_CTS_TCL = $(REPO_DIR)/flow/clock_tree.tcl
 export POST_CTS_TCL = $(REPO_DIR)/flow/cts_finish.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export TREE_SDC_FILE := $(SDC_FILE)
+export REPO_DIR
 # Skew is bounded, or the tree builder spends it on timing and the port registers drift from the
 # mean arrival. The sink slew aim leaves room under the 60 ps limit at the register clock pins.
 export CLOCK_MAX_SKEW = 30
 export CTS_ARGS = -max_skew $(CLOCK_MAX_SKEW) -max_sink_slew 60
-# The detector's registers hang on a branch of their own (cts_prepare.tcl), driven from their centre.
-# The tree builder copies the branch's buffer into six drivers, each fed from another leaf of the tree.
-export CTS_UNIT_BRANCHES ?= u_viterbi
-export CTS_BRANCH_CELL = BUFx16f_ASAP7_75t_R
+# The tree is built of LVT buffers, which are about a fifth faster than RVT at SS for the same input load.
+export CLOCK_TREE_CELLS = BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L \
+  BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L
+export CLOCK_ROOT_CELL = BUFx16f_ASAP7_75t_L
+# A trunk branch longer than this, in um, gets a repeater half way.
+export CLOCK_TRUNK_SPAN = 60
+# The clock pin lies 1.34 um inside the west edge of a south macro, so the input buffer stands in the
+# channel west of it.
+export CLOCK_INPUT_OFFSET = -3.2
+# Heads are padded to within this, in ps, of their aim at SS, with the pad cell that lands nearest.
+export CLOCK_BALANCE_TOLERANCE = 2
+# The three thresholds give steps of about 14 to 28 ps at SS. The smallest buffers are left out, since their
+# slow edges widen the early and late arrivals.
+export CLOCK_PAD_CELLS = BUFx4f_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L \
+  BUFx4f_ASAP7_75t_R BUFx6f_ASAP7_75t_R
+
+# Global route
+# Once the nets have global routes, each root and gate that lies more than CLOCK_TRIM_TOLERANCE ps from the
+# mean arrival at SS loses or gains a pad, where that brings it nearer (clock_trim.tcl). The balance
+# before, on placement estimates, read the trunk's long branches late and the pad chains early.
+export POST_GLOBAL_ROUTE_TCL = $(REPO_DIR)/flow/clock_trim.tcl
+export CLOCK_TRIM_TOLERANCE = 6
 
 # Timing repair
 # Setup is repaired to 40 ps. The detector's add-compare-select paths are short in wire and long in

@@ -1,0 +1,122 @@
+# Clock tree balance
+
+set block [ord::get_db_block]
+set ::dbu [$block getDefUnits]
+set ::balance_corner slow
+set ::clock_estimate {estimate_parasitics -placement}
+source $::env(REPO_DIR)/flow/clock_heads.tcl
+set heads [find_heads]
+
+# Time each head's own subtree
+set pads [dict create]
+{*}$::clock_estimate
+set ::subtrees [dict create]
+foreach head $heads {
+  lassign $head kind pin output
+  lassign [sinks_arrival $output] mean count
+  dict set ::subtrees [pin_name $pin] [expr {$mean - [clock_arrival [pin_name $pin]]}]
+  dict set counts [pin_name $pin] $count
+}
+
+# Find the trunk nets
+# These are the nets from the trunk buffer down to the roots, which a gate may be moved to.
+set trunk_nets {}
+foreach net [$block getNets] {
+  if {[string match clknet_trunk* [$net getName]] && ![string match clknet_trunk_input* [$net getName]]} {
+    lappend trunk_nets $net
+  }
+}
+
+# Find the latest arrival that every head can reach
+# A root's arrival is fixed by the trunk. A gate can move up its branch to the trunk.
+set target 0.0
+foreach head $heads {
+  lassign $head kind pin output
+  set name [pin_name $pin]
+  if {$kind eq "root"} {
+    set reach [expr {[clock_arrival $name] + [dict get $::subtrees $name]}]
+  } else {
+    set earliest ""
+    foreach net $trunk_nets {
+      set time [clock_arrival [pin_name [driver_of $net]]]
+      if {$earliest eq "" || $time < $earliest} {
+        set earliest $time
+      }
+    }
+    set reach [expr {$earliest + [dict get $::subtrees $name]}]
+  }
+  if {$reach > $target} {
+    set target $reach
+    set latest $name
+  }
+}
+utl::info FLW 982 [format "Clock balance: target arrival %.1f ps at %s, set by %s." $target $::balance_corner $latest]
+
+# Move each gate up its branch until it is early enough for the target
+proc move_gates {heads target} {
+  foreach head $heads {
+    lassign $head kind pin output
+    if {$kind ne "gate"} {
+      continue
+    }
+    set name [pin_name $pin]
+    set aim [expr {$target - [dict get $::subtrees $name]}]
+    set arrival [clock_arrival $name]
+    foreach net [lrange [branch_nets $pin] 1 end] {
+      if {$arrival <= $aim + $::env(CLOCK_BALANCE_TOLERANCE)} {
+        break
+      }
+      $pin disconnect
+      $pin connect $net
+      {*}$::clock_estimate
+      set arrival [clock_arrival $name]
+    }
+  }
+}
+move_gates $heads $target
+
+# Find the target again, since the moved gates load the trunk
+set target 0.0
+foreach head $heads {
+  lassign $head kind pin output
+  set name [pin_name $pin]
+  set reach [expr {[clock_arrival $name] + [dict get $::subtrees $name]}]
+  if {$reach > $target} {
+    set target $reach
+    set latest $name
+  }
+}
+utl::info FLW 985 [format "Clock balance: target arrival %.1f ps once gates are moved, set by %s." $target $latest]
+
+# Pad the roots first, then move and pad the gates, which may hang below them
+# A second round mends heads that later moves and pads made late or left early.
+for {set round 1} {$round <= 2} {incr round} {
+  foreach kind_wanted {root gate} {
+    if {$kind_wanted eq "gate"} {
+      move_gates $heads $target
+    }
+    foreach head $heads {
+      lassign $head kind pin output
+      if {$kind ne $kind_wanted} {
+        continue
+      }
+      set name [pin_name $pin]
+      set aim [expr {$target - [dict get $::subtrees $name]}]
+      lassign [pad_head $pin $aim] count arrival
+      dict incr pads $name $count
+    }
+  }
+}
+
+# Report each head
+foreach head $heads {
+  lassign $head kind pin output
+  set name [pin_name $pin]
+  set aim [expr {$target - [dict get $::subtrees $name]}]
+  utl::info FLW 984 [format "Clock balance: %-52s %-4s %5d sinks, subtree %5.1f, head at %5.1f for %5.1f, %d pads, on %s" \
+    $name $kind [dict get $counts $name] [dict get $::subtrees $name] [clock_arrival $name] $aim \
+    [dict get $pads $name] [[$pin getNet] getName]]
+}
+
+# Keep the trunk, the roots and the pads as built
+keep_clock_tree 1
