@@ -10,6 +10,15 @@ an ECO on release 1.0, named ``sat_status`` after the register that it adds
 the method, so that the next ECO can follow it. Run record r10 (runs/) gives
 the figures of release 1.1.
 
+Release 1.1 is the method's last run, at commit 8416a85. Release 1.2 folded
+its change into the sources and laid the block out afresh, so the folder
+``eco/sat_status`` and its sign-off configuration are no longer on the main
+line. ``make release-views RELEASE=1.1`` rebuilds release 1.1 at its own
+commit, ECO included. The ECO's make targets (flow/functional_eco.mk) and
+scripts stay, and take the next ECO's name as ``ECO_NAME``. The hand patch of
+the read multiplexer in flow/functional_eco.tcl belongs to ``sat_status``, so
+the next ECO replaces it with its own.
+
 Sources
 -------
 
@@ -119,7 +128,7 @@ netlist equal to the patched RTL, and ``make eco-equivalence-selftest``
 requires the release's netlist to fail the same proof. The project's own
 checks run on the ECO's layout as on the release's (``make eco-check-own``).
 
-``make signoff`` rebuilds release 1.0, applies the ECO, and runs the checks
-and the sign-off of both. ``make handoff`` and ``make handoff-check`` build
-and read back the views of release 1.1, and of release 1.0 with
-``RELEASE=1.0``.
+At commit 8416a85, ``make signoff`` rebuilt release 1.0, applied the ECO,
+and ran the checks and the sign-off of both, and ``make handoff`` built the
+views of release 1.1. For the next ECO, ``make eco-signoff ECO_NAME=NAME``
+runs its checks and sign-off on top of the release's own.

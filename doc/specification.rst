@@ -496,7 +496,8 @@ The FIR array fills the band between the rows, each reader's taps next to the
 macros that hold its coefficients. The input registers and the aligners sit
 in the west strip by the sample pins. The adaptation unit sits at the east
 end of the band, and the detector fills the east strip by the equalized
-outputs.
+outputs. Release 1.2 keeps the outline, pins, macro places and power grid of
+release 1.0, since the clock tree of release 1.2 needed no change to them.
 
 ==========  =====  ======================================================
 Edge        Layer  Pins
@@ -510,21 +511,82 @@ south       M5     ``clk_core`` (middle of the edge), ``rst_core_n``, ``scan_*``
 Clock tree
 ----------
 
-The tree of ``clk_core`` is balanced over every register with a skew limit
-of 30 ps, which keeps the port registers near the mean arrival that the port
-budgets count from. The store macros' clock pins are taken off the clock
-while the tree is built and are then hung on the nearest register leaf, each
-through a buffer of its own, so that a macro is clocked with the registers
-around it. The clock gates drive local subtrees.
+The tree of ``clk_core`` follows the floorplan's data flow. A trunk carries
+the clock from the pin at the middle of the south edge to the middle of the
+core, and from there along the band between the macro rows to one root buffer
+for each region. Each root stands at the centre of its region's registers,
+and the tree builder builds a subtree below each root and below each clock
+gate, and nothing above them. So every region shares the tree down to its own
+root, and two registers of one region differ only below it. The trunk, the
+roots and the pads that balance them are placed by flow/clock_tree.tcl and
+kept from later changes.
 
-The detector's 1,776 registers are put on a branch of their own before the
-tree is built, driven from their centre, because its add-compare-select
-stages run from register to register with little slack. The tree builder then
-copies the branch's buffer into six drivers of 246 to 363 registers, each fed
-from another leaf of the tree, so a path between two copies still sees the
-skew of the tree (R15 in *Hyades-EQ design review*). The detector's slack
-rests on the repair margin of 40 ps instead. ``clk_reg`` has a small tree of
-its own by the north pins.
+.. figure:: images/clock_tree.png
+   :alt: The nets of clk_core drawn by level over the floorplan
+
+   The nets of ``clk_core`` by level over the floorplan of release 1.2 (run
+   r11), drawn by ``make clock-image``. Levels 1 to 3 are the trunk, from the
+   pin to the input buffer, the trunk buffer and the two repeaters. The pads,
+   roots and subtrees follow, so a region with more pads has deeper levels.
+
+==============  ======================  =====================  ==========================================
+Part            Cell                    Place (um)             Why there
+==============  ======================  =====================  ==========================================
+input buffer    ``BUFx16f`` LVT         (120.1, 3.0)           the pin lies 1.34 um inside a south macro,
+                                                               so the buffer stands in the channel west of
+                                                               it and the chip's driver sees one input
+trunk buffer    ``BUFx16f`` LVT         (124.2, 63.2)          middle of the core, on the pin's line
+repeaters       ``BUFx16f`` LVT         (67.6, 62.9),          half way to the aligners' root (114 um)
+                                        (167.2, 63.7)          and to the detector's (88 um)
+roots           ``BUFx16f`` LVT         each region's centre   shortest subtree below each root
+pads            ``BUFx4f``, ``BUFx6f``  beside their head      delay an early root or gate, in SLVT, LVT
+                                                               or RVT, whichever lands nearest
+subtrees        ``BUFx4``-``BUFx24``    by the tree builder    1,804 sinks or fewer below one root, LVT
+==============  ======================  =====================  ==========================================
+
+The six regions and their roots are these, with the arrivals at SS of run r11:
+
+============  ========================================  =========  =========  =============
+Region        Registers and other sinks                 Root head  Mean       Range
+============  ========================================  =========  =========  =============
+aligners      ``u_align0``, ``u_align1`` (481)          146.8 ps   226.6 ps   225.4-227.8
+filter        ``u_fir``, ungated (1,044)                110.4 ps   219.6 ps   216.2-226.4
+store         ``u_store``, ungated (6), the 16 macros   111.6 ps   232.7 ps   225.1-239.8
+control       ``u_csr`` (373)                           100.6 ps   227.8 ps   225.8-229.7
+adaptation    ``u_adapt``, ungated (25)                 176.3 ps   223.3 ps   221.6-225.2
+detector      ``u_viterbi`` and nearby outputs (1,804)  117.1 ps   220.4 ps   217.6-222.5
+============  ========================================  =========  =========  =============
+
+Registers of no region (the output registers and the reset synchronizers)
+join the root nearest to them. The store's root also drives the 16 macros,
+so each macro is clocked from the store's part of the tree together with the
+store's ungated registers (``state``, ``read_bank`` and ``hz_ready``), which
+exchange data with every macro, and never through a clock gate.
+
+The clock gates keep their own subtrees, built by the tree builder. A gate's
+clock input may hang on any net of its branch up to the trunk, and it takes
+the lowest one from which its registers arrive no later than the others. The
+store's stage and save gates, whose subtrees of 252 registers are about
+130 ps deep at SS, hang on the trunk itself.
+
+The roots and gates are balanced in two steps. After the tree is built,
+flow/clock_balance.tcl times every head (a root's input or a gate's clock pin)
+on placement estimates at SS, takes the latest arrival that every head can
+reach as the target, pads the roots, then moves and pads the gates, in two
+rounds. Once the nets have global routes, flow/clock_trim.tcl takes a pad off
+each head that lies more than 6 ps after the mean arrival, or adds one to each
+head as far before it, where that brings the head nearer. The trunk's long
+branches are wire, which placement estimates read slower than the routes, and
+the pad chains are cells, which they read faster.
+
+In run r11 the tree has 4 trunk cells, 6 roots, 33 pads and 239 buffers of
+the tree builder. The trunk buffer's output is at 75.6 ps at SS and the
+repeaters' at 113.6 and 114.0 ps. The mean arrival at the registers is 224.0
+ps at SS, the skew 21.0 ps at SS and 19.8 ps at FF, and the port registers lie
+within 14.5 ps of the mean. The worst adverse skew between two detector
+registers joined by a setup path is 18.7 ps at SS after pessimism removal
+(``make check-detector-skew``). ``clk_reg`` has a small tree of its own by the
+north pins, built by the tree builder from its pin.
 
 Sizes and margins
 -----------------
