@@ -74,10 +74,10 @@ export REPO_DIR
 # mean arrival. The sink slew aim leaves room under the 60 ps limit at the register clock pins.
 export CLOCK_MAX_SKEW = 30
 export CTS_ARGS = -max_skew $(CLOCK_MAX_SKEW) -max_sink_slew 60
-# The tree is built of LVT buffers, which are about a fifth faster than RVT at SS for the same input load.
-export CLOCK_TREE_CELLS = BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L \
-  BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L
-export CLOCK_ROOT_CELL = BUFx16f_ASAP7_75t_L
+# The tree is built of LVT buffers up to BUFx12f. RVT put the mean arrival at SS past release 1.1's 286 ps,
+# and BUFx16f and BUFx24 added 0.26 mW of clock power on the workload with no shorter insertion.
+export CLOCK_TREE_CELLS = BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
+export CLOCK_ROOT_CELL = BUFx12f_ASAP7_75t_L
 # A trunk branch longer than this, in um, gets a repeater half way.
 export CLOCK_TRUNK_SPAN = 60
 # The clock pin lies 1.34 um inside the west edge of a south macro, so the input buffer stands in the
