@@ -55,6 +55,23 @@ lappend lines [format "macro_area_um2 %.1f" $macro_area]
 lappend lines [format "core_area_um2 %.1f" $core_area]
 lappend lines [format "utilization %.3f" [expr {($cell_area + $macro_area) / $core_area}]]
 
+# Sum the routed wire of signal and clock nets
+set signal_wire 0
+set clock_wire 0
+foreach net [$block getNets] {
+  set wire [$net getWire]
+  if {$wire eq "NULL" || [$net isSpecial]} {
+    continue
+  }
+  if {[$net getSigType] eq "CLOCK"} {
+    incr clock_wire [$wire getLength]
+  } else {
+    incr signal_wire [$wire getLength]
+  }
+}
+lappend lines [format "signal_wire_um %.0f" [expr {double($signal_wire) / $dbu}]]
+lappend lines [format "clock_wire_um %.0f" [expr {double($clock_wire) / $dbu}]]
+
 # Write the report
 set report [open $::env(FLOW_REPORT) w]
 foreach line $lines {
