@@ -89,3 +89,14 @@ dict for {name error} $errors {
 }
 utl::info FLW 992 [format "Clock trim: mean arrival %.1f ps, worst head %+.1f ps from it." $target $worst]
 keep_clock_tree 1
+
+# Repair what the trim moved
+# The flow's repair at global route ran before the trim, so paths whose clocks the trim moved are timed
+# and repaired again to the same margins.
+global_route -start_incremental
+repair_timing_helper
+detailed_placement
+global_route -end_incremental
+estimate_parasitics -global_routing
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
