@@ -193,11 +193,16 @@ already had the rule, and their tests were added.
        ``backward_c1[6]``, crosses two copies with 43.9 ps of adverse skew
        after pessimism removal (+77.2 ps of slack).
      - moderate
-     - Not fixed in release 1.0. Neither a bar on gate copies nor a
-       dont_touch on the buffer stopped the copying. The specification now
-       describes the tree as built, and the 40 ps repair margin, not the
-       branch, carries the detector's slack (run record r08).
-     - run r09 (setup +70.4 ps at SS); open
+     - Not fixed in release 1.0 or 1.1. Neither a bar on gate copies nor a
+       dont_touch on the buffer stopped the copying. Fixed in release 1.2:
+       the detector has a root of its own, placed by script and kept, and
+       the tree builder is given only the root nets to build on, so every
+       detector register shares the tree down to that root. The project's
+       detector check times every pair of detector registers joined by a
+       setup path and fails above 20 ps.
+     - closed in run r11: worst adverse skew 18.2 ps at SS over 20,905 pairs
+       (``make check-detector-skew``), against 45.0 ps on release 1.1's
+       layout
    * - R16
      - The ECO counted hold before setup repair and skipped hold repair on
        that count, so a path that setup repair shortened below the hold
@@ -227,9 +232,15 @@ already had the rule, and their tests were added.
        registers (``g_bank[2].g_slice[1]``, ``g_bank[2].g_slice[3]``,
        ``g_bank[3].g_slice[1]``, ``g_bank[3].g_slice[3]``).
      - minor
-     - Not fixed in release 1.0, because the timing holds: hold at FF into
-       those macros is 27.2 to 36.4 ps and setup at SS at least 253.5 ps.
-     - run r09; open
+     - Not fixed in release 1.0 or 1.1, because the timing holds: hold at FF
+       into those macros is 27.2 to 36.4 ps and setup at SS at least
+       253.5 ps. Fixed in release 1.2: the macros are sinks of the store's
+       root, beside the store's ungated registers that exchange data with
+       every macro, and the macro clock check fails a macro whose clock
+       clocks another unit's registers, none of its own data registers, or
+       passes a clock gate.
+     - closed in run r11: ``make check-macro-clock`` passes all 16 macros,
+       and fails all 16 on release 1.1's layout
    * - R20
      - The outline section derived the core from the synthesized area, while
        the floorplan keeps the outline of the RTL freeze. The two agree only

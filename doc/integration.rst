@@ -6,10 +6,36 @@ block is a hard macro of 248.40 by 126.36 um on ASAP7, with its signal pins
 on M4 and M5 along the four edges and its supply on M9 straps. What you see at
 the ports and registers is specified in *Hyades-EQ interface*.
 
-These notes describe release 1.1 (commit 8416a85). Every figure on this page
-that is not a limit of the specification comes from run r10, the whole
-sign-off (``make signoff SIGNOFF_ARGS=--record``) of release 1.1, unless it
-names release 1.0, whose figures come from run r09 (commit 999ca6f).
+These notes describe release 1.2 (commit 16c5538). Every figure on this page
+that is not a limit of the specification comes from run r11, the whole
+sign-off (``make signoff SIGNOFF_ARGS=--record``) of release 1.2, unless it
+names release 1.1, whose figures come from run r10 (commit 8416a85).
+
+Changes in release 1.2
+----------------------
+
+Release 1.2 has the function of release 1.1 in a new layout. Your
+integration changes in these ways:
+
+* Nothing changed at the pins. The outline, every pin's place and layer and
+  the pin order are those of release 1.1, and ``make handoff-check`` compares
+  the abstract of release 1.2 with release 1.1's list of pins and outline
+  (tests/cases/handoff/release_1.1_pins.txt). The M9 supply straps are also
+  unchanged.
+* The block's insertion delay is shorter. The port budgets count from the mean
+  arrival at the port registers, which is now {ARR_SS} at SS and {ARR_FF} at
+  FF (286.1 and 156.5 ps in release 1.1), so balance your tree to the new
+  figures in *Timing budgets*. The budgets themselves are unchanged.
+* The scan chains are stitched afresh. Chains 0 to 5 hold 654 flops and chain
+  6 holds 655, and the first and last flops have changed (see *Scan chains*).
+* Every view is new: the GDS, the timing views, the netlist, the SPEF and the
+  standalone constraints.
+
+``make handoff`` builds the views of release 1.2 into build/handoff. If you
+still integrate release 1.1 or 1.0, ``make release-views RELEASE=1.1`` (or
+``1.0``) checks out that release's commit as a work tree in build/releases,
+builds its views there and reads them back, and writes their checksums to
+build/releases/1.1.sha256.
 
 Changes in release 1.1
 ----------------------
@@ -30,10 +56,9 @@ tell the firmware that adaptation drove a tap or a target to a limit (see
   clock arrivals, power and drop below are those of release 1.1. The budgets
   are unchanged.
 
-``make handoff`` builds the views of release 1.1 into build/handoff. If you
-still integrate release 1.0, ``make handoff RELEASE=1.0`` builds its views
-into build/handoff_1.0, and ``make handoff-check RELEASE=1.0`` reads them
-back.
+At commit 8416a85, ``make handoff`` built the views of release 1.1 and
+``make handoff RELEASE=1.0`` those of release 1.0. Both are now built by
+``make release-views``.
 
 Placement in the SoC
 --------------------
@@ -152,34 +177,28 @@ complement of its own state to the next. A chain of an odd length inverts from
 =====  ========  =====  =======  ============================  ====================================
 Chain  Clock     Flops  Inverts  First flop, after scan_in     Last flop, before scan_out
 =====  ========  =====  =======  ============================  ====================================
-0      clk_core  653    yes      ``u_align0.captured[1]``      ``u_viterbi.backward_c0[18]``
-1      clk_core  653    yes      ``u_align0.captured[18]``     ``u_viterbi.backward_c0[26]``
-2      clk_core  653    yes      ``u_align0.history[112]``     ``u_viterbi.backward_c1_late[11]``
-3      clk_core  660    no       ``u_align0.history[95]``      ``u_viterbi.backward_c1_late[16]``
-4      clk_core  653    yes      ``u_align1.history[139]``     ``u_viterbi.backward_c2_late[26]``
-5      clk_core  653    yes      ``u_align1.history[130]``     ``u_viterbi.backward_c2_late[20]``
-6      clk_core  654    no       ``u_align1.captured[6]``      ``eq_sample[38]``
-7      clk_reg   80     no       ``u_regs.held_address[2]``    ``u_regs.held_data[26]``
+0      clk_core  654    no       ``u_align0.captured[7]``      ``u_viterbi.backward_c0[17]``
+1      clk_core  654    no       ``u_align0.history[79]``      ``u_viterbi.late_metrics[9]``
+2      clk_core  654    no       ``u_align0.history[94]``      ``u_viterbi.backward_c1_late[25]``
+3      clk_core  654    no       ``u_align1.history[109]``     ``u_viterbi.backward_c2[28]``
+4      clk_core  654    no       ``u_align1.captured[1]``      ``u_viterbi.forward_c2[27]``
+5      clk_core  654    no       ``u_align1.history[120]``     ``u_viterbi.backward_c2_late[14]``
+6      clk_core  655    yes      ``u_align1.history[74]``      ``eq_sample[34]``
+7      clk_reg   80     no       ``u_regs.reg_rdata[29]``      ``u_regs.held_data[1]``
 =====  ========  =====  =======  ============================  ====================================
 
-In release 1.0 chain 3 held 653 flops and inverted. The ECO of release 1.1
-put its seven registers into chain 3 where each lengthened the chain least:
-``u_csr.saturation[0]``, ``u_csr.saturation[1]`` and ``u_csr.tap_updated``
-at positions 227 to 229, ``u_csr.tap_written`` at 253,
-``u_csr.target_updated`` at 270, ``u_csr.g1_written`` at 292 and
-``u_csr.g2_written`` at 300, counted from ``scan_in``. The other chains are
-those of release 1.0.
+In release 1.1 chains 0 to 5 held 653 flops except chain 3 with 660, and
+chain 6 held 654, each with other first and last flops. Release 1.2 stitches
+every chain afresh on its own placement, so use this table and the chain file
+of release 1.2, not those of an earlier release.
 
 The whole order, one line a flop with its chain and position counted from
 ``scan_in``, is written to
-build/flow/results/asap7/hyades_eq/sat_status/scan_chains.txt (release 1.1)
-and build/flow/results/asap7/hyades_eq/base/scan_chains.txt (release 1.0). In
-the netlist each name carries a suffix of the flop's kind, such as
-``$_SDFF_PP0_``. A flop at an odd position holds the complement of the bit
-that entered at ``scan_in``. The project's scan shift simulation shifted all
-eight chains of each release's final netlist in its order in run r10, each
-with the inversion given above for release 1.1 and with chain 3 inverting for
-release 1.0.
+build/flow/results/asap7/hyades_eq/base/scan_chains.txt. In the netlist each
+name carries a suffix of the flop's kind, such as ``$_SDFF_PP0_``. A flop at
+an odd position holds the complement of the bit that entered at ``scan_in``.
+The project's scan shift simulation shifted all eight chains of the final
+netlist in that order in run r11, each with the inversion given above.
 
 Power and IR drop
 -----------------
@@ -289,6 +308,10 @@ passes only when each of these passes:
   standalone constraints.
 - ``handoff-lef-check`` compares the outline and every pin shape of the
   abstract with the GDS, and checks that each signal pin lies on an edge.
+- ``handoff-pin-check`` compares the outline and every pin's layer and shapes
+  in the abstract with those of release 1.1
+  (tests/cases/handoff/release_1.1_pins.txt, written from release 1.1's
+  abstract by scripts/lef_pins.py), and fails on any difference.
 
 The read-back does not read the netlist, the SPEF or the shift constraints,
 and it times the top without derates. ``make handoff-check-selftest`` runs

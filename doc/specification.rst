@@ -532,16 +532,16 @@ kept from later changes.
 ==============  ======================  =====================  ==========================================
 Part            Cell                    Place (um)             Why there
 ==============  ======================  =====================  ==========================================
-input buffer    ``BUFx16f`` LVT         (120.1, 3.0)           the pin lies 1.34 um inside a south macro,
+input buffer    ``BUFx12f`` LVT         (120.3, 3.0)           the pin lies 1.34 um inside a south macro,
                                                                so the buffer stands in the channel west of
                                                                it and the chip's driver sees one input
-trunk buffer    ``BUFx16f`` LVT         (124.2, 63.2)          middle of the core, on the pin's line
-repeaters       ``BUFx16f`` LVT         (67.6, 62.9),          half way to the aligners' root (114 um)
-                                        (167.2, 63.7)          and to the detector's (88 um)
-roots           ``BUFx16f`` LVT         each region's centre   shortest subtree below each root
+trunk buffer    ``BUFx12f`` LVT         (124.2, 63.2)          middle of the core, on the pin's line
+repeaters       ``BUFx12f`` LVT         (67.6, 62.9),          half way to the aligners' root (114 um)
+                                        (167.4, 63.7)          and to the detector's (88 um)
+roots           ``BUFx12f`` LVT         each region's centre   shortest subtree below each root
 pads            ``BUFx4f``, ``BUFx6f``  beside their head      delay an early root or gate, in SLVT, LVT
                                                                or RVT, whichever lands nearest
-subtrees        ``BUFx4``-``BUFx24``    by the tree builder    1,804 sinks or fewer below one root, LVT
+subtrees        ``BUFx4``-``BUFx12f``   by the tree builder    1,804 sinks or fewer below one root, LVT
 ==============  ======================  =====================  ==========================================
 
 The six regions and their roots are these, with the arrivals at SS of run r11:
@@ -549,12 +549,12 @@ The six regions and their roots are these, with the arrivals at SS of run r11:
 ============  ========================================  =========  =========  =============
 Region        Registers and other sinks                 Root head  Mean       Range
 ============  ========================================  =========  =========  =============
-aligners      ``u_align0``, ``u_align1`` (481)          146.8 ps   226.6 ps   225.4-227.8
-filter        ``u_fir``, ungated (1,044)                110.4 ps   219.6 ps   216.2-226.4
-store         ``u_store``, ungated (6), the 16 macros   111.6 ps   232.7 ps   225.1-239.8
-control       ``u_csr`` (373)                           100.6 ps   227.8 ps   225.8-229.7
-adaptation    ``u_adapt``, ungated (25)                 176.3 ps   223.3 ps   221.6-225.2
-detector      ``u_viterbi`` and nearby outputs (1,804)  117.1 ps   220.4 ps   217.6-222.5
+aligners      ``u_align0``, ``u_align1`` (481)          132.9 ps   213.2 ps   211.6-214.5
+filter        ``u_fir``, ungated (1,044)                110.2 ps   213.5 ps   211.0-223.3
+store         ``u_store``, ungated (6), the 16 macros    79.0 ps   223.5 ps   219.3-231.4
+control       ``u_csr`` (373)                            80.2 ps   216.9 ps   213.3-221.2
+adaptation    ``u_adapt``, ungated (25)                 166.9 ps   216.7 ps   214.6-217.1
+detector      ``u_viterbi`` and nearby outputs (1,804)  115.7 ps   216.4 ps   214.2-218.3
 ============  ========================================  =========  =========  =============
 
 Registers of no region (the output registers and the reset synchronizers)
@@ -566,8 +566,8 @@ exchange data with every macro, and never through a clock gate.
 The clock gates keep their own subtrees, built by the tree builder. A gate's
 clock input may hang on any net of its branch up to the trunk, and it takes
 the lowest one from which its registers arrive no later than the others. The
-store's stage and save gates, whose subtrees of 252 registers are about
-130 ps deep at SS, hang on the trunk itself.
+store's save gate, whose subtree of 252 registers is about 140 ps deep at SS,
+hangs on the trunk itself, and the stage gate one pad below it.
 
 The roots and gates are balanced in two steps. After the tree is built,
 flow/clock_balance.tcl times every head (a root's input or a gate's clock pin)
@@ -579,13 +579,17 @@ head as far before it, where that brings the head nearer. The trunk's long
 branches are wire, which placement estimates read slower than the routes, and
 the pad chains are cells, which they read faster.
 
-In run r11 the tree has 4 trunk cells, 6 roots, 33 pads and 239 buffers of
-the tree builder. The trunk buffer's output is at 75.6 ps at SS and the
-repeaters' at 113.6 and 114.0 ps. The mean arrival at the registers is 224.0
-ps at SS, the skew 21.0 ps at SS and 19.8 ps at FF, and the port registers lie
-within 14.5 ps of the mean. The worst adverse skew between two detector
-registers joined by a setup path is 18.7 ps at SS after pessimism removal
-(``make check-detector-skew``). ``clk_reg`` has a small tree of its own by the
+In run r11 the tree has 4 trunk cells, 6 roots, 22 pads and 247 buffers of
+the tree builder. The trunk buffer's output is at 75.1 ps at SS and the
+repeaters' at 112.2 and 112.6 ps. By the project's clock check, the mean
+arrival at the registers is 217.0 ps at SS and 127.6 ps at FF, the skew
+21.9 ps at SS and 15.7 ps at FF, and the port registers lie within 8.1 ps of
+the mean. The worst adverse skew between two detector registers joined by a
+setup path is 18.2 ps at SS after pessimism removal (``make
+check-detector-skew``), and the tree takes 2.54 mW on the bench's workload
+at sign-off. The BUFx16f and BUFx24 cells that the tree builder
+takes when it may took 0.26 mW more clock power on the workload, so the
+tree stops at BUFx12f. ``clk_reg`` has a small tree of its own by the
 north pins, built by the tree builder from its pin.
 
 Sizes and margins

@@ -123,8 +123,9 @@ area without taps, and the macros' 11,236 um2 come on top.
      - 5,137
 
 runs/signoff.csv holds the main figures of the last whole sign-off of each
-release, the rows ``hyades_eq`` for release 1.0 and ``hyades_eq-sat_status``
-for release 1.1. It is written by ``signoff run ... --record`` (``make
+configuration: the rows ``hyades_eq`` for release 1.2 (run r11) and
+``hyades_eq-sat_status`` for release 1.1 (run r10). Release 1.0's rows were
+those of ``hyades_eq`` until run r11 wrote release 1.2's. It is written by ``signoff run ... --record`` (``make
 signoff SIGNOFF_ARGS=--record``) and is not edited by hand.
 
 RTL freeze
@@ -144,3 +145,9 @@ was, and the design now starts the floorplan at 52.1% utilization (r07).
 Release 1.1 leaves the frozen RTL as it is. Its change is the patch
 eco/sat_status/rtl.patch, applied to a copy, with the reason and review in
 *Hyades-EQ design review* (R21 to R27) and the run in r10.
+
+Commit fcac2b5 folds release 1.1's change into rtl/, tb/ and the model, so
+that release 1.2 is synthesized from it. The reason is release 1.1's function,
+signed off in run r10, and the folded sources equal release 1.1's patched copy
+file for file (``make release-fold-check``, run r11). The outline stays as it
+was.
