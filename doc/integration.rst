@@ -23,7 +23,7 @@ integration changes in these ways:
   (tests/cases/handoff/release_1.1_pins.txt). The M9 supply straps are also
   unchanged.
 * The block's insertion delay is shorter. The port budgets count from the mean
-  arrival at the port registers, which is now {ARR_SS} at SS and {ARR_FF} at
+  arrival at the port registers, which is now 218.5 ps at SS and 128.8 ps at
   FF (286.1 and 156.5 ps in release 1.1), so balance your tree to the new
   figures in *Timing budgets*. The budgets themselves are unchanged.
 * The scan chains are stitched afresh. Chains 0 to 5 hold 654 flops and chain
@@ -49,12 +49,11 @@ tell the firmware that adaptation drove a tap or a target to a limit (see
   are those of release 1.0, and so is the place of every cell of release 1.0.
   The sign-off's frozen table checked all four against the layout of release
   1.0. The abstract is the same.
-* Scan chain 3 is 660 flops long instead of 653, since the seven new
-  registers joined it, so it no longer inverts. The other chains are
-  unchanged (see *Scan chains*).
-* The timing views, the netlist, the SPEF and the GDS are new, and the mean
-  clock arrivals, power and drop below are those of release 1.1. The budgets
-  are unchanged.
+* Scan chain 3 was 660 flops long instead of 653, since the seven new
+  registers joined it, so it no longer inverted. The other chains were
+  unchanged.
+* The timing views, the netlist, the SPEF and the GDS were new, with a mean
+  clock arrival at SS of 286.1 ps. The budgets were unchanged.
 
 At commit 8416a85, ``make handoff`` built the views of release 1.1 and
 ``make handoff RELEASE=1.0`` those of release 1.0. Both are now built by
@@ -112,8 +111,8 @@ with the block's insertion delay taken as a latency of the pin:
 Clock     Mean arrival, SS  Mean arrival, FF  Port registers off    Limit
                                               the mean, SS and FF
 ========  ================  ================  ====================  ==========
-clk_core  286.1 ps          156.5 ps          7.0 ps and 5.3 ps     47 ps
-clk_reg   134.4 ps          74.5 ps           1.2 ps and 1.3 ps     200 ps
+clk_core  218.5 ps          128.8 ps          9.7 ps and 9.3 ps     47 ps
+clk_reg   87.2 ps           51.2 ps           0.6 ps and 0.6 ps     200 ps
 ========  ================  ================  ====================  ==========
 
 The arrivals are those of the sign-off's timing of the functional mode, from
@@ -211,12 +210,12 @@ within 1% of its period, and ``clk_reg`` at 4 ns.
 ======================  ========  ==================================================
 Part                    Power     Contents
 ======================  ========  ==================================================
-standard cells          16.2 mW   internal 9.6, switching 6.2 and leakage 0.4 mW,
-                                  of which the clock tree is 2.6 mW
+standard cells          16.4 mW   internal 9.8, switching 6.2 and leakage 0.5 mW,
+                                  of which the clock tree is 2.5 mW
 macros, their own view  47.7 mW   the typical view of ``fakeram_256x64`` at the
                                   workload's activity, 3.0 mW a macro
 macros, added           48.0 mW   the limits' 3 mW a macro, all active
-total                   112.0 mW
+total                   112.2 mW
 ======================  ========  ==================================================
 
 The sign-off adds the limits' 3 mW a macro to what the macro's own view gives,

@@ -121,12 +121,23 @@ area without taps, and the macros' 11,236 um2 come on top.
      - 0
      - 35,127
      - 5,137
+   * - :doc:`r11-release-1.2`
+     - 16c5538
+     - release 1.2, the folded sources in a new layout with a clock tree from the data flow, from a clean checkout: SIGNOFF PASS, own checks of the detector's skew and the macros' clock feed passing, hand-off views built and read back
+     - 0 (worst +112.9)
+     - 0
+     - +9.1
+     - 0
+     - 0
+     - 34,131
+     - 5,083
 
 runs/signoff.csv holds the main figures of the last whole sign-off of each
 configuration: the rows ``hyades_eq`` for release 1.2 (run r11) and
 ``hyades_eq-sat_status`` for release 1.1 (run r10). Release 1.0's rows were
-those of ``hyades_eq`` until run r11 wrote release 1.2's. It is written by ``signoff run ... --record`` (``make
-signoff SIGNOFF_ARGS=--record``) and is not edited by hand.
+those of ``hyades_eq`` until run r11 wrote release 1.2's. The file is
+written by ``signoff run ... --record`` (``make signoff
+SIGNOFF_ARGS=--record``) and is not edited by hand.
 
 RTL freeze
 ----------
