@@ -282,7 +282,10 @@ no bit.
 The compare reads the coefficient registers after the update, so it is not
 in series with the update loop. The loop gains only the input load of one or
 two compare gates on each coefficient register's output, which took 11.6 ps
-of the loop's 161.2 ps of setup slack at SS in run r10.
+of the loop's 161.2 ps of setup slack at SS in run r10, where the compare was
+added to a routed layout. In release 1.2, synthesized and laid out with the
+compare, the loop's worst setup slack at SS is 137.7 ps by the flow's
+extraction (run r11).
 
 Both bits are sticky. Any register port write to ``SAT`` clears them at the
 edge that executes it, whatever the data, and a core reset clears them. A bit

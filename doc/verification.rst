@@ -373,8 +373,9 @@ a step of 16 to 63. During each walk 30 random operations run: ``SAT`` reads,
 ``SAT`` writes of random data, reads of random addresses, and writes of
 ``CTRL`` (with the walk's enables), ``OFFSET``, a tap and ``STORE_DATA``.
 Every read is compared with the model, and the run fails unless some ``SAT``
-read returns ``TAP_SAT`` and some returns ``TARGET_SAT``. The runs printed these counts, the same in sign-off's
-bench and in the simulator, run as ``make sim`` runs it:
+read returns ``TAP_SAT`` and some returns ``TARGET_SAT``. The runs printed
+these counts, the same in sign-off's bench and in the simulator, run as
+``make sim`` runs it:
 
 ==============  ==============================  =========  ============  ===============
 Run             Walks                           SAT reads  ``TAP_SAT``   ``TARGET_SAT``
@@ -395,11 +396,12 @@ That a reset clears the bits at its first edge is not seen at the ports; the
 bench shows only that a read taken at the first edge after the reset returns
 0.
 
-``make eco-equivalence`` proves the ECO's final netlist equal to the patched
-RTL, and ``make eco-equivalence-selftest`` requires the release's final
-netlist to fail the same proof, which it does. ``make test`` also synthesizes
-the patched copy, proves that netlist equal to the patched RTL and runs
-sign-off's lock, design and bench checks on it.
+At commit 8416a85, ``make eco-equivalence`` proved the ECO's final netlist
+equal to the patched RTL, and ``make eco-equivalence-selftest`` required the
+release's final netlist to fail the same proof, which it did. From release
+1.2 the change is in the sources, so ``make test`` and ``make signoff`` check
+it as they check the rest of the design, and run r11 proved release 1.2's
+final netlist equal to the folded RTL (``make equivalence``).
 
 Known gaps
 ----------
