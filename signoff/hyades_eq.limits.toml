@@ -108,3 +108,10 @@ max = 4
 [[goal]]
 figure = "die_area_um2"
 max = 31400
+
+# power on the bench's workload at SS and the signed-off period, with each
+# store macro counted at 3 mW on top of its own view (specification, Power
+# and IR drop)
+[[goal]]
+figure = "power_mw"
+max = 72.0
