@@ -8,6 +8,7 @@ include flow/platform.mk
 include flow/flow.mk
 include flow/functional_eco.mk
 include flow/releases.mk
+include flow/power.mk
 
 SIGNOFF_CONFIG := signoff/hyades_eq.toml
 SIGNOFF_CORES ?= 8
@@ -40,6 +41,8 @@ help:
 	@echo "                 path class at SS, into build/flow/reports/path_classes_STAGE.rpt and .csv"
 	@echo "make path-classes-signoff  the same on the final layout with sign-off's SS extraction"
 	@echo "make path-classes-selftest the path class report on a small netlist, with its tap loop cut"
+	@echo "make power-split [POWER_RUN=DIR]  sign-off's SS workload power by group and unit, into build/flow/reports/power_split.rpt and .csv"
+	@echo "make power-split-selftest the power split on a small layout, with bad inputs that must fail"
 	@echo "make check-detector-skew  the worst adverse skew between two detector registers at SS"
 	@echo "make check-macro-clock    each macro's clock fed from the store's part of the tree"
 	@echo "make check-platform-race  two makes at once on the platform input list and a stage stamp"
