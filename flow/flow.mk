@@ -452,10 +452,12 @@ handoff: $(HANDOFF_FINAL)
 
 # Hand-off checks
 # The views in HANDOFF_VIEWS are read as an integrator would: the standalone constraints against the
-# project's on the final layout, the abstract and Liberty in a top, and the abstract against the GDS.
+# project's on the final layout, the abstract and Liberty in a top, the netlist with its SPEF under each
+# standalone constraint file, and the abstract against the GDS.
 HANDOFF_VIEWS ?= $(HANDOFF_DIR)
 HANDOFF_CHECKS ?= $(FLOW_REPORTS)/handoff_check_$(HANDOFF_VARIANT)
 HANDOFF_CHECK_MODES ?= $(HANDOFF_MODES)
+HANDOFF_CHECK_CORNERS ?= slow fast
 HANDOFF_PORTS = smp_rd0[0] smp_rd1[23] eq_sample[0] eq_decision[3] hz_head[0] hz_switch hz_ready \
   reg_addr[7] reg_wdata[0] reg_ack reg_rdata[0] scan_in[7] scan_out[0]
 READBACK_CHECK = READBACK_DIR=$(HANDOFF_VIEWS) READBACK_TOP=tests/cases/handoff/hyades_top.v \
@@ -479,7 +481,7 @@ handoff-sdc-check: flow-tool
 	      test -f $$sdc || { echo "handoff-sdc-check: FAIL, no $$sdc; run make handoff"; exit 1; }; \
 	      stem=8_slack_$${mode}_$${corner}_$$source; \
 	      $(HANDOFF_ORFS) CORNERS=$$corner run RUN_SCRIPT=$(abspath flow/port_slack.tcl) RUN_LOG_NAME_STEM=$$stem \
-	        HANDOFF_CORNERS=$$corner HANDOFF_SDC=$(abspath $$sdc) HANDOFF_PORTS="$(HANDOFF_PORTS)" \
+	        HANDOFF_CORNERS=$$corner HANDOFF_SDC=$$(realpath -s $$sdc) HANDOFF_PORTS="$(HANDOFF_PORTS)" \
 	        HANDOFF_RECORD=$(abspath $(HANDOFF_CHECKS))/$$stem.txt HANDOFF_REPORT=$(abspath $(HANDOFF_CHECKS))/$$stem.rpt \
 	        > /dev/null || { tail -20 $(HANDOFF_LOGS)/$$stem.log; echo "handoff-sdc-check: FAIL, $$stem did not run"; exit 1; }; \
 	    done; \
@@ -495,17 +497,35 @@ handoff-sdc-check: flow-tool
 	if [ $$failed -ne 0 ]; then echo "handoff-sdc-check: FAIL, $$failed differ"; exit 1; fi
 	@echo "handoff-sdc-check: PASS"
 
-# Abstract and Liberty in a top, one corner a session
+# Abstract and Liberty in a top, then the netlist and SPEF under each mode's constraints, one corner and mode a session
+NETLIST_CHECK = READBACK_DIR=$(HANDOFF_VIEWS) READBACK_PINS=$(HANDOFF_CHECKS)/readback_pins.txt \
+  $(PNR_EXE) -exit -no_splash scripts/handoff_netlist.tcl
+
 handoff-readback: flow-tool
 	@mkdir -p $(HANDOFF_CHECKS)
-	@for corner in slow fast; do \
+	@python3 scripts/lef_pins.py $(HANDOFF_VIEWS)/hyades_eq.lef $(HANDOFF_CHECKS)/readback_pins.txt "$(HANDOFF_VIEWS)/hyades_eq.lef" \
+	  || { rm -f $(HANDOFF_CHECKS)/readback_pins.txt; echo "handoff-readback: FAIL, no pin list of $(HANDOFF_VIEWS)/hyades_eq.lef"; exit 1; }
+	@for corner in $(HANDOFF_CHECK_CORNERS); do \
 	  libs="$(call flow_setting,SLOW_LIB_FILES)"; [ $$corner = fast ] && libs="$(call flow_setting,FAST_LIB_FILES)"; \
 	  READBACK_CORNER=$$corner READBACK_LIBS="$$(echo $$libs | tr ' ' '\n' | grep -v fakeram_256x64 | tr '\n' ' ')" \
 	    READBACK_REPORT=$(HANDOFF_CHECKS)/readback_$$corner.rpt \
 	    $(READBACK_CHECK) > $(HANDOFF_CHECKS)/readback_$$corner.log 2>&1; status=$$?; \
 	  grep "^readback:" $(HANDOFF_CHECKS)/readback_$$corner.log; \
 	  if [ $$status -ne 0 ]; then tail -3 $(HANDOFF_CHECKS)/readback_$$corner.log; echo "handoff-readback: FAIL at $$corner"; exit 1; fi; \
+	  for mode in $(HANDOFF_CHECK_MODES); do \
+	    stem=readback_netlist_$${mode}_$$corner; \
+	    READBACK_CORNER=$$corner READBACK_MODE=$$mode READBACK_LIBS="$$libs" READBACK_REPORT=$(HANDOFF_CHECKS)/$$stem.rpt \
+	      $(NETLIST_CHECK) > $(HANDOFF_CHECKS)/$$stem.log 2>&1; status=$$?; \
+	    grep "^readback:" $(HANDOFF_CHECKS)/$$stem.log; \
+	    if [ $$status -ne 0 ]; then tail -3 $(HANDOFF_CHECKS)/$$stem.log; echo "handoff-readback: FAIL, $$mode at $$corner"; exit 1; fi; \
+	  done; \
 	done
+	@unread="hyades_eq.gds (read by handoff-lef-check)"; \
+	  for view in slow.lib fast.lib func.sdc shift.sdc; do \
+	    case " $(HANDOFF_CHECK_CORNERS) $(HANDOFF_CHECK_MODES) " in *" $${view%.*} "*) ;; *) unread="$$unread, hyades_eq_$$view";; esac; \
+	  done; \
+	  [ -n "$(strip $(HANDOFF_CHECK_MODES))" ] || unread="$$unread, hyades_eq.v, hyades_eq.spef"; \
+	  echo "handoff-readback: read the views of $(HANDOFF_VIEWS) at $(HANDOFF_CHECK_CORNERS) with the $(HANDOFF_CHECK_MODES) constraints, not $$unread"
 	@echo "handoff-readback: PASS"
 
 # Abstract against the GDS
@@ -519,18 +539,20 @@ handoff-lef-check:
 	    tail -3 $(HANDOFF_CHECKS)/lef_gds.log; echo "handoff-lef-check: FAIL"; exit 1; fi
 	@echo "handoff-lef-check: PASS"
 
-# Pins and outline of the abstract against release 1.2
-# Every pin must keep the place, layer, direction and use that it had in release 1.2, which kept release 1.1's.
-HANDOFF_PIN_REFERENCE = tests/cases/handoff/release_1.2_pins.txt
+# Pins and outline of the abstract against release 1.3
+# Every pin must keep the place, layer, direction and use that it had in release 1.3, which kept those of
+# releases 1.2 and 1.1 (tests/cases/handoff/release_1.2_pins.txt).
+HANDOFF_PIN_RELEASE = 1.3
+HANDOFF_PIN_REFERENCE = tests/cases/handoff/release_$(HANDOFF_PIN_RELEASE)_pins.txt
 
 handoff-pin-check:
 	@mkdir -p $(HANDOFF_CHECKS)
 	@python3 scripts/lef_pins.py $(HANDOFF_VIEWS)/hyades_eq.lef $(HANDOFF_CHECKS)/pins.txt "$(HANDOFF_VIEWS)/hyades_eq.lef" \
 	  || { echo "handoff-pin-check: FAIL, no pin list of $(HANDOFF_VIEWS)/hyades_eq.lef"; exit 1; }
 	@if diff <(grep -v "^#" $(HANDOFF_PIN_REFERENCE)) <(grep -v "^#" $(HANDOFF_CHECKS)/pins.txt) > $(HANDOFF_CHECKS)/pins.diff; then \
-	  echo "handoff-pin-check: PASS, outline and $$(grep -c " direction " $(HANDOFF_CHECKS)/pins.txt) pins as in release 1.2"; \
+	  echo "handoff-pin-check: PASS, outline and $$(grep -c " direction " $(HANDOFF_CHECKS)/pins.txt) pins as in release $(HANDOFF_PIN_RELEASE)"; \
 	else \
-	  echo "handoff-pin-check: differences from release 1.2 (< release 1.2, > $(HANDOFF_VIEWS)):"; \
+	  echo "handoff-pin-check: differences from release $(HANDOFF_PIN_RELEASE) (< release $(HANDOFF_PIN_RELEASE), > $(HANDOFF_VIEWS)):"; \
 	  grep "^[<>]" $(HANDOFF_CHECKS)/pins.diff | sed 's/^/  /'; \
 	  echo "handoff-pin-check: FAIL, $$(grep -c "^[<>]" $(HANDOFF_CHECKS)/pins.diff) lines differ"; exit 1; \
 	fi
@@ -541,9 +563,9 @@ HANDOFF_BROKEN = build/selftest/handoff
 handoff-check-selftest: flow-tool
 	@test -f $(HANDOFF_DIR)/hyades_eq.lef || { echo "handoff-check-selftest: FAIL, no views in $(HANDOFF_DIR); run make handoff"; exit 1; }
 	@rm -rf $(HANDOFF_BROKEN)
-	@for kind in reference arrival pin; do \
+	@for kind in reference arrival pin parasitics port cell shift_clock; do \
 	  mkdir -p $(HANDOFF_BROKEN)/$$kind; \
-	  for view in $(HANDOFF_DIR)/*; do ln -s $(abspath $$view) $(HANDOFF_BROKEN)/$$kind/; done; \
+	  for view in $(HANDOFF_DIR)/*; do ln -s $$(realpath -s $$view) $(HANDOFF_BROKEN)/$$kind/; done; \
 	done
 	@echo "handoff-check-selftest: swapped core clock references must give other slack"
 	@rm $(HANDOFF_BROKEN)/reference/hyades_eq_func.sdc
@@ -569,12 +591,49 @@ handoff-check-selftest: flow-tool
 	  status=$$?; grep -E "MISS|FAIL" $(HANDOFF_BROKEN)/pin.log | head -3; \
 	  if [ $$status -eq 0 ] || ! grep -q "MISS pin" $(HANDOFF_BROKEN)/pin.log; then \
 	    echo "handoff-check-selftest: FAIL, the moved pin was not found"; exit 1; fi
-	@echo "handoff-check-selftest: a moved pin must differ from release 1.2"
+	@echo "handoff-check-selftest: a moved pin must differ from release $(HANDOFF_PIN_RELEASE)"
 	@$(MAKE) --no-print-directory handoff-pin-check HANDOFF_VIEWS=$(HANDOFF_BROKEN)/pin \
 	  HANDOFF_CHECKS=$(HANDOFF_BROKEN)/pin/checks > $(HANDOFF_BROKEN)/pin_list.log 2>&1; \
 	  status=$$?; grep -E "^  [<>]|FAIL" $(HANDOFF_BROKEN)/pin_list.log | head -3; \
 	  if [ $$status -eq 0 ] || ! grep -q "^  [<>] pin .* rect " $(HANDOFF_BROKEN)/pin_list.log; then \
 	    echo "handoff-check-selftest: FAIL, the moved pin was not found in the pin list"; exit 1; fi
+	@echo "handoff-check-selftest: a loaded net without parasitics must fail the annotation"
+	@rm $(HANDOFF_BROKEN)/parasitics/hyades_eq.spef
+	@python3 tests/cases/handoff/break_views.py parasitics $(HANDOFF_DIR)/hyades_eq.spef $(HANDOFF_BROKEN)/parasitics/hyades_eq.spef
+	@$(MAKE) --no-print-directory handoff-readback HANDOFF_VIEWS=$(HANDOFF_BROKEN)/parasitics \
+	  HANDOFF_CHECKS=$(HANDOFF_BROKEN)/parasitics/checks HANDOFF_CHECK_CORNERS=slow HANDOFF_CHECK_MODES=func \
+	  > $(HANDOFF_BROKEN)/parasitics.log 2>&1; \
+	  status=$$?; grep -E "^readback: (SPEF|  no parasitics)|^handoff-readback:" $(HANDOFF_BROKEN)/parasitics.log; \
+	  if [ $$status -eq 0 ] || ! grep -q "^readback: SPEF .*: FAIL, loaded nets without parasitics 1," $(HANDOFF_BROKEN)/parasitics.log; then \
+	    echo "handoff-check-selftest: FAIL, the net without parasitics was not found"; exit 1; fi
+	@echo "handoff-check-selftest: a renamed netlist port must differ from the abstract and Liberty"
+	@rm $(HANDOFF_BROKEN)/port/hyades_eq.v
+	@python3 tests/cases/handoff/break_views.py port $(HANDOFF_DIR)/hyades_eq.v $(HANDOFF_BROKEN)/port/hyades_eq.v
+	@$(MAKE) --no-print-directory handoff-readback HANDOFF_VIEWS=$(HANDOFF_BROKEN)/port \
+	  HANDOFF_CHECKS=$(HANDOFF_BROKEN)/port/checks HANDOFF_CHECK_CORNERS=slow HANDOFF_CHECK_MODES=func \
+	  > $(HANDOFF_BROKEN)/port.log 2>&1; \
+	  status=$$?; grep -E "^readback: (port|ports|SPEF .* not in)|^handoff-readback:" $(HANDOFF_BROKEN)/port.log; \
+	  if [ $$status -eq 0 ] || ! grep -q "^readback: ports of .*: FAIL, 2 differ" $(HANDOFF_BROKEN)/port.log \
+	    || ! grep -q "^readback: SPEF .*: FAIL, 1 of its [0-9]* nets are not in the netlist" $(HANDOFF_BROKEN)/port.log; then \
+	    echo "handoff-check-selftest: FAIL, the renamed port was not found"; exit 1; fi
+	@echo "handoff-check-selftest: a connected cell without Liberty must fail"
+	@rm $(HANDOFF_BROKEN)/cell/hyades_eq.v
+	@python3 tests/cases/handoff/break_views.py cell $(HANDOFF_DIR)/hyades_eq.v $(HANDOFF_BROKEN)/cell/hyades_eq.v
+	@$(MAKE) --no-print-directory handoff-readback HANDOFF_VIEWS=$(HANDOFF_BROKEN)/cell \
+	  HANDOFF_CHECKS=$(HANDOFF_BROKEN)/cell/checks HANDOFF_CHECK_CORNERS=slow HANDOFF_CHECK_MODES=func \
+	  > $(HANDOFF_BROKEN)/cell.log 2>&1; \
+	  status=$$?; grep -E "^readback: FAIL|^handoff-readback:" $(HANDOFF_BROKEN)/cell.log; \
+	  if [ $$status -eq 0 ] || ! grep -q "^readback: FAIL, BUFx2_ASAP7_75t_unknown has no Liberty" $(HANDOFF_BROKEN)/cell.log; then \
+	    echo "handoff-check-selftest: FAIL, the cell without Liberty was not found"; exit 1; fi
+	@echo "handoff-check-selftest: shift clocks of 100 ps must miss setup"
+	@rm $(HANDOFF_BROKEN)/shift_clock/hyades_eq_shift.sdc
+	@python3 tests/cases/handoff/break_views.py shift_clock $(HANDOFF_DIR)/hyades_eq_shift.sdc $(HANDOFF_BROKEN)/shift_clock/hyades_eq_shift.sdc
+	@$(MAKE) --no-print-directory handoff-readback HANDOFF_VIEWS=$(HANDOFF_BROKEN)/shift_clock \
+	  HANDOFF_CHECKS=$(HANDOFF_BROKEN)/shift_clock/checks HANDOFF_CHECK_CORNERS=slow HANDOFF_CHECK_MODES=shift \
+	  > $(HANDOFF_BROKEN)/shift_clock.log 2>&1; \
+	  status=$$?; grep -E "^readback: (read .*shift.sdc|shift at)|^handoff-readback:" $(HANDOFF_BROKEN)/shift_clock.log; \
+	  if [ $$status -eq 0 ] || ! grep -q "^readback: shift at slow, setup slack -.*: FAIL" $(HANDOFF_BROKEN)/shift_clock.log; then \
+	    echo "handoff-check-selftest: FAIL, the short shift clock was not failed"; exit 1; fi
 	@echo "handoff-check-selftest: missing views must fail"
 	@$(MAKE) --no-print-directory handoff-readback handoff-lef-check HANDOFF_VIEWS=$(HANDOFF_BROKEN)/absent \
 	  HANDOFF_CHECKS=$(HANDOFF_BROKEN)/absent > $(HANDOFF_BROKEN)/absent.log 2>&1; \

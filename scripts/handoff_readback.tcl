@@ -148,8 +148,9 @@ foreach group $groups {
     $name $port $corner $budget {*}$slacks $verdict]
 }
 
-# Name what was left unread
-puts "readback: not read: the block's netlist, SPEF and shift constraints; the GDS is compared with the abstract apart"
+# Name what this session leaves to the others
+puts "readback: read here: the abstract, the Liberty view at $corner and the clock arrivals of $block_sdc;\
+  the netlist, SPEF and full constraint files are left to the netlist sessions and the GDS to handoff-lef-check"
 if {$failed} {
   puts "readback: FAIL at $corner, $failed misses"
   exit 1
