@@ -823,3 +823,107 @@ M5 straps stand at 2.7 um because at a wider pitch the vias down to the thin
 rails dominate the drop. M5 and M6 also cross the macros and join their M4
 power pins. The cut pitches of the M6 to M7 and M8 to M9 vias are wider than
 the grid generator's default, which breaks the via spacing rules.
+
+Workload power
+~~~~~~~~~~~~~~
+
+Sign-off takes power on the bench's ``workload`` run at SS and the signed-off
+period. The final netlist is simulated without cell delays, and each pin's
+activity is applied to the timing views with sign-off's own extraction. The
+macro's view charges 1.345 pJ on every rising and every falling edge of its
+clock pin, whatever the chip enable, and gives no standby figure. Sign-off then
+adds 3 mW for each macro, the figure that the IR drop budget above keeps for
+16 active macros, so the goal of 72.0 mW leaves 24 mW for the block's own
+cells and macro views. The cells' own target is 10% under release 1.3's
+19.9 mW, 17.9 mW at most, and the energy per sample, with the macros counted
+once, is at most 4.8 pJ at 5.0 GS/s.
+
+``make power-split`` sums each instance's power of a sign-off run into groups
+and units. The groups are found on the layout by query: the clock tree is
+traced from the clock ports through buffers, inverters and gates, registers
+are the sequential cells that are not gates, hold and other repair buffers are
+the buffers that timing repair added, and the macro's clock pin share is its
+power less the power with that pin idle. Release 1.3 (run r12) splits as
+follows, in mW:
+
+=====================  =========  ======  =====  ========  ================
+Group                  Instances  Total   FIR    Detector  Elsewhere
+=====================  =========  ======  =====  ========  ================
+macro clock pins       16         53.791  0      0         53.791 (store)
+macro other pins       16         0.000   0      0         0
+macro leakage          16         2.062   0      0         2.062 (store)
+clock tree buffers     351        3.241   0      0         3.241 (the tree)
+clock gates            16         0.029   0.019  0         0.010
+registers              4,659      7.403   2.398  3.330     1.675
+hold buffers           1,619      0.093   0      0         0.093 (layout)
+other repair buffers   3,207      1.276   0      0         1.276 (layout)
+combinational          26,415     7.838   3.991  2.880     0.967
+total                  36,283     75.734  6.408  6.209     63.117
+=====================  =========  ======  =====  ========  ================
+
+The cells take 19.88 mW of it and the macro views 55.85 mW. Leakage is
+2.52 mW, of which 2.06 mW is the macros' and 0.31 mW the SLVT cells'. So
+nearly three quarters of the power is the macros' clock pins. The macros hang
+on the store's root and are clocked in every cycle, although the workload
+accesses the store in only 8 of its 4,381 cycles. In the cells, registers take
+7.4 mW, almost all of it in their clock pins, and the tree 3.2 mW. Three kinds
+of register can be told apart by their activity in the same run:
+
+* registers that change with the samples in most cycles, the FIR array's and
+  the detector's, which need their clock;
+* registers that hold their value in nearly every cycle and are clocked in
+  every one, the register port's set buffer, captured access and control
+  registers (324 registers, 0.39 mW);
+* two delay lines that move every sample in every cycle, the aligners'
+  history (384 registers, 0.74 mW) and the detector's sample line (240
+  registers, 0.44 mW).
+
+The recovery plan works on these causes:
+
+===========================  ==============================  ===========  ================================
+Change                       Registers or cells              Expected     Cost
+                                                             saving
+===========================  ==============================  ===========  ================================
+a clock gate for each macro  the 16 macros' clock pins       52.9 mW      16 gates; the macro clock comes
+in the channel by its clock  (macros clocked in 70 reset                  one gate delay later, so hold at
+pin, enabled by its bank's   cycles and at each access)                   the macro inputs needs more
+access                                                                    buffers
+gates on the set buffer,     324 registers                   0.35 mW      3 gates; no path changes
+the captured access and
+the control registers
+aligner history as a ring    384 registers, clocked one      0.5 mW       16 gates, a 3-bit pointer, two
+of eight rows, one row       row in eight cycles                          24-bit 8 to 1 selects an aligner
+written a cycle                                                           (about 300 cells)
+detector sample line as a    240 registers                   0.3 mW       6 gates, a 6-bit ring and a
+ring of six rows                                                          40-bit 6 to 1 select
+leaves of the tree below     about 1,000 sinks               0.3 mW       none
+gated registers
+===========================  ==============================  ===========  ================================
+
+Each gate's enable includes the synchronized reset, as every gate of the core
+does, and its test enable is ``scan_mode``. A macro's gate opens for the edge
+at which its bank's chip enable is high, so every access is clocked exactly
+as before, and the macro holds its read data while its clock is stopped. The
+rings give the same outputs as the shift registers cycle for cycle: row
+*pointer + k* holds what place *k* of the shift register would hold, and the
+pointer and rows are cleared in reset.
+
+The changes touch no path class of the 1.25 GHz plan. The new selects sit
+between the rows and the output register of their own unit, one stage each,
+and the gate enables come from registers. The store's 6 ungated registers
+and the macro gates hang on the store's root, where the tree builder
+balances them. The gates' delay then lies between the root and the macros,
+so the macros are clocked that much after the store's registers. The repairs
+keep release 1.3's margins.
+
+Hold buffers (0.09 mW), leakage (0.46 mW in the cells) and the other repair
+buffers (1.28 mW) are not changed by the plan, because they follow from the
+margins that release 1.3 keeps. The plan thus expects about 1.5 mW less in
+the cells, 18.4 mW, which misses the target by about 0.5 mW. The macro views
+would take about 2.9 mW, so the sign-off figure would be about 69 mW and the
+energy per sample about 4.3 pJ.
+
+A macro whose datasheet gives a standby current may save less than its view
+does here. The view charges its clock pin on every edge and has no figure
+for a clock with the chip enable low, so all of the macros' saving is the
+view's.
