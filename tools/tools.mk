@@ -299,3 +299,73 @@ sim-checks-selftest: $(PLATFORM_STAMP)
 	done
 	@$(MAKE) --no-print-directory bench-files > /dev/null
 	@echo "sim-checks-selftest: PASS"
+
+# Store macro clocks against their chip enables
+# Every bench run, and the phase runs at SIM_PHASE_PERIOD, with the checks of STORE_CLOCK_CHECKS
+# bound to each macro as well. Their counts print after BENCH PASS, so a run passes on its
+# status, a BENCH PASS line and a total line with accesses and no errors.
+STORE_CLOCK_DIR := build/sim/store_clock
+STORE_CLOCK_SHOWN := +test=workload
+STORE_CLOCK_FILES = $(MAKE) --no-print-directory bench-files BENCH_DIR=$(STORE_CLOCK_DIR)/$(1) \
+    BENCH_CHECKS="$(BENCH_CHECKS) $(STORE_CLOCK_CHECKS)" SIM_PATCH=$(2)
+STORE_CLOCK_JUDGE = status=$$?; \
+    total=$$(grep -m1 "^store_clock: total of" $$log); \
+    macros=$$(grep -c "^store_clock: u_store" $$log); \
+    if [ $$status -eq 0 ] && grep -q "^BENCH PASS" $$log && [ "$$macros" -gt 0 ] \
+        && echo "$$total" | grep -qE "^store_clock: total of $$macros macros .*, [1-9][0-9]* accesses, .*, 0 errors$$"; \
+    then result=PASS; else result=FAIL; fi; \
+    counts=$${total\#store_clock: }; counts=$${counts:-no store clock counts}
+
+.PHONY: store-clock-sim store-clock-sim-selftest
+store-clock-sim: $(PLATFORM_STAMP)
+	@test -n "$(STORE_CLOCK_CHECKS)" || { echo "store-clock-sim: FAIL, STORE_CLOCK_CHECKS is empty"; exit 1; }
+	@$(call STORE_CLOCK_FILES,runs,)
+	@python3 -c 'import json; print("\n".join(json.load(open("$(DESIGN_JSON)"))["bench"]["plusargs"]))' \
+	    > $(STORE_CLOCK_DIR)/runs/runs.txt
+	@for run in $(SIM_PHASE_RUNS); do echo "$$run +period_ns=$(SIM_PHASE_PERIOD)"; done >> $(STORE_CLOCK_DIR)/runs/runs.txt
+	@start=$$(date +%s); passed=0; failed=0; \
+	    while read -r run; do \
+	        case "$$run" in *+period_ns=*) period=;; *) period=+period_ns=0.800;; esac; \
+	        log=$(STORE_CLOCK_DIR)/runs/$$(echo "$$run" | tr -d '+' | tr ' =' '_-').log; \
+	        $(SIM) sim -f $(STORE_CLOCK_DIR)/runs/files.f -v $(BENCH_SEQ_MODEL) --top tb_hyades_eq --seed $(SIM_SEED) \
+	            $$run $$period > $$log 2>&1 < /dev/null; \
+	        $(STORE_CLOCK_JUDGE); \
+	        if [ "$$run" = "$(STORE_CLOCK_SHOWN)" ]; then grep "^store_clock: u_store" $$log; fi; \
+	        echo "store-clock-sim: $$run $$result, $$counts"; \
+	        if [ $$result = PASS ]; then passed=$$((passed + 1)); else \
+	            failed=$$((failed + 1)); grep -m3 -E "ERROR|BENCH FAIL" $$log; echo "store-clock-sim: see $$log"; fi; \
+	    done < $(STORE_CLOCK_DIR)/runs/runs.txt; \
+	    echo "store-clock-sim: $$passed passed, $$failed failed in $$(($$(date +%s) - start)) s"; \
+	    test $$passed -gt 0 -a $$failed -eq 0
+	@echo "store-clock-sim: PASS"
+
+# Each planted fault must fail the store run first on its own store clock check
+STORE_CLOCK_FAULTS := tests/cases/store_clock/port_write_unclocked.patch:access \
+                      tests/cases/store_clock/gate_open_idle.patch:idle \
+                      tests/cases/store_clock/chip_enable_open.patch:unknown
+STORE_CLOCK_SELFTEST_RUN := +test=store
+
+store-clock-sim-selftest: $(PLATFORM_STAMP)
+	@test -n "$(STORE_CLOCK_CHECKS)" || { echo "store-clock-sim-selftest: FAIL, STORE_CLOCK_CHECKS is empty"; exit 1; }
+	@start=$$(date +%s); \
+	    $(call STORE_CLOCK_FILES,selftest,) || exit 1; \
+	    log=$(STORE_CLOCK_DIR)/selftest/clean.log; \
+	    $(SIM) sim -f $(STORE_CLOCK_DIR)/selftest/files.f -v $(BENCH_SEQ_MODEL) --top tb_hyades_eq --seed $(SIM_SEED) \
+	        $(STORE_CLOCK_SELFTEST_RUN) +period_ns=0.800 > $$log 2>&1 < /dev/null; \
+	    $(STORE_CLOCK_JUDGE); \
+	    echo "store-clock-sim-selftest: unpatched RTL $$result, $$counts"; \
+	    if [ $$result != PASS ]; then echo "store-clock-sim-selftest: FAIL, the unpatched run failed, see $$log"; exit 1; fi; \
+	    for entry in $(STORE_CLOCK_FAULTS); do \
+	        patch_file=$${entry%%:*}; kind=$${entry##*:}; \
+	        log=$(STORE_CLOCK_DIR)/selftest/$$(basename $$patch_file .patch).log; \
+	        $(call STORE_CLOCK_FILES,selftest,$$patch_file) || exit 1; \
+	        $(SIM) sim -f $(STORE_CLOCK_DIR)/selftest/files.f -v $(BENCH_SEQ_MODEL) --top tb_hyades_eq --seed $(SIM_SEED) \
+	            $(STORE_CLOCK_SELFTEST_RUN) +period_ns=0.800 > $$log 2>&1 < /dev/null; status=$$?; \
+	        first=$$(grep -m1 -E "ERROR|BENCH FAIL" $$log); \
+	        if [ $$status -eq 0 ] || ! echo "$$first" | grep -q "\.u_store_clock_checks: $$kind "; then \
+	            echo "store-clock-sim-selftest: FAIL, $$patch_file was not failed first by the $$kind check, see $$log"; exit 1; fi; \
+	        echo "store-clock-sim-selftest: $$patch_file failed: $${first#ERROR: * }"; \
+	        grep "^store_clock: total of" $$log; \
+	    done; \
+	    echo "store-clock-sim-selftest: $$(($$(date +%s) - start)) s"
+	@echo "store-clock-sim-selftest: PASS"
