@@ -19,6 +19,7 @@ PLACED_NETLIST = $(FLOW_RESULTS)/3_place.v
 # The simulator runs compile them, but sign-off's bench does not, because it
 # may not reach inside the design.
 BENCH_CHECKS := tb/eq_reset_checks.sv tb/eq_gate_checks.sv tb/eq_holdoff_checks.sv
+STORE_CLOCK_CHECKS := tests/store_clock/eq_store_clock_checks.sv
 
 .PHONY: help test function flow-ci early signoff check-own
 
@@ -28,6 +29,8 @@ help:
 	@echo "make function    sign-off's lock, design, bench, coverage and mutant checks on the RTL"
 	@echo "make sim         every bench run in the simulator, with the bound checks"
 	@echo "make sim-long    the ERR_SUM saturation run in the simulator"
+	@echo "make store-clock-sim  every bench run with each store macro's clock checked against its chip enable"
+	@echo "make store-clock-sim-selftest  the store run on RTL whose macro gates miss port writes or stay open"
 	@echo "make synth       synthesis into build/synth"
 	@echo "make place       floorplan and placement into build/flow"
 	@echo "make equivalence equivalence of the last netlist and the RTL"

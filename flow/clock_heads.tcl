@@ -40,7 +40,46 @@ proc clock_arrival {name} {
   utl::error FLW 980 "Clock balance: no arrival of clk_core at $name."
 }
 
-# Find the clock pins below a net, through repeaters, up to the next gate
+# Tell whether a gate clocks macros alone
+# A macro's own gate is timed as part of the subtree above it, so it is never moved or padded as a head.
+proc macro_gate {inst} {
+  global macro_gates
+  set name [$inst getName]
+  if {![info exists macro_gates($name)]} {
+    set macros 0
+    set others 0
+    set nets [list [[$inst findITerm GCLK] getNet]]
+    while {[llength $nets] > 0} {
+      set nets [lassign $nets net]
+      if {$net eq "NULL"} {
+        continue
+      }
+      foreach pin [$net getITerms] {
+        if {[$pin isOutputSignal]} {
+          continue
+        }
+        set load [$pin getInst]
+        switch [clock_kind [$load getMaster]] {
+          repeater {
+            if {[$load getFirstOutput] ne "NULL"} {
+              lappend nets [[$load getFirstOutput] getNet]
+            }
+          }
+          macro {
+            incr macros
+          }
+          default {
+            incr others
+          }
+        }
+      }
+    }
+    set macro_gates($name) [expr {$macros > 0 && $others == 0}]
+  }
+  return $macro_gates($name)
+}
+
+# Find the clock pins below a net, through repeaters and macro gates, up to the next gate
 proc sinks_below {net} {
   set sinks {}
   set nets [list $net]
@@ -56,6 +95,11 @@ proc sinks_below {net} {
           set output [$inst getFirstOutput]
           if {$output ne "NULL" && [$output getNet] ne "NULL"} {
             lappend nets [$output getNet]
+          }
+        }
+        gate {
+          if {[macro_gate $inst] && [[$inst findITerm GCLK] getNet] ne "NULL"} {
+            lappend nets [[$inst findITerm GCLK] getNet]
           }
         }
         register -
@@ -79,13 +123,15 @@ proc driver_of {net} {
 }
 
 # Find the head pins of the tree
-# A head is a region root's input or a clock gate's clock pin, with the sinks that hang below it.
+# A head is a region root's input or a clock gate's clock pin, with the sinks that hang below it. A macro's
+# own gate is part of its root's subtree.
 proc find_heads {} {
   set heads {}
   foreach inst [[ord::get_db_block] getInsts] {
     if {[string match clkroot_* [$inst getName]]} {
       lappend heads [list root [$inst findITerm A] [[$inst getFirstOutput] getNet]]
-    } elseif {[clock_kind [$inst getMaster]] eq "gate" && [[$inst findITerm CLK] getNet] ne "NULL"} {
+    } elseif {[clock_kind [$inst getMaster]] eq "gate" && [[$inst findITerm CLK] getNet] ne "NULL" \
+      && ![macro_gate $inst]} {
       lappend heads [list gate [$inst findITerm CLK] [[$inst getFirstOutput] getNet]]
     }
   }

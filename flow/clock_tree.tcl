@@ -94,6 +94,27 @@ dict for {region count} $joined {
   utl::info FLW 971 "Clock tree: $count registers of no region join the $region root, the nearest."
 }
 
+# Stand the gates of far regions beside their root
+# A gate whose registers lie spread over its region must hang above the root, on the root's input. Left
+# where placement put them, the aligners' row gates load that net with as many long wires.
+foreach region $::env(CLOCK_GATES_AT_ROOT) {
+  if {![dict exists $sinks $region]} {
+    utl::error FLW 977 "Clock tree: no region $region for its gates."
+  }
+  lassign [centre [dict get $sinks $region]] x y
+  set moved 0
+  foreach pin [dict get $sinks $region] {
+    set inst [$pin getInst]
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+      $inst setLocation [expr {int($x)}] [expr {int($y)}]
+      $inst setPlacementStatus PLACED
+      incr moved
+    }
+  }
+  utl::info FLW 978 [format "Clock tree: %d gates of %s placed at (%.1f, %.1f), beside its root." \
+    $moved $region [expr {$x / $dbu}] [expr {$y / $dbu}]]
+}
+
 # Place a root buffer at the centre of each region
 set root_cell $::env(CLOCK_ROOT_CELL)
 set root_pins {}

@@ -80,6 +80,10 @@ export CLOCK_TREE_CELLS = BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L
 export CLOCK_ROOT_CELL = BUFx12f_ASAP7_75t_L
 # A trunk branch longer than this, in um, gets a repeater half way.
 export CLOCK_TRUNK_SPAN = 60
+# The gates of these regions stand beside the region's root, so that they hang on its input with short
+# wires. The aligners' 16 row gates, where placement put them, loaded that net and set the target 67 ps
+# later.
+export CLOCK_GATES_AT_ROOT = aligners
 # The clock pin lies 1.34 um inside the west edge of a south macro, so the input buffer stands in the
 # channel west of it.
 export CLOCK_INPUT_OFFSET = -3.2

@@ -314,8 +314,9 @@ check-clock-selftest: flow-tool
 	@echo "check-clock-selftest: PASS"
 
 # Store macro clock feeds
-# Each macro's clock is walked up its own buffers to the net that feeds them, and the registers below
-# that net must be store registers, some of which exchange data with the macro.
+# Each macro's clock is walked up its buffers to its bank gate, which must clock macros only, and the gate's
+# clock up its buffers to the net that feeds them. The registers below that net must be store registers,
+# some of which exchange data with the macro.
 CLOCK_CHECK_REPORTS ?= $(FLOW_REPORTS)
 MACRO_CLOCK_CHECK = CHECK_LEFS="$(CHECK_LEFS)" CHECK_SLOW_LIBS="$(call flow_setting,SLOW_LIB_FILES)" \
   $(PNR_EXE) -exit -no_splash scripts/check_macro_clock.tcl
@@ -328,13 +329,14 @@ check-macro-clock: flow-tool
 
 check-macro-clock-selftest: flow-tool
 	@mkdir -p build/selftest/macro_clock
-	@echo "check-macro-clock-selftest: macros on a detector leaf and behind a gate must fail beside one on the store leaf"
+	@echo "check-macro-clock-selftest: macros with no gate, behind a register gate and gated on a detector leaf must fail beside one gated on the store leaf"
 	@CHECK_DEF=tests/cases/clock/macro_clock.def $(MACRO_CLOCK_CHECK) > build/selftest/macro_clock/hung.log 2>&1; \
 	  status=$$?; grep -E "^  |^check_macro_clock:" build/selftest/macro_clock/hung.log; \
-	  if [ $$status -ne 1 ] || ! grep -q "^  MISS u_store.detector_ram: .*clocks u_viterbi" build/selftest/macro_clock/hung.log \
-	    || ! grep -q "^  MISS u_store.gated_ram: .*behind clock gate u_store.u_read_gate" build/selftest/macro_clock/hung.log \
-	    || ! grep -q "^  ok   u_store.store_ram:" build/selftest/macro_clock/hung.log; then \
-	    echo "check-macro-clock-selftest: FAIL, the macros on the detector leaf and behind the gate were not failed alone"; exit 1; fi
+	  if [ $$status -ne 1 ] || ! grep -q "^  ok   u_store.bank_ram: gate u_store.u_gate_bank0 " build/selftest/macro_clock/hung.log \
+	    || ! grep -q "^  MISS u_store.open_ram: gate none, .*; no clock gate$$" build/selftest/macro_clock/hung.log \
+	    || ! grep -q "^  MISS u_store.stage_ram: gate u_store.u_gate_stage .*; gate clocks 1 register$$" build/selftest/macro_clock/hung.log \
+	    || ! grep -q "^  MISS u_store.detector_ram: gate u_store.u_gate_bank1 .*; clocks u_viterbi" build/selftest/macro_clock/hung.log; then \
+	    echo "check-macro-clock-selftest: FAIL, the ungated, register-gated and detector-fed macros were not failed alone"; exit 1; fi
 	@echo "check-macro-clock-selftest: a layout without macros must be refused"
 	@CHECK_DEF=tests/cases/clock/skewed.def $(MACRO_CLOCK_CHECK) > build/selftest/macro_clock/none.log 2>&1; \
 	  status=$$?; grep "check_macro_clock:" build/selftest/macro_clock/none.log; \

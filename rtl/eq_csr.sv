@@ -5,6 +5,7 @@ module eq_csr #(
 ) (
     input  logic                 clk,
     input  logic                 rst,
+    input  logic                 scan_mode,
 
     // Register port
     input  logic                 request,
@@ -103,6 +104,10 @@ module eq_csr #(
     logic               store_write;
     logic [9:0]         store_index;
     logic [255:0]       buffer;
+    logic               buffer_load;
+    logic               buffer_clock;
+    logic               access_clock;
+    logic               control_clock;
     logic [11:0]        tap_value;
     logic [31:0]        read_value;
     logic               tap_updated;
@@ -174,12 +179,19 @@ module eq_csr #(
     end
 
     // Capture the held access
-    always_ff @(posedge clk) begin
+    eq_clock_gate u_gate_access (
+        .clk         (clk),
+        .enable      (start || rst),
+        .test_enable (scan_mode),
+        .gated_clock (access_clock)
+    );
+
+    always_ff @(posedge access_clock) begin
         if (rst) begin
             access_write <= 1'b0;
             access_address <= '0;
             access_data <= '0;
-        end else if (start) begin
+        end else begin
             access_write <= held_write;
             access_address <= held_address;
             access_data <= held_data;
@@ -257,7 +269,14 @@ module eq_csr #(
                           : 6'd0;
 
     // Write the control registers
-    always_ff @(posedge clk) begin
+    eq_clock_gate u_gate_control (
+        .clk         (clk),
+        .enable      (register_write || rst),
+        .test_enable (scan_mode),
+        .gated_clock (control_clock)
+    );
+
+    always_ff @(posedge control_clock) begin
         if (rst) begin
             tap_adapt <= 1'b0;
             target_adapt <= 1'b0;
@@ -266,7 +285,7 @@ module eq_csr #(
             delay1 <= '0;
             store_write <= 1'b0;
             store_index <= '0;
-        end else if (register_write) begin
+        end else begin
             if (access_address == ADDRESS_CTRL) begin
                 tap_adapt <= access_data[0];
                 target_adapt <= access_data[1];
@@ -284,12 +303,21 @@ module eq_csr #(
     end
 
     // Write the set buffer
-    always_ff @(posedge clk) begin
+    assign buffer_load = engine == ENGINE_STORE && !store_write;
+
+    eq_clock_gate u_gate_buffer (
+        .clk         (clk),
+        .enable      (buffer_load || (register_write && address_buffer) || rst),
+        .test_enable (scan_mode),
+        .gated_clock (buffer_clock)
+    );
+
+    always_ff @(posedge buffer_clock) begin
         if (rst) begin
             buffer <= '0;
-        end else if (engine == ENGINE_STORE && !store_write) begin
+        end else if (buffer_load) begin
             buffer <= read_set;
-        end else if (register_write && address_buffer) begin
+        end else begin
             for (int word = 0; word < 8; word++) begin
                 if (access_address[2:0] == 3'(word)) begin
                     buffer[32*word +: 32] <= access_data;

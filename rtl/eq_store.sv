@@ -269,11 +269,29 @@ module eq_store #(
     end
 
     // Place the macros
+    //
+    // Each macro's clock runs only in the cycles that access its bank. The
+    // macros hold their read data while the clock is stopped, so the staging
+    // register still takes the word of the last read. The gates are opened
+    // in reset too, as every gate of the core is.
     for (genvar bank = 0; bank < 4; bank++) begin : g_bank
+        logic bank_enable;
+
+        assign bank_enable = macro_enable && macro_index[9:8] == bank;
+
         for (genvar slice = 0; slice < 4; slice++) begin : g_slice
+            logic macro_clock;
+
+            eq_clock_gate u_gate_macro (
+                .clk         (clk),
+                .enable      (bank_enable || rst),
+                .test_enable (scan_mode),
+                .gated_clock (macro_clock)
+            );
+
             eq_sram u_sram (
-                .clk          (clk),
-                .chip_enable  (macro_enable && macro_index[9:8] == bank),
+                .clk          (macro_clock),
+                .chip_enable  (bank_enable),
                 .write_enable (macro_write),
                 .address      (macro_index[7:0]),
                 .write_data   (macro_data[64*slice +: 64]),

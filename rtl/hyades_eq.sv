@@ -138,6 +138,7 @@ module hyades_eq #(
     ) u_csr (
         .clk             (clk_core),
         .rst             (rst_core),
+        .scan_mode       (scan_mode),
         .request         (request),
         .held_write      (held_write),
         .held_address    (held_address),
@@ -218,16 +219,18 @@ module hyades_eq #(
 
     // Reader alignment
     eq_align u_align0 (
-        .clk     (clk_core),
-        .rst     (rst_core),
+        .clk       (clk_core),
+        .rst       (rst_core),
+        .scan_mode (scan_mode),
         .smp     (smp_rd0),
         .delay   (delay0),
         .aligned (aligned0)
     );
 
     eq_align u_align1 (
-        .clk     (clk_core),
-        .rst     (rst_core),
+        .clk       (clk_core),
+        .rst       (rst_core),
+        .scan_mode (scan_mode),
         .smp     (smp_rd1),
         .delay   (delay1),
         .aligned (aligned1)
@@ -264,6 +267,7 @@ module hyades_eq #(
     eq_viterbi u_viterbi (
         .clk        (clk_core),
         .rst        (rst_core),
+        .scan_mode  (scan_mode),
         .sum_q      (sum_q),
         .g1_applied (g1_applied),
         .g2_applied (g2_applied),

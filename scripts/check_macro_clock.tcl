@@ -52,6 +52,14 @@ proc is_repeater {cell} {
   return [expr {[get_property $cell is_buffer] || [get_property $cell is_inverter]}]
 }
 
+proc repeater_input {cell} {
+  set inputs [get_pins -of_objects $cell -filter "direction == input"]
+  if {[llength $inputs] != 1} {
+    error "repeater [get_full_name $cell] has [llength $inputs] inputs"
+  }
+  return [get_nets -of_objects [lindex $inputs 0]]
+}
+
 # Tell whether a pin is on a register, not a port, macro or clock gate
 proc is_register {pin} {
   if {[get_property $pin is_port]} {
@@ -90,6 +98,38 @@ proc registers_below {feed} {
     }
   }
   return [list $registers $others]
+}
+
+# Sort the loads below a gate's output, through repeaters only
+proc gate_loads {gated} {
+  global store
+  set loads [dict create macros 0 strangers 0 registers 0 buffers 0 others 0]
+  set queue [list $gated]
+  set seen [dict create [get_full_name $gated] 1]
+  while {[llength $queue] > 0} {
+    set queue [lassign $queue net]
+    foreach pin [net_pins $net input] {
+      set cell [get_property $pin instance]
+      if {[is_macro $cell]} {
+        dict incr loads [expr {[unit [get_full_name $cell]] eq $store ? "macros" : "strangers"}]
+      } elseif {[is_repeater $cell]} {
+        dict incr loads buffers
+        foreach output [get_pins -of_objects $cell -filter "direction == output"] {
+          set next [get_nets -quiet -of_objects $output]
+          if {[llength $next] == 1 && ![dict exists $seen [get_full_name $next]]} {
+            dict set seen [get_full_name $next] 1
+            lappend queue $next
+          }
+        }
+      } elseif {[get_property $cell is_sequential] && ![get_property $cell is_clock_gate] \
+          && [get_property $pin is_register_clock]} {
+        dict incr loads registers
+      } else {
+        dict incr loads others
+      }
+    }
+  }
+  return $loads
 }
 
 proc run_checks {} {
@@ -140,7 +180,54 @@ proc run_checks {} {
       error "the clock pin of $name is not connected"
     }
 
-    # Walk up the macro's clock to the lowest net that also clocks a register
+    # Walk up the macro's clock through repeaters to its gate
+    set gate ""
+    set chain 0
+    while 1 {
+      set driver [net_driver $net]
+      if {$driver eq ""} {
+        break
+      }
+      set cell [get_property $driver instance]
+      if {[get_property $cell is_clock_gate]} {
+        set gate $cell
+        break
+      }
+      if {![is_repeater $cell]} {
+        break
+      }
+      set net [repeater_input $cell]
+      if {[incr chain] > 100} {
+        error "the clock of $name passes more than 100 buffers in a row"
+      }
+    }
+
+    # Sort the gate's loads and take its clock input
+    set start [get_nets -of_objects $clock_pin]
+    set gate_text none
+    if {$gate ne ""} {
+      set loads [gate_loads $net]
+      set gate_clocks [get_pins -of_objects $gate -filter "is_clock == 1"]
+      if {[llength $gate_clocks] != 1} {
+        error "clock gate [get_full_name $gate] has [llength $gate_clocks] clock inputs"
+      }
+      set start [get_nets -quiet -of_objects [lindex $gate_clocks 0]]
+      if {[llength $start] == 0} {
+        error "the clock pin of [get_full_name $gate] is not connected"
+      }
+      set parts [list [plural [dict get $loads macros] macro] [plural [dict get $loads registers] register]]
+      if {[dict get $loads strangers] > 0} {
+        lappend parts "[plural [dict get $loads strangers] macro] of other units"
+      }
+      if {[dict get $loads others] > 0} {
+        lappend parts [plural [dict get $loads others] "other load"]
+      }
+      lappend parts [plural [dict get $loads buffers] buffer]
+      set gate_text "[get_full_name $gate] ([join $parts {, }])"
+    }
+
+    # Walk up from the gate, or the macro if it has none, to the lowest net that also clocks a register
+    set net $start
     set chain 0
     while 1 {
       lassign [registers_below $net] registers others
@@ -155,11 +242,7 @@ proc run_checks {} {
       if {![is_repeater $cell]} {
         break
       }
-      set inputs [get_pins -of_objects $cell -filter "direction == input"]
-      if {[llength $inputs] != 1} {
-        error "repeater [get_full_name $cell] has [llength $inputs] inputs"
-      }
-      set net [get_nets -of_objects [lindex $inputs 0]]
+      set net [repeater_input $cell]
       if {[incr chain] > 100} {
         error "the clock of $name passes more than 100 buffers in a row"
       }
@@ -177,8 +260,8 @@ proc run_checks {} {
     }
 
     # Find a clock gate between the feed net and the clock port
-    # A gated feed would pass the macro only the edges that its gate's registers take.
-    set gate ""
+    # A second gate above the bank gate would stop the macro in accesses that the second gate's registers skip.
+    set upper_gate ""
     set net $feed
     for {set level 0} {$level < 200} {incr level} {
       set upper [net_driver $net]
@@ -187,13 +270,13 @@ proc run_checks {} {
       }
       set cell [get_property $upper instance]
       if {[get_property $cell is_clock_gate]} {
-        set gate [get_full_name $cell]
+        set upper_gate [get_full_name $cell]
         break
       }
       if {![is_repeater $cell]} {
         break
       }
-      set net [get_nets -of_objects [lindex [get_pins -of_objects $cell -filter "direction == input"] 0]]
+      set net [repeater_input $cell]
     }
 
     # Find the registers that exchange data with the macro
@@ -226,8 +309,22 @@ proc run_checks {} {
       }
     }
 
-    # Judge the feed
+    # Judge the gate and the feed
+    # A gate that also clocks registers opens in their cycles, not in the bank's accesses.
     set reasons {}
+    if {$gate eq ""} {
+      lappend reasons "no clock gate"
+    } else {
+      if {[dict get $loads registers] > 0} {
+        lappend reasons "gate clocks [plural [dict get $loads registers] register]"
+      }
+      if {[dict get $loads strangers] > 0} {
+        lappend reasons "gate clocks [plural [dict get $loads strangers] macro] of other units"
+      }
+      if {[dict get $loads others] > 0} {
+        lappend reasons "gate drives [plural [dict get $loads others] "other load"]"
+      }
+    }
     if {[dict size $registers] == 0} {
       lappend reasons "no register"
     }
@@ -238,16 +335,16 @@ proc run_checks {} {
     if {[dict size $registers] > 0 && $clocked_data == 0} {
       lappend reasons "no data register of the macro"
     }
-    if {$gate ne ""} {
-      lappend reasons "behind clock gate $gate"
+    if {$upper_gate ne ""} {
+      lappend reasons "gate behind clock gate $upper_gate"
     }
     set verdict ok
     if {[llength $reasons] > 0} {
       set verdict MISS
       incr misses
     }
-    set line [format "  %-4s %s: feed %s (driver %s, %s), %s (%s), %d of %d data registers (%s)" \
-      $verdict $name [get_full_name $feed] $driver_name [plural $chain buffer] \
+    set line [format "  %-4s %s: gate %s, feed %s (driver %s, %s), %s (%s), %d of %d data registers (%s)" \
+      $verdict $name $gate_text [get_full_name $feed] $driver_name [plural $chain buffer] \
       [plural [dict size $registers] register] [counts $units] $clocked_data [dict size $data] [counts $data_units]]
     if {$others > 0} {
       append line ", $others other loads"
@@ -264,8 +361,8 @@ if {[catch run_checks message]} {
   exit 2
 }
 if {$misses > 0} {
-  puts "check_macro_clock: FAIL, $misses of $macro_count macros are not fed beside their own $store registers"
+  puts "check_macro_clock: FAIL, $misses of $macro_count macros are not clocked through a macro gate fed beside their own $store registers"
   exit 1
 }
-puts "check_macro_clock: PASS, $macro_count macros fed beside their own $store registers"
+puts "check_macro_clock: PASS, $macro_count macros clocked through macro gates fed beside their own $store registers"
 exit 0
