@@ -108,6 +108,79 @@ for {set round 1} {$round <= 2} {incr round} {
   }
 }
 
+# Pad the registers beside macro gates
+# A root with macros below is balanced on its macros, which come a gate's delay after its own registers.
+# The registers of each net below it are padded together until they reach the macros' mean.
+proc pad_pins {pins aim} {
+  set names [lmap pin $pins {pin_name $pin}]
+  lassign [[[lindex $pins 0] getInst] getLocation] x y
+  set location [list [expr {double($x) / $::dbu}] [expr {double($y) / $::dbu}]]
+  set count 0
+  while 1 {
+    set arrival [expr {[tcl::mathop::+ {*}[lmap name $names {clock_arrival $name}]] / [llength $names]}]
+    if {$aim - $arrival <= $::env(CLOCK_BALANCE_TOLERANCE)} {
+      break
+    }
+    set best ""
+    set best_arrival $arrival
+    foreach cell $::env(CLOCK_PAD_CELLS) {
+      set pad [insert_buffer -buffer_cell $cell -load_pins [get_pins $names] -location $location \
+        -buffer_name clkpad -net_name clknet_pad]
+      {*}$::clock_estimate
+      set later [expr {[tcl::mathop::+ {*}[lmap name $names {clock_arrival $name}]] / [llength $names]}]
+      set pad [[ord::get_db_block] findInst [get_full_name $pad]]
+      set input_net [[$pad findITerm A] getNet]
+      set output_net [[$pad findITerm Y] getNet]
+      foreach pin $pins {
+        $pin disconnect
+      }
+      odb::dbInst_destroy $pad
+      odb::dbNet_destroy $output_net
+      foreach pin $pins {
+        $pin connect $input_net
+      }
+      {*}$::clock_estimate
+      if {abs($later - $aim) < abs($best_arrival - $aim)} {
+        set best $cell
+        set best_arrival $later
+      }
+    }
+    if {$best eq ""} {
+      break
+    }
+    insert_buffer -buffer_cell $best -load_pins [get_pins $names] -location $location \
+      -buffer_name clkpad -net_name clknet_pad
+    {*}$::clock_estimate
+    incr count
+  }
+  return [list $count $arrival]
+}
+
+foreach head $heads {
+  lassign $head kind pin output
+  if {$kind ne "root"} {
+    continue
+  }
+  set macro_pins {}
+  set register_pins [dict create]
+  foreach sink [sinks_below $output] {
+    if {[clock_kind [[$sink getInst] getMaster]] eq "macro"} {
+      lappend macro_pins $sink
+    } else {
+      dict lappend register_pins [[$sink getNet] getName] $sink
+    }
+  }
+  if {[llength $macro_pins] == 0} {
+    continue
+  }
+  set aim [expr {[tcl::mathop::+ {*}[lmap sink $macro_pins {clock_arrival [pin_name $sink]}]] / [llength $macro_pins]}]
+  dict for {net pins} $register_pins {
+    lassign [pad_pins $pins $aim] count arrival
+    utl::info FLW 986 [format "Clock balance: %d registers on %s at %.1f for the macros' %.1f, %d pads." \
+      [llength $pins] $net $arrival $aim $count]
+  }
+}
+
 # Report each head
 foreach head $heads {
   lassign $head kind pin output

@@ -41,7 +41,7 @@ proc clock_arrival {name} {
 }
 
 # Tell whether a gate clocks macros alone
-# A macro's own gate is timed as part of the subtree above it, so it is never moved or padded as a head.
+# A macro's own gate hangs in its root's subtree and is neither moved nor padded as a head.
 proc macro_gate {inst} {
   global macro_gates
   set name [$inst getName]
@@ -98,7 +98,7 @@ proc sinks_below {net} {
           }
         }
         gate {
-          if {[macro_gate $inst] && [[$inst findITerm GCLK] getNet] ne "NULL"} {
+          if {[macro_gate $inst]} {
             lappend nets [[$inst findITerm GCLK] getNet]
           }
         }
@@ -139,10 +139,17 @@ proc find_heads {} {
 }
 
 # Average the arrival at a head's own sinks
+# A head with macros below is timed by its macros alone, since its registers are padded to them afterwards.
 proc sinks_arrival {output} {
   set sinks [sinks_below $output]
   if {[llength $sinks] == 0} {
     utl::error FLW 981 "Clock balance: no clock pin below [$output getName]."
+  }
+  set macros [lsearch -all -inline -exact [lmap sink $sinks {clock_kind [[$sink getInst] getMaster]}] macro]
+  if {[llength $macros] > 0} {
+    set sinks [lmap sink $sinks {
+      if {[clock_kind [[$sink getInst] getMaster]] eq "macro"} { set sink } else { continue }
+    }]
   }
   set total 0.0
   foreach sink $sinks {
@@ -160,7 +167,7 @@ proc branch_nets {pin} {
     if {![string match clknet_pad* [$net getName]]} {
       lappend nets $net
     }
-    if {[string match clknet_trunk* [$net getName]]} {
+    if {[string match clknet_trunk* [$net getName]] || [string match clknet_hub* [$net getName]]} {
       break
     }
     set driver [driver_of $net]
@@ -233,12 +240,14 @@ proc keep_clock_tree {keep} {
   set command [expr {$keep ? "set_dont_touch" : "unset_dont_touch"}]
   foreach inst [$block getInsts] {
     set name [$inst getName]
-    if {[string match clkbuf_trunk* $name] || [string match clkroot_* $name] || [string match clkpad* $name]} {
+    if {[string match clkbuf_trunk* $name] || [string match clkroot_* $name] || [string match clkhub_* $name] \
+      || [string match clkpad* $name]} {
       $command [get_cells $name]
     }
   }
   foreach net [$block getNets] {
-    if {[string match clknet_trunk* [$net getName]] || [string match clknet_pad* [$net getName]]} {
+    if {[string match clknet_trunk* [$net getName]] || [string match clknet_hub* [$net getName]] \
+      || [string match clknet_pad* [$net getName]]} {
       $command [get_nets [$net getName]]
     }
   }

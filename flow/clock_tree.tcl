@@ -115,6 +115,21 @@ foreach region $::env(CLOCK_GATES_AT_ROOT) {
     $moved $region [expr {$x / $dbu}] [expr {$y / $dbu}]]
 }
 
+# Take every clock gate in LVT
+# A gate's delay sets how high on its branch it must hang, and the tree's own buffers are LVT too.
+set swapped 0
+foreach inst [$block getInsts] {
+  set name [[$inst getMaster] getName]
+  if {[string match ICG*_ASAP7_75t_R $name] || [string match ICG*_ASAP7_75t_SL $name]} {
+    set lvt [[ord::get_db] findMaster [regsub {_(R|SL)$} $name _L]]
+    if {$lvt ne "NULL"} {
+      $inst swapMaster $lvt
+      incr swapped
+    }
+  }
+}
+utl::info FLW 968 "Clock tree: $swapped clock gates taken in LVT."
+
 # Place a root buffer at the centre of each region
 set root_cell $::env(CLOCK_ROOT_CELL)
 set root_pins {}
@@ -131,10 +146,19 @@ dict for {region pins} $sinks {
   set root [insert_buffer -buffer_cell $root_cell -load_pins $loads -location [list $x $y] \
     -buffer_name clkroot_$region -net_name clknet_root_$region]
   set root [$block findInst [get_full_name $root]]
-  dict set roots $region $root
-  lappend root_pins [sta_pin [$root findITerm A]]
   lappend clock_nets [[[$root findITerm Y] getNet] getName]
   utl::info FLW 972 [format "Clock tree: root of %s at (%.1f, %.1f) for %d sinks." $region $x $y [llength $pins]]
+
+  # Give a region whose gates stand beside its root a hub for the root and the gates
+  # The gates may hang on the hub's net, so the long branch to the region ends on one input.
+  if {$region in $::env(CLOCK_GATES_AT_ROOT)} {
+    set hub [insert_buffer -buffer_cell $root_cell -load_pins [sta_pin [$root findITerm A]] -location [list $x $y] \
+      -buffer_name clkhub_$region -net_name clknet_hub_$region]
+    set root [$block findInst [get_full_name $hub]]
+    utl::info FLW 979 [format "Clock tree: hub of %s at (%.1f, %.1f)." $region $x $y]
+  }
+  dict set roots $region $root
+  lappend root_pins [sta_pin [$root findITerm A]]
 }
 
 # Feed the roots from one trunk buffer in the middle of the core

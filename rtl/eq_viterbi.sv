@@ -3,7 +3,6 @@
 module eq_viterbi (
     input  logic        clk,
     input  logic        rst,
-    input  logic        scan_mode,
     input  logic [39:0] sum_q,
     input  logic [9:0]  g1_applied,
     input  logic [9:0]  g2_applied,
@@ -89,8 +88,6 @@ module eq_viterbi (
     logic [3:0][3:0][7:0][5:0] metrics;
     logic [3:1][7:0][5:0] late_metrics;
     logic [5:0][39:0] y_line;
-    logic [5:0]       y_row;
-    logic [39:0]      y_oldest;
 
     logic [3:0][6:0] forward_w1;
     logic [3:0][7:0] forward_w3;
@@ -126,47 +123,11 @@ module eq_viterbi (
         if (rst) begin
             metrics      <= '0;
             late_metrics <= '0;
+            y_line       <= '0;
         end else begin
             metrics      <= {metrics[2:0], incoming};
             late_metrics <= metrics[3][3:1];
-        end
-    end
-
-    // Delay the samples to the decisions
-    //
-    // The delay line is a ring of six rows with one row written a cycle. The
-    // row about to be written holds the samples of six cycles before.
-    always_ff @(posedge clk) begin
-        if (rst) begin
-            y_row <= 6'b000001;
-        end else begin
-            y_row <= {y_row[4:0], y_row[5]};
-        end
-    end
-
-    for (genvar row = 0; row < 6; row++) begin : g_y_row
-        logic row_clock;
-
-        eq_clock_gate u_gate_row (
-            .clk         (clk),
-            .enable      (y_row[row] || rst),
-            .test_enable (scan_mode),
-            .gated_clock (row_clock)
-        );
-
-        always_ff @(posedge row_clock) begin
-            if (rst) begin
-                y_line[row] <= '0;
-            end else begin
-                y_line[row] <= sum_q;
-            end
-        end
-    end
-
-    always_comb begin
-        y_oldest = '0;
-        for (int row = 0; row < 6; row++) begin
-            y_oldest = y_oldest | (y_row[row] ? y_line[row] : '0);
+            y_line       <= {y_line[4:0], sum_q};
         end
     end
 
@@ -230,7 +191,7 @@ module eq_viterbi (
             decision[1] <= decide(forward_c1_late, backward_c1_late);
             decision[2] <= decide(forward_c2, backward_c2_late);
             decision[3] <= decide(forward_c3, widen_four(backward_c3_last));
-            decided_y   <= y_oldest;
+            decided_y   <= y_line[5];
         end
     end
 

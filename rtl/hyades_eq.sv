@@ -267,7 +267,6 @@ module hyades_eq #(
     eq_viterbi u_viterbi (
         .clk        (clk_core),
         .rst        (rst_core),
-        .scan_mode  (scan_mode),
         .sum_q      (sum_q),
         .g1_applied (g1_applied),
         .g2_applied (g2_applied),
