@@ -342,7 +342,8 @@ store-clock-sim: $(PLATFORM_STAMP)
 # Each planted fault must fail the store run first on its own store clock check
 STORE_CLOCK_FAULTS := tests/cases/store_clock/port_write_unclocked.patch:access \
                       tests/cases/store_clock/gate_open_idle.patch:idle \
-                      tests/cases/store_clock/chip_enable_open.patch:unknown
+                      tests/cases/store_clock/chip_enable_open.patch:unknown \
+                      tests/cases/store_clock/bank_select_stuck.patch:bank
 STORE_CLOCK_SELFTEST_RUN := +test=store
 
 store-clock-sim-selftest: $(PLATFORM_STAMP)
