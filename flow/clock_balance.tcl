@@ -110,7 +110,8 @@ for {set round 1} {$round <= 2} {incr round} {
 
 # Pad the registers beside macro gates
 # A root with macros below is balanced on its macros, which come a gate's delay after its own registers.
-# The registers of each net below it are padded together until they reach the macros' mean.
+# The registers of each net below it are padded together until they reach the target, as every head's
+# registers do.
 proc pad_pins {pins aim} {
   set names [lmap pin $pins {pin_name $pin}]
   lassign [[[lindex $pins 0] getInst] getLocation] x y
@@ -173,11 +174,10 @@ foreach head $heads {
   if {[llength $macro_pins] == 0} {
     continue
   }
-  set aim [expr {[tcl::mathop::+ {*}[lmap sink $macro_pins {clock_arrival [pin_name $sink]}]] / [llength $macro_pins]}]
   dict for {net pins} $register_pins {
-    lassign [pad_pins $pins $aim] count arrival
-    utl::info FLW 986 [format "Clock balance: %d registers on %s at %.1f for the macros' %.1f, %d pads." \
-      [llength $pins] $net $arrival $aim $count]
+    lassign [pad_pins $pins $target] count arrival
+    utl::info FLW 986 [format "Clock balance: %d registers on %s at %.1f for %.1f, %d pads." \
+      [llength $pins] $net $arrival $target $count]
   }
 }
 

@@ -94,41 +94,40 @@ dict for {region count} $joined {
   utl::info FLW 971 "Clock tree: $count registers of no region join the $region root, the nearest."
 }
 
-# Stand the gates of far regions beside their root
-# A gate whose registers lie spread over its region must hang above the root, on the root's input. Left
-# where placement put them, the aligners' row gates load that net with as many long wires.
-foreach region $::env(CLOCK_GATES_AT_ROOT) {
-  if {![dict exists $sinks $region]} {
-    utl::error FLW 977 "Clock tree: no region $region for its gates."
-  }
-  lassign [centre [dict get $sinks $region]] x y
-  set moved 0
-  foreach pin [dict get $sinks $region] {
-    set inst [$pin getInst]
-    if {[string match ICG* [[$inst getMaster] getName]]} {
-      $inst setLocation [expr {int($x)}] [expr {int($y)}]
-      $inst setPlacementStatus PLACED
-      incr moved
-    }
-  }
-  utl::info FLW 978 [format "Clock tree: %d gates of %s placed at (%.1f, %.1f), beside its root." \
-    $moved $region [expr {$x / $dbu}] [expr {$y / $dbu}]]
-}
-
-# Take every clock gate in LVT
-# A gate's delay sets how high on its branch it must hang, and the tree's own buffers are LVT too.
+# Take every clock gate in LVT, and let small gates drive their registers alone
+# A gate's delay and its subtree set how high on its branch it must hang. A gate of a few registers, such
+# as an aligner row's, drives them as ICGx5 with no tree below, which leaves it one cell deep.
+set direct_cell $::env(CLOCK_GATE_DIRECT_CELL)
+set direct_nets {}
 set swapped 0
 foreach inst [$block getInsts] {
   set name [[$inst getMaster] getName]
-  if {[string match ICG*_ASAP7_75t_R $name] || [string match ICG*_ASAP7_75t_SL $name]} {
-    set lvt [[ord::get_db] findMaster [regsub {_(R|SL)$} $name _L]]
-    if {$lvt ne "NULL"} {
-      $inst swapMaster $lvt
-      incr swapped
+  if {![string match ICG* $name]} {
+    continue
+  }
+  set loads 0
+  set macros 0
+  foreach pin [[[$inst findITerm GCLK] getNet] getITerms] {
+    if {[$pin isOutputSignal]} {
+      continue
+    }
+    incr loads
+    if {[[[$pin getInst] getMaster] isBlock]} {
+      incr macros
     }
   }
+  if {$macros == 0 && $loads <= $::env(CLOCK_GATE_DIRECT_SINKS)} {
+    set master [[ord::get_db] findMaster $direct_cell]
+    lappend direct_nets [[[$inst findITerm GCLK] getNet] getName]
+  } else {
+    set master [[ord::get_db] findMaster [regsub {_(R|SL)$} $name _L]]
+  }
+  if {$master ne "NULL" && [$master getName] ne $name} {
+    $inst swapMaster $master
+    incr swapped
+  }
 }
-utl::info FLW 968 "Clock tree: $swapped clock gates taken in LVT."
+utl::info FLW 968 "Clock tree: $swapped clock gates taken in LVT, [llength $direct_nets] of them driving their registers alone."
 
 # Place a root buffer at the centre of each region
 set root_cell $::env(CLOCK_ROOT_CELL)
@@ -149,9 +148,9 @@ dict for {region pins} $sinks {
   lappend clock_nets [[[$root findITerm Y] getNet] getName]
   utl::info FLW 972 [format "Clock tree: root of %s at (%.1f, %.1f) for %d sinks." $region $x $y [llength $pins]]
 
-  # Give a region whose gates stand beside its root a hub for the root and the gates
-  # The gates may hang on the hub's net, so the long branch to the region ends on one input.
-  if {$region in $::env(CLOCK_GATES_AT_ROOT)} {
+  # Give a far region a hub for its root and its gates
+  # The gates may hang on the hub's net but no higher, so the long branch to the region ends on one input.
+  if {$region in $::env(CLOCK_HUB_REGIONS)} {
     set hub [insert_buffer -buffer_cell $root_cell -load_pins [sta_pin [$root findITerm A]] -location [list $x $y] \
       -buffer_name clkhub_$region -net_name clknet_hub_$region]
     set root [$block findInst [get_full_name $hub]]
@@ -167,7 +166,8 @@ set core [$block getCoreArea]
 set pin_box [[$block findBTerm clk_core] getBBox]
 set trunk_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2.0 / $dbu}]
 set trunk_y [expr {([$core yMin] + [$core yMax]) / 2.0 / $dbu}]
-set trunk [insert_buffer -buffer_cell $root_cell -load_pins $root_pins -location [list $trunk_x $trunk_y] \
+set trunk_cell $::env(CLOCK_TRUNK_CELL)
+set trunk [insert_buffer -buffer_cell $trunk_cell -load_pins $root_pins -location [list $trunk_x $trunk_y] \
   -buffer_name clkbuf_trunk -net_name clknet_trunk]
 utl::info FLW 973 [format "Clock tree: trunk buffer at (%.1f, %.1f)." $trunk_x $trunk_y]
 
@@ -188,7 +188,7 @@ dict for {region root} $roots {
   if {$distance <= $span} {
     continue
   }
-  insert_buffer -buffer_cell $root_cell -load_pins [sta_pin [$root findITerm A]] \
+  insert_buffer -buffer_cell $trunk_cell -load_pins [sta_pin [$root findITerm A]] \
     -location [list [expr {($x + $trunk_x) / 2}] [expr {($y + $trunk_y) / 2}]] \
     -buffer_name clkbuf_trunk_$region -net_name clknet_trunk_$region
   utl::info FLW 974 [format "Clock tree: branch to %s repeated, %.1f um long." $region $distance]
@@ -197,7 +197,10 @@ dict for {region root} $roots {
 # Build trees below the roots, the clock gates and the register port's clock
 foreach inst [$block getInsts] {
   if {[string match ICG* [[$inst getMaster] getName]]} {
-    lappend clock_nets [[[$inst findITerm GCLK] getNet] getName]
+    set gated [[[$inst findITerm GCLK] getNet] getName]
+    if {$gated ni $direct_nets} {
+      lappend clock_nets $gated
+    }
   }
 }
 lappend clock_nets [[port_net clk_reg] getName]

@@ -78,12 +78,17 @@ export CTS_ARGS = -max_skew $(CLOCK_MAX_SKEW) -max_sink_slew 60
 # and BUFx16f and BUFx24 added 0.26 mW of clock power on the workload with no shorter insertion.
 export CLOCK_TREE_CELLS = BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
 export CLOCK_ROOT_CELL = BUFx12f_ASAP7_75t_L
+# The trunk buffer and the branch repeaters drive the roots and every head that hangs high, with their
+# pads. With BUFx12f the trunk's output came at 94 ps at SS under 18 pads, so they are BUFx24.
+export CLOCK_TRUNK_CELL = BUFx24_ASAP7_75t_L
 # A trunk branch longer than this, in um, gets a repeater half way.
 export CLOCK_TRUNK_SPAN = 60
-# The gates of these regions stand beside the region's root, so that they hang on its input with short
-# wires. The aligners' 16 row gates, where placement put them, loaded that net and set the target 67 ps
-# later.
-export CLOCK_GATES_AT_ROOT = aligners
+# These regions' roots and gates hang on a hub at the region, and no gate climbs above it. The aligners' 16
+# row gates, hung on the end of the long branch, loaded it and set the target 67 ps later.
+export CLOCK_HUB_REGIONS = aligners
+# A gate of this many registers or fewer drives them as this cell, with no tree below.
+export CLOCK_GATE_DIRECT_SINKS = 24
+export CLOCK_GATE_DIRECT_CELL = ICGx5_ASAP7_75t_L
 # The clock pin lies 1.34 um inside the west edge of a south macro, so the input buffer stands in the
 # channel west of it.
 export CLOCK_INPUT_OFFSET = -3.2
