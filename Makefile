@@ -47,7 +47,7 @@ help:
 	@echo "make power-split [POWER_RUN=DIR]  sign-off's SS workload power by group and unit, into build/flow/reports/power_split.rpt and .csv"
 	@echo "make power-split-selftest the power split on a small layout, with bad inputs that must fail"
 	@echo "make check-detector-skew  the worst adverse skew between two detector registers at SS"
-	@echo "make check-macro-clock    each macro's clock fed from the store's part of the tree"
+	@echo "make check-macro-clock    each macro clocked through its own gate from the store's part of the tree"
 	@echo "make check-platform-race  two makes at once on the platform input list and a stage stamp"
 	@echo "make check-platform-race-selftest  the same on the earlier rules, which must fail, and refused kits"
 	@echo "make eco-final ECO_NAME=NAME  a functional ECO from eco/NAME on the routed database, to GDS"
@@ -90,8 +90,8 @@ signoff: check-own
 	$(MAKE) --no-print-directory path-classes-signoff
 
 # Everything that CI runs
-test: tools-check function sim sim-checks-selftest sim-long sim-long-selftest check-platform-race-selftest \
-  check-platform-race flow-ci early
+test: tools-check function sim sim-checks-selftest store-clock-sim store-clock-sim-selftest sim-long sim-long-selftest \
+  check-platform-race-selftest check-platform-race power-split-selftest flow-ci early
 	@echo "test: PASS"
 
 $(PLACED_NETLIST): $(PLACED_DEF) ;

@@ -329,14 +329,15 @@ check-macro-clock: flow-tool
 
 check-macro-clock-selftest: flow-tool
 	@mkdir -p build/selftest/macro_clock
-	@echo "check-macro-clock-selftest: macros with no gate, behind a register gate and gated on a detector leaf must fail beside one gated on the store leaf"
+	@echo "check-macro-clock-selftest: macros with no gate, behind a register gate, sharing a gate and gated on a detector leaf must fail beside one gated on the store leaf"
 	@CHECK_DEF=tests/cases/clock/macro_clock.def $(MACRO_CLOCK_CHECK) > build/selftest/macro_clock/hung.log 2>&1; \
 	  status=$$?; grep -E "^  |^check_macro_clock:" build/selftest/macro_clock/hung.log; \
 	  if [ $$status -ne 1 ] || ! grep -q "^  ok   u_store.bank_ram: gate u_store.u_gate_bank0 " build/selftest/macro_clock/hung.log \
 	    || ! grep -q "^  MISS u_store.open_ram: gate none, .*; no clock gate$$" build/selftest/macro_clock/hung.log \
 	    || ! grep -q "^  MISS u_store.stage_ram: gate u_store.u_gate_stage .*; gate clocks 1 register$$" build/selftest/macro_clock/hung.log \
+	    || ! grep -q "^  MISS u_store.pair_ram_a: gate u_store.u_gate_pair .*; gate clocks 2 macros, not its own alone$$" build/selftest/macro_clock/hung.log \
 	    || ! grep -q "^  MISS u_store.detector_ram: gate u_store.u_gate_bank1 .*; clocks u_viterbi" build/selftest/macro_clock/hung.log; then \
-	    echo "check-macro-clock-selftest: FAIL, the ungated, register-gated and detector-fed macros were not failed alone"; exit 1; fi
+	    echo "check-macro-clock-selftest: FAIL, the ungated, register-gated, shared and detector-fed macros were not failed alone"; exit 1; fi
 	@echo "check-macro-clock-selftest: a layout without macros must be refused"
 	@CHECK_DEF=tests/cases/clock/skewed.def $(MACRO_CLOCK_CHECK) > build/selftest/macro_clock/none.log 2>&1; \
 	  status=$$?; grep "check_macro_clock:" build/selftest/macro_clock/none.log; \

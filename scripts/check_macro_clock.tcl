@@ -226,13 +226,45 @@ proc run_checks {} {
       set gate_text "[get_full_name $gate] ([join $parts {, }])"
     }
 
-    # Walk up from the gate, or the macro if it has none, to the lowest net that also clocks a register
+    # Find the registers that exchange data with the macro
+    set inputs [get_pins -of_objects $macro -filter "direction == input"]
+    set inputs [lsearch -all -inline -not -exact $inputs $clock_pin]
+    set outputs [get_pins -of_objects $macro -filter "direction == output"]
+    set data {}
+    if {[llength $inputs] > 0} {
+      foreach pin [get_fanin -to $inputs -startpoints_only] {
+        if {[is_register $pin]} {
+          dict set data [get_full_name [get_property $pin instance]] 1
+        }
+      }
+    }
+    if {[llength $outputs] > 0} {
+      foreach pin [get_fanout -from $outputs -endpoints_only] {
+        if {[is_register $pin]} {
+          dict set data [get_full_name [get_property $pin instance]] 1
+        }
+      }
+    }
+    # Walk up from the gate, or the macro if it has none, to the lowest net that clocks a data register
+    # Padded store registers can take a leaf of their own, so a net that clocks only store registers
+    # and none of the macro's data registers is passed on the way up.
     set net $start
     set chain 0
     while 1 {
       lassign [registers_below $net] registers others
       if {[dict size $registers] > 0} {
-        break
+        set strange 0
+        set found 0
+        foreach register [dict keys $registers] {
+          if {[unit $register] ne $store} {
+            incr strange
+          } elseif {[dict exists $data $register]} {
+            incr found
+          }
+        }
+        if {$strange > 0 || $found > 0} {
+          break
+        }
       }
       set driver [net_driver $net]
       if {$driver eq ""} {
@@ -279,25 +311,6 @@ proc run_checks {} {
       set net [repeater_input $cell]
     }
 
-    # Find the registers that exchange data with the macro
-    set inputs [get_pins -of_objects $macro -filter "direction == input"]
-    set inputs [lsearch -all -inline -not -exact $inputs $clock_pin]
-    set outputs [get_pins -of_objects $macro -filter "direction == output"]
-    set data {}
-    if {[llength $inputs] > 0} {
-      foreach pin [get_fanin -to $inputs -startpoints_only] {
-        if {[is_register $pin]} {
-          dict set data [get_full_name [get_property $pin instance]] 1
-        }
-      }
-    }
-    if {[llength $outputs] > 0} {
-      foreach pin [get_fanout -from $outputs -endpoints_only] {
-        if {[is_register $pin]} {
-          dict set data [get_full_name [get_property $pin instance]] 1
-        }
-      }
-    }
     set data_units {}
     foreach register [dict keys $data] {
       dict incr data_units [unit $register]
@@ -310,13 +323,17 @@ proc run_checks {} {
     }
 
     # Judge the gate and the feed
-    # A gate that also clocks registers opens in their cycles, not in the bank's accesses.
+    # A gate that also clocks registers opens in their cycles, not in the bank's accesses. A macro's gate
+    # stands at its clock pin, so it drives that macro alone.
     set reasons {}
     if {$gate eq ""} {
       lappend reasons "no clock gate"
     } else {
       if {[dict get $loads registers] > 0} {
         lappend reasons "gate clocks [plural [dict get $loads registers] register]"
+      }
+      if {[dict get $loads macros] > 1} {
+        lappend reasons "gate clocks [plural [dict get $loads macros] macro], not its own alone"
       }
       if {[dict get $loads strangers] > 0} {
         lappend reasons "gate clocks [plural [dict get $loads strangers] macro] of other units"

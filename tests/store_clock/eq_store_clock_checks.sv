@@ -144,10 +144,75 @@ module eq_store_clock_checks (
 
 endmodule
 
+// One bank a cycle
+//
+// A set is read or written in one macro cycle by the four macros of its bank,
+// so at any core edge at most one bank's chip enables are high, and then all
+// four of them.
+module eq_store_bank_checks (
+    input  logic [15:0] chip_enables,
+    input  logic        core_clock,
+    input  logic        core_in_reset,
+    input  logic        test_enable
+);
+
+    localparam int SHOWN_ERRORS = 3;
+
+    int core_edge = 0;
+    int errors = 0;
+
+    always @(posedge core_clock) begin
+        logic [15:0] enables;
+        int banks;
+        core_edge++;
+        enables = chip_enables;
+        banks = 0;
+        // An unknown enable is left to the macro's own check
+        if (test_enable === 1'b0 && core_in_reset === 1'b0 && !$isunknown(enables)) begin
+            for (int bank = 0; bank < 4; bank++) begin
+                if (enables[4*bank +: 4] !== 4'b0000)
+                    banks++;
+                if (enables[4*bank +: 4] !== 4'b0000 && enables[4*bank +: 4] !== 4'b1111) begin
+                    errors++;
+                    if (errors <= SHOWN_ERRORS)
+                        $error("%m: bank %0d chip enables %b at core edge %0d, not all four alike", bank,
+                               enables[4*bank +: 4], core_edge);
+                end
+            end
+            if (banks > 1) begin
+                errors++;
+                if (errors <= SHOWN_ERRORS)
+                    $error("%m: bank chip enables %b at core edge %0d, more than one bank", enables, core_edge);
+            end
+        end
+    end
+
+    final begin
+        eq_store_clock_totals::errors += errors;
+        if (errors != 0)
+            $display("store_clock: %0d bank errors", errors);
+    end
+
+endmodule
+
 // The model's reset synchronizer stands for the core's own, as in the gate checks.
 bind fakeram_256x64 eq_store_clock_checks u_store_clock_checks (
     .macro_clock   (clk),
     .chip_enable   (ce_in),
+    .core_clock    (hyades_eq.clk_core),
+    .core_in_reset (!tb_hyades_eq.model.core_reset_sync),
+    .test_enable   (hyades_eq.scan_mode)
+);
+
+bind eq_store eq_store_bank_checks u_store_clock_checks (
+    .chip_enables  ({g_bank[3].g_slice[3].u_sram.chip_enable, g_bank[3].g_slice[2].u_sram.chip_enable,
+                     g_bank[3].g_slice[1].u_sram.chip_enable, g_bank[3].g_slice[0].u_sram.chip_enable,
+                     g_bank[2].g_slice[3].u_sram.chip_enable, g_bank[2].g_slice[2].u_sram.chip_enable,
+                     g_bank[2].g_slice[1].u_sram.chip_enable, g_bank[2].g_slice[0].u_sram.chip_enable,
+                     g_bank[1].g_slice[3].u_sram.chip_enable, g_bank[1].g_slice[2].u_sram.chip_enable,
+                     g_bank[1].g_slice[1].u_sram.chip_enable, g_bank[1].g_slice[0].u_sram.chip_enable,
+                     g_bank[0].g_slice[3].u_sram.chip_enable, g_bank[0].g_slice[2].u_sram.chip_enable,
+                     g_bank[0].g_slice[1].u_sram.chip_enable, g_bank[0].g_slice[0].u_sram.chip_enable}),
     .core_clock    (hyades_eq.clk_core),
     .core_in_reset (!tb_hyades_eq.model.core_reset_sync),
     .test_enable   (hyades_eq.scan_mode)
