@@ -10,7 +10,13 @@ argument (tb/tb_hyades_eq.sv). Sign-off's ``faults`` check plants each
 listed fault (tests/cases/faults/) in a copy of the project and requires the named
 bench run to fail. Runs of the layout are recorded in runs/.
 
-R36 onward come from a review of the timing plan of release 1.3, the
+R44 onward come from a review of the power recovery plan of release 1.4,
+worked against the requirements, the floorplan, the locked bench and the
+RTL and flow of the first attempts (run record r13). The plan then hung
+each macro's gate in the store's subtree like a register and balanced the
+store's root on its registers alone.
+
+R36 to R43 come from a review of the timing plan of release 1.3, the
 1.25 GHz grade, worked on the grade's baseline at 800 ps (run record r12)
 and on release 1.2's layout (run r11) before the work. The plan then took
 the tap loop's figure from a bit to itself, and kept the baseline's figures,
@@ -572,3 +578,60 @@ already had the rule, and their tests were added.
      - The integration notes and the record take power, drop, mean arrival
        and port timing from the release 1.3 sign-off.
      - sign-off ``power``, ``ir`` and ``clocks`` (run r12)
+   * - R44
+     - A macro's gate (``ICGx2`` RVT) cannot drive the macro's 25 fF clock
+       pin on its own. With no tree on the gate's net and the gate left
+       where placement put it, 5 to 149 um from its pin, the tree builder
+       reported 634 ps of slew on the store's root, and the gate alone gives
+       about 120 ps of delay at SS even beside the pin.
+     - serious
+     - Each macro gate's net gets a tree from the tree builder, which
+       buffers it, and the flow takes every clock gate in LVT
+       (flow/clock_tree.tcl). Gates placed at their macros' pins were tried
+       and made the store's subtree 32 ps deeper, so placement keeps them
+       near the store's root.
+     - sign-off ``electrical`` and ``clocks``, ``make check-macro-clock``
+       (run r13)
+   * - R45
+     - The store's root was balanced on its six registers while its macros
+       hang one gate and a tree below it, so in the first attempt
+       ``u_store.state[0]`` arrived 70.5 ps before the mean at SS against
+       sign-off's port window of 40 ps, and the core skew read 81.7 ps.
+     - serious
+     - A root with macros below is timed by its macros, through their gates,
+       and the registers on each of its nets are then padded together to the
+       target that every head's registers reach (flow/clock_heads.tcl,
+       flow/clock_balance.tcl). Macros and store registers then share the
+       arrival as in release 1.3.
+     - ``make check-clock``, sign-off ``clocks`` (run r13)
+   * - R46
+     - With the macros clocked one gate delay after their data registers,
+       hold at about 270 macro inputs at FF would need about 50 ps more
+       delay, and the 8 ps ECO margin was measured where tree buffers, not
+       gates, drove the macro clocks. The plan's table and text disagreed on
+       the hold buffers.
+     - minor
+     - R45's fix removes the offset. The plan states the hold buffers that
+       the layout adds, and the record gives the hold buffers and the worst
+       hold slack at the macro inputs by sign-off's extraction.
+     - sign-off ``slack`` (run r13)
+   * - R47
+     - The plan's table and totals still held the detector's sample line
+       ring, which the first attempt had taken out again, and the clock tree
+       and clock gating sections, a flow comment and a help line still
+       described ungated macros.
+     - minor
+     - The plan gives the ring as tried and taken out, with its reason: its
+       six gates hung high on the detector's branch, and the detector's worst
+       adverse skew read 38.1 ps against 20. The other texts describe the
+       gated macros.
+     - reading of the specification (run r13)
+   * - R48
+     - The macro clock check passed one gate shared by several macros, a
+       gate at any distance from its macro, and inverters in the clock, and
+       three of its reasons had no self-test case.
+     - minor
+     - A macro's gate must clock that macro alone, with a self-test case of
+       two macros on one gate. The distance and inverter cases are not
+       checked and are listed as open in the record.
+     - ``make check-macro-clock-selftest``

@@ -480,13 +480,35 @@ stitched the scan ports stand in the RTL and ``scan_out`` is tied low.
 Clock gating
 ------------
 
-The adaptation registers (taps, targets, the error stage and the update
-command) and the store's control, staging and write-back registers sit behind
-clock gates, instantiated through the wrapper ``eq_clock_gate``. Each gate's
-test enable is ``scan_mode``, and each gate's enable includes the synchronized
-reset, so that gated registers take their synchronous reset. The error stage
-is clocked whenever adaptation is on. The macros' chip enable is low when
-they are idle.
+Clock gates are instantiated through the wrapper ``eq_clock_gate``. Each
+gate's test enable is ``scan_mode``, and each gate's enable includes the
+synchronized reset, so that gated registers take their synchronous reset.
+
+==========================  ======================================  =========================================
+Gate                        Clocks                                  Open in
+==========================  ======================================  =========================================
+``u_gate_macro``, one a     one store macro                         each cycle whose edge accesses the macro's
+macro                                                               bank (its chip enable)
+store index, live, save     the store's control, staging and        the load sequencer's steps
+and stage                   write-back registers
+``u_gate_buffer``           the register port's set buffer          a port store read's buffer load and each
+                                                                    write of a buffer word
+``u_gate_access``           the captured access                     the start of a register access
+``u_gate_control``          ``CTRL``, ``OFFSET`` and ``STORE_CMD``  each register write
+                            fields
+``u_gate_row``, eight an    one row of the aligner's history        the cycle that writes that row
+aligner
+adaptation gates            taps, targets, error stage, update      their updates; the error stage whenever
+                            command                                 adaptation is on
+==========================  ======================================  =========================================
+
+A macro is clocked in every cycle that accesses it and in the core's reset
+cycles, and in no other. Its chip enable is low in reset, and it holds its
+read data while its clock is stopped, so the staging register and the set
+buffer take the word of the last read as before. The aligners' history is a
+ring of eight rows of four samples, one row written a cycle. Row *pointer +
+k* holds what place *k* of a shift register would hold, so the selected
+samples are the same cycle for cycle. In scan mode every gate is open.
 
 Floorplan
 ---------
@@ -566,16 +588,24 @@ detector      ``u_viterbi`` and nearby outputs (1,811)  110.6 ps   224.0 ps   22
 ============  ========================================  =========  =========  =============
 
 Registers of no region (the output registers and the reset synchronizers)
-join the root nearest to them, other than the store's. The store's root also drives the 16 macros,
-so each macro is clocked from the store's part of the tree together with the
-store's ungated registers (``state``, ``read_bank`` and ``hz_ready``), which
-exchange data with every macro, and never through a clock gate.
+join the root nearest to them, other than the store's. The store's root
+drives the store's ungated registers (``state``, ``read_bank``, ``hz_ready``
+and ``bypass``), which exchange data with every macro, and the 16 macro
+gates. Each macro gate drives its own macro through a small tree of the tree
+builder, so each macro is clocked from the store's part of the tree through
+its own gate and beside no other unit's register. The store's root is timed
+by its macros, and the store's registers are then padded together, leaf by
+leaf, to the target that every head's registers reach, so that the macros
+and their data registers share the arrival as in release 1.3.
 
-The clock gates keep their own subtrees, built by the tree builder. A gate's
-clock input may hang on any net of its branch up to the trunk, and it takes
-the lowest one from which its registers arrive no later than the others. The
-store's save and stage gates, whose subtrees of 252 registers each are about
-120 ps deep at SS, hang one pad below the trunk in run r12.
+The clock gates other than the macros' keep their own subtrees. Every gate
+is taken in LVT, as the tree's buffers are, and a gate of 24 registers or
+fewer drives them itself as ``ICGx5``, with no tree below, so that it is one
+cell deep. A gate's clock input may hang on any net of its branch up to the
+trunk, and it takes the lowest one from which its registers arrive no later
+than the others. The aligners' root and their 16 row gates hang on a hub
+buffer at the region, which ends the long branch to the west strip on one
+input, and no aligner gate climbs above it.
 
 The roots and gates are balanced in two steps. After the tree is built,
 flow/clock_balance.tcl times every head (a root's input or a gate's clock pin)
