@@ -94,6 +94,29 @@ dict for {region count} $joined {
   utl::info FLW 971 "Clock tree: $count registers of no region join the $region root, the nearest."
 }
 
+# Stand each macro's gate at its macro's clock pin
+# The gate drives that pin alone, so its net stays short, and the tree builder balances the gates' clock
+# pins. Left where placement put them, the gates stood by the store's root and their macros' clocks
+# spread over 73 ps.
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set loads {}
+  foreach pin [[[$inst findITerm GCLK] getNet] getITerms] {
+    if {![$pin isOutputSignal]} {
+      lappend loads $pin
+    }
+  }
+  if {[llength $loads] != 1 || ![[[[lindex $loads 0] getInst] getMaster] isBlock]} {
+    continue
+  }
+  set box [[lindex $loads 0] getBBox]
+  $inst setLocation [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+  $inst setPlacementStatus PLACED
+  utl::info FLW 969 "Clock tree: [$inst getName] placed at its macro's clock pin."
+}
+
 # Take every clock gate in LVT, and let small gates drive their registers alone
 # A gate's delay and its subtree set how high on its branch it must hang. A gate of a few registers, such
 # as an aligner row's, drives them as ICGx5 with no tree below, which leaves it one cell deep.
@@ -157,7 +180,9 @@ dict for {region pins} $sinks {
     utl::info FLW 979 [format "Clock tree: hub of %s at (%.1f, %.1f)." $region $x $y]
   }
   dict set roots $region $root
-  lappend root_pins [sta_pin [$root findITerm A]]
+  if {$region ni $::env(CLOCK_EARLY_REGIONS)} {
+    lappend root_pins [sta_pin [$root findITerm A]]
+  }
 }
 
 # Feed the roots from one trunk buffer in the middle of the core
@@ -172,9 +197,16 @@ set trunk [insert_buffer -buffer_cell $trunk_cell -load_pins $root_pins -locatio
 utl::info FLW 973 [format "Clock tree: trunk buffer at (%.1f, %.1f)." $trunk_x $trunk_y]
 
 # Buffer the pin where it enters the core
+# The early regions' roots hang on this buffer beside the trunk buffer, since their subtrees are the
+# deepest. The store's root reaches the 16 macros across the die through their gates.
 set input_x [expr {$trunk_x + $::env(CLOCK_INPUT_OFFSET)}]
 set input_y [expr {[$core yMin] / double($dbu) + 1.0}]
-insert_buffer -buffer_cell $root_cell -load_pins [get_pins [get_full_name $trunk]/A] \
+set input_pins [list [get_pins [get_full_name $trunk]/A]]
+foreach region $::env(CLOCK_EARLY_REGIONS) {
+  lappend input_pins [sta_pin [[dict get $roots $region] findITerm A]]
+  utl::info FLW 967 "Clock tree: root of $region fed from the input buffer."
+}
+insert_buffer -buffer_cell $trunk_cell -load_pins $input_pins \
   -location [list $input_x $input_y] -buffer_name clkbuf_trunk_input -net_name clknet_trunk_input
 utl::info FLW 976 [format "Clock tree: input buffer at (%.1f, %.1f)." $input_x $input_y]
 
@@ -184,12 +216,18 @@ dict for {region root} $roots {
   lassign [$root getLocation] x y
   set x [expr {double($x) / $dbu}]
   set y [expr {double($y) / $dbu}]
-  set distance [expr {abs($x - $trunk_x) + abs($y - $trunk_y)}]
+  set from_x $trunk_x
+  set from_y $trunk_y
+  if {$region in $::env(CLOCK_EARLY_REGIONS)} {
+    set from_x $input_x
+    set from_y $input_y
+  }
+  set distance [expr {abs($x - $from_x) + abs($y - $from_y)}]
   if {$distance <= $span} {
     continue
   }
   insert_buffer -buffer_cell $trunk_cell -load_pins [sta_pin [$root findITerm A]] \
-    -location [list [expr {($x + $trunk_x) / 2}] [expr {($y + $trunk_y) / 2}]] \
+    -location [list [expr {($x + $from_x) / 2}] [expr {($y + $from_y) / 2}]] \
     -buffer_name clkbuf_trunk_$region -net_name clknet_trunk_$region
   utl::info FLW 974 [format "Clock tree: branch to %s repeated, %.1f um long." $region $distance]
 }

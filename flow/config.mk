@@ -81,6 +81,10 @@ export CLOCK_ROOT_CELL = BUFx12f_ASAP7_75t_L
 # The trunk buffer and the branch repeaters drive the roots and every head that hangs high, with their
 # pads. With BUFx12f the trunk's output came at 94 ps at SS under 18 pads, so they are BUFx24.
 export CLOCK_TRUNK_CELL = BUFx24_ASAP7_75t_L
+# These regions' roots take the clock from the input buffer, ahead of the trunk buffer. The store's
+# subtree reaches the 16 macros across the die through their gates, 170 to 196 ps at SS, and set the
+# target from the trunk.
+export CLOCK_EARLY_REGIONS = store
 # A trunk branch longer than this, in um, gets a repeater half way.
 export CLOCK_TRUNK_SPAN = 60
 # These regions' roots and gates hang on a hub at the region, and no gate climbs above it. The aligners' 16

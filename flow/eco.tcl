@@ -175,6 +175,109 @@ global_connect
 check_placement
 
 extract $results/5_4_eco.spef
+
+# Recover leakage where timing allows
+# A cell takes the next higher threshold, SLVT to LVT and then LVT to RVT, where the worst path through it
+# keeps SETUP_SLACK_MARGIN of setup slack after the swap, the margin that the flow's repairs keep. The
+# flavours share their footprint and pins, so the placement and the routes stay as they are.
+proc worst_slack_of {pins} {
+  set worst ""
+  foreach pin $pins {
+    set slack [get_property $pin slack_max]
+    if {$slack ne "" && ($worst eq "" || $slack < $worst)} {
+      set worst $slack
+    }
+  }
+  return $worst
+}
+
+proc leakage_swaps {from to margin} {
+  set block [ord::get_db_block]
+  set candidates {}
+  foreach inst [$block getInsts] {
+    set name [[$inst getMaster] getName]
+    if {![string match *_ASAP7_75t_$from $name] || [string match clk* [$inst getName]] || [$inst isDoNotTouch]
+        || [regexp {^(ICG|DFF|SDF|DHL|DLL|TAP|FILL|DECAP)} $name]} {
+      continue
+    }
+    set output [$inst getFirstOutput]
+    if {$output eq "NULL"} {
+      continue
+    }
+    set pins [list [get_pins [string map {\\ ""} [$inst getName]]/[[$output getMTerm] getName]]]
+    foreach term [$inst getITerms] {
+      if {[$term isInputSignal] && [$term getNet] ne "NULL"} {
+        set net [get_nets [string map {\\ ""} [[$term getNet] getName]]]
+        set source [lindex [get_pins -quiet -of_objects $net -filter "direction == output"] 0]
+        if {$source ne ""} {
+          lappend pins $source
+        }
+      }
+    }
+    set slack [worst_slack_of $pins]
+    if {$slack ne "" && $slack >= $margin} {
+      lappend candidates [list $slack $inst $pins]
+    }
+  }
+  set swapped 0
+  foreach candidate [lsort -real -decreasing -index 0 $candidates] {
+    lassign $candidate slack inst pins
+    set old [$inst getMaster]
+    set new [[ord::get_db] findMaster [regsub "_$from\$" [$old getName] "_$to"]]
+    if {$new eq "NULL"} {
+      continue
+    }
+    set name [string map {\\ ""} [$inst getName]]
+    replace_cell $name [$new getName]
+    if {[worst_slack_of $pins] < $margin} {
+      replace_cell $name [$old getName]
+    } else {
+      incr swapped
+      set ::leakage_swapped($name) [$old getName]
+    }
+  }
+  return [list $swapped [llength $candidates]]
+}
+set recover_margin $::env(SETUP_SLACK_MARGIN)
+set recover_floor [expr {min($recover_margin, [sta::worst_slack -max -corner slow])}]
+array set ::leakage_swapped {}
+foreach {from to} {SL L L R} {
+  lassign [leakage_swaps $from $to $recover_margin] swapped tried
+  note "leakage: $swapped of $tried cells in $from with $recover_margin ps to spare taken to $to"
+}
+
+# Take swaps back on the worst paths
+# A swap also loads its driver's other paths, which were not timed at the swap, so the worst path gives
+# the swapped cells on it and on its nets their threshold back until the worst slack is at the margin,
+# or where it was if it was under it.
+set restored 0
+for {set round 0} {$round < 200 && [sta::worst_slack -max -corner slow] < $recover_floor} {incr round} {
+  set path [lindex [find_timing_paths -path_delay max -corner slow -group_path_count 1 -sort_by_slack] 0]
+  set changed 0
+  set names {}
+  foreach point [get_property $path points] {
+    set pin [get_property $point pin]
+    if {![get_property $pin is_port]} {
+      lappend names [get_full_name [get_property $pin instance]]
+    }
+    foreach load [get_pins -quiet -of_objects [get_nets -quiet -of_objects $pin] -filter "direction == input"] {
+      lappend names [get_full_name [get_property $load instance]]
+    }
+  }
+  foreach name [lsort -unique $names] {
+    if {[info exists ::leakage_swapped($name)]} {
+      replace_cell $name $::leakage_swapped($name)
+      unset ::leakage_swapped($name)
+      incr restored
+      incr changed
+    }
+  }
+  if {$changed == 0} {
+    break
+  }
+}
+note [format "leakage: %d swaps taken back on the worst paths, worst setup slack %.1f ps at SS for a floor of %.1f ps" \
+  $restored [sta::worst_slack -max -corner slow] $recover_floor]
 note [slack_line "after" $setup_margin $hold_margin]
 
 # Fail on any endpoint still under its margin
