@@ -118,8 +118,8 @@ foreach inst [$block getInsts] {
 }
 
 # Take every clock gate in LVT, and let small gates drive their registers alone
-# A gate's delay and its subtree set how high on its branch it must hang. A gate of a few registers, such
-# as an aligner row's, drives them as ICGx5 with no tree below, which leaves it one cell deep.
+# A gate's delay and its subtree set how high on its branch it must hang. A gate of a few registers close
+# together, such as an aligner row's, drives them as ICGx5 with no tree below, which leaves it one cell deep.
 set direct_cell $::env(CLOCK_GATE_DIRECT_CELL)
 set direct_nets {}
 set swapped 0
@@ -130,6 +130,8 @@ foreach inst [$block getInsts] {
   }
   set loads 0
   set macros 0
+  set xs {}
+  set ys {}
   foreach pin [[[$inst findITerm GCLK] getNet] getITerms] {
     if {[$pin isOutputSignal]} {
       continue
@@ -138,8 +140,16 @@ foreach inst [$block getInsts] {
     if {[[[$pin getInst] getMaster] isBlock]} {
       incr macros
     }
+    lassign [[$pin getInst] getLocation] x y
+    lappend xs $x
+    lappend ys $y
   }
-  if {$macros == 0 && $loads <= $::env(CLOCK_GATE_DIRECT_SINKS)} {
+  set span 0.0
+  if {$loads > 0} {
+    set span [expr {(([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]) \
+      + ([tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys])) / double($dbu)}]
+  }
+  if {$macros == 0 && $loads <= $::env(CLOCK_GATE_DIRECT_SINKS) && $span <= $::env(CLOCK_GATE_DIRECT_SPAN)} {
     set master [[ord::get_db] findMaster $direct_cell]
     lappend direct_nets [[[$inst findITerm GCLK] getNet] getName]
   } else {

@@ -90,8 +90,11 @@ export CLOCK_TRUNK_SPAN = 60
 # These regions' roots and gates hang on a hub at the region, and no gate climbs above it. The aligners' 16
 # row gates, hung on the end of the long branch, loaded it and set the target 67 ps later.
 export CLOCK_HUB_REGIONS = aligners
-# A gate of this many registers or fewer drives them as this cell, with no tree below.
+# A gate of this many registers or fewer, within this half perimeter in um, drives them as this cell, with
+# no tree below. The store's index gate, whose 10 registers spread over 95 um, gave them 90 ps of slew
+# at TT against sign-off's 60 ps.
 export CLOCK_GATE_DIRECT_SINKS = 24
+export CLOCK_GATE_DIRECT_SPAN = 40
 export CLOCK_GATE_DIRECT_CELL = ICGx5_ASAP7_75t_L
 # The clock pin lies 1.34 um inside the west edge of a south macro, so the input buffer stands in the
 # channel west of it.
