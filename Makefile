@@ -21,7 +21,7 @@ PLACED_NETLIST = $(FLOW_RESULTS)/3_place.v
 BENCH_CHECKS := tb/eq_reset_checks.sv tb/eq_gate_checks.sv tb/eq_holdoff_checks.sv
 STORE_CLOCK_CHECKS := tests/store_clock/eq_store_clock_checks.sv
 
-.PHONY: help test function flow-ci early signoff check-own
+.PHONY: help test function flow-ci early signoff signoff-941 check-own
 
 help:
 	@echo "make test        what CI runs: function checks, flow through placement, equivalence, early sign-off"
@@ -58,6 +58,7 @@ help:
 	@echo "                 commit in build/releases/RELEASE, with their checksums in build/releases/RELEASE.sha256"
 	@echo "make release-fold-check release 1.1's patched copy against rtl/, tb/ and model/"
 	@echo "make signoff     the whole sign-off, with the project's own checks before it and the path classes after it"
+	@echo "make signoff-941 sign-off's timing, power and drop checks of the final layout with the core clock at 941 ps"
 
 # Function checks on the RTL
 function:
@@ -88,6 +89,18 @@ check-own: final check-floorplan
 signoff: check-own
 	signoff run $(SIGNOFF_CONFIG) --out build/signoff/hyades_eq -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS)
 	$(MAKE) --no-print-directory path-classes-signoff
+
+# The final layout at release 1.2's period
+# The design file is design.json with the core clock at 941 ps, so that the workload runs at that period.
+SIGNOFF_941_DESIGN = build/signoff/design_941.json
+
+signoff-941:
+	mkdir -p $(dir $(SIGNOFF_941_DESIGN))
+	python3 -c 'import json; d = json.load(open("design.json")); \
+	  [c.update(period_ns=0.941, target_ns=0.941) for c in d["clocks"] if c["port"] == "clk_core"]; \
+	  json.dump(d, open("$(SIGNOFF_941_DESIGN)", "w"), indent=2)'
+	signoff run signoff/hyades_eq_941.toml --only timing --out build/signoff/941-timing -j $(SIGNOFF_CORES)
+	signoff run signoff/hyades_eq_941.toml --only power,ir --out build/signoff/941-power -j $(SIGNOFF_CORES)
 
 # Everything that CI runs
 test: tools-check function sim sim-checks-selftest store-clock-sim store-clock-sim-selftest sim-long sim-long-selftest \

@@ -1,9 +1,11 @@
-# Hyades-EQ release 1.3 timed at release 1.2's period
-# The layout of the 1.25 GHz grade, timed with the core clock at 941 ps, so that
-# the integration notes can say whether one layout serves both grades. Run it
-# with --only timing and an --out of its own.
+# Hyades-EQ timed and powered at release 1.2's period
+# The layout of the 1.25 GHz grade with the core clock at 941 ps, so that the
+# integration notes can say whether one layout serves both grades. make
+# signoff-941 writes the design file, a copy of design.json with the core clock
+# at 941 ps, and runs the timing, power and drop checks, each with an --out of
+# its own.
 include = "signoff/hyades_eq.limits.toml"
-design = "design.json"
+design = "build/signoff/design_941.json"
 name = "hyades_eq-941"
 
 [files]
