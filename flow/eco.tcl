@@ -178,7 +178,8 @@ extract $results/5_4_eco.spef
 
 # Recover leakage where timing allows
 # A cell takes the next higher threshold, SLVT to LVT and then LVT to RVT, where the worst path through it
-# keeps SETUP_SLACK_MARGIN of setup slack after the swap, the margin that the flow's repairs keep. The
+# and through its drivers keeps SETUP_SLACK_MARGIN of setup slack after the swap, the margin that the
+# flow's repairs keep. The
 # flavours share their footprint and pins, so the placement and the routes stay as they are.
 proc worst_slack_of {pins} {
   set worst ""
@@ -191,7 +192,7 @@ proc worst_slack_of {pins} {
   return $worst
 }
 
-proc leakage_swaps {from to margin} {
+proc leakage_swaps {from to margin load_limit} {
   set block [ord::get_db_block]
   set candidates {}
   foreach inst [$block getInsts] {
@@ -205,6 +206,10 @@ proc leakage_swaps {from to margin} {
       continue
     }
     set pins [list [get_pins [string map {\\ ""} [$inst getName]]/[[$output getMTerm] getName]]]
+    set load [get_property [get_nets -of_objects [lindex $pins 0]] capacitance]
+    if {$load eq "" || $load > $load_limit} {
+      continue
+    }
     foreach term [$inst getITerms] {
       if {[$term isInputSignal] && [$term getNet] ne "NULL"} {
         set net [get_nets [string map {\\ ""} [[$term getNet] getName]]]
@@ -239,11 +244,15 @@ proc leakage_swaps {from to margin} {
   return [list $swapped [llength $candidates]]
 }
 set recover_margin $::env(SETUP_SLACK_MARGIN)
+# A swapped cell drives its net more weakly, so cells that drive more than this many fF keep their
+# threshold. A BUFx2 taken to RVT on a 39 fF net gave 322 ps of transition at SS by sign-off's extraction,
+# over the kit's 320 ps, where the flow's own read 100 ps.
+set recover_load 20
 set recover_floor [expr {min($recover_margin, [sta::worst_slack -max -corner slow])}]
 array set ::leakage_swapped {}
 foreach {from to} {SL L L R} {
-  lassign [leakage_swaps $from $to $recover_margin] swapped tried
-  note "leakage: $swapped of $tried cells in $from with $recover_margin ps to spare taken to $to"
+  lassign [leakage_swaps $from $to $recover_margin $recover_load] swapped tried
+  note "leakage: $swapped of $tried cells in $from with $recover_margin ps to spare and at most $recover_load fF to drive taken to $to"
 }
 
 # Take swaps back on the worst paths
