@@ -206,8 +206,8 @@ proc leakage_swaps {from to margin load_limit} {
       continue
     }
     set pins [list [get_pins [string map {\\ ""} [$inst getName]]/[[$output getMTerm] getName]]]
-    set load [get_property [get_nets -of_objects [lindex $pins 0]] capacitance]
-    if {$load eq "" || $load > $load_limit} {
+    set net [get_nets -quiet -of_objects [lindex $pins 0]]
+    if {$net eq "" || [get_property $net capacitance] > $load_limit} {
       continue
     }
     foreach term [$inst getITerms] {
