@@ -206,8 +206,8 @@ proc leakage_swaps {from to margin load_limit} {
       continue
     }
     set pins [list [get_pins [string map {\\ ""} [$inst getName]]/[[$output getMTerm] getName]]]
-    set net [get_nets -quiet -of_objects [lindex $pins 0]]
-    if {$net eq "" || [get_property $net capacitance] > $load_limit} {
+    # A pin that the timer cannot name, or a net it cannot weigh, leaves the cell as it is
+    if {[catch {get_property [get_nets -of_objects [lindex $pins 0]] capacitance} load] || $load > $load_limit} {
       continue
     }
     foreach term [$inst getITerms] {
