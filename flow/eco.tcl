@@ -67,6 +67,25 @@ proc short_count {kind margin} {
 }
 remove_fillers
 global_route -start_incremental
+
+# Strengthen weak drivers of long nets
+# A BUFx2 in RVT on a 39 fF net gave 322 ps of transition at SS by sign-off's extraction, over the kit's
+# 320 ps, where the flow's own timing read 100 ps. An x1 or x2 buffer or inverter that drives more than
+# 30 fF takes the x4 of its flavour.
+set strengthened 0
+foreach cell [get_cells *] {
+  set master [get_property $cell ref_name]
+  if {![regexp {^(BUF|INV)x(1|2)(p[0-9]+)?_ASAP7_75t_(R|L|SL)$} $master -> kind size fraction flavour]} {
+    continue
+  }
+  set output [get_pins -of_objects $cell -filter "direction == output"]
+  if {[catch {get_property [get_nets -of_objects $output] capacitance} load] || $load <= 30} {
+    continue
+  }
+  replace_cell [get_full_name $cell] ${kind}x4_ASAP7_75t_$flavour
+  incr strengthened
+}
+note "$strengthened weak drivers of nets over 30 fF taken to x4"
 if {[short_count max $setup_margin] > 0} {
   repair_timing -setup -setup_margin $setup_margin -verbose
 } else {
