@@ -6,12 +6,67 @@ block is a hard macro of 248.40 by 126.36 um on ASAP7, with its signal pins
 on M4 and M5 along the four edges and its supply on M9 straps. What you see at
 the ports and registers is specified in *Hyades-EQ interface*.
 
-These notes describe release 1.3 (commit 951c4dd), the 1.25 GHz grade.
-Every figure on this page that is not a limit of the specification comes from
-run r12, the whole sign-off (``make signoff SIGNOFF_ARGS=--record``) of
-release 1.3, unless it names an earlier release. Release 1.2's figures come
-from run r11 (commit 16c5538) and release 1.1's from run r10 (commit
-8416a85).
+These notes describe release 1.4 (commit c5de1fa), the 1.25 GHz grade
+with its power recovered. Every figure on this page that is not a limit of
+the specification comes from run r13, the whole sign-off (``make signoff
+SIGNOFF_ARGS=--record``) of release 1.4, unless it names an earlier release.
+Release 1.3's figures come from run r12 (commit 951c4dd), release 1.2's from
+run r11 (commit 16c5538) and release 1.1's from run r10 (commit 8416a85).
+
+Changes in release 1.4
+----------------------
+
+Release 1.4 is release 1.3 with its power recovered. Its function is
+release 1.3's cycle for cycle, at the same 800 ps, with the same outline,
+pins, macro places and power grid. Your integration changes in these ways:
+
+* Power on the workload at SS is 68.64 mW by sign-off (123.7 mW in release
+  1.3). Of it, the cells take 17.69 mW, the macros' own view 2.95 mW and the
+  limits add 3 mW a macro, 48 mW, which the IR budget keeps for 16 active
+  macros. With the macros counted once, the block takes 4.13 pJ a sample at
+  5.0 GS/s (15.1 pJ in release 1.3). The static drop is 0.47% on ``VDD`` and 0.44% on ``VSS``.
+* Almost all of the saving is the macros'. Each macro is now clocked through
+  its own gate, only in the cycles that access its bank and in reset, and
+  the macro's view charges its clock pin on every edge whatever the chip
+  enable. A memory with a datasheet may save less when it is clocked with
+  its chip enable low, so treat the macros' part as the view's.
+* The cells' part comes from gated registers (the register port's set
+  buffer and access registers, and the aligners' history written one row a
+  cycle) and from cells taken to a higher threshold where 40 ps of setup
+  slack remain. The worst setup slack at SS is +43.5 ps (+67.0 ps in release
+  1.3) and the hold slack at FF +10.1 ps (+10.2 ps).
+* The core clock's tree is longer: the mean arrival at the port registers is
+  244.9 ps at SS and 149.3 ps at FF (225.4 and 132.5 ps in release 1.3), so
+  balance your tree to the new figures. The port registers lie within
+  9.4 ps of the mean arrival, against 40 ps.
+* Nothing changed at the pins. ``make handoff-check`` compares the abstract
+  with release 1.3's list of pins and outline
+  (tests/cases/handoff/release_1.3_pins.txt), and now also reads the netlist,
+  the SPEF and both modes' standalone constraints back at each corner.
+* The timing views give a minimum period of 760.3 ps for ``clk_core`` at SS
+  (739.9 ps in release 1.3).
+* Every view is new. In scan mode every clock gate is open, as before.
+
+Which release's views to take:
+
+=================  ==========  =====================================================
+Product            Release     Why
+=================  ==========  =====================================================
+5.0 GS/s           1.4         signed off at 800 ps, 68.64 mW on the workload
+4.25 GS/s          1.4         timed, powered and dropped at 941 ps too (run r13):
+                               65.95 mW on the workload against release 1.2's
+                               112.2 mW
+=================  ==========  =====================================================
+
+``make signoff-941`` ran sign-off's timing, power and drop checks on release
+1.4's layout with the core clock at 941 ps and the workload at that period
+(run r13). All passed: setup slack +184.5 ps at SS, hold slack +10.1 ps at
+FF, 65.95 mW on the workload (the cells 15.22 mW), 4.22 pJ a sample at 4.25
+GS/s, and a drop of 0.40% on ``VDD`` and 0.37% on ``VSS``. One GDS therefore
+serves both products. Set ``hyades_eq_core_period`` to 941 before you read
+the functional constraints to time the block at that period. Release 1.2
+stays buildable at its commit (``make release-views RELEASE=1.2``) if you
+want the views that were signed off in full at 941 ps.
 
 Changes in release 1.3
 ----------------------
@@ -263,19 +318,21 @@ and ``clk_reg`` at 4 ns.
 ======================  ========  ==================================================
 Part                    Power     Contents
 ======================  ========  ==================================================
-standard cells          19.9 mW   internal 12.0, switching 7.5 and leakage 0.5 mW,
-                                  of which the clock tree is 3.3 mW
-macros, their own view  55.9 mW   the typical view of ``fakeram_256x64`` at the
-                                  workload's activity, 3.5 mW a macro
+standard cells          17.7 mW   internal 10.5, switching 6.9 and leakage 0.3 mW,
+                                  of which the clock tree and gates are 2.7 mW
+macros, their own view  3.0 mW    the typical view of ``fakeram_256x64`` at the
+                                  workload's activity, 0.18 mW a macro, of which
+                                  0.13 mW is leakage
 macros, added           48.0 mW   the limits' 3 mW a macro, all active
-total                   123.7 mW
+total                   68.6 mW
 ======================  ========  ==================================================
 
-The sign-off adds the limits' 3 mW a macro to what the macro's own view gives,
-so the total counts the macros at 103.9 mW against the specification's
-48 mW.
-The total is therefore high by about 48 mW. Glitch power is left out, because
-the activity comes from a simulation without cell delays.
+The sign-off adds the limits' 3 mW a macro to what the macro's own view gives.
+With the macros gated their view gives mostly leakage, so the 48 mW is the
+specification's assumption for 16 active macros, which the drop below is
+computed with, and the total is high by about that much on this workload.
+Glitch power is left out, because the activity comes from a simulation
+without cell delays.
 
 The static drop is limited to 3% of the 0.63 V supply, 18.9 mV, on each rail,
 and this limit covers the block and your grid together. The sign-off measures
@@ -285,11 +342,11 @@ your grid's share, from the pins back to the supply:
 ======  ===================  ==================  ===================
 Rail    Block, from M9 pins  Share of the limit  Left for your grid
 ======  ===================  ==================  ===================
-VDD     3.8 mV (0.60%)       20%                 15.1 mV (2.40%)
-VSS     3.6 mV (0.57%)       19%                 15.3 mV (2.43%)
+VDD     2.9 mV (0.47%)       16%                 16.0 mV (2.53%)
+VSS     2.8 mV (0.44%)       15%                 16.1 mV (2.56%)
 ======  ===================  ==================  ===================
 
-The worst drop of each rail lies at a store macro. The figures are static and
+The worst drop of each rail lies in the detector's east strip. The figures are static and
 count the macros' power as above, so they are on the safe side.
 
 Estimates

@@ -12,8 +12,10 @@ by sign-sign LMS. A store of 16 single-port SRAM macros keeps one coefficient
 set for each head and zone.
 
 Release 1.3 is the 1.25 GHz speed grade of release 1.2, with the same
-function cycle for cycle, the same outline and the same pins. Release 1.2 stays
-the 1.0625 GHz grade (941 ps, 4.25 GS/s) at its own commit.
+function cycle for cycle, the same outline and the same pins. Release 1.4 is
+release 1.3 with its power recovered (see *Workload power*), with the same
+function, period, outline and pins. Release 1.2 stays the 1.0625 GHz grade
+(941 ps, 4.25 GS/s) at its own commit.
 
 The block is one flat level, ``hyades_eq``, on ASAP7. Its sizing parameter is
 ``TAPS``, the taps per reader, from 6 to 9. It is 9, the value that comes
@@ -554,38 +556,46 @@ kept from later changes.
 .. figure:: images/clock_tree.png
    :alt: The nets of clk_core drawn by level over the floorplan
 
-   The nets of ``clk_core`` by level over the floorplan of release 1.3 (run
-   r12), drawn by ``make clock-image``. Levels 1 to 3 are the trunk, from the
-   pin to the input buffer, the trunk buffer and the two repeaters. The pads,
+   The nets of ``clk_core`` by level over the floorplan of release 1.4 (run
+   r13), drawn by ``make clock-image``. Levels 1 to 3 are the trunk, from the
+   pin to the input buffer, the trunk buffer and the three repeaters. The pads,
    roots and subtrees follow, so a region with more pads has deeper levels.
 
 ==============  ======================  =====================  ==========================================
 Part            Cell                    Place (um)             Why there
 ==============  ======================  =====================  ==========================================
-input buffer    ``BUFx12f`` LVT         (120.3, 3.0)           the pin lies 1.34 um inside a south macro,
+input buffer    ``BUFx24`` LVT          (120.1, 4.0)           the pin lies 1.34 um inside a south macro,
                                                                so the buffer stands in the channel west of
                                                                it and the chip's driver sees one input
-trunk buffer    ``BUFx12f`` LVT         (124.2, 63.2)          middle of the core, on the pin's line
-repeaters       ``BUFx12f`` LVT         (67.6, 62.9),          half way to the aligners' root (114 um)
-                                        (167.4, 63.7)          and to the detector's (88 um)
+trunk buffer    ``BUFx24`` LVT          (124.2, 63.5)          middle of the core, on the pin's line
+repeaters       ``BUFx24`` LVT          (67.6, 61.6),          half way to the aligners' hub (114 um), to
+                                        (167.9, 64.0),         the detector's root (88 um) and, from the
+                                        (118.5, 43.2)          input buffer, to the store's root
 roots           ``BUFx12f`` LVT         each region's centre   shortest subtree below each root
-pads            ``BUFx4f``, ``BUFx6f``  beside their head      delay an early root or gate, in SLVT, LVT
-                                                               or RVT, whichever lands nearest
-subtrees        ``BUFx4``-``BUFx12f``   by the tree builder    1,804 sinks or fewer below one root, LVT
+hub             ``BUFx12f`` LVT         the aligners' centre   one input at the end of the west branch
+                                                               for the root and the 16 row gates
+pads            ``BUFx4f``, ``BUFx6f``  beside their head      delay an early root, gate or store
+                                                               register, in SLVT, LVT or RVT, whichever
+                                                               lands nearest
+gates           ``ICGx2`` LVT, or       placement; a macro's   ``ICGx5`` where 24 registers or fewer lie
+                ``ICGx5`` LVT           at its clock pin       within 40 um of half perimeter
+subtrees        ``BUFx4``-``BUFx12f``   by the tree builder    1,809 sinks or fewer below one root, LVT
 ==============  ======================  =====================  ==========================================
 
-The six regions and their roots are these, with the arrivals at SS of run r12:
+The six regions and their roots are these, with the arrivals at SS of run r13
+(``make clock-report``). The store's arrivals are its 16 macros', through
+their gates:
 
-============  ========================================  =========  =========  =============
-Region        Registers and other sinks                 Root head  Mean       Range
-============  ========================================  =========  =========  =============
-aligners      ``u_align0``, ``u_align1`` (481)          151.0 ps   229.5 ps   227.6-230.7
-filter        ``u_fir``, ungated (1,045)                116.7 ps   223.4 ps   220.0-232.3
-store         ``u_store``, ungated (6), the 16 macros    76.4 ps   222.6 ps   215.5-232.8
-control       ``u_csr`` (372)                           114.0 ps   228.1 ps   225.2-229.6
-adaptation    ``u_adapt``, ungated (18)                 183.1 ps   230.2 ps   227.9-231.2
-detector      ``u_viterbi`` and nearby outputs (1,811)  110.6 ps   224.0 ps   221.9-225.6
-============  ========================================  =========  =========  =============
+============  ============================================  =========  =========  =============
+Region        Registers and other sinks                     Root head  Mean       Range
+============  ============================================  =========  =========  =============
+aligners      ``u_align0``, ``u_align1``, behind a hub      145.7 ps   245.1 ps   241.2-246.8
+filter        ``u_fir``, ungated (1,044)                    112.4 ps   250.8 ps   243.2-254.7
+store         ``u_store``, ungated (6), the 16 macro gates   82.2 ps   248.6 ps   242.0-254.4
+control       ``u_csr``, ungated (53)                       198.7 ps   248.7 ps   245.8-249.9
+adaptation    ``u_adapt``, ungated (16)                     164.3 ps   240.0 ps   237.1-241.9
+detector      ``u_viterbi`` and nearby outputs (1,809)      140.2 ps   241.2 ps   239.4-243.2
+============  ============================================  =========  =========  =============
 
 Registers of no region (the output registers and the reset synchronizers)
 join the root nearest to them, other than the store's. The store's root
@@ -617,17 +627,26 @@ head as far before it, where that brings the head nearer. The trunk's long
 branches are wire, which placement estimates read slower than the routes, and
 the pad chains are cells, which they read faster.
 
-In run r12 the tree has 4 trunk cells, 6 roots, 41 pads and 300 buffers of
-the tree builder. The trunk buffer's output is at 71.4 ps at SS and the
-repeaters' at 106.6 and 107.3 ps. By the project's clock check, the mean
-arrival at the registers is 225.8 ps at SS and 132.1 ps at FF, the skew
-14.8 ps at SS and 16.1 ps at FF, and the port registers lie within 6.8 ps of
-the mean. The worst adverse skew between two detector registers joined by a
-setup path is 18.4 ps at SS after pessimism removal (``make
-check-detector-skew``), and the tree takes 3.27 mW on the bench's workload at
-1.25 GHz at sign-off (2.54 mW in release 1.2 at 1.0625 GHz, run r11). The BUFx16f and BUFx24 cells that the tree builder
-takes when it may took 0.26 mW more clock power on the workload, so the
-tree stops at BUFx12f. ``clk_reg`` has a small tree of its own by the
+The store's root takes the clock from the input buffer, beside the trunk
+buffer, through a repeater of its own, since its subtree to the macros
+across the die is the deepest (168 ps at SS). The trunk buffer and the three
+repeaters are BUFx24, because the heads that hang high load the trunk with
+their pads.
+
+In run r13 the tree has 5 trunk cells, 6 roots, 1 hub, 46 pads and 284
+buffers of the tree builder. The input buffer's output is at 41.1 ps at SS,
+the trunk buffer's at 82.2 ps and the repeaters' at 77.5 ps (store), 121.8
+ps (aligners) and 122.3 ps (detector). By the project's clock check, the
+mean arrival at the registers is 244.0 ps at SS and 148.3 ps at FF, the skew
+24.7 ps at SS and 17.0 ps at FF, and the port registers lie within 10.5 ps
+of the mean. The worst adverse skew between two detector registers joined
+by a setup path is 16.2 ps at SS after pessimism removal (``make
+check-detector-skew``). The tree and its gates take 2.70 mW on the bench's
+workload at sign-off (3.27 mW in release 1.3, run r12), because the gated
+registers' leaves and the macros' clock nets are idle in most cycles. The
+tree's cells stop at BUFx12f below the trunk, since BUFx16f and BUFx24 there
+took 0.26 mW more clock power on the workload in release 1.2's trials.
+``clk_reg`` has a small tree of its own by the
 north pins, built by the tree builder from its pin.
 
 Sizes and margins
@@ -952,6 +971,38 @@ margins that release 1.3 keeps. The plan thus expects about 1.5 mW less in
 the cells, 18.4 mW, which misses the target by about 0.5 mW. The macro views
 would take about 2.9 mW, so the sign-off figure would be about 69 mW and the
 energy per sample about 4.3 pJ.
+
+The first attempt (run record r13) took the detector's sample line ring out
+again. Its six row gates hung high on the detector's branch, and the
+detector's worst adverse skew read 38.1 ps against 20, for 0.26 mW of
+registers and 0.14 mW more logic. The next two attempts kept the other
+changes and mended the tree, and left the cells at 18.46 to 18.58 mW: the
+gated tree's longer insertion and the aligners' gated rows took more repair
+and hold buffers than release 1.3, about 0.3 mW.
+
+The fourth attempt added one change to the plan, at the last source of
+cell power that the split names, the thresholds. After the post-route
+repair, each SLVT cell and then each LVT cell takes the next higher
+threshold where the worst path through it, and through each of its drivers,
+keeps the repairs' 40 ps of setup slack at SS (flow/eco.tcl). Swaps on the
+worst paths and on their nets are given back until the worst slack is at 40
+ps again. The flavours share footprint and pins, so the routes stay as they
+are. The higher thresholds take less internal power as well as less
+leakage. Against the third attempt, the cells fell by 0.78 mW: 0.52 mW in
+combinational cells and 0.37 mW in repair buffers, while the tree took 0.10
+mW more. The same attempt stood each macro gate at its macro's clock pin,
+so that the tree builder balances the macros, and fed the store's root from
+the input buffer. The worst setup slack at SS then
+sits at the repairs' margin by the flow's extraction instead of above it,
+and hold improves, since the cells are slower.
+
+Release 1.4 (run r13, commit c5de1fa) takes 68.64 mW on the workload by
+sign-off, against the goal of 72.0 mW. The cells take 17.69 mW, under their
+17.9 mW, the macro views 2.95 mW and the limits add 48 mW, so the block takes
+4.13 pJ a sample at 5.0 GS/s with the macros counted once. The macros are
+clocked only in the core's reset cycles and at their bank's accesses, and
+their view then gives 0.18 mW each, of which 0.13 mW is leakage. The drop
+is 0.47% on ``VDD`` and 0.44% on ``VSS``.
 
 A macro whose datasheet gives a standby current may save less than its view
 does here. The view charges its clock pin on every edge and has no figure

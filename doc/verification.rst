@@ -207,6 +207,46 @@ fails first on its own check. These are the first errors, shortened:
        of the write of 0x01 taken at edge 1503
    sim-checks-selftest: PASS
 
+Store macro clocks
+------------------
+
+Since release 1.4 each store macro is clocked through its own gate, and the
+bench cannot see a gate that misses an access or stays open, because the
+macro model holds its read data either way. tests/store_clock/ holds two
+checks of the project's own, written from the specification's *Clock gating*
+and *Set layout* sections. One is bound to every macro: while ``scan_mode``
+is low, the macro's clock must rise at each core edge at which its chip
+enable is high, and must not rise at any other edge outside a core reset. It
+counts the cycles, accesses and clocked cycles of each macro. The other is
+bound to the store: at most one bank's chip enables may be high at a core
+edge, and then all four of that bank's, since a set is read or written by the
+four macros of one bank.
+
+``make store-clock-sim`` runs every bench run of design.json and the four
+runs at 0.802 ns with both checks and the other bound checks. All 16 pass
+with 0 errors. In the workload run (4,311 cycles out of reset and 70 reset
+cycles) each macro of bank 0 is clocked in 2 cycles, its 2 accesses, and the
+macros of banks 1 to 3 in none, besides the reset cycles, in which every gate
+is open. The store run gives 444 clocked cycles for 444 accesses.
+
+``make store-clock-sim-selftest`` runs the store test on the RTL, which must
+pass, and on a copy with each patch of tests/cases/store_clock/, each of which
+must fail first on its own check:
+
+.. code-block:: text
+
+   port_write_unclocked.patch: u_sram.u_ram.u_store_clock_checks: access without a macro clock at core edge 498
+   gate_open_idle.patch: u_sram.u_ram.u_store_clock_checks: idle macro clock at core edge 73, chip enable low out of reset
+   chip_enable_open.patch: u_sram.u_ram.u_store_clock_checks: unknown chip enable z at core edge 73, out of reset
+   bank_select_stuck.patch: u_store.u_store_clock_checks: bank chip enables 0000000011111111 at core edge 498, more than one bank
+   store-clock-sim-selftest: PASS
+
+The last patch is the mutant of the bank compare (``macro_index[9:8] ==
+bank`` stuck at 1 for bank 1) that sign-off's mutant check reports as a
+survivor, because no bench run shows the corrupted row of bank 1. Sign-off's
+mutant figure does not count the project's own checks, so
+the survivor stays in it.
+
 Figures
 -------
 
@@ -239,6 +279,15 @@ RTL branches                       90%         99.5%            not run
 mutants over all modules           26 of 30    27 of 30         30 of 30
 mutants in control logic           14 of 20    20 of 20         18 of 20
 =================================  ==========  ===============  ===============
+
+Release 1.4's sign-off (run r13, commit c5de1fa) gives 99.64% of lines (553
+of 555) and 99.08% of branches (215 of 217), 27 of 30 mutants of the
+default draw and 19 of 20 in control logic, and 9 of 9 faults. The new
+uncovered branch is the aligner's select for delays over 32
+(rtl/eq_align.sv, line 75), which the register port's clamp never gives.
+The new survivor in control logic is the bank compare of the store
+(``macro_index[9:8] == bank`` stuck at 1 for bank 1), which the store's bank
+check of the project's own kills in simulation (*Store macro clocks*).
 
 Each of the six checks passes in the run of commit eddfbbf, and the fault
 check catches all seven faults. The lines that

@@ -142,10 +142,22 @@ area without taps, and the macros' 11,236 um2 come on top.
      - 36,267
      - 5,222
 
+   * - :doc:`r13-release-1.4`
+     - c5de1fa
+     - release 1.4, the power recovery of release 1.3: gated macros, register port and aligner rows, and thresholds raised where 40 ps of setup slack remain, after a baseline split and four attempts, from a clean checkout: SIGNOFF PASS at 800 ps with the power and period goals, own checks passing, hand-off views built and read back
+     - 0 (worst +43.5)
+     - 0
+     - +10.1
+     - 0
+     - 0
+     - 35,586
+     - 5,211
+
 runs/signoff.csv holds the main figures of the last whole sign-off of each
-configuration: the rows ``hyades_eq`` for release 1.2 (run r11) and
-``hyades_eq-sat_status`` for release 1.1 (run r10). Release 1.0's rows were
-those of ``hyades_eq`` until run r11 wrote release 1.2's. The file is
+configuration: the rows ``hyades_eq`` for release 1.4 (run r13) and
+``hyades_eq-sat_status`` for release 1.1 (run r10). The earlier releases'
+rows were those of ``hyades_eq`` until the next release's run wrote its own,
+and their figures stand in their run records. The file is
 written by ``signoff run ... --record`` (``make signoff
 SIGNOFF_ARGS=--record``) and is not edited by hand.
 
@@ -201,3 +213,34 @@ GHz* in *Hyades-EQ specification*). The outline stays as it was. Synthesis
 at 800 ps gave 4,197 um2 of cells, inside the band of 3,956 to 4,552 um2 that
 keeps the starting utilization at 52% +- 1 point, and the floorplan check of
 r12 read 52.6%.
+
+Release 1.4 changes ``eq_store``, ``eq_csr`` and ``eq_align`` after the
+freeze (commit 90bc3fa, attempt 1 of run r13), with ``hyades_eq`` wiring
+``scan_mode`` to them. The reason is release 1.3's power on the workload,
+split by ``make power-split`` on run r12's sign-off (flow/power_split.tcl):
+
+=====================  =========  ======  =================================================
+Group                  Instances  mW      Cause
+=====================  =========  ======  =================================================
+macro clock pins       16         53.791  every macro clocked in every cycle, though the
+                                          workload accesses the store in 8 of 4,381
+macro leakage          16         2.062   the macro view's own figure
+registers              4,659      7.403   of which 0.39 mW in 324 register port registers
+                                          that hold their value, 0.74 mW in the aligners'
+                                          history and 0.44 mW in the detector's sample
+                                          line, both moving every sample every cycle
+clock tree buffers     351        3.241   the tree of ``clk_core`` and ``clk_reg``
+combinational          26,415     7.838   FIR array 3.99 mW, detector 2.88 mW
+repair buffers         3,207      1.276   added by the layout's timing repairs
+hold buffers           1,619      0.093   added by the layout's hold repairs
+clock gates            16         0.029
+total                             75.734  sign-off's 123.735 mW less the 48 mW it adds
+=====================  =========  ======  =================================================
+
+Each macro gets a clock gate enabled by its bank's chip enable, the register
+port's set buffer, captured access and control registers get gates, and the
+aligners' history is written one row a cycle behind a gate per row, with the
+same outputs cycle for cycle. The detector's sample line ring of attempt 1 was
+taken out again in attempt 2 (commit ab8d294), so ``eq_viterbi`` is release
+1.3's. The outline stays as it was: synthesis gave 30,713 cells and the
+floorplan check of run r13 read 52.3%.
