@@ -144,7 +144,7 @@ area without taps, and the macros' 11,236 um2 come on top.
 
    * - :doc:`r13-release-1.4`
      - c5de1fa
-     - release 1.4, the power recovery of release 1.3: gated macros, register port and aligner rows, and thresholds raised where 40 ps of setup slack remain, after a baseline split and four attempts, from a clean checkout: SIGNOFF PASS at 800 ps with the power and period goals, own checks passing, hand-off views built and read back
+     - release 1.4, the power recovery of release 1.3: gated macros, register port and aligner rows, and thresholds raised where 40 ps of setup slack remain, after a baseline split and four attempts, from a clone whose build began empty, brought forward to the commit at the ECO stage: SIGNOFF PASS at 800 ps with the power and period goals, own checks passing, hand-off views built and read back
      - 0 (worst +43.5)
      - 0
      - +10.1

@@ -6,13 +6,15 @@ release 1.3's function cycle for cycle, the 800 ps period, the outline, the
 pins, the macro places and the power grid. The store macros are clocked
 through a gate each, the register port's idle registers and the aligners'
 history rows through gates of their own, and the layout takes cells to a
-higher threshold where 40 ps of setup slack remain. Commit c5de1fa was
+higher threshold where 40 ps of setup slack remain. Commit 9f54ce4 was
 cloned into a new folder beside the project, with build/ a link to an empty
 folder, and built with::
 
     make signoff SIGNOFF_ARGS=--record SIGNOFF_CORES=12 NUM_CORES=8
 
-It took 29 minutes in its last form and ended with::
+The clone was brought forward with ``git pull`` to commit c5de1fa, which
+changes flow/eco.tcl alone, and the same command rebuilt the ECO stage and
+what follows it. Its last start took 29 minutes and ended with::
 
     SIGNOFF PASS hyades_eq: 29 passed; not applicable: frozen, antenna, rebuilt, levels, record
 
@@ -30,12 +32,12 @@ SS extraction and passed.
 
 The release came after five earlier starts of the same command (*Failed on
 the way*): clones of 30235ed and 3cb59a3 failed sign-off's clock slew and
-its transition limit, and a clone of 9f54ce4 stopped in the ECO stage. That
-clone was then brought forward with ``git pull`` to e39df14, 20680f8 and
-c5de1fa, and each time the command rebuilt only the ECO stage and what
-follows, since only flow/eco.tcl had changed; the stages before it were built
-once from the same content. At 20680f8 sign-off failed the transition limit
-again, and c5de1fa passed.
+its transition limit, and the clone of 9f54ce4 stopped in the ECO stage.
+That clone was then brought forward to e39df14, 20680f8 and c5de1fa, and
+each time the command rebuilt only the ECO stage and what follows, since
+only flow/eco.tcl had changed; the stages before it were built once from the
+same content. At 20680f8 sign-off failed the transition limit again, and
+c5de1fa passed.
 
 The sign-off's function checks gave 12 bench runs passed at 800 ps, 99.64%
 of lines and 99.08% of branches covered, 27 of 30 mutants caught in the

@@ -28,8 +28,11 @@ gate, opened by its bank's accesses; the register port's idle registers and
 the aligners' history rows sit behind gates of their own; and the layout
 takes cells to a higher threshold where 40 ps of setup slack remain
 (doc/specification.rst, *Workload power*). Run r13
-(runs/r13-release-1.4.rst) ran `make signoff` in a clean checkout of that
-commit with an empty build folder: SIGNOFF PASS in both modes (`func` and `shift`), 29 checks, with the goals of at most
+(runs/r13-release-1.4.rst) ran `make signoff` in a clone beside the project
+whose build folder began empty; the clone was brought forward to that commit,
+and the build was redone from the ECO stage on, whose script alone had
+changed. It gave SIGNOFF PASS in both modes (`func` and `shift`), 29 checks,
+with the goals of at most
 72.0 mW of power and 800 ps of period, the project's own checks passing
 before it and the path class report on sign-off's extraction after it. The
 views were then built and read back with `make handoff` and `make
