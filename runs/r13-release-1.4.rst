@@ -217,6 +217,12 @@ registers, 0.58 mW in the clock tree, 0.74 mW in combinational cells, with
 to 0.27 mW. The split by unit gives the register port 0.09 mW (0.47) and the
 aligners 0.65 mW (1.22).
 
+The macros share their arrival with the store's registers (R45), so hold at
+the macro inputs needs no more than before: sign-off's worst hold slack at a
+macro input at FF is +21.9 ps (``wd_in[52]`` of bank 3, slice 1, from
+``u_store.saved_g1[8]``), and its worst setup slack into one at SS is +98.4
+ps (``wd_in[28]`` of bank 0, slice 0, from ``u_store.state[1]``).
+
 Setup at SS is +43.5 ps against +67.0: the threshold recovery used the
 slack above the repairs' 40 ps margin, which the flow reads at exactly 40.0
 ps after it, while the margins of the repairs themselves are release 1.3's.
