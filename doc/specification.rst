@@ -1008,3 +1008,162 @@ A macro whose datasheet gives a standby current may save less than its view
 does here. The view charges its clock pin on every edge and has no figure
 for a clock with the chip enable low, so all of the macros' saving is the
 view's.
+
+Spare cells and metal-only ECOs
+-------------------------------
+
+From release 1.5 the base layers carry spare gates and spare registers, so
+that a logic fix found after the masks are made can be taken in the metal
+and via layers alone. Release 1.1's method (see *Functional ECOs*) adds cells
+to the routed database and therefore changes every mask. The metal-only
+method maps the fix onto spares that are already placed, ties and all, and
+changes only wires and vias.
+
+Spare module
+~~~~~~~~~~~~
+
+Spares come in modules of twelve cells, one of each kind that small fixes
+need, next to each other in two rows:
+
+==================  =======================  =====================================================
+Slot                Cell                     Use
+==================  =======================  =====================================================
+``inv0``, ``inv1``  ``INVx2_ASAP7_75t_L``    inversion, the select of a mux, a delay pair for hold
+``buf``             ``BUFx2_ASAP7_75t_L``    drive over a module's distance
+``nand``            ``NAND2x1_ASAP7_75t_L``  any function, with the inverters
+``nor``             ``NOR2x1_ASAP7_75t_L``   any function, a synchronous reset term
+``ao21``            ``AO21x1_ASAP7_75t_L``   AND-OR, a set or hold term of a register
+``oa21``            ``OA21x2_ASAP7_75t_L``   OR-AND, a clear term of a register
+``xor``             ``XOR2x1_ASAP7_75t_L``   compare, parity, an inversion under control
+``ao22``            ``AO22x1_ASAP7_75t_L``   a 2:1 mux with ``inv0`` on the select
+``reg``             ``SDFHx1_ASAP7_75t_R``   one register bit, the design's kind
+``tie``             ``TIELOx1_ASAP7_75t_L``  holds every input of the module low
+==================  =======================  =====================================================
+
+The gates are LVT, because a fix that reaches a module carries up to 30 um of
+wire at each end and must close at 800 ps, and their x1 and x2 sizes drive
+that wire within the 320 ps transition limit at SS. SLVT is left out for its
+leakage and because the SLVT share is bounded. The register is the scan flop
+that holds 3,468 of release 1.4's 4,665 register bits, in RVT. It has only an
+inverted output, so a fix that needs the true value takes it through
+``inv0`` or folds the inversion into the next gate. Every register of the
+design resets synchronously, so a spare register's reset is a gate in its
+next-state logic (``nor`` with the reset, or ``oa21`` with a clear).
+
+Each module has its own tie cell, which drives the 22 inputs of its module
+and no others. The tie's fan-out limit is 24 inputs, and every input that it
+ties must lie within 10 um of it (Manhattan), so that the tie net never needs
+a buffer and stays inside the module. A tie cell has no state, so it holds
+its inputs low from power-up, through reset and in scan shift. An ECO that
+uses a spare lifts the spare's inputs off the tie net, and may connect any
+input that a fix needs at 0 to it.
+
+Number and place
+~~~~~~~~~~~~~~~~
+
+Modules are placed after global placement, once the scan chains are
+stitched, where the registers then stand (flow/spares.tcl, settings
+``SPARE_*`` in flow/config.mk):
+
+1. Every square of 24 um that holds registers gets a module at the register
+   nearest the mean of its registers, so modules land on rows that hold
+   logic and never over a macro.
+2. Modules are added at the farthest register until every register has a
+   module within 26 um, which leaves 4 um of the 30 um reach for
+   legalization.
+3. A module serves the unit that owns most registers within 10 um of it. The
+   register port (``u_csr``), the adaptation unit (``u_adapt``) and the store
+   control (``u_store``) are where fixes are likeliest. Each of them gets
+   modules until it serves at least its share of the modules by cell count,
+   rounded up, plus one.
+
+The target is at least 1% of the block's cells as spares. With about 36,000
+cells and 12 cells a module, that is 30 modules or more. The 24 um squares
+over the logic give about 50, so reach, not the count, sets the number. The
+cells are then legalized and fixed. The gates and ties may not be touched by
+any later step, so timing repair, hold fixing, the threshold recovery and
+the weak-driver bound of the post-route ECO never resize, swap or move them.
+The register is left free for the tree builder, which stops on a sink that
+may not be touched. It sits on no timed path (its inputs are tied and its
+output is open), so no repair acts on it, and the own spare check compares
+every spare's master, place, orientation and tie between placement and the
+final layout.
+
+Spare registers
+~~~~~~~~~~~~~~~
+
+Each spare register is a sink of the core clock tree, balanced with the
+design's registers, so a fix that uses it needs no clock wiring and meets the
+tree's skew and hold as any register does. Its data, scan input and scan
+enable are tied low. The cost is clock power. Release 1.4's registers took
+6.44 mW on the workload over 4,681 register bits, about 1.4 uW each, so
+about 60 spare registers add under 0.1 mW, within the 0.21 mW left under the
+cells' 17.9 mW (17.69 mW in release 1.4, run r13). Two other ways were
+weighed:
+
+* A spare clock gate in each module with its enable tied low costs no
+  register clock power, but the gate is a head of the tree, which the
+  balance moves and pads like any gate, and the gate's own clock pin costs
+  about what one register's does.
+* A clock pin tied low costs nothing, but timing then reads an unclocked
+  register, and the clock that an ECO adds in metal lands at the end of a
+  leaf net, late by that net's wire and with no hold margin checked.
+
+A used spare register joins no scan chain. Its scan input and enable stay on
+the tie, because stitching it in would lengthen one chain by a bit and change
+every pattern of the tester's program for that chain. The register and any
+gate that only it observes are then not tested by scan: for a fix of a few
+gates and one register, a few tens of stuck-at faults out of the block's.
+The functional bench still runs through it.
+
+Spare cells add leakage only while unused, under 0.01 mW at TT for about 650
+LVT gates, and their registers' clock power as above.
+
+Base and metal layers
+~~~~~~~~~~~~~~~~~~~~~
+
+The kit's layer map gives these layers (drawing purpose). A metal-only ECO
+changes only the second row.
+
+=============  ===============================================================
+Kind           Layers (GDS number)
+=============  ===============================================================
+Base           Well (1), fin (2), Gate (7), Dummy (8), GCut (10), Active (11),
+               Nselect (12), Pselect (13), LIG (16), LISD (17), V0 (18),
+               SDT (88), SLVT (97), LVT (98), SRAMDRC (99), SRAMVT (110), and
+               the cell boundary marker BOUNDARY (100)
+Metal and via  M1 (19), V1 (21), M2 (20), V2 (25), M3 (30), V3 (35), M4 (40),
+               V4 (45), M5 (50), V5 (55), M6 (60), V6 (65), M7 (70), V7 (75),
+               M8 (80), V8 (85), M9 (90), V9 (95)
+=============  ===============================================================
+
+The threshold of a cell is drawn on SLVT and LVT (RVT has neither), so a
+threshold swap changes a base layer and is not metal-only. So are a resize,
+a moved or added cell and any change to the filler cells. The cells' own M1
+lies inside their layouts, and the router draws from M2 upwards, so an ECO's
+wires change M2 to M7 and their vias.
+
+Metal-only method
+~~~~~~~~~~~~~~~~~
+
+The method starts from an RTL patch, as release 1.1's did. The patched
+copy is synthesized, and the cones of the changed registers are taken from
+it back to nets that the release already has. The new cells are mapped onto
+the spare kinds and each is given the free spare of its kind nearest the
+pins that it connects, preferring modules near the cone's registers. The
+method may:
+
+* lift a spare's inputs off its tie net and connect them, and its output, to
+  nets of the design;
+* move a load pin of the design (a register's data input, say) from its net
+  to a spare's output;
+* remove and route again the wires of every net whose pins changed, on the
+  signal layers M2 to M7.
+
+It may not add, remove, resize, move, flip or swap any instance, touch any
+filler cell, tap or the power grid, or change the pins. Its checks are that
+every instance keeps its master, place and orientation, that the GDS of the
+base and of the ECO layout XOR to nothing on every base layer, that the ECO
+netlist is equivalent to the patched RTL, and that the new connections are
+routed with no DRC violation. doc/eco.rst describes the stages and their
+make targets.
