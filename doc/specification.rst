@@ -1022,7 +1022,7 @@ changes only wires and vias.
 Spare module
 ~~~~~~~~~~~~
 
-Spares come in modules of twelve cells, one of each kind that small fixes
+Spares come in modules of eleven cells, one of each kind that small fixes
 need, next to each other in two rows:
 
 ==================  =======================  =====================================================
@@ -1078,7 +1078,7 @@ stitched, where the registers then stand (flow/spares.tcl, settings
    rounded up, plus one.
 
 The target is at least 1% of the block's cells as spares. With about 36,000
-cells and 12 cells a module, that is 30 modules or more. The 24 um squares
+cells and 11 cells a module, that is 33 modules or more. The 24 um squares
 over the logic give about 50, so reach, not the count, sets the number. The
 cells are then legalized and fixed. The gates and ties may not be touched by
 any later step, so timing repair, hold fixing, the threshold recovery and

@@ -14,7 +14,7 @@ FLOW_STAMPS = $(FLOW_WORK)/stamps
 FLOORPLAN_INPUTS = $(FLOW_NETLIST) $(FLOW_SDC) flow/config.mk flow/floorplan.tcl flow/scan_swap.tcl \
   flow/macros.tcl flow/pins.tcl flow/tapcell.tcl flow/pdn.tcl $(PLATFORM_INPUTS)
 PLACE_INPUTS = $(FLOW_RESULTS)/2_floorplan.odb $(FLOW_RESULTS)/2_floorplan.sdc flow/config.mk flow/scan_stitch.tcl \
-  flow/port_buffers.tcl flow/global_place_post.tcl
+  flow/port_buffers.tcl flow/global_place_post.tcl flow/spares.tcl
 
 # The stock flow runs each stage again when any file is newer, so it is called step by step here.
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(FLOW_CONFIG) \

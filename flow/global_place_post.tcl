@@ -3,3 +3,4 @@
 set hook_dir [file dirname [file normalize [info script]]]
 source $hook_dir/scan_stitch.tcl
 source $hook_dir/port_buffers.tcl
+source $hook_dir/spares.tcl
