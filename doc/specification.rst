@@ -1022,47 +1022,54 @@ changes only wires and vias.
 Spare module
 ~~~~~~~~~~~~
 
-Spares come in modules of eleven cells, one of each kind that small fixes
-need, next to each other in two rows:
+Spares come in modules of eleven spare cells and a tie cell, placed next to
+each other in two rows:
 
-==================  =======================  =====================================================
+==================  =======================  ===========================================
 Slot                Cell                     Use
-==================  =======================  =====================================================
-``inv0``, ``inv1``  ``INVx2_ASAP7_75t_L``    inversion, the select of a mux, a delay pair for hold
+==================  =======================  ===========================================
+``inv0``, ``inv1``  ``INVx2_ASAP7_75t_L``    inversion, the select of a mux
 ``buf``             ``BUFx2_ASAP7_75t_L``    drive over a module's distance
 ``nand``            ``NAND2x1_ASAP7_75t_L``  any function, with the inverters
 ``nor``             ``NOR2x1_ASAP7_75t_L``   any function, a synchronous reset term
 ``ao21``            ``AO21x1_ASAP7_75t_L``   AND-OR, a set or hold term of a register
 ``oa21``            ``OA21x2_ASAP7_75t_L``   OR-AND, a clear term of a register
 ``xor``             ``XOR2x1_ASAP7_75t_L``   compare, parity, an inversion under control
-``ao22``            ``AO22x1_ASAP7_75t_L``   a 2:1 mux with ``inv0`` on the select
+``ao22``            ``AO22x1_ASAP7_75t_L``   a 2:1 mux with an inverter on the select
+``hold``            ``HB2xp67_ASAP7_75t_L``  hold delay ahead of a spare register
 ``reg``             ``SDFHx1_ASAP7_75t_R``   one register bit, the design's kind
-``tie``             ``TIELOx1_ASAP7_75t_L``  holds every input of the module low
-==================  =======================  =====================================================
+``tie``             ``TIELOx1_ASAP7_75t_L``  holds the module's unused inputs low
+==================  =======================  ===========================================
 
 The gates are LVT, because a fix that reaches a module carries up to 30 um of
 wire at each end and must close at 800 ps, and their x1 and x2 sizes drive
 that wire within the 320 ps transition limit at SS. SLVT is left out for its
-leakage and because the SLVT share is bounded. The register is the scan flop
-that holds 3,468 of release 1.4's 4,665 register bits, in RVT. It has only an
-inverted output, so a fix that needs the true value takes it through
-``inv0`` or folds the inversion into the next gate. Every register of the
+leakage and because the SLVT share is bounded. The hold cell is the kit's
+delay buffer, which the flow's own repairs do not use, for a spare register
+fed from a nearby register on another leaf. The register is the scan flop
+that holds 3,468 of release 1.4's 4,665 register bits, in RVT. It has only
+an inverted output, so a fix that needs the true value takes it through an
+inverter or folds the inversion into the next gate. Every register of the
 design resets synchronously, so a spare register's reset is a gate in its
-next-state logic (``nor`` with the reset, or ``oa21`` with a clear).
+next-state logic (``nor`` with the reset, or ``oa21`` with a clear). A
+register with both an enable and a reset needs the mux, both inverters, a
+NAND and the register, and takes any further gate from the next module,
+which stands at most about 24 um away.
 
-Each module has its own tie cell, which drives the 22 inputs of its module
-and no others. The tie's fan-out limit is 24 inputs, and every input that it
-ties must lie within 10 um of it (Manhattan), so that the tie net never needs
-a buffer and stays inside the module. A tie cell has no state, so it holds
-its inputs low from power-up, through reset and in scan shift. An ECO that
-uses a spare lifts the spare's inputs off the tie net, and may connect any
-input that a fix needs at 0 to it.
+Each module has its own tie cell, which drives the 21 tied inputs of its
+module and no others. The tie's fan-out limit is 24 inputs, and every input
+that it ties must lie within 10 um of it (Manhattan). The tie net therefore
+never needs a buffer and stays inside its module, and the insertion stops
+with an error on a tie beyond either limit. A tie cell has no state, so it
+holds its inputs low from power-up, through reset and in scan shift. An ECO
+that uses a spare lifts the spare's inputs off the tie net, and may connect
+any input that a fix needs at 0 to it, or at 1 through an inverter.
 
 Number and place
 ~~~~~~~~~~~~~~~~
 
-Modules are placed after global placement, once the scan chains are
-stitched, where the registers then stand (flow/spares.tcl, settings
+Modules are placed after global placement and ahead of the chain
+stitching, where the registers then stand (flow/spares.tcl, settings
 ``SPARE_*`` in flow/config.mk):
 
 1. Every square of 24 um that holds registers gets a module at the register
@@ -1071,35 +1078,39 @@ stitched, where the registers then stand (flow/spares.tcl, settings
 2. Modules are added at the farthest register until every register has a
    module within 26 um, which leaves 4 um of the 30 um reach for
    legalization.
-3. A module serves the unit that owns most registers within 10 um of it. The
-   register port (``u_csr``), the adaptation unit (``u_adapt``) and the store
-   control (``u_store``) are where fixes are likeliest. Each of them gets
+3. A module serves the unit that owns most registers within 10 um of it.
+   Fixes are likeliest in the register port (``u_csr`` and its front end
+   ``u_regs``), in adaptation (``u_adapt`` and the tap slices
+   ``u_fir.g_reader[*].g_tap[*].u_tap``, which hold the coefficients and
+   their update) and in the store control (``u_store``). Each of these gets
    modules until it serves at least its share of the modules by cell count,
    rounded up, plus one.
 
 The target is at least 1% of the block's cells as spares. With about 36,000
-cells and 11 cells a module, that is 33 modules or more. The 24 um squares
-over the logic give about 50, so reach, not the count, sets the number. The
-cells are then legalized and fixed. The gates and ties may not be touched by
-any later step, so timing repair, hold fixing, the threshold recovery and
-the weak-driver bound of the post-route ECO never resize, swap or move them.
-The register is left free for the tree builder, which stops on a sink that
-may not be touched. It sits on no timed path (its inputs are tied and its
-output is open), so no repair acts on it, and the own spare check compares
-every spare's master, place, orientation and tie between placement and the
-final layout.
+cells and 11 spares a module, that is 33 modules or more. The 24 um squares
+over the logic give about 50, so reach, not the count, sets the number, and
+the insertion stops with an error under 1%. The cells are then legalized and
+fixed. The gates and ties may not be touched by any later step, so timing
+repair, hold fixing, the threshold recovery and the weak-driver bound of the
+post-route ECO never resize, swap or move them. The register is left free
+for the tree builder, which stops on a sink that may not be touched. It sits
+on no timed path of the function (its data input is tied and its output
+feeds only the next scan input), so no repair acts on it, and the own spare
+check compares every spare's master, place, orientation and tie between
+placement and the final layout.
 
 Spare registers
 ~~~~~~~~~~~~~~~
 
-Each spare register is a sink of the core clock tree, balanced with the
-design's registers, so a fix that uses it needs no clock wiring and meets the
-tree's skew and hold as any register does. Its data, scan input and scan
-enable are tied low. The cost is clock power. Release 1.4's registers took
-6.44 mW on the workload over 4,681 register bits, about 1.4 uW each, so
-about 60 spare registers add under 0.1 mW, within the 0.21 mW left under the
-cells' 17.9 mW (17.69 mW in release 1.4, run r13). Two other ways were
-weighed:
+Each spare register takes the clock of the register nearest it, from the
+clock's port net (``clk_core``, or ``clk_reg`` by the register port's front
+end). On ``clk_core`` it joins the tree region of that register, never the
+store's, so the tree builder balances it with its neighbours, and a fix that
+uses it needs no clock wiring. The cost is clock power. A register whose data
+holds takes about 1.2 uW on the workload at 800 ps by the kit's clock pin
+energy, and its share of the tree about 0.8 uW more, so the modules' 53
+registers add about 0.11 mW, within the 0.21 mW left under the cells'
+17.9 mW (17.69 mW in release 1.4, run r13). Two other ways were weighed:
 
 * A spare clock gate in each module with its enable tied low costs no
   register clock power, but the gate is a head of the tree, which the
@@ -1107,23 +1118,28 @@ weighed:
   about what one register's does.
 * A clock pin tied low costs nothing, but timing then reads an unclocked
   register, and the clock that an ECO adds in metal lands at the end of a
-  leaf net, late by that net's wire and with no hold margin checked.
+  leaf net, late by that net's wire.
 
-A used spare register joins no scan chain. Its scan input and enable stay on
-the tie, because stitching it in would lengthen one chain by a bit and change
-every pattern of the tester's program for that chain. The register and any
-gate that only it observes are then not tested by scan: for a fix of a few
-gates and one register, a few tens of stuck-at faults out of the block's.
-The functional bench still runs through it.
+Spare registers are stitched into the scan chains like every register:
+the chain stitching, which runs after the insertion, connects each spare's
+scan input and scan enable, and only its data input is tied. A used spare
+therefore shifts and captures as the register that it replaces would, and
+its fix is covered by the regenerated patterns. Any logic fix changes the
+tester's expected responses, so the program is generated again in any case.
+The chains grow by the spares, and ``scan_chains.txt`` gives their order.
 
-Spare cells add leakage only while unused, under 0.01 mW at TT for about 650
-LVT gates, and their registers' clock power as above.
+Spare cells add leakage only while unused, a few uW at SS for about 530
+LVT gates, and their registers' clock power as above. A used spare
+register gets no hold repair in metal. The method times its paths at FF
+before routing, with the post-route ECO's 8 ps margin, and delays a short
+path through the module's hold cell and inverter pair.
 
 Base and metal layers
 ~~~~~~~~~~~~~~~~~~~~~
 
 The kit's layer map gives these layers (drawing purpose). A metal-only ECO
-changes only the second row.
+changes only the signal routing layers. The other metal layers hold the
+cells' own metal and the power grid, and are compared with the base layers.
 
 =============  ===============================================================
 Kind           Layers (GDS number)
@@ -1132,38 +1148,47 @@ Base           Well (1), fin (2), Gate (7), Dummy (8), GCut (10), Active (11),
                Nselect (12), Pselect (13), LIG (16), LISD (17), V0 (18),
                SDT (88), SLVT (97), LVT (98), SRAMDRC (99), SRAMVT (110), and
                the cell boundary marker BOUNDARY (100)
-Metal and via  M1 (19), V1 (21), M2 (20), V2 (25), M3 (30), V3 (35), M4 (40),
-               V4 (45), M5 (50), V5 (55), M6 (60), V6 (65), M7 (70), V7 (75),
-               M8 (80), V8 (85), M9 (90), V9 (95)
+Metal, kept    M1 (19), which the cells draw and the router does not use;
+               M8 (80), V8 (85), M9 (90) and V9 (95), which carry only the
+               power grid
+Metal, routed  V1 (21), M2 (20), V2 (25), M3 (30), V3 (35), M4 (40), V4 (45),
+               M5 (50), V5 (55), M6 (60), V6 (65), M7 (70), V7 (75)
 =============  ===============================================================
 
 The threshold of a cell is drawn on SLVT and LVT (RVT has neither), so a
 threshold swap changes a base layer and is not metal-only. So are a resize,
-a moved or added cell and any change to the filler cells. The cells' own M1
-lies inside their layouts, and the router draws from M2 upwards, so an ECO's
-wires change M2 to M7 and their vias.
+a moved or added cell and any change to the filler cells. The comparison
+takes every layer and datatype that either GDS holds, the pin and label
+datatypes included, except the routed ones, and fails on a layer that only
+one of them holds.
 
 Metal-only method
 ~~~~~~~~~~~~~~~~~
 
 The method starts from an RTL patch, as release 1.1's did. The patched
 copy is synthesized, and the cones of the changed registers are taken from
-it back to nets that the release already has. The new cells are mapped onto
-the spare kinds and each is given the free spare of its kind nearest the
-pins that it connects, preferring modules near the cone's registers. The
-method may:
+it back to nets that the release already has. The new cells are mapped again
+with only the spare kinds allowed, and each is given the free spare of its
+kind nearest the pins that it connects, preferring modules near the cone's
+registers. Where the spares within 30 um cannot hold the patch, the method
+stops, and the fix takes release 1.1's method. The method may:
 
-* lift a spare's inputs off its tie net and connect them, and its output, to
-  nets of the design;
+* lift a used spare's inputs off its tie net and connect them, and its
+  output, to nets of the design (the used spares and their tie nets lose the
+  mark that keeps them from repair, and only these);
 * move a load pin of the design (a register's data input, say) from its net
   to a spare's output;
 * remove and route again the wires of every net whose pins changed, on the
-  signal layers M2 to M7.
+  routed layers.
 
 It may not add, remove, resize, move, flip or swap any instance, touch any
 filler cell, tap or the power grid, or change the pins. Its checks are that
 every instance keeps its master, place and orientation, that the GDS of the
-base and of the ECO layout XOR to nothing on every base layer, that the ECO
-netlist is equivalent to the patched RTL, and that the new connections are
-routed with no DRC violation. doc/eco.rst describes the stages and their
-make targets.
+base and of the ECO layout XOR to nothing on every layer but the routed
+ones, that the ECO netlist is equivalent to the patched RTL, and that the
+new connections are routed with no DRC violation. A fix on a path class
+within 50 ps of its margin, such as the tap update loop (+47.0 ps at SS in
+release 1.4), also needs ``make path-classes`` to pass on the ECO's
+extraction, since one spare gate 16 um away can take such a path negative.
+Otherwise it takes release 1.1's method. doc/eco.rst describes the stages
+and their make targets.

@@ -71,11 +71,35 @@ dict for {region pins} $sinks {
 
 # Give other registers to the nearest region
 # The store's root is left out, so that the macros' part of the tree clocks no register of another unit.
+# A spare register joins the region of the register nearest it, since the region centres can lie far from
+# a spare module at a region's edge.
+set placed_sinks {}
+dict for {region pins} $sinks {
+  if {$region eq "store"} {
+    continue
+  }
+  foreach pin $pins {
+    lappend placed_sinks [concat [[$pin getInst] getLocation] $region]
+  }
+}
 set joined [dict create]
 foreach pin $others {
   lassign [[$pin getInst] getLocation] x y
   set nearest ""
   set nearest_distance 0
+  if {[string match spare_* [[$pin getInst] getName]]} {
+    foreach sink $placed_sinks {
+      lassign $sink sink_x sink_y region
+      set distance [expr {abs($x - $sink_x) + abs($y - $sink_y)}]
+      if {$nearest eq "" || $distance < $nearest_distance} {
+        set nearest $region
+        set nearest_distance $distance
+      }
+    }
+    dict lappend sinks $nearest $pin
+    dict incr joined "$nearest (spares)"
+    continue
+  }
   dict for {region place} $centres {
     if {$region eq "store"} {
       continue

@@ -60,22 +60,22 @@ export PLACE_DENSITY_LB_ADDON = 0.20
 export POST_GLOBAL_PLACE_TCL = $(REPO_DIR)/flow/global_place_post.tcl
 
 # Spare cells
-# Modules of spare gates and a spare register are placed after the chains are stitched (spares.tcl), one
+# Modules of spare gates and a spare register are placed ahead of the chain stitching (spares.tcl), one
 # on each SPARE_PITCH square that holds registers and more until every register has one within SPARE_REACH
-# less SPARE_REACH_MARGIN for legalization. Each of SPARE_UNITS then gets modules beyond its share by cell
-# count, a module serving the unit that owns most registers within SPARE_UNIT_RADIUS. The specification's
-# section on spare cells derives these figures.
+# less SPARE_REACH_MARGIN for legalization. Each of SPARE_UNITS (name, then the expression of its instance
+# names) then gets modules beyond its share by cell count, a module serving the unit that owns most
+# registers within SPARE_UNIT_RADIUS. The specification's section on spare cells derives these figures.
 export SPARE_CELLS = inv0:INVx2_ASAP7_75t_L inv1:INVx2_ASAP7_75t_L buf:BUFx2_ASAP7_75t_L \
   nand:NAND2x1_ASAP7_75t_L nor:NOR2x1_ASAP7_75t_L ao21:AO21x1_ASAP7_75t_L oa21:OA21x2_ASAP7_75t_L \
-  xor:XOR2x1_ASAP7_75t_L ao22:AO22x1_ASAP7_75t_L reg:SDFHx1_ASAP7_75t_R
+  xor:XOR2x1_ASAP7_75t_L ao22:AO22x1_ASAP7_75t_L hold:HB2xp67_ASAP7_75t_L reg:SDFHx1_ASAP7_75t_R
 export SPARE_TIE_CELL = TIELOx1_ASAP7_75t_L
 export SPARE_TIE_FANOUT = 24
 export SPARE_TIE_REACH = 10
-export SPARE_CLOCK = clk_core
 export SPARE_PITCH = 24
 export SPARE_REACH = 30
 export SPARE_REACH_MARGIN = 4
-export SPARE_UNITS = u_csr u_adapt u_store
+export SPARE_UNITS = register_port:^u_(csr|regs)[./] adaptation:^(u_adapt[./]|u_fir[./]g_reader.*[./]u_tap[./]) \
+  store_control:^u_store[./]
 export SPARE_UNIT_RADIUS = 10
 export SPARE_MIN_SHARE = 1.0
 

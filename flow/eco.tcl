@@ -79,7 +79,8 @@ foreach cell [get_cells *] {
     continue
   }
   set output [get_pins -of_objects $cell -filter "direction == output"]
-  if {[catch {get_property [get_nets -of_objects $output] capacitance} load] || $load <= 30} {
+  set output_net [get_nets -of_objects $output]
+  if {[llength $output_net] == 0 || [catch {get_property $output_net capacitance} load] || $load <= 30} {
     continue
   }
   replace_cell [get_full_name $cell] ${kind}x4_ASAP7_75t_$flavour

@@ -20,8 +20,49 @@ if {$tie_master eq "NULL"} {
   utl::error FLW 982 "Tie cell $::env(SPARE_TIE_CELL) is not in the libraries."
 }
 
+# Name the unit of an instance
+# A listed unit is the first of SPARE_UNITS whose expression matches the name; any other unit is the first
+# level of the name, and cells outside every unit count as top.
+set unit_patterns {}
+foreach entry $::env(SPARE_UNITS) {
+  set split [string first : $entry]
+  lappend unit_patterns [string range $entry 0 [expr {$split - 1}]] [string range $entry [expr {$split + 1}] end]
+}
+proc spare_unit_of {name patterns} {
+  set name [string map {\\ ""} $name]
+  foreach {unit pattern} $patterns {
+    if {[regexp -- $pattern $name]} {
+      return $unit
+    }
+  }
+  set unit top
+  regexp {^([^./]+)[./]} $name -> unit
+  return $unit
+}
+
+# Find the clock root of a register
+# The clock is followed up through clock gates to the net of a clock port.
+proc spare_clock_root {inst} {
+  set net [[$inst findITerm CLK] getNet]
+  for {set depth 0} {$net ne "NULL" && $depth < 8} {incr depth} {
+    if {[llength [$net getBTerms]] > 0} {
+      return $net
+    }
+    set gate ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal] && [string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+        set gate [$iterm getInst]
+      }
+    }
+    if {$gate eq ""} {
+      return "NULL"
+    }
+    set net [[$gate findITerm CLK] getNet]
+  }
+  return "NULL"
+}
+
 # Collect the registers and the cells of each unit
-# A unit is the first level of an instance's name, and cells outside every unit count as top.
 set registers {}
 set unit_cells [dict create]
 set cell_count 0
@@ -30,15 +71,17 @@ foreach inst [$block getInsts] {
   if {[$master isBlock] || [$master getType] ne "CORE"} {
     continue
   }
-  set name [$inst getName]
-  set unit top
-  regexp {^([^./]+)[./]} $name -> unit
+  set unit [spare_unit_of [$inst getName] $unit_patterns]
   dict incr unit_cells $unit
   incr cell_count
   if {[$master isSequential] && ![string match ICG* [$master getName]]} {
+    set root [spare_clock_root $inst]
+    if {$root eq "NULL"} {
+      continue
+    }
     set box [$inst getBBox]
     lappend registers [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] \
-      [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}] $unit]
+      [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}] $unit $root]
   }
 }
 if {[llength $registers] == 0} {
@@ -136,7 +179,7 @@ utl::info FLW 986 [format "Spare modules: %d added for reach, worst register %.1
 # A module serves the unit that owns most registers within the unit radius of it. A unit short of its
 # share gets a module at its register farthest from the modules that serve it, among those where it owns
 # most registers nearby.
-foreach unit $::env(SPARE_UNITS) {
+foreach {unit pattern} $unit_patterns {
   if {![dict exists $unit_cells $unit]} {
     utl::error FLW 987 "Spare unit $unit has no cells."
   }
@@ -179,15 +222,25 @@ foreach unit $::env(SPARE_UNITS) {
 }
 
 # Create the modules
-# Every input is tied low through the module's own tie cell, and the register takes the core clock as a
-# sink of the tree, so that a used spare needs no clock wiring.
-set clock_net [[$block findBTerm $::env(SPARE_CLOCK)] getNet]
+# Every input is tied low through the module's own tie cell. The register takes the clock of the register
+# nearest it, from that clock's port net, as a sink of the tree, so that a used spare needs no clock wiring.
+# Its scan input and enable are left to the chain stitching, which follows.
 set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
 set index 0
 set spare_insts {}
 foreach module $modules {
   lassign $module x y
   set prefix [format "spare_%02d" $index]
+  set clock_net "NULL"
+  set nearest 1e9
+  foreach register $registers {
+    lassign $register rx ry unit root
+    set distance [expr {abs($rx - $x) + abs($ry - $y)}]
+    if {$distance < $nearest} {
+      set nearest $distance
+      set clock_net $root
+    }
+  }
   set tie_net [odb::dbNet_create $block ${prefix}_low]
   set tie [odb::dbInst_create $block $tie_master ${prefix}_tie]
   [$tie findITerm L] connect $tie_net
@@ -201,7 +254,7 @@ foreach module $modules {
       }
       if {[$mterm getSigType] eq "CLOCK" || [$mterm getName] eq "CLK"} {
         $iterm connect $clock_net
-      } else {
+      } elseif {[$mterm getName] ni {SE SI}} {
         $iterm connect $tie_net
       }
     }
@@ -229,7 +282,7 @@ foreach module $modules {
   incr index
 }
 global_connect
-utl::info FLW 990 "Spare modules: $index modules of [expr {[llength $spare_slots] / 2 + 1}] cells created."
+utl::info FLW 990 "Spare modules: $index modules of [expr {[llength $spare_slots] / 2}] spares and a tie created."
 
 # Legalize, then fix the spares in place
 # The gates and ties are also kept from every repair. The register stays free, because the tree builder
@@ -241,8 +294,42 @@ foreach inst $spare_insts {
     $inst setDoNotTouch 1
   }
 }
+# Check the ties and the spare share
+set tie_fanout 0
+set tie_distance 0
 foreach net [$block getNets] {
-  if {[string match spare_*_low [$net getName]]} {
-    $net setDoNotTouch 1
+  if {![string match spare_*_low [$net getName]]} {
+    continue
   }
+  $net setDoNotTouch 1
+  set driver ""
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver $iterm
+    } else {
+      lappend loads $iterm
+    }
+  }
+  set box [[$driver getInst] getBBox]
+  set tie_x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set tie_y [expr {([$box yMin] + [$box yMax]) / 2}]
+  foreach iterm $loads {
+    set box [[$iterm getInst] getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    set distance [expr {(abs($x - $tie_x) + abs($y - $tie_y)) / double($dbu)}]
+    set tie_distance [expr {max($tie_distance, $distance)}]
+  }
+  set tie_fanout [expr {max($tie_fanout, [llength $loads])}]
+}
+set spare_count [expr {[llength $spare_insts] - $index}]
+set share [expr {100.0 * $spare_count / ($cell_count + [llength $spare_insts])}]
+utl::info FLW 991 [format "Spare modules: %d spares, %.2f%% of the cells; ties drive at most %d inputs within %.1f um." \
+  $spare_count $share $tie_fanout $tie_distance]
+if {$tie_fanout > $::env(SPARE_TIE_FANOUT) || $tie_distance > $::env(SPARE_TIE_REACH)} {
+  utl::error FLW 992 "Spare modules: a tie is over its limits of $::env(SPARE_TIE_FANOUT) inputs and $::env(SPARE_TIE_REACH) um."
+}
+if {$share < $::env(SPARE_MIN_SHARE)} {
+  utl::error FLW 993 "Spare modules: spares are under $::env(SPARE_MIN_SHARE)% of the cells."
 }
