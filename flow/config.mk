@@ -96,6 +96,10 @@ export CLOCK_HUB_REGIONS = aligners
 export CLOCK_GATE_DIRECT_SINKS = 24
 export CLOCK_GATE_DIRECT_SPAN = 40
 export CLOCK_GATE_DIRECT_CELL = ICGx5_ASAP7_75t_L
+# A macro gate's output stands within this, in um, of its macro's clock pin. Run r13 gave 1.26 to 2.61 um, and
+# at 5 um a gate's placement estimate adds up to 3.5 ps to its macro's clock and 4 ps of slew at SS, within the
+# 5.3 ps that the tree's 24.7 ps of skew leaves under 30 ps.
+export MACRO_GATE_REACH = 5
 # The clock pin lies 1.34 um inside the west edge of a south macro, so the input buffer stands in the
 # channel west of it.
 export CLOCK_INPUT_OFFSET = -3.2

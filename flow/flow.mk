@@ -314,12 +314,13 @@ check-clock-selftest: flow-tool
 	@echo "check-clock-selftest: PASS"
 
 # Store macro clock feeds
-# Each macro's clock is walked up its buffers to its bank gate, which must clock macros only, and the gate's
-# clock up its buffers to the net that feeds them. The registers below that net must be store registers,
-# some of which exchange data with the macro.
+# Each macro's clock is walked up its buffers to its bank gate, which must clock macros only and stand within
+# MACRO_GATE_REACH of the macro's clock pin, and the gate's clock up its buffers to the net that feeds them.
+# The registers below that net must be store registers, some of which exchange data with the macro. The
+# clock must reach the macro from its port through an even number of inversions.
 CLOCK_CHECK_REPORTS ?= $(FLOW_REPORTS)
 MACRO_CLOCK_CHECK = CHECK_LEFS="$(CHECK_LEFS)" CHECK_SLOW_LIBS="$(call flow_setting,SLOW_LIB_FILES)" \
-  $(PNR_EXE) -exit -no_splash scripts/check_macro_clock.tcl
+  CHECK_GATE_REACH="$(call flow_setting,MACRO_GATE_REACH)" $(PNR_EXE) -exit -no_splash scripts/check_macro_clock.tcl
 
 check-macro-clock: flow-tool
 	mkdir -p $(CLOCK_CHECK_REPORTS)
@@ -327,17 +328,33 @@ check-macro-clock: flow-tool
 	  status=$$?; grep -E "^  |^check_macro_clock:" $(CLOCK_CHECK_REPORTS)/macro_clock_$(CLOCK_STAGE).log \
 	  | tee $(CLOCK_CHECK_REPORTS)/macro_clock_$(CLOCK_STAGE).rpt; exit $$status
 
+# Each case names a macro of macro_clock.def, its verdict and an extended regular expression. An ok line
+# must contain the expression and have no reason, and a missed one must give exactly the reasons it matches.
+MACRO_CLOCK_CASES = tests/cases/clock/macro_clock.cases
+
 check-macro-clock-selftest: flow-tool
 	@mkdir -p build/selftest/macro_clock
-	@echo "check-macro-clock-selftest: macros with no gate, behind a register gate, sharing a gate and gated on a detector leaf must fail beside one gated on the store leaf"
-	@CHECK_DEF=tests/cases/clock/macro_clock.def $(MACRO_CLOCK_CHECK) > build/selftest/macro_clock/hung.log 2>&1; \
-	  status=$$?; grep -E "^  |^check_macro_clock:" build/selftest/macro_clock/hung.log; \
-	  if [ $$status -ne 1 ] || ! grep -q "^  ok   u_store.bank_ram: gate u_store.u_gate_bank0 " build/selftest/macro_clock/hung.log \
-	    || ! grep -q "^  MISS u_store.open_ram: gate none, .*; no clock gate$$" build/selftest/macro_clock/hung.log \
-	    || ! grep -q "^  MISS u_store.stage_ram: gate u_store.u_gate_stage .*; gate clocks 1 register$$" build/selftest/macro_clock/hung.log \
-	    || ! grep -q "^  MISS u_store.pair_ram_a: gate u_store.u_gate_pair .*; gate clocks 2 macros, not its own alone$$" build/selftest/macro_clock/hung.log \
-	    || ! grep -q "^  MISS u_store.detector_ram: gate u_store.u_gate_bank1 .*; clocks u_viterbi" build/selftest/macro_clock/hung.log; then \
-	    echo "check-macro-clock-selftest: FAIL, the ungated, register-gated, shared and detector-fed macros were not failed alone"; exit 1; fi
+	@echo "check-macro-clock-selftest: each macro of tests/cases/clock/macro_clock.def must pass or miss as $(MACRO_CLOCK_CASES) says"
+	@CHECK_DEF=tests/cases/clock/macro_clock.def $(MACRO_CLOCK_CHECK) > build/selftest/macro_clock/cases.log 2>&1; \
+	  status=$$?; grep "^check_macro_clock:" build/selftest/macro_clock/cases.log; \
+	  cases=0; wrong=0; \
+	  while IFS='|' read -r macro verdict pattern purpose; do \
+	    macro=$$(echo $$macro); verdict=$$(echo $$verdict); purpose=$$(echo $$purpose); \
+	    pattern=$$(echo "$$pattern" | sed 's/^ *//; s/ *$$//'); \
+	    case "$$macro" in ""|"#"*) continue;; esac; \
+	    cases=$$((cases + 1)); \
+	    line=$$(grep -F "u_store.$$macro: " build/selftest/macro_clock/cases.log | grep -E "^  (ok|MISS) "); \
+	    if [ "$$verdict" = ok ]; then want="^  ok   u_store\.$$macro: [^;]*$$pattern[^;]*$$"; \
+	    else want="^  MISS u_store\.$$macro: [^;]*; $$pattern$$"; fi; \
+	    seen=$$(echo "$$line" | awk '{print $$1}'); reasons=$$(echo "$$line" | sed -n 's/^[^;]*; //p'); \
+	    [ "$$seen" = ok ] && reasons=$$(echo "$$line" | grep -oE "$$pattern" | head -1); \
+	    if [ $$(echo "$$line" | grep -c .) -eq 1 ] && echo "$$line" | grep -qE "$$want"; then outcome="as intended"; \
+	    else outcome="NOT AS INTENDED, want $$verdict matching: $$pattern"; wrong=$$((wrong + 1)); fi; \
+	    echo "  $$macro ($$purpose): $${seen:-no line}$${reasons:+, $$reasons}, $$outcome"; \
+	  done < $(MACRO_CLOCK_CASES); \
+	  lines=$$(grep -cE "^  (ok|MISS) " build/selftest/macro_clock/cases.log); \
+	  if [ $$status -ne 1 ] || [ $$wrong -ne 0 ] || [ $$cases -eq 0 ] || [ $$lines -ne $$cases ]; then \
+	    echo "check-macro-clock-selftest: FAIL, exit $$status, $$wrong of $$cases cases not as intended, $$lines macro lines"; exit 1; fi
 	@echo "check-macro-clock-selftest: a layout without macros must be refused"
 	@CHECK_DEF=tests/cases/clock/skewed.def $(MACRO_CLOCK_CHECK) > build/selftest/macro_clock/none.log 2>&1; \
 	  status=$$?; grep "check_macro_clock:" build/selftest/macro_clock/none.log; \

@@ -3,6 +3,7 @@
 set store u_store
 set misses 0
 set macro_count 0
+set reaches [dict create]
 
 proc unit {name} {
   set dot [string first . $name]
@@ -60,6 +61,66 @@ proc repeater_input {cell} {
   return [get_nets -of_objects [lindex $inputs 0]]
 }
 
+proc gate_clock {gate} {
+  set clocks [get_pins -of_objects $gate -filter "is_clock == 1"]
+  if {[llength $clocks] != 1} {
+    error "clock gate [get_full_name $gate] has [llength $clocks] clock inputs"
+  }
+  set net [get_nets -quiet -of_objects [lindex $clocks 0]]
+  if {[llength $net] == 0} {
+    error "the clock pin of [get_full_name $gate] is not connected"
+  }
+  return $net
+}
+
+# Place a pin at the centre of its shapes, in um
+proc pin_place {pin} {
+  lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
+  if {!$found} {
+    error "pin [get_full_name $pin] has no shape"
+  }
+  set scale [expr {double([[ord::get_db_block] getDbUnitsPerMicron])}]
+  return [list [expr {$x / $scale}] [expr {$y / $scale}]]
+}
+
+# Follow a clock pin up to its port, through clock gates and cells of one clocked input
+# A clock gate passes its clock as it is. Any other cell must have arcs from one input only, all of one
+# sense, or its inversion is not known.
+proc clock_sense {pin} {
+  set inverters {}
+  set net [get_nets -of_objects $pin]
+  for {set level 0} {$level < 200} {incr level} {
+    set driver [net_driver $net]
+    if {$driver eq ""} {
+      return [list [get_full_name [get_ports -of_objects $net]] $inverters ""]
+    }
+    set cell [get_property $driver instance]
+    if {[get_property $cell is_clock_gate]} {
+      set net [gate_clock $cell]
+      continue
+    }
+    set arcs {}
+    foreach input [get_pins -of_objects $cell -filter "direction == input"] {
+      set senses [lsort -unique [lmap edge [get_timing_edges -from $input -to $driver] {$edge sense}]]
+      if {[llength $senses] > 0} {
+        lappend arcs $input $senses
+      }
+    }
+    lassign $arcs input senses
+    set net {}
+    if {[llength $arcs] == 2 && $senses in {positive_unate negative_unate}} {
+      set net [get_nets -quiet -of_objects $input]
+    }
+    if {[llength $net] == 0} {
+      return [list "" $inverters "clock passes [get_full_name $cell], whose inversion is not known"]
+    }
+    if {$senses eq "negative_unate"} {
+      lappend inverters [get_full_name $cell]
+    }
+  }
+  error "the clock of [get_full_name $pin] passes more than 200 cells"
+}
+
 # Tell whether a pin is on a register, not a port, macro or clock gate
 proc is_register {pin} {
   if {[get_property $pin is_port]} {
@@ -100,20 +161,27 @@ proc registers_below {feed} {
   return [list $registers $others]
 }
 
-# Sort the loads below a gate's output, through repeaters only
+# Sort the loads below a gate's output, through repeaters only, and sum their routed wire in um
 proc gate_loads {gated} {
   global store
-  set loads [dict create macros 0 strangers 0 registers 0 buffers 0 others 0]
+  set loads [dict create macros 0 strangers 0 registers 0 repeaters 0 others 0 wire 0.0 unrouted 0]
+  set scale [expr {double([[ord::get_db_block] getDbUnitsPerMicron])}]
   set queue [list $gated]
   set seen [dict create [get_full_name $gated] 1]
   while {[llength $queue] > 0} {
     set queue [lassign $queue net]
+    set wire [[sta::sta_to_db_net $net] getWire]
+    if {$wire eq "NULL"} {
+      dict incr loads unrouted
+    } else {
+      dict set loads wire [expr {[dict get $loads wire] + [$wire getLength] / $scale}]
+    }
     foreach pin [net_pins $net input] {
       set cell [get_property $pin instance]
       if {[is_macro $cell]} {
         dict incr loads [expr {[unit [get_full_name $cell]] eq $store ? "macros" : "strangers"}]
       } elseif {[is_repeater $cell]} {
-        dict incr loads buffers
+        dict incr loads repeaters
         foreach output [get_pins -of_objects $cell -filter "direction == output"] {
           set next [get_nets -quiet -of_objects $output]
           if {[llength $next] == 1 && ![dict exists $seen [get_full_name $next]]} {
@@ -133,10 +201,10 @@ proc gate_loads {gated} {
 }
 
 proc run_checks {} {
-  global store misses macro_count
+  global store misses macro_count reaches
 
   # Read the inputs
-  foreach name {CHECK_DEF CHECK_LEFS CHECK_SLOW_LIBS} {
+  foreach name {CHECK_DEF CHECK_LEFS CHECK_SLOW_LIBS CHECK_GATE_REACH} {
     if {![info exists ::env($name)] || [string trim $::env($name)] eq ""} {
       error "$name is not set"
     }
@@ -145,6 +213,10 @@ proc run_checks {} {
     if {![file readable $path]} {
       error "cannot read $path"
     }
+  }
+  set reach_limit [string trim $::env(CHECK_GATE_REACH)]
+  if {![string is double -strict $reach_limit] || $reach_limit <= 0} {
+    error "CHECK_GATE_REACH is no distance: $reach_limit"
   }
 
   # Load the layout
@@ -202,19 +274,17 @@ proc run_checks {} {
       }
     }
 
-    # Sort the gate's loads and take its clock input
+    # Sort the gate's loads, measure its reach and take its clock input
+    # The reach runs from the gate's output pin to the macro's clock pin along x and y.
     set start [get_nets -of_objects $clock_pin]
     set gate_text none
     if {$gate ne ""} {
       set loads [gate_loads $net]
-      set gate_clocks [get_pins -of_objects $gate -filter "is_clock == 1"]
-      if {[llength $gate_clocks] != 1} {
-        error "clock gate [get_full_name $gate] has [llength $gate_clocks] clock inputs"
-      }
-      set start [get_nets -quiet -of_objects [lindex $gate_clocks 0]]
-      if {[llength $start] == 0} {
-        error "the clock pin of [get_full_name $gate] is not connected"
-      }
+      lassign [pin_place $driver] gate_x gate_y
+      lassign [pin_place $clock_pin] pin_x pin_y
+      set reach [expr {abs($gate_x - $pin_x) + abs($gate_y - $pin_y)}]
+      dict set reaches $name $reach
+      set start [gate_clock $gate]
       set parts [list [plural [dict get $loads macros] macro] [plural [dict get $loads registers] register]]
       if {[dict get $loads strangers] > 0} {
         lappend parts "[plural [dict get $loads strangers] macro] of other units"
@@ -222,9 +292,17 @@ proc run_checks {} {
       if {[dict get $loads others] > 0} {
         lappend parts [plural [dict get $loads others] "other load"]
       }
-      lappend parts [plural [dict get $loads buffers] buffer]
-      set gate_text "[get_full_name $gate] ([join $parts {, }])"
+      lappend parts [plural [dict get $loads repeaters] repeater]
+      if {[dict get $loads unrouted] > 0} {
+        lappend parts "[plural [dict get $loads unrouted] net] unrouted"
+      } else {
+        lappend parts [format "%.1f um of wire" [dict get $loads wire]]
+      }
+      set gate_text [format "%s at %.2f um (%s)" [get_full_name $gate] $reach [join $parts {, }]]
     }
+
+    # Count the inversions from the clock port
+    lassign [clock_sense $clock_pin] port inverters sense_fault
 
     # Find the registers that exchange data with the macro
     set inputs [get_pins -of_objects $macro -filter "direction == input"]
@@ -341,6 +419,14 @@ proc run_checks {} {
       if {[dict get $loads others] > 0} {
         lappend reasons "gate drives [plural [dict get $loads others] "other load"]"
       }
+      if {$reach > $reach_limit} {
+        lappend reasons [format "gate stands %.2f um from the clock pin, over %s um" $reach $reach_limit]
+      }
+    }
+    if {$sense_fault ne ""} {
+      lappend reasons $sense_fault
+    } elseif {[llength $inverters] % 2 == 1} {
+      lappend reasons "clock inverted by [join $inverters {, }]"
     }
     if {[dict size $registers] == 0} {
       lappend reasons "no register"
@@ -360,9 +446,14 @@ proc run_checks {} {
       set verdict MISS
       incr misses
     }
-    set line [format "  %-4s %s: gate %s, feed %s (driver %s, %s), %s (%s), %d of %d data registers (%s)" \
+    set inversions "inversions not counted"
+    if {$sense_fault eq ""} {
+      set inversions "[plural [llength $inverters] inversion] from port $port"
+    }
+    set line [format "  %-4s %s: gate %s, feed %s (driver %s, %s), %s (%s), %d of %d data registers (%s), %s" \
       $verdict $name $gate_text [get_full_name $feed] $driver_name [plural $chain buffer] \
-      [plural [dict size $registers] register] [counts $units] $clocked_data [dict size $data] [counts $data_units]]
+      [plural [dict size $registers] register] [counts $units] $clocked_data [dict size $data] [counts $data_units] \
+      $inversions]
     if {$others > 0} {
       append line ", $others other loads"
     }
@@ -377,8 +468,13 @@ if {[catch run_checks message]} {
   puts "check_macro_clock: FAIL, cannot check: $message"
   exit 2
 }
+if {[dict size $reaches] > 0} {
+  set order [lsort -real -stride 2 -index 1 $reaches]
+  puts [format "check_macro_clock: gates %.2f to %.2f um from their macros' clock pins, worst %s, bound %s um" \
+    [lindex $order 1] [lindex $order end] [lindex $order end-1] [string trim $::env(CHECK_GATE_REACH)]]
+}
 if {$misses > 0} {
-  puts "check_macro_clock: FAIL, $misses of $macro_count macros are not clocked through a macro gate fed beside their own $store registers"
+  puts "check_macro_clock: FAIL, $misses of $macro_count macros miss"
   exit 1
 }
 puts "check_macro_clock: PASS, $macro_count macros clocked through macro gates fed beside their own $store registers"
