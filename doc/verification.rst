@@ -247,6 +247,13 @@ survivor, because no bench run shows the corrupted row of bank 1. Sign-off's
 mutant figure does not count the project's own checks, so
 the survivor stays in it.
 
+On the layout, ``make check-macro-clock`` requires each macro's gate to clock
+that macro alone from the store's part of the tree, with its output pin at
+most 5 um from the macro's clock pin in x plus y (``MACRO_GATE_REACH`` in
+flow/config.mk), and the clock to pass an even number of inversions from its
+port. On the final layout of run r13 the gates stand 1.27 to 2.61 um from
+their pins, and no macro clock passes an inverter.
+
 Figures
 -------
 
