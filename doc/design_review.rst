@@ -587,9 +587,15 @@ already had the rule, and their tests were added.
      - serious
      - Each macro gate's net gets a tree from the tree builder, which
        buffers it, and the flow takes every clock gate in LVT
-       (flow/clock_tree.tcl). Gates placed at their macros' pins were tried
-       and made the store's subtree 32 ps deeper, so placement keeps them
-       near the store's root.
+       (flow/clock_tree.tcl). Before the tree is built, each gate is
+       stood at its macro's clock pin, so its net stays short, and the
+       tree builder balances the gates' clock pins. Left where placement
+       put them, by the store's root, the gates spread their macros'
+       clocks over 73 ps. The store's root takes the clock from the input
+       buffer ahead of the trunk buffer (``CLOCK_EARLY_REGIONS``), which
+       gives back the depth that the far gates add. The macro clock check
+       fails a gate more than 5 um from its pin (1.27 to 2.61 um in
+       run r13).
      - sign-off ``electrical`` and ``clocks``, ``make check-macro-clock``
        (run r13)
    * - R45
