@@ -10,6 +10,14 @@ argument (tb/tb_hyades_eq.sv). Sign-off's ``faults`` check plants each
 listed fault (tests/cases/faults/) in a copy of the project and requires the named
 bench run to fail. Runs of the layout are recorded in runs/.
 
+R49 onward come from a review of the spare cell plan of release 1.5, worked
+against the requirements, the floorplan and clock tree of release 1.4, and
+release 1.4's layout and sign-off (run r13). The plan's placement script was
+run on release 1.4's global placement (53 modules, every register within
+23.3 um of one), and what-if timing on the final layout placed spare cells
+at those modules with placement estimates. The faults are fixed in the plan
+before the work, and release 1.5's run r14 covers them.
+
 R44 onward come from a review of the power recovery plan of release 1.4,
 worked against the requirements, the floorplan, the locked bench and the
 RTL and flow of the first attempts (run record r13). The plan then hung
@@ -635,3 +643,192 @@ already had the rule, and their tests were added.
        two macros on one gate. The distance and inverter cases are not
        checked and are listed as open in the record.
      - ``make check-macro-clock-selftest``
+   * - R49
+     - A used spare cannot be edited. Its gates and its tie net are kept
+       from every change, so lifting an input off the tie stops with
+       ODB-0370 (``spare_07_nand``, tried on release 1.4's placement with the
+       modules added) and connecting a pin to a kept net with ODB-0373. The
+       plan's spare check compares every spare's tie with placement, so it
+       would also fail each spare that an ECO uses.
+     - serious
+     - The metal-only script takes the list of spares that the fix uses,
+       lifts the keep from those cells and their module's tie net only,
+       restores it after routing, and writes the list in its report. The
+       spare check reads that list, checks every other spare unchanged, and
+       checks a used spare's master, place and orientation.
+     - ``make check-spares`` and its self-test (a used spare that the list
+       leaves out), the metal-only targets in flow/metal_eco.mk; run r14
+   * - R50
+     - A used spare register gets no hold repair. The flow's hold buffers
+       (1,412 in release 1.4) were placed for the paths that the base has,
+       and a spare's data input has no path until the ECO. With a spare
+       register at each of the 53 modules, clocked from the nearest ungated
+       leaf and fed straight from the nearest register of another leaf, hold
+       at FF read under the ECO's 8 ps margin at 6 of the 47 that had a
+       path, and -3.1 ps at worst (``eq_sample[28]`` to the spare at module 39). The module's
+       inverter pair, which the plan names for hold, gained only 4.7 ps
+       there (+1.6 ps), because the slower edge raised the hold time.
+     - serious
+     - The plan gives the hold budget of a fix: the ECO times hold at FF
+       with its 8 ps margin before routing, a fix whose path is short uses
+       a spare gate of its own cone or of the next module as delay, and
+       each module holds one of the kit's hold buffers (``HB2xp67``, which
+       the flow's own repairs do not use) as a further spare, checked to add
+       at least 8 ps at FF. The sentence that a used spare meets hold as any
+       register does is taken out.
+     - hold at FF by the metal-only targets before routing, sign-off
+       ``slack`` of the ECO; run r14
+   * - R51
+     - Spare registers join the tree by name. ``spare_NN_reg`` belongs to no
+       region, so each joins the nearest root but the store's. On release
+       1.4, 9 would hang on the adaptation root (16 ungated registers, all
+       its registers within 49 um) and 11 on the control root, up to 91 and
+       94 um away. Those subtrees grow, and the project's clock check counts
+       every register of ``clk_core``, spares too, in the core skew (24.7 ps
+       against 30).
+     - serious
+     - spares.tcl names each module by the region of the unit that it
+       serves, and clock_tree.tcl puts the spare register on that region's
+       root (the store's spares on the store's registers beside the macro
+       gates, which are padded to the target). The clock check reports
+       the spares' spread apart and keeps them in the skew.
+     - ``make check-clock`` at SS and FF with the spares, sign-off
+       ``clocks``; run r14
+   * - R52
+     - The register port's front end has no spare register of its clock. The
+       script gave ``u_regs`` 4 modules, whose registers take ``clk_core``,
+       while ``u_regs`` runs on ``clk_reg`` (78 registers, chain 7). A fix
+       there would capture ``clk_reg`` data in a ``clk_core`` register,
+       a crossing without a scheme. ``SPARE_UNITS`` names ``u_csr`` as the
+       register port and leaves ``u_regs`` out.
+     - serious
+     - ``u_regs`` joins ``SPARE_UNITS``, and a module that serves it takes
+       ``clk_reg`` as its register's clock (a setting a unit) and joins that
+       clock's tree and chain 7.
+     - ``make check-spares`` (clock of each spare register against its unit),
+       sign-off ``crossings``; run r14
+   * - R53
+     - The tap update (step add, sign select, saturate) of the 216
+       coefficient registers lives in the FIR array's tap slices
+       (``u_fir.g_reader[*].g_tap[*].u_tap``), so modules there count for
+       ``u_fir``, and the modules counted for ``u_adapt`` (3 of 53) stand at
+       the east end, away from the adaptation fixes that change the update.
+       The share loop also never checks a unit again after a later unit adds
+       modules (``u_csr`` ended at exactly its 4 of 53).
+     - minor
+     - A unit is given by a list of instance patterns (``u_adapt`` with the
+       tap slices), and the script repeats the share loop until every unit
+       holds its share.
+     - ``make check-spares`` (modules by unit against the shares); run r14
+   * - R54
+     - A used spare register stays out of the chains, which breaks full
+       scan. In shift its scan enable stays on the tie, so it takes its data
+       input on every shift edge and starts each capture in a state that the
+       pattern does not set, an unknown for every register that it feeds, not
+       only a few tens of faults. The reason given (a longer chain changes
+       the program) does not hold, because any logic fix changes the
+       expected responses, so the program is generated again anyway.
+     - serious
+     - Spare registers are placed before the chains are stitched and join
+       them like every register, with ``scan_en`` on their scan enable and
+       their data input on the tie. A used spare then changes only its data
+       input, and the chain lengths are the base's.
+     - ``make scan-sim`` and its self-test on the base and on the ECO's
+       netlist; run r14
+   * - R55
+     - One module cannot hold a register with an enable and a synchronous
+       reset. Stored inverted, so that ``QN`` gives the true value, it needs
+       ``inv0`` for the select, ``ao22`` for the hold, ``inv1`` for the
+       reset's polarity and ``nand``, which leaves no inverter and no
+       constant 1 (the module has no tie-high) for the fix's own logic. The
+       next module lies up to 24 um further.
+     - minor
+     - The module adds a ``TIEHIx1_ASAP7_75t_L`` and a third ``INVx2``, and
+       the plan gives this register as its worked case.
+     - ``make check-spares`` (kinds a module); run r14
+   * - R56
+     - A fix in the tap update loop cannot close through a module. On
+       release 1.4 the loop keeps +47.0 ps at sign-off (+40.2 ps at
+       ``g_reader[1].g_tap[1]`` coefficient bit 4 by the flow), and one LVT
+       ``BUFx2`` at the nearest module, 16 um away, took that end from
+       +38.0 to -3.3 ps at SS on placement estimates. The plan bounds only
+       the distance to a register.
+     - serious
+     - The plan states that a fix on a path class within 50 ps of the
+       repairs' margin takes a metal-only ECO only if the path class report
+       passes on the ECO's extraction, and otherwise release 1.1's method
+       with a resized or added cell.
+     - ``make path-classes`` on the ECO layout in flow/metal_eco.mk, sign-off
+       ``slack``; run r14
+   * - R57
+     - The power estimate takes the mean of all registers (6.44 mW over
+       4,665, 1.38 uW), which mixes gated registers (``u_csr`` median
+       0.025 uW) with busy ones, and leaves out the tree. A spare register
+       with its clock running and its data held takes 1.13 to 1.16 uW by
+       sign-off (RVT ``SDFHx1`` registers whose outputs never switch in
+       r13), as the Liberty's clock pin energy gives (0.48 fJ from each
+       rail an edge pair at 20 ps, 1.2 uW at 1.25 GHz), and the tree adds
+       about 0.84 uW for each ungated sink (2.61 mW in 342 tree cells for
+       3,111). 53 modules take about 0.11 mW, plus 0.004 mW of leakage at
+       SS (the plan quotes TT), against the 0.21 mW left.
+     - minor
+     - The plan gives about 2 uW a spare register and 0.11 mW in all, and
+       the power split gets a group for the spares. If the cells pass 17.9
+       mW, the spare registers of each region move behind one clock gate
+       with its enable tied low.
+     - ``make power-split`` and sign-off ``power`` (goal of 72.0 mW and the
+       cells' 17.9 mW); run r14
+   * - R58
+     - The base-layer comparison lists drawing layers only. Release 1.4's
+       GDS also has the well and substrate pin layers (1/251 and 3/251,
+       106,924 shapes each, in 263 masters) and one shape on 235/0 in the
+       top cell, which the map does not name. M1 (cells and rails), M8, V8,
+       M9 and V9 sit in the changed row, so a moved rail or a changed cell
+       M1 would pass. ``SDFH``, ``ICG`` and ``FA`` masters also carry M2 of
+       their own (20/251), so M2 is not the router's alone.
+     - minor
+     - The comparison takes every layer and datatype found in either GDS
+       and requires all but M2 to M7 and V1 to V7 to XOR to nothing, failing
+       on a layer that only one side has. Cells and places are left to
+       sign-off's ``[frozen]`` table.
+     - the base-layer target in flow/metal_eco.mk with self-tests (an LVT to
+       RVT swap, a shifted rail shape); run r14
+   * - R59
+     - The plan names its own checks but not the ECO's sign-off
+       configuration. Release 1.1's method keeps ports, pins, pin order,
+       outline, placement and clock tree in ``[frozen]``; a metal-only ECO
+       also needs ``base_layers``, and must not keep ``logic`` or
+       ``netlist``, which a used spare changes. By sign-off's own notes,
+       unconnected spares need no ``[[allow]]`` entry for ``structure``,
+       ``equiv`` or ``rtl``, and a listed name that matches nothing fails.
+     - minor
+     - The plan names ``signoff/hyades_eq_NAME.toml`` with ``[frozen]``
+       keeping ``base_layers``, ``placement``, ``ports``, ``pins``,
+       ``pin_order``, ``outline`` and ``clock_tree``, ``files.synth`` the
+       patched copy's netlist, and no entries for spares.
+     - sign-off of the first metal-only ECO with its own configuration;
+       run r14 for the base
+   * - R60
+     - A module has 11 cells (10 spares and a tie), not 12. 1% of about
+       36,000 cells is 36 modules of 10 spares, not 30. The script reads
+       neither ``SPARE_TIE_FANOUT``, ``SPARE_TIE_REACH`` nor
+       ``SPARE_MIN_SHARE``, so the tie limits and the 1% are not enforced.
+       On release 1.4 it gave 53 modules, 530 spares (1.47% of 36,169), ties
+       of 22 inputs within 3.4 um, and every register within 23.5 um of each
+       kind.
+     - minor
+     - The plan's counts are corrected, and spares.tcl fails on a tie over
+       its fan-out or reach and on fewer spares than ``SPARE_MIN_SHARE``
+       percent of the cells.
+     - ``make check-spares`` (count, ties, reach a kind on the final
+       layout); run r14
+   * - R61
+     - The method does not say how a patched cone becomes spare kinds.
+       Synthesis maps it to any cell of the kit, and nothing counts the free
+       spares of each kind within reach before routing, or says what
+       follows when they are short.
+     - minor
+     - The cone is synthesized again with every cell but the spare kinds
+       barred, the script fails when a kind runs short within 30 um of the
+       cone, and the fix then goes by release 1.1's method.
+     - the mapping target in flow/metal_eco.mk; first metal-only ECO
