@@ -809,8 +809,9 @@ already had the rule, and their tests were added.
      - sign-off of the first metal-only ECO with its own configuration;
        run r14 for the base
    * - R60
-     - A module has 11 cells (10 spares and a tie), not 12. 1% of about
-       36,000 cells is 36 modules of 10 spares, not 30. The script reads
+     - The plan's 33 modules for 1% count the tie as a spare. A module has
+       10 spares and a tie, so 1% of about 36,000 cells takes 36 modules
+       (33 give 330 spares, 0.9%). The script reads
        neither ``SPARE_TIE_FANOUT``, ``SPARE_TIE_REACH`` nor
        ``SPARE_MIN_SHARE``, so the tie limits and the 1% are not enforced.
        On release 1.4 it gave 53 modules, 530 spares (1.47% of 36,169), ties
