@@ -693,11 +693,10 @@ already had the rule, and their tests were added.
        every register of ``clk_core``, spares too, in the core skew (24.7 ps
        against 30).
      - serious
-     - spares.tcl names each module by the region of the unit that it
-       serves, and clock_tree.tcl puts the spare register on that region's
-       root (the store's spares on the store's registers beside the macro
-       gates, which are padded to the target). The clock check reports
-       the spares' spread apart and keeps them in the skew.
+     - clock_tree.tcl puts each spare register on the tree region of the
+       register nearest it, leaving out the store's root, whose part of the
+       tree clocks only store registers and the macro gates. The clock check
+       keeps the spares in the skew.
      - ``make check-clock`` at SS and FF with the spares, sign-off
        ``clocks``; run r14
    * - R52
@@ -708,9 +707,10 @@ already had the rule, and their tests were added.
        a crossing without a scheme. ``SPARE_UNITS`` names ``u_csr`` as the
        register port and leaves ``u_regs`` out.
      - serious
-     - ``u_regs`` joins ``SPARE_UNITS``, and a module that serves it takes
-       ``clk_reg`` as its register's clock (a setting a unit) and joins that
-       clock's tree and chain 7.
+     - The register port in ``SPARE_UNITS`` is ``u_csr`` with ``u_regs``.
+       Each spare register takes the clock of the register nearest it, from
+       that clock's port net, so a module by ``u_regs`` clocks its register
+       on ``clk_reg``, and the stitching puts it in chain 7.
      - ``make check-spares`` (clock of each spare register against its unit),
        sign-off ``crossings``; run r14
    * - R53
@@ -722,9 +722,10 @@ already had the rule, and their tests were added.
        The share loop also never checks a unit again after a later unit adds
        modules (``u_csr`` ended at exactly its 4 of 53).
      - minor
-     - A unit is given by a list of instance patterns (``u_adapt`` with the
-       tap slices), and the script repeats the share loop until every unit
-       holds its share.
+     - A unit is given by an expression of instance names, and adaptation
+       is ``u_adapt`` with the tap slices. The own spare check counts every
+       unit's modules against its share on the final layout, so a unit that
+       a later unit's modules leave short fails there.
      - ``make check-spares`` (modules by unit against the shares); run r14
    * - R54
      - A used spare register stays out of the chains, which breaks full
@@ -735,10 +736,10 @@ already had the rule, and their tests were added.
        the program) does not hold, because any logic fix changes the
        expected responses, so the program is generated again anyway.
      - serious
-     - Spare registers are placed before the chains are stitched and join
-       them like every register, with ``scan_en`` on their scan enable and
-       their data input on the tie. A used spare then changes only its data
-       input, and the chain lengths are the base's.
+     - Spare modules are placed before the chains are stitched, and their
+       registers join the chains like every register, with ``scan_en`` on
+       their scan enable and their data input on the tie. A used spare then
+       changes only its data input, and the chain lengths are the base's.
      - ``make scan-sim`` and its self-test on the base and on the ECO's
        netlist; run r14
    * - R55
@@ -749,8 +750,10 @@ already had the rule, and their tests were added.
        constant 1 (the module has no tie-high) for the fix's own logic. The
        next module lies up to 24 um further.
      - minor
-     - The module adds a ``TIEHIx1_ASAP7_75t_L`` and a third ``INVx2``, and
-       the plan gives this register as its worked case.
+     - The plan gives this register as a case that takes further gates from
+       the next module, within about 24 um, and a constant 1 from the tie
+       through an inverter. The module keeps its kinds, since the reach and
+       the unit shares, not one module, set what a fix can use.
      - ``make check-spares`` (kinds a module); run r14
    * - R56
      - A fix in the tap update loop cannot close through a module. On
@@ -778,8 +781,8 @@ already had the rule, and their tests were added.
        3,111). 53 modules take about 0.11 mW, plus 0.004 mW of leakage at
        SS (the plan quotes TT), against the 0.21 mW left.
      - minor
-     - The plan gives about 2 uW a spare register and 0.11 mW in all, and
-       the power split gets a group for the spares. If the cells pass 17.9
+     - The plan gives about 2 uW a spare register with its share of the
+       tree, 0.11 mW in all, and the leakage at SS. If the cells pass 17.9
        mW, the spare registers of each region move behind one clock gate
        with its enable tied low.
      - ``make power-split`` and sign-off ``power`` (goal of 72.0 mW and the
@@ -824,9 +827,10 @@ already had the rule, and their tests were added.
        of 22 inputs within 3.4 um, and every register within 23.5 um of each
        kind.
      - minor
-     - The plan's counts are corrected, and spares.tcl fails on a tie over
-       its fan-out or reach and on fewer spares than ``SPARE_MIN_SHARE``
-       percent of the cells.
+     - The plan's counts are corrected (11 spares a module with the hold
+       cell of R50, so 33 modules give 1%), and spares.tcl fails on a tie
+       over its fan-out or reach and on fewer spares than
+       ``SPARE_MIN_SHARE`` percent of the cells.
      - ``make check-spares`` (count, ties, reach a kind on the final
        layout); run r14
    * - R61
