@@ -26,7 +26,7 @@ picture.dbu = 0.001
 canvas = picture.create_cell("placed")
 units_by_prefix = [("u_viterbi", "detector"), ("u_fir", "filter"), ("u_adapt", "adaptation"),
                    ("u_align", "aligners"), ("u_store", "store")]
-kinds = ["die", "macro", "cell", "tap"] + [unit for _, unit in units_by_prefix] + ["pin", "highlight"]
+kinds = ["die", "macro", "cell", "tap"] + [unit for _, unit in units_by_prefix] + ["pin", "spare", "highlight"]
 
 # Cells named in LAYOUT_HIGHLIGHT, such as those an ECO added, are drawn larger on top
 highlighted = set()
@@ -48,6 +48,10 @@ for name, master, x, y, orient in re.findall(pattern, components, re.M | re.S):
         bare = name.lstrip("\\")
         kind = next((unit for prefix, unit in units_by_prefix if bare.startswith(prefix)), "cell")
     canvas.shapes(layers[kind]).insert(pya.DBox(left, bottom, left + width, bottom + height))
+
+    # Draw spare cells larger, so that each module shows at this scale
+    if name.lstrip("\\").startswith("spare_"):
+        canvas.shapes(layers["spare"]).insert(pya.DBox(left - 1.0, bottom - 1.0, left + width + 1.0, bottom + height + 1.0))
     if name.lstrip("\\").replace("\\", "") in highlighted:
         canvas.shapes(layers["highlight"]).insert(pya.DBox(left - 0.6, bottom - 0.6, left + width + 0.6, bottom + height + 0.6))
 for x, y in re.findall(r"\+\s+(?:PLACED|FIXED|FIRM)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)", pins):
@@ -61,7 +65,7 @@ view.set_config("grid-visible", "false")
 view.clear_layers()
 colours = {"die": "#404040", "macro": "#8a9bb8", "cell": "#707070", "tap": "#e6e6e6", "pin": "#d02020",
            "detector": "#c0392b", "filter": "#2e86c1", "adaptation": "#d4ac0d", "aligners": "#8e44ad", "store": "#27ae60",
-           "highlight": "#000000"}
+           "spare": "#ff00c8", "highlight": "#000000"}
 for index, kind in enumerate(kinds, 1):
     layer = pya.LayerPropertiesNode()
     layer.source = f"{index}/0"
