@@ -7,11 +7,14 @@ source $::env(REPO_DIR)/flow/clock_balance.tcl
 
 # Time the built tree
 # The constraints are read again so that port delays count from the registers' mean clock arrival.
-# scan_en stays free, as in the flow's constraints, so that repair also sees the shift paths.
+# scan_en stays free, as in the flow's constraints, so that repair also sees the shift paths, and
+# scan_mode takes a false path for its case analysis again, as after the floorplan (scan_swap.tcl).
 estimate_parasitics -placement
 set ::clock_tree_built 1
 set ::scan_enable_free 1
 read_sdc $::env(TREE_SDC_FILE)
+unset_case_analysis [get_ports scan_mode]
+set_false_path -from [get_ports scan_mode]
 
 # Repair setup and hold at both corners
 repair_timing -setup_margin $::env(SETUP_SLACK_MARGIN) -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose

@@ -4,6 +4,12 @@ source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_3_fillcell.odb 5_1_grt.sdc
 set_propagated_clock [all_clocks]
 
+# Free scan_mode
+# Databases built before scan_swap.tcl freed it still hold it by case analysis, under which the router's
+# timer reads no transition on its tree.
+unset_case_analysis [get_ports scan_mode]
+set_false_path -from [get_ports scan_mode]
+
 set block [ord::get_db_block]
 set results $::env(RESULTS_DIR)
 set setup_margin $::env(ECO_SETUP_MARGIN)
@@ -43,6 +49,8 @@ proc slack_line {label setup_margin hold_margin} {
     lappend fields [format "hold %s %.1f ps (%d under %g)" $corner [sta::worst_slack -min -corner $corner] \
       [short_endpoints min $corner $hold_margin] $hold_margin]
   }
+  lappend fields [format "transition %d pins over the limit, worst slack %.1f ps" [sta::max_slew_violation_count] \
+    [sta::max_slew_check_slack]]
   return [join $fields ", "]
 }
 
@@ -70,8 +78,9 @@ global_route -start_incremental
 
 # Strengthen weak drivers of long nets
 # A BUFx2 in RVT on a 39 fF net gave 322 ps of transition at SS by sign-off's extraction, over the kit's
-# 320 ps, where the flow's own timing read 100 ps. An x1 or x2 buffer or inverter that drives more than
-# 30 fF takes the x4 of its flavour.
+# 320 ps. The net carried scan_mode, whose case analysis hid its transition from the flow's timing until
+# scan_mode was freed. The ECO repairs no transition itself, so an x1 or x2 buffer or inverter that drives
+# more than 30 fF still takes the x4 of its flavour.
 set strengthened 0
 foreach cell [get_cells *] {
   set master [get_property $cell ref_name]
@@ -264,8 +273,8 @@ proc leakage_swaps {from to margin load_limit} {
 }
 set recover_margin $::env(SETUP_SLACK_MARGIN)
 # A swapped cell drives its net more weakly, so cells that drive more than this many fF keep their
-# threshold. A BUFx2 taken to RVT on a 39 fF net gave 322 ps of transition at SS by sign-off's extraction,
-# over the kit's 320 ps, where the flow's own read 100 ps.
+# threshold. A BUFx2 in RVT on a 39 fF net gave 322 ps of transition at SS by sign-off's extraction,
+# over the kit's 320 ps.
 set recover_load 20
 set recover_floor [expr {min($recover_margin, [sta::worst_slack -max -corner slow])}]
 array set ::leakage_swapped {}

@@ -78,3 +78,11 @@ foreach orphan $orphans {
   puts $report "  $orphan"
 }
 close $report
+
+# Free scan_mode in the stage constraints
+# The router's timer gives a net that case analysis holds constant no transition at its driver, so the
+# scan_mode tree's loads read the wire's own ramp alone: 100 ps at rebuffer4902/A, where sign-off, which
+# times constant nets, read 322 ps. A false path takes its place, so that every later stage and its repairs
+# time the tree's transition and load while no path from the static test pin is timed.
+unset_case_analysis [get_ports scan_mode]
+set_false_path -from [get_ports scan_mode]
