@@ -116,11 +116,8 @@ therefore serve both products if you prefer a single layout. Set
 constraints to time it at that period. Its power and IR drop at 941 ps were
 not run, so release 1.2 stays the view set for the 4.25 GS/s product.
 
-``make handoff`` builds the views of release 1.3 into build/handoff. If you
-still integrate an earlier release, ``make release-views RELEASE=1.2`` (or
-``1.1``, ``1.0``) checks out that release's commit as a work tree in
-build/releases, builds its views there and reads them back, and writes their
-checksums to build/releases/1.2.sha256.
+At commit 951c4dd, ``make handoff`` built the views of release 1.3. They are
+now built by ``make release-views RELEASE=1.3``.
 
 Changes in release 1.2
 ----------------------
@@ -368,6 +365,11 @@ Hand-off views
 --------------
 
 ``make handoff`` builds the views into build/handoff from a finished layout.
+To rebuild the views of a release at its own commit, ``make release-views
+RELEASE=1.4`` (or ``1.3``, ``1.2``, ``1.1``, ``1.0``) checks out that commit
+as a work tree in build/releases, builds the views there and reads them back,
+and writes their checksums to build/releases/1.4.sha256. The GDS holds the
+time it was written, so its checksum changes with every build.
 
 ==========================  ==================================================
 File                        Contents

@@ -47,9 +47,9 @@ doc/integration.rst names release 1.4 for both products.
 Release 1.3 (commit 951c4dd, run r12) and release 1.2, the 1.0625 GHz grade
 (commit 16c5538, run r11), stay buildable at their commits, as do release
 1.1 (commit 8416a85, run r10), a functional ECO on release 1.0 (doc/eco.rst),
-and release 1.0 (commit 999ca6f, run r09). `make release-views RELEASE=1.2`
-(or `1.1`, `1.0`) builds and reads back a release's views in a work tree of
-its commit.
+and release 1.0 (commit 999ca6f, run r09). `make release-views RELEASE=1.3`
+(or `1.4`, `1.2`, `1.1`, `1.0`) builds and reads back a release's views in a
+work tree of its commit.
 
 What is closed in release 1.4: every target in the table below, the power
 goal of 72.0 mW on the workload (68.64 mW), 4.8 pJ a sample at most with the
@@ -172,7 +172,7 @@ tool runs each step.
 | `make path-classes PATH_STAGE=5_1_grt` | the worst path of each unit and path class at one stage, the tap loop found by query, with depth, wire share and skew |
 | `make handoff` | GDS, LEF, Liberty for each corner, netlist, SPEF and standalone constraints in build/handoff |
 | `make handoff-check` | the hand-off views read back: standalone against project constraints, the block in a top at each corner, the netlist with its SPEF and both modes' standalone constraints at each corner, the LEF against the GDS, and the outline and pins against release 1.3's |
-| `make release-views RELEASE=1.2` | an earlier release's views (1.0, 1.1 or 1.2), built and read back in a work tree of its commit under build/releases, with their checksums |
+| `make release-views RELEASE=1.3` | a release's views (1.0, 1.1, 1.2, 1.3 or 1.4), built and read back in a work tree of its commit under build/releases, with their checksums |
 | `make release-fold-check` | release 1.1's patched copy against rtl/, tb/ and model/, file for file |
 | `make eco-final ECO_NAME=NAME` | a functional ECO on the routed database, by the method of doc/eco.rst; release 1.1 was its last run |
 
