@@ -314,6 +314,86 @@ detector-report`` and ``make power-split`` exited 0. The pictures in
 doc/images/ come from this run.
 
 
+Releases 1.4 and 1.3 at their own commits
+-----------------------------------------
+
+After this run, releases 1.3 and 1.4 were added to flow/releases.mk. In a
+new clone of the project, with build/ a link to an empty folder, this
+command checked out c5de1fa as a work tree under build/releases/1.4 and ran
+``make handoff`` and ``make handoff-check`` there with ``NUM_CORES=4``, from
+synthesis on::
+
+    make release-views RELEASE=1.4 RELEASE_CORES=4
+
+It took 13 min 39 s, and handoff-check passed with ``handoff-pin-check:
+PASS, outline and 203 pins as in release 1.3``. The checksums, from
+build/releases/1.4.sha256::
+
+    # release 1.4, commit c5de1fa924eb19a037cb28b744bfe04184925fe7, views in build/releases/1.4/build/handoff
+    3888b5d2f351b73529921e55efdca2cc27cfde17b9cece3dc98e609e098322c0  hyades_eq.gds
+    cfcabe97959c75ba54ca92bf571ae80f50885002835e33912aaed35d0cae8432  hyades_eq.lef
+    0b2aab89c61f4851a4f34865e688d903eb41a90b9634a5d4cc7651f1100c833c  hyades_eq.spef
+    181ef8c126fc7ea9ac3c74820b9b11126b484d813cdaf47b97952324d3e2a333  hyades_eq.v
+    f81104e9389a5e168782968dbecf255be56625dfc08f14d176e4f555610996ee  hyades_eq_fast.lib
+    ceb549a3baaedc63717c617d5f695ed0c5d809deadad4d963cebe8431d7ae35f  hyades_eq_func.sdc
+    04f28fee6301f62859bc78b41ce3e7b9c24e19023b09c549c0c143d8e195673e  hyades_eq_shift.sdc
+    6359d5ea7d1928336b6a2ba036687dcf9ff9d91e76be6a17f821a7bf9687ef05  hyades_eq_slow.lib
+
+Seven of the eight files equal this run's views byte for byte, although this
+run built its layout with ``NUM_CORES=8``. Both constraint files name the
+same layout (sha256 0c24354b78f7a3d1) and commit c5de1fa. The GDS holds the
+time it was written in its library and cell records, so its checksum changes
+with every build. Compared record by record with this run's GDS, 283 of its
+5,972,969 records differ, and all of them are those date records.
+
+The figures of this record that the rebuilt views or their build log hold
+read back the same:
+
+=============================================  ===================  ===================
+Figure                                         Run r13              Rebuilt at c5de1fa
+=============================================  ===================  ===================
+Cells after synthesis                          30,713               30,713
+Standard cells, without taps, decaps, fill     35,586               35,586
+SLVT share                                     3.6%                 3.6% (1,287 cells)
+Hold buffers of the repairs                    1,412                1,412
+Recovery: SLVT to LVT, LVT to RVT, given back  3,916, 8,214, 198    3,916, 8,214, 198
+Minimum period of ``clk_core``, slow view      760.3 ps             760.3 ps
+Ports of netlist, abstract and Liberty view    201                  201
+SPEF nets, drivers without a load              39,847, 125          39,847, 125
+Netlist read-back, func at slow, setup, hold   +39.7 ps, +24.2 ps   +39.7 ps, +24.2 ps
+Netlist read-back, func at fast, setup, hold   +163.2 ps, +10.7 ps  +163.2 ps, +10.7 ps
+Pins of the abstract, matching the GDS         203 of 203           203 of 203
+=============================================  ===================  ===================
+
+The cells, the SLVT share and the minimum period were counted in the rebuilt
+netlist and slow view. The synthesis count, the hold buffers (885, 454 and 73
+in the three repairs, none in the ECO) and the recovery come from the
+rebuild's log. The minimum period is the integration notes' figure. This
+record gives no size for the abstract, which is 35,426 bytes in both builds.
+
+``make release-views RELEASE=1.3 RELEASE_CORES=4`` then did the same for
+951c4dd in 8 min 5 s, and handoff-check passed with ``handoff-pin-check:
+PASS, outline and 203 pins as in release 1.2``. At that commit the read-back
+does not read the netlist, the SPEF or the shift constraints. The
+checksums::
+
+    # release 1.3, commit 951c4dd522f9360d71f55aeadfeb90ae24828cbd, views in build/releases/1.3/build/handoff
+    bd093fcefc7e445ef6e41557be0c0ad4e619f4818f5dafefd4c832dd88f8ab51  hyades_eq.gds
+    cfcabe97959c75ba54ca92bf571ae80f50885002835e33912aaed35d0cae8432  hyades_eq.lef
+    17523f837e83acb1b30d62da9738b79402e3b6961079aea2f2e49c6c472570dc  hyades_eq.spef
+    230f15e9c488260db63d10147f16b262bc14f5958d086b3e8a99734d87523a89  hyades_eq.v
+    c61bf937521e99e3f3cb8f43a760d37fadd5d5e8ddad7168e595c6a6228913a9  hyades_eq_fast.lib
+    e36a80bc55e22542271e0535709f1baec116f55fcdfcecf52560eab17c210fd9  hyades_eq_func.sdc
+    1b31d90ac80f38b2f7636780b3e119583cce5cb096d2810924435a45b0522f65  hyades_eq_shift.sdc
+    afaaf135dd92fd6fcc5a7ec196415e17d686524d3d3d0bbfbbdd20e2effad870  hyades_eq_slow.lib
+
+Run r12 gives no checksums of its views, and its build was not at hand, so
+these were compared by figure alone. Run r12's cells (36,267), SLVT share
+(14.5%, here 5,253 cells), hold buffers (1,619) and cells after synthesis
+(31,376) read back the same, as does the minimum period of 739.9 ps that
+the integration notes give for release 1.3's slow view. The abstract has
+the same checksum in every release from 1.0 to 1.4.
+
 Failed on the way
 -----------------
 
