@@ -207,6 +207,7 @@ FINAL_INPUTS = $(FLOW_RESULTS)/5_route.odb $(FLOW_RESULTS)/5_route.sdc flow/conf
 flow_setting = $$($(ORFS) -s print-$(1) | sed 's/^$(1): //')
 
 .PHONY: cts grt route eco final final-report check-clock check-clock-selftest check-slvt check-slvt-selftest \
+  check-spares check-spares-placed check-spares-selftest \
   check-macro-clock check-macro-clock-selftest check-detector-skew check-detector-skew-selftest clock-image
 
 $(FLOW_STAMPS)/cts.sum: $(FLOW_RESULTS)/3_place.def
@@ -431,6 +432,70 @@ check-slvt-selftest:
 	@tclsh scripts/check_slvt.tcl tests/cases/slvt/absent.v; status=$$?; \
 	  if [ $$status -ne 2 ]; then echo "check-slvt-selftest: FAIL, expected exit 2, got $$status"; exit 1; fi
 	@echo "check-slvt-selftest: PASS"
+
+# Spare cells of a layout
+# The final layout is compared with the placed one, where the spares were fixed. SPARE_ECO_USED names the
+# spares that an ECO used, whose pins may then leave their tie and drive loads.
+SPARE_DEF ?= $(FLOW_RESULTS)/6_final.def
+SPARE_REFERENCE_DEF ?= $(FLOW_RESULTS)/3_place.def
+SPARE_ECO_USED ?=
+SPARE_CHECK = CHECK_LEFS="$(CHECK_LEFS)" $(PNR_EXE) -exit -no_splash scripts/check_spares.tcl
+
+check-spares: flow-tool
+	mkdir -p $(FLOW_REPORTS)
+	@CHECK_DEF=$(SPARE_DEF) CHECK_REFERENCE_DEF=$(SPARE_REFERENCE_DEF) CHECK_CONFIG=flow/config.mk \
+	  CHECK_ECO_SPARES='$(SPARE_ECO_USED)' $(SPARE_CHECK) > $(FLOW_REPORTS)/spares_final.log 2>&1; \
+	  status=$$?; grep -E "^  |^check_spares:" $(FLOW_REPORTS)/spares_final.log | tee $(FLOW_REPORTS)/spares_final.rpt; \
+	  exit $$status
+
+check-spares-placed: place
+	mkdir -p $(FLOW_REPORTS)
+	@CHECK_DEF=$(FLOW_RESULTS)/3_place.def CHECK_CONFIG=flow/config.mk \
+	  $(SPARE_CHECK) > $(FLOW_REPORTS)/spares_place.log 2>&1; \
+	  status=$$?; grep -E "^  |^check_spares:" $(FLOW_REPORTS)/spares_place.log | tee $(FLOW_REPORTS)/spares_place.rpt; \
+	  exit $$status
+
+# Run the check on a small layout and its edited copies
+# The script writes the layouts and their settings. Each case names its layout, its reference or none, the
+# spares an ECO used, the exit status it must give and a line its report must hold.
+SPARE_SELFTEST = build/selftest/spares
+comma := ,
+
+define spare_case
+	@echo "check-spares-selftest: $(2)"
+	@CHECK_DEF=$(SPARE_SELFTEST)/$(3).def $(if $(4),CHECK_REFERENCE_DEF=$(SPARE_SELFTEST)/$(4).def) \
+	  CHECK_ECO_SPARES='$(5)' CHECK_CONFIG=$(SPARE_SELFTEST)/config.mk \
+	  $(SPARE_CHECK) > $(SPARE_SELFTEST)/$(1).log 2>&1; \
+	  status=$$?; awk '/MISS|^check_spares: (PASS|FAIL)/ {print; kept = 1; next} /^    / && kept {print; next} {kept = 0}' \
+	    $(SPARE_SELFTEST)/$(1).log | sed 's/^/  /'; \
+	  if [ $$status -ne $(6) ] || ! grep -qE -- '$(7)' $(SPARE_SELFTEST)/$(1).log; then \
+	    echo "check-spares-selftest: FAIL, case $(1) gave exit $$status, not $(6) with '$(7)'"; exit 1; fi
+endef
+
+check-spares-selftest: flow-tool $(PLATFORM_STAMP)
+	@rm -rf $(SPARE_SELFTEST)
+	@python3 tests/cases/spares/make_cases.py $(SPARE_SELFTEST)
+	$(call spare_case,base,the intact layout must pass,base,,,0,^check_spares: PASS)
+	$(call spare_case,base_reference,the intact layout must pass against itself,base,base,,0,spares kept +44 of 44 .* ok$$)
+	$(call spare_case,missing_slot,a module without its ao21 must fail,missing_slot,,,1,MISS module spare_01: no ao21$$)
+	$(call spare_case,threshold_swap,a spare nand taken to RVT must fail,threshold_swap,base,,1,spare_02_nand: master NAND2x1_ASAP7_75t_R$(comma) was NAND2x1_ASAP7_75t_L)
+	$(call spare_case,moved,a spare buffer four sites east must fail,moved,base,,1,spare_02_buf: moved by 0.216$(comma) 0.000 um)
+	$(call spare_case,added,a spare missing from the placed layout must fail,base,without_nor,,1,spares added +1 .* MISS$$)
+	$(call spare_case,removed,a spare removed after placement must fail,without_nor,base,,1,spares kept +43 of 44 .* MISS$$)
+	$(call spare_case,unfixed,a spare no longer fixed must fail,unfixed,base,,1,spare_03_oa21: status PLACED$(comma) was FIXED)
+	$(call spare_case,beyond_reach,a flop over 60 um from every module must fail,beyond_reach,,,1,u_fir.far_reg [0-9.]+ um from spare_0)
+	$(call spare_case,unit_share,a control unit of three times its cells must fail its share,unit_share,,,1,u_csr modules +1 of 4.* MISS$$)
+	$(call spare_case,tie_fanout,a tie that drives two modules must fail its fan-out,tie_fanout,,,1,MISS tie spare_00_tie: 44 inputs$(comma) over the fan-out of 24)
+	$(call spare_case,tie_distance,a spare xor 12 um east of its tie must fail,tie_distance,,,1,MISS tie spare_00_tie: 2 inputs beyond 10 um)
+	$(call spare_case,functional_input,a spare nand input on a functional net must fail,functional_input,,,1,spare_00_nand/A on functional net u_fir.n1)
+	$(call spare_case,clock,a spare register clocked from a functional net must fail,clock,,,1,spare_03_reg/CLK from u_fir.logic_0)
+	$(call spare_case,share,too few spares for the share must fail,share,,,1,spare share +44 of 245.* MISS$$)
+	$(call spare_case,eco_unlisted,a spare inverter used by an unlisted ECO must fail,eco,base,,1,spare_00_inv0/Y drives 1 loads on u_fir.eco)
+	$(call spare_case,eco_listed,the same inverter listed as used by the ECO must pass,eco,base,spare_00_inv0,0,^check_spares: PASS)
+	$(call spare_case,no_spare,a layout without spares must be refused,no_spare,,,2,FAIL$(comma) cannot check: no spare in)
+	$(call spare_case,absent,a missing layout must be refused,absent,base,,2,FAIL$(comma) cannot check: cannot read)
+	$(call spare_case,absent_reference,a missing reference must be refused,base,absent,,2,FAIL$(comma) cannot check: cannot read)
+	@echo "check-spares-selftest: PASS"
 
 # Hand-off views of the finished block
 # Each timing view and each budget reference comes from a session with only its own corner loaded.
