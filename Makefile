@@ -48,6 +48,9 @@ help:
 	@echo "make power-split-selftest the power split on a small layout, with bad inputs that must fail"
 	@echo "make check-detector-skew  the worst adverse skew between two detector registers at SS"
 	@echo "make check-macro-clock    each macro clocked through its own gate from the store's part of the tree"
+	@echo "make check-spares [SPARE_ECO_USED=NAMES]  the spare modules of the final layout, unchanged since placement"
+	@echo "make check-spares-placed  the spare modules of the placed layout"
+	@echo "make check-spares-selftest the spare check on a small layout and edited copies that must fail"
 	@echo "make check-platform-race  two makes at once on the platform input list and a stage stamp"
 	@echo "make check-platform-race-selftest  the same on the earlier rules, which must fail, and refused kits"
 	@echo "make eco-final ECO_NAME=NAME  a functional ECO from eco/NAME on the routed database, to GDS"
@@ -66,7 +69,8 @@ function:
 
 # Flow through placement, with its own checks
 flow-ci: check-withdrawn-selftest check-floorplan-selftest check-clock-selftest check-slvt-selftest \
-  check-macro-clock-selftest check-detector-skew-selftest path-classes-selftest place check-floorplan
+  check-macro-clock-selftest check-detector-skew-selftest check-spares-selftest path-classes-selftest place \
+  check-floorplan check-spares-placed
 	$(MAKE) --no-print-directory scan-sim scan-sim-selftest reset-sim reset-sim-selftest
 	$(MAKE) --no-print-directory equivalence EQUIV_NETLIST=$(PLACED_NETLIST)
 	$(MAKE) --no-print-directory check-withdrawn WITHDRAWN_CHECK_FILES="$(SYNTH_NETLIST) $(PLACED_NETLIST) $(PLACED_DEF)"
@@ -80,7 +84,7 @@ FINAL_NETLIST = $(FLOW_RESULTS)/6_final.v
 FINAL_DEF = $(FLOW_RESULTS)/6_final.def
 
 check-own: final check-floorplan
-	$(MAKE) --no-print-directory check-clock check-slvt check-macro-clock check-detector-skew
+	$(MAKE) --no-print-directory check-clock check-slvt check-macro-clock check-detector-skew check-spares
 	$(MAKE) --no-print-directory scan-sim scan-sim-selftest SCAN_NETLIST=$(FINAL_NETLIST)
 	$(MAKE) --no-print-directory reset-sim reset-sim-selftest RESET_NETLIST=$(FINAL_NETLIST)
 	$(MAKE) --no-print-directory check-withdrawn WITHDRAWN_CHECK_FILES="$(SYNTH_NETLIST) $(FINAL_NETLIST) $(FINAL_DEF)"
