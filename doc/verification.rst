@@ -464,6 +464,98 @@ it as they check the rest of the design, and run r11 proved release 1.2's
 final netlist equal to the folded RTL (``make equivalence``). Run r12 proved
 release 1.3's final netlist equal to the same RTL.
 
+Spare cells
+-----------
+
+From release 1.5 the layout carries modules of spare cells (*Spare cells and
+metal-only ECOs* in the specification). ``make check-spares-placed`` checks
+them on the placed layout, and ``make check-spares`` on the final layout,
+which it also compares with the placed one. Both run scripts/check_spares.tcl
+with the ``SPARE_*`` settings of flow/config.mk and print each figure with its
+target. CI runs the first, and ``make check-own`` the second.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 84
+
+   * - Part
+     - What it checks
+   * - Share
+     - The spares, ties included, are at least ``SPARE_MIN_SHARE`` percent of
+       the cells. Every instance counts as a cell except macros, taps, fillers
+       and decaps.
+   * - Modules
+     - Every module ``spare_NN`` holds each slot of ``SPARE_CELLS`` with its
+       master and a tie ``spare_NN_tie`` of ``SPARE_TIE_CELL``, no spare has
+       another name, and every spare is fixed.
+   * - Reach
+     - Every flop other than the spares has a module within ``SPARE_REACH``
+       um (Manhattan), measured to the mean of the module's cell centres,
+       tie included. The farthest flop is printed.
+   * - Units
+     - Each unit of ``SPARE_UNITS`` serves at least its share of the modules
+       by cell count, spares left out of the count. A module serves the unit
+       that owns most flops within ``SPARE_UNIT_RADIUS`` um of it, the first
+       in name order on equal counts, and a unit is the first level of an
+       instance name.
+   * - Ties
+     - Each tie drives at most ``SPARE_TIE_FANOUT`` inputs, all of its own
+       module and within ``SPARE_TIE_REACH`` um of it, cell centre to cell
+       centre.
+   * - Spare pins
+     - Every input of a spare gate or register is on a tie net, except the
+       register's clock, which must reach ``clk_core`` through buffers,
+       inverters and clock gates. No spare output drives a load.
+   * - Untouched
+     - Against the placed layout, no spare is added or removed, each keeps
+       its master, place, orientation and status, and each tie drives the
+       same pins.
+
+Flops are told by their master's name (``DFF``, ``SDF``, ``ASYNC_DFF``), so
+clock gates and latches are not counted as flops. The figures of the final
+layout are counted after the clock tree and the repairs, whose buffers are
+top-level cells, so a listed unit's share of the cells is a little smaller
+there than at placement.
+
+After a metal-only ECO you name the spares that it used in
+``SPARE_ECO_USED``, ties included, for example ``make check-spares
+SPARE_DEF=FILE SPARE_ECO_USED="spare_07_nand spare_07_tie"``. The pins of a
+listed spare may then leave the tie and drive loads, and a listed tie may
+drive inputs of the design at any distance. Its fan-out, the register's clock
+and the untouched rule still apply, with the listed spares' pins left out of
+the tie comparison. An input that is missing or unreadable, a setting that
+cannot be read, or a layout without spares or flops stops the check with exit
+2, and a missed target gives exit 1.
+
+``make check-spares-selftest`` writes a small block of four modules and its
+edited copies (tests/cases/spares/README.rst) and runs the check on each.
+The test passes only if each case gives its exit status and the line of its
+own reason:
+
+======================  ======================================================
+Case                    Must give
+======================  ======================================================
+intact block            a pass, alone and against itself
+module without a slot   ``module spare_01: no ao21``
+threshold swap          ``spare_02_nand: master NAND2x1_ASAP7_75t_R``, against
+                        the intact block
+moved spare             ``spare_02_buf: moved by 0.216, 0.000 um``
+added spare             ``spares added 1``, against a reference without it
+removed spare           ``spares kept 43 of 44``
+spare no longer fixed   ``spare_03_oa21: status PLACED, was FIXED``
+flop beyond reach       ``u_fir.far_reg 64.4 um from spare_03``
+unit below its share    ``u_csr modules 1 of 4`` against 37.3% of the cells
+tie over its fan-out    ``tie spare_00_tie: 44 inputs, over the fan-out of 24``
+tie input too far       ``tie spare_00_tie: 2 inputs beyond 10 um``
+input on a design net   ``spare_00_nand/A on functional net u_fir.n1``
+clock off the tree      ``spare_03_reg/CLK from u_fir.logic_0``
+too few spares          ``spare share 44 of 245, 17.96%`` against 20%
+used spare, unlisted    ``spare_00_inv0/Y drives 1 loads on u_fir.eco``
+the same, listed        a pass
+refused inputs          exit 2 for a layout without spares, a missing layout
+                        and a missing reference
+======================  ======================================================
+
 Known gaps
 ----------
 
@@ -473,3 +565,6 @@ Known gaps
   not checked, since the specification gives no condition for them.
 * ``TAPS`` other than 9 is tested only on edited copies in the simulator
   (6, 7 and 8 pass), since sign-off builds the design at its default.
+* The spare check measures a tie's reach between cell centres, not pin
+  centres, and cannot see the do-not-touch marks of the spare gates and tie
+  nets, which the DEF does not carry.
