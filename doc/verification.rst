@@ -496,16 +496,21 @@ target. CI runs the first, and ``make check-own`` the second.
      - Each unit of ``SPARE_UNITS`` serves at least its share of the modules
        by cell count, spares left out of the count. A module serves the unit
        that owns most flops within ``SPARE_UNIT_RADIUS`` um of it, the first
-       in name order on equal counts, and a unit is the first level of an
-       instance name.
+       in name order on equal counts. A listed unit is the first entry of
+       ``SPARE_UNITS`` whose expression matches an instance's name, and any
+       other unit is the first level of the name.
    * - Ties
      - Each tie drives at most ``SPARE_TIE_FANOUT`` inputs, all of its own
        module and within ``SPARE_TIE_REACH`` um of it, cell centre to cell
        centre.
    * - Spare pins
-     - Every input of a spare gate or register is on a tie net, except the
-       register's clock, which must reach ``clk_core`` through buffers,
-       inverters and clock gates. No spare output drives a load.
+     - Every input of a spare gate, and the register's data input, is on a
+       tie net. The register's scan input and enable must be connected (the
+       chains take them), and its clock must reach a port of
+       ``SPARE_CLOCKS`` through buffers, inverters and clock gates. No spare
+       gate's output drives a load, and the register drives only the next
+       scan input of its chain or the chain's output buffer, through the
+       link's hold buffers.
    * - Untouched
      - Against the placed layout, no spare is added or removed, each keeps
        its master, place, orientation and status, and each tie drives the
@@ -544,12 +549,15 @@ added spare             ``spares added 1``, against a reference without it
 removed spare           ``spares kept 43 of 44``
 spare no longer fixed   ``spare_03_oa21: status PLACED, was FIXED``
 flop beyond reach       ``u_fir.far_reg 64.4 um from spare_03``
-unit below its share    ``u_csr modules 1 of 4`` against 37.3% of the cells
+unit below its share    ``register_port modules 1 of 4`` against 37.3% of
+                        the cells
 tie over its fan-out    ``tie spare_00_tie: 44 inputs, over the fan-out of 24``
 tie input too far       ``tie spare_00_tie: 2 inputs beyond 10 um``
 input on a design net   ``spare_00_nand/A on functional net u_fir.n1``
 clock off the tree      ``spare_03_reg/CLK from u_fir.logic_0``
 too few spares          ``spare share 44 of 245, 17.96%`` against 20%
+register in a chain     a pass
+register driving logic  ``spare_01_reg/QN drives 1 loads on spare_01_out``
 used spare, unlisted    ``spare_00_inv0/Y drives 1 loads on u_fir.eco``
 the same, listed        a pass
 refused inputs          exit 2 for a layout without spares, a missing layout

@@ -37,8 +37,17 @@ proc percent {part whole} {
   return [expr {$whole == 0 ? 0.0 : 100.0 * $part / $whole}]
 }
 
-# A unit is the first level of an instance name
+# Name an instance's unit
+# A listed unit is the first entry of SPARE_UNITS whose expression matches the name; any other unit is the
+# first level of the name.
+set unit_patterns {}
 proc unit_of {name} {
+  set name [string map {\\ ""} $name]
+  foreach {unit pattern} $::unit_patterns {
+    if {[regexp -- $pattern $name]} {
+      return $unit
+    }
+  }
   set unit top
   regexp {^([^./]+)[./]} $name -> unit
   return $unit
@@ -200,6 +209,32 @@ proc clock_source {net} {
   return "a chain of over 200 cells"
 }
 
+# Count the loads of a scan link that are neither a scan input nor the chain's output buffer
+# Buffers on the link are followed to their own loads.
+proc chain_loads {net driver {depth 0}} {
+  if {$depth > 20} {
+    return 1
+  }
+  set count [llength [$net getBTerms]]
+  foreach load [$net getITerms] {
+    if {$load eq $driver} {
+      continue
+    }
+    set inst [$load getInst]
+    set master [[$inst getMaster] getName]
+    if {[[$load getMTerm] getName] eq "SI" || [string match scan_out_buffer_* [$inst getName]]} {
+      continue
+    }
+    set outputs [signal_pins $inst OUTPUT]
+    if {[regexp {^(BUF|HB)} $master] && [llength $outputs] == 1 && [pin_net [lindex $outputs 0]] ne ""} {
+      incr count [chain_loads [pin_net [lindex $outputs 0]] [lindex $outputs 0] [expr {$depth + 1}]]
+      continue
+    }
+    incr count
+  }
+  return $count
+}
+
 proc run_checks {} {
   global dbu
 
@@ -231,8 +266,16 @@ proc run_checks {} {
     dict set slots $slot $master
   }
   set tie_master [setting $config SPARE_TIE_CELL]
-  set clock_port [setting $config SPARE_CLOCK]
-  set units [setting $config SPARE_UNITS]
+  set clock_ports [setting $config SPARE_CLOCKS]
+  set units {}
+  set ::unit_patterns {}
+  foreach entry [setting $config SPARE_UNITS] {
+    if {![regexp {^([A-Za-z0-9_]+):(.+)$} $entry -> unit pattern]} {
+      error "SPARE_UNITS entry $entry is not NAME:EXPRESSION"
+    }
+    lappend units $unit
+    lappend ::unit_patterns $unit $pattern
+  }
   set tie_fanout [number_setting $config SPARE_TIE_FANOUT]
   set tie_reach [number_setting $config SPARE_TIE_REACH]
   set reach [number_setting $config SPARE_REACH]
@@ -260,8 +303,10 @@ proc run_checks {} {
       error "$master of the settings is in no LEF"
     }
   }
-  if {[$block findBTerm $clock_port] eq "NULL"} {
-    error "no port $clock_port in $::env(CHECK_DEF)"
+  foreach clock_port $clock_ports {
+    if {[$block findBTerm $clock_port] eq "NULL"} {
+      error "no port $clock_port in $::env(CHECK_DEF)"
+    }
   }
 
   # Sort the instances
@@ -584,8 +629,16 @@ proc run_checks {} {
         set mterm [$iterm getMTerm]
         if {[$mterm getSigType] eq "CLOCK" || [$mterm getName] eq "CLK"} {
           set source [expr {$net eq "" ? "no net" : [clock_source $net]}]
-          if {$source ne "port $clock_port"} {
+          if {$source ni [lmap port $clock_ports {string cat "port " $port}]} {
             lappend unclocked "[pin_name $iterm] from $source"
+          }
+          continue
+        }
+
+        # Leave the register's scan pins to the chains, but not open
+        if {$slot eq "reg" && [$mterm getName] in {SE SI}} {
+          if {$net eq ""} {
+            lappend off_tie "[pin_name $iterm] open"
           }
           continue
         }
@@ -607,6 +660,12 @@ proc run_checks {} {
           continue
         }
         set count [expr {[llength [$net getITerms]] - 1 + [llength [$net getBTerms]]}]
+
+        # Let a register drive the next scan input of its chain, or the chain's output buffer, through the
+        # hold buffers of the link
+        if {$slot eq "reg"} {
+          set count [chain_loads $net $iterm]
+        }
         if {$count > 0} {
           lappend loaded "[pin_name $iterm] drives $count loads on [$net getName]"
         }
@@ -617,7 +676,7 @@ proc run_checks {} {
   list_some $off_tie
   verdict "spare outputs with a load" [llength $loaded] 0 [expr {[llength $loaded] == 0}]
   list_some $loaded
-  verdict "spare clocks not from $clock_port" [llength $unclocked] 0 [expr {[llength $unclocked] == 0}]
+  verdict "spare clocks not from [join $clock_ports { or }]" [llength $unclocked] 0 [expr {[llength $unclocked] == 0}]
   list_some $unclocked
   if {[llength $used] > 0} {
     puts "  used by an ECO, connections not checked: [join $used {, }]"

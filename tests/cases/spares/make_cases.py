@@ -23,9 +23,9 @@ SETTINGS = {
     "SPARE_TIE_CELL": TIE,
     "SPARE_TIE_FANOUT": "24",
     "SPARE_TIE_REACH": "10",
-    "SPARE_CLOCK": "clk_core",
+    "SPARE_CLOCKS": "clk_core",
     "SPARE_REACH": "30",
-    "SPARE_UNITS": "u_csr u_adapt u_store",
+    "SPARE_UNITS": "register_port:^u_(csr|regs)[./] adaptation:^u_adapt[./] store_control:^u_store[./]",
     "SPARE_UNIT_RADIUS": "10",
     "SPARE_MIN_SHARE": "20",
 }
@@ -204,6 +204,16 @@ def main():
     case.connect("u_fir.eco", "spare_00_inv0", "Y")
     case.connect("u_fir.eco", "u_fir.logic_2", "A")
     cases["eco"] = case
+
+    # Spare register in a scan chain, and one driving logic
+    case = copy.deepcopy(base)
+    case.connect("spare_01_chain", "spare_01_reg", "QN")
+    case.connect("spare_01_chain", "u_fir.state_reg_0", "SI")
+    cases["chain"] = case
+    case = copy.deepcopy(base)
+    case.connect("spare_01_out", "spare_01_reg", "QN")
+    case.connect("spare_01_out", "u_fir.logic_3", "B")
+    cases["register_load"] = case
 
     # No spare at all
     case = copy.deepcopy(base)
