@@ -22,6 +22,21 @@ proc sta_pin {iterm} {
   return [get_pins [string map {\\ ""} [[$iterm getInst] getName]]/[[$iterm getMTerm] getName]]
 }
 
+# Take the spare registers off their clocks until the tree is built
+# Each then hangs on the leaf of its nearest register (spare_clocks.tcl, after the balance).
+array unset ::spare_clock_ports
+foreach inst [$block getInsts] {
+  if {![string match spare_*_reg [$inst getName]]} {
+    continue
+  }
+  set pin [$inst findITerm CLK]
+  if {[$pin getNet] eq "NULL" || [llength [[$pin getNet] getBTerms]] == 0} {
+    utl::error FLW 994 "Clock tree: spare [$inst getName] is not on a clock port's net."
+  }
+  set ::spare_clock_ports([$inst getName]) [[lindex [[$pin getNet] getBTerms] 0] getName]
+  $pin disconnect
+}
+
 # Sort the core clock's sinks into regions
 # A region is one unit, or two for the aligners, whose registers and clock gates hang on one root. The store's
 # macros are sinks of the store's root, so that they are clocked from the store's part of the tree.
@@ -71,35 +86,11 @@ dict for {region pins} $sinks {
 
 # Give other registers to the nearest region
 # The store's root is left out, so that the macros' part of the tree clocks no register of another unit.
-# A spare register joins the region of the register nearest it, since the region centres can lie far from
-# a spare module at a region's edge.
-set placed_sinks {}
-dict for {region pins} $sinks {
-  if {$region eq "store"} {
-    continue
-  }
-  foreach pin $pins {
-    lappend placed_sinks [concat [[$pin getInst] getLocation] $region]
-  }
-}
 set joined [dict create]
 foreach pin $others {
   lassign [[$pin getInst] getLocation] x y
   set nearest ""
   set nearest_distance 0
-  if {[string match spare_* [[$pin getInst] getName]]} {
-    foreach sink $placed_sinks {
-      lassign $sink sink_x sink_y region
-      set distance [expr {abs($x - $sink_x) + abs($y - $sink_y)}]
-      if {$nearest eq "" || $distance < $nearest_distance} {
-        set nearest $region
-        set nearest_distance $distance
-      }
-    }
-    dict lappend sinks $nearest $pin
-    dict incr joined "$nearest (spares)"
-    continue
-  }
   dict for {region place} $centres {
     if {$region eq "store"} {
       continue

@@ -4,6 +4,7 @@ set block [ord::get_db_block]
 
 # Balance the roots and the clock gates
 source $::env(REPO_DIR)/flow/clock_balance.tcl
+source $::env(REPO_DIR)/flow/spare_clocks.tcl
 
 # Time the built tree
 # The constraints are read again so that port delays count from the registers' mean clock arrival.

@@ -197,7 +197,7 @@ path-classes-selftest: flow-tool
 # Layout flow from the clock tree to GDS
 
 CTS_INPUTS = $(FLOW_RESULTS)/3_place.odb $(FLOW_RESULTS)/3_place.sdc $(FLOW_SDC) flow/config.mk \
-  flow/clock_tree.tcl flow/clock_heads.tcl flow/clock_balance.tcl flow/cts_finish.tcl
+  flow/clock_tree.tcl flow/clock_heads.tcl flow/clock_balance.tcl flow/cts_finish.tcl flow/spare_clocks.tcl
 GRT_INPUTS = $(FLOW_RESULTS)/4_cts.odb $(FLOW_RESULTS)/4_cts.sdc flow/config.mk flow/clock_heads.tcl flow/clock_trim.tcl \
   flow/global_route_pre.tcl
 ROUTE_INPUTS = $(FLOW_RESULTS)/5_1_grt.odb $(FLOW_RESULTS)/5_1_grt.sdc flow/config.mk
