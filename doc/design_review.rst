@@ -693,10 +693,13 @@ already had the rule, and their tests were added.
        every register of ``clk_core``, spares too, in the core skew (24.7 ps
        against 30).
      - serious
-     - clock_tree.tcl puts each spare register on the tree region of the
-       register nearest it, leaving out the store's root, whose part of the
-       tree clocks only store registers and the macro gates. The clock check
-       keeps the spares in the skew.
+     - The spare registers are kept off the clock while the tree is built
+       and balanced, and each then hangs on the ungated leaf net of the
+       register nearest it, outside the store's part of the tree
+       (flow/spare_clocks.tcl). Hung on the nearest region's root instead,
+       the spares deepened the aligners' and control subtrees in a trial
+       layout and the core skew read 37.2 ps at SS. The clock check keeps the
+       spares in the skew.
      - ``make check-clock`` at SS and FF with the spares, sign-off
        ``clocks``; run r14
    * - R52

@@ -1102,11 +1102,14 @@ placement and the final layout.
 Spare registers
 ~~~~~~~~~~~~~~~
 
-Each spare register takes the clock of the register nearest it, from the
-clock's port net (``clk_core``, or ``clk_reg`` by the register port's front
-end). On ``clk_core`` it joins the tree region of that register, never the
-store's, so the tree builder balances it with its neighbours, and a fix that
-uses it needs no clock wiring. The cost is clock power. A register whose data
+Each spare register takes the clock of the register nearest it
+(``clk_core``, or ``clk_reg`` by the register port's front end), so that the
+chain stitching puts it in a chain of that clock. It is taken off the clock
+while the tree is built and balanced, and then hangs on the ungated leaf net
+of the register nearest it, never on a gated leaf or in the store's part of
+the tree (flow/spare_clocks.tcl). It therefore sees the clock of its
+neighbours, adds one clock pin to a leaf and deepens no subtree, and a fix
+that uses it needs no clock wiring. The cost is clock power. A register whose data
 holds takes about 1.2 uW on the workload at 800 ps by the kit's clock pin
 energy, and its share of the tree about 0.8 uW more, so the modules' 53
 registers add about 0.11 mW, within the 0.21 mW left under the cells'
