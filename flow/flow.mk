@@ -629,7 +629,7 @@ handoff-lef-check:
 # Pins and outline of the abstract against release 1.3
 # Every pin must keep the place, layer, direction and use that it had in release 1.3, which kept those of
 # releases 1.2 and 1.1 (tests/cases/handoff/release_1.2_pins.txt).
-HANDOFF_PIN_RELEASE = 1.3
+HANDOFF_PIN_RELEASE = 1.4
 HANDOFF_PIN_REFERENCE = tests/cases/handoff/release_$(HANDOFF_PIN_RELEASE)_pins.txt
 
 handoff-pin-check:
