@@ -38,7 +38,8 @@ set leaves {}
 set ports [dict create]
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
-  if {![$master isSequential] || [string match ICG* [$master getName]] || [string match spare_* [$inst getName]]} {
+  if {![$master isSequential] || [$master isBlock] || [string match ICG* [$master getName]]
+      || [string match spare_* [$inst getName]] || [$inst findITerm CLK] eq "NULL"} {
     continue
   }
   set net [[$inst findITerm CLK] getNet]
