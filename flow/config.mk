@@ -137,6 +137,9 @@ export CLOCK_PAD_CELLS = BUFx4f_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx4f_ASAP7_75
 # before, on placement estimates, read the trunk's long branches late and the pad chains early.
 export POST_GLOBAL_ROUTE_TCL = $(REPO_DIR)/flow/clock_trim.tcl
 export CLOCK_TRIM_TOLERANCE = 6
+# The post-route ECO settles the heads again on the extracted wires, by pads and by the thresholds of the
+# heads' repeaters, to within this of the mean arrival at SS (clock_settle.tcl).
+export CLOCK_SETTLE_TOLERANCE = 4
 # The repairs at global route size cells but keep their thresholds (global_route_pre.tcl). When any end
 # fails, the repair there sizes every cell together, and at 800 ps that step swapped 6,411 thresholds for
 # two ends 3 ps short of the margin, which took the SLVT share from 12.9% after the tree to 22.8% (run

@@ -25,7 +25,10 @@ proc note {line} {
 
 # Extract the routed wires and read them at both corners
 proc extract {spef} {
-  define_process_corner -ext_model_index 0 X
+  if {![info exists ::extraction_corner]} {
+    define_process_corner -ext_model_index 0 X
+    set ::extraction_corner X
+  }
   extract_parasitics -ext_model_file $::env(RCX_RULES)
   write_spef $spef
   foreach corner {slow fast} {
@@ -58,14 +61,121 @@ extract $results/5_4_eco_before.spef
 note [slack_line "before" $setup_margin $hold_margin]
 
 # Note every cell's master and place
-set before [dict create]
-foreach inst [$block getInsts] {
-  set master [$inst getMaster]
-  if {[$master getName] in $fill_masters} {
-    continue
+proc snapshot {} {
+  set cells [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    if {[$master getName] in $::env(FILL_CELLS)} {
+      continue
+    }
+    dict set cells [$inst getName] [list [$master getName] [$inst getLocation] [$inst getOrient]]
   }
-  dict set before [$inst getName] [list [$master getName] [$inst getLocation] [$inst getOrient]]
+  return $cells
 }
+
+# Legalize, route and count the cells and nets changed since a snapshot
+proc route_changes {before extra_nets} {
+  upvar 1 lines lines
+  set block [ord::get_db_block]
+  set fill_masters $::env(FILL_CELLS)
+
+  # Legalize only new and resized cells
+  set held {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]
+        && [$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend held $inst
+    }
+  }
+  detailed_placement
+  foreach inst $held {
+    $inst setPlacementStatus PLACED
+  }
+
+  # Find the cells and nets that changed
+  set added {}
+  set resized {}
+  set moved {}
+  set touched [dict create]
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master getName] in $fill_masters} {
+      continue
+    }
+    set name [$inst getName]
+    if {![dict exists $before $name]} {
+      lappend added "$name [$master getName]"
+    } else {
+      lassign [dict get $before $name] old_master location orient
+      if {$old_master ne [$master getName]} {
+        lappend resized "$name $old_master [$master getName]"
+      } elseif {$location ne [$inst getLocation] || $orient ne [$inst getOrient]} {
+        lappend moved $name
+      } else {
+        continue
+      }
+    }
+    foreach pin [$inst getITerms] {
+      set net [$pin getNet]
+      if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] ni {POWER GROUND}} {
+        dict set touched [$net getName] $net
+      }
+    }
+  }
+  foreach name $extra_nets {
+    set net [$block findNet $name]
+    if {$net ne "NULL"} {
+      dict set touched $name $net
+    }
+  }
+  set kept 0
+  foreach inst [$block getInsts] {
+    if {[dict exists $before [$inst getName]]} {
+      incr kept
+    }
+  }
+  set removed [expr {[dict size $before] - $kept}]
+  note "cells added [llength $added], resized [llength $resized], moved [llength $moved], removed $removed"
+  set by_master [dict create]
+  foreach entry $added {
+    dict incr by_master "added [lindex $entry 1]"
+  }
+  foreach entry $resized {
+    dict incr by_master "resized to [lindex $entry 2]"
+  }
+  dict for {change count} $by_master {
+    lappend lines [format "  %5d %s" $count $change]
+  }
+
+  # Route the changed nets again
+  # Their old wires are removed, so that the detailed router takes them from the new guides.
+  if {[dict size $touched] > 0} {
+    dict for {name net} $touched {
+      set wire [$net getWire]
+      if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+      }
+    }
+    global_route -end_incremental
+    set drc_report $::env(REPORTS_DIR)/5_4_eco_drc.rpt
+    detailed_route -output_drc $drc_report -verbose 1
+    set violations 0
+    if {[file exists $drc_report]} {
+      set violations [llength [regexp -all -inline -line {^violation type} [read [open $drc_report]]]]
+    }
+    note "nets routed again [dict size $touched], router violations $violations"
+    if {$violations > 0} {
+      error "eco: $violations router violations remain, see $drc_report"
+    }
+  } else {
+    global_route -end_incremental
+    note "no cell changed, so the routing is kept"
+  }
+}
+
+set before [snapshot]
 
 # Repair setup first, then hold
 # Each repair runs only where an endpoint is under its margin, because the repair otherwise also pads
@@ -75,6 +185,19 @@ proc short_count {kind margin} {
 }
 remove_fillers
 global_route -start_incremental
+
+# Settle the clock heads on the extracted wires
+# The trim at global route reads the long branches from estimates, which put heads up to 24 ps off the
+# mean once routed. The settled heads are routed and extracted before the repairs, so that hold is
+# repaired against the clock as it will stand.
+source $::env(REPO_DIR)/flow/clock_settle.tcl
+if {[llength $::clock_settle_nets] > 0} {
+  route_changes $before $::clock_settle_nets
+  extract $results/5_4_eco_settled.spef
+  note [slack_line "settled" $setup_margin $hold_margin]
+  set before [snapshot]
+  global_route -start_incremental
+}
 
 # Strengthen weak drivers of long nets
 # A BUFx2 in RVT on a 39 fF net gave 322 ps of transition at SS by sign-off's extraction, over the kit's
@@ -109,94 +232,7 @@ if {[short_count min $hold_margin] > 0} {
   note "hold repair skipped, no endpoint under $hold_margin ps"
 }
 
-# Legalize only new and resized cells
-set held {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]
-      && [$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-    lappend held $inst
-  }
-}
-detailed_placement
-foreach inst $held {
-  $inst setPlacementStatus PLACED
-}
-
-# Find the cells and nets that changed
-set added {}
-set resized {}
-set moved {}
-set touched [dict create]
-foreach inst [$block getInsts] {
-  set master [$inst getMaster]
-  if {[$master getName] in $fill_masters} {
-    continue
-  }
-  set name [$inst getName]
-  if {![dict exists $before $name]} {
-    lappend added "$name [$master getName]"
-  } else {
-    lassign [dict get $before $name] old_master location orient
-    if {$old_master ne [$master getName]} {
-      lappend resized "$name $old_master [$master getName]"
-    } elseif {$location ne [$inst getLocation] || $orient ne [$inst getOrient]} {
-      lappend moved $name
-    } else {
-      continue
-    }
-  }
-  foreach pin [$inst getITerms] {
-    set net [$pin getNet]
-    if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] ni {POWER GROUND}} {
-      dict set touched [$net getName] $net
-    }
-  }
-}
-set kept 0
-foreach inst [$block getInsts] {
-  if {[dict exists $before [$inst getName]]} {
-    incr kept
-  }
-}
-set removed [expr {[dict size $before] - $kept}]
-note "cells added [llength $added], resized [llength $resized], moved [llength $moved], removed $removed"
-set by_master [dict create]
-foreach entry $added {
-  dict incr by_master "added [lindex $entry 1]"
-}
-foreach entry $resized {
-  dict incr by_master "resized to [lindex $entry 2]"
-}
-dict for {change count} $by_master {
-  lappend lines [format "  %5d %s" $count $change]
-}
-
-# Route the changed nets again
-# Their old wires are removed, so that the detailed router takes them from the new guides.
-if {[dict size $touched] > 0} {
-  dict for {name net} $touched {
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
-    }
-  }
-  global_route -end_incremental
-  set drc_report $::env(REPORTS_DIR)/5_4_eco_drc.rpt
-  detailed_route -output_drc $drc_report -verbose 1
-  set violations 0
-  if {[file exists $drc_report]} {
-    set violations [llength [regexp -all -inline -line {^violation type} [read [open $drc_report]]]]
-  }
-  note "nets routed again [dict size $touched], router violations $violations"
-  if {$violations > 0} {
-    error "eco: $violations router violations remain, see $drc_report"
-  }
-} else {
-  global_route -end_incremental
-  note "no cell changed, so the routing is kept"
-}
+route_changes $before {}
 
 # Fill and connect
 filler_placement $::env(FILL_CELLS)

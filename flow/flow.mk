@@ -201,7 +201,8 @@ CTS_INPUTS = $(FLOW_RESULTS)/3_place.odb $(FLOW_RESULTS)/3_place.sdc $(FLOW_SDC)
 GRT_INPUTS = $(FLOW_RESULTS)/4_cts.odb $(FLOW_RESULTS)/4_cts.sdc flow/config.mk flow/clock_heads.tcl flow/clock_trim.tcl \
   flow/global_route_pre.tcl
 ROUTE_INPUTS = $(FLOW_RESULTS)/5_1_grt.odb $(FLOW_RESULTS)/5_1_grt.sdc flow/config.mk
-ECO_INPUTS = $(FLOW_RESULTS)/5_3_fillcell.odb $(FLOW_RESULTS)/5_1_grt.sdc flow/config.mk flow/eco.tcl
+ECO_INPUTS = $(FLOW_RESULTS)/5_3_fillcell.odb $(FLOW_RESULTS)/5_1_grt.sdc flow/config.mk flow/eco.tcl flow/clock_settle.tcl \
+  flow/clock_heads.tcl
 FINAL_INPUTS = $(FLOW_RESULTS)/5_route.odb $(FLOW_RESULTS)/5_route.sdc flow/config.mk flow/layer_rc.tcl
 
 flow_setting = $$($(ORFS) -s print-$(1) | sed 's/^$(1): //')
