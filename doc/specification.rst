@@ -627,6 +627,20 @@ head as far before it, where that brings the head nearer. The trunk's long
 branches are wire, which placement estimates read slower than the routes, and
 the pad chains are cells, which they read faster.
 
+From release 1.5 the post-route ECO settles the heads a third time, on the
+routed and extracted wires (flow/clock_settle.tcl). A late head loses its pad
+and takes the pad cell that lands nearest its aim, an early head gains one,
+and a head still more than 4 ps off the mean takes its repeaters one
+threshold faster or slower, a level at a time from the head down, while that
+brings it nearer. Three passes follow each other, because a root's repeaters
+also move the gates below them. The settled heads are routed and extracted
+again before the ECO's repairs, so hold is repaired against the clock as it
+stands. In trial D of release 1.5 (run record r14) the global-route
+estimates had left the aligners' and adaptation roots 13.5 and 14.0 ps late
+and the core skew at 39.7 ps at SS. The settle, run on the same layout as
+trial E, brought every head within 6 ps of the mean and the skew to 22.3 ps
+at SS and 25.8 ps at FF.
+
 The store's root takes the clock from the input buffer, beside the trunk
 buffer, through a repeater of its own, since its subtree to the macros
 across the die is the deepest (168 ps at SS). The trunk buffer and the three
