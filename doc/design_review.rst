@@ -697,8 +697,8 @@ already had the rule, and their tests were added.
        and balanced, and each then hangs on the ungated leaf net of the
        register nearest it, outside the store's part of the tree
        (flow/spare_clocks.tcl). Hung on the nearest region's root instead,
-       the spares deepened the aligners' and control subtrees in a trial
-       layout and the core skew read 37.2 ps at SS. The clock check keeps the
+       the spares deepened the aligners' and control subtrees, and the core
+       skew read 37.2 ps at SS (run record r14, trial C). The clock check keeps the
        spares in the skew.
      - ``make check-clock`` at SS and FF with the spares, sign-off
        ``clocks``; run r14
