@@ -53,6 +53,28 @@ $(SYNTH_NETLIST): $(PLATFORM_STAMP) $(RTL_FILES) $(SYNTH_SDC) tools/synth.tcl to
 	    if [ $$status -ne 0 ]; then echo "synth: FAIL, exit $$status"; exit $$status; fi
 	@cat $(SYNTH_DIR)/counts.txt
 
+# Synthesis of a small module onto the spare cells alone
+# SPARE_SYNTH_FILES hold the module SPARE_SYNTH_TOP, SPARE_SYNTH_CELLS name the masters that it may
+# use, and the netlist is written to SPARE_SYNTH_DIR/SPARE_SYNTH_TOP.v. The metal-only ECO maps its
+# patch with it.
+SPARE_SYNTH_TOP ?= patch
+SPARE_SYNTH_FILES ?=
+SPARE_SYNTH_DIR ?= build/spare_synth
+SPARE_SYNTH_CELLS ?=
+
+.PHONY: spare-synth
+spare-synth: $(PLATFORM_STAMP)
+	@test -n "$(strip $(SPARE_SYNTH_FILES))" || { echo "spare-synth: FAIL, no SPARE_SYNTH_FILES"; exit 1; }
+	@test -n "$(strip $(SPARE_SYNTH_CELLS))" || { echo "spare-synth: FAIL, no SPARE_SYNTH_CELLS"; exit 1; }
+	@rm -rf $(SPARE_SYNTH_DIR)
+	@mkdir -p $(SPARE_SYNTH_DIR)
+	@SPARE_SYNTH_TOP=$(SPARE_SYNTH_TOP) SPARE_SYNTH_DIR=$(SPARE_SYNTH_DIR) SPARE_SYNTH_FILES="$(SPARE_SYNTH_FILES)" \
+	    SPARE_SYNTH_CELLS="$(SPARE_SYNTH_CELLS)" SYNTH_LIBS="$(SYNTH_LIBS)" SYNTH_THREADS=$(SYNTH_THREADS) \
+	    $(SYNTH) --run-record $(SPARE_SYNTH_DIR)/run.json tools/spare_synth.tcl > $(SPARE_SYNTH_DIR)/synth.log 2>&1; \
+	    status=$$?; grep -E "^(ERROR|Error|Warning)|^spare_synth:" $(SPARE_SYNTH_DIR)/synth.log | head -20; \
+	    if [ $$status -ne 0 ] || [ ! -s $(SPARE_SYNTH_DIR)/$(SPARE_SYNTH_TOP).v ]; then \
+	        tail -5 $(SPARE_SYNTH_DIR)/synth.log; echo "spare-synth: FAIL, exit $$status"; exit 1; fi
+
 # Equivalence check of the last netlist against the RTL
 # eqcheck refuses a path through a link and inputs in its own folder, so it
 # runs in the real folder with its inputs one level below. An x of the RTL
