@@ -7,6 +7,7 @@ include tools/tools.mk
 include flow/platform.mk
 include flow/flow.mk
 include flow/functional_eco.mk
+include flow/metal_eco.mk
 include flow/releases.mk
 include flow/power.mk
 
@@ -55,6 +56,10 @@ help:
 	@echo "make check-platform-race-selftest  the same on the earlier rules, which must fail, and refused kits"
 	@echo "make eco-final ECO_NAME=NAME  a functional ECO from eco/NAME on the routed database, to GDS"
 	@echo "make eco-signoff ECO_NAME=NAME  the own checks, equivalence and sign-off of that ECO"
+	@echo "make metal-eco-final ECO_NAME=NAME [METAL_ECO_BASE=DIR]  a metal-only ECO from eco/NAME on the spares of"
+	@echo "                 the release in DIR, to GDS"
+	@echo "make metal-eco-check ECO_NAME=NAME  its instance, base layer, routing and equivalence checks"
+	@echo "make metal-eco-selftest ECO_NAME=NAME  those checks on bad ECOs made from it, which must fail"
 	@echo "make handoff     GDS, LEF, Liberty for each corner, netlist, SPEF and standalone constraints"
 	@echo "make handoff-check the hand-off views read back as an integrator would"
 	@echo "make release-views RELEASE=1.4 the hand-off views of release 1.0, 1.1, 1.2, 1.3 or 1.4, built and checked at its"

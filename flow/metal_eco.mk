@@ -1,0 +1,134 @@
+# Metal-only ECO on the spare cells of a routed release
+
+# An ECO keeps its patches in eco/ECO_NAME, as a functional ECO does, and may add a hand patch there
+# (hand.sv with its port bindings in hand.txt). The patched copy and its synthesis are eco-src and eco-synth.
+ifneq ($(filter metal-eco-%,$(MAKECMDGOALS)),)
+ifeq ($(ECO_NAME),)
+ifeq ($(filter metal-eco-check-selftest-small,$(MAKECMDGOALS)),)
+$(error metal-only ECO: no ECO_NAME given)
+endif
+endif
+endif
+
+# The release to change: the results folder of its final layout, which may be another build's
+METAL_ECO_BASE ?= $(FLOW_RESULTS)
+
+# Modules within this many um of the cone's registers may give spares
+METAL_ECO_REACH ?= 40
+# The patch reads no net of the data path, so that no load lands inside the tap update loop
+METAL_ECO_AVOID ?= u_fir. u_viterbi. u_align
+# Nets are proved equal over at most this many register outputs and ports
+METAL_ECO_SUPPORT_LIMIT ?= 20
+
+METAL_ECO_BUILD = $(ECO_BUILD)/metal
+METAL_ECO_START = $(METAL_ECO_BUILD)/base
+METAL_ECO_HAND = $(ECO_DIR)/hand.sv
+METAL_ECO_HAND_BINDINGS = $(ECO_DIR)/hand.txt
+METAL_ECO_RESULTS = $(FLOW_WORK)/results/asap7/hyades_eq/$(ECO_NAME)
+METAL_ECO_LOGS = $(FLOW_WORK)/logs/asap7/hyades_eq/$(ECO_NAME)
+METAL_ECO_REPORTS = $(FLOW_WORK)/reports/metal_eco_$(ECO_NAME)
+METAL_ECO_ORFS = $(ORFS) FLOW_VARIANT=$(ECO_NAME)
+METAL_ECO_FILES = 6_final.odb 6_final.sdc 6_final.def 6_final.v 6_final.gds 6_final.spef
+
+# Spare slots and masters from the layout settings
+METAL_ECO_SPARE_CELLS := $(shell python3 -c 'import re; text = open("flow/config.mk").read().replace("\\\n", " "); \
+  print(re.search(r"^export SPARE_CELLS\s*=\s*(.*)$$", text, re.M).group(1))')
+METAL_ECO_SPARE_MASTERS = $(sort $(foreach entry,$(filter-out reg:%,$(METAL_ECO_SPARE_CELLS)),$(lastword $(subst :, ,$(entry)))))
+METAL_ECO_LIBS = $(foreach vt,LVT RVT SLVT,$(sort $(wildcard $(LIBERTY_DIR)/asap7sc7p5t_*_$(vt)_SS_nldm_2*.lib*)))
+
+.PHONY: metal-eco-base metal-eco-logic metal-eco-map metal-eco-layout metal-eco-final
+
+# Copy of the release's final layout
+# The copy is refreshed by content, so a rebuilt release starts the ECO again.
+metal-eco-base:
+	@for file in $(METAL_ECO_FILES); do \
+	  test -f $(METAL_ECO_BASE)/$$file || { echo "metal-eco-base: FAIL, no $(METAL_ECO_BASE)/$$file"; exit 1; }; \
+	done
+	@mkdir -p $(METAL_ECO_START)
+	@rsync -c $(addprefix $(METAL_ECO_BASE)/,$(METAL_ECO_FILES)) $(METAL_ECO_START)/
+	@echo "metal-eco-base: $(METAL_ECO_BASE) in $(METAL_ECO_START)"
+
+# Logic of the patch over nets of the release
+# The hand patch is synthesized first, onto the spare kinds as well, so that its nets can be compared
+# with the release's.
+metal-eco-logic: metal-eco-base $(ECO_SYNTH_NETLIST)
+	@mkdir -p $(METAL_ECO_BUILD)
+	@if [ -f $(METAL_ECO_HAND) ]; then \
+	  $(MAKE) --no-print-directory spare-synth SPARE_SYNTH_TOP=hand_patch SPARE_SYNTH_FILES=$(METAL_ECO_HAND) \
+	    SPARE_SYNTH_DIR=$(METAL_ECO_BUILD)/hand SPARE_SYNTH_CELLS="$(METAL_ECO_SPARE_MASTERS)" || exit 1; \
+	fi
+	python3 scripts/metal_eco_logic.py --netlist $(ECO_SYNTH_NETLIST) --registers $(ECO_DIR)/registers.txt \
+	  $(if $(wildcard $(METAL_ECO_HAND)),--hand-netlist $(METAL_ECO_BUILD)/hand/hand_patch.v --hand-bindings $(METAL_ECO_HAND_BINDINGS)) \
+	  --release $(METAL_ECO_START)/6_final.v --liberty $(METAL_ECO_LIBS) --lef $(CHECK_LEFS) \
+	  --avoid $(METAL_ECO_AVOID) --support-limit $(METAL_ECO_SUPPORT_LIMIT) \
+	  --module $(METAL_ECO_BUILD)/patch.sv --bindings $(METAL_ECO_BUILD)/bindings.json --report $(METAL_ECO_BUILD)/logic.rpt
+
+# The patch on the spare kinds and on the spares of the release
+metal-eco-map: metal-eco-logic
+	$(MAKE) --no-print-directory spare-synth SPARE_SYNTH_TOP=patch SPARE_SYNTH_FILES=$(METAL_ECO_BUILD)/patch.sv \
+	  SPARE_SYNTH_DIR=$(METAL_ECO_BUILD)/map SPARE_SYNTH_CELLS="$(METAL_ECO_SPARE_MASTERS)"
+	python3 scripts/metal_eco_spares.py --mapped $(METAL_ECO_BUILD)/map/patch.v --bindings $(METAL_ECO_BUILD)/bindings.json \
+	  --def $(METAL_ECO_START)/6_final.def --release $(METAL_ECO_START)/6_final.v --spare-cells "$(METAL_ECO_SPARE_CELLS)" \
+	  --reach $(METAL_ECO_REACH) --prefix eco_$(ECO_NAME) --patch $(METAL_ECO_BUILD)/connections.txt \
+	  --report $(METAL_ECO_BUILD)/spares.rpt
+	@cat $(METAL_ECO_BUILD)/logic.rpt $(METAL_ECO_BUILD)/spares.rpt
+
+# Connections and routing on the release's final database, written as the routed database of a variant
+metal-eco-layout: flow-tool metal-eco-map
+	mkdir -p $(METAL_ECO_RESULTS) $(METAL_ECO_REPORTS)
+	cp $(METAL_ECO_START)/6_final.odb $(METAL_ECO_RESULTS)/metal_eco_start.odb
+	cp $(METAL_ECO_START)/6_final.sdc $(METAL_ECO_RESULTS)/metal_eco_start.sdc
+	$(METAL_ECO_ORFS) run RUN_SCRIPT=$(abspath flow/metal_eco.tcl) RUN_LOG_NAME_STEM=5_5_metal_eco \
+	  METAL_ECO_START_DB=metal_eco_start.odb METAL_ECO_START_SDC=metal_eco_start.sdc \
+	  METAL_ECO_PATCH=$(abspath $(METAL_ECO_BUILD)/connections.txt) \
+	  METAL_ECO_REPORT=$(abspath $(METAL_ECO_REPORTS)/metal_eco.rpt)
+	cp $(METAL_ECO_START)/6_final.sdc $(METAL_ECO_RESULTS)/5_route.sdc
+	cp $(METAL_ECO_RESULTS)/5_5_metal_eco.odb $(METAL_ECO_RESULTS)/5_route.odb
+	@cat $(METAL_ECO_REPORTS)/metal_eco.rpt
+
+# Final database, DEF, netlist, parasitics and GDS of the ECO
+metal-eco-final: metal-eco-layout
+	$(METAL_ECO_ORFS) do-finish
+	$(METAL_ECO_ORFS) do-gds
+	@grep -E "^(metal_eco|  )" $(METAL_ECO_REPORTS)/metal_eco.rpt > /dev/null || true
+	@echo "metal-eco-final: $(METAL_ECO_RESULTS)/6_final.gds"
+
+# Checks of the ECO's layout
+# Each takes its inputs as variables, so that the self-tests can hand it a bad layout.
+CHECK_BASE_DEF ?= $(METAL_ECO_START)/6_final.def
+CHECK_ECO_DEF ?= $(METAL_ECO_RESULTS)/6_final.def
+CHECK_BASE_GDS ?= $(METAL_ECO_START)/6_final.gds
+CHECK_ECO_GDS ?= $(METAL_ECO_RESULTS)/6_final.gds
+CHECK_ECO_DB ?= $(METAL_ECO_RESULTS)/6_final.odb
+CHECK_ECO_NETS ?= $(METAL_ECO_RESULTS)/metal_eco_nets.txt
+CHECK_ECO_DRC ?= $(FLOW_WORK)/reports/asap7/hyades_eq/$(ECO_NAME)/5_5_metal_eco_drc.rpt
+CHECK_ECO_NETLIST ?= $(METAL_ECO_RESULTS)/6_final.v
+
+# The kit's layer map, and the layers that its cells draw below M1, by the map's names
+LAYER_MAP ?= $(PDK_ROOT)/asap7/cdslib/asap7_TechLib_10/asap7_TechLib.layermap
+BASE_LAYERS ?= well fin Gate GCut Active Nselect Pselect LIG LISD V0 SDT SLVT LVT BOUNDARY
+METAL_LAYERS ?= M1 V1 M2 V2 M3 V3 M4 V4 M5 V5 M6 V6 M7 V7 M8 V8 M9 V9
+XOR_BASE_LAYERS = $(PYTHON_EXE) scripts/xor_base_layers.py --layer-map $(LAYER_MAP) --base-layers $(BASE_LAYERS) \
+  --metal-layers $(METAL_LAYERS) --threads $(NUM_CORES)
+
+.PHONY: metal-eco-check metal-eco-check-instances metal-eco-check-layers metal-eco-equivalence metal-eco-check-routed
+
+metal-eco-check: metal-eco-check-instances metal-eco-check-layers metal-eco-check-routed metal-eco-equivalence
+	@echo "metal-eco-check: PASS"
+
+metal-eco-check-instances:
+	python3 scripts/check_components.py $(CHECK_BASE_DEF) $(CHECK_ECO_DEF)
+
+metal-eco-check-layers:
+	$(XOR_BASE_LAYERS) $(CHECK_BASE_GDS) $(CHECK_ECO_GDS)
+
+metal-eco-check-routed: flow-tool
+	@CHECK_DB=$(CHECK_ECO_DB) CHECK_NETS=$(CHECK_ECO_NETS) CHECK_DRC=$(CHECK_ECO_DRC) \
+	  $(PNR_EXE) -exit -no_splash scripts/check_metal_eco_routed.tcl > $(METAL_ECO_REPORTS)/routed.log 2>&1; \
+	  status=$$?; grep -E "^  |^check_metal_eco_routed:" $(METAL_ECO_REPORTS)/routed.log; exit $$status
+
+# Equivalence of the ECO's netlist and the patched RTL, unused spares included
+metal-eco-equivalence: $(ECO_SYNTH_NETLIST)
+	@test -f $(CHECK_ECO_NETLIST) || { echo "metal-eco-equivalence: FAIL, no $(CHECK_ECO_NETLIST)"; exit 1; }
+	@$(MAKE) --no-print-directory equivalence-patched $(ECO_EQUIV) EQUIV_NETLIST=$(CHECK_ECO_NETLIST) \
+	  EQUIV_NAME=metal_$(ECO_NAME)
