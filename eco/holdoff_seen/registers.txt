@@ -1,0 +1,2 @@
+# Registers of the HOLDOFF_SEEN change
+u_csr.holdoff_seen
