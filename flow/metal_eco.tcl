@@ -167,6 +167,34 @@ foreach record $records {
   lappend plan [list $inst $pin [resolve [lrange $record 3 end]]]
 }
 
+# Note the slack through each driver that gains a load
+# A new load slows the existing path through its driver, which the report gives before and after.
+proc driver_pin {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    }
+  }
+  return ""
+}
+
+proc through_slack {pin_name} {
+  set path [lindex [find_timing_paths -through [get_pins $pin_name] -path_delay max -corner slow] 0]
+  if {$path eq ""} {
+    return "untimed"
+  }
+  format "%.1f ps" [get_property $path slack]
+}
+
+set loaded [dict create]
+foreach step $plan {
+  set net [lindex $step 2]
+  set pin [driver_pin $net]
+  if {$pin ne "" && ![string match spare_* $pin]} {
+    dict set loaded $pin [through_slack $pin]
+  }
+}
+
 global_route -start_incremental
 
 # Lift each pin off its net and connect it as the patch says
@@ -283,6 +311,10 @@ note [format "wire of the block %.1f um before, %.1f um after, %+.1f um" $before
 extract $results/5_5_metal_eco.spef
 note $before_slack
 note [slack_line "after"]
+note "drivers of the release that gain a load, worst setup slack at slow before and after"
+dict for {pin slack} $loaded {
+  lappend lines "  $pin: $slack, [through_slack $pin]"
+}
 
 orfs_write_db $results/5_5_metal_eco.odb
 write_report

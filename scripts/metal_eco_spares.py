@@ -33,6 +33,7 @@ REALIZATIONS = {
     "xor": [("xor", {"A": "A", "B": "B"})],
     "ao22": [("ao22", {"A1": "A1", "A2": "A2", "B1": "B1", "B2": "B2"})],
 }
+WEIGHT = 4
 INPUTS = {"inv": ["A"], "buf": ["A"], "nand": ["A", "B"], "nor": ["A", "B"], "ao21": ["A1", "A2", "B"],
           "oa21": ["A1", "A2", "B"], "xor": ["A", "B"], "ao22": ["A1", "A2", "B1", "B2"]}
 
@@ -276,6 +277,8 @@ def assign(path, kinds, bindings, fixed, targets, spares, reachable, centre, dis
         registers[output["register"]] = chosen
 
     # Places of the nets' fixed pins
+    # A changed register's old next state and its data input lie on the release's own path into it, which
+    # was repaired only to the setup margin, so they count WEIGHT times and draw their cell to the register.
     places = defaultdict(list)
     for port in patch.ports:
         binding = bindings["inputs"][port]
@@ -283,14 +286,14 @@ def assign(path, kinds, bindings, fixed, targets, spares, reachable, centre, dis
             chosen = registers[binding["register"]]
             places[port].append((chosen[1], chosen[2]))
         else:
-            places[port] += fixed[port]
+            places[port] += fixed[port] * (WEIGHT if binding["kind"] == "old_d" else 1)
     for port, net in patch.outputs.items():
         output = bindings["outputs"][port]
         if output["kind"] == "added":
             chosen = registers[output["register"]]
             places[net].append((chosen[1], chosen[2]))
         else:
-            places[net].append(targets[port])
+            places[net] += [targets[port]] * WEIGHT
 
     # Draw each cell to the pins that it connects
     members = defaultdict(list)

@@ -15,7 +15,7 @@ diff --git a/model/hyades_eq_model.sv b/model/hyades_eq_model.sv
              8'h04: return err_sum;
              8'h05: return {15'd0, store_write_flag, 6'd0, store_index[9:0]};
 -            8'h06: return {30'd0, saturation};
-+            8'h06: return {29'd0, holdoff_seen, saturation};
++            8'h06: return {20'd0, holdoff_seen, 9'd0, saturation};
              [8'h08:8'h0F]: return set_buffer[32 * (address - 8'h08) +: 32];
              8'h10: return 32'(mu_c);
              8'h11: return 32'(mu_g);
@@ -42,7 +42,7 @@ diff --git a/tb/tb_hyades_eq.sv b/tb/tb_hyades_eq.sv
  
      localparam int TAP_SAT = 1;
      localparam int TARGET_SAT = 2;
-+    localparam int HOLDOFF_SEEN = 4;
++    localparam int HOLDOFF_SEEN = 32'h800;
  
      localparam int SOURCE_ZERO = 0;
      localparam int SOURCE_CHANNEL = 1;

@@ -1,6 +1,6 @@
 // SAT read of HOLDOFF_SEEN
 
-// The release reads zero at SAT bit 2, so read_data[2] takes HOLDOFF_SEEN
+// The release reads zero at SAT bit 11, so read_data[11] takes HOLDOFF_SEEN
 // ORed into its old next state when an executed read of SAT captures.
 module hand_patch (
     input  logic       old_next,

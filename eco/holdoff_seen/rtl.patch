@@ -9,14 +9,15 @@ diff --git a/rtl/eq_csr.sv b/rtl/eq_csr.sv
  
      // Synchronize the request
      eq_sync u_request_sync (
-@@ -382,6 +383,20 @@ module eq_csr #(
+@@ -382,6 +383,21 @@ module eq_csr #(
          end
      end
  
 +    // Note each cycle of hold-off
 +    //
-+    // HOLDOFF_SEEN is cleared with the saturation bits, and a hold-off cycle
-+    // at the edge of the SAT write sets it again, as a saturation set does.
++    // HOLDOFF_SEEN reads at SAT bit 11, where STATUS reads the hold-off. It is
++    // cleared with the saturation bits, and a hold-off cycle at the edge of the
++    // SAT write sets it again, as a saturation set does.
 +    always_ff @(posedge clk) begin
 +        if (rst) begin
 +            holdoff_seen <= 1'b0;
@@ -30,12 +31,12 @@ diff --git a/rtl/eq_csr.sv b/rtl/eq_csr.sv
      // Read back the offset
      assign offset = {1'b0, delay0} - {1'b0, delay1};
  
-@@ -406,7 +421,7 @@ module eq_csr #(
+@@ -406,7 +422,7 @@ module eq_csr #(
                  ADDRESS_STATUS:    read_value = {20'd0, holdoff, live_index, live};
                  ADDRESS_ERR_SUM:   read_value = err_sum;
                  ADDRESS_STORE_CMD: read_value = {15'd0, store_write, 6'd0, store_index};
 -                ADDRESS_SAT:       read_value = {30'd0, saturation};
-+                ADDRESS_SAT:       read_value = {29'd0, holdoff_seen, saturation};
++                ADDRESS_SAT:       read_value = {20'd0, holdoff_seen, 9'd0, saturation};
                  8'b0000_1???:      read_value = buffer[32*access_address[2:0] +: 32];
                  ADDRESS_MU_TAP:    read_value = {26'd0, mu_tap};
                  ADDRESS_MU_TARGET: read_value = {26'd0, mu_target};
