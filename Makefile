@@ -112,7 +112,7 @@ signoff-941:
 	signoff run signoff/hyades_eq_941.toml --only power,ir --out build/signoff/941-power -j $(SIGNOFF_CORES)
 
 # Everything that CI runs
-test: tools-check function sim sim-checks-selftest store-clock-sim store-clock-sim-selftest sim-long sim-long-selftest \
+test: tools-check metal-eco-check-selftest-small function sim sim-checks-selftest store-clock-sim store-clock-sim-selftest sim-long sim-long-selftest \
   check-platform-race-selftest check-platform-race power-split-selftest flow-ci early
 	@echo "test: PASS"
 

@@ -108,7 +108,7 @@ CHECK_ECO_NETLIST ?= $(METAL_ECO_RESULTS)/6_final.v
 LAYER_MAP ?= $(PDK_ROOT)/asap7/cdslib/asap7_TechLib_10/asap7_TechLib.layermap
 BASE_LAYERS ?= well fin Gate GCut Active Nselect Pselect LIG LISD V0 SDT SLVT LVT BOUNDARY
 METAL_LAYERS ?= M1 V1 M2 V2 M3 V3 M4 V4 M5 V5 M6 V6 M7 V7 M8 V8 M9 V9
-XOR_BASE_LAYERS = $(PYTHON_EXE) scripts/xor_base_layers.py --layer-map $(LAYER_MAP) --base-layers $(BASE_LAYERS) \
+XOR_BASE_LAYERS = $(PYTHON_EXE) $(CURDIR)/scripts/xor_base_layers.py --layer-map $(LAYER_MAP) --base-layers $(BASE_LAYERS) \
   --metal-layers $(METAL_LAYERS) --threads $(NUM_CORES)
 
 .PHONY: metal-eco-check metal-eco-check-instances metal-eco-check-layers metal-eco-equivalence metal-eco-check-routed
@@ -132,3 +132,104 @@ metal-eco-equivalence: $(ECO_SYNTH_NETLIST)
 	@test -f $(CHECK_ECO_NETLIST) || { echo "metal-eco-equivalence: FAIL, no $(CHECK_ECO_NETLIST)"; exit 1; }
 	@$(MAKE) --no-print-directory equivalence-patched $(ECO_EQUIV) EQUIV_NETLIST=$(CHECK_ECO_NETLIST) \
 	  EQUIV_NAME=metal_$(ECO_NAME)
+
+# Self-test of the checks on bad ECOs made from the rehearsal
+# Each bad layout is the ECO's final database with one fault, written as DEF and streamed to GDS by the
+# flow. The instance and base layer checks must fail on each with exit 1, the routed check on a net left
+# without wires and on a router report with a violation, and the equivalence on the release's netlist.
+METAL_ECO_SELFTEST = build/selftest/metal_eco_$(ECO_NAME)
+METAL_ECO_BAD_CASES = buffer threshold move
+
+# Judge a check that must fail with exit 1, and print its reason
+# $(1) names the case and $(2) is the pattern of the reason's lines, read from the log in $$log.
+report_failure = reason=$$(grep -m3 -E "$(2)" $$log | tr -s ' ' | paste -sd ';' -); \
+  if [ $$status -ne 1 ] || [ -z "$$reason" ]; then \
+    tail -5 $$log; echo "metal-eco-selftest: FAIL, $(1) ended with exit $$status"; exit 1; fi; \
+  echo "metal-eco-selftest: $(1) failed: $$reason" | cut -c1-300
+
+.PHONY: metal-eco-selftest metal-eco-bad-layouts metal-eco-check-selftest-small
+
+metal-eco-bad-layouts: flow-tool
+	@test -f $(METAL_ECO_RESULTS)/6_final.odb || { echo "metal-eco-selftest: FAIL, no ECO layout; run make metal-eco-final"; exit 1; }
+	@mkdir -p $(METAL_ECO_SELFTEST)
+	@for kind in $(METAL_ECO_BAD_CASES); do \
+	  variant=$(ECO_NAME)_bad_$$kind; results=$(FLOW_WORK)/results/asap7/hyades_eq/$$variant; \
+	  rm -rf $$results && mkdir -p $$results; \
+	  BAD_KIND=$$kind BAD_DB=$(METAL_ECO_RESULTS)/6_final.odb BAD_DEF=$$results/6_final.def \
+	    $(PNR_EXE) -exit -no_splash tests/cases/metal_eco/bad_eco.tcl > $(METAL_ECO_SELFTEST)/$$kind.log 2>&1 \
+	    || { tail -5 $(METAL_ECO_SELFTEST)/$$kind.log; echo "metal-eco-selftest: FAIL, no bad layout $$kind"; exit 1; }; \
+	  grep "^bad_eco:" $(METAL_ECO_SELFTEST)/$$kind.log; \
+	  $(ORFS) FLOW_VARIANT=$$variant do-gds > $(METAL_ECO_SELFTEST)/$${kind}_gds.log 2>&1 \
+	    || { tail -5 $(METAL_ECO_SELFTEST)/$${kind}_gds.log; echo "metal-eco-selftest: FAIL, no GDS of $$kind"; exit 1; }; \
+	done
+	@BAD_KIND=unrouted BAD_DB=$(METAL_ECO_RESULTS)/6_final.odb BAD_NETS=$(CHECK_ECO_NETS) \
+	  BAD_OUT=$(METAL_ECO_SELFTEST)/unrouted.odb $(PNR_EXE) -exit -no_splash tests/cases/metal_eco/bad_eco.tcl \
+	  > $(METAL_ECO_SELFTEST)/unrouted.log 2>&1 \
+	  || { tail -5 $(METAL_ECO_SELFTEST)/unrouted.log; echo "metal-eco-selftest: FAIL, no unrouted layout"; exit 1; }
+	@grep "^bad_eco:" $(METAL_ECO_SELFTEST)/unrouted.log
+	@cp $(CHECK_ECO_DRC) $(METAL_ECO_SELFTEST)/violation_drc.rpt
+	@printf 'violation type: Short\n\tsrcs: eco_selftest_a eco_selftest_b\n\tbbox = ( 1.0, 1.0 ) - ( 1.1, 1.1 ) on Layer M2\n' \
+	  >> $(METAL_ECO_SELFTEST)/violation_drc.rpt
+
+metal-eco-selftest: metal-eco-bad-layouts $(ECO_SYNTH_NETLIST)
+	@echo "metal-eco-selftest: the ECO's own layout must pass the instance check"
+	@python3 scripts/check_components.py $(CHECK_BASE_DEF) $(CHECK_ECO_DEF) > $(METAL_ECO_SELFTEST)/good_instances.log 2>&1 \
+	  || { tail -5 $(METAL_ECO_SELFTEST)/good_instances.log; echo "metal-eco-selftest: FAIL, the ECO's layout was failed"; exit 1; }
+	@for kind in $(METAL_ECO_BAD_CASES); do \
+	  results=$(FLOW_WORK)/results/asap7/hyades_eq/$(ECO_NAME)_bad_$$kind; \
+	  log=$(METAL_ECO_SELFTEST)/$${kind}_instances.log; \
+	  python3 scripts/check_components.py $(CHECK_BASE_DEF) $$results/6_final.def > $$log 2>&1; status=$$?; \
+	  $(call report_failure,$$kind case$(comma) instance check,^  (added|removed|changed) ); \
+	  log=$(METAL_ECO_SELFTEST)/$${kind}_layers.log; \
+	  $(XOR_BASE_LAYERS) $(CHECK_BASE_GDS) $$results/6_final.gds > $$log 2>&1; status=$$?; \
+	  $(call report_failure,$$kind case$(comma) base layer check,FAIL); \
+	done
+	@log=$(METAL_ECO_SELFTEST)/unrouted_check.log; \
+	  CHECK_DB=$(METAL_ECO_SELFTEST)/unrouted.odb CHECK_NETS=$(CHECK_ECO_NETS) CHECK_DRC=$(CHECK_ECO_DRC) \
+	  $(PNR_EXE) -exit -no_splash scripts/check_metal_eco_routed.tcl > $$log 2>&1; status=$$?; \
+	  $(call report_failure,unrouted net case$(comma) routed check,MISS)
+	@log=$(METAL_ECO_SELFTEST)/violation_check.log; \
+	  CHECK_DB=$(CHECK_ECO_DB) CHECK_NETS=$(CHECK_ECO_NETS) CHECK_DRC=$(METAL_ECO_SELFTEST)/violation_drc.rpt \
+	  $(PNR_EXE) -exit -no_splash scripts/check_metal_eco_routed.tcl > $$log 2>&1; status=$$?; \
+	  $(call report_failure,router violation case$(comma) routed check,FAIL)
+	@echo "metal-eco-selftest: the release's netlist must differ from the patched RTL"
+	@$(MAKE) --no-print-directory equivalence-must-fail $(ECO_EQUIV) EQUIV_NETLIST=$(METAL_ECO_START)/6_final.v \
+	  EQUIV_NAME=metal_$(ECO_NAME)_release EQUIV_LOG=$(METAL_ECO_SELFTEST)/equivalence_release.log
+	@echo "metal-eco-selftest: PASS"
+
+# The instance and base layer checks on small generated layouts, in seconds, for CI
+METAL_ECO_SMALL = build/selftest/metal_eco_small
+METAL_ECO_SMALL_DEF_CASES = added removed moved swapped flipped unfixed
+METAL_ECO_SMALL_GDS_CASES = moved swapped added
+
+metal-eco-check-selftest-small:
+	@rm -rf $(METAL_ECO_SMALL) && mkdir -p $(METAL_ECO_SMALL)
+	@$(PYTHON_EXE) tests/cases/metal_eco/make_small.py $(METAL_ECO_SMALL)
+	@cd $(METAL_ECO_SMALL) && log=good_def.log; \
+	  python3 $(CURDIR)/scripts/check_components.py release.def good.def > $$log 2>&1 \
+	  || { cat $$log; echo "metal-eco-selftest: FAIL, the good instances were failed"; exit 1; }; \
+	  echo "metal-eco-selftest: good instances passed: $$(tail -1 $$log)" | cut -c1-200
+	@cd $(METAL_ECO_SMALL) && for kind in $(METAL_ECO_SMALL_DEF_CASES); do \
+	  log=$${kind}_def.log; python3 $(CURDIR)/scripts/check_components.py release.def $$kind.def > $$log 2>&1; status=$$?; \
+	  $(call report_failure,$$kind instances,^  (added|removed|changed) ); \
+	done
+	@cd $(METAL_ECO_SMALL) && log=truncated_def.log; \
+	  python3 $(CURDIR)/scripts/check_components.py release.def truncated.def > $$log 2>&1; status=$$?; \
+	  if [ $$status -ne 2 ]; then cat $$log; echo "metal-eco-selftest: FAIL, a truncated DEF was not refused"; exit 1; fi; \
+	  echo "metal-eco-selftest: truncated DEF refused: $$(tail -1 $$log)" | cut -c1-200
+	@cd $(METAL_ECO_SMALL) && log=good_gds.log; \
+	  $(XOR_BASE_LAYERS) release.gds good.gds > $$log 2>&1 \
+	  || { cat $$log; echo "metal-eco-selftest: FAIL, the good layout was failed"; exit 1; }; \
+	  echo "metal-eco-selftest: good layout passed: $$(tail -1 $$log)" | cut -c1-200
+	@cd $(METAL_ECO_SMALL) && for kind in $(METAL_ECO_SMALL_GDS_CASES); do \
+	  log=$${kind}_gds.log; $(XOR_BASE_LAYERS) release.gds $$kind.gds > $$log 2>&1; status=$$?; \
+	  $(call report_failure,$$kind layout,FAIL); \
+	done
+	@cd $(METAL_ECO_SMALL) && log=without_sdt_gds.log; \
+	  $(XOR_BASE_LAYERS) release_without_sdt.gds good_without_sdt.gds > $$log 2>&1; status=$$?; \
+	  $(call report_failure,layouts without SDT,FAIL)
+	@cd $(METAL_ECO_SMALL) && log=broken_gds.log; \
+	  $(XOR_BASE_LAYERS) release.gds broken.gds > $$log 2>&1; status=$$?; \
+	  if [ $$status -ne 2 ]; then cat $$log; echo "metal-eco-selftest: FAIL, a broken GDS was not refused"; exit 1; fi; \
+	  echo "metal-eco-selftest: broken GDS refused: $$(tail -1 $$log)" | cut -c1-200
+	@echo "metal-eco-check-selftest-small: PASS"
