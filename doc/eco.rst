@@ -19,6 +19,20 @@ scripts stay, and take the next ECO's name as ``ECO_NAME``. The hand patch of
 the read multiplexer in flow/functional_eco.tcl belongs to ``sat_status``, so
 the next ECO replaces it with its own.
 
+From release 1.5 the block also carries spare cells in its base layers, and
+a fix can then be taken in the metal and via layers alone. *Metal-only ECOs*
+below describes that second method. Both start from the same sources and
+patched copy:
+
+=================  ===================================  =====================================
+Method             What it changes                      Masks made again
+=================  ===================================  =====================================
+Functional         adds and removes cells, places and   every layer, base and metal
+(release 1.1)      legalizes them, fills, routes
+Metal-only         connects spare cells and moves load  the metal and via layers that the
+(release 1.5 on)   pins, routes the changed nets        router drew on, V1 and M2 upwards
+=================  ===================================  =====================================
+
 Sources
 -------
 
@@ -132,3 +146,194 @@ At commit 8416a85, ``make signoff`` rebuilt release 1.0, applied the ECO,
 and ran the checks and the sign-off of both, and ``make handoff`` built the
 views of release 1.1. For the next ECO, ``make eco-signoff ECO_NAME=NAME``
 runs its checks and sign-off on top of the release's own.
+
+Metal-only ECOs
+---------------
+
+A metal-only ECO takes a logic fix on the spare cells that release 1.5's base
+layers already hold (see *Spare cells and metal-only ECOs* in the
+specification). It connects spares, moves load pins of the design onto them
+and routes the nets that changed, so only metal and via masks are made again.
+It never adds, removes, resizes, moves, flips or swaps an instance, and it
+leaves the fill, the taps, the power grid and the pins as they were.
+
+You write the change as for a functional ECO, in ``eco/NAME`` with
+``rtl.patch``, ``bench.patch``, ``registers.txt`` and faults. Two files can
+be added for a hand patch:
+
+================  ==============================================================
+File              Contents
+================  ==============================================================
+``hand.sv``       module ``hand_patch``, the logic of registers whose next state
+                  is better built on the release's own logic than taken from the
+                  patched netlist
+``hand.txt``      one line for each port of ``hand_patch``: the port, its kind
+                  and the object of the release that it binds to
+================  ==============================================================
+
+A port of kind ``qn`` reads a register's output (QN, since every register of
+the design has only an inverted output), ``d`` reads the net on a register's
+data input in the release (its old next state), ``port`` reads an input of
+the block, and ``to_d`` names the register whose data input the output takes.
+Buses are written as ``address_n[7:0] qn u_csr.access_address[7:0]``.
+
+Stages
+~~~~~~
+
+Give the ECO's name as ``ECO_NAME`` and the release's results folder as
+``METAL_ECO_BASE`` (by default ``build/flow/results/asap7/hyades_eq/base``).
+Each target runs the ones above it:
+
+==========================  ====================================================================
+Target                      What it does
+==========================  ====================================================================
+``eco-src``, ``eco-synth``  the patched copy and its synthesis, as for a functional ECO
+``metal-eco-base``          copies the release's final layout (``6_final`` odb, sdc, def, v, gds,
+                            spef) into ``build/eco/NAME/metal/base``
+``metal-eco-logic``         finds the patch's logic above nets of the release and writes it as
+                            ``patch.sv`` with ``bindings.json`` and ``logic.rpt``
+``metal-eco-map``           maps the patch onto the spare kinds and gives each cell a spare,
+                            writing ``connections.txt`` and ``spares.rpt``
+``metal-eco-layout``        connects and routes on the release's final database, writing the
+                            routed database of the flow variant ``NAME``
+``metal-eco-final``         runs the flow's final stage on the variant: DEF, netlist, SPEF, GDS
+``metal-eco-check``         the four checks below
+``metal-eco-selftest``      the checks on bad ECOs made from this one
+==========================  ====================================================================
+
+For the rehearsal on release 1.5's layout in another build folder::
+
+    make metal-eco-final metal-eco-check ECO_NAME=holdoff_seen METAL_ECO_BASE=DIR NUM_CORES=4
+
+The settings that you may change on the command line are these:
+
+===========================  ======================  ===============================================
+Variable                     Default                 Use
+===========================  ======================  ===============================================
+``METAL_ECO_REACH``          40                      modules within so many um of the cone's
+                                                     registers may give spares
+``METAL_ECO_AVOID``          ``u_fir. u_viterbi.     gates whose nets the patch may not read, so
+                             u_align``               that no load lands on the data path
+``METAL_ECO_SUPPORT_LIMIT``  20                      most register outputs and ports over which two
+                                                     nets are compared
+===========================  ======================  ===============================================
+
+Logic
+~~~~~
+
+``scripts/metal_eco_logic.py`` walks the cone of each register in
+``registers.txt`` down from its data input in the patched netlist, and each
+output of the hand patch down from its port. It ends the walk at a register,
+a port or a net of the release that has the same function or its
+complement. Candidates are found by simulation with random values on every
+register output and port, and a candidate is taken only when the two
+functions are proved equal over every combination of their inputs, at most
+``METAL_ECO_SUPPORT_LIMIT`` of them. A net with more inputs is never taken,
+so the walk goes on below it. Registers keep their names through the flow,
+which is what relates the inputs of both netlists. The cells above the nets
+where the walk ended are written as one combinational module, whose inputs
+are bound to those nets, registers and ports and whose outputs are bound to
+the data inputs of the changed and added registers.
+
+Where the release already computes the old value of a register, a hand patch
+is smaller than a cone. The rehearsal's read data register takes
+``HOLDOFF_SEEN`` ORed into its old next state when an executed read of SAT
+captures, and the walk finds the release's own decode of the read capture
+in the hand patch's netlist.
+
+Spares
+~~~~~~
+
+``make spare-synth`` maps the module onto the spare gate masters alone (see
+tools/README.rst), and ``scripts/metal_eco_spares.py`` gives every cell a
+spare:
+
+1. Only modules within ``METAL_ECO_REACH`` of the centre of the registers that
+   the patch reads and writes may serve. A spare whose inputs have left its
+   tie net is in use already.
+2. Each added register takes the free spare register nearest the patch's
+   fixed pins. It is clocked as a sink of the core clock tree already, and its
+   scan input and enable stay on the tie.
+3. A NAND or NOR followed by an inverter becomes one AND or OR cell, which an
+   AO21, OA21 or AO22 spare holds with an input on its tie, and an inverter may
+   stand on a spare NAND or NOR with both inputs joined.
+4. The cells are drawn to the pins that they connect, the most bound first,
+   and each takes the nearest free spare that can hold it. A changed
+   register's old next state and its data input count four times, because the
+   release repaired the path into that register only to the setup margin.
+
+The script fails when a cell finds no free spare within reach, so the patch
+never takes spares from across the block without you raising the reach.
+
+Layout
+~~~~~~
+
+``flow/metal_eco.tcl`` reads the release's final database and the
+connections. It resolves every reference first, so that a register's old next
+state is still the net on its data input. It then lifts each used spare's
+inputs off the tie net, connects them and the output, and moves each changed
+register's data input to its new net. The spares and tie nets may not be
+touched by the flow's repairs, so the script lifts that mark for the change
+and sets it again. It removes the wires of every net that lost or gained a
+pin, routes them with ``global_route -start_incremental`` and
+``-end_incremental`` and ``detailed_route``, and fails on a router violation
+or on any instance that differs from the release. The report
+(``build/flow/reports/metal_eco_NAME/metal_eco.rpt``) gives the spares by
+module and slot, the nets touched, the wire before and after, the worst slack
+at both corners by the flow's extraction before and after, and the setup
+slack through every driver of the release that gains a load.
+
+Note that each net that the patch reads carries a new branch of up to the
+reach in wire, so the paths through those drivers slow by some tens of ps.
+The report names them. ``make metal-eco-final`` then writes the variant's
+final DEF, netlist, SPEF and GDS.
+
+Checks
+~~~~~~
+
+Each check exits 1 when it fails and 2 when it cannot check (a missing or
+unreadable file, a missing section, a layer that the map does not name):
+
+=================================  ==================================================================
+Target                             Check
+=================================  ==================================================================
+``metal-eco-check-instances``      every component of the release's final DEF, fill and taps
+                                   included, keeps its master, place, orientation and placement
+                                   status in the ECO's, and none is added or removed
+                                   (``scripts/check_components.py``)
+``metal-eco-check-layers``         the two GDS files XOR to nothing on every layer that is not a
+                                   metal or via layer of the kit's layer map, by KLayout in deep
+                                   mode, and every base layer is drawn in one of them
+                                   (``scripts/xor_base_layers.py``)
+``metal-eco-check-routed``         every net that the ECO touched has wires, its wire and via
+                                   shapes form one piece with the pins, and that piece covers
+                                   every pin on the pin's own layer, read from the final database,
+                                   and the router's DRC report exists and holds no violation
+                                   (``scripts/check_metal_eco_routed.tcl``)
+``metal-eco-equivalence``          the ECO's netlist, spares included, is equivalent to the patched
+                                   RTL, by the equivalence target of tools/tools.mk
+=================================  ==================================================================
+
+The base layers are those that the kit's cells draw below M1: well, fin,
+Gate, GCut, Active, Nselect, Pselect, LIG, LISD, V0, SDT, SLVT, LVT and the
+cell boundary. Dummy, SRAMDRC and SRAMVT are in the map but drawn by no cell
+of the library, and any layer outside the metal and via layers is XORed
+whatever its name, the flow's die area marker (235) included. Labels are not
+compared, since they make no mask.
+
+``make metal-eco-selftest`` makes three bad ECOs from the ECO's final
+database: one adds a buffer where a filler stood, one swaps an LVT inverter to
+RVT and one moves a register by a site. Each is written as DEF and streamed
+to GDS by the flow, and both the instance and the base layer check must fail
+on it. The routed check must fail on a copy with the wires of one new net
+removed and on a router report with a violation added, and the equivalence
+must fail on the release's netlist against the patched RTL. The target prints
+each case with the reason that its check gave. ``make
+metal-eco-check-selftest-small`` runs the instance and base layer checks on
+small generated layouts in seconds, and ``make test`` includes it.
+
+The ECO's sign-off configuration includes the locked limits, reads the
+patched copy's design and bench, and starts its ``[frozen]`` table at the
+copy of the release's final DEF, keeping ``base_layers``, ``pins``,
+``pin_order`` and ``outline``. Its goals hold the cells added, removed,
+resized and moved to zero.

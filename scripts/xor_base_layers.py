@@ -56,6 +56,8 @@ def main():
     parser.add_argument("--base-layers", nargs="+", required=True, help="names of the base layers in the map")
     parser.add_argument("--metal-layers", nargs="+", required=True, help="names of the metal and via layers")
     parser.add_argument("--threads", type=int, default=1)
+    parser.add_argument("--show-metal", action="store_true",
+                        help="also XOR the metal and via layers, for the record only")
     parser.add_argument("base")
     parser.add_argument("eco")
     args = parser.parse_args()
@@ -105,8 +107,16 @@ def main():
         print(f"  {spec[0]:3d}/{spec[1]:<3d} {label:22s} base {counts[spec][0]:9d}  eco {counts[spec][1]:9d}  xor {difference}")
         if difference:
             differing.append(f"{spec[0]}/{spec[1]} ({label}): {difference}")
-    print(f"xor_base_layers: metal and via layers not compared: "
-          + " ".join(f"{layer}/{datatype}" for layer, datatype in skipped))
+    if args.show_metal:
+        changed = []
+        for spec in skipped:
+            difference = (region(base, base_top, spec) ^ region(eco, eco_top, spec)).count()
+            if difference:
+                changed.append(f"{names.get(spec, spec)} {difference}")
+        print(f"xor_base_layers: metal and via layers that differ, for the record: {', '.join(changed) or 'none'}")
+    else:
+        print(f"xor_base_layers: metal and via layers not compared: "
+              + " ".join(f"{layer}/{datatype}" for layer, datatype in skipped))
 
     missing = [name for name in args.base_layers if sum(counts.get(drawn[name], (0, 0))) == 0]
     if missing:

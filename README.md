@@ -150,7 +150,7 @@ tool runs each step.
 
 | Command | What it does |
 |---|---|
-| `make test` | what CI runs: a check that every tool is installed, sign-off's lock, design, bench, coverage and mutant checks, the bench in the simulator with the bound checks and their self-test, the store macro clock checks and their self-test, the ERR_SUM saturation run and its self-test, the platform race check and its self-test, the power split's self-test, the flow through placement with the floorplan, scan, reset and withdrawn-shape checks and the self-tests of every own check, equivalence of the placed netlist with the RTL, and the early sign-off |
+| `make test` | what CI runs: a check that every tool is installed, sign-off's lock, design, bench, coverage and mutant checks, the bench in the simulator with the bound checks and their self-test, the store macro clock checks and their self-test, the ERR_SUM saturation run and its self-test, the platform race check and its self-test, the power split's self-test, the flow through placement with the floorplan, scan, reset and withdrawn-shape checks and the self-tests of every own check, the metal-only ECO's instance and base layer checks on small generated layouts, equivalence of the placed netlist with the RTL, and the early sign-off |
 | `make function` | sign-off's lock, design, bench, coverage and mutant checks on the RTL |
 | `make synth` | synthesis into build/synth |
 | `make place` | floorplan and placement into build/flow |
@@ -175,6 +175,8 @@ tool runs each step.
 | `make release-views RELEASE=1.3` | a release's views (1.0, 1.1, 1.2, 1.3 or 1.4), built and read back in a work tree of its commit under build/releases, with their checksums |
 | `make release-fold-check` | release 1.1's patched copy against rtl/, tb/ and model/, file for file |
 | `make eco-final ECO_NAME=NAME` | a functional ECO on the routed database, by the method of doc/eco.rst; release 1.1 was its last run |
+| `make metal-eco-final ECO_NAME=NAME METAL_ECO_BASE=DIR` | a metal-only ECO on the spare cells of the release in DIR, by the method of doc/eco.rst, to GDS |
+| `make metal-eco-check ECO_NAME=NAME` | its instance, base layer, routing and equivalence checks; `make metal-eco-selftest` runs them on bad ECOs made from it |
 
 build/ holds every result and is never committed. Each stage is redone only
 when its inputs' content changes, the thread count (`NUM_CORES`) included, so
@@ -190,7 +192,8 @@ give every command of one build the same `NUM_CORES`. The runs in runs/ used
 - doc/design_review.rst: faults found in the plan, their fixes and the tests
   that cover them.
 - doc/eco.rst: how release 1.1 was made as a functional ECO on release 1.0,
-  for the next ECO to follow.
+  for the next ECO to follow, and the metal-only ECO on release 1.5's spare
+  cells with its checks and rehearsal.
 - doc/rebank.rst: the store rebanked from the withdrawn 256x128 macro to
   sixteen 256x64 macros.
 - doc/verification.rst: the bench runs, coverage, mutants and known gaps.
