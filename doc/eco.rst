@@ -238,8 +238,9 @@ the data inputs of the changed and added registers.
 Where the release already computes the old value of a register, a hand patch
 is smaller than a cone. The rehearsal's read data register takes
 ``HOLDOFF_SEEN`` ORed into its old next state when an executed read of SAT
-captures, and the walk finds the release's own decode of the read capture
-in the hand patch's netlist.
+captures. The hand patch decodes the engine state and the address from the
+registers, and the walk then ends its logic at the release's own nets for
+parts of those decodes.
 
 Spares
 ~~~~~~
@@ -305,10 +306,11 @@ Target                             Check
                                    metal or via layer of the kit's layer map, by KLayout in deep
                                    mode, and every base layer is drawn in one of them
                                    (``scripts/xor_base_layers.py``)
-``metal-eco-check-routed``         every net that the ECO touched has wires, its wire and via
-                                   shapes form one piece with the pins, and that piece covers
-                                   every pin on the pin's own layer, read from the final database,
-                                   and the router's DRC report exists and holds no violation
+``metal-eco-check-routed``         every net whose pins differ between the two final netlists
+                                   (``scripts/changed_nets.py``) has wires in the ECO's final
+                                   database, its wire and via shapes form one piece with the pins,
+                                   that piece covers every pin on the pin's own layer, and the
+                                   router's DRC report exists and holds no violation
                                    (``scripts/check_metal_eco_routed.tcl``)
 ``metal-eco-equivalence``          the ECO's netlist, spares included, is equivalent to the patched
                                    RTL, by the equivalence target of tools/tools.mk

@@ -100,7 +100,8 @@ CHECK_ECO_DEF ?= $(METAL_ECO_RESULTS)/6_final.def
 CHECK_BASE_GDS ?= $(METAL_ECO_START)/6_final.gds
 CHECK_ECO_GDS ?= $(METAL_ECO_RESULTS)/6_final.gds
 CHECK_ECO_DB ?= $(METAL_ECO_RESULTS)/6_final.odb
-CHECK_ECO_NETS ?= $(METAL_ECO_RESULTS)/metal_eco_nets.txt
+CHECK_BASE_NETLIST ?= $(METAL_ECO_START)/6_final.v
+CHECK_ECO_NETS ?= $(METAL_ECO_REPORTS)/changed_nets.txt
 CHECK_ECO_DRC ?= $(FLOW_WORK)/reports/asap7/hyades_eq/$(ECO_NAME)/5_5_metal_eco_drc.rpt
 CHECK_ECO_NETLIST ?= $(METAL_ECO_RESULTS)/6_final.v
 
@@ -122,7 +123,10 @@ metal-eco-check-instances:
 metal-eco-check-layers:
 	$(XOR_BASE_LAYERS) $(CHECK_BASE_GDS) $(CHECK_ECO_GDS)
 
+# The nets to check are found from the two netlists, not from the ECO's own list.
 metal-eco-check-routed: flow-tool
+	@mkdir -p $(METAL_ECO_REPORTS)
+	@python3 scripts/changed_nets.py $(CHECK_BASE_NETLIST) $(CHECK_ECO_NETLIST) $(CHECK_ECO_NETS)
 	@CHECK_DB=$(CHECK_ECO_DB) CHECK_NETS=$(CHECK_ECO_NETS) CHECK_DRC=$(CHECK_ECO_DRC) \
 	  $(PNR_EXE) -exit -no_splash scripts/check_metal_eco_routed.tcl > $(METAL_ECO_REPORTS)/routed.log 2>&1; \
 	  status=$$?; grep -E "^  |^check_metal_eco_routed:" $(METAL_ECO_REPORTS)/routed.log; exit $$status
@@ -162,6 +166,8 @@ metal-eco-bad-layouts: flow-tool
 	  $(ORFS) FLOW_VARIANT=$$variant do-gds > $(METAL_ECO_SELFTEST)/$${kind}_gds.log 2>&1 \
 	    || { tail -5 $(METAL_ECO_SELFTEST)/$${kind}_gds.log; echo "metal-eco-selftest: FAIL, no GDS of $$kind"; exit 1; }; \
 	done
+	@mkdir -p $(METAL_ECO_REPORTS)
+	@python3 scripts/changed_nets.py $(CHECK_BASE_NETLIST) $(CHECK_ECO_NETLIST) $(CHECK_ECO_NETS)
 	@BAD_KIND=unrouted BAD_DB=$(METAL_ECO_RESULTS)/6_final.odb BAD_NETS=$(CHECK_ECO_NETS) \
 	  BAD_OUT=$(METAL_ECO_SELFTEST)/unrouted.odb $(PNR_EXE) -exit -no_splash tests/cases/metal_eco/bad_eco.tcl \
 	  > $(METAL_ECO_SELFTEST)/unrouted.log 2>&1 \

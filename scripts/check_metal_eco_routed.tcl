@@ -109,6 +109,9 @@ set shape [odb::dbShape]
 foreach name $names {
   set net [$block findNet $name]
   if {$net eq "NULL"} {
+    set net [$block findNet [string map {[ \\[ ] \\]} $name]]
+  }
+  if {$net eq "NULL"} {
     puts "  MISS $name: no such net"
     incr misses
     continue
