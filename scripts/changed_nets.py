@@ -1,10 +1,5 @@
 #!/usr/bin/env python3
-"""Nets whose pins differ between a release's netlist and an ECO's.
-
-Writes one net of the ECO's netlist a line: every net that is new or whose
-pins (instance and pin, or port) changed. These are the nets that the ECO
-must have routed again.
-"""
+"""Nets whose pins differ between two netlists."""
 
 import sys
 from collections import defaultdict

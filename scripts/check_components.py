@@ -1,11 +1,5 @@
 #!/usr/bin/env python3
-"""Instances of a metal-only ECO against its release.
-
-Compares the COMPONENTS of the release's DEF and of the ECO's DEF, fill and
-taps included: every instance must keep its master, place, orientation and
-placement status, and none may be added or removed. Exit 0 passes, 1 fails
-and 2 could not compare.
-"""
+"""Instances of a metal-only ECO against its release."""
 
 import sys
 
@@ -14,6 +8,7 @@ from def_components import read_def
 SHOWN = 10
 
 
+# Exit 0 passes, 1 fails and 2 could not compare
 def main():
     if len(sys.argv) != 3:
         print("usage: check_components.py BASE_DEF ECO_DEF")

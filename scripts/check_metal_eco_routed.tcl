@@ -1,9 +1,6 @@
 # Routing of a metal-only ECO's nets
 
-# Each net that the ECO touched must have wires, its wire and via shapes must form one connected
-# piece, and that piece must overlap every pin of the net on the pin's own layer. The router's DRC
-# report of the ECO must exist and hold no violation. Exit 0 passes, 1 fails and 2 could not check.
-
+# Exit 0 passes, 1 fails and 2 could not check
 proc refuse {message} {
   puts "check_metal_eco_routed: FAIL, $message"
   exit 2
@@ -124,6 +121,7 @@ foreach name $names {
   }
 
   # Collect the wire's boxes by layer
+  # The net passes when its boxes and pins form one piece that touches every pin on the pin's own layer.
   # A via's boxes are joined to each other, a segment stands alone.
   set boxes {}
   set groups {}

@@ -1,14 +1,5 @@
 #!/usr/bin/env python3
-"""Logic of a metal-only ECO, as a small module over nets of the release.
-
-Takes the cones of the changed registers from the patched netlist, and the
-hand patch where there is one, and ends each cone at the first net whose
-function the release already has. A net counts as the release's only when
-the two functions are proved equal (or complementary) over every value of
-their inputs, which are register outputs and ports. The cells above those
-nets are written as one combinational module, with a table that binds each
-of its ports to the release, for synthesis onto the spare cells.
-"""
+"""Logic of a metal-only ECO over nets of the release."""
 
 import argparse
 import gzip

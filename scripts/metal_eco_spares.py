@@ -1,14 +1,5 @@
 #!/usr/bin/env python3
-"""Spares of a metal-only ECO, and the connections that the layout makes.
-
-Reads the patch mapped onto the spare kinds, with the bindings of its ports,
-and gives each cell a free spare near the pins that it connects, among the
-modules within reach of the cone's registers. A NAND or NOR followed by an
-inverter is taken as one AND or OR cell, which an AO21, OA21 or AO22 spare
-can hold with an input on its tie, and an inverter may also stand on a spare
-NAND or NOR with both inputs joined. Writes the connections for
-flow/metal_eco.tcl and a report of the spares used.
-"""
+"""Spares of a metal-only ECO."""
 
 import argparse
 import json

@@ -1,12 +1,5 @@
 #!/usr/bin/env python3
-"""Base layers of a metal-only ECO against its release.
-
-XORs the release's GDS and the ECO's GDS on every layer that is not a
-metal or via layer of the kit's layer map, in deep mode, and prints the
-shapes of each layer and of its XOR. Every named base layer must be drawn
-in at least one of the files. Exit 0 passes, 1 fails and 2 could not
-compare.
-"""
+"""Base layers of a metal-only ECO against its release."""
 
 import argparse
 import sys
@@ -50,6 +43,7 @@ def read_gds(path):
     return layout, tops[0]
 
 
+# Exit 0 passes, 1 fails and 2 could not compare
 def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
     parser.add_argument("--layer-map", required=True)

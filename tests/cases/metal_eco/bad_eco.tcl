@@ -1,9 +1,4 @@
-# Bad metal-only ECOs for the checks' self-test
-
-# BAD_KIND names the fault that is made in a copy of the ECO's final database (BAD_DB): buffer adds a buffer
-# where a filler stood, threshold swaps a logic cell to another threshold, move moves a cell by one site,
-# and unrouted removes the wires of one net of BAD_NETS. The result is written to BAD_DEF, or for unrouted
-# to BAD_OUT as a database.
+# Bad metal-only ECOs
 
 read_db $::env(BAD_DB)
 set block [ord::get_db_block]
@@ -19,6 +14,8 @@ proc first_inst {pattern} {
   error "bad_eco: no instance of $pattern"
 }
 
+# Make the fault that BAD_KIND names
+# Each writes BAD_DEF, but for unrouted, which writes the database to BAD_OUT.
 switch $kind {
   buffer {
     # Put a buffer where a filler of its width stood

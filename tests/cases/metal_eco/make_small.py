@@ -1,9 +1,5 @@
 #!/usr/bin/env python3
-"""Small layouts for the self-test of the instance and base layer checks.
-
-Writes a release and a good ECO, which changes only a metal layer, and bad
-ECOs that add, move or swap a cell, as DEF and as GDS, into one folder.
-"""
+"""Small layouts for the metal-only ECO checks."""
 
 import sys
 
