@@ -225,6 +225,33 @@ reset-sim-selftest: $(SIM_CELLS) $(RESET_NETLIST)
 	        echo "reset-sim-selftest: FAIL, the cut reset was not failed"; exit 1; fi
 	@echo "reset-sim-selftest: PASS"
 
+# Bench runs on a netlist
+# Each of DESIGN_JSON's bench runs, or those of NETLIST_BENCH_RUNS, with NETLIST_BENCH_NETLIST in place of
+# the RTL, the kit's cell models and no delays. The bench compares the netlist with the model every cycle.
+NETLIST_BENCH_NETLIST ?=
+NETLIST_BENCH_DIR ?= build/sim/netlist_bench
+NETLIST_BENCH_RUNS ?=
+
+.PHONY: netlist-bench
+netlist-bench: $(SIM_CELLS)
+	@test -f "$(NETLIST_BENCH_NETLIST)" || { echo "netlist-bench: FAIL, no netlist $(NETLIST_BENCH_NETLIST)"; exit 1; }
+	@mkdir -p $(NETLIST_BENCH_DIR)
+	@python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["bench"]["files"]))' > $(NETLIST_BENCH_DIR)/files.txt
+	@if [ -n "$(NETLIST_BENCH_RUNS)" ]; then echo "$(NETLIST_BENCH_RUNS)" | tr ',' '\n'; else \
+	    python3 -c 'import json; print("\n".join(json.load(open("$(DESIGN_JSON)"))["bench"]["plusargs"]))'; fi \
+	    > $(NETLIST_BENCH_DIR)/runs.txt
+	@passed=0; failed=0; \
+	    while read -r run; do \
+	        log=$(NETLIST_BENCH_DIR)/$$(echo "$$run" | tr -d '+' | tr ' =' '_-').log; \
+	        $(SIM) sim --top tb_hyades_eq --seed $(SIM_SEED) -nospecify $(SIM_CELLS) $(NETLIST_BENCH_NETLIST) \
+	            $$(cat $(NETLIST_BENCH_DIR)/files.txt) $$run +period_ns=0.800 > $$log 2>&1 < /dev/null; \
+	        if [ $$? -eq 0 ] && tail -1 $$log | grep -q "BENCH PASS"; then \
+	            passed=$$((passed + 1)); echo "netlist-bench: $$run PASS"; \
+	        else \
+	            failed=$$((failed + 1)); echo "netlist-bench: $$run FAIL: $$(grep -m1 -E 'BENCH FAIL|ERROR' $$log | cut -c1-160)"; fi; \
+	    done < $(NETLIST_BENCH_DIR)/runs.txt; \
+	    echo "netlist-bench: $$passed passed, $$failed failed"; test $$passed -gt 0 -a $$failed -eq 0
+
 # Bench runs in the simulator
 # Each run of design.json's bench, with the kit's clock gate model, the core period that sign-off adds
 # and the bound checks of BENCH_CHECKS. SIM_PATCH runs them on a copy of the RTL with that patch applied.
