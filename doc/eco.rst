@@ -197,7 +197,7 @@ Target                      What it does
 ``metal-eco-layout``        connects and routes on the release's final database, writing the
                             routed database of the flow variant ``NAME``
 ``metal-eco-final``         runs the flow's final stage on the variant: DEF, netlist, SPEF, GDS
-``metal-eco-check``         the four checks below
+``metal-eco-check``         the checks below
 ``metal-eco-selftest``      the checks on bad ECOs made from this one
 ==========================  ====================================================================
 
@@ -312,6 +312,9 @@ Target                             Check
                                    that piece covers every pin on the pin's own layer, and the
                                    router's DRC report exists and holds no violation
                                    (``scripts/check_metal_eco_routed.tcl``)
+``metal-eco-sim``                  every bench run of the patched copy passes on the ECO's netlist,
+                                   with the cell models and no delays, the model compared every
+                                   cycle (``netlist-bench`` of tools/tools.mk)
 ``metal-eco-equivalence``          the ECO's netlist, spares included, is equivalent to the patched
                                    RTL, by the equivalence target of tools/tools.mk
 =================================  ==================================================================
@@ -328,8 +331,8 @@ database: one adds a buffer where a filler stood, one swaps an LVT inverter to
 RVT and one moves a register by a site. Each is written as DEF and streamed
 to GDS by the flow, and both the instance and the base layer check must fail
 on it. The routed check must fail on a copy with the wires of one new net
-removed and on a router report with a violation added, and the equivalence
-must fail on the release's netlist against the patched RTL. The target prints
+removed and on a router report with a violation added, and the patched bench
+and the equivalence must fail on the release's netlist. The target prints
 each case with the reason that its check gave. ``make
 metal-eco-check-selftest-small`` runs the instance and base layer checks on
 small generated layouts in seconds, and ``make test`` includes it.

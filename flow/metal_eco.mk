@@ -112,9 +112,10 @@ METAL_LAYERS ?= M1 V1 M2 V2 M3 V3 M4 V4 M5 V5 M6 V6 M7 V7 M8 V8 M9 V9
 XOR_BASE_LAYERS = $(PYTHON_EXE) $(CURDIR)/scripts/xor_base_layers.py --layer-map $(LAYER_MAP) --base-layers $(BASE_LAYERS) \
   --metal-layers $(METAL_LAYERS) --threads $(NUM_CORES)
 
-.PHONY: metal-eco-check metal-eco-check-instances metal-eco-check-layers metal-eco-equivalence metal-eco-check-routed
+.PHONY: metal-eco-check metal-eco-check-instances metal-eco-check-layers metal-eco-equivalence metal-eco-check-routed \
+  metal-eco-sim
 
-metal-eco-check: metal-eco-check-instances metal-eco-check-layers metal-eco-check-routed metal-eco-equivalence
+metal-eco-check: metal-eco-check-instances metal-eco-check-layers metal-eco-check-routed metal-eco-sim metal-eco-equivalence
 	@echo "metal-eco-check: PASS"
 
 metal-eco-check-instances:
@@ -130,6 +131,11 @@ metal-eco-check-routed: flow-tool
 	@CHECK_DB=$(CHECK_ECO_DB) CHECK_NETS=$(CHECK_ECO_NETS) CHECK_DRC=$(CHECK_ECO_DRC) \
 	  $(PNR_EXE) -exit -no_splash scripts/check_metal_eco_routed.tcl > $(METAL_ECO_REPORTS)/routed.log 2>&1; \
 	  status=$$?; grep -E "^  |^check_metal_eco_routed:" $(METAL_ECO_REPORTS)/routed.log; exit $$status
+
+# The patched bench on the ECO's netlist, every run
+metal-eco-sim: $(ECO_DESIGN)
+	@$(MAKE) --no-print-directory netlist-bench DESIGN_JSON=$(ECO_DESIGN) NETLIST_BENCH_NETLIST=$(CHECK_ECO_NETLIST) \
+	  NETLIST_BENCH_DIR=build/sim/metal_eco_$(ECO_NAME)
 
 # Equivalence of the ECO's netlist and the patched RTL, unused spares included
 metal-eco-equivalence: $(ECO_SYNTH_NETLIST)
@@ -198,6 +204,11 @@ metal-eco-selftest: metal-eco-bad-layouts $(ECO_SYNTH_NETLIST)
 	  CHECK_DB=$(CHECK_ECO_DB) CHECK_NETS=$(CHECK_ECO_NETS) CHECK_DRC=$(METAL_ECO_SELFTEST)/violation_drc.rpt \
 	  $(PNR_EXE) -exit -no_splash scripts/check_metal_eco_routed.tcl > $$log 2>&1; status=$$?; \
 	  $(call report_failure,router violation case$(comma) routed check,FAIL)
+	@log=$(METAL_ECO_SELFTEST)/release_bench.log; \
+	  $(MAKE) --no-print-directory netlist-bench DESIGN_JSON=$(ECO_DESIGN) NETLIST_BENCH_NETLIST=$(CHECK_BASE_NETLIST) \
+	    NETLIST_BENCH_DIR=$(METAL_ECO_SELFTEST)/release_bench NETLIST_BENCH_RUNS=+test=limits > $$log 2>&1; \
+	  status=$$?; [ $$status -ne 0 ] && status=1; \
+	  $(call report_failure,release's netlist$(comma) patched bench,FAIL:)
 	@echo "metal-eco-selftest: the release's netlist must differ from the patched RTL"
 	@$(MAKE) --no-print-directory equivalence-must-fail $(ECO_EQUIV) EQUIV_NETLIST=$(METAL_ECO_START)/6_final.v \
 	  EQUIV_NAME=metal_$(ECO_NAME)_release EQUIV_LOG=$(METAL_ECO_SELFTEST)/equivalence_release.log
