@@ -316,8 +316,17 @@ Target                             Check
                                    with the cell models and no delays, the model compared every
                                    cycle (``netlist-bench`` of tools/tools.mk)
 ``metal-eco-equivalence``          the ECO's netlist, spares included, is equivalent to the patched
-                                   RTL, by the equivalence target of tools/tools.mk
+                                   RTL, by the equivalence target of tools/tools.mk, on a copy in
+                                   which each used spare register bears its register's name
+                                   (``scripts/rename_instances.py``)
 =================================  ==================================================================
+
+The equivalence checker relates registers by name before it proves them.
+Under its spare's name the rehearsal's new register was related to nothing
+within 2,400 s, and the proof ended with no answer. ``metal-eco-map`` writes
+``register_names.txt``, and the proof then reads a copy of the netlist in
+which each used spare register has the name of its register in the patched
+synthesis. The copy differs from the netlist in that name alone.
 
 The base layers are those that the kit's cells draw below M1: well, fin,
 Gate, GCut, Active, Nselect, Pselect, LIG, LISD, V0, SDT, SLVT, LVT and the

@@ -70,7 +70,7 @@ metal-eco-map: metal-eco-logic
 	python3 scripts/metal_eco_spares.py --mapped $(METAL_ECO_BUILD)/map/patch.v --bindings $(METAL_ECO_BUILD)/bindings.json \
 	  --def $(METAL_ECO_START)/6_final.def --release $(METAL_ECO_START)/6_final.v --spare-cells "$(METAL_ECO_SPARE_CELLS)" \
 	  --reach $(METAL_ECO_REACH) --prefix eco_$(ECO_NAME) --patch $(METAL_ECO_BUILD)/connections.txt \
-	  --report $(METAL_ECO_BUILD)/spares.rpt
+	  --names $(METAL_ECO_BUILD)/register_names.txt --report $(METAL_ECO_BUILD)/spares.rpt
 	@cat $(METAL_ECO_BUILD)/logic.rpt $(METAL_ECO_BUILD)/spares.rpt
 
 # Connections and routing on the release's final database, written as the routed database of a variant
@@ -138,9 +138,16 @@ metal-eco-sim: $(ECO_DESIGN)
 	  NETLIST_BENCH_DIR=build/sim/metal_eco_$(ECO_NAME)
 
 # Equivalence of the ECO's netlist and the patched RTL, unused spares included
+# The proof reads a copy in which each used spare register bears the name of its register in the patched
+# synthesis, since the checker relates registers by name first. Under its spare name it found no relation
+# in 2,400 s, and renamed it proved the rehearsal in 84 s. The copy differs in no connection.
+METAL_ECO_PROOF_NETLIST = $(METAL_ECO_BUILD)/proof/6_final.v
+
 metal-eco-equivalence: $(ECO_SYNTH_NETLIST)
 	@test -f $(CHECK_ECO_NETLIST) || { echo "metal-eco-equivalence: FAIL, no $(CHECK_ECO_NETLIST)"; exit 1; }
-	@$(MAKE) --no-print-directory equivalence-patched $(ECO_EQUIV) EQUIV_NETLIST=$(CHECK_ECO_NETLIST) \
+	@mkdir -p $(dir $(METAL_ECO_PROOF_NETLIST))
+	@python3 scripts/rename_instances.py $(METAL_ECO_BUILD)/register_names.txt $(CHECK_ECO_NETLIST) $(METAL_ECO_PROOF_NETLIST)
+	@$(MAKE) --no-print-directory equivalence-patched $(ECO_EQUIV) EQUIV_NETLIST=$(METAL_ECO_PROOF_NETLIST) \
 	  EQUIV_NAME=metal_$(ECO_NAME)
 
 # Self-test of the checks on bad ECOs made from the rehearsal
@@ -164,7 +171,7 @@ metal-eco-bad-layouts: flow-tool
 	@mkdir -p $(METAL_ECO_SELFTEST)
 	@for kind in $(METAL_ECO_BAD_CASES); do \
 	  variant=$(ECO_NAME)_bad_$$kind; results=$(FLOW_WORK)/results/asap7/hyades_eq/$$variant; \
-	  rm -rf $$results && mkdir -p $$results; \
+	  rm -rf $$results && mkdir -p $$results $(FLOW_WORK)/logs/asap7/hyades_eq/$$variant; \
 	  BAD_KIND=$$kind BAD_DB=$(METAL_ECO_RESULTS)/6_final.odb BAD_DEF=$$results/6_final.def \
 	    $(PNR_EXE) -exit -no_splash tests/cases/metal_eco/bad_eco.tcl > $(METAL_ECO_SELFTEST)/$$kind.log 2>&1 \
 	    || { tail -5 $(METAL_ECO_SELFTEST)/$$kind.log; echo "metal-eco-selftest: FAIL, no bad layout $$kind"; exit 1; }; \

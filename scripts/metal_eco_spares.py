@@ -130,6 +130,7 @@ def main():
                         help="modules within so many um of the cone's registers may serve")
     parser.add_argument("--prefix", required=True)
     parser.add_argument("--patch", required=True, help="connections to write")
+    parser.add_argument("--names", required=True, help="names of the used spare registers to write")
     parser.add_argument("--report", required=True)
     args = parser.parse_args()
 
@@ -388,6 +389,13 @@ def write(result, bindings, args):
             lines.append(tcl(["move", output["instance"], "D"] + reference(net)))
     with open(args.patch, "w") as out:
         out.write("\n".join(lines) + "\n")
+
+    # Name each used spare register after its register in the patched synthesis, for the proof
+    with open(args.names, "w") as out:
+        out.write("# spare register and the name of its register in the patched synthesis\n")
+        for port, output in bindings["outputs"].items():
+            if output["kind"] == "added":
+                out.write(f"{result['registers'][output['register']][0]} {output['synthesized']}\n")
 
     # Report the spares by module and kind
     by_module = defaultdict(list)
