@@ -256,8 +256,10 @@ spare:
    fixed pins. It is clocked as a sink of the core clock tree already, and its
    scan input and enable stay on the tie.
 3. A NAND or NOR followed by an inverter becomes one AND or OR cell, which an
-   AO21, OA21 or AO22 spare holds with an input on its tie, and an inverter may
-   stand on a spare NAND or NOR with both inputs joined.
+   AO21, OA21 or AO22 spare holds with an input on its tie. An inverter may
+   stand on a spare NAND or NOR with both inputs joined, and a NAND or NOR on
+   an AND or OR spare and an inverter of one module, which counts 10 um more
+   than its distance so that a single spare is preferred.
 4. The cells are drawn to the pins that they connect, the most bound first,
    and each takes the nearest free spare that can hold it. A changed
    register's old next state and its data input count four times, because the

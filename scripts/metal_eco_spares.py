@@ -9,21 +9,28 @@ from collections import defaultdict
 from def_components import read_def
 from eco_cones import Netlist, is_constant
 
-# Each way a cell can stand on a spare: the spare kind and the net of each
-# of its inputs, by the cell's own input names; 0 keeps the input on the tie.
+# Each way a cell can stand on spares of one module: the spare kinds in order, and the net of each of their
+# inputs by the cell's own input names, 0 to keep the input on the tie, or "@" for the output of the spare
+# before. A NAND or NOR can so take an AND or OR spare and an inverter where the module's own is taken.
+INVERTED = [("inv", {"A": "@"})]
 REALIZATIONS = {
-    "inv": [("inv", {"A": "a"}), ("nand", {"A": "a", "B": "a"}), ("nor", {"A": "a", "B": "a"})],
-    "buf": [("buf", {"A": "a"}), ("xor", {"A": "a", "B": 0}), ("ao21", {"A1": "a", "A2": "a", "B": 0})],
-    "and": [("ao21", {"A1": "a", "A2": "b", "B": 0}), ("oa21", {"A1": "a", "A2": "a", "B": "b"}),
-            ("ao22", {"A1": "a", "A2": "b", "B1": 0, "B2": 0})],
-    "or": [("ao21", {"A1": "a", "A2": "a", "B": "b"}), ("ao22", {"A1": "a", "A2": "a", "B1": "b", "B2": "b"})],
-    "nand": [("nand", {"A": "A", "B": "B"})],
-    "nor": [("nor", {"A": "A", "B": "B"})],
-    "ao21": [("ao21", {"A1": "A1", "A2": "A2", "B": "B"})],
-    "oa21": [("oa21", {"A1": "A1", "A2": "A2", "B": "B"})],
-    "xor": [("xor", {"A": "A", "B": "B"})],
-    "ao22": [("ao22", {"A1": "A1", "A2": "A2", "B1": "B1", "B2": "B2"})],
+    "inv": [[("inv", {"A": "a"})], [("nand", {"A": "a", "B": "a"})], [("nor", {"A": "a", "B": "a"})]],
+    "buf": [[("buf", {"A": "a"})], [("xor", {"A": "a", "B": 0})], [("ao21", {"A1": "a", "A2": "a", "B": 0})]],
+    "and": [[("ao21", {"A1": "a", "A2": "b", "B": 0})], [("oa21", {"A1": "a", "A2": "a", "B": "b"})],
+            [("ao22", {"A1": "a", "A2": "b", "B1": 0, "B2": 0})]],
+    "or": [[("ao21", {"A1": "a", "A2": "a", "B": "b"})], [("ao22", {"A1": "a", "A2": "a", "B1": "b", "B2": "b"})]],
+    "nand": [[("nand", {"A": "A", "B": "B"})], [("ao21", {"A1": "A", "A2": "B", "B": 0})] + INVERTED,
+             [("oa21", {"A1": "A", "A2": "A", "B": "B"})] + INVERTED,
+             [("ao22", {"A1": "A", "A2": "B", "B1": 0, "B2": 0})] + INVERTED],
+    "nor": [[("nor", {"A": "A", "B": "B"})], [("ao21", {"A1": "A", "A2": "A", "B": "B"})] + INVERTED,
+            [("ao22", {"A1": "A", "A2": "A", "B1": "B", "B2": "B"})] + INVERTED],
+    "ao21": [[("ao21", {"A1": "A1", "A2": "A2", "B": "B"})]],
+    "oa21": [[("oa21", {"A1": "A1", "A2": "A2", "B": "B"})]],
+    "xor": [[("xor", {"A": "A", "B": "B"})]],
+    "ao22": [[("ao22", {"A1": "A1", "A2": "A2", "B1": "B1", "B2": "B2"})]],
 }
+# A realization of two spares counts this many um more than its distance, so that one spare is preferred
+EXTRA_SPARE_UM = 10
 WEIGHT = 4
 INPUTS = {"inv": ["A"], "buf": ["A"], "nand": ["A", "B"], "nor": ["A", "B"], "ao21": ["A1", "A2", "B"],
           "oa21": ["A1", "A2", "B"], "xor": ["A", "B"], "ao22": ["A1", "A2", "B1", "B2"]}
@@ -225,8 +232,9 @@ def main():
         result = assign(path, kinds, bindings, fixed, targets, spares, reachable, centre, distance)
         if result is None:
             continue
-        note(f"{path}: {len(result['cells'])} spares, {result['wire']:.1f} um of wire by estimate")
-        if best is None or (len(result["cells"]), result["wire"]) < (len(best["cells"]), best["wire"]):
+        result["spares"] = sum(len(items) for items, _ in result["cells"].values())
+        note(f"{path}: {result['spares']} spares, {result['wire']:.1f} um of wire by estimate")
+        if best is None or (result["wire"], result["spares"]) < (best["wire"], best["spares"]):
             best = result
     if best is None:
         fail(f"the spares within {args.reach:g} um of the cone's registers cannot hold the patch")
@@ -311,18 +319,27 @@ def assign(path, kinds, bindings, fixed, targets, spares, reachable, centre, dis
                                                        patch.cells[name]["inputs"].values()), name))
     for name in order:
         options = []
-        for kind, pin_map in REALIZATIONS[patch.cells[name]["kind"]]:
+        for steps in REALIZATIONS[patch.cells[name]["kind"]]:
             for module in reachable:
-                for item in free.get((module, kind), []):
-                    options.append((distance((item[1], item[2]), where[name]), item, kind, pin_map, module))
+                items = []
+                for kind, _ in steps:
+                    left = [item for item in free.get((module, kind), []) if item not in items]
+                    if not left:
+                        break
+                    items.append(left[0])
+                if len(items) != len(steps):
+                    continue
+                cost = distance((items[-1][1], items[-1][2]), where[name]) + EXTRA_SPARE_UM * (len(steps) - 1)
+                options.append((cost, items[0][0], items, steps, module))
         if not options:
             need = patch.cells[name]["kind"]
             note(f"{path}: no free spare within reach for {name}, a {need} cell")
             return None
-        _, item, kind, pin_map, module = min(options, key=lambda option: (option[0], option[1][0]))
-        free[(module, kind)].remove(item)
-        taken[name] = (item, kind, pin_map)
-        where[name] = (item[1], item[2])
+        _, _, items, steps, module = min(options, key=lambda option: option[:2])
+        for item, (kind, _) in zip(items, steps):
+            free[(module, kind)].remove(item)
+        taken[name] = (items, steps)
+        where[name] = (items[-1][1], items[-1][2])
 
     # Estimate the wire of each net by its half perimeter
     def net_points(net):
@@ -367,15 +384,22 @@ def write(result, bindings, args):
 
     lines = [f"# Generated by scripts/metal_eco_spares.py from {result['path']}"]
     used = []
-    for name, (item, kind, pin_map) in sorted(result["cells"].items(), key=lambda entry: entry[1][0][0]):
-        spare = item[0]
+    for name, (items, steps) in sorted(result["cells"].items(), key=lambda entry: entry[1][0][0][0]):
         cell = patch.cells[name]
-        used.append((spare, kind, name, cell["kind"]))
-        for pin, source in pin_map.items():
-            if source == 0 or reference(cell["inputs"][source]) == ["tie"]:
-                continue
-            lines.append(tcl(["connect", spare, pin] + reference(cell["inputs"][source])))
-        lines.append(tcl(["connect", spare, "Y"] + reference(cell["output"])))
+        before = None
+        for number, (item, (kind, pin_map)) in enumerate(zip(items, steps)):
+            spare = item[0]
+            used.append((spare, kind, name, cell["kind"]))
+            for pin, source in pin_map.items():
+                if source == "@":
+                    lines.append(tcl(["connect", spare, pin] + before))
+                elif source != 0 and reference(cell["inputs"][source]) != ["tie"]:
+                    lines.append(tcl(["connect", spare, pin] + reference(cell["inputs"][source])))
+            if number == len(steps) - 1:
+                lines.append(tcl(["connect", spare, "Y"] + reference(cell["output"])))
+            else:
+                before = ["new", net_names.setdefault((name, number), f"{prefix}_net_{len(net_names)}")]
+                lines.append(tcl(["connect", spare, "Y"] + before))
     for register, item in result["registers"].items():
         spare = item[0]
         used.append((spare, "reg", register, "register"))
