@@ -462,7 +462,8 @@ def main():
     report = [
         "registers: " + ", ".join(sources),
         f"cells above the release's nets: {len(gates)}",
-        f"inputs: {len(ports)} ({', '.join(f'{count} {kind}' for kind, count in sorted(counts.items()))})",
+        f"inputs: {len(ports)} ports for {len(leaves)} ends of the cones "
+        f"({', '.join(f'{count} {kind}' for kind, count in sorted(counts.items()))})",
         f"nets proved equal or inverse: {proofs['proved']}, candidates that differed: {proofs['different']}, "
         f"too wide to prove: {proofs['too wide']}",
         "cells:",

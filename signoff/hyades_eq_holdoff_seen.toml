@@ -97,7 +97,8 @@ keep = ["base_layers", "pins", "pin_order", "outline"]
 reason = "a metal-only ECO connects spare cells that the base layers already hold"
 
 # ECO targets
-# The first layout run touched 31 nets: the goal allows twice that.
+# The rehearsal's layout touched 33 nets, and sign-off counted 34 routed again, the router having moved
+# a neighbour's wires. The goal allows twice the 33.
 [[goal]]
 figure = "cells_added"
 max = 0
@@ -116,4 +117,4 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 62
+max = 66
