@@ -97,8 +97,8 @@ keep = ["base_layers", "pins", "pin_order", "outline"]
 reason = "a metal-only ECO connects spare cells that the base layers already hold"
 
 # ECO targets
-# The rehearsal's layout touched 33 nets, and sign-off counted 34 routed again, the router having moved
-# a neighbour's wires. The goal allows twice the 33.
+# The rehearsal's layout touched 33 nets, and sign-off counted 34 routed again: the router also rerouted
+# net8484, a neighbour that the patch does not touch. The goal allows twice the 33.
 [[goal]]
 figure = "cells_added"
 max = 0
