@@ -334,8 +334,9 @@ synthesis. The copy differs from the netlist in that name alone.
 
 The base layers are those that the kit's cells draw below M1: well, fin,
 Gate, GCut, Active, Nselect, Pselect, LIG, LISD, V0, SDT, SLVT, LVT and the
-cell boundary. Dummy, SRAMDRC and SRAMVT are in the map but drawn by no cell
-of the library, and any layer outside the metal and via layers is XORed
+cell boundary. Dummy, SRAMDRC and SRAMVT are in the map, but no cell of the
+LVT, RVT and SLVT libraries draws them (SRAMVT is the SRAM threshold's, which
+the flow does not use). Any layer outside the metal and via layers is XORed
 whatever its name, the flow's die area marker (235) included. Labels are not
 compared, since they make no mask.
 

@@ -106,11 +106,12 @@ CHECK_ECO_DRC ?= $(FLOW_WORK)/reports/asap7/hyades_eq/$(ECO_NAME)/5_5_metal_eco_
 CHECK_ECO_NETLIST ?= $(METAL_ECO_RESULTS)/6_final.v
 
 # The kit's layer map, and the layers that its cells draw below M1, by the map's names
-LAYER_MAP ?= $(PDK_ROOT)/asap7/cdslib/asap7_TechLib_10/asap7_TechLib.layermap
-BASE_LAYERS ?= well fin Gate GCut Active Nselect Pselect LIG LISD V0 SDT SLVT LVT BOUNDARY
-METAL_LAYERS ?= M1 V1 M2 V2 M3 V3 M4 V4 M5 V5 M6 V6 M7 V7 M8 V8 M9 V9
-XOR_BASE_LAYERS = $(PYTHON_EXE) $(CURDIR)/scripts/xor_base_layers.py --layer-map $(LAYER_MAP) --base-layers $(BASE_LAYERS) \
-  --metal-layers $(METAL_LAYERS) --threads $(NUM_CORES)
+PYTHON_EXE ?= python3
+METAL_ECO_LAYER_MAP ?= $(or $(PDK_ROOT),/opt/pdk)/asap7/cdslib/asap7_TechLib_10/asap7_TechLib.layermap
+METAL_ECO_BASE_LAYERS ?= well fin Gate GCut Active Nselect Pselect LIG LISD V0 SDT SLVT LVT BOUNDARY
+METAL_ECO_METAL_LAYERS ?= M1 V1 M2 V2 M3 V3 M4 V4 M5 V5 M6 V6 M7 V7 M8 V8 M9 V9
+XOR_BASE_LAYERS = $(PYTHON_EXE) $(CURDIR)/scripts/xor_base_layers.py --layer-map $(METAL_ECO_LAYER_MAP) \
+  --base-layers $(METAL_ECO_BASE_LAYERS) --metal-layers $(METAL_ECO_METAL_LAYERS) --threads $(NUM_CORES)
 
 .PHONY: metal-eco-check metal-eco-check-instances metal-eco-check-layers metal-eco-equivalence metal-eco-check-routed \
   metal-eco-sim
