@@ -25,7 +25,6 @@ METAL_ECO_START = $(METAL_ECO_BUILD)/base
 METAL_ECO_HAND = $(ECO_DIR)/hand.sv
 METAL_ECO_HAND_BINDINGS = $(ECO_DIR)/hand.txt
 METAL_ECO_RESULTS = $(FLOW_WORK)/results/asap7/hyades_eq/$(ECO_NAME)
-METAL_ECO_LOGS = $(FLOW_WORK)/logs/asap7/hyades_eq/$(ECO_NAME)
 METAL_ECO_REPORTS = $(FLOW_WORK)/reports/metal_eco_$(ECO_NAME)
 METAL_ECO_ORFS = $(ORFS) FLOW_VARIANT=$(ECO_NAME)
 METAL_ECO_FILES = 6_final.odb 6_final.sdc 6_final.def 6_final.v 6_final.gds 6_final.spef
@@ -90,7 +89,6 @@ metal-eco-layout: flow-tool metal-eco-map
 metal-eco-final: metal-eco-layout
 	$(METAL_ECO_ORFS) do-finish
 	$(METAL_ECO_ORFS) do-gds
-	@grep -E "^(metal_eco|  )" $(METAL_ECO_REPORTS)/metal_eco.rpt > /dev/null || true
 	@echo "metal-eco-final: $(METAL_ECO_RESULTS)/6_final.gds"
 
 # Checks of the ECO's layout
@@ -140,8 +138,9 @@ metal-eco-sim: $(ECO_DESIGN)
 
 # Equivalence of the ECO's netlist and the patched RTL, unused spares included
 # The proof reads a copy in which each used spare register bears the name of its register in the patched
-# synthesis, since the checker relates registers by name first. Under its spare name it found no relation
-# in 2,400 s, and renamed it proved the rehearsal in 84 s. The copy differs in no connection.
+# synthesis, since the checker relates registers by name first. Under its spare's name the rehearsal's
+# register was related to nothing in 2,400 s, and renamed it was proved in under a minute and a half. The
+# copy differs in no connection.
 METAL_ECO_PROOF_NETLIST = $(METAL_ECO_BUILD)/proof/6_final.v
 
 metal-eco-equivalence: $(ECO_SYNTH_NETLIST)
@@ -154,7 +153,8 @@ metal-eco-equivalence: $(ECO_SYNTH_NETLIST)
 # Self-test of the checks on bad ECOs made from the rehearsal
 # Each bad layout is the ECO's final database with one fault, written as DEF and streamed to GDS by the
 # flow. The instance and base layer checks must fail on each with exit 1, the routed check on a net left
-# without wires and on a router report with a violation, and the equivalence on the release's netlist.
+# without wires and on a router report with a violation, and the patched bench and the equivalence on the
+# release's netlist.
 METAL_ECO_SELFTEST = build/selftest/metal_eco_$(ECO_NAME)
 METAL_ECO_BAD_CASES = buffer threshold move
 
