@@ -117,6 +117,14 @@ proc resolve {reference} {
         stop "$first has no pin $second"
       }
       set net [$iterm getNet]
+
+      # Give a spare register's output a net where the chains left it none
+      # A stitched spare register keeps the net to its next scan input, and its new loads join that net.
+      if {$net eq "NULL" && [string match spare_* $first]} {
+        set net [odb::dbNet_create $block "${first}_qn"]
+        $iterm connect $net
+        dict set new_nets "${first}_qn" $net
+      }
       if {$net eq "NULL"} {
         stop "$first/$second drives no net"
       }

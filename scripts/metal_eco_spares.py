@@ -376,7 +376,7 @@ def write(result, bindings, args):
                 return ["port", binding["port"]]
             if binding["kind"] == "added":
                 spare = result["registers"][binding["register"]][0]
-                return ["new", net_names.setdefault(("added", spare), f"{prefix}_{spare}_qn")]
+                return ["register", spare, "QN"]
         return ["new", net_names.setdefault(net, f"{prefix}_net_{len(net_names)}")]
 
     def tcl(items):
@@ -403,7 +403,6 @@ def write(result, bindings, args):
     for register, item in result["registers"].items():
         spare = item[0]
         used.append((spare, "reg", register, "register"))
-        lines.append(tcl(["connect", spare, "QN", "new", net_names.setdefault(("added", spare), f"{prefix}_{spare}_qn")]))
     for port, output in bindings["outputs"].items():
         net = patch.outputs[port]
         if output["kind"] == "added":
