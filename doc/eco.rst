@@ -255,8 +255,9 @@ spare:
    the patch reads and writes may serve. A spare whose inputs have left its
    tie net is in use already.
 2. Each added register takes the free spare register nearest the patch's
-   fixed pins. It is clocked as a sink of the core clock tree already, and its
-   scan input and enable stay on the tie.
+   fixed pins. It hangs on the ungated clock leaf of its nearest register
+   already and keeps its place in its scan chain, so only its data input
+   changes, and its new loads join the net to its next scan input.
 3. A NAND or NOR followed by an inverter becomes one AND or OR cell, which an
    AO21, OA21 or AO22 spare holds with an input on its tie. An inverter may
    stand on a spare NAND or NOR with both inputs joined, and a NAND or NOR on
@@ -306,9 +307,9 @@ Target                             Check
                                    included, keeps its master, place, orientation and placement
                                    status in the ECO's, and none is added or removed
                                    (``scripts/check_components.py``)
-``metal-eco-check-layers``         the two GDS files XOR to nothing on every layer that is not a
-                                   metal or via layer of the kit's layer map, by KLayout in deep
-                                   mode, and every base layer is drawn in one of them
+``metal-eco-check-layers``         the two GDS files XOR to nothing on every layer but the routed
+                                   ones (M1 to M7 and V1 to V7 of the kit's layer map), by KLayout
+                                   in deep mode, and every base layer is drawn in one of them
                                    (``scripts/xor_base_layers.py``)
 ``metal-eco-check-routed``         every net whose pins differ between the two final netlists
                                    (``scripts/changed_nets.py``) has wires in the ECO's final

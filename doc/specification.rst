@@ -1165,19 +1165,21 @@ Base           Well (1), fin (2), Gate (7), Dummy (8), GCut (10), Active (11),
                Nselect (12), Pselect (13), LIG (16), LISD (17), V0 (18),
                SDT (88), SLVT (97), LVT (98), SRAMDRC (99), SRAMVT (110), and
                the cell boundary marker BOUNDARY (100)
-Metal, kept    M1 (19), which the cells draw and the router does not use;
-               M8 (80), V8 (85), M9 (90) and V9 (95), which carry only the
+Metal, kept    M8 (80), V8 (85), M9 (90) and V9 (95), which carry only the
                power grid
-Metal, routed  V1 (21), M2 (20), V2 (25), M3 (30), V3 (35), M4 (40), V4 (45),
-               M5 (50), V5 (55), M6 (60), V6 (65), M7 (70), V7 (75)
+Metal, routed  M1 (19), which the cells draw and which changes only where a
+               new via lands on a pin, V1 (21), M2 (20), V2 (25), M3 (30),
+               V3 (35), M4 (40), V4 (45), M5 (50), V5 (55), M6 (60),
+               V6 (65), M7 (70), V7 (75)
 =============  ===============================================================
 
 The threshold of a cell is drawn on SLVT and LVT (RVT has neither), so a
 threshold swap changes a base layer and is not metal-only. So are a resize,
 a moved or added cell and any change to the filler cells. The comparison
-takes every layer and datatype that either GDS holds, the pin and label
-datatypes included, except the routed ones, and fails on a layer that only
-one of them holds.
+takes every layer and datatype that either GDS holds, the pin datatypes
+included, except the routed ones, and fails when a base layer is drawn in
+neither file. A change to a cell's own M1 comes only with a change of its
+master or place, which the instance check and the base layers catch.
 
 Metal-only method
 ~~~~~~~~~~~~~~~~~

@@ -107,7 +107,8 @@ CHECK_ECO_NETLIST ?= $(METAL_ECO_RESULTS)/6_final.v
 PYTHON_EXE ?= python3
 METAL_ECO_LAYER_MAP ?= $(or $(PDK_ROOT),/opt/pdk)/asap7/cdslib/asap7_TechLib_10/asap7_TechLib.layermap
 METAL_ECO_BASE_LAYERS ?= well fin Gate GCut Active Nselect Pselect LIG LISD V0 SDT SLVT LVT BOUNDARY
-METAL_ECO_METAL_LAYERS ?= M1 V1 M2 V2 M3 V3 M4 V4 M5 V5 M6 V6 M7 V7 M8 V8 M9 V9
+# The routed layers: M1 only where a new via lands on a pin. M8 and M9 carry the grid and are compared.
+METAL_ECO_METAL_LAYERS ?= M1 V1 M2 V2 M3 V3 M4 V4 M5 V5 M6 V6 M7 V7
 XOR_BASE_LAYERS = $(PYTHON_EXE) $(CURDIR)/scripts/xor_base_layers.py --layer-map $(METAL_ECO_LAYER_MAP) \
   --base-layers $(METAL_ECO_BASE_LAYERS) --metal-layers $(METAL_ECO_METAL_LAYERS) --threads $(NUM_CORES)
 
