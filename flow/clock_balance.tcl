@@ -5,6 +5,44 @@ set ::dbu [$block getDefUnits]
 set ::balance_corner slow
 set ::clock_estimate {estimate_parasitics -placement}
 source $::env(REPO_DIR)/flow/clock_heads.tcl
+
+# Take the early regions' subtrees to SLVT
+# The store's subtree reaches the 16 macros across the die through their gates and sets the target that
+# every other head is padded up to, so each ps taken off it saves pads on the rest of the tree.
+set faster 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![regexp {^clkroot_([a-z]+)[0-9]*$} $name -> region] || $region ni $::env(CLOCK_EARLY_REGIONS)} {
+    continue
+  }
+  set cells [list $inst]
+  set nets [list [[$inst getFirstOutput] getNet]]
+  while {[llength $nets] > 0} {
+    set nets [lassign $nets net]
+    foreach pin [$net getITerms] {
+      set load [$pin getInst]
+      if {[$pin isOutputSignal]} {
+        continue
+      }
+      set kind [clock_kind [$load getMaster]]
+      if {$kind eq "repeater"} {
+        lappend cells $load
+      }
+      if {$kind eq "repeater" || ($kind eq "gate" && [macro_gate $load])} {
+        lappend nets [[$load getFirstOutput] getNet]
+      }
+    }
+  }
+  foreach cell $cells {
+    set master [[$cell getMaster] getName]
+    if {[regsub {_ASAP7_75t_(L|R)$} $master {_ASAP7_75t_SL} other] && [[ord::get_db] findMaster $other] ne "NULL"} {
+      $cell swapMaster [[ord::get_db] findMaster $other]
+      incr faster
+    }
+  }
+}
+utl::info FLW 960 "Clock balance: $faster cells of the early regions' subtrees taken to SLVT."
+
 set heads [find_heads]
 
 # Time each head's own subtree
@@ -112,51 +150,6 @@ for {set round 1} {$round <= 2} {incr round} {
 # A root with macros below is balanced on its macros, which come a gate's delay after its own registers.
 # The registers of each net below it are padded together until they reach the target, as every head's
 # registers do.
-proc pad_pins {pins aim} {
-  set names [lmap pin $pins {pin_name $pin}]
-  lassign [[[lindex $pins 0] getInst] getLocation] x y
-  set location [list [expr {double($x) / $::dbu}] [expr {double($y) / $::dbu}]]
-  set count 0
-  while 1 {
-    set arrival [expr {[tcl::mathop::+ {*}[lmap name $names {clock_arrival $name}]] / [llength $names]}]
-    if {$aim - $arrival <= $::env(CLOCK_BALANCE_TOLERANCE)} {
-      break
-    }
-    set best ""
-    set best_arrival $arrival
-    foreach cell $::env(CLOCK_PAD_CELLS) {
-      set pad [insert_buffer -buffer_cell $cell -load_pins [get_pins $names] -location $location \
-        -buffer_name clkpad -net_name clknet_pad]
-      {*}$::clock_estimate
-      set later [expr {[tcl::mathop::+ {*}[lmap name $names {clock_arrival $name}]] / [llength $names]}]
-      set pad [[ord::get_db_block] findInst [get_full_name $pad]]
-      set input_net [[$pad findITerm A] getNet]
-      set output_net [[$pad findITerm Y] getNet]
-      foreach pin $pins {
-        $pin disconnect
-      }
-      odb::dbInst_destroy $pad
-      odb::dbNet_destroy $output_net
-      foreach pin $pins {
-        $pin connect $input_net
-      }
-      {*}$::clock_estimate
-      if {abs($later - $aim) < abs($best_arrival - $aim)} {
-        set best $cell
-        set best_arrival $later
-      }
-    }
-    if {$best eq ""} {
-      break
-    }
-    insert_buffer -buffer_cell $best -load_pins [get_pins $names] -location $location \
-      -buffer_name clkpad -net_name clknet_pad
-    {*}$::clock_estimate
-    incr count
-  }
-  return [list $count $arrival]
-}
-
 foreach head $heads {
   lassign $head kind pin output
   if {$kind ne "root"} {

@@ -252,3 +252,49 @@ proc keep_clock_tree {keep} {
     }
   }
 }
+
+# Pad a group of registers together until their mean arrival reaches an aim
+proc pad_pins {pins aim} {
+  set names [lmap pin $pins {pin_name $pin}]
+  lassign [[[lindex $pins 0] getInst] getLocation] x y
+  set location [list [expr {double($x) / $::dbu}] [expr {double($y) / $::dbu}]]
+  set count 0
+  while 1 {
+    set arrival [expr {[tcl::mathop::+ {*}[lmap name $names {clock_arrival $name}]] / [llength $names]}]
+    if {$aim - $arrival <= $::env(CLOCK_BALANCE_TOLERANCE)} {
+      break
+    }
+    set best ""
+    set best_arrival $arrival
+    foreach cell $::env(CLOCK_PAD_CELLS) {
+      set pad [insert_buffer -buffer_cell $cell -load_pins [get_pins $names] -location $location \
+        -buffer_name clkpad -net_name clknet_pad]
+      {*}$::clock_estimate
+      set later [expr {[tcl::mathop::+ {*}[lmap name $names {clock_arrival $name}]] / [llength $names]}]
+      set pad [[ord::get_db_block] findInst [get_full_name $pad]]
+      set input_net [[$pad findITerm A] getNet]
+      set output_net [[$pad findITerm Y] getNet]
+      foreach pin $pins {
+        $pin disconnect
+      }
+      odb::dbInst_destroy $pad
+      odb::dbNet_destroy $output_net
+      foreach pin $pins {
+        $pin connect $input_net
+      }
+      {*}$::clock_estimate
+      if {abs($later - $aim) < abs($best_arrival - $aim)} {
+        set best $cell
+        set best_arrival $later
+      }
+    }
+    if {$best eq ""} {
+      break
+    }
+    insert_buffer -buffer_cell $best -load_pins [get_pins $names] -location $location \
+      -buffer_name clkpad -net_name clknet_pad
+    {*}$::clock_estimate
+    incr count
+  }
+  return [list $count $arrival]
+}

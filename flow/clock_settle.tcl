@@ -193,6 +193,35 @@ for {set pass 1} {$pass <= 3} {incr pass} {
   settle_pads $heads [lindex [settle_errors $heads] 1]
   settle_repeaters $heads [lindex [settle_errors $heads] 1]
 }
+# Pad the registers beside macro gates
+# A root with macros below is timed by its macros, so its own registers are settled apart, a net at a time,
+# as the balance padded them.
+lassign [settle_errors $heads] target errors
+foreach head $heads {
+  lassign $head kind pin output
+  set register_pins [dict create]
+  set macros 0
+  foreach sink [sinks_below $output] {
+    if {[clock_kind [[$sink getInst] getMaster]] eq "macro"} {
+      incr macros
+    } else {
+      dict lappend register_pins [[$sink getNet] getName] $sink
+    }
+  }
+  if {$kind ne "root" || $macros == 0} {
+    continue
+  }
+  dict for {net pins} $register_pins {
+    set mean [expr {[tcl::mathop::+ {*}[lmap sink $pins {clock_arrival [pin_name $sink]}]] / [llength $pins]}]
+    if {$mean - $target >= -$::env(CLOCK_SETTLE_TOLERANCE)} {
+      continue
+    }
+    lappend ::clock_settle_nets $net
+    lassign [pad_pins $pins $target] count arrival
+    utl::info FLW 998 [format "Clock settle: %d registers on %-36s %+6.1f ps, added %d pads, now %+.1f ps" \
+      [llength $pins] $net [expr {$mean - $target}] $count [expr {$arrival - $target}]]
+  }
+}
 keep_clock_tree 1
 lassign [settle_errors $heads] target errors
 set worst 0.0

@@ -126,10 +126,11 @@ export MACRO_GATE_REACH = 5
 export CLOCK_INPUT_OFFSET = -3.2
 # Heads are padded to within this, in ps, of their aim at SS, with the pad cell that lands nearest.
 export CLOCK_BALANCE_TOLERANCE = 2
-# The three thresholds give steps of about 14 to 28 ps at SS. The smallest buffers are left out, since their
-# slow edges widen the early and late arrivals.
-export CLOCK_PAD_CELLS = BUFx4f_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L \
-  BUFx4f_ASAP7_75t_R BUFx6f_ASAP7_75t_R
+# LVT and RVT give steps of about 16 to 28 ps at SS, and the settle after routing takes the rest. SLVT pads
+# are left out for their power, since the 101 pads of the first layout of release 1.5 took more than the
+# cells could spare. The smallest buffers are left out, since their slow edges widen the early and late
+# arrivals.
+export CLOCK_PAD_CELLS = BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx4f_ASAP7_75t_R BUFx6f_ASAP7_75t_R
 
 # Global route
 # Once the nets have global routes, each root and gate that lies more than CLOCK_TRIM_TOLERANCE ps from the
@@ -153,6 +154,10 @@ export GLOBAL_ROUTE_SKIP_VT_SWAP = 1
 # 0.5% apart. Repaired to 40 ps, the two ended within 6 ps of each other (run record r08).
 export SETUP_SLACK_MARGIN = 40
 export HOLD_SLACK_MARGIN = 10
+# The threshold recovery after routing swaps where this much setup slack remains at SS, a little under the
+# repairs' margin. Sign-off read release 1.4's setup slack 3.5 ps above the flow's, and at 40 ps release
+# 1.5's cells came to 17.91 mW against their 17.9 mW.
+export RECOVERY_SLACK_MARGIN = 36
 
 # Routing
 # Detailed routing starts only from a global route whose worst setup slack is above this, in ps.

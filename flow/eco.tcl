@@ -308,11 +308,11 @@ proc leakage_swaps {from to margin load_limit} {
   }
   return [list $swapped [llength $candidates]]
 }
-set recover_margin $::env(SETUP_SLACK_MARGIN)
+set recover_margin $::env(RECOVERY_SLACK_MARGIN)
 # A swapped cell drives its net more weakly, so cells that drive more than this many fF keep their
-# threshold. A BUFx2 in RVT on a 39 fF net gave 322 ps of transition at SS by sign-off's extraction,
-# over the kit's 320 ps.
-set recover_load 20
+# threshold. The 322 ps of transition that a BUFx2 in RVT gave on a 39 fF net came from a net that the
+# flow's timing did not see, and weak buffers and inverters on nets over 30 fF are now taken to x4 above.
+set recover_load 25
 set recover_floor [expr {min($recover_margin, [sta::worst_slack -max -corner slow])}]
 array set ::leakage_swapped {}
 foreach {from to} {SL L L R} {
