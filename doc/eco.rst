@@ -361,57 +361,53 @@ resized and moved to zero.
 Rehearsal
 ~~~~~~~~~
 
-The method was rehearsed on release 1.5's first layout with spares, with a
+The method was rehearsed on release 1.5's routed database (run r14), with a
 change of the kind that firmware asks for after the masks (``eco/holdoff_seen``,
 kept off the main line). ``HOLDOFF_SEEN`` is bit 11 of ``SAT``. It is set in
 each core cycle in which the hold-off is active, holds until a register port
 write of ``SAT`` or a core reset clears it with the saturation bits, and a
 hold-off cycle at the edge of that write sets it again. The hold-off that
 follows every core reset sets it too, so ``SAT`` reads ``0x800`` after a
-reset. Bit 11 is where ``STATUS`` reads the hold-off. Bit 2 was tried first,
-but read data bit 2's path had 41.0 ps of setup slack at SS in release 1.5
-against bit 11's 87.8 ps, and the ECO ended at -67.1 ps there.
+reset. Bit 11 is where ``STATUS`` reads the hold-off. Bit 2 was tried first
+on an earlier trial layout, but read data bit 2's path had 41.0 ps of setup
+slack at SS against bit 11's 87.8 ps, and the ECO ended at -67.1 ps there.
 
 The model and the bench expect the new bit. The bench's own checks of ``SAT``
 compare its saturation bits, the comparison with the model covers every read,
 and six reads in the limits test check ``HOLDOFF_SEEN`` itself. The patched
 bench fails on the release's RTL at the first ``SAT`` read after reset
-(``dut 00000000 model 00000800``) and passes on the patched RTL, 16 runs of
-16 in the simulator.
+(``dut 00000000 model 00000800``) and passes on the patched RTL.
 
-These figures come from the rehearsal run at commit 69559e1, with the flow's
-extraction and ``NUM_CORES=4``. ``make metal-eco-final`` took 88 s from the
-patch's logic to the GDS.
+These figures come from ``make metal-eco-final metal-eco-check
+metal-eco-selftest ECO_NAME=holdoff_seen NUM_CORES=4`` in the clone of run
+r14, at commit 3908b47, with the flow's extraction. ``make metal-eco-final``
+took 96 s from the patch's logic to the GDS.
 
 ==================================  ========================  ========================
 Figure                              Release 1.5               Rehearsal
 ==================================  ========================  ========================
-Worst setup slack, SS               +40.0 ps                  +11.9 ps
-Worst hold slack, SS                +26.9 ps                  +26.9 ps
-Worst setup slack, FF               +160.6 ps                 +160.6 ps
-Worst hold slack, FF                +9.6 ps                   +9.6 ps
-Signal wire                         320,080.5 um              320,514.8 um (+434.4 um)
-Wire of the 33 touched nets         262.8 um                  697.3 um
-Instances, fill and taps included   111,081                   111,081, none changed
+Worst setup slack, SS               +36.0 ps                  +8.1 ps
+Worst hold slack, SS                +27.7 ps                  +27.7 ps
+Worst setup slack, FF               +164.0 ps                 +164.0 ps
+Worst hold slack, FF                +10.5 ps                  +10.5 ps
+Signal wire                         328,018.1 um              328,317.8 um (+299.8 um)
+Wire of the 33 touched nets         228.3 um                  527.6 um
+Instances, fill and taps included   113,023                   113,023, none changed
 ==================================  ========================  ========================
 
-The patch has 11 cells above the release's nets. Its 14 inputs are 9 nets
-proved equal or complementary, 3 register outputs, the new register's output
-and the old next state of read data bit 11. It took 14 gate spares and one spare register in 5 modules
-(``spare_24``: inv0, oa21, reg; ``spare_29``: nor; ``spare_30``: ao21,
-ao22, inv0, inv1, nand, nor, oa21; ``spare_31``: nor; ``spare_33``: ao21,
-nand, nor). The worst setup path after the ECO runs through the driver of a
-net that the patch reads, whose slack went from 44.1 to 11.9 ps, and the
-drivers of read data bit 11's old next state and of the synchronized request
-lost 64.0 and 44.2 ps. Sign-off's own timing of the rehearsal
-(``--only slack``) gave +28.2 ps of setup slack at SS and +9.7 ps of hold
-slack at FF.
+The patch took 13 gate spares and one spare register in 6 modules
+(``spare_30``: ao21, nand, nor; ``spare_31``: nor; ``spare_33``: nor;
+``spare_52``: inv0, reg; ``spare_54``: oa21; ``spare_55``: ao21, ao22, inv0,
+inv1, nand, nor). The spare register keeps its place in its scan chain, and
+its new loads join the net to its next scan input. The worst setup path
+after the ECO runs through a driver of the release that gains a load
+(``_3664_``, +37.5 to +8.1 ps), and the report lists every such driver.
 
-The rehearsal's GDS differs from the release's on V1, M2 to M7 and V2 to V6
-only (``xor_base_layers.py --show-metal``), so those 12 masks would be made
-again. M1, V7 to V9, M8, M9 and every
-base layer are equal. All five checks passed, and in the self-test each bad
-case failed its checks, with these reasons:
+The rehearsal's GDS differs from the release's on the routed layers only.
+22 layers and datatypes, the 14 base layers, M8, V8, M9 and V9 among them,
+XOR to nothing. All five checks passed, ``make check-spares`` with the used
+spares listed passed, and in the self-test each bad case failed its checks,
+with these reasons:
 
 ===========================  ================================================================
 Case                         Reason
@@ -420,13 +416,10 @@ buffer                       instances: ``added selftest_buffer``, ``removed FIL
                              base layers: 13 layers differ
 threshold                    instances: ``master INVx2_ASAP7_75t_L to INVx2_ASAP7_75t_R``;
                              base layers: LVT (98) differs
-move                         instances: ``x 216270 to 216324``; base layers: 12 layers differ
+move                         instances: ``x 217782 to 217836``; base layers: 12 layers differ
 unrouted net                 routed: ``MISS eco_holdoff_seen_net_0: no wire``
 router violation             routed: 1 router violation in the report
 release's netlist            patched bench fails the limits test; equivalence: not equivalent
 ===========================  ================================================================
 
-Sign-off's ``structure``, ``frozen``, ``equiv`` and ``slack`` checks and its
-``lock``, ``design``, ``bench`` and ``faults`` checks passed on the rehearsal
-(``signoff/hyades_eq_holdoff_seen.toml``), with 34 nets routed again against
-the goal of 66. The whole sign-off of the rehearsal was not run.
+REHEARSAL_SIGNOFF_ECO

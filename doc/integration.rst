@@ -6,12 +6,63 @@ block is a hard macro of 248.40 by 126.36 um on ASAP7, with its signal pins
 on M4 and M5 along the four edges and its supply on M9 straps. What you see at
 the ports and registers is specified in *Hyades-EQ interface*.
 
-These notes describe release 1.4 (commit c5de1fa), the 1.25 GHz grade
-with its power recovered. Every figure on this page that is not a limit of
-the specification comes from run r13, the whole sign-off (``make signoff
-SIGNOFF_ARGS=--record``) of release 1.4, unless it names an earlier release.
-Release 1.3's figures come from run r12 (commit 951c4dd), release 1.2's from
-run r11 (commit 16c5538) and release 1.1's from run r10 (commit 8416a85).
+These notes describe release 1.5 (commit 3908b47), release 1.4 laid out
+again with spare cells in its base layers. Every figure on this page that is
+not a limit of the specification comes from run r14, the whole sign-off
+(``make signoff SIGNOFF_ARGS=--record``) of release 1.5, unless it names an
+earlier release. Release 1.4's figures come from run r13 (commit c5de1fa),
+release 1.3's from run r12 (commit 951c4dd), release 1.2's from run r11
+(commit 16c5538) and release 1.1's from run r10 (commit 8416a85).
+
+Changes in release 1.5
+----------------------
+
+Release 1.5 has release 1.4's function cycle for cycle, at the same 800 ps,
+with the same outline, pins, macro places and power grid. It carries 56
+modules of spare cells, so that a fix found after the masks can be taken in
+the metal and via layers alone (doc/eco.rst). Your integration changes in
+these ways:
+
+* The netlist and the DEF carry 672 more cells, named ``spare_NN_SLOT`` and
+  ``spare_NN_tie``: in each module two ``INVx2``, a ``BUFx2``, a
+  ``NAND2x1``, a ``NOR2x1``, an ``AO21x1``, an ``OA21x2``, an ``XOR2x1``, an
+  ``AO22x1`` and an ``HB2xp67``, all LVT, an ``SDFHx1_ASAP7_75t_R`` register
+  and a ``TIELOx1`` that holds their inputs low. The modules stand among the
+  registers, at most 22.8 um from any register, 8 of them by the register
+  port, 7 by adaptation and 9 by the store control.
+  build/handoff/hyades_eq.v and the final DEF give each module's cells and
+  places. A spare gate's output is open, so your own checks may see
+  constant or unloaded cells there.
+* The spare registers are clocked, each on the leaf of its nearest register,
+  and stitched into the scan chains: chains 0 to 6 now hold 662 or 663
+  flops and chain 7 holds 84 (655 and 80 in release 1.4). Regenerate the
+  test patterns from this release's chain file.
+* Power on the workload at SS is 68.80 mW by sign-off (68.64 mW in release
+  1.4), of which the cells take 17.85 mW (17.69 mW). The static drop is
+  0.30% on ``VDD`` and 0.28% on ``VSS``. The energy is 4.13 pJ a sample with
+  the macros counted once, as before.
+* The worst setup slack at SS is +39.1 ps (+43.5 ps) and the hold slack at
+  FF +10.5 ps (+10.1 ps). The mean arrival at the port registers is 247.2 ps
+  at SS and 149.9 ps at FF (244.9 and 149.3 ps in release 1.4), and the port
+  registers lie within 8.1 ps of it.
+* Nothing changed at the pins. ``make handoff-check`` compares the abstract
+  with release 1.4's list of pins and outline
+  (tests/cases/handoff/release_1.4_pins.txt).
+* Every view is new.
+
+Which release's views to take:
+
+=================  ==========  =====================================================
+Product            Release     Why
+=================  ==========  =====================================================
+5.0 GS/s           1.5         signed off at 800 ps, 68.80 mW on the workload, with
+                               spare cells for metal-only fixes
+4.25 GS/s          1.4         timed, powered and dropped at 941 ps (run r13);
+                               release 1.5 was not run at 941 ps
+=================  ==========  =====================================================
+
+Take release 1.5 for the 4.25 GS/s product only after ``make signoff-941`` has
+passed on its layout, which this release did not run.
 
 Changes in release 1.4
 ----------------------
@@ -215,8 +266,8 @@ with the block's insertion delay taken as a latency of the pin:
 Clock     Mean arrival, SS  Mean arrival, FF  Port registers off    Limit
                                               the mean, SS and FF
 ========  ================  ================  ====================  ==========
-clk_core  225.4 ps          132.5 ps          5.1 ps and 5.6 ps     40 ps
-clk_reg   96.2 ps           56.0 ps           1.3 ps and 2.4 ps     200 ps
+clk_core  247.2 ps          149.9 ps          8.1 ps and 9.2 ps     40 ps
+clk_reg   107.2 ps          63.0 ps           0.9 ps and 1.3 ps     200 ps
 ========  ================  ================  ====================  ==========
 
 The arrivals are those of the sign-off's timing of the functional mode, from
@@ -277,24 +328,25 @@ ASAP7's scan flop has only an inverted output, so each flop passes the
 complement of its own state to the next. A chain of an odd length inverts from
 ``scan_in`` to ``scan_out`` and one of an even length does not.
 
-=====  ========  =====  =======  ============================  ====================================
-Chain  Clock     Flops  Inverts  First flop, after scan_in     Last flop, before scan_out
-=====  ========  =====  =======  ============================  ====================================
-0      clk_core  654    no       ``u_align0.captured[5]``      ``u_viterbi.backward_c0[27]``
-1      clk_core  654    no       ``u_align0.history[81]``      ``u_viterbi.backward_c0[32]``
-2      clk_core  654    no       ``u_align0.history[125]``     ``u_viterbi.backward_c1[17]``
-3      clk_core  654    no       ``u_align1.history[108]``     ``u_viterbi.late_metrics[137]``
-4      clk_core  654    no       ``u_align1.history[110]``     ``u_viterbi.forward_c2[26]``
-5      clk_core  654    no       ``u_align1.history[176]``     ``u_viterbi.backward_c3_late[30]``
-6      clk_core  655    yes      ``u_align1.history[175]``     ``eq_decision[0]``
-7      clk_reg   80     no       ``u_regs.reg_rdata[30]``      ``u_regs.held_data[8]``
-=====  ========  =====  =======  ============================  ====================================
+=====  ========  =====  =======  =================================  ==================================
+Chain  Clock     Flops  Inverts  First flop, after scan_in          Last flop, before scan_out
+=====  ========  =====  =======  =================================  ==================================
+0      clk_core  662    no       ``u_align0.captured[6]``           ``u_viterbi.backward_c2_late[34]``
+1      clk_core  662    no       ``u_align0.history[19]``           ``u_viterbi.forward_c3[9]``
+2      clk_core  663    yes      ``u_align0.captured[23]``          ``u_viterbi.forward_c2[24]``
+3      clk_core  662    no       ``u_fir.sign_line[43]``            ``u_viterbi.backward_c1_late[33]``
+4      clk_core  663    yes      ``u_align1.captured[0]``           ``u_viterbi.late_metrics[47]``
+5      clk_core  662    no       ``u_align1.captured[5]``           ``u_viterbi.forward_c0_late[31]``
+6      clk_core  663    yes      ``u_align1.captured[19]``          ``u_viterbi.forward_c0_late[6]``
+7      clk_reg   84     no       ``u_regs.u_ack_sync.first_stage``  ``u_regs.held_data[30]``
+=====  ========  =====  =======  =================================  ==================================
 
-In release 1.1 chains 0 to 5 held 653 flops except chain 3 with 660, and
-chain 6 held 654, each with other first and last flops. Releases 1.2 and 1.3
-have the same lengths, but each stitches every chain afresh on its own
-placement, so use this table and the chain file of release 1.3 for release
-1.3, and release 1.2's for release 1.2.
+Release 1.5's chains hold the 56 spare registers too, 52 in chains 0 to 6
+and 4 in chain 7. In release 1.4 chains 0 to 5 held 655 flops, chain 6 655
+and chain 7 80, and in release 1.1 chains 0 to 5 held 653 flops except chain
+3 with 660, and chain 6 654. Each release stitches every chain afresh on its
+own placement, so use this table and the chain file of release 1.5 for
+release 1.5, and each earlier release's own for it.
 
 The whole order, one line a flop with its chain and position counted from
 ``scan_in``, is written to
@@ -302,7 +354,7 @@ build/flow/results/asap7/hyades_eq/base/scan_chains.txt. In the netlist each
 name carries a suffix of the flop's kind, such as ``$_SDFF_PP0_``. A flop at
 an odd position holds the complement of the bit that entered at ``scan_in``.
 The project's scan shift simulation shifted all eight chains of the final
-netlist in that order in run r12, each with the inversion given above.
+netlist in that order in run r14, each with the inversion given above.
 
 Power and IR drop
 -----------------
@@ -315,13 +367,13 @@ and ``clk_reg`` at 4 ns.
 ======================  ========  ==================================================
 Part                    Power     Contents
 ======================  ========  ==================================================
-standard cells          17.7 mW   internal 10.5, switching 6.9 and leakage 0.3 mW,
-                                  of which the clock tree and gates are 2.7 mW
+standard cells          17.9 mW   internal 10.6, switching 7.0 and leakage 0.2 mW,
+                                  of which the clock tree and gates are 2.9 mW
 macros, their own view  3.0 mW    the typical view of ``fakeram_256x64`` at the
                                   workload's activity, 0.18 mW a macro, of which
                                   0.13 mW is leakage
 macros, added           48.0 mW   the limits' 3 mW a macro, all active
-total                   68.6 mW
+total                   68.8 mW
 ======================  ========  ==================================================
 
 The sign-off adds the limits' 3 mW a macro to what the macro's own view gives.
@@ -339,11 +391,12 @@ your grid's share, from the pins back to the supply:
 ======  ===================  ==================  ===================
 Rail    Block, from M9 pins  Share of the limit  Left for your grid
 ======  ===================  ==================  ===================
-VDD     2.9 mV (0.47%)       16%                 16.0 mV (2.53%)
-VSS     2.8 mV (0.44%)       15%                 16.1 mV (2.56%)
+VDD     1.9 mV (0.30%)       10%                 17.0 mV (2.70%)
+VSS     1.8 mV (0.28%)       9%                  17.1 mV (2.72%)
 ======  ===================  ==================  ===================
 
-The worst drop of each rail lies in the detector's east strip. The figures are static and
+The worst drop of each rail lies at a store macro in the east half of its
+row (bank 3 slice 1 for ``VDD``, bank 2 slice 3 for ``VSS``). The figures are static and
 count the macros' power as above, so they are on the safe side.
 
 Estimates

@@ -14,7 +14,9 @@ set for each head and zone.
 Release 1.3 is the 1.25 GHz speed grade of release 1.2, with the same
 function cycle for cycle, the same outline and the same pins. Release 1.4 is
 release 1.3 with its power recovered (see *Workload power*), with the same
-function, period, outline and pins. Release 1.2 stays the 1.0625 GHz grade
+function, period, outline and pins. Release 1.5 is release 1.4 laid out again
+with spare cells in its base layers (see *Spare cells and metal-only ECOs*),
+with the same function, period, outline and pins. Release 1.2 stays the 1.0625 GHz grade
 (941 ps, 4.25 GS/s) at its own commit.
 
 The block is one flat level, ``hyades_eq``, on ASAP7. Its sizing parameter is
@@ -556,8 +558,8 @@ kept from later changes.
 .. figure:: images/clock_tree.png
    :alt: The nets of clk_core drawn by level over the floorplan
 
-   The nets of ``clk_core`` by level over the floorplan of release 1.4 (run
-   r13), drawn by ``make clock-image``. Levels 1 to 3 are the trunk, from the
+   The nets of ``clk_core`` by level over the floorplan of release 1.5 (run
+   r14), drawn by ``make clock-image``. Levels 1 to 3 are the trunk, from the
    pin to the input buffer, the trunk buffer and the three repeaters. The pads,
    roots and subtrees follow, so a region with more pads has deeper levels.
 
@@ -662,6 +664,14 @@ tree's cells stop at BUFx12f below the trunk, since BUFx16f and BUFx24 there
 took 0.26 mW more clock power on the workload in release 1.2's trials.
 ``clk_reg`` has a small tree of its own by the
 north pins, built by the tree builder from its pin.
+
+In run r14 (release 1.5) the store's subtree is in SLVT, taken there before
+the balance, and the pads are LVT and RVT. The tree has 75 pads and 320
+buffers of the tree builder, the mean arrival at the registers is 246.3 ps
+at SS and 148.9 ps at FF, the skew 17.6 ps at SS and 19.1 ps at FF, and the
+port registers lie within 9.7 ps of the mean, by the project's clock check.
+The spare registers hang on the leaves after the balance and count in the
+skew.
 
 Sizes and margins
 -----------------
@@ -1023,6 +1033,19 @@ does here. The view charges its clock pin on every edge and has no figure
 for a clock with the chip enable low, so all of the macros' saving is the
 view's.
 
+Release 1.5 (run r14, commit 3908b47) keeps the plan and carries the spare
+cells. It takes 68.80 mW on the workload, and the cells 17.85 mW. The spares'
+registers take 0.06 mW, and the tree took 0.21 mW more than in release 1.4.
+Two changes of the tree and one of the recovery keep the cells under their
+17.9 mW. The store's subtree, which reaches the 16 macros across the die and
+had set the balance target 16 ps later than in release 1.4, is taken to
+SLVT before the balance, so that the other heads need fewer pads (75 against
+101 in the first start of the release). The pads are LVT and RVT only. The
+threshold recovery swaps where 36 ps of setup slack remain at SS, on cells
+that drive up to 25 fF, since sign-off read release 1.4's setup slack 3.5 ps
+above the flow's, and the 20 fF bound had come from a transition that the
+flow did not see (run record r14, *Transition correlation*).
+
 Spare cells and metal-only ECOs
 -------------------------------
 
@@ -1102,8 +1125,9 @@ stitching, where the registers then stand (flow/spares.tcl, settings
 
 The target is at least 1% of the block's cells as spares. With about 36,000
 cells and 11 spares a module, that is 33 modules or more. The 24 um squares
-over the logic give about 50, so reach, not the count, sets the number, and
-the insertion stops with an error under 1%. The cells are then legalized and
+over the logic give 51 in release 1.5, and the unit shares 5 more, so reach
+and the shares, not the count, set the number (56 modules, 616 spares, run
+r14), and the insertion stops with an error under 1%. The cells are then legalized and
 fixed. The gates and ties may not be touched by any later step, so timing
 repair, hold fixing, the threshold recovery and the weak-driver bound of the
 post-route ECO never resize, swap or move them. The register is left free
@@ -1125,9 +1149,11 @@ the tree (flow/spare_clocks.tcl). It therefore sees the clock of its
 neighbours, adds one clock pin to a leaf and deepens no subtree, and a fix
 that uses it needs no clock wiring. The cost is clock power. A register whose data
 holds takes about 1.2 uW on the workload at 800 ps by the kit's clock pin
-energy, and its share of the tree about 0.8 uW more, so the modules' 53
+energy, and its share of the tree about 0.8 uW more, so about 55 spare
 registers add about 0.11 mW, within the 0.21 mW left under the cells'
-17.9 mW (17.69 mW in release 1.4, run r13). Two other ways were weighed:
+17.9 mW (17.69 mW in release 1.4, run r13). In release 1.5 the split gives
+the 56 spare registers 0.06 mW (run r14), and their leaves' share sits in the
+tree's figure. Two other ways were weighed:
 
 * A spare clock gate in each module with its enable tied low costs no
   register clock power, but the gate is a head of the tree, which the
@@ -1145,8 +1171,8 @@ its fix is covered by the regenerated patterns. Any logic fix changes the
 tester's expected responses, so the program is generated again in any case.
 The chains grow by the spares, and ``scan_chains.txt`` gives their order.
 
-Spare cells add leakage only while unused, a few uW at SS for about 530
-LVT gates, and their registers' clock power as above. A used spare
+Spare cells add leakage only while unused, a few uW at SS for 560 LVT
+gates, and their registers' clock power as above. A used spare
 register gets no hold repair in metal. The method times its paths at FF
 before routing, with the post-route ECO's 8 ps margin, and delays a short
 path through the module's hold cell and inverter pair.

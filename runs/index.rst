@@ -153,8 +153,19 @@ area without taps, and the macros' 11,236 um2 come on top.
      - 35,586
      - 5,211
 
+   * - :doc:`r14-release-1.5`
+     - 3908b47
+     - release 1.5, release 1.4 laid out again with 56 modules of spare cells, the clock settled on the extracted wires and the flow's transition reading mended, from a clone whose build began empty: SIGNOFF PASS at 800 ps with the power and period goals, own checks passing (spare check included), hand-off views built and read back; metal-only ECO rehearsed on its routed database
+     - 0 (worst +39.1)
+     - 0
+     - +10.5
+     - 0
+     - 0
+     - 37,769
+     - 5,362
+
 runs/signoff.csv holds the main figures of the last whole sign-off of each
-configuration: the rows ``hyades_eq`` for release 1.4 (run r13) and
+configuration: the rows ``hyades_eq`` for release 1.5 (run r14) and
 ``hyades_eq-sat_status`` for release 1.1 (run r10). The earlier releases'
 rows were those of ``hyades_eq`` until the next release's run wrote its own,
 and their figures stand in their run records. The file is

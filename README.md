@@ -10,127 +10,122 @@ taps and the target by sign-sign LMS. A store of 16 single-port
 `fakeram_256x64` macros keeps one coefficient set for each head and zone. The
 block is one flat level, `hyades_eq`, on ASAP7.
 
-![Hyades-EQ release 1.4 after routing in run r13, 248.40 by 126.36 um: store macros in two rows, standard cells coloured by unit, pins on the four edges](doc/images/layout.png)
+![Hyades-EQ release 1.5 after routing in run r14, 248.40 by 126.36 um: store macros in two rows, standard cells coloured by unit, spare modules in magenta, pins on the four edges](doc/images/layout.png)
 
-*The routed layout of release 1.4 (run r13), north up, with no power grid
+*The routed layout of release 1.5 (run r14), north up, with no power grid
 drawn. The 16 store macros (blue-grey) stand as back-to-back pairs in two
 rows. Standard cells are coloured by unit: detector red, FIR array blue,
 adaptation yellow, aligners purple, store logic green and other logic grey.
-Fill is light grey and the pins are red. doc/images/clock_tree.png draws the
-core clock's nets by level over the same floorplan.*
+The 56 spare modules are drawn in magenta, enlarged. Fill is light grey and
+the pins are red. doc/images/clock_tree.png draws the core clock's nets by
+level over the same floorplan.*
 
 ## Status
 
-Release 1.4 is commit c5de1fa, release 1.3 with its power recovered. It has
-release 1.3's function cycle for cycle, its 800 ps period, outline, pins,
-macro places and power grid. Each store macro is clocked through its own
-gate, opened by its bank's accesses; the register port's idle registers and
-the aligners' history rows sit behind gates of their own; and the layout
-takes cells to a higher threshold where 40 ps of setup slack remain
-(doc/specification.rst, *Workload power*). Run r13
-(runs/r13-release-1.4.rst) ran `make signoff` in a clone beside the project
-whose build folder began empty; the clone was brought forward to that commit,
-and the build was redone from the ECO stage on, whose script alone had
-changed. It gave SIGNOFF PASS in both modes (`func` and `shift`), 29 checks,
-with the goals of at most
-72.0 mW of power and 800 ps of period, the project's own checks passing
-before it and the path class report on sign-off's extraction after it. The
-views were then built and read back with `make handoff` and `make
-handoff-check`, which now also reads the netlist, the SPEF and both modes'
-constraints and compares the abstract's outline and pins with release 1.3's.
+Release 1.5 is commit 3908b47, release 1.4 laid out again with spare cells
+in its base layers. It has release 1.4's function cycle for cycle, its 800
+ps period, outline, pins, macro places and power grid. 56 modules of eleven
+spare cells and a tie cell each stand among the registers, so that a logic
+fix found after the masks can be taken in the metal and via layers alone;
+the metal-only ECO method that maps a change onto them is in doc/eco.rst,
+with its checks and a rehearsal (doc/specification.rst, *Spare cells and
+metal-only ECOs*). Run r14 (runs/r14-release-1.5.rst) ran `make signoff` in
+a clone of that commit beside the project whose build folder began empty. It
+gave SIGNOFF PASS in both modes (`func` and `shift`), 29 checks, with the
+goals of at most 72.0 mW of power and 800 ps of period, the project's own
+checks passing before it (the spare check among them) and the path class
+report on sign-off's extraction after it. The views were then built and read
+back with `make handoff` and `make handoff-check`, which compares the
+abstract's outline and pins with release 1.4's.
 
-Release 1.4's layout also serves the 4.25 GS/s product: `make signoff-941`
-passed sign-off's timing, power and drop checks with the core clock at 941
-ps (65.95 mW on the workload, against release 1.2's 112.2 mW), so
-doc/integration.rst names release 1.4 for both products.
+The rehearsal (`eco/holdoff_seen`, a sticky hold-off bit in `SAT`) took 13
+gates and a register from 6 spare modules on release 1.5's routed database,
+with 300 um of wire and no instance, base layer or filler changed. Its own
+checks passed, each seen failing on a bad ECO; its sign-off is in the run
+record.
 
-Release 1.3 (commit 951c4dd, run r12) and release 1.2, the 1.0625 GHz grade
-(commit 16c5538, run r11), stay buildable at their commits, as do release
-1.1 (commit 8416a85, run r10), a functional ECO on release 1.0 (doc/eco.rst),
-and release 1.0 (commit 999ca6f, run r09). `make release-views RELEASE=1.3`
-(or `1.4`, `1.2`, `1.1`, `1.0`) builds and reads back a release's views in a
-work tree of its commit.
+Release 1.4 (commit c5de1fa, run r13), the power recovery of the 1.25 GHz
+grade, stays the release for the 4.25 GS/s product, since release 1.5 was not
+timed at 941 ps. Release 1.3 (commit 951c4dd, run r12) and release 1.2, the
+1.0625 GHz grade (commit 16c5538, run r11), stay buildable at their commits,
+as do release 1.1 (commit 8416a85, run r10), a functional ECO on release 1.0
+(doc/eco.rst), and release 1.0 (commit 999ca6f, run r09). `make
+release-views RELEASE=1.4` (or `1.3`, `1.2`, `1.1`, `1.0`) builds and reads
+back a release's views in a work tree of its commit; release 1.4's and 1.3's
+were rebuilt so and matched their runs (runs/r13-release-1.4.rst).
 
-What is closed in release 1.4: every target in the table below, the power
-goal of 72.0 mW on the workload (68.64 mW), 4.8 pJ a sample at most with the
+What is closed in release 1.5: every target in the table below, the power
+goal of 72.0 mW on the workload (68.80 mW), 4.8 pJ a sample at most with the
 macros counted once (4.13 pJ), and the cells' own target of 17.9 mW at most
-(17.69 mW), with the 29 checks of the sign-off and the project's own checks of
-the floorplan, the clock tree (skew, the detector's skew, each macro clocked
-through its own gate from the store's part of the tree), the SLVT share, the
-scan chains, the reset and the withdrawn shape. The store macro clocks are
-checked against their chip enables in simulation (`make store-clock-sim`).
-R44 to R48, from the review of the power plan, are fixed or covered
-(doc/design_review.rst). The hand-off read-back reads all eight views.
+(17.85 mW), with the 29 checks of the sign-off and the project's own checks
+of the floorplan, the clock tree (skew, the detector's skew, each macro
+clocked through its own gate within 5 um of its pin and through an even
+number of inversions), the spare cells (share, kinds, reach, unit shares,
+ties, untouched since placement), the SLVT share, the scan chains, the reset
+and the withdrawn shape. R49 to R61, from the review of the spare plan, are
+fixed or covered (doc/design_review.rst). The cause of the low transition
+reading of release 1.4 was found and fixed in the flow: `scan_mode` was held
+by case analysis in the flow's timing, which then gave its net no transition
+(runs/r14-release-1.5.rst, *Transition correlation*).
 
 What is open or rests on estimates:
 
+- The cells' figure is 17.85 mW against 17.9 mW, a margin of 0.05 mW. The
+  spares' registers take 0.06 mW with their clock running, and the tree 0.21
+  mW more than in release 1.4.
+- The threshold recovery swaps where 36 ps of setup slack remain at SS, so
+  the worst setup slack is +39.1 ps (+43.5 ps in release 1.4).
+- The metal-only rehearsal's worst setup slack at SS is +8.1 ps by the
+  flow's extraction, and its equivalence proof needs the used spare register
+  renamed after its register in a copy of the netlist.
 - The macros' saving is their view's. The view charges the clock pin on
-  every edge whatever the chip enable and gives no standby figure, so a
-  memory with a datasheet may save less when it is clocked with its chip
-  enable low.
+  every edge whatever the chip enable and gives no standby figure.
 - The sign-off's power adds the limits' 3 mW a macro, 48 mW, to the macros'
   own view; with gated macros this is the specification's IR assumption of
   16 active macros rather than a count of the view (the row in
   signoff/pending). The IR drop is computed at that power.
-- The threshold recovery spends the setup slack above the repairs' 40 ps
-  margin, so the worst setup slack at SS sits near it (+43.5 ps against +67.0
-  ps in release 1.3). The repairs' margins themselves are release 1.3's.
-- The gated tree is longer and took more hold buffers: the mean arrival at
-  SS is 244.9 ps (225.4 ps) and the hold buffers number 1,412 (1,619).
-- The detector's sample line stays a shift register: its ring was tried and
-  taken out for the detector's skew.
-- The flow's own timing read one long net's transition at a third of what
-  sign-off and the Liberty give. The cause was not found; the ECO takes weak
-  buffers and inverters on nets over 30 fF to x4 instead.
 - The store macro has a typical view only. Paths to and from the macros are
-  timed with its typical delays and a 10% derate. doc/integration.rst lists
-  what this affects.
-- The IR drop is static and is fed at the block's own M9 pins. The chip grid's
-  drop comes on top.
+  timed with its typical delays and a 10% derate.
+- The IR drop is static and is fed at the block's own M9 pins.
 - ASAP7 has no LVS deck. The sign-off traced the GDS's metal and vias to the
   cells' pins and extracted no device.
-- The DRC deck ran on 65 of the die's 325 windows, and about 70,000 markers in
-  rules that stock blocks break too are not judged.
-- Sign-off's rtl check leaves some registers' next states to random runs, not
-  to a proof; the project's own proof of the final netlist against the RTL
-  leaves no point open.
-- Four mutants of the sign-off's default draw survive its mutant check. The
-  checks bound into the RTL fail on three of them in the simulator (`make
-  sim-checks-selftest`), and the store's bank check on the fourth, the bank
-  compare (`make store-clock-sim-selftest`).
-- The macro clock check does not bound a gate's distance from its macro, and
-  counts inverters in the clock as repeaters.
-- The saturation of `ERR_SUM` is reached only by `make sim-long`, and the
-  stop of updates from edge `C+4` to *L* of a register write is seen only by
-  a check bound into the RTL. Both run in the simulator in `make test`.
-- `TAPS` other than 9 is tested only on edited copies in the simulator.
-- The clock tree is balanced at SS only, and its trim can only add or take
-  off a pad.
+- The DRC deck ran on 65 of the die's 325 windows, and about 71,000 markers
+  in rules that stock blocks break too are not judged.
+- Sign-off's rtl check leaves 12 register next states to random runs; the
+  project's own proof of the final netlist against the RTL leaves no point
+  open.
+- Three mutants of the sign-off's default draw survive, and the bank compare
+  in control logic; the checks bound into the RTL and the store's bank check
+  fail on them in the simulator.
+- The saturation of `ERR_SUM` is reached only by `make sim-long`, and
+  `TAPS` other than 9 is tested only on edited copies in the simulator.
+- The clock tree is balanced at SS only.
 
 ## Targets and results
 
-| Target (specification) | Limit | Release 1.4, run r13 | Release 1.3, run r12 |
-|---|---|---|---|
-| Power on the workload at SS, 800 ps | at most 72.0 mW by sign-off (goal) | 68.64 mW | 123.7 mW |
-| Energy a sample, macros counted once | at most 4.8 pJ at 5.0 GS/s | 4.13 pJ | 15.1 pJ |
-| Cells on the workload | at most 17.9 mW (own figure, `make power-split`) | 17.69 mW | 19.9 mW |
+| Target (specification) | Limit | Release 1.5, run r14 | Release 1.4, run r13 |
+| --- | --- | --- | --- |
+| Power on the workload at SS, 800 ps | at most 72.0 mW by sign-off (goal) | 68.80 mW | 68.64 mW |
+| Energy a sample, macros counted once | at most 4.8 pJ at 5.0 GS/s | 4.13 pJ | 4.13 pJ |
+| Cells on the workload | at most 17.9 mW (own figure, `make power-split`) | 17.85 mW | 17.69 mW |
 | Throughput | 4 samples a cycle, no stall | 4.00 (bench `workload`) | 4.00 |
 | Later reader to output | at most 8 cycles, constant | 6 in every run and offset | 6 |
 | Output to adapted tap | at most 10 cycles | 9 | 9 |
 | Set load, request to staging | at most 4 cycles | 3 | 3 |
-| Core clock at SS with OCV, 28 ps uncertainty | setup slack >= 0 at 800 ps | +43.5 ps | +67.0 ps |
-| Tap update loop in one cycle | setup slack >= 0, no skew credit | +47.0 ps, 0.3 ps of credit | +116.7 ps, 0.5 ps of credit |
-| Hold at FF, 8 ps uncertainty | hold slack >= 0 | +10.1 ps | +10.2 ps |
-| Scan shift at 100 MHz | setup and hold slack >= 0 | +5,473 ps, +10.1 ps | +5,517 ps, +10.2 ps |
-| Port budgets (375, 425, 450 ps, 2.0 ns) | met from the mean arrival, port registers within 40 ps of it | met, within 9.4 ps | met, within 5.6 ps |
-| Core clock skew at SS | at most 30 ps (own check) | 24.7 ps | 14.8 ps |
-| Detector, worst adverse skew at SS | at most 20 ps (own check) | 16.2 ps | 18.4 ps |
-| Macro clocks | each macro through its own gate from the store's part of the tree (own check) | 16 of 16 | not gated |
-| Outline | 248.40 by 126.36 um, pins of release 1.3 | 31,388 um2, 203 pins as in release 1.3 | 31,388 um2 |
-| Starting utilization | 52% +- 1 point | 52.3% (own check) | 52.6% |
-| SLVT share | at most 28% | 3.6% (own check) | 14.5% |
-| Cells | at most 60,000 | 35,586 | 36,267 |
-| Static IR drop at SS | at most 3% a rail | 0.47% (2.9 mV) | 0.60% (3.8 mV) |
+| Core clock at SS with OCV, 28 ps uncertainty | setup slack >= 0 at 800 ps | +39.1 ps | +43.5 ps |
+| Tap update loop in one cycle | setup slack >= 0, no skew credit | +45.2 ps, 0.3 ps of credit | +47.0 ps, 0.3 ps of credit |
+| Hold at FF, 8 ps uncertainty | hold slack >= 0 | +10.5 ps | +10.1 ps |
+| Scan shift at 100 MHz | setup and hold slack >= 0 | +5,629 ps, +10.5 ps | +5,473 ps, +10.1 ps |
+| Port budgets (375, 425, 450 ps, 2.0 ns) | met from the mean arrival, port registers within 40 ps of it | met, within 8.1 ps | met, within 9.4 ps |
+| Core clock skew at SS | at most 30 ps (own check) | 17.6 ps (19.1 ps at FF) | 24.7 ps |
+| Detector, worst adverse skew at SS | at most 20 ps (own check) | 16.3 ps | 16.2 ps |
+| Macro clocks | each macro through its own gate from the store's part of the tree (own check) | 16 of 16, gates within 5 um of their pins | 16 of 16 |
+| Spare cells | at least 1% of the cells, in modules of every kind, every register within 30 um of one, the listed units at least their share (own check) | 616 in 56 modules, 1.78% with ties, 22.8 um at worst | none |
+| Outline | 248.40 by 126.36 um, pins of release 1.4 | 31,388 um2, 203 pins as in release 1.4 | 31,388 um2, 203 pins as in release 1.3 |
+| Starting utilization | 52% +- 1 point | 52.3% (own check) | 52.3% |
+| SLVT share | at most 28% | 2.5% (own check) | 3.6% |
+| Cells | at most 60,000 | 37,769 | 35,586 |
+| Static IR drop at SS | at most 3% a rail | 0.30% (1.9 mV) | 0.47% (2.9 mV) |
 | DRC, LVS | clean | 0 violations, LVS clean by tracing | the same |
 | Withdrawn 256x128 shape | in no view or netlist | none (own check) | none |
 
@@ -166,6 +161,7 @@ tool runs each step.
 | `make clock-report` | the trunk, roots, clock gates and pads of the clock tree with their arrivals at SS and FF |
 | `make clock-image` | the core clock's nets by level over the floorplan |
 | `make check-detector-skew`, `make check-macro-clock` | the detector's worst adverse skew over every pair of its registers, and each macro's clock feed |
+| `make check-spares` | the spare modules of the final layout against their targets, and unchanged since placement (`check-spares-placed` on the placed layout, `check-spares-selftest` on bad copies) |
 | `make detector-report` | the detector's register placement, clock arrivals and worst paths of one stage's database |
 | `make signoff` | the project's own checks, the whole sign-off (`SIGNOFF_ARGS=--record` writes runs/signoff.csv) and the path classes on sign-off's extraction |
 | `make signoff-941` | sign-off's timing, power and drop checks of the final layout with the core clock at 941 ps |
