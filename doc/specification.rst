@@ -1125,9 +1125,9 @@ stitching, where the registers then stand (flow/spares.tcl, settings
 
 The target is at least 1% of the block's cells as spares. With about 36,000
 cells and 11 spares a module, that is 33 modules or more. The 24 um squares
-over the logic give 51 in release 1.5, and the unit shares 5 more, so reach
-and the shares, not the count, set the number (56 modules, 616 spares, run
-r14), and the insertion stops with an error under 1%. The cells are then legalized and
+over the logic give 49 in release 1.5, reach 1 more and the unit shares 6
+more, so reach and the shares, not the count, set the number (56 modules,
+616 spares, run r14), and the insertion stops with an error under 1%. The cells are then legalized and
 fixed. The gates and ties may not be touched by any later step, so timing
 repair, hold fixing, the threshold recovery and the weak-driver bound of the
 post-route ECO never resize, swap or move them. The register is left free
