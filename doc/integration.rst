@@ -50,6 +50,71 @@ these ways:
   (tests/cases/handoff/release_1.4_pins.txt).
 * Every view is new.
 
+The modules stand at these places, the mean of each module's cell origins in
+the final DEF of run r14, listed by scripts/spare_places.py. Each module's
+cells lie within about 3 um of it, in two rows.
+
+============  ======  ======
+Module        x (um)  y (um)
+============  ======  ======
+``spare_00``  6.6     24.9
+``spare_01``  8.8     38.5
+``spare_02``  15.7    67.3
+``spare_03``  12.2    82.6
+``spare_04``  18.7    123.8
+``spare_05``  38.3    46.3
+``spare_06``  36.9    62.4
+``spare_07``  36.8    77.2
+``spare_08``  20.2    121.9
+``spare_09``  56.5    122.6
+``spare_10``  243.6   41.4
+``spare_11``  243.3   61.8
+``spare_12``  243.6   82.4
+``spare_13``  68.8    25.1
+``spare_14``  64.2    38.7
+``spare_15``  61.8    61.5
+``spare_16``  60.8    84.6
+``spare_17``  60.9    101.6
+``spare_18``  66.9    123.7
+``spare_19``  86.1    47.4
+``spare_20``  86.9    60.7
+``spare_21``  80.2    79.9
+``spare_22``  114.8   12.0
+``spare_23``  112.9   39.1
+``spare_24``  107.0   60.8
+``spare_25``  113.4   87.2
+``spare_26``  114.0   98.8
+``spare_27``  116.0   122.8
+``spare_28``  121.2   22.2
+``spare_29``  133.5   47.5
+``spare_30``  133.9   61.4
+``spare_31``  133.2   78.1
+``spare_32``  161.9   47.3
+``spare_33``  155.2   63.1
+``spare_34``  162.1   82.9
+``spare_35``  166.8   123.6
+``spare_36``  180.6   47.3
+``spare_37``  177.7   62.1
+``spare_38``  177.8   80.5
+``spare_39``  209.6   42.6
+``spare_40``  206.7   61.6
+``spare_41``  208.4   83.4
+``spare_42``  212.5   121.4
+``spare_43``  212.3   122.9
+``spare_44``  229.6   37.5
+``spare_45``  234.1   63.7
+``spare_46``  230.7   84.6
+``spare_47``  224.2   121.9
+``spare_48``  223.2   123.1
+``spare_49``  15.3    2.5
+``spare_50``  99.7    79.1
+``spare_51``  119.3   42.4
+``spare_52``  123.9   70.6
+``spare_53``  132.6   54.2
+``spare_54``  111.7   61.4
+``spare_55``  139.6   67.7
+============  ======  ======
+
 Which release's views to take:
 
 =================  ==========  =====================================================

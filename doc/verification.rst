@@ -295,6 +295,8 @@ uncovered branch is the aligner's select for delays over 32
 The new survivor in control logic is the bank compare of the store
 (``macro_index[9:8] == bank`` stuck at 1 for bank 1), which the store's bank
 check of the project's own kills in simulation (*Store macro clocks*).
+Release 1.5's sign-off (run r14, commit 3908b47) has the same RTL and bench
+and gives the same figures.
 
 Each of the six checks passes in the run of commit eddfbbf, and the fault
 check catches all seven faults. The lines that
