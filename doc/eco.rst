@@ -422,4 +422,11 @@ router violation             routed: 1 router violation in the report
 release's netlist            patched bench fails the limits test; equivalence: not equivalent
 ===========================  ================================================================
 
-REHEARSAL_SIGNOFF_ECO
+The rehearsal's own sign-off configuration (``signoff/hyades_eq_holdoff_seen.toml``)
+keeps the base layers, pins, pin order and outline of release 1.5 in its
+``[frozen]`` table, and its goals hold the cells added, removed, resized and
+moved to zero. Its whole sign-off in run r14 passed 29 checks, ``frozen``
+and ``goals`` among them, with setup +25.9 ps at SS by sign-off's
+extraction. It failed ``equiv``, which left one detector register undecided
+against the patched copy's new synthesis, and ``record``, since the
+rehearsal has no row in runs/signoff.csv (runs/r14-release-1.5.rst).

@@ -212,7 +212,30 @@ violation, and the bench and equivalence on the release's netlist.
 The rehearsal's sign-off, ``signoff run signoff/hyades_eq_holdoff_seen.toml
 --out build/signoff/holdoff_seen -j 8``, ran in the same clone:
 
-REHEARSAL_SIGNOFF
+It took 29 minutes and ended::
+
+    SIGNOFF FAIL hyades_eq-holdoff_seen (not signed off): 29 passed; failed: equiv, record; not applicable: antenna, rebuilt, levels
+
+The two failed checks are these:
+
+* ``equiv`` (error): 1 of 4,737 registers' next states was undecided,
+  ``u_viterbi.decision[0]``, between the ECO's netlist and the patched
+  copy's synthesis, which is a new netlist of the whole design; the other
+  items passed. The detector is not touched by the change. Sign-off's
+  ``rtl`` check, against the patched RTL, passed, and so did the project's
+  own equivalence proof of the ECO's netlist (above).
+* ``record`` (error): runs/signoff.csv has no row for
+  ``hyades_eq-holdoff_seen``, because the rehearsal was run without
+  ``--record``; it is not a release.
+
+Every other check passed: ``lock``, ``design``, ``bench``, ``coverage``,
+``mutants``, ``gatesim``, ``faults`` (both of the change's faults caught),
+``size``, ``structure``, ``rtl``, ``crossings``, ``frozen`` (base layers,
+pins, pin order and outline as the release's), ``placement``, ``macros``,
+``grid``, ``routing``, ``power`` (68.80 mW), ``ir``, ``drc``, ``lvs``,
+``corners``, ``parasitics``, ``slack`` (setup +25.9 ps at SS, hold +10.5 ps
+at FF), ``clocks``, ``electrical``, ``sdc``, ``constrained``,
+``exceptions`` and ``goals`` (no cell added, removed, resized or moved).
 
 The rehearsal is not a release. It shows that the spares within 40 um of
 the register port served a fix of one register and 13 gates, at a cost of
