@@ -800,9 +800,12 @@ already had the rule, and their tests were added.
        their own (20/251), so M2 is not the router's alone.
      - minor
      - The comparison takes every layer and datatype found in either GDS
-       and requires all but M2 to M7 and V1 to V7 to XOR to nothing, failing
-       on a layer that only one side has. Cells and places are left to
-       sign-off's ``[frozen]`` table.
+       and requires all but the routed layers, M1 to M7 and V1 to V7, to XOR
+       to nothing, so the grid's M8, V8, M9 and V9 are compared. M1 counts
+       as routed because a new via lands its enclosure on a pin's M1, and a
+       change to a cell's own M1 comes only with a change of its master or
+       place, which the instance check and the base layers catch. Cells and
+       places are also in sign-off's ``[frozen]`` table.
      - the base-layer target in flow/metal_eco.mk with self-tests (an LVT to
        RVT swap, a shifted rail shape); run r14
    * - R59
