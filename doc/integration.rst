@@ -122,12 +122,16 @@ Product            Release     Why
 =================  ==========  =====================================================
 5.0 GS/s           1.5         signed off at 800 ps, 68.80 mW on the workload, with
                                spare cells for metal-only fixes
-4.25 GS/s          1.4         timed, powered and dropped at 941 ps (run r13);
-                               release 1.5 was not run at 941 ps
+4.25 GS/s          1.5         timed, powered and dropped at 941 ps too (run r14):
+                               66.08 mW on the workload
 =================  ==========  =====================================================
 
-Take release 1.5 for the 4.25 GS/s product only after ``make signoff-941`` has
-passed on its layout, which this release did not run.
+``make signoff-941`` ran sign-off's timing, power and drop checks on release
+1.5's layout with the core clock at 941 ps and the workload at that period
+(run r14). All passed: setup slack +180.1 ps at SS, hold slack +10.5 ps at
+FF, 66.08 mW on the workload (the cells 15.35 mW), 4.25 pJ a sample at 4.25
+GS/s with the macros counted once, and a drop of 0.29% on ``VDD`` and 0.28%
+on ``VSS``. One GDS therefore serves both products, as release 1.4's did.
 
 Changes in release 1.4
 ----------------------

@@ -27,7 +27,8 @@ SS extraction and passed. In the same clone, ``make handoff``, ``make
 handoff-check`` (outline and 203 pins as in release 1.4), ``make
 final-report``, ``make clock-report``, ``make clock-image``, ``make
 detector-report``, ``make handoff-check-selftest``, ``make power-split`` and
-``make equivalence`` (the final netlist EQUIVALENT to the RTL) then exited 0.
+``make equivalence`` (the final netlist EQUIVALENT to the RTL) then exited 0,
+and so did ``make signoff-941`` (*Release 1.5 at 941 ps*).
 
 The release came after a first start of the same command at commit e0ae139,
 which also passed sign-off but left the cells at 18.06 mW against their 17.9
@@ -284,6 +285,18 @@ transition repair of its own on the extracted wires, and in release 1.5 it
 took 33 drivers to x4. The threshold recovery's load bound was 20 fF for the
 same incident and is now 25 fF, and sign-off's ``electrical`` check passed
 with it.
+
+Release 1.5 at 941 ps
+---------------------
+
+``make signoff-941`` ran in the same clone after the rehearsal's sign-off. It
+times the final layout with the core clock at 941 ps and runs the workload at
+that period (``--only timing``, then ``--only power,ir``, each with its own
+``--out``). All 10 checks passed: setup +180.1 ps at SS and hold +10.5 ps at
+FF, 66.08 mW on the workload, of which the cells take 15.35 mW, 4.25 pJ a
+sample at 4.25 GS/s with the macros counted once, and a drop of 0.29% on
+``VDD`` and 0.28% on ``VSS``. Release 1.4 gave 65.95 mW and 4.22 pJ there
+(run r13).
 
 Hand-off views
 --------------

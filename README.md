@@ -44,9 +44,11 @@ with 300 um of wire and no instance, base layer or filler changed. Its own
 checks passed, each seen failing on a bad ECO; its sign-off is in the run
 record.
 
-Release 1.4 (commit c5de1fa, run r13), the power recovery of the 1.25 GHz
-grade, stays the release for the 4.25 GS/s product, since release 1.5 was not
-timed at 941 ps. Release 1.3 (commit 951c4dd, run r12) and release 1.2, the
+Release 1.5's layout also serves the 4.25 GS/s product: `make signoff-941`
+passed sign-off's timing, power and drop checks with the core clock at 941
+ps (66.08 mW on the workload), so doc/integration.rst names release 1.5 for
+both products. Release 1.4 (commit c5de1fa, run r13), the power recovery of
+the 1.25 GHz grade, stays buildable at its commit. Release 1.3 (commit 951c4dd, run r12) and release 1.2, the
 1.0625 GHz grade (commit 16c5538, run r11), stay buildable at their commits,
 as do release 1.1 (commit 8416a85, run r10), a functional ECO on release 1.0
 (doc/eco.rst), and release 1.0 (commit 999ca6f, run r09). `make
