@@ -39,8 +39,8 @@ these ways:
   test patterns from this release's chain file.
 * Power on the workload at SS is 68.80 mW by sign-off (68.64 mW in release
   1.4), of which the cells take 17.85 mW (17.69 mW). The static drop is
-  0.30% on ``VDD`` and 0.28% on ``VSS``. The energy is 4.13 pJ a sample with
-  the macros counted once, as before.
+  0.30% on ``VDD`` and 0.28% on ``VSS``. The energy is 4.16 pJ a sample with
+  the macros counted once (4.13 pJ).
 * The worst setup slack at SS is +39.1 ps (+43.5 ps) and the hold slack at
   FF +10.5 ps (+10.1 ps). The mean arrival at the port registers is 247.2 ps
   at SS and 149.9 ps at FF (244.9 and 149.3 ps in release 1.4), and the port

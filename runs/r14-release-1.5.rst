@@ -113,7 +113,7 @@ Cells: registers                  6.49 mW                   6.44 mW
 Cells: repair and hold buffers    1.43 mW                   1.46 mW
 Cells: combinational              7.03 mW                   7.10 mW
 Leakage in cells                  0.24 mW                   0.27 mW
-Energy a sample, 5.0 GS/s         4.13 pJ                   4.13 pJ
+Energy a sample, 5.0 GS/s         4.16 pJ                   4.13 pJ
 Setup at SS                       +39.1 ps                  +43.5 ps
 Hold at FF                        +10.5 ps                  +10.1 ps
 Shift setup, hold                 +5,629 ps, +10.5 ps       +5,473 ps, +10.1 ps

@@ -58,7 +58,7 @@ were rebuilt so and matched their runs (runs/r13-release-1.4.rst).
 
 What is closed in release 1.5: every target in the table below, the power
 goal of 72.0 mW on the workload (68.80 mW), 4.8 pJ a sample at most with the
-macros counted once (4.13 pJ), and the cells' own target of 17.9 mW at most
+macros counted once (4.16 pJ), and the cells' own target of 17.9 mW at most
 (17.85 mW), with the 29 checks of the sign-off and the project's own checks
 of the floorplan, the clock tree (skew, the detector's skew, each macro
 clocked through its own gate within 5 um of its pin and through an even
@@ -108,7 +108,7 @@ What is open or rests on estimates:
 | Target (specification) | Limit | Release 1.5, run r14 | Release 1.4, run r13 |
 | --- | --- | --- | --- |
 | Power on the workload at SS, 800 ps | at most 72.0 mW by sign-off (goal) | 68.80 mW | 68.64 mW |
-| Energy a sample, macros counted once | at most 4.8 pJ at 5.0 GS/s | 4.13 pJ | 4.13 pJ |
+| Energy a sample, macros counted once | at most 4.8 pJ at 5.0 GS/s | 4.16 pJ | 4.13 pJ |
 | Cells on the workload | at most 17.9 mW (own figure, `make power-split`) | 17.85 mW | 17.69 mW |
 | Throughput | 4 samples a cycle, no stall | 4.00 (bench `workload`) | 4.00 |
 | Later reader to output | at most 8 cycles, constant | 6 in every run and offset | 6 |
