@@ -19,6 +19,10 @@ METAL_ECO_REACH ?= 40
 METAL_ECO_AVOID ?= u_fir. u_viterbi. u_align
 # Nets are proved equal over at most this many register outputs and ports
 METAL_ECO_SUPPORT_LIMIT ?= 20
+# The patch reads no inner net of the release with less setup slack than this at SS, and takes a register
+# output under it from a buffered copy where one has more. The release's register port paths stand at
+# 36 to 42 ps, and one branch of patch wire took up to 63 ps from such a path (doc/eco.rst).
+METAL_ECO_SLACK_FLOOR ?= 100
 
 METAL_ECO_BUILD = $(ECO_BUILD)/metal
 METAL_ECO_START = $(METAL_ECO_BUILD)/base
@@ -47,10 +51,22 @@ metal-eco-base:
 	@rsync -c $(addprefix $(METAL_ECO_BASE)/,$(METAL_ECO_FILES)) $(METAL_ECO_START)/
 	@echo "metal-eco-base: $(METAL_ECO_BASE) in $(METAL_ECO_START)"
 
+# Setup slack of the release's nets, by the flow's extraction of its final layout
+METAL_ECO_SLACK = $(METAL_ECO_BUILD)/slack.txt
+
+.PHONY: metal-eco-slack
+metal-eco-slack: flow-tool metal-eco-base
+	@mkdir -p $(METAL_ECO_BUILD)
+	@set -o pipefail; $(ORFS) FLOW_VARIANT=$(ECO_NAME)_slack run RUN_SCRIPT=$(abspath flow/net_slack.tcl) RUN_LOG_NAME_STEM=net_slack \
+	  NET_SLACK_DB=$(abspath $(METAL_ECO_START)/6_final.odb) NET_SLACK_SDC=$(abspath $(METAL_ECO_START)/6_final.sdc) \
+	  NET_SLACK_SPEF=$(abspath $(METAL_ECO_START)/6_final.spef) NET_SLACK_OUT=$(abspath $(METAL_ECO_SLACK)) \
+	  | grep -E "^(net_slack|Error)" || { echo "metal-eco-slack: FAIL, no slack of the release"; exit 1; }
+	@test -s $(METAL_ECO_SLACK) || { echo "metal-eco-slack: FAIL, $(METAL_ECO_SLACK) is empty"; exit 1; }
+
 # Logic of the patch over nets of the release
 # The hand patch is synthesized first, onto the spare kinds as well, so that its nets can be compared
 # with the release's.
-metal-eco-logic: metal-eco-base $(ECO_SYNTH_NETLIST)
+metal-eco-logic: metal-eco-base metal-eco-slack $(ECO_SYNTH_NETLIST)
 	@mkdir -p $(METAL_ECO_BUILD)
 	@if [ -f $(METAL_ECO_HAND) ]; then \
 	  $(MAKE) --no-print-directory spare-synth SPARE_SYNTH_TOP=hand_patch SPARE_SYNTH_FILES=$(METAL_ECO_HAND) \
@@ -60,6 +76,7 @@ metal-eco-logic: metal-eco-base $(ECO_SYNTH_NETLIST)
 	  $(if $(wildcard $(METAL_ECO_HAND)),--hand-netlist $(METAL_ECO_BUILD)/hand/hand_patch.v --hand-bindings $(METAL_ECO_HAND_BINDINGS)) \
 	  --release $(METAL_ECO_START)/6_final.v --liberty $(METAL_ECO_LIBS) --lef $(CHECK_LEFS) \
 	  --avoid $(METAL_ECO_AVOID) --support-limit $(METAL_ECO_SUPPORT_LIMIT) \
+	  --slack $(METAL_ECO_SLACK) --slack-floor $(METAL_ECO_SLACK_FLOOR) \
 	  --module $(METAL_ECO_BUILD)/patch.sv --bindings $(METAL_ECO_BUILD)/bindings.json --report $(METAL_ECO_BUILD)/logic.rpt
 
 # The patch on the spare kinds and on the spares of the release
@@ -69,8 +86,31 @@ metal-eco-map: metal-eco-logic
 	python3 scripts/metal_eco_spares.py --mapped $(METAL_ECO_BUILD)/map/patch.v --bindings $(METAL_ECO_BUILD)/bindings.json \
 	  --def $(METAL_ECO_START)/6_final.def --release $(METAL_ECO_START)/6_final.v --spare-cells "$(METAL_ECO_SPARE_CELLS)" \
 	  --reach $(METAL_ECO_REACH) --prefix eco_$(ECO_NAME) --patch $(METAL_ECO_BUILD)/connections.txt \
+	  --slack $(METAL_ECO_SLACK) --slack-floor $(METAL_ECO_SLACK_FLOOR) \
 	  --names $(METAL_ECO_BUILD)/register_names.txt --report $(METAL_ECO_BUILD)/spares.rpt
 	@cat $(METAL_ECO_BUILD)/logic.rpt $(METAL_ECO_BUILD)/spares.rpt
+
+# The release's synthesis with the patch, which sign-off's equivalence compares the layout with
+# The layout's netlist descends from the release's synthesis, not from a new synthesis of the patched RTL,
+# which restructures logic far from the change. The patch is found again over the release's synthesized nets
+# and added to that netlist, and each added register takes the name of its spare register.
+METAL_ECO_GOLDEN = $(ECO_BUILD)/golden
+METAL_ECO_GOLDEN_NETLIST = $(METAL_ECO_GOLDEN)/$(DESIGN_TOP).v
+
+.PHONY: metal-eco-golden
+metal-eco-golden: metal-eco-map $(SYNTH_NETLIST)
+	@mkdir -p $(METAL_ECO_GOLDEN)
+	python3 scripts/metal_eco_logic.py --netlist $(ECO_SYNTH_NETLIST) --registers $(ECO_DIR)/registers.txt \
+	  $(if $(wildcard $(METAL_ECO_HAND)),--hand-netlist $(METAL_ECO_BUILD)/hand/hand_patch.v --hand-bindings $(METAL_ECO_HAND_BINDINGS)) \
+	  --release $(SYNTH_NETLIST) --liberty $(METAL_ECO_LIBS) --lef $(CHECK_LEFS) \
+	  --avoid $(METAL_ECO_AVOID) --support-limit $(METAL_ECO_SUPPORT_LIMIT) \
+	  --module $(METAL_ECO_GOLDEN)/patch.sv --bindings $(METAL_ECO_GOLDEN)/bindings.json --report $(METAL_ECO_GOLDEN)/logic.rpt
+	$(MAKE) --no-print-directory spare-synth SPARE_SYNTH_TOP=patch SPARE_SYNTH_FILES=$(METAL_ECO_GOLDEN)/patch.sv \
+	  SPARE_SYNTH_DIR=$(METAL_ECO_GOLDEN)/map SPARE_SYNTH_CELLS="$(METAL_ECO_SPARE_MASTERS)"
+	python3 scripts/eco_golden.py --release $(SYNTH_NETLIST) --patched $(ECO_SYNTH_NETLIST) \
+	  --mapped $(METAL_ECO_GOLDEN)/map/patch.v --bindings $(METAL_ECO_GOLDEN)/bindings.json \
+	  --names $(METAL_ECO_BUILD)/register_names.txt --prefix eco_$(ECO_NAME) \
+	  --out $(METAL_ECO_GOLDEN_NETLIST) --report $(METAL_ECO_GOLDEN)/golden.rpt
 
 # Connections and routing on the release's final database, written as the routed database of a variant
 metal-eco-layout: flow-tool metal-eco-map
@@ -86,10 +126,38 @@ metal-eco-layout: flow-tool metal-eco-map
 	@cat $(METAL_ECO_REPORTS)/metal_eco.rpt
 
 # Final database, DEF, netlist, parasitics and GDS of the ECO
-metal-eco-final: metal-eco-layout
+# The layout is made again only when an input's content changes, so that the hand-off and the sign-off
+# read the layout that was checked.
+METAL_ECO_INPUTS = $(addprefix $(METAL_ECO_BASE)/,$(METAL_ECO_FILES)) $(ECO_SYNTH_NETLIST) $(SYNTH_NETLIST) \
+  $(wildcard $(ECO_DIR)/*.sv $(ECO_DIR)/*.txt $(ECO_DIR)/*.patch) flow/config.mk flow/metal_eco.mk flow/metal_eco.tcl \
+  flow/net_slack.tcl \
+  scripts/metal_eco_logic.py scripts/metal_eco_spares.py scripts/eco_cones.py scripts/def_components.py \
+  scripts/eco_golden.py tools/spare_synth.tcl
+METAL_ECO_STAMP = $(FLOW_STAMPS)/metal_eco_$(ECO_NAME).sum
+
+$(METAL_ECO_STAMP): $(addprefix $(METAL_ECO_BASE)/,$(METAL_ECO_FILES)) $(ECO_SYNTH_NETLIST) $(SYNTH_NETLIST) FORCE
+	@mkdir -p $(@D)
+	@set -o pipefail; \
+	  sums=$$(mktemp $@.XXXXXX) || exit 1; \
+	  trap 'rm -f "$$sums"' EXIT; trap 'exit 1' HUP INT TERM; \
+	  { echo "tool $(PNR_EXE) platform $(PLATFORM_DIR) cores $(NUM_CORES) reach $(METAL_ECO_REACH) floor $(METAL_ECO_SLACK_FLOOR)" \
+	    && sha256sum $(METAL_ECO_INPUTS); } > "$$sums" || { echo "flow: FAIL, cannot sum the ECO $(ECO_NAME) inputs"; exit 1; }; \
+	  cmp -s "$$sums" $@ && exit 0; \
+	  chmod 644 "$$sums" && mv "$$sums" $@ && echo "flow: ECO $(ECO_NAME) inputs changed"
+
+# The record of the finished layout is the target, since the functional ECO's rules own the variant's GDS.
+METAL_ECO_DONE = $(METAL_ECO_BUILD)/final.sha256
+
+$(METAL_ECO_DONE): $(METAL_ECO_STAMP)
+	@rm -f $@
+	@$(MAKE) --no-print-directory metal-eco-layout
 	$(METAL_ECO_ORFS) do-finish
 	$(METAL_ECO_ORFS) do-gds
-	@echo "metal-eco-final: $(METAL_ECO_RESULTS)/6_final.gds"
+	@$(MAKE) --no-print-directory metal-eco-golden
+	@cd $(METAL_ECO_RESULTS) && sha256sum $(METAL_ECO_FILES) > $(abspath $@)
+
+metal-eco-final: flow-tool $(METAL_ECO_DONE)
+	@echo "metal-eco-final: $(METAL_ECO_RESULTS)/6_final.gds, netlist for sign-off's equivalence $(METAL_ECO_GOLDEN_NETLIST)"
 
 # Checks of the ECO's layout
 # Each takes its inputs as variables, so that the self-tests can hand it a bad layout.
@@ -115,14 +183,17 @@ XOR_BASE_LAYERS = $(PYTHON_EXE) $(CURDIR)/scripts/xor_base_layers.py --layer-map
 .PHONY: metal-eco-check metal-eco-check-instances metal-eco-check-layers metal-eco-equivalence metal-eco-check-routed \
   metal-eco-sim
 
-metal-eco-check: metal-eco-check-instances metal-eco-check-layers metal-eco-check-routed metal-eco-sim metal-eco-equivalence
+metal-eco-check: metal-eco-check-instances metal-eco-check-layers metal-eco-check-routed metal-eco-sim metal-eco-equivalence \
+  metal-eco-golden-equivalence
 	@echo "metal-eco-check: PASS"
 
 metal-eco-check-instances:
 	python3 scripts/check_components.py $(CHECK_BASE_DEF) $(CHECK_ECO_DEF)
 
+# The metal and via layers that differ are listed too, for the record: they are the masks to make again.
 metal-eco-check-layers:
-	$(XOR_BASE_LAYERS) $(CHECK_BASE_GDS) $(CHECK_ECO_GDS)
+	@mkdir -p $(METAL_ECO_REPORTS)
+	@set -o pipefail; $(XOR_BASE_LAYERS) --show-metal $(CHECK_BASE_GDS) $(CHECK_ECO_GDS) | tee $(METAL_ECO_REPORTS)/layers.rpt
 
 # The nets to check are found from the two netlists, not from the ECO's own list.
 metal-eco-check-routed: flow-tool
@@ -150,6 +221,19 @@ metal-eco-equivalence: $(ECO_SYNTH_NETLIST)
 	@python3 scripts/rename_instances.py $(METAL_ECO_BUILD)/register_names.txt $(CHECK_ECO_NETLIST) $(METAL_ECO_PROOF_NETLIST)
 	@$(MAKE) --no-print-directory equivalence-patched $(ECO_EQUIV) EQUIV_NETLIST=$(METAL_ECO_PROOF_NETLIST) \
 	  EQUIV_NAME=metal_$(ECO_NAME)
+
+# Equivalence of the release's synthesis with the patch and the patched RTL, which shows that the netlist that
+# sign-off compares the layout with is itself the patched design
+METAL_ECO_GOLDEN_PROOF = $(METAL_ECO_GOLDEN)/proof/$(DESIGN_TOP).v
+
+.PHONY: metal-eco-golden-equivalence
+metal-eco-golden-equivalence: $(ECO_SYNTH_NETLIST)
+	@test -f $(METAL_ECO_GOLDEN_NETLIST) || { echo "metal-eco-golden-equivalence: FAIL, no $(METAL_ECO_GOLDEN_NETLIST)"; exit 1; }
+	@mkdir -p $(dir $(METAL_ECO_GOLDEN_PROOF))
+	@python3 scripts/rename_instances.py $(METAL_ECO_BUILD)/register_names.txt $(METAL_ECO_GOLDEN_NETLIST) \
+	  $(METAL_ECO_GOLDEN_PROOF)
+	@$(MAKE) --no-print-directory equivalence-patched $(ECO_EQUIV) EQUIV_NETLIST=$(METAL_ECO_GOLDEN_PROOF) \
+	  EQUIV_NAME=metal_$(ECO_NAME)_golden
 
 # Self-test of the checks on bad ECOs made from the rehearsal
 # Each bad layout is the ECO's final database with one fault, written as DEF and streamed to GDS by the

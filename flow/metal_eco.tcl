@@ -131,11 +131,14 @@ proc resolve {reference} {
       return $net
     }
     old_d {
-      set net [[[instance_named $first] findITerm D] getNet]
-      if {$net eq "NULL"} {
-        stop "$first has no net on its data input"
+      if {$second eq ""} {
+        set second D
       }
-      return $net
+      set iterm [[instance_named $first] findITerm $second]
+      if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+        stop "$first has no net on $second"
+      }
+      return [$iterm getNet]
     }
     port {
       set bterm [$block findBTerm $first]

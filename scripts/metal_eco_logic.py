@@ -193,8 +193,8 @@ def read_bindings(path):
         if not line:
             continue
         words = line.split()
-        if len(words) != 3 or words[1] not in ("qn", "d", "port", "to_d"):
-            fail(f"{path}:{number}: expected 'port kind object' with kind qn, d, port or to_d")
+        if len(words) != 3 or words[1] not in ("qn", "d", "port", "to_d", "pin", "to_pin"):
+            fail(f"{path}:{number}: expected 'port kind object' with kind qn, d, port, to_d, pin or to_pin")
         ports, objects = expand(words[0]), expand(words[2])
         if len(ports) != len(objects):
             fail(f"{path}:{number}: {words[0]} and {words[2]} differ in width")
@@ -215,6 +215,9 @@ def main():
                         help="name prefixes of the release's gates whose nets the patch may not read")
     parser.add_argument("--support-limit", type=int, default=20,
                         help="most inputs over which two nets are compared")
+    parser.add_argument("--slack", help="worst setup slack at SS of the release's nets, a line each: net pin slack")
+    parser.add_argument("--slack-floor", type=float, default=100.0,
+                        help="ps of setup slack that a net of the release must have for the patch to read it")
     parser.add_argument("--module", required=True, help="patch module to write")
     parser.add_argument("--bindings", required=True, help="port bindings of the patch module to write")
     parser.add_argument("--report", required=True)
@@ -238,7 +241,21 @@ def main():
     # A register of the release is changed, one that only the patched netlist has is added.
     targets = []
     added = {}
-    for base in read_register_list(args.registers):
+    for entry in read_register_list(args.registers):
+        words = entry.split()
+        base = words[0]
+
+        # A pin other than D names a cell of both netlists, such as a clock gate's enable
+        if len(words) == 2:
+            pin = words[1]
+            for graph, label in ((new, "patched"), (release, "release")):
+                if base not in graph.netlist.instances or pin not in graph.netlist.instances[base][1]:
+                    fail(f"{entry}: the {label} netlist has no pin {pin} on an instance {base}")
+            targets.append({"register": base, "instance": base, "kind": "changed", "graph": "new",
+                            "net": new.netlist.instances[base][1][pin], "synthesized": base, "pin": pin})
+            continue
+        if len(words) != 1:
+            fail(f"{args.registers}: expected a register, or an instance and its pin, in '{entry}'")
         found = new.registers(base)
         if len(found) != 1:
             fail(f"register {base} matches {len(found)} flops of the patched netlist")
@@ -253,15 +270,37 @@ def main():
             added[base] = master
             targets.append({"register": base, "instance": None, "kind": "added", "graph": "new",
                             "net": new.netlist.instances[found[0]][1]["D"], "synthesized": found[0]})
-    if not targets:
-        fail(f"{args.registers} names no register")
-
     # Hand patch
     hand = None
     hand_keys = {}
+    synthesized = {}
     if args.hand_netlist:
         hand = Graph(Netlist(args.hand_netlist), directions)
-        for port, kind, item in read_bindings(args.hand_bindings):
+        bindings = read_bindings(args.hand_bindings)
+
+        # A register that only the patched netlist has may take its logic from the hand patch
+        for port, kind, item in bindings:
+            if kind != "to_d" or item in added or release_registers(item):
+                continue
+            found = new.registers(item)
+            if len(found) != 1:
+                fail(f"hand patch output {port}: register {item} matches {len(found)} flops of the patched netlist")
+            added[item] = new.netlist.instances[found[0]][0]
+            synthesized[item] = found[0]
+        for port, kind, item in bindings:
+            if kind in ("pin", "to_pin"):
+                instance, _, pin = item.rpartition("/")
+                cell = release.netlist.instances.get(instance)
+                if not instance or cell is None or pin not in cell[1]:
+                    fail(f"hand patch port {port}: the release has no pin {item}")
+            if kind == "to_pin":
+                if port not in hand.netlist.ports or hand.netlist.ports[port] != "output":
+                    fail(f"hand patch has no output {port}")
+                if any(target["instance"] == instance and target.get("pin") == pin for target in targets):
+                    fail(f"pin {item} takes its logic twice")
+                targets.append({"register": instance, "instance": instance, "kind": "changed", "graph": "hand",
+                                "net": port, "pin": pin})
+                continue
             if kind == "to_d":
                 if port not in hand.netlist.ports or hand.netlist.ports[port] != "output":
                     fail(f"hand patch has no output {port}")
@@ -271,7 +310,8 @@ def main():
                 if any(target["register"] == item for target in targets):
                     fail(f"register {item} takes its logic from both the patched netlist and the hand patch")
                 targets.append({"register": item, "instance": old[0] if old else None,
-                                "kind": "changed" if old else "added", "graph": "hand", "net": port})
+                                "kind": "changed" if old else "added", "graph": "hand", "net": port,
+                                "synthesized": synthesized.get(item)})
                 continue
             if port not in hand.netlist.ports or hand.netlist.ports[port] != "input":
                 fail(f"hand patch has no input {port}")
@@ -279,6 +319,8 @@ def main():
                 if item not in added and len(release_registers(item)) != 1:
                     fail(f"hand patch input {port}: no register {item}")
                 hand_keys[port] = ("reg", item, "QN")
+            elif kind == "pin":
+                hand_keys[port] = ("old_d", instance, pin)
             elif kind == "port":
                 if item not in release.netlist.ports:
                     fail(f"hand patch input {port}: no port {item}")
@@ -291,6 +333,9 @@ def main():
         for port, direction in hand.netlist.ports.items():
             if direction == "input" and port not in hand_keys:
                 fail(f"hand patch input {port} is not bound")
+
+    if not targets:
+        fail(f"neither {args.registers} nor a hand patch names a register")
 
     def hand_key(port):
         return hand_keys[port]
@@ -326,6 +371,29 @@ def main():
         index[signature("release", net)].append(net)
     note(f"release nets that the patch may read: {sum(len(nets) for nets in index.values())}")
 
+    # Setup slack of the release's nets
+    # A net that the patch reads gains a load and a branch of wire, which slows every path through its
+    # driver. Of the nets with the function that the patch needs, the one with the most slack is read, and
+    # an inner net under the floor is not read at all.
+    slack = {}
+    if args.slack:
+        for number, line in enumerate(open(args.slack), 1):
+            words = line.split("#", 1)[0].split()
+            if not words:
+                continue
+            if len(words) < 3:
+                fail(f"{args.slack}:{number}: expected 'net pin slack'")
+            try:
+                slack[words[0]] = float(words[2])
+            except ValueError:
+                fail(f"{args.slack}:{number}: slack '{words[2]}' is not a number")
+        if not slack:
+            fail(f"{args.slack} gives no slack")
+        note(f"slack of {len(slack)} release nets from {args.slack}, floor {args.slack_floor:g} ps")
+
+    def slack_of(net):
+        return slack.get(net, float("inf")) if slack else 0.0
+
     # Prove two nets equal or complementary over every value of their inputs
     proofs = {"proved": 0, "too wide": 0, "different": 0}
 
@@ -346,25 +414,57 @@ def main():
         proofs["different"] += 1
         return None
 
-    def release_net(graph_name, net):
+    def release_net(graph_name, net, floor=None):
         value = signature(graph_name, net)
+        found = []
         for key in (value, value ^ mask):
             for candidate in index.get(key, [])[:16]:
+                if slack and floor is not None and slack_of(candidate) < floor:
+                    continue
                 relation = prove(graph_name, net, candidate)
                 if relation:
-                    return candidate, relation
-        return None
+                    found.append((slack_of(candidate), relation == "equal", candidate, relation))
+                    if not slack:
+                        break
+            if found and not slack:
+                break
+        if not found:
+            return None
+        best = max(found)
+        return best[2], best[3]
+
+    # A register output or port under the floor is read from a copy of it with more slack, where one exists
+    def leaf_copy(graph_name, net, key):
+        if not slack or key[0] not in ("reg", "port"):
+            return None
+        own = None
+        if key[0] == "reg":
+            old = release_registers(key[1])
+            if len(old) == 1:
+                own = release.netlist.instances[old[0]][1].get(key[2])
+        else:
+            own = key[1]
+        if own is not None and slack_of(own) >= args.slack_floor:
+            return None
+        found = release_net(graph_name, net, max(args.slack_floor, slack_of(own) if own else 0.0))
+        if found:
+            copies["taken"] += 1
+        return found
 
     # Walk each cone down to inputs and proved nets of the release
     gates = {}
     leaves = {}
+    copies = {"taken": 0}
 
     def leaf_of_key(key):
         kind = key[0]
         if kind == "port":
             return {"kind": "port", "port": key[1]}
         if kind == "old_d":
-            return {"kind": "old_d", "instance": key[1]}
+            leaf = {"kind": "old_d", "instance": key[1]}
+            if len(key) > 2:
+                leaf["pin"] = key[2]
+            return leaf
         if kind == "reg":
             base, pin = key[1], key[2]
             if base in added:
@@ -391,10 +491,14 @@ def main():
                 continue
             key = logic[name].input_key(net)
             if key is not None:
-                leaves[(name, net)] = leaf_of_key(key)
+                found = leaf_copy(name, net, key)
+                if found:
+                    leaves[(name, net)] = {"kind": "net", "net": found[0], "inverse": found[1] == "inverse"}
+                else:
+                    leaves[(name, net)] = leaf_of_key(key)
                 continue
             if not is_top:
-                found = release_net(name, net)
+                found = release_net(name, net, args.slack_floor if slack else None)
                 if found:
                     leaves[(name, net)] = {"kind": "net", "net": found[0], "inverse": found[1] == "inverse"}
                     continue
@@ -413,6 +517,8 @@ def main():
          f"({', '.join(f'{count} {kind}' for kind, count in sorted(counts.items()))})")
     note(f"proofs: {proofs['proved']} nets proved, {proofs['different']} candidates differed, "
          f"{proofs['too wide']} too wide to prove")
+    if slack:
+        note(f"register outputs and ports read from a copy with more slack: {copies['taken']}")
 
     # Write the patch module
     # Inputs that bind to one object share a port.
@@ -442,7 +548,8 @@ def main():
     for number, target in enumerate(targets):
         port = f"out_{number}"
         outputs[port] = {"register": target["register"], "instance": target["instance"], "kind": target["kind"],
-                         "master": added.get(target["register"]), "synthesized": target.get("synthesized")}
+                         "master": added.get(target["register"]), "synthesized": target.get("synthesized"),
+                         "pin": target.get("pin", "D")}
         body.append(f"    assign {port} = {wires[(target['graph'], logic[target['graph']].graph.resolve(target['net']))]};")
     lines.append("// Generated by scripts/metal_eco_logic.py")
     lines.append("module patch (")
@@ -458,7 +565,8 @@ def main():
         json.dump({"inputs": ports, "outputs": outputs}, out, indent=1)
 
     # Report
-    sources = [f"{target['register']} ({target['kind']}, from the {target['graph']} netlist)" for target in targets]
+    sources = [f"{target['register']}{'/' + target['pin'] if 'pin' in target else ''} "
+               f"({target['kind']}, from the {target['graph']} netlist)" for target in targets]
     report = [
         "registers: " + ", ".join(sources),
         f"cells above the release's nets: {len(gates)}",
@@ -471,7 +579,15 @@ def main():
     report += [f"  {name} {master}" for (name, master, _, _) in gates.values()]
     report.append("inputs:")
     for port, binding in ports.items():
-        report.append(f"  {port} " + " ".join(f"{key}={value}" for key, value in binding.items()))
+        net = binding.get("net")
+        if binding["kind"] == "register":
+            net = release.netlist.instances[binding["instance"]][1].get(binding["pin"])
+        elif binding["kind"] == "old_d":
+            net = release.netlist.instances[binding["instance"]][1].get(binding.get("pin", "D"))
+        elif binding["kind"] == "port":
+            net = binding["port"]
+        setup = f" slack={slack_of(net):.1f}" if slack and net in slack else ""
+        report.append(f"  {port} " + " ".join(f"{key}={value}" for key, value in binding.items()) + setup)
     with open(args.report, "w") as out:
         out.write("\n".join(report) + "\n")
     note(f"module {args.module}, bindings {args.bindings}, report {args.report}")

@@ -32,6 +32,9 @@ REALIZATIONS = {
 # A realization of two spares counts this many um more than its distance, so that one spare is preferred
 EXTRA_SPARE_UM = 10
 WEIGHT = 4
+# A net of the release under the slack floor draws the cell that reads it harder still, so that the new
+# branch on its driver stays short and the long wire hangs on the spare's output instead
+CRITICAL_WEIGHT = 12
 INPUTS = {"inv": ["A"], "buf": ["A"], "nand": ["A", "B"], "nor": ["A", "B"], "ao21": ["A1", "A2", "B"],
           "oa21": ["A1", "A2", "B"], "xor": ["A", "B"], "ao22": ["A1", "A2", "B1", "B2"]}
 
@@ -139,6 +142,8 @@ def main():
     parser.add_argument("--patch", required=True, help="connections to write")
     parser.add_argument("--names", required=True, help="names of the used spare registers to write")
     parser.add_argument("--report", required=True)
+    parser.add_argument("--slack", help="worst setup slack at SS of the release's nets, a line each: net pin slack")
+    parser.add_argument("--slack-floor", type=float, default=100.0)
     args = parser.parse_args()
 
     slots = {}
@@ -208,6 +213,33 @@ def main():
         return []
 
     fixed = {port: anchor(binding) for port, binding in bindings["inputs"].items()}
+
+    # Weight of each input's fixed pins
+    slack = {}
+    if args.slack:
+        for line in open(args.slack):
+            words = line.split("#", 1)[0].split()
+            if len(words) >= 3:
+                slack[words[0]] = float(words[2])
+        if not slack:
+            fail(f"{args.slack} gives no slack")
+
+    def input_net(binding):
+        kind = binding["kind"]
+        if kind in ("register", "old_d"):
+            return release.instances[binding["instance"]][1].get(binding.get("pin", "D"))
+        return binding.get("net") or binding.get("port")
+
+    weights = {}
+    for port, binding in bindings["inputs"].items():
+        if binding["kind"] == "added":
+            weights[port] = 1
+            continue
+        critical = slack.get(input_net(binding), float("inf")) < args.slack_floor
+        weights[port] = CRITICAL_WEIGHT if critical else WEIGHT if binding["kind"] == "old_d" else 1
+    critical_ports = sorted(port for port, weight in weights.items() if weight == CRITICAL_WEIGHT)
+    if critical_ports:
+        note(f"inputs under the {args.slack_floor:g} ps floor, drawn to their drivers: {' '.join(critical_ports)}")
     register_places = [place for port, binding in bindings["inputs"].items()
                        if binding["kind"] in ("register", "old_d") for place in fixed[port]]
     register_places += [place_of(output["instance"]) for output in bindings["outputs"].values() if output["instance"]]
@@ -229,7 +261,7 @@ def main():
 
     best = None
     for path in args.mapped:
-        result = assign(path, kinds, bindings, fixed, targets, spares, reachable, centre, distance)
+        result = assign(path, kinds, bindings, fixed, weights, targets, spares, reachable, centre, distance)
         if result is None:
             continue
         result["spares"] = sum(len(items) for items, _ in result["cells"].values())
@@ -242,7 +274,7 @@ def main():
     write(best, bindings, args)
 
 
-def assign(path, kinds, bindings, fixed, targets, spares, reachable, centre, distance):
+def assign(path, kinds, bindings, fixed, weights, targets, spares, reachable, centre, distance):
     patch = Patch(path, kinds)
     folded = patch.fold()
     for port in patch.ports:
@@ -286,7 +318,7 @@ def assign(path, kinds, bindings, fixed, targets, spares, reachable, centre, dis
             chosen = registers[binding["register"]]
             places[port].append((chosen[1], chosen[2]))
         else:
-            places[port] += fixed[port] * (WEIGHT if binding["kind"] == "old_d" else 1)
+            places[port] += fixed[port] * weights[port]
     for port, net in patch.outputs.items():
         output = bindings["outputs"][port]
         if output["kind"] == "added":
@@ -371,7 +403,7 @@ def write(result, bindings, args):
             if binding["kind"] == "register":
                 return ["register", binding["instance"], binding["pin"]]
             if binding["kind"] == "old_d":
-                return ["old_d", binding["instance"]]
+                return ["old_d", binding["instance"], binding.get("pin", "D")]
             if binding["kind"] == "port":
                 return ["port", binding["port"]]
             if binding["kind"] == "added":
@@ -409,7 +441,7 @@ def write(result, bindings, args):
             spare = result["registers"][output["register"]][0]
             lines.append(tcl(["connect", spare, "D"] + reference(net)))
         else:
-            lines.append(tcl(["move", output["instance"], "D"] + reference(net)))
+            lines.append(tcl(["move", output["instance"], output.get("pin", "D")] + reference(net)))
     with open(args.patch, "w") as out:
         out.write("\n".join(lines) + "\n")
 
