@@ -62,7 +62,7 @@ help:
 	@echo "make metal-eco-selftest ECO_NAME=NAME  those checks on bad ECOs made from it, which must fail"
 	@echo "make handoff     GDS, LEF, Liberty for each corner, netlist, SPEF and standalone constraints"
 	@echo "make handoff-check the hand-off views read back as an integrator would"
-	@echo "make release-views RELEASE=1.4 the hand-off views of release 1.0, 1.1, 1.2, 1.3 or 1.4, built and checked at its"
+	@echo "make release-views RELEASE=1.5 the hand-off views of release 1.0, 1.1, 1.2, 1.3, 1.4 or 1.5, built and checked at its"
 	@echo "                 own commit in build/releases/RELEASE, with their checksums in build/releases/RELEASE.sha256"
 	@echo "make release-fold-check release 1.1's patched copy against rtl/, tb/ and model/"
 	@echo "make signoff     the whole sign-off, with the project's own checks before it and the path classes after it"

@@ -58,8 +58,8 @@ read zero.
 =========  ===============  ======  ==========  ===================================================
 Address    Name             Access  Reset       Fields
 =========  ===============  ======  ==========  ===================================================
-0x00       ``ID``           RO      see below   ``0x48455100 + TAPS``
-0x01       ``CTRL``         RW      0           [0] ``TAP_ADAPT``, [1] ``TARGET_ADAPT``, [3:2] ``PHASE``
+0x00       ``ID``           RO      see below   ``0x48455100 + 16 * REVISION + TAPS``
+0x01       ``CTRL``         RW      0           [0] ``TAP_ADAPT``, [1] ``TARGET_ADAPT``, [3:2] ``PHASE``, [4] ``ERR_COUNT``
 0x02       ``OFFSET``       RW      0           [31:0] offset, written from [6:0] as signed, clamped to -32..+32, read sign-extended
 0x03       ``STATUS``       RO      0x800       [0] ``LIVE``, [10:1] ``LIVE_INDEX``, [11] ``HOLDOFF``
 0x04       ``ERR_SUM``      RW      0           [31:0] sum of error magnitudes; any write clears it
@@ -74,8 +74,11 @@ Address    Name             Access  Reset       Fields
 0x30+k     ``TAP1_k``       RW      0           reader 1 tap *k*, same
 =========  ===============  ======  ==========  ===================================================
 
-``ID`` tells the firmware the block's ``TAPS``. A ``TAP`` address with
-``k >= TAPS`` reads zero and ignores the data of a write.
+``ID`` tells the firmware the block's ``TAPS`` and, from release 1.6, its
+``REVISION``, which is 1 in release 1.6 and 0 before it (``ID`` reads
+``0x48455119`` in release 1.6 and ``0x48455109`` before it, with 9 taps).
+Firmware that finds ``REVISION`` of 1 or more can use ``ERR_COUNT``. A ``TAP``
+address with ``k >= TAPS`` reads zero and ignores the data of a write.
 
 ``STATUS`` shows whether a set is live and its index, and whether the hold-off
 is running. ``HOLDOFF`` reads 1 in cycles *L* to ``L+14`` after an event at
@@ -85,6 +88,15 @@ because accesses wait while a load runs.
 ``ERR_SUM`` adds the error magnitudes of all four phases of every block while
 adaptation is on, as the specification describes. It saturates at
 ``0xFFFFFFFF``.
+
+``ERR_COUNT`` (from release 1.6) makes ``ERR_SUM`` count while the
+coefficients are frozen, so that a head and zone can be qualified with a set
+as it stands. A block is counted when ``TAP_ADAPT``, ``TARGET_ADAPT`` or
+``ERR_COUNT`` is set as the block's decisions are registered, and it is
+counted once whichever of them are set. ``ERR_COUNT`` alone changes no tap,
+target or ``SAT`` bit. A write of ``CTRL`` starts a hold-off whatever its
+data, and a core reset clears ``ERR_COUNT``. Before release 1.6, bit 4 of
+``CTRL`` reads zero and ignores the data of a write.
 
 ``SAT`` (from release 1.1) holds two sticky bits. ``TAP_SAT`` is set by an
 adaptation update that leaves a tap of either reader at +2047 or -2048, and

@@ -231,6 +231,18 @@ on for the block (``TAP_ADAPT`` or ``TARGET_ADAPT`` set in cycle ``E+6``). The
 add has a stage of its own because the error, its magnitude and a 32-bit
 saturating add do not fit one cycle together.
 
+From release 1.6 the field ``ERR_COUNT`` of ``CTRL`` (bit 4) counts the block
+as well. When ``ERR_COUNT`` is set in cycle ``E+6``, edge ``E+8`` adds the
+block's magnitude exactly as when adaptation is on for the block, and a block
+is added once whichever of the three bits are set. ``ERR_COUNT`` opens the
+error stage's clock gate and marks the block as adaptation does, and nothing
+else. The tap and target updates, the target command copy and the ``SAT``
+bits keep their own conditions (``TAP_ADAPT`` and ``TARGET_ADAPT`` through the
+central update decision), so with ``ERR_COUNT`` alone the error stage runs
+but no coefficient or ``SAT`` bit changes. A core reset clears ``ERR_COUNT``,
+and a ``CTRL`` write starts a hold-off as before. ``ID`` gives the revision
+from release 1.6 (doc/interface.rst).
+
 Update rules
 ~~~~~~~~~~~~
 
@@ -1237,3 +1249,61 @@ release 1.4), also needs ``make path-classes`` to pass on the ECO's
 extraction, since one spare gate 16 um away can take such a path negative.
 Otherwise it takes release 1.1's method. doc/eco.rst describes the stages
 and their make targets.
+
+ERR_COUNT in release 1.6
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.6 takes ``ERR_COUNT`` and the ``ID`` revision (see *Error* and
+doc/interface.rst) by the metal-only method on release 1.5's spares. The RTL
+patch (``eco/err_count/rtl.patch``) adds one register, ``u_csr.err_count``, on
+the ungated core clock with the ``CTRL`` write as its enable, since the spare
+register that holds it hangs on an ungated leaf. It ORs ``err_count`` into the
+error stage's clock gate enable and into ``block_valid``, and reads it at
+``CTRL`` bit 4. ``ID`` gains ``16 * REVISION`` with ``REVISION`` = 1, which sets
+bit 4 of the ``ID`` read, since ``TAPS`` is 9.
+
+Each changed point takes the release's own signal for what it already
+computes, and the spares add only the new term. A hand patch
+(``eco/err_count/hand.sv`` with its bindings in ``hand.txt``) gives four
+outputs:
+
+================================  ==================================================================
+Point of the release              New logic
+================================  ==================================================================
+``err_count`` (a spare register)  cleared by the core reset, else the ``CTRL`` write selects
+                                  ``access_data[4]`` over its own value. The write is the control
+                                  registers' clock gate enable with ``CTRL`` addressed.
+``read_data[4]``, data input      its old next state, ORed with the release's read capture term of
+                                  the bit and ``ID`` or (``CTRL`` and ``err_count``) addressed
+``u_error_gate`` enable           its old enable ORed with ``err_count``
+``block_valid``, data input       its old next state ORed with ``err_count`` out of reset
+================================  ==================================================================
+
+Beyond release 1.5's method, a clock gate's enable pin may move to a spare's
+output, as a register's data input may. The register port's control
+registers are the start of paths into the tap coefficients with 36 to 42 ps
+of setup slack at SS in release 1.5, and a branch of patch wire on one of them
+cost up to 63 ps in the first trial. The patch therefore reads the release's
+nets by their slack: among nets of the function that it needs it takes the one
+with the most setup slack, it reads no inner net under 100 ps, and it takes a
+register output under 100 ps from a buffered copy where one has more. A cell
+that must still read a net under 100 ps is drawn to that net's driver, so that
+the branch stays short and the long wire hangs on the spare's output. The
+decode of ``ID`` is the one such net, since the release has no other.
+
+Sign-off's ``equiv`` compares the layout's netlist with the release's
+synthesized netlist carrying the same patch, built over that netlist's nets by
+the same hand patch, with the used spare register under its spare's name.
+A new synthesis of the patched RTL restructures logic far from the change:
+in the rehearsal it gave ``u_viterbi`` 10,613 cells against the release's
+10,501, and the cone of ``u_viterbi.decision[0]`` 146 cells against 133,
+which sign-off's proof left undecided. The layout descends from the release's
+synthesis, so every other cone is then the same on both sides. The patched
+RTL is still compared with the layout's netlist by sign-off's ``rtl`` check
+and by the project's own proof, and the patched synthesis netlist is itself
+proved equal to the patched RTL.
+
+With ``ERR_COUNT`` clear, the error stage and ``ERR_SUM`` run exactly as in
+release 1.5. The spares toggle only with the register port's address, write
+and read signals, which change once an access, and the spare register was
+clocked already, so the workload power changes by a few uW.

@@ -6,7 +6,8 @@ RELEASE_COMMIT_1.1 := 8416a858e03987e5646fbcb6c9503af7d9306d5f
 RELEASE_COMMIT_1.2 := 16c55386dfdfba7b758818042be3a9507f557755
 RELEASE_COMMIT_1.3 := 951c4dd522f9360d71f55aeadfeb90ae24828cbd
 RELEASE_COMMIT_1.4 := c5de1fa924eb19a037cb28b744bfe04184925fe7
-RELEASE_NAMES := 1.0 1.1 1.2 1.3 1.4
+RELEASE_COMMIT_1.5 := 3908b4735f1b9df4fca93ada7364a003a71f431d
+RELEASE_NAMES := 1.0 1.1 1.2 1.3 1.4 1.5
 
 # Every release was built on 8 threads, and the flow repeats byte for byte only at the same count.
 RELEASE_CORES := 8
