@@ -10,6 +10,15 @@ argument (tb/tb_hyades_eq.sv). Sign-off's ``faults`` check plants each
 listed fault (tests/cases/faults/) in a copy of the project and requires the named
 bench run to fail. Runs of the layout are recorded in runs/.
 
+R62 onward come from a review of the plan of release 1.6 (``ERR_COUNT``
+and the ``ID`` revision as a metal-only ECO on release 1.5's spares), worked
+against the requirements, the patched RTL, the hand patch and its bindings,
+the method, the rehearsal's record (run r14), and the first ECO layout of the
+plan on release 1.5. That layout was timed read-only at SS and FF on the
+flow's extraction at 800 ps, and the patched copy's bench was run on the
+patched RTL. The ECO's sign-off was not run, so no figure below is
+sign-off's.
+
 R49 onward come from a review of the spare cell plan of release 1.5, worked
 against the requirements, the floorplan and clock tree of release 1.4, and
 release 1.4's layout and sign-off (run r13). The plan's placement script was
@@ -849,3 +858,144 @@ already had the rule, and their tests were added.
        barred, the script fails when a kind runs short within 30 um of the
        cone, and the fix then goes by release 1.1's method.
      - the mapping target in flow/metal_eco.mk; first metal-only ECO
+   * - R62
+     - Release 1.6 has no bench or model change. ``eco/err_count`` holds no
+       ``bench.patch`` and no faults, and the ECO's sign-off configuration
+       lists no ``[[fault]]``. The patched copy therefore runs release 1.5's
+       bench, which expects ``ID`` to read ``0x48455109`` and ``CTRL`` to
+       read 0 after a write of ``0xFFFFFFF0``. All 12 runs of the design's
+       list fail on the patched RTL at the first ``ID`` read (``limits`` at
+       core cycle 109, ``dut 48455119 model 48455109``), so
+       ``metal-eco-sim``, the workload and sign-off's ``bench``,
+       ``gatesim``, ``coverage``, ``mutants`` and ``power`` cannot pass, and
+       no run checks ``ERR_COUNT`` itself.
+     - serious
+     - Add ``eco/err_count/bench.patch``. The model gives ``ID`` with
+       ``REVISION`` 1, reads and writes ``CTRL`` bit 4, clears it on a core
+       reset, and counts a block into ``ERR_SUM`` once when any of the three
+       bits is set in cycle ``E+6``. The ``limits`` test expects ``0x10``
+       after its write of ``0xFFFFFFF0`` and clears the bit again. A new
+       run, ``err_count``, counts with ``ERR_COUNT`` alone and checks that
+       no tap, target or ``SAT`` bit changes, sets all three bits and checks
+       a single count, switches ``ERR_COUNT`` on and off in mid-traffic, and
+       resets the core in mid-count with a ``CTRL`` read in the first cycle
+       after the reset. Fault patches under ``eco/err_count/faults``, each
+       listed in the configuration with ``fails = "bench"``: ``ERR_COUNT``
+       ORed into ``update_go``, ``ERR_COUNT`` marking the block without
+       opening the error stage's gate (a stale magnitude is counted), and
+       ``ERR_COUNT`` left out of the core reset. The release's own faults
+       that still apply to the patched copy are listed as well.
+     - bench ``err_count`` and ``limits`` on the patched RTL and on the
+       ECO's netlist (``make metal-eco-sim``); sign-off ``faults`` of
+       ``signoff/hyades_eq_err_count.toml``
+   * - R63
+     - Nothing builds or signs off release 1.6 in ``make signoff``, which
+       must rebuild every level with its ECOs and run the project's own
+       scripts. The target runs only ``signoff/hyades_eq.toml`` and the path
+       classes. No target runs ``metal-eco-final`` and ``metal-eco-check``
+       for ``err_count``, its sign-off, the scan shift and four-state reset
+       simulations on its netlist, ``make check-spares`` with its used spares,
+       or the path classes on its extraction (R56 names that target in
+       flow/metal_eco.mk, which has none). One GDS serves both products, but
+       only release 1.5 is timed and powered at 941 ps.
+     - moderate
+     - ``make signoff`` also runs, for ``ECO_NAME=err_count``:
+       ``metal-eco-final`` and ``metal-eco-check``, ``signoff run
+       signoff/hyades_eq_err_count.toml``, ``scan-sim`` and ``reset-sim`` on
+       the ECO's final netlist, ``check-spares`` with the 13 used spares
+       listed, and ``path-classes`` on the variant's extraction. A 941 ps
+       configuration for the ECO's layout gives its timing, power and drop
+       as ``signoff-941`` does for the release.
+     - the run record of release 1.6
+   * - R64
+     - The rehearsal's ``equiv`` left ``u_viterbi.decision[0]`` undecided
+       because ``files.synth`` was a new synthesis of the patched copy,
+       which restructured the detector (``u_viterbi`` 10,613 cells against
+       10,501, that cone 146 against 133). The plan now compares the layout
+       with release 1.5's synthesis carrying the same hand patch, with
+       ``err_count`` under the name ``spare_33_reg``, so that every cone but
+       the four patched ones is the release's on both sides. That netlist is
+       EQUIVALENT to the patched RTL (1,431 compare points in 58 s), and so
+       is the ECO's netlist (63 s), so the chain to the RTL holds. Nothing checks, however,
+       that the layout descends from the synthesis that the golden netlist
+       is built from. ``metal-eco-golden`` always reads this build's
+       synthesis, while ``METAL_ECO_BASE`` may name another build's layout.
+       For release 1.6 they agree, since ``rtl/``, the synthesis script,
+       ``flow/config.mk``, ``constraints/`` and ``design.json`` are unchanged
+       since release 1.5's commit.
+     - minor
+     - ``metal-eco-golden`` takes the synthesis of the release that it
+       patches (``METAL_ECO_BASE_SYNTH``, by default this build's) and fails
+       when a register or a gate of the release's final netlist, other than
+       buffers, inverters, hold cells, ties, fill, taps and spares, is
+       missing from it under the same name.
+     - ``make metal-eco-golden``; sign-off ``equiv`` of release 1.6 with no
+       point left in ``points.txt``
+   * - R65
+     - doc/eco.rst does not describe the method as release 1.6 uses it. Its
+       table of binding kinds lacks ``pin`` and ``to_pin``, which ``hand.txt``
+       uses for the release's decode nets and the clock gate's enable. Its stages lack ``metal-eco-slack`` and the
+       slack floor of 100 ps. Its checks lack ``metal-eco-golden`` and
+       ``metal-eco-golden-equivalence``, and it does not say that sign-off's
+       ``files.synth`` is the golden netlist. The comment on ``nets_rerouted``
+       in ``signoff/hyades_eq_err_count.toml`` quotes the rehearsal's 33
+       nets, while this ECO touches 27.
+     - minor
+     - doc/eco.rst gives the two kinds, the slack stage and its floor, and
+       the golden netlist with its proof, and names it as sign-off's
+       ``files.synth``. The comment gives this ECO's 27 nets.
+     - reading of doc/eco.rst against flow/metal_eco.mk
+   * - R66
+     - The patch on the layout, examined and found sound by the flow's
+       figures. ``ERR_COUNT`` reaches the error stage's gate enable through
+       ``spare_33_inv0`` and ``spare_33_ao22``, in the spare register's own
+       module 14 um from the gate, with +421.3 ps of setup at SS. The enable's
+       worst path is the release's own term (+403.8 to +327.6 ps), and its
+       hold at FF is +95.2 ps. ``block_valid`` takes ``spare_30_ao21``,
+       14.6 um away, at +347.2 ps (+397.5 before) and +66.2 ps of hold. The
+       spare register's reset and write come from ``spare_37``,
+       ``spare_55`` and ``spare_34`` at +113.0 ps of setup, and its hold at
+       FF is +75.8 ps at its data input and +27.7 ps at its scan input. It
+       keeps chain 3 position 454, between ``u_adapt.target_plus1`` and
+       ``u_adapt.block_magnitude[5]``, with the release's scan enable and
+       scan input, on the ungated leaf ``clknet_leaf_1_clknet_root_control8992``.
+       ``ID`` bit 4 reads the decode ``u_csr._1150_`` through
+       ``spare_30_nor`` 2.7 um from its driver, and the decode falls from
+       +38.5 to +27.7 ps. The worst setup of the block moves from +36.0 to
+       +26.6 ps, at ``u_csr.read_data[4]`` through its old next state and
+       ``spare_33_ao21``, and hold at FF stays +10.5 ps. With ``ERR_COUNT``
+       clear, the 402.9 um of new wire switches only with register port
+       accesses and the spare register was clocked already, so the workload
+       power should change by a few uW, though it has not been measured.
+     - none
+     - None. The figures are the flow's, without sign-off's OCV, and the
+       power rests on the workload, which R62 blocks.
+     - sign-off ``slack`` and ``power`` of release 1.6 (R63), ``make
+       scan-sim`` on its netlist
+   * - R67
+     - The function of the change, examined on the patched RTL and found
+       sound. With ``ERR_COUNT`` alone, the error stage's registers run, but
+       ``update_sign`` and ``update_phase`` reach the tap slices only
+       through their copies, which are clocked by ``update_go`` (``TAP_ADAPT``
+       and the hold-off). ``target_plus1`` and ``target_plus2`` reach the
+       targets only through the target command copy, clocked by
+       ``target_go``, and ``block_magnitude`` reaches ``ERR_SUM`` only under
+       ``block_valid``. ``SAT`` is set only by ``tap_update`` and
+       ``target_update``, which come from those copies. ``block_valid`` is
+       one bit whatever bits are set, so no block is added twice.
+       ``err_count`` and the control registers take a ``CTRL`` write at the
+       same edge, because the spare register's write is the control gate's
+       enable with ``CTRL`` addressed, so a write that changes several bits
+       at once switches the error gate, ``block_valid`` and the update
+       enables for the same block ``E+6``. A block is never counted with a
+       stale magnitude, because the gate enable and ``block_valid``'s next
+       state take ``err_count`` in the same cycle. During a core reset the
+       gate enable is held at 1 by its reset term and ``block_valid``'s next
+       state at 0, so an unknown ``err_count`` before the first reset edge
+       reaches neither.
+       Every ``CTRL`` write is an event whatever its data, and the ``SAT``
+       and ``ERR_SUM`` clears are untouched.
+     - none
+     - None.
+     - bench ``err_count`` (R62); ``make metal-eco-equivalence`` and
+       ``metal-eco-golden-equivalence`` (both EQUIVALENT from reset)
