@@ -503,8 +503,8 @@ check-spares-selftest: flow-tool $(PLATFORM_STAMP)
 # Hand-off views of the finished block
 # Each timing view and each budget reference comes from a session with only its own corner loaded.
 # Earlier releases' views are built at their own commits (make release-views, flow/releases.mk).
-HANDOFF_VARIANT = base
-HANDOFF_FINAL = final
+HANDOFF_VARIANT ?= base
+HANDOFF_FINAL ?= final
 HANDOFF_DIR = build/handoff
 HANDOFF_RESULTS = $(FLOW_WORK)/results/asap7/hyades_eq/$(HANDOFF_VARIANT)
 HANDOFF_LOGS = $(FLOW_WORK)/logs/asap7/hyades_eq/$(HANDOFF_VARIANT)
@@ -627,10 +627,10 @@ handoff-lef-check:
 	    tail -3 $(HANDOFF_CHECKS)/lef_gds.log; echo "handoff-lef-check: FAIL"; exit 1; fi
 	@echo "handoff-lef-check: PASS"
 
-# Pins and outline of the abstract against release 1.3
-# Every pin must keep the place, layer, direction and use that it had in release 1.3, which kept those of
-# releases 1.2 and 1.1 (tests/cases/handoff/release_1.2_pins.txt).
-HANDOFF_PIN_RELEASE = 1.4
+# Pins and outline of the abstract against release 1.5
+# Every pin must keep the place, layer, direction and use that it had in release 1.5, which kept those of
+# releases 1.4 back to 1.1 (tests/cases/handoff/release_1.2_pins.txt to release_1.4_pins.txt).
+HANDOFF_PIN_RELEASE = 1.5
 HANDOFF_PIN_REFERENCE = tests/cases/handoff/release_$(HANDOFF_PIN_RELEASE)_pins.txt
 
 handoff-pin-check:

@@ -96,18 +96,21 @@ metal-eco-map: metal-eco-logic
 # and added to that netlist, and each added register takes the name of its spare register.
 METAL_ECO_GOLDEN = $(ECO_BUILD)/golden
 METAL_ECO_GOLDEN_NETLIST = $(METAL_ECO_GOLDEN)/$(DESIGN_TOP).v
+# The synthesis that the release's layout was built from, which the script checks by instance names
+METAL_ECO_BASE_SYNTH ?= $(SYNTH_NETLIST)
 
 .PHONY: metal-eco-golden
-metal-eco-golden: metal-eco-map $(SYNTH_NETLIST)
+metal-eco-golden: metal-eco-map $(METAL_ECO_BASE_SYNTH)
 	@mkdir -p $(METAL_ECO_GOLDEN)
 	python3 scripts/metal_eco_logic.py --netlist $(ECO_SYNTH_NETLIST) --registers $(ECO_DIR)/registers.txt \
 	  $(if $(wildcard $(METAL_ECO_HAND)),--hand-netlist $(METAL_ECO_BUILD)/hand/hand_patch.v --hand-bindings $(METAL_ECO_HAND_BINDINGS)) \
-	  --release $(SYNTH_NETLIST) --liberty $(METAL_ECO_LIBS) --lef $(CHECK_LEFS) \
+	  --release $(METAL_ECO_BASE_SYNTH) --liberty $(METAL_ECO_LIBS) --lef $(CHECK_LEFS) \
 	  --avoid $(METAL_ECO_AVOID) --support-limit $(METAL_ECO_SUPPORT_LIMIT) \
 	  --module $(METAL_ECO_GOLDEN)/patch.sv --bindings $(METAL_ECO_GOLDEN)/bindings.json --report $(METAL_ECO_GOLDEN)/logic.rpt
 	$(MAKE) --no-print-directory spare-synth SPARE_SYNTH_TOP=patch SPARE_SYNTH_FILES=$(METAL_ECO_GOLDEN)/patch.sv \
 	  SPARE_SYNTH_DIR=$(METAL_ECO_GOLDEN)/map SPARE_SYNTH_CELLS="$(METAL_ECO_SPARE_MASTERS)"
-	python3 scripts/eco_golden.py --release $(SYNTH_NETLIST) --patched $(ECO_SYNTH_NETLIST) \
+	python3 scripts/eco_golden.py --release $(METAL_ECO_BASE_SYNTH) --final $(METAL_ECO_START)/6_final.v \
+	  --patched $(ECO_SYNTH_NETLIST) \
 	  --mapped $(METAL_ECO_GOLDEN)/map/patch.v --bindings $(METAL_ECO_GOLDEN)/bindings.json \
 	  --names $(METAL_ECO_BUILD)/register_names.txt --prefix eco_$(ECO_NAME) \
 	  --out $(METAL_ECO_GOLDEN_NETLIST) --report $(METAL_ECO_GOLDEN)/golden.rpt
@@ -128,14 +131,14 @@ metal-eco-layout: flow-tool metal-eco-map
 # Final database, DEF, netlist, parasitics and GDS of the ECO
 # The layout is made again only when an input's content changes, so that the hand-off and the sign-off
 # read the layout that was checked.
-METAL_ECO_INPUTS = $(addprefix $(METAL_ECO_BASE)/,$(METAL_ECO_FILES)) $(ECO_SYNTH_NETLIST) $(SYNTH_NETLIST) \
+METAL_ECO_INPUTS = $(addprefix $(METAL_ECO_BASE)/,$(METAL_ECO_FILES)) $(ECO_SYNTH_NETLIST) $(METAL_ECO_BASE_SYNTH) \
   $(wildcard $(ECO_DIR)/*.sv $(ECO_DIR)/*.txt $(ECO_DIR)/*.patch) flow/config.mk flow/metal_eco.mk flow/metal_eco.tcl \
   flow/net_slack.tcl \
   scripts/metal_eco_logic.py scripts/metal_eco_spares.py scripts/eco_cones.py scripts/def_components.py \
   scripts/eco_golden.py tools/spare_synth.tcl
 METAL_ECO_STAMP = $(FLOW_STAMPS)/metal_eco_$(ECO_NAME).sum
 
-$(METAL_ECO_STAMP): $(addprefix $(METAL_ECO_BASE)/,$(METAL_ECO_FILES)) $(ECO_SYNTH_NETLIST) $(SYNTH_NETLIST) FORCE
+$(METAL_ECO_STAMP): $(addprefix $(METAL_ECO_BASE)/,$(METAL_ECO_FILES)) $(ECO_SYNTH_NETLIST) $(METAL_ECO_BASE_SYNTH) FORCE
 	@mkdir -p $(@D)
 	@set -o pipefail; \
 	  sums=$$(mktemp $@.XXXXXX) || exit 1; \
@@ -235,6 +238,26 @@ metal-eco-golden-equivalence: $(ECO_SYNTH_NETLIST)
 	@$(MAKE) --no-print-directory equivalence-patched $(ECO_EQUIV) EQUIV_NETLIST=$(METAL_ECO_GOLDEN_PROOF) \
 	  EQUIV_NAME=metal_$(ECO_NAME)_golden
 
+# The project's own checks of the ECO's layout
+# The spares are compared with the release's placement, where they were fixed, and only those that the
+# connections name may leave their ties. The chains are the release's, since the ECO moves no scan pin.
+METAL_ECO_USED = $(shell sed -n 's/^{connect} {\(spare_[0-9]*_[a-z0-9]*\)}.*/\1/p' $(METAL_ECO_BUILD)/connections.txt 2>/dev/null | sort -u)
+
+.PHONY: metal-eco-check-own
+metal-eco-check-own:
+	@test -n "$(METAL_ECO_USED)" || { echo "metal-eco-check-own: FAIL, no used spares in $(METAL_ECO_BUILD)/connections.txt"; exit 1; }
+	@echo "metal-eco-check-own: spares used by the ECO: $(METAL_ECO_USED)"
+	$(MAKE) --no-print-directory check-spares SPARE_DEF=$(METAL_ECO_RESULTS)/6_final.def \
+	  SPARE_REFERENCE_DEF=$(METAL_ECO_BASE)/3_place.def SPARE_ECO_USED="$(METAL_ECO_USED)" \
+	  FLOW_REPORTS=$(METAL_ECO_REPORTS)
+	$(MAKE) --no-print-directory scan-sim scan-sim-selftest SCAN_NETLIST=$(METAL_ECO_RESULTS)/6_final.v \
+	  SCAN_CHAINS=$(METAL_ECO_BASE)/scan_chains.txt SCAN_SIM_DIR=build/sim/scan_$(ECO_NAME)
+	$(MAKE) --no-print-directory reset-sim reset-sim-selftest RESET_NETLIST=$(METAL_ECO_RESULTS)/6_final.v \
+	  RESET_SIM_DIR=build/sim/reset_$(ECO_NAME)
+	$(MAKE) --no-print-directory check-withdrawn \
+	  WITHDRAWN_CHECK_FILES="$(METAL_ECO_GOLDEN_NETLIST) $(METAL_ECO_RESULTS)/6_final.v $(METAL_ECO_RESULTS)/6_final.def"
+	@echo "metal-eco-check-own: PASS"
+
 # Self-test of the checks on bad ECOs made from the rehearsal
 # Each bad layout is the ECO's final database with one fault, written as DEF and streamed to GDS by the
 # flow. The instance and base layer checks must fail on each with exit 1, the routed check on a net left
@@ -302,9 +325,19 @@ metal-eco-selftest: metal-eco-bad-layouts $(ECO_SYNTH_NETLIST)
 	    NETLIST_BENCH_DIR=$(METAL_ECO_SELFTEST)/release_bench NETLIST_BENCH_RUNS=+test=limits > $$log 2>&1; \
 	  status=$$?; [ $$status -ne 0 ] && status=1; \
 	  $(call report_failure,release's netlist$(comma) patched bench,FAIL:)
+	@echo "metal-eco-selftest: the netlist for sign-off's equivalence must refuse a synthesis that the layout does not descend from"
+	@log=$(METAL_ECO_SELFTEST)/golden_other_synthesis.log; \
+	  python3 scripts/eco_golden.py --release $(ECO_SYNTH_NETLIST) --final $(METAL_ECO_START)/6_final.v \
+	    --patched $(ECO_SYNTH_NETLIST) --mapped $(METAL_ECO_GOLDEN)/map/patch.v --bindings $(METAL_ECO_GOLDEN)/bindings.json \
+	    --names $(METAL_ECO_BUILD)/register_names.txt --prefix eco_selftest --out $(METAL_ECO_SELFTEST)/golden_other.v \
+	    --report $(METAL_ECO_SELFTEST)/golden_other.rpt > $$log 2>&1; status=$$?; \
+	  $(call report_failure,patched synthesis as the release's$(comma) golden netlist,not built from this synthesis)
 	@echo "metal-eco-selftest: the release's netlist must differ from the patched RTL"
 	@$(MAKE) --no-print-directory equivalence-must-fail $(ECO_EQUIV) EQUIV_NETLIST=$(METAL_ECO_START)/6_final.v \
 	  EQUIV_NAME=metal_$(ECO_NAME)_release EQUIV_LOG=$(METAL_ECO_SELFTEST)/equivalence_release.log
+	@echo "metal-eco-selftest: the release's synthesis, without the patch, must differ from the patched RTL"
+	@$(MAKE) --no-print-directory equivalence-must-fail $(ECO_EQUIV) EQUIV_NETLIST=$(METAL_ECO_BASE_SYNTH) \
+	  EQUIV_NAME=metal_$(ECO_NAME)_release_synth EQUIV_LOG=$(METAL_ECO_SELFTEST)/equivalence_release_synth.log
 	@echo "metal-eco-selftest: PASS"
 
 # The instance and base layer checks on small generated layouts, in seconds, for CI

@@ -9,6 +9,9 @@ import sys
 from eco_cones import Netlist, SEQUENTIAL, is_constant, register_base
 
 
+FLOW_CELLS = re.compile(r"^(BUF|HB\d|INV|CKINV|TIE|FILLER|TAPCELL|DECAP)")
+
+
 def fail(message):
     sys.exit(f"eco_golden: FAIL, {message}")
 
@@ -47,6 +50,7 @@ def instance_span(text, master, name):
 def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
     parser.add_argument("--release", required=True, help="synthesized netlist of the release")
+    parser.add_argument("--final", required=True, help="final netlist of the release, which must descend from it")
     parser.add_argument("--patched", required=True, help="synthesized netlist of the patched RTL")
     parser.add_argument("--mapped", required=True, help="the patch over the release's synthesized nets, mapped")
     parser.add_argument("--bindings", required=True, help="port bindings of that patch")
@@ -58,6 +62,17 @@ def main():
 
     release = Netlist(args.release)
     patched = Netlist(args.patched)
+
+    # The layout must descend from this synthesis
+    # Every register and gate of the final netlist keeps its synthesized name, but for the buffers,
+    # inverters, hold cells, ties, fill and taps that the flow adds and the spares.
+    final = Netlist(args.final)
+    missing = sorted(name for name, (master, _) in final.instances.items()
+                     if not name.startswith("spare_") and not FLOW_CELLS.match(master) and name not in release.instances)
+    if missing:
+        fail(f"{len(missing)} instances of {args.final} are not in {args.release}, such as {' '.join(missing[:5])}; "
+             f"the layout was not built from this synthesis")
+    note(f"{args.final} descends from {args.release}: its other instances all keep their names")
     patch = Netlist(args.mapped)
     bindings = json.load(open(args.bindings))
     text = open(args.release).read()

@@ -1,17 +1,23 @@
 # Hyades-EQ timed and powered at release 1.2's period
 # The layout of the 1.25 GHz grade with the core clock at 941 ps, so that the
 # integration notes can say whether one layout serves both grades. make
-# signoff-941 writes the design file, a copy of design.json with the core clock
-# at 941 ps, and runs the timing, power and drop checks, each with an --out of
-# its own.
+# signoff-941 writes the design file, a copy of the release's design file with
+# the core clock at 941 ps, and runs the timing, power and drop checks, each with
+# an --out of its own. The layout is release 1.6's, the ECO err_count on
+# release 1.5's; -D variant=base and -D synth=build/synth/hyades_eq.v take
+# release 1.5's.
 include = "signoff/hyades_eq.limits.toml"
 design = "build/signoff/design_941.json"
 name = "hyades_eq-941"
 
+[vars]
+variant = "err_count"
+synth = "build/eco/err_count/golden/hyades_eq.v"
+
 [files]
-synth = "build/synth/hyades_eq.v"
-def = "build/flow/results/asap7/hyades_eq/base/6_final.def"
-gds = "build/flow/results/asap7/hyades_eq/base/6_final.gds"
+synth = "$synth"
+def = "build/flow/results/asap7/hyades_eq/$variant/6_final.def"
+gds = "build/flow/results/asap7/hyades_eq/$variant/6_final.gds"
 
 # Port drivers and loads, as both modes' constraints set them
 # A neighbouring block's BUFx2 drives every input, clocks included, and each
