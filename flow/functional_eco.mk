@@ -193,3 +193,60 @@ eco-path-compare: flow-tool
 	    || { echo "eco-path-compare: FAIL, timing of $$variant"; exit 1; }; \
 	  sed "s/^/$$variant: /" $(ECO_REPORTS)/paths_$$variant.rpt; \
 	done | tee $(ECO_REPORTS)/paths.rpt
+
+# Bench runs of the patched copy
+# The copy's bench, model and bound checks run on the copy's RTL, each run as make sim runs it.
+ECO_SIM_DIR = build/sim/$(ECO_NAME)
+ECO_BENCH_CHECKS = $(addprefix $(ECO_SRC)/,$(BENCH_CHECKS))
+
+.PHONY: eco-sim eco-sim-long
+eco-sim: $(ECO_DESIGN)
+	@$(MAKE) --no-print-directory sim DESIGN_JSON=$(ECO_DESIGN) BENCH_DIR=$(ECO_SIM_DIR) BENCH_CHECKS="$(ECO_BENCH_CHECKS)"
+
+# The long runs of the patched copy, each with its own log folder
+# ECO_LONG_RUNS lists +test= runs outside design.json's list, the release's ERR_SUM saturation run by default.
+ECO_LONG_RUNS ?= $(LONG_RUN)
+
+eco-sim-long: $(ECO_DESIGN)
+	@for run in $(ECO_LONG_RUNS); do \
+	    $(MAKE) --no-print-directory sim-long DESIGN_JSON=$(ECO_DESIGN) BENCH_DIR=$(ECO_SIM_DIR)/$${run#+test=} \
+	      BENCH_CHECKS="$(ECO_BENCH_CHECKS)" LONG_RUN=$$run || exit 1; \
+	done
+
+# The patched bench on the release's RTL
+# The copy with rtl.patch taken out again must equal the release's RTL. Every run listed in
+# bench_selftest.txt must then fail, and its log must hold the line given with it before BENCH FAIL.
+ECO_RELEASE_SRC = $(ECO_BUILD)/release_src
+ECO_SELFTEST_CASES = $(ECO_DIR)/bench_selftest.txt
+ECO_SELFTEST_DIR = build/sim/$(ECO_NAME)_release
+
+.PHONY: eco-bench-selftest
+eco-bench-selftest: $(ECO_DESIGN)
+	@test -f $(ECO_SELFTEST_CASES) || { echo "eco-bench-selftest: FAIL, no $(ECO_SELFTEST_CASES)"; exit 1; }
+	@rm -rf $(ECO_RELEASE_SRC) $(ECO_SELFTEST_DIR)
+	@cp -r $(ECO_SRC) $(ECO_RELEASE_SRC)
+	@patch -s -R -p1 -d $(ECO_RELEASE_SRC) < $(ECO_DIR)/rtl.patch \
+	    || { echo "eco-bench-selftest: FAIL, rtl.patch does not come out of the copy"; exit 1; }
+	@for file in $(RTL_FILES); do \
+	    cmp -s $$file $(ECO_RELEASE_SRC)/$$file || { echo "eco-bench-selftest: FAIL, $$file is not the release's"; exit 1; }; \
+	done
+	@grep -vE '^(#|$$)' $(ECO_SELFTEST_CASES) | sed 's/ *|.*//' > $(ECO_BUILD)/selftest_runs.txt
+	@sed 's#$(ECO_SRC)/#$(ECO_RELEASE_SRC)/#' $(ECO_DESIGN) | python3 -c 'import json, sys; \
+	    design = json.load(sys.stdin); design["bench"]["plusargs"] = open(sys.argv[1]).read().split("\n")[:-1]; \
+	    print(json.dumps(design, indent=2))' $(ECO_BUILD)/selftest_runs.txt > $(ECO_RELEASE_SRC)/design.json
+	@echo "eco-bench-selftest: $$(wc -l < $(ECO_BUILD)/selftest_runs.txt) runs of the patched bench on the release's RTL"
+	@$(MAKE) --no-print-directory sim DESIGN_JSON=$(ECO_RELEASE_SRC)/design.json BENCH_DIR=$(ECO_SELFTEST_DIR) \
+	    BENCH_CHECKS= SIM_PHASE_RUNS= > $(ECO_SELFTEST_DIR).txt 2>&1 || true
+	@failed=0; \
+	    while IFS='|' read -r run line; do \
+	        run=$$(echo $$run); line=$$(echo $$line); \
+	        log=$(ECO_SELFTEST_DIR)/$$(echo "$$run" | tr -d '+' | tr ' =' '_-').log; \
+	        first=$$(grep -m1 "^BENCH FAIL" $$log 2>/dev/null); \
+	        if [ -n "$$first" ] && ! tail -1 $$log | grep -q "BENCH PASS" \
+	            && sed -n '1,/^BENCH FAIL/p' $$log | grep -qF -- "$$line"; then \
+	            echo "eco-bench-selftest: $$run failed: $${first#BENCH FAIL }" | cut -c1-200; \
+	        else \
+	            failed=$$((failed + 1)); echo "eco-bench-selftest: $$run did not fail after '$$line', see $$log"; fi; \
+	    done < <(grep -vE '^(#|$$)' $(ECO_SELFTEST_CASES)); \
+	    test $$failed -eq 0 || { echo "eco-bench-selftest: FAIL, $$failed runs did not fail as listed on the release's RTL"; exit 1; }
+	@echo "eco-bench-selftest: PASS"
