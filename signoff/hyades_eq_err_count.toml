@@ -79,6 +79,35 @@ module = "eq_clock_gate"
 reason = "wraps the kit's integrated clock gate cell, which is simulated by its own model"
 
 # faults of the ERR_COUNT change, planted in the patched copy
+# a core reset leaves ERR_COUNT set
+[[fault]]
+patch = "eco/err_count/faults/not_reset.patch"
+fails = "bench"
+
+# ERR_COUNT marks the block but leaves the error stage's clock gate closed, so stale magnitudes are counted
+[[fault]]
+patch = "eco/err_count/faults/gate_closed.patch"
+fails = "bench"
+
+# ERR_COUNT also lets the taps update
+[[fault]]
+patch = "eco/err_count/faults/taps_update.patch"
+fails = "bench"
+
+# ID without the revision
+[[fault]]
+patch = "eco/err_count/faults/id_no_revision.patch"
+fails = "bench"
+
+# CTRL reads bit 4 as zero
+[[fault]]
+patch = "eco/err_count/faults/ctrl_read_without.patch"
+fails = "bench"
+
+# ERR_COUNT takes bit 4 of every register write
+[[fault]]
+patch = "eco/err_count/faults/any_write.patch"
+fails = "bench"
 
 # The ECO starts from the final layout of the release, copied by make metal-eco-base
 # Only wires and vias may change: every cell, fill and tap keeps its master and place.
