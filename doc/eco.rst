@@ -49,6 +49,10 @@ File                      Contents
                           takes from the patched synthesis
 ``faults/*.patch``        faults of the change, planted in the patched copy by the
                           ECO's sign-off
+``bench_changes.txt``     every line of the released bench that ``bench.patch``
+                          changes or removes, with the reason
+``bench_selftest.txt``    runs of the patched bench that must fail on the released
+                          RTL, each with a line that its log must hold first
 ========================  ==========================================================
 
 ``make eco-src`` copies the sources to ``build/eco/NAME/src``, applies both
@@ -56,6 +60,15 @@ patches and writes a design description that points at the copy.
 ``make eco-synth`` synthesizes the copy with the release's script and
 settings. The fault patches name files of the copy, so run ``make eco-src``
 before a sign-off that plants them.
+
+``make eco-sim`` runs every bench run of the copy with the copy's bound
+checks, and ``make eco-sim-long`` runs the long runs named in
+``ECO_LONG_RUNS`` on it. ``make eco-bench-selftest`` takes ``rtl.patch`` out of
+a second copy and runs the patched bench there on the released RTL, which must
+fail every run of ``bench_selftest.txt``. For release 1.6 these are::
+
+    make eco-sim eco-bench-selftest ECO_NAME=err_count
+    make eco-sim-long ECO_NAME=err_count ECO_LONG_RUNS="+test=err_sum_saturation +test=err_count_saturation"
 
 Logic
 -----
