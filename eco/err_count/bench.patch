@@ -116,7 +116,7 @@ diff --git a/tb/tb_hyades_eq.sv b/tb/tb_hyades_eq.sv
      endtask
  
      task automatic core_reset(input int cycles);
-@@ -826,6 +834,91 @@ module tb_hyades_eq;
+@@ -826,6 +834,97 @@ module tb_hyades_eq;
          check($signed(target) > 220 && $signed(target) < 330, "TARGET1 did not return to the channel");
          check(error_sum[1] * 3 < error_sum[0] * 2, "the error did not fall with target adaptation");
          reg_write_word(ADDR_CTRL, 0);
@@ -164,9 +164,9 @@ diff --git a/tb/tb_hyades_eq.sv b/tb/tb_hyades_eq.sv
 +    task automatic err_count_traffic();
 +        logic [255:0] moving;
 +        logic [255:0] frozen;
-+        logic [31:0] error_sum [5];
-+        logic [255:0] final_set [5];
-+        logic [31:0] saturation [5];
++        logic [31:0] error_sum [6];
++        logic [255:0] final_set [6];
++        logic [31:0] saturation [6];
 +        int adapt;
 +
 +        // Zero steps keep every coefficient, so adaptation on and ERR_COUNT
@@ -196,6 +196,12 @@ diff --git a/tb/tb_hyades_eq.sv b/tb/tb_hyades_eq.sv
 +        check(error_sum[2] === error_sum[0], $sformatf("ERR_SUM %0d across the switch to ERR_COUNT, %0d with adaptation on",
 +                                                       error_sum[2], error_sum[0]));
 +
++        $display("err_count: one CTRL write turns ERR_COUNT off and adaptation on");
++        err_count_pass(frozen, ERR_COUNT | (2 << 2), adapt, error_sum[5], final_set[5], saturation[5]);
++        check(final_set[5] === frozen, "zero steps moved the set");
++        check(error_sum[5] === error_sum[0], $sformatf("ERR_SUM %0d across the switch to adaptation, %0d with adaptation on",
++                                                       error_sum[5], error_sum[0]));
++
 +        $display("err_count: adaptation with and without ERR_COUNT, steps nonzero");
 +        err_count_pass(moving, adapt, adapt, error_sum[3], final_set[3], saturation[3]);
 +        check(final_set[3] !== moving, "adaptation did not move the set");
@@ -208,7 +214,7 @@ diff --git a/tb/tb_hyades_eq.sv b/tb/tb_hyades_eq.sv
      endtask
  
      task automatic test_latency();
-@@ -1180,7 +1273,7 @@ module tb_hyades_eq;
+@@ -1180,7 +1279,7 @@ module tb_hyades_eq;
              end
              begin
                  repeat (2) @(negedge clk_reg);
@@ -217,7 +223,7 @@ diff --git a/tb/tb_hyades_eq.sv b/tb/tb_hyades_eq.sv
                  check(ack_seen_time > release_time && release_time > 0, "reg_ack rose during the core reset");
              end
          join
-@@ -1242,7 +1335,7 @@ module tb_hyades_eq;
+@@ -1242,7 +1341,7 @@ module tb_hyades_eq;
              raises_before = raise_count;
              fork
                  if (delay % 2 == 0)
@@ -226,7 +232,7 @@ diff --git a/tb/tb_hyades_eq.sv b/tb/tb_hyades_eq.sv
                  else
                      reg_write_word(ADDR_TAP0 + 1, 32'(delay * 11));
                  begin
-@@ -1333,6 +1426,76 @@ module tb_hyades_eq;
+@@ -1333,6 +1432,76 @@ module tb_hyades_eq;
          join
          wait_core(8);
          reg_expect(ADDR_TAP0 + 1, 32'h0000_0155, "write taken before a register reset, executed after the loads");
@@ -303,7 +309,7 @@ diff --git a/tb/tb_hyades_eq.sv b/tb/tb_hyades_eq.sv
      endtask
  
      // Write SAT at an edge L and start a step of +8 on every sample in cycle
-@@ -1402,8 +1565,15 @@ module tb_hyades_eq;
+@@ -1402,8 +1571,15 @@ module tb_hyades_eq;
          reg_expect(ADDR_MU_TAP, 32'd63, "MU_TAP");
          reg_write_word(ADDR_MU_TARGET, 32'hFFFF_FFC5);
          reg_expect(ADDR_MU_TARGET, 32'd5, "MU_TARGET");
@@ -320,7 +326,7 @@ diff --git a/tb/tb_hyades_eq.sv b/tb/tb_hyades_eq.sv
          reg_write_word(ADDR_STORE_CMD, 32'hFFFE_FC00);
          reg_expect(ADDR_STORE_CMD, 32'd0, "STORE_CMD read of a zero index");
          reg_write_word(ADDR_TAP0 + 4, 32'hABCD_E801);
-@@ -1414,7 +1584,7 @@ module tb_hyades_eq;
+@@ -1414,7 +1590,7 @@ module tb_hyades_eq;
          end
          reg_expect(ADDR_TAP0 + 8'(TAPS), 32'd0, "TAP at TAPS");
          reg_expect(ADDR_TAP1 + 8'(TAPS), 32'd0, "TAP at TAPS");
@@ -329,7 +335,7 @@ diff --git a/tb/tb_hyades_eq.sv b/tb/tb_hyades_eq.sv
  
          $display("port fields changed after the capture edge");
          change_after_capture = 1'b1;
-@@ -1422,7 +1592,7 @@ module tb_hyades_eq;
+@@ -1422,7 +1598,7 @@ module tb_hyades_eq;
          reg_write_word(ADDR_TAP1 + 2, 32'h0000_0ABC);
          reg_expect(ADDR_TAP0 + 3, 32'h0000_0123, "write with fields changed after capture");
          reg_expect(ADDR_TAP1 + 2, 32'hFFFF_FABC, "write with fields changed after capture");
@@ -338,7 +344,7 @@ diff --git a/tb/tb_hyades_eq.sv b/tb/tb_hyades_eq.sv
          change_after_capture = 1'b0;
  
          $display("output saturation");
-@@ -2137,7 +2307,9 @@ module tb_hyades_eq;
+@@ -2137,7 +2313,9 @@ module tb_hyades_eq;
  
      // ERR_SUM saturation, a long run outside the bench's list
  
@@ -349,7 +355,7 @@ diff --git a/tb/tb_hyades_eq.sv b/tb/tb_hyades_eq.sv
          localparam logic [31:0] SATURATED = 32'hFFFF_FFFF;
          localparam int POLL_CYCLES = 50000;
          int block_error;
-@@ -2146,6 +2318,8 @@ module tb_hyades_eq;
+@@ -2146,6 +2324,8 @@ module tb_hyades_eq;
          int blocks;
          logic [31:0] value;
          logic [31:0] previous_value;
@@ -358,7 +364,7 @@ diff --git a/tb/tb_hyades_eq.sv b/tb/tb_hyades_eq.sv
  
          start_up();
  
-@@ -2169,7 +2343,13 @@ module tb_hyades_eq;
+@@ -2169,7 +2349,13 @@ module tb_hyades_eq;
          $display("block error %0d, saturation after %0d blocks", block_error, blocks_needed);
  
          // Accumulate from zero, one block a cycle
@@ -373,7 +379,7 @@ diff --git a/tb/tb_hyades_eq.sv b/tb/tb_hyades_eq.sv
          reg_write_word(ADDR_ERR_SUM, 0);
          clear_cycle = core_cycle;
          value = '0;
-@@ -2204,6 +2384,14 @@ module tb_hyades_eq;
+@@ -2204,6 +2390,14 @@ module tb_hyades_eq;
          reg_write_word(ADDR_ERR_SUM, 0);
          wait_core(100);
          reg_expect(ADDR_ERR_SUM, 32'd0, "ERR_SUM after a clear with adaptation off");
@@ -388,7 +394,7 @@ diff --git a/tb/tb_hyades_eq.sv b/tb/tb_hyades_eq.sv
      endtask
  
      // Run
-@@ -2212,6 +2400,7 @@ module tb_hyades_eq;
+@@ -2212,6 +2406,7 @@ module tb_hyades_eq;
          int limit_us;
          void'($value$plusargs("test=%s", test_name));
          void'($value$plusargs("seed=%d", seed));
@@ -396,7 +402,7 @@ diff --git a/tb/tb_hyades_eq.sv b/tb/tb_hyades_eq.sv
          random_state = xorshift(32'h9E37_79B9 ^ 32'(seed));
          channel_state = xorshift(32'h0BAD_CAFE ^ (32'(seed) << 8));
          for (int i = 0; i < 48; i++)
-@@ -2231,7 +2420,8 @@ module tb_hyades_eq;
+@@ -2231,7 +2426,8 @@ module tb_hyades_eq;
              "restart": test_restart();
              "store_reset": test_store_reset();
              "reset_switch": test_reset_switch();

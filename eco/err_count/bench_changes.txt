@@ -58,15 +58,16 @@ Added lines
   plusarg.
 - limits: CTRL written and read back with ERR_COUNT alone, with every other
   bit, with PHASE, and cleared again (the run's ID reads check the new ID).
-- converge: err_count_traffic() after the run's own checks. Five passes replay
+- converge: err_count_traffic() after the run's own checks. Six passes replay
   the same channel data through the same starting set, at 0.800 ns where
   every pass sees the same samples and accesses at the same edges:
   adaptation on with zero steps (reference ERR_SUM); ERR_COUNT alone with
   nonzero steps (ERR_SUM equal to the reference and to the model, live set
   and SAT unchanged); one CTRL write from adaptation to ERR_COUNT alone
-  halfway (ERR_SUM equal to the reference, so the boundary block is counted
-  once by the E+6 rule); adaptation with nonzero steps, without and with
-  ERR_COUNT (equal ERR_SUM, live set and SAT).
+  halfway, and one from ERR_COUNT alone to adaptation (ERR_SUM equal to the
+  reference, so the block at the write is counted once by the E+6 rule);
+  adaptation with nonzero steps, without and with ERR_COUNT (equal ERR_SUM,
+  live set and SAT).
 - resets: err_count_resets() at the end of the run. A core reset alone in
   mid-traffic with ERR_COUNT set, with a CTRL read raised during it and taken
   at the first edge after it (reads 0), then ERR_SUM 0 and still 0 after 100
