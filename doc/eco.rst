@@ -186,9 +186,16 @@ File              Contents
 
 A port of kind ``qn`` reads a register's output (QN, since every register of
 the design has only an inverted output), ``d`` reads the net on a register's
-data input in the release (its old next state), ``port`` reads an input of
-the block, and ``to_d`` names the register whose data input the output takes.
-Buses are written as ``address_n[7:0] qn u_csr.access_address[7:0]``.
+data input in the release (its old next state), ``pin`` reads the net on any
+pin of the release (``u_csr._1306_/B2``), and ``port`` reads an input of the
+block. An output of kind ``to_d`` names the register whose data input it
+takes, and ``to_pin`` any other pin that it takes, such as a clock gate's
+enable (``u_adapt.u_error_gate.u_icg/ENA``). A ``to_d`` output may name a
+register that only the patched RTL has, which then takes a spare register,
+and ``registers.txt`` may then be empty. Buses are written as
+``address_n[7:0] qn u_csr.access_address[7:0]``. Instance and net names of
+the release, such as ``_4043_``, are fixed by its masks, so a hand patch may
+bind to them, but say in ``hand.txt`` what each one is.
 
 Stages
 ~~~~~~
@@ -205,13 +212,22 @@ Target                      What it does
 ``eco-src``, ``eco-synth``  the patched copy and its synthesis, as for a functional ECO
 ``metal-eco-base``          copies the release's final layout (``6_final`` odb, sdc, def, v, gds,
                             spef) into ``build/eco/NAME/metal/base``
+``metal-eco-slack``         writes the worst setup slack at SS through every net's driver in the
+                            release, on the flow's extraction, as ``slack.txt``
+                            (flow/net_slack.tcl)
 ``metal-eco-logic``         finds the patch's logic above nets of the release and writes it as
                             ``patch.sv`` with ``bindings.json`` and ``logic.rpt``
 ``metal-eco-map``           maps the patch onto the spare kinds and gives each cell a spare,
                             writing ``connections.txt`` and ``spares.rpt``
 ``metal-eco-layout``        connects and routes on the release's final database, writing the
                             routed database of the flow variant ``NAME``
-``metal-eco-final``         runs the flow's final stage on the variant: DEF, netlist, SPEF, GDS
+``metal-eco-final``         runs the flow's final stage on the variant: DEF, netlist, SPEF, GDS,
+                            and then ``metal-eco-golden``. It runs again only when the content
+                            of an input changes.
+``metal-eco-golden``        the release's synthesized netlist with the patch, which sign-off's
+                            ``equiv`` reads as ``files.synth``
+``metal-eco-check-own``     the spare check with the used spares listed, scan shift and reset
+                            on the ECO's netlist, and the withdrawn shape
 ``metal-eco-check``         the checks below
 ``metal-eco-selftest``      the checks on bad ECOs made from this one
 ==========================  ====================================================================
@@ -231,6 +247,10 @@ Variable                     Default                 Use
                              u_align``               that no load lands on the data path
 ``METAL_ECO_SUPPORT_LIMIT``  20                      most register outputs and ports over which two
                                                      nets are compared
+``METAL_ECO_SLACK_FLOOR``    100                     ps of setup slack at SS under which the patch
+                                                     reads no inner net of the release
+``METAL_ECO_BASE_SYNTH``     ``build/synth/          the synthesis that the release's layout was
+                             hyades_eq.v``           built from
 ===========================  ======================  ===============================================
 
 Logic
@@ -257,6 +277,27 @@ captures. The hand patch decodes the engine state and the address from the
 registers, and the walk then ends its logic at the release's own nets for
 parts of those decodes.
 
+Every net that the patch reads gains a load and a branch of wire, which
+slows every path through its driver. The register port's control registers
+start paths into the tap coefficients with 36 to 42 ps of setup slack at SS
+in release 1.5, and in release 1.6's first trial one branch of patch wire on
+such a register took 63 ps from its paths. The walk therefore reads the
+release by slack (``slack.txt``):
+
+1. Of the nets of the release with the function that the patch needs, equal
+   or inverse, it takes the one with the most setup slack.
+2. It reads no inner net under ``METAL_ECO_SLACK_FLOOR`` and walks on below
+   it instead.
+3. A register output or port under the floor is read from a buffered copy of
+   it with more slack where the release has one (a hold buffer, say), and
+   from the register itself otherwise.
+
+A hand patch is smaller and faster still where it binds the release's own
+terms by ``pin``. Release 1.6 reads the read capture term of its read data
+register, the enable of the control registers' clock gate and the release's
+decode of the ``CTRL`` address, rather than decoding the engine state and the
+address again.
+
 Spares
 ~~~~~~
 
@@ -279,7 +320,9 @@ spare:
 4. The cells are drawn to the pins that they connect, the most bound first,
    and each takes the nearest free spare that can hold it. A changed
    register's old next state and its data input count four times, because the
-   release repaired the path into that register only to the setup margin.
+   release repaired the path into that register only to the setup margin. A
+   net under the slack floor counts twelve times, so that the cell that reads
+   it stands by its driver and the long wire hangs on the spare's output.
 
 The script fails when a cell finds no free spare within reach, so the patch
 never takes spares from across the block without you raising the reach.
@@ -339,6 +382,10 @@ Target                             Check
                                    (``scripts/rename_instances.py``)
 =================================  ==================================================================
 
+``metal-eco-golden-equivalence`` proves the netlist that sign-off's
+``equiv`` compares the layout with (below) equivalent to the patched RTL, on
+a copy with the same renaming.
+
 The equivalence checker relates registers by name before it proves them.
 Under its spare's name the rehearsal's new register was related to nothing
 within 2,400 s, and the proof ended with no answer. ``metal-eco-map`` writes
@@ -370,6 +417,24 @@ patched copy's design and bench, and starts its ``[frozen]`` table at the
 copy of the release's final DEF, keeping ``base_layers``, ``pins``,
 ``pin_order`` and ``outline``. Its goals hold the cells added, removed,
 resized and moved to zero.
+
+Its ``files.synth`` is the release's synthesized netlist with the patch
+(``build/eco/NAME/golden``), not a new synthesis of the patched RTL. The
+layout's netlist descends from the release's synthesis, while a new synthesis
+restructures logic far from the change. The rehearsal's sign-off compared
+with a new synthesis, in which ``u_viterbi`` had 10,613 cells against the
+release's 10,501 and the cone of ``u_viterbi.decision[0]`` 146 against 133,
+and its ``equiv`` left that register undecided. ``make metal-eco-golden``
+runs the walk again over the release's synthesized nets, with the same hand
+patch and without the slack, maps the patch onto the spare kinds and adds its
+cells to that netlist, where each added register takes its spare's name so
+that ``equiv`` relates it by name (``scripts/eco_golden.py``). The script
+fails when an instance of the release's final netlist, other than the flow's
+buffers, inverters, hold cells, ties, fill, taps and the spares, is missing
+from the synthesis, since the layout then does not descend from it. Every cone
+but the patched ones is then the same on both sides, and sign-off's ``rtl``
+check and the project's two proofs still tie both netlists to the patched
+RTL.
 
 Rehearsal
 ~~~~~~~~~
