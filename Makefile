@@ -30,8 +30,8 @@ STORE_CLOCK_CHECKS := tests/store_clock/eq_store_clock_checks.sv
 .PHONY: help test function flow-ci early signoff signoff-941 check-own
 
 help:
-	@echo "make test        what CI runs: function checks, flow through placement, equivalence, early sign-off"
-	@echo "                 and own checks"
+	@echo "make test        what CI runs: function checks, flow through placement, equivalence, early sign-off,"
+	@echo "                 own checks, and release 1.6's patched bench on its RTL and on release 1.5's"
 	@echo "make function    sign-off's lock, design, bench, coverage and mutant checks on the RTL"
 	@echo "make sim         every bench run in the simulator, with the bound checks"
 	@echo "make sim-long    the ERR_SUM saturation run in the simulator"
@@ -141,6 +141,7 @@ signoff-941: release-layout
 # Everything that CI runs
 test: tools-check metal-eco-check-selftest-small function sim sim-checks-selftest store-clock-sim store-clock-sim-selftest sim-long sim-long-selftest \
   check-platform-race-selftest check-platform-race power-split-selftest flow-ci early
+	$(MAKE) --no-print-directory eco-sim eco-bench-selftest ECO_NAME=$(RELEASE_ECO)
 	@echo "test: PASS"
 
 $(PLACED_NETLIST): $(PLACED_DEF) ;
