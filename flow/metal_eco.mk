@@ -258,6 +258,18 @@ metal-eco-check-own:
 	  WITHDRAWN_CHECK_FILES="$(METAL_ECO_GOLDEN_NETLIST) $(METAL_ECO_RESULTS)/6_final.v $(METAL_ECO_RESULTS)/6_final.def"
 	@echo "metal-eco-check-own: PASS"
 
+# Picture of the ECO's layout, units coloured, spare modules in magenta and the used spares in black
+.PHONY: metal-eco-image
+metal-eco-image:
+	@test -f $(METAL_ECO_RESULTS)/6_final.def || { echo "metal-eco-image: FAIL, no ECO layout; run make metal-eco-final"; exit 1; }
+	@mkdir -p $(METAL_ECO_REPORTS)
+	@printf '%s\n' $(METAL_ECO_USED) > $(METAL_ECO_REPORTS)/used_spares.txt
+	@LAYOUT_DEF=$(METAL_ECO_RESULTS)/6_final.def LAYOUT_LEFS="$(CHECK_LEFS)" \
+	  LAYOUT_HIGHLIGHT=$(METAL_ECO_REPORTS)/used_spares.txt LAYOUT_IMAGE=$(METAL_ECO_REPORTS)/final_units.png \
+	  klayout -zz -r flow/place_image.py > $(METAL_ECO_REPORTS)/final_units.log 2>&1 \
+	  || { tail -5 $(METAL_ECO_REPORTS)/final_units.log; echo "metal-eco-image: FAIL"; exit 1; }
+	@echo "metal-eco-image: $(METAL_ECO_REPORTS)/final_units.png, $(words $(METAL_ECO_USED)) used spares in black"
+
 # Self-test of the checks on bad ECOs made from the rehearsal
 # Each bad layout is the ECO's final database with one fault, written as DEF and streamed to GDS by the
 # flow. The instance and base layer checks must fail on each with exit 1, the routed check on a net left
