@@ -117,8 +117,8 @@ keep = ["base_layers", "pins", "pin_order", "outline"]
 reason = "a metal-only ECO connects spare cells that the base layers already hold"
 
 # ECO targets
-# The rehearsal's layout touched 33 nets, and sign-off counted 34 routed again: the router also rerouted
-# net8484, a neighbour that the patch does not touch. The goal allows twice the 33.
+# The ECO's layout touches 27 nets, and sign-off counted 29 routed again, since the router also reroutes
+# neighbours that the patch does not touch (one in the rehearsal). The goal allows twice the 27.
 [[goal]]
 figure = "cells_added"
 max = 0
@@ -137,4 +137,4 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 66
+max = 54
