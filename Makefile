@@ -122,7 +122,7 @@ signoff-release-eco: release-layout
 	$(MAKE) --no-print-directory metal-eco-check metal-eco-check-own ECO_NAME=$(RELEASE_ECO)
 	signoff run $(RELEASE_ECO_CONFIG) --out $(RELEASE_ECO_SIGNOFF) -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS)
 	$(MAKE) --no-print-directory path-classes-signoff PATH_SIGNOFF_SPEF=$(RELEASE_ECO_SIGNOFF)/parasitics/SS.spef \
-	  PATH_DATABASE=$(FLOW_WORK)/results/asap7/hyades_eq/$(RELEASE_ECO)/6_final.odb PATH_NAME=signoff_$(RELEASE_ECO)
+	  PATH_DATABASE=$(FLOW_WORK)/results/asap7/hyades_eq/$(RELEASE_ECO)/6_final.odb PATH_SIGNOFF_NAME=signoff_$(RELEASE_ECO)
 
 # The final layout at release 1.2's period
 # The design file is release 1.6's, the patched copy's, with the core clock at 941 ps, so that the workload

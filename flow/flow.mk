@@ -136,6 +136,7 @@ PATH_TAP_PATTERN ?=
 PATH_TAP_SKEW_LIMIT ?=
 PATH_NAME ?= $(PATH_STAGE)
 PATH_SIGNOFF_SPEF ?= build/signoff/hyades_eq/parasitics/SS.spef
+PATH_SIGNOFF_NAME ?= signoff
 
 path-classes: flow-tool
 	@mkdir -p $(FLOW_REPORTS)
@@ -150,7 +151,7 @@ path-classes: flow-tool
 path-classes-signoff: flow-tool
 	@test -f $(PATH_SIGNOFF_SPEF) || { echo "path-classes-signoff: FAIL, no $(PATH_SIGNOFF_SPEF), which make signoff writes"; exit 1; }
 	@$(MAKE) --no-print-directory path-classes PATH_STAGE=6_final PATH_SPEF=$(PATH_SIGNOFF_SPEF) \
-	  PATH_SDC=$(or $(PATH_SDC),$(FLOW_SDC)) PATH_NAME=signoff
+	  PATH_SDC=$(or $(PATH_SDC),$(FLOW_SDC)) PATH_NAME=$(PATH_SIGNOFF_NAME)
 
 # Run the report on a small netlist with one register per unit: it must pass with its tap loop, and fail
 # with the loop cut or with a tap pattern that matches nothing.
