@@ -17,6 +17,24 @@ hyades_eq,setup_slack_ns,0.039099
 hyades_eq,synth_cells,30713
 hyades_eq,timed_endpoints,21412
 hyades_eq,wire_length_um,327636
+hyades_eq-err_count,bench_adapt_latency_cycles,9
+hyades_eq-err_count,bench_eq_latency_cycles,6
+hyades_eq-err_count,bench_load_latency_cycles,3
+hyades_eq-err_count,bench_samples_per_cycle,4
+hyades_eq-err_count,cell_area_um2,5361.61
+hyades_eq-err_count,core_area_um2,29787.5
+hyades_eq-err_count,die_area_um2,31387.8
+hyades_eq-err_count,eq_latency_spread_cycles,0
+hyades_eq-err_count,excepted_endpoints,304
+hyades_eq-err_count,exceptions,18
+hyades_eq-err_count,hold_slack_ns,0.01045
+hyades_eq-err_count,max_delays_ns,14.8
+hyades_eq-err_count,period_ns,0.8
+hyades_eq-err_count,power_mw,68.8045
+hyades_eq-err_count,setup_slack_ns,0.038323
+hyades_eq-err_count,synth_cells,30726
+hyades_eq-err_count,timed_endpoints,21414
+hyades_eq-err_count,wire_length_um,328038
 hyades_eq-sat_status,bench_adapt_latency_cycles,9
 hyades_eq-sat_status,bench_eq_latency_cycles,6
 hyades_eq-sat_status,bench_load_latency_cycles,3
