@@ -508,3 +508,89 @@ and ``goals`` among them, with setup +25.9 ps at SS by sign-off's
 extraction. It failed ``equiv``, which left one detector register undecided
 against the patched copy's new synthesis, and ``record``, since the
 rehearsal has no row in runs/signoff.csv (runs/r14-release-1.5.rst).
+
+Release 1.6
+~~~~~~~~~~~
+
+Release 1.6 is the first metal-only ECO that was released. It takes
+``ERR_COUNT`` and the ``ID`` revision (doc/interface.rst) on release 1.5's
+spares, with the patches, hand patch and faults in ``eco/err_count``. The
+plan is in the specification (*ERR_COUNT in release 1.6*), and its review
+is R62 to R67 in doc/design_review.rst. ``make signoff`` rebuilds release
+1.5 to GDS, signs it off, makes the ECO on it with ``make release-layout``
+and signs off release 1.6 (``signoff/hyades_eq_err_count.toml``). Run r15
+(runs/r15-release-1.6.rst) gives the figures below, by the flow's extraction
+unless named.
+
+The patch took 12 spare gates and one spare register in five modules, two
+serving adaptation, two the FIR array and one the register port
+(``connections.txt`` in ``build/eco/err_count/metal`` gives each pin):
+
+=============================  ==========  ==============================================================
+Module (unit)                  Spare       What it holds
+=============================  ==========  ==============================================================
+``spare_30`` (FIR array)       ``ao21``    ``block_valid``'s new next state: its old one, or
+                                           ``ERR_COUNT`` out of reset
+\                              ``nor``     the ``ID`` decode, from its inverse ``u_csr._1150_``
+``spare_33`` (adaptation)      ``ao21``    ``read_data[4]``'s new next state: its old one, or the read
+                                           capture term with the select
+\                              ``ao22``    the error stage's gate enable: its old one or ``ERR_COUNT``
+\                              ``inv0``    ``ERR_COUNT`` from the register's inverted output
+\                              ``nor``     the ``CTRL`` write
+\                              ``nand``    ``err_count``'s next state, the last inversion
+\                              ``reg``     ``err_count``
+``spare_34`` (register port)   ``ao21``    ``err_count``'s load term: the write of ``access_data[4]``
+``spare_37`` (FIR array)       ``nor``     out of reset
+\                              ``ao21``    ``err_count``'s hold and reset terms
+``spare_55`` (adaptation)      ``ao21``    the read select: ``ID``, or ``CTRL`` with ``ERR_COUNT`` set
+\                              ``nand``    the ``CTRL`` write, inverted: the control gate's enable with
+                                           ``CTRL`` addressed
+=============================  ==========  ==============================================================
+
+It touched 27 nets, 12 of them new, and added 402.9 um of wire (the touched
+nets went from 72.4 to 475.3 um). The instance check kept all 113,023
+instances, and the XOR found the 14 base layers and M1, V7, M8, V8, M9 and
+V9 unchanged. M2 to M7 and V1 to V6 differ, so twelve masks are made again.
+
+======================================  ============  ============
+Figure                                  Release 1.5   Release 1.6
+======================================  ============  ============
+Worst setup slack, SS                   +36.0 ps      +26.6 ps
+Worst hold slack, SS                    +27.7 ps      +27.7 ps
+Worst setup slack, FF                   +164.0 ps     +164.0 ps
+Worst hold slack, FF                    +10.5 ps      +10.5 ps
+Worst setup slack, SS, by sign-off      +39.1 ps      +38.3 ps
+Worst hold slack, FF, by sign-off       +10.5 ps      +10.5 ps
+======================================  ============  ============
+
+The worst path of release 1.6 by the flow is the read data register's old
+next state through ``spare_33_ao21`` (+66.6 to +26.6 ps). By sign-off's
+extraction that path has +38.0 ps and the block's worst is +38.3 ps.
+
+The first layouts of the patch failed on the release's own paths. Each
+trial changed the patch or its spares and was judged by the flow's setup
+slack at SS:
+
+=====  ===================================================  ==========  ========
+Trial  Patch                                                Spares      Setup SS
+=====  ===================================================  ==========  ========
+A      ``err_count`` from the patched synthesis; hand       28 in 9     -40.5 ps
+       patch decoding the engine and the address
+B      A with the release's nets read by slack (floor       19 in 6     -13.4 ps
+       100 ps, buffered copies of register outputs)
+C      B with cells drawn to drivers under the floor        19 in 6     -34.3 ps
+D      hand patch on the release's read capture term,       13 in 5     -8.2 ps
+       control gate enable and ``CTRL`` select
+E      D with the release's ``CTRL`` decode instead of a    13 in 5     +26.6 ps
+       select that includes the core reset
+=====  ===================================================  ==========  ========
+
+In A the patch loaded the register port's control registers, whose paths
+into the tap coefficients had 36 to 42 ps of slack, with up to 40 um of
+wire each (``u_csr.settle[0]`` +40.4 to -40.5 ps). B and C kept that load
+off them but left ``err_count``'s next state ten spares deep (C's worst,
+through ``u_csr._1180_``). D built the register from the release's own
+terms, but the select it read includes the core reset, which arrives at
+745 ps through the reset tree. E reads the ``CTRL`` decode alone, which a
+reset cannot change where it matters, since the reset term clears the
+register anyway.

@@ -566,6 +566,76 @@ refused inputs          exit 2 for a layout without spares, a missing layout
                         and a missing reference
 ======================  ======================================================
 
+Release 1.6
+-----------
+
+Release 1.6 adds ``ERR_COUNT`` and the ``ID`` revision as a metal-only ECO,
+so its bench and model change is a patch beside the ECO
+(``eco/err_count/bench.patch``), applied to the patched copy with the RTL
+patch, and tb/ and model/ stay release 1.5's. The model counts a block into
+``ERR_SUM`` when ``TAP_ADAPT``, ``TARGET_ADAPT`` or ``ERR_COUNT`` is set in
+its cycle ``E+6``, keeps ``CTRL`` bit 4, which a core reset clears, and
+gives ``ID`` with ``REVISION`` 1. The design's list holds sign-off's 12
+runs already, so the checks went into existing runs (runs/r15-release-1.6.rst
+lists them):
+
+* ``converge`` replays the same channel data from the same set six times.
+  ``ERR_COUNT`` alone, with nonzero steps, must give the ``ERR_SUM`` of
+  adaptation with zero steps and leave taps, targets and ``SAT`` as they
+  were. A ``CTRL`` write from adaptation to ``ERR_COUNT``, and one the other
+  way, must each give that same ``ERR_SUM``, so the block at the write is
+  counted once by the ``E+6`` rule. Adaptation with and without
+  ``ERR_COUNT`` must give the same ``ERR_SUM``, set and ``SAT``.
+* ``resets`` raises a ``CTRL`` read during a core reset alone in
+  mid-traffic with ``ERR_COUNT`` set, which is taken at the first edge after
+  the reset and must read 0, with ``ERR_SUM`` staying 0 after it. After a
+  register-side reset alone, a ``CTRL`` read raised in the first cycle after
+  it must read ``ERR_COUNT`` and ``PHASE``, and ``ERR_SUM`` keeps counting.
+* ``limits`` reads ``CTRL`` back with bit 4 in several combinations, and
+  every run checks ``ID`` at start-up.
+* The long run ``+test=err_count_saturation`` (``make eco-sim-long``) counts
+  with ``ERR_COUNT`` alone and steps of 63 until ``ERR_SUM`` saturates.
+
+``eco/err_count/bench_changes.txt`` gives every line of the locked bench
+and model that the patch changes or removes, with its reason. A plusarg,
+``+revision=0``, gives the bench and model release 1.5's ``ID``, so that
+``make eco-bench-selftest`` can run the new checks on release 1.5's RTL,
+where each listed run must fail. The figures below are sign-off's in run r15,
+on the patched copy for release 1.6 and on rtl/, tb/ and model/ for release
+1.5:
+
+==========================  ================================  ================================
+Check                       Release 1.6, patched copy         Release 1.5
+==========================  ================================  ================================
+bench, twelve runs          pass, 6, 9 and 3 cycles, 4.00     pass, the same figures
+                            samples a cycle
+coverage                    99.643% of lines (558 of 560),    99.64% of lines (553 of 555),
+                            99.091% of branches (218 of 220)  99.078% of branches (215 of 217)
+mutants                     27 of 30, 19 of 20 in control     27 of 30, 19 of 20 in control
+faults                      6 of 6 of the change              9 of 9
+equiv                       4,737 of 4,737 next states        4,737 of 4,737
+rtl                         4,724 of 4,737 proved, 13 to      4,725 of 4,737, 12 to random runs
+                            random runs
+==========================  ================================  ================================
+
+The six faults of the change are ``ERR_COUNT`` not cleared by a core reset
+(caught by ``resets``), the error stage's gate left closed so that stale
+magnitudes are counted (``converge``), ``ERR_COUNT`` letting the taps
+update (``converge``), ``ID`` without the revision (``workload``), ``CTRL``
+reading bit 4 as zero (``resets``) and ``ERR_COUNT`` taking bit 4 of every
+write (``converge``). Release 1.5's nine faults patch rtl/, which the
+patched copy does not read, so they stay with release 1.5's sign-off, which
+``make signoff`` runs first. The patched copy's surviving mutants are its
+own draw's; the one in the change's logic holds the error stage's gate
+enable at 1, which no output shows.
+
+Release 1.6's ``rtl`` check leaves one more detector-side point to random
+runs than release 1.5's (``u_fir.g_tree[3].middle_negatives[3]``), in logic
+that the ECO does not touch, and its ``equiv`` decides every point. The
+project's own proofs give the ECO's netlist and the release's synthesis with
+the patch both EQUIVALENT to the patched RTL, and release 1.5's netlist and
+synthesis NOT-EQUIVALENT to it at ``reg_rdata[4]``.
+
 Known gaps
 ----------
 
@@ -578,3 +648,11 @@ Known gaps
 * The spare check measures a tie's reach between cell centres, not pin
   centres, and cannot see the do-not-touch marks of the spare gates and tie
   nets, which the DEF does not carry.
+* Release 1.6's checks of ``ERR_COUNT`` compare with the model every cycle,
+  and on release 1.5's RTL and on each fault the model's comparison fails
+  first, so the bench's replay comparisons would matter only if the model
+  shared a fault. The replay needs exactly five core cycles a register
+  cycle, so ``converge`` is not among the runs repeated at 0.802 ns.
+* The hold-off that a ``CTRL`` write with ``ERR_COUNT`` starts is checked
+  through the model's comparison and the replay, not by a read of
+  ``STATUS``.
