@@ -163,9 +163,20 @@ area without taps, and the macros' 11,236 um2 come on top.
      - 0
      - 37,769
      - 5,362
+   * - :doc:`r15-release-1.6`
+     - c0c6883
+     - release 1.6, ``ERR_COUNT`` and the ``ID`` revision as a metal-only ECO on release 1.5's spares (13 spares, 27 nets, masks M2 to M7 and V1 to V6), from a clone whose build began empty: release 1.5 rebuilt and signed off, then release 1.6 signed off with its frozen table against release 1.5, both SIGNOFF PASS; ECO checks and own checks passing, hand-off views built and read back, 941 ps checks on release 1.6's layout
+     - 0 (worst +38.3)
+     - 0
+     - +10.5
+     - 0
+     - 0
+     - 37,769
+     - 5,362
 
 runs/signoff.csv holds the main figures of the last whole sign-off of each
-configuration: the rows ``hyades_eq`` for release 1.5 (run r14) and
+configuration: the rows ``hyades_eq`` for release 1.5 (run r14, which run
+r15 repeated), ``hyades_eq-err_count`` for release 1.6 (run r15) and
 ``hyades_eq-sat_status`` for release 1.1 (run r10). The earlier releases'
 rows were those of ``hyades_eq`` until the next release's run wrote its own,
 and their figures stand in their run records. The file is
