@@ -6,13 +6,88 @@ block is a hard macro of 248.40 by 126.36 um on ASAP7, with its signal pins
 on M4 and M5 along the four edges and its supply on M9 straps. What you see at
 the ports and registers is specified in *Hyades-EQ interface*.
 
-These notes describe release 1.5 (commit 3908b47), release 1.4 laid out
-again with spare cells in its base layers. Every figure on this page that is
-not a limit of the specification comes from run r14, the whole sign-off
-(``make signoff SIGNOFF_ARGS=--record``) of release 1.5, unless it names an
-earlier release. Release 1.4's figures come from run r13 (commit c5de1fa),
+These notes describe release 1.6 (commit c0c6883), release 1.5 with the
+firmware's ``ERR_COUNT`` and a revision field in ``ID``, taken in the metal
+and via layers on release 1.5's spare cells. Every figure on this page that
+is not a limit of the specification comes from run r15, the whole sign-off
+(``make signoff SIGNOFF_ARGS=--record``) of releases 1.5 and 1.6 at that
+commit, unless it names an earlier release. Release 1.5's figures first came
+from run r14 (commit 3908b47), release 1.4's from run r13 (commit c5de1fa),
 release 1.3's from run r12 (commit 951c4dd), release 1.2's from run r11
 (commit 16c5538) and release 1.1's from run r10 (commit 8416a85).
+
+Changes in release 1.6
+----------------------
+
+Release 1.6 is release 1.5's layout with new wiring in the metal and via
+layers. Every cell, fill cell and tap keeps its master and place, the pins,
+the outline and the power grid are release 1.5's, and so are the base layers
+of the GDS. Your integration changes in these ways:
+
+* Firmware sees two changes (doc/interface.rst). ``CTRL`` bit 4,
+  ``ERR_COUNT``, makes ``ERR_SUM`` count the error magnitude of every block
+  while the coefficients are frozen, so that a head and zone can be
+  qualified with a set as it stands. ``ID`` reads ``0x48455119``, which is
+  ``0x48455100 + 16 * REVISION + TAPS`` with ``REVISION`` 1. Release 1.5 and
+  earlier read ``0x48455109``, so firmware finds ``ERR_COUNT`` by reading
+  ``REVISION`` (``ID`` bits 7:4) as 1 or more. Nothing else changes at the
+  ports or registers, and adaptation, its latency and the hold-off are as in
+  release 1.5.
+* Twelve masks are made again: M2 to M7 and V1 to V6. M1, V7, M8, V8, M9,
+  V9 and every base layer are release 1.5's, by an XOR of the two GDS files
+  layer by layer (``make metal-eco-check-layers``).
+* The netlist carries the 13 used spares under their own instance names,
+  with new connections: ``spare_30_ao21``, ``spare_30_nor``,
+  ``spare_33_ao21``, ``spare_33_ao22``, ``spare_33_inv0``,
+  ``spare_33_nand``, ``spare_33_nor``, ``spare_33_reg`` (the ``ERR_COUNT``
+  register), ``spare_34_ao21``, ``spare_37_ao21``, ``spare_37_nor``,
+  ``spare_55_ao21`` and ``spare_55_nand``. The scan chains are release 1.5's
+  (``spare_33_reg`` keeps its place in chain 3), but the captured values
+  change, so regenerate the test patterns from this release's netlist.
+* 603 spares are left for the next fix, 55 of them registers: 87 by the
+  register port, 69 by adaptation, 99 by the store control and 348 in the
+  other units.
+* Timing and power are release 1.5's within a few ps and uW (table below).
+  The worst setup slack at SS is +38.3 ps (+39.1 ps in release 1.5), now at
+  ``u_csr.read_data[4]``, and the hold slack at FF +10.5 ps. The tap update
+  loop keeps +45.2 ps.
+* ``make handoff-check`` compares the abstract with release 1.5's list of
+  pins and outline (tests/cases/handoff/release_1.5_pins.txt), which is
+  release 1.4's.
+
+=================================  ======================  ======================
+Figure, sign-off in run r15        Release 1.6             Release 1.5
+=================================  ======================  ======================
+Power on the workload at SS        68.805 mW               68.804 mW
+Cells on the workload              17.85 mW                17.85 mW
+Energy a sample, macros once       4.16 pJ                 4.16 pJ
+Setup slack at SS                  +38.3 ps                +39.1 ps
+Hold slack at FF                   +10.5 ps                +10.5 ps
+Shift setup, hold                  +5,629 ps, +10.5 ps     +5,629 ps, +10.5 ps
+Port registers from the mean, SS   within 8.1 ps           within 8.1 ps
+Tap update loop                    +45.2 ps                +45.2 ps
+Static drop VDD, VSS               0.30%, 0.28%            0.30%, 0.28%
+=================================  ======================  ======================
+
+Which release's views to take:
+
+=================  ==========  =====================================================
+Product            Release     Why
+=================  ==========  =====================================================
+5.0 GS/s           1.6         signed off at 800 ps, with ``ERR_COUNT``
+4.25 GS/s          1.6         timed, powered and dropped at 941 ps too (run r15):
+                               66.08 mW on the workload
+=================  ==========  =====================================================
+
+``make signoff-941`` ran sign-off's timing, power and drop checks on release
+1.6's layout with the core clock at 941 ps and the workload at that period
+(run r15). All passed: setup slack +179.3 ps at SS, hold slack +10.5 ps at
+FF, 66.08 mW on the workload, 4.25 pJ a sample at 4.25 GS/s with the macros
+counted once, and a drop of 0.29% on ``VDD`` and 0.28% on ``VSS``.
+
+Take release 1.5's views (``make release-views RELEASE=1.5``) only where the
+firmware cannot yet read ``ID``'s revision. Release 1.5's function is
+release 1.6's with ``CTRL`` bit 4 reading zero.
 
 Changes in release 1.5
 ----------------------
@@ -415,15 +490,17 @@ and 4 in chain 7. In release 1.4 chains 0 to 5 held 655 flops, chain 6 655
 and chain 7 80, and in release 1.1 chains 0 to 5 held 653 flops except chain
 3 with 660, and chain 6 654. Each release stitches every chain afresh on its
 own placement, so use this table and the chain file of release 1.5 for
-release 1.5, and each earlier release's own for it.
+releases 1.5 and 1.6, and each earlier release's own for it. Release 1.6
+kept release 1.5's chains, ``spare_33_reg`` at position 454 of chain 3
+among them.
 
 The whole order, one line a flop with its chain and position counted from
 ``scan_in``, is written to
 build/flow/results/asap7/hyades_eq/base/scan_chains.txt. In the netlist each
 name carries a suffix of the flop's kind, such as ``$_SDFF_PP0_``. A flop at
 an odd position holds the complement of the bit that entered at ``scan_in``.
-The project's scan shift simulation shifted all eight chains of the final
-netlist in that order in run r14, each with the inversion given above.
+The project's scan shift simulation shifted all eight chains of both final
+netlists in that order in run r15, each with the inversion given above.
 
 Power and IR drop
 -----------------
@@ -486,11 +563,12 @@ involves the 16 macros is therefore an estimate:
 Hand-off views
 --------------
 
-``make handoff`` builds the views into build/handoff from a finished layout.
-To rebuild the views of a release at its own commit, ``make release-views
-RELEASE=1.4`` (or ``1.3``, ``1.2``, ``1.1``, ``1.0``) checks out that commit
-as a work tree in build/releases, builds the views there and reads them back,
-and writes their checksums to build/releases/1.4.sha256. The GDS holds the
+``make handoff`` builds release 1.6's views into build/handoff from its
+finished layout. To rebuild the views of a release at its own commit,
+``make release-views RELEASE=1.5`` (or ``1.4``, ``1.3``, ``1.2``, ``1.1``,
+``1.0``) checks out that commit as a work tree in build/releases, builds the
+views there and reads them back, and writes their checksums to
+build/releases/1.5.sha256. The GDS holds the
 time it was written, so its checksum changes with every build.
 
 ==========================  ==================================================
@@ -543,10 +621,10 @@ passes only when each of these passes:
 - ``handoff-lef-check`` compares the outline and every pin shape of the
   abstract with the GDS, and checks that each signal pin lies on an edge.
 - ``handoff-pin-check`` compares the outline and every pin's layer and shapes
-  in the abstract with those of release 1.2
-  (tests/cases/handoff/release_1.2_pins.txt, written by scripts/lef_pins.py
-  from the abstract that ``make release-views RELEASE=1.2`` built), and fails
-  on any difference.
+  in the abstract with those of release 1.5
+  (tests/cases/handoff/release_1.5_pins.txt, written by scripts/lef_pins.py
+  from the abstract that ``make release-views RELEASE=1.5`` built, and the
+  same as releases 1.2 to 1.4), and fails on any difference.
 
 The read-back does not read the netlist, the SPEF or the shift constraints,
 and it times the top without derates. ``make handoff-check-selftest`` runs
