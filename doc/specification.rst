@@ -1288,8 +1288,10 @@ nets by their slack: among nets of the function that it needs it takes the one
 with the most setup slack, it reads no inner net under 100 ps, and it takes a
 register output under 100 ps from a buffered copy where one has more. A cell
 that must still read a net under 100 ps is drawn to that net's driver, so that
-the branch stays short and the long wire hangs on the spare's output. The
-decode of ``ID`` is the one such net, since the release has no other.
+the branch stays short and the long wire hangs on the spare's output.
+Release 1.6 reads three such nets: the decode of ``ID`` (38.5 ps), which the
+release has in no other form, and the read capture term and old next state
+of ``read_data[4]`` (61.1 and 66.6 ps), which the new bit must join.
 
 Sign-off's ``equiv`` compares the layout's netlist with the release's
 synthesized netlist carrying the same patch, built over that netlist's nets by
