@@ -392,6 +392,13 @@ Also on the way:
 * A sign-off of the layout with ``--only`` failed ``goals``, since the
   checks that measure the bench figures and the power were left out. The
   whole sign-off above measured them.
+* A rehearsal of CI (``.ci/run`` on a clean clone of commit fdf2ba7 with an
+  empty home folder), run while the 941 ps checks loaded the machine, failed
+  in sign-off's ``mutants`` check, whose bench could not start one run
+  (``prlimit: failed to execute ... Text file busy``). The same rehearsal
+  run again with the machine otherwise idle passed ``make test`` in 1,009 s.
+  The fault lies in the launch of the check's own runs, not in the design,
+  and the check passed in both sign-offs of this run.
 
 Not checked
 -----------
