@@ -27,11 +27,18 @@ module hyades_eq_model #(
     output logic [7:0]  scan_out
 );
 
-    localparam logic [31:0] ID_VALUE = 32'h4845_5100 + TAPS;
+    localparam int REVISION = 1;
+    localparam int ERR_COUNT_BIT = 4;
     localparam int HOLDOFF_FLAG_CYCLES = 15;
     localparam int HOLDOFF_UPDATE_CYCLES = 17;
 
     assign scan_out = '0;
+
+    // Revision in ID, which +revision=N sets to model an earlier release's ID
+    int revision = REVISION;
+
+    initial
+        void'($value$plusargs("revision=%d", revision));
 
     // Arithmetic functions
 
@@ -247,7 +254,7 @@ module hyades_eq_model #(
         int k;
         k = int'(address[3:0]);
         case (address) inside
-            8'h00: return ID_VALUE;
+            8'h00: return 32'h4845_5100 + 32'(16 * revision) + 32'(TAPS);
             8'h01: return 32'(ctrl);
             8'h02: return 32'(offset);
             8'h03: return {20'd0, (since_event < HOLDOFF_FLAG_CYCLES), live_index[9:0], live};
@@ -499,7 +506,7 @@ module hyades_eq_model #(
                 magnitude += abs_value(error[p]);
             end
             error_magnitude <= magnitude;
-            error_accumulate <= ctrl[0] || ctrl[1];
+            error_accumulate <= ctrl[0] || ctrl[1] || ctrl[ERR_COUNT_BIT];
 
             phase = (ctrl >> 2) & 3;
             error_negative <= error[phase] < 0;
@@ -606,7 +613,7 @@ module hyades_eq_model #(
             if (engine_write) begin
                 event_now = is_event_write(engine_address) || is_live_store_write(engine_address, engine_wdata);
                 case (engine_address) inside
-                    8'h01: ctrl <= int'(engine_wdata[3:0]);
+                    8'h01: ctrl <= int'(engine_wdata[4:0]);
                     8'h02: begin
                         offset_value = int'($signed(engine_wdata[6:0]));
                         offset <= offset_value > 32 ? 32 : offset_value < -32 ? -32 : offset_value;

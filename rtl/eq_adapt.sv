@@ -12,6 +12,7 @@ module eq_adapt (
     // Control
     input  logic        tap_adapt,
     input  logic        target_adapt,
+    input  logic        err_count,
     input  logic [1:0]  phase,
     input  logic        load_idle,
     input  logic        take,
@@ -125,7 +126,10 @@ module eq_adapt (
     end
 
     // Error stage
-    assign error_enable = rst || tap_adapt || target_adapt;
+    //
+    // ERR_COUNT runs the stage as adaptation does, so that ERR_SUM counts a
+    // frozen set. The update, copy and SAT paths take their own conditions.
+    assign error_enable = rst || tap_adapt || target_adapt || err_count;
 
     eq_clock_gate u_error_gate (
         .clk         (clk),
@@ -150,12 +154,12 @@ module eq_adapt (
         end
     end
 
-    // Mark blocks taken while adaptation is on
+    // Mark blocks taken while adaptation or ERR_COUNT is on
     always_ff @(posedge clk) begin
         if (rst) begin
             block_valid <= 1'b0;
         end else begin
-            block_valid <= tap_adapt || target_adapt;
+            block_valid <= tap_adapt || target_adapt || err_count;
         end
     end
 

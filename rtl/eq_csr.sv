@@ -19,6 +19,7 @@ module eq_csr #(
     output logic                 tap_adapt,
     output logic                 target_adapt,
     output logic [1:0]           phase,
+    output logic                 err_count,
     output logic [5:0]           delay0,
     output logic [5:0]           delay1,
 
@@ -72,7 +73,9 @@ module eq_csr #(
     localparam logic [7:0] ADDRESS_MU_TARGET = 8'h11;
     localparam logic [7:0] ADDRESS_TARGET1 = 8'h12;
     localparam logic [7:0] ADDRESS_TARGET2 = 8'h13;
-    localparam logic [31:0] IDENTITY = 32'h4845_5100 + TAPS;
+    // ID carries the revision from release 1.6, which added ERR_COUNT
+    localparam int REVISION = 1;
+    localparam logic [31:0] IDENTITY = 32'h4845_5100 + 32'(16 * REVISION) + 32'(TAPS);
 
     typedef enum logic [1:0] {
         ENGINE_IDLE,
@@ -302,6 +305,18 @@ module eq_csr #(
         end
     end
 
+    // Count errors with adaptation off
+    //
+    // ERR_COUNT sits on the ungated clock with its write as an enable: a
+    // metal-only change takes it on a spare register, which has no gated leaf.
+    always_ff @(posedge clk) begin
+        if (rst) begin
+            err_count <= 1'b0;
+        end else if (register_write && access_address == ADDRESS_CTRL) begin
+            err_count <= access_data[4];
+        end
+    end
+
     // Write the set buffer
     assign buffer_load = engine == ENGINE_STORE && !store_write;
 
@@ -401,7 +416,7 @@ module eq_csr #(
         if (!access_write) begin
             casez (access_address)
                 ADDRESS_ID:        read_value = IDENTITY;
-                ADDRESS_CTRL:      read_value = {28'd0, phase, target_adapt, tap_adapt};
+                ADDRESS_CTRL:      read_value = {27'd0, err_count, phase, target_adapt, tap_adapt};
                 ADDRESS_OFFSET:    read_value = {{25{offset[6]}}, offset};
                 ADDRESS_STATUS:    read_value = {20'd0, holdoff, live_index, live};
                 ADDRESS_ERR_SUM:   read_value = err_sum;

@@ -45,6 +45,7 @@ module hyades_eq #(
 
     logic               tap_adapt;
     logic               target_adapt;
+    logic               err_count;
     logic [1:0]         phase;
     logic [5:0]         delay0;
     logic [5:0]         delay1;
@@ -147,6 +148,7 @@ module hyades_eq #(
         .read_data       (read_data),
         .tap_adapt       (tap_adapt),
         .target_adapt    (target_adapt),
+        .err_count       (err_count),
         .phase           (phase),
         .delay0          (delay0),
         .delay1          (delay1),
@@ -283,6 +285,7 @@ module hyades_eq #(
         .decided_y        (decided_y),
         .tap_adapt        (tap_adapt),
         .target_adapt     (target_adapt),
+        .err_count        (err_count),
         .phase            (phase),
         .load_idle        (load_idle),
         .take             (take),

@@ -38,10 +38,11 @@ module eq_gate_checks (
             if (core_in_reset === 1'b1)
                 assert (enable === 1'b1) else $error("%m: gate closed in a core reset cycle");
 
-            // Error stage clocked exactly while adaptation is on
+            // Error stage clocked exactly while adaptation or ERR_COUNT is on
             if (error_stage && core_in_reset === 1'b0)
                 assert (enable === adapting)
-                    else $error("%m: error stage gate enable %b with adaptation %s", enable, adapting ? "on" : "off");
+                    else $error("%m: error stage gate enable %b with %s", enable,
+                                adapting ? "adaptation or ERR_COUNT on" : "adaptation and ERR_COUNT off");
         end
     end
 
@@ -54,5 +55,5 @@ bind eq_clock_gate eq_gate_checks u_gate_checks (
     .gated_clock   (gated_clock),
     .core_clock    (hyades_eq.clk_core),
     .core_in_reset (!tb_hyades_eq.model.core_reset_sync),
-    .adapting      (tb_hyades_eq.model.ctrl[1:0] != 2'b00)
+    .adapting      (tb_hyades_eq.model.ctrl[1:0] != 2'b00 || tb_hyades_eq.model.ctrl[4])
 );
