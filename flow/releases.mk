@@ -7,7 +7,8 @@ RELEASE_COMMIT_1.2 := 16c55386dfdfba7b758818042be3a9507f557755
 RELEASE_COMMIT_1.3 := 951c4dd522f9360d71f55aeadfeb90ae24828cbd
 RELEASE_COMMIT_1.4 := c5de1fa924eb19a037cb28b744bfe04184925fe7
 RELEASE_COMMIT_1.5 := 3908b4735f1b9df4fca93ada7364a003a71f431d
-RELEASE_NAMES := 1.0 1.1 1.2 1.3 1.4 1.5
+RELEASE_COMMIT_1.6 := c0c6883574d75a264af4a307b07ece8cf3ae0c12
+RELEASE_NAMES := 1.0 1.1 1.2 1.3 1.4 1.5 1.6
 
 # Every release was built on 8 threads, and the flow repeats byte for byte only at the same count.
 RELEASE_CORES := 8
@@ -74,20 +75,25 @@ release-views:
 	  cat $$sums; \
 	  echo "release-views: views of release $(RELEASE) in $$views, checksums in $$sums"
 
-# Patched copy of release 1.1 against the sources
-# make release-fold-check runs make eco-src in the tree of release 1.1 and compares the patched rtl/,
-# tb/ and model/ with those of this tree, or of the folder that FOLD_SOURCES names (FOLD_FOLDERS
-# narrows the folders). It passes only when every file is the same, that is while the sources hold
-# release 1.1's change and nothing more.
-FOLD_RELEASE := 1.1
-FOLD_PATCHED = $(call release_tree,$(FOLD_RELEASE))/build/eco/sat_status/src
+# Patched copy of a release against the sources
+# make release-fold-check runs make eco-src for the release's change in the tree of the release and
+# compares the patched rtl/, tb/ and model/ with those of this tree, or of the folder that FOLD_SOURCES
+# names (FOLD_FOLDERS narrows the folders). It passes only when every file is the same, that is while
+# the sources hold the release's change and nothing more. Release 1.6's change is folded into the
+# sources of release 1.7, and release 1.1's into those of release 1.2.
+FOLD_ECO_1.1 := sat_status
+FOLD_ECO_1.6 := err_count
+FOLD_RELEASE ?= 1.6
+FOLD_ECO = $(FOLD_ECO_$(FOLD_RELEASE))
+FOLD_PATCHED = $(call release_tree,$(FOLD_RELEASE))/build/eco/$(FOLD_ECO)/src
 FOLD_SOURCES ?= .
 FOLD_FOLDERS ?= rtl tb model
-FOLD_DIFF = $(RELEASE_ROOT)/fold_check.diff
+FOLD_DIFF = $(RELEASE_ROOT)/fold_check_$(FOLD_RELEASE).diff
 
 release-fold-check:
+	@test -n "$(FOLD_ECO)" || { echo "release-fold-check: FAIL, release '$(FOLD_RELEASE)' has no change to fold"; exit 1; }
 	$(call release_checkout,$(FOLD_RELEASE))
-	@$(call release_make,$(FOLD_RELEASE)) eco-src
+	@$(call release_make,$(FOLD_RELEASE)) eco-src ECO_NAME=$(FOLD_ECO)
 	@for folder in $(FOLD_FOLDERS); do \
 	  for side in $(FOLD_PATCHED) $(FOLD_SOURCES); do \
 	    [ -d $$side/$$folder ] || { echo "release-fold-check: FAIL, no folder $$side/$$folder"; exit 1; }; \
