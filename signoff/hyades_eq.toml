@@ -118,3 +118,34 @@ fails = "bench"
 [[fault]]
 patch = "tests/cases/faults/sat_write_over_set.patch"
 fails = "bench"
+
+# faults of the ERR_COUNT change, first planted in release 1.6's patched copy
+# a core reset leaves ERR_COUNT set
+[[fault]]
+patch = "tests/cases/faults/err_count_not_reset.patch"
+fails = "bench"
+
+# ERR_COUNT marks the block but leaves the error stage's clock gate closed, so stale magnitudes are counted
+[[fault]]
+patch = "tests/cases/faults/err_count_gate_closed.patch"
+fails = "bench"
+
+# ERR_COUNT also lets the taps update
+[[fault]]
+patch = "tests/cases/faults/err_count_taps_update.patch"
+fails = "bench"
+
+# ID without the revision
+[[fault]]
+patch = "tests/cases/faults/err_count_id_no_revision.patch"
+fails = "bench"
+
+# CTRL reads bit 4 as zero
+[[fault]]
+patch = "tests/cases/faults/err_count_ctrl_read_without.patch"
+fails = "bench"
+
+# ERR_COUNT takes bit 4 of every register write
+[[fault]]
+patch = "tests/cases/faults/err_count_any_write.patch"
+fails = "bench"
