@@ -3,11 +3,6 @@
 .DEFAULT_GOAL := help
 SHELL := /bin/bash
 
-# Release 1.6 is release 1.5's layout with a metal-only ECO on its spares, which the hand-off takes
-RELEASE_ECO := err_count
-HANDOFF_VARIANT := $(RELEASE_ECO)
-HANDOFF_FINAL := release-layout
-
 include tools/tools.mk
 include flow/platform.mk
 include flow/flow.mk
@@ -30,8 +25,8 @@ STORE_CLOCK_CHECKS := tests/store_clock/eq_store_clock_checks.sv
 .PHONY: help test function flow-ci early signoff signoff-941 check-own
 
 help:
-	@echo "make test        what CI runs: function checks, flow through placement, equivalence, early sign-off,"
-	@echo "                 own checks, and release 1.6's patched bench on its RTL and on release 1.5's"
+	@echo "make test        what CI runs: function checks, flow through placement, equivalence, early sign-off"
+	@echo "                 and own checks"
 	@echo "make function    sign-off's lock, design, bench, coverage and mutant checks on the RTL"
 	@echo "make sim         every bench run in the simulator, with the bound checks"
 	@echo "make sim-long    the ERR_SUM saturation run in the simulator"
@@ -68,14 +63,12 @@ help:
 	@echo "                 the release in DIR, to GDS"
 	@echo "make metal-eco-check ECO_NAME=NAME  its instance, base layer, routing and equivalence checks"
 	@echo "make metal-eco-selftest ECO_NAME=NAME  those checks on bad ECOs made from it, which must fail"
-	@echo "make handoff     GDS, LEF, Liberty for each corner, netlist, SPEF and standalone constraints of release 1.6"
-	@echo "make handoff-check the hand-off views read back as an integrator would, pins against release 1.5's"
-	@echo "make release-views RELEASE=1.5 the hand-off views of release 1.0, 1.1, 1.2, 1.3, 1.4 or 1.5, built and checked at its"
+	@echo "make handoff     GDS, LEF, Liberty for each corner, netlist, SPEF and standalone constraints of the final layout"
+	@echo "make handoff-check the hand-off views read back as an integrator would, pins against release 1.6's"
+	@echo "make release-views RELEASE=1.6 the hand-off views of release 1.0 to 1.6, built and checked at its"
 	@echo "                 own commit in build/releases/RELEASE, with their checksums in build/releases/RELEASE.sha256"
-	@echo "make release-fold-check release 1.1's patched copy against rtl/, tb/ and model/"
-	@echo "make signoff     the whole sign-off of release 1.5's layout and then of release 1.6's, each with the project's"
-	@echo "                 own checks before it and the path classes after it"
-	@echo "make release-layout release 1.6's layout: release 1.5's with the metal-only ECO $(RELEASE_ECO)"
+	@echo "make release-fold-check [FOLD_RELEASE=1.6] the patched copy of release 1.6 (or 1.1) against rtl/, tb/ and model/"
+	@echo "make signoff     the own checks, the whole sign-off of the final layout, its path classes and the 941 ps checks"
 	@echo "make signoff-941 sign-off's timing, power and drop checks of the final layout with the core clock at 941 ps"
 
 # Function checks on the RTL
@@ -105,34 +98,19 @@ check-own: final check-floorplan
 	$(MAKE) --no-print-directory check-withdrawn WITHDRAWN_CHECK_FILES="$(SYNTH_NETLIST) $(FINAL_NETLIST) $(FINAL_DEF)"
 
 # Whole sign-off
-# Release 1.5's layout is signed off first, and then release 1.6's, the ECO on it, with the ECO's own checks.
-RELEASE_ECO_CONFIG = signoff/hyades_eq_$(RELEASE_ECO).toml
-RELEASE_ECO_SIGNOFF = build/signoff/hyades_eq_$(RELEASE_ECO)
-
+# The project's own checks run first, the path classes and the 941 ps checks on the signed-off layout after.
 signoff: check-own
 	signoff run $(SIGNOFF_CONFIG) --out build/signoff/hyades_eq -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS)
 	$(MAKE) --no-print-directory path-classes-signoff
-	$(MAKE) --no-print-directory signoff-release-eco
-
-.PHONY: release-layout signoff-release-eco
-release-layout: final
-	$(MAKE) --no-print-directory metal-eco-final ECO_NAME=$(RELEASE_ECO)
-
-signoff-release-eco: release-layout
-	$(MAKE) --no-print-directory metal-eco-check metal-eco-check-own ECO_NAME=$(RELEASE_ECO)
-	signoff run $(RELEASE_ECO_CONFIG) --out $(RELEASE_ECO_SIGNOFF) -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS)
-	$(MAKE) --no-print-directory path-classes-signoff PATH_SIGNOFF_SPEF=$(RELEASE_ECO_SIGNOFF)/parasitics/SS.spef \
-	  PATH_DATABASE=$(FLOW_WORK)/results/asap7/hyades_eq/$(RELEASE_ECO)/6_final.odb PATH_SIGNOFF_NAME=signoff_$(RELEASE_ECO)
+	$(MAKE) --no-print-directory signoff-941
 
 # The final layout at release 1.2's period
-# The design file is release 1.6's, the patched copy's, with the core clock at 941 ps, so that the workload
-# runs at that period.
+# The design file is the main line's with the core clock at 941 ps, so that the workload runs at that period.
 SIGNOFF_941_DESIGN = build/signoff/design_941.json
-SIGNOFF_941_SOURCE = build/eco/$(RELEASE_ECO)/src/design.json
 
-signoff-941: release-layout
+signoff-941: final
 	mkdir -p $(dir $(SIGNOFF_941_DESIGN))
-	python3 -c 'import json; d = json.load(open("$(SIGNOFF_941_SOURCE)")); \
+	python3 -c 'import json; d = json.load(open("design.json")); \
 	  [c.update(period_ns=0.941, target_ns=0.941) for c in d["clocks"] if c["port"] == "clk_core"]; \
 	  json.dump(d, open("$(SIGNOFF_941_DESIGN)", "w"), indent=2)'
 	signoff run signoff/hyades_eq_941.toml --only timing --out build/signoff/941-timing -j $(SIGNOFF_CORES)
@@ -141,7 +119,6 @@ signoff-941: release-layout
 # Everything that CI runs
 test: tools-check metal-eco-check-selftest-small function sim sim-checks-selftest store-clock-sim store-clock-sim-selftest sim-long sim-long-selftest \
   check-platform-race-selftest check-platform-race power-split-selftest flow-ci early
-	$(MAKE) --no-print-directory eco-sim eco-bench-selftest ECO_NAME=$(RELEASE_ECO)
 	@echo "test: PASS"
 
 $(PLACED_NETLIST): $(PLACED_DEF) ;

@@ -3,16 +3,15 @@
 # integration notes can say whether one layout serves both grades. make
 # signoff-941 writes the design file, a copy of the release's design file with
 # the core clock at 941 ps, and runs the timing, power and drop checks, each with
-# an --out of its own. The layout is release 1.6's, the ECO err_count on
-# release 1.5's; -D variant=base and -D synth=build/synth/hyades_eq.v take
-# release 1.5's.
+# an --out of its own. The layout is the main line's final one; -D variant=NAME
+# and -D synth=FILE take another flow variant's.
 include = "signoff/hyades_eq.limits.toml"
 design = "build/signoff/design_941.json"
 name = "hyades_eq-941"
 
 [vars]
-variant = "err_count"
-synth = "build/eco/err_count/golden/hyades_eq.v"
+variant = "base"
+synth = "build/synth/hyades_eq.v"
 
 [files]
 synth = "$synth"
