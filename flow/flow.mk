@@ -283,6 +283,28 @@ final-report: final
 	  cat $(FLOW_REPORTS)/clock_6_final.rpt >> $(FLOW_REPORTS)/final.rpt; exit $$status
 	@echo "flow: report $(FLOW_REPORTS)/final.rpt, pictures $(FLOW_REPORTS)/final.png and final_units.png"
 
+# Origin of the hold buffers
+# Each stage's database is timed at both corners, and the hold buffers of the final layout are traced to
+# the stage that inserted them and to the ends they serve. HOLD_ORIGIN_RESULTS names the build's results,
+# by default this build's own.
+HOLD_ORIGIN_RESULTS ?= $(FLOW_RESULTS)
+HOLD_ORIGIN_DATA = $(FLOW_REPORTS)/hold_origin
+HOLD_ORIGIN_MARGIN ?= 10
+HOLD_ORIGIN_RUN = $(ORFS) run RUN_SCRIPT=$(abspath flow/hold_origin.tcl) \
+  HOLD_ORIGIN_RESULTS=$(abspath $(HOLD_ORIGIN_RESULTS)) HOLD_ORIGIN_DATA=$(abspath $(HOLD_ORIGIN_DATA)) \
+  HOLD_ORIGIN_MARGIN=$(HOLD_ORIGIN_MARGIN) HOLD_ORIGIN_REPORT=$(abspath $(FLOW_REPORTS)/hold_origin.rpt)
+
+.PHONY: hold-origin
+hold-origin: flow-tool
+	@mkdir -p $(HOLD_ORIGIN_DATA)
+	@set -o pipefail; start=$$(date +%s); \
+	  for stage in final cts grt routed report; do \
+	    $(HOLD_ORIGIN_RUN) HOLD_ORIGIN_STAGE=$$stage RUN_LOG_NAME_STEM=hold_origin_$$stage \
+	      | grep --line-buffered -E "^(hold_origin:|Error)" \
+	      || { echo "hold-origin: FAIL at stage $$stage, see $(FLOW_LOGS)/hold_origin_$$stage.log"; exit 1; }; \
+	  done; \
+	  echo "hold-origin: report $(FLOW_REPORTS)/hold_origin.rpt in $$(($$(date +%s) - start)) s"
+
 # Clock figures of a layout
 # CLOCK_STAGE names the layout. The final one is read with its SPEF. An earlier one is estimated from
 # the platform's wire values without the router's layers, which gives the tree about twice its skew.
