@@ -127,8 +127,9 @@ foreach head $heads {
 utl::info FLW 985 [format "Clock balance: target arrival %.1f ps once gates are moved, set by %s." $target $latest]
 
 # Pad the roots first, then move and pad the gates, which may hang below them
-# A second round mends heads that later moves and pads made late or left early.
-for {set round 1} {$round <= 2} {incr round} {
+# Later rounds mend heads that later moves and pads made late or left early. A late head loses pads
+# before it is padded again.
+for {set round 1} {$round <= $::env(CLOCK_BALANCE_ROUNDS)} {incr round} {
   foreach kind_wanted {root gate} {
     if {$kind_wanted eq "gate"} {
       move_gates $heads $target
@@ -140,6 +141,7 @@ for {set round 1} {$round <= 2} {incr round} {
       }
       set name [pin_name $pin]
       set aim [expr {$target - [dict get $::subtrees $name]}]
+      dict incr pads $name [expr {-[unpad_head $pin $aim]}]
       lassign [pad_head $pin $aim] count arrival
       dict incr pads $name $count
     }

@@ -234,6 +234,37 @@ proc pad_head {pin aim} {
   return [list $count $arrival]
 }
 
+# Take pads off a late head while that brings it nearer its aim
+# Pads of other heads and moved gates load the branches above, so a head padded early in the balance can
+# end late, and a late head then sets the hold needs of every path into it.
+proc unpad_head {pin aim} {
+  set name [pin_name $pin]
+  set count 0
+  while 1 {
+    set arrival [clock_arrival $name]
+    if {$arrival - $aim <= $::env(CLOCK_BALANCE_TOLERANCE)} {
+      break
+    }
+    set driver [driver_of [$pin getNet]]
+    if {$driver eq "NULL" || ![string match clkpad* [[$driver getInst] getName]]} {
+      break
+    }
+    set pad [$driver getInst]
+    set cell [[$pad getMaster] getName]
+    lassign [$pad getLocation] x y
+    remove_pad $pad $pin
+    if {abs([clock_arrival $name] - $aim) >= abs($arrival - $aim)} {
+      insert_buffer -buffer_cell $cell -load_pins [get_pins $name] \
+        -location [list [expr {double($x) / $::dbu}] [expr {double($y) / $::dbu}]] \
+        -buffer_name clkpad -net_name clknet_pad
+      {*}$::clock_estimate
+      break
+    }
+    incr count
+  }
+  return $count
+}
+
 # Keep the trunk, the roots and the pads as built, or free them for changes
 proc keep_clock_tree {keep} {
   set block [ord::get_db_block]

@@ -90,11 +90,14 @@ dict for {name error} $errors {
 utl::info FLW 992 [format "Clock trim: mean arrival %.1f ps, worst head %+.1f ps from it." $target $worst]
 keep_clock_tree 1
 
-# Repair what the trim moved
+# Repair what the trim moved, and hold
 # The flow's repair at global route ran before the trim, so paths whose clocks the trim moved are timed
-# and repaired again to the same margins.
+# and repaired again to the same margins. Hold is repaired here for the first time, once the heads stand
+# where they will be routed, and only at ends under the margin.
 global_route -start_incremental
 repair_timing_helper
+source $::env(HOLD_REPAIR_TCL)
+repair_hold $::env(HOLD_SLACK_MARGIN) $::env(SETUP_SLACK_MARGIN)
 detailed_placement
 global_route -end_incremental
 estimate_parasitics -global_routing

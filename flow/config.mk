@@ -64,7 +64,9 @@ export POST_GLOBAL_PLACE_TCL = $(REPO_DIR)/flow/global_place_post.tcl
 # on each SPARE_PITCH square that holds registers and more until every register has one within SPARE_REACH
 # less SPARE_REACH_MARGIN for legalization. Each of SPARE_UNITS (name, then the expression of its instance
 # names) then gets modules beyond its share by cell count, a module serving the unit that owns most
-# registers within SPARE_UNIT_RADIUS. The specification's section on spare cells derives these figures.
+# registers within SPARE_UNIT_RADIUS. Modules are added at the register farthest from any module until
+# there are SPARE_MIN_MODULES, release 1.5's set. The specification's section on spare cells derives these
+# figures.
 export SPARE_CELLS = inv0:INVx2_ASAP7_75t_L inv1:INVx2_ASAP7_75t_L buf:BUFx2_ASAP7_75t_L \
   nand:NAND2x1_ASAP7_75t_L nor:NOR2x1_ASAP7_75t_L ao21:AO21x1_ASAP7_75t_L oa21:OA21x2_ASAP7_75t_L \
   xor:XOR2x1_ASAP7_75t_L ao22:AO22x1_ASAP7_75t_L hold:HB2xp67_ASAP7_75t_L reg:SDFHx1_ASAP7_75t_R
@@ -73,6 +75,7 @@ export SPARE_CLOCKS = clk_core clk_reg
 export SPARE_TIE_FANOUT = 24
 export SPARE_TIE_REACH = 10
 export SPARE_PITCH = 24
+export SPARE_MIN_MODULES = 56
 export SPARE_REACH = 30
 export SPARE_REACH_MARGIN = 4
 export SPARE_UNITS = register_port:^u_(csr|regs)[./] adaptation:^(u_adapt[./]|u_fir[./]g_reader.*[./]u_tap[./]) \
@@ -124,8 +127,12 @@ export MACRO_GATE_REACH = 5
 # The clock pin lies 1.34 um inside the west edge of a south macro, so the input buffer stands in the
 # channel west of it.
 export CLOCK_INPUT_OFFSET = -3.2
-# Heads are padded to within this, in ps, of their aim at SS, with the pad cell that lands nearest.
+# Heads are padded to within this, in ps, of their aim at SS, with the pad cell that lands nearest. Each
+# round takes pads off late heads and pads early ones. With two rounds that only padded, the balance of
+# release 1.5 left the store's root 26 ps late, and the repair after the tree put 680 hold buffers on
+# the macros' inputs for it (make hold-origin on that layout).
 export CLOCK_BALANCE_TOLERANCE = 2
+export CLOCK_BALANCE_ROUNDS = 3
 # LVT and RVT give steps of about 16 to 28 ps at SS, and the settle after routing takes the rest. SLVT pads
 # are left out for their power, since the 101 pads of the first layout of release 1.5 took more than the
 # cells could spare. The smallest buffers are left out, since their slow edges widen the early and late
@@ -168,6 +175,9 @@ export ROUTE_START_SLACK = -20
 # The hold margin is derived in the specification's sizes and margins section.
 export ECO_SETUP_MARGIN = 0
 export ECO_HOLD_MARGIN = 8
+# A hold buffer is taken out only where its paths keep this much over the margin without it, in ps, since
+# the nets that it joins are timed on estimates until they are routed again.
+export ECO_HOLD_GUARD = 2
 
 # Run control
 export NUM_CORES ?= 4

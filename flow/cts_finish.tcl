@@ -17,8 +17,9 @@ read_sdc $::env(TREE_SDC_FILE)
 unset_case_analysis [get_ports scan_mode]
 set_false_path -from [get_ports scan_mode]
 
-# Repair setup and hold at both corners
-repair_timing -setup_margin $::env(SETUP_SLACK_MARGIN) -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+# Repair setup at both corners
+# Hold waits for the last move of the heads before routing, the trim on global routes (clock_trim.tcl).
+repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -verbose
 
 # Legalize the repair
 detailed_placement

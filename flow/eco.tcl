@@ -225,14 +225,86 @@ if {[short_count max $setup_margin] > 0} {
   note "setup repair skipped, no endpoint under $setup_margin ps"
 }
 
-# Count hold again, since setup repair can shorten a path
+# Take out hold buffers that the settle made needless
+# A buffer goes where the worst hold path through it, less the buffer's own delay, still keeps the margin
+# and ECO_HOLD_GUARD more at both corners. Each buffer is timed again after the ones before it went, since
+# the buffers of one chain share their paths.
+set hold_buffers {}
+foreach inst [$block getInsts] {
+  if {[string match hold* [$inst getName]]} {
+    lappend hold_buffers [$inst getName]
+  }
+}
+set keep_margin [expr {$hold_margin + $::env(ECO_HOLD_GUARD)}]
+set freed_nets {}
+set removed_buffers 0
+foreach name $hold_buffers {
+  set inst [$block findInst $name]
+  set output_pin [$inst getFirstOutput]
+  set output [get_pins [pin_name $output_pin]]
+  set without ""
+  foreach corner {slow fast} {
+    set path [lindex [find_timing_paths -path_delay min -corner $corner -through $output] 0]
+    if {$path eq ""} {
+      set without ""
+      break
+    }
+    set own ""
+    set previous ""
+    foreach point [get_property $path points] {
+      set pin [get_property $point pin]
+      if {[get_full_name $pin] eq [get_full_name $output]} {
+        set own [expr {[get_property $point arrival] - $previous}]
+        break
+      }
+      set previous [get_property $point arrival]
+    }
+    if {$own eq "" || $previous eq ""} {
+      set without ""
+      break
+    }
+    set slack [expr {[get_property $path slack] - $own}]
+    if {$without eq "" || $slack < $without} {
+      set without $slack
+    }
+  }
+  if {$without eq "" || $without < $keep_margin} {
+    continue
+  }
+  set loads {}
+  foreach pin [[$output_pin getNet] getITerms] {
+    if {[$pin getInst] ne $inst} {
+      lappend loads [list [[$pin getInst] getName] [[$pin getMTerm] getName]]
+    }
+  }
+  set cell [get_cells $name]
+  if {[llength $cell] != 1} {
+    continue
+  }
+  remove_buffers $cell
+  if {[$block findInst $name] ne "NULL"} {
+    continue
+  }
+  incr removed_buffers
+  foreach load $loads {
+    lassign $load load_inst load_pin
+    set net [[[$block findInst $load_inst] findITerm $load_pin] getNet]
+    if {$net ne "NULL"} {
+      lappend freed_nets [$net getName]
+    }
+  }
+}
+note "hold buffers taken out $removed_buffers of [llength $hold_buffers], each keeping $keep_margin ps at both corners"
+
+# Count hold again, since setup repair and the buffers taken out can shorten a path
+source $::env(HOLD_REPAIR_TCL)
 if {[short_count min $hold_margin] > 0} {
-  repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin -verbose
+  repair_hold $hold_margin $setup_margin
 } else {
   note "hold repair skipped, no endpoint under $hold_margin ps"
 }
 
-route_changes $before {}
+route_changes $before [lsort -unique $freed_nets]
 
 # Fill and connect
 filler_placement $::env(FILL_CELLS)
@@ -240,6 +312,21 @@ global_connect
 check_placement
 
 extract $results/5_4_eco.spef
+
+# Mend hold once more on the routed wires
+# The buffers were taken out on estimated wires for the nets that they joined.
+if {[short_count min $hold_margin] > 0} {
+  note [slack_line "routed" $setup_margin $hold_margin]
+  set before [snapshot]
+  remove_fillers
+  global_route -start_incremental
+  repair_hold $hold_margin $setup_margin
+  route_changes $before {}
+  filler_placement $::env(FILL_CELLS)
+  global_connect
+  check_placement
+  extract $results/5_4_eco.spef
+}
 
 # Recover leakage where timing allows
 # A cell takes the next higher threshold, SLVT to LVT and then LVT to RVT, where the worst path through it

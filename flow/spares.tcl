@@ -179,47 +179,68 @@ utl::info FLW 986 [format "Spare modules: %d added for reach, worst register %.1
 # A module serves the unit that owns most registers within the unit radius of it. A unit short of its
 # share gets a module at its register farthest from the modules that serve it, among those where it owns
 # most registers nearby.
-foreach {unit pattern} $unit_patterns {
-  if {![dict exists $unit_cells $unit]} {
-    utl::error FLW 987 "Spare unit $unit has no cells."
+# Modules are then added at the register farthest from any module, and the shares checked again, until there
+# are SPARE_MIN_MODULES.
+set topped 0
+while {1} {
+  foreach {unit pattern} $unit_patterns {
+    if {![dict exists $unit_cells $unit]} {
+      utl::error FLW 987 "Spare unit $unit has no cells."
+    }
+    set candidates {}
+    foreach register $registers {
+      lassign $register x y owner
+      if {$owner eq $unit && [spare_unit_at $x $y $registers $unit_radius] eq $unit} {
+        lappend candidates [list $x $y]
+      }
+    }
+    if {[llength $candidates] == 0} {
+      utl::error FLW 988 "Spare unit $unit owns no neighbourhood of its registers."
+    }
+    set share [expr {[dict get $unit_cells $unit] / double($cell_count)}]
+    while {1} {
+      set serving {}
+      foreach module $modules {
+        lassign $module x y
+        if {[spare_unit_at $x $y $registers $unit_radius] eq $unit} {
+          lappend serving $module
+        }
+      }
+      if {[llength $serving] >= ceil($share * [llength $modules]) + 1} {
+        break
+      }
+      set best ""
+      set worst -1
+      foreach candidate $candidates {
+        lassign $candidate x y
+        set distance [spare_distance $x $y $serving]
+        if {$distance > $worst} {
+          set worst $distance
+          set best $candidate
+        }
+      }
+      lappend modules $best
+    }
+    utl::info FLW 989 [format "Spare modules: %s has %d of %d modules for %.1f%% of the cells." \
+      $unit [llength $serving] [llength $modules] [expr {100.0 * $share}]]
   }
-  set candidates {}
+  if {[llength $modules] >= $::env(SPARE_MIN_MODULES)} {
+    break
+  }
+  set farthest ""
+  set worst -1
   foreach register $registers {
-    lassign $register x y owner
-    if {$owner eq $unit && [spare_unit_at $x $y $registers $unit_radius] eq $unit} {
-      lappend candidates [list $x $y]
+    lassign $register x y
+    set distance [spare_distance $x $y $modules]
+    if {$distance > $worst} {
+      set worst $distance
+      set farthest $register
     }
   }
-  if {[llength $candidates] == 0} {
-    utl::error FLW 988 "Spare unit $unit owns no neighbourhood of its registers."
-  }
-  set share [expr {[dict get $unit_cells $unit] / double($cell_count)}]
-  while {1} {
-    set serving {}
-    foreach module $modules {
-      lassign $module x y
-      if {[spare_unit_at $x $y $registers $unit_radius] eq $unit} {
-        lappend serving $module
-      }
-    }
-    if {[llength $serving] >= ceil($share * [llength $modules]) + 1} {
-      break
-    }
-    set best ""
-    set worst -1
-    foreach candidate $candidates {
-      lassign $candidate x y
-      set distance [spare_distance $x $y $serving]
-      if {$distance > $worst} {
-        set worst $distance
-        set best $candidate
-      }
-    }
-    lappend modules $best
-  }
-  utl::info FLW 989 [format "Spare modules: %s has %d of %d modules for %.1f%% of the cells." \
-    $unit [llength $serving] [llength $modules] [expr {100.0 * $share}]]
+  lappend modules [lrange $farthest 0 1]
+  incr topped
 }
+utl::info FLW 994 [format "Spare modules: %d added to reach %d." $topped $::env(SPARE_MIN_MODULES)]
 
 # Create the modules
 # Every input is tied low through the module's own tie cell. The register takes the clock of the register
