@@ -1312,3 +1312,90 @@ clocked already, so the workload power changes by a few uW (0.7 uW by
 sign-off in run r15, 68.805 mW against 68.804 mW). The patch took 12 spare
 gates and the spare register in five modules, and release 1.6 signed off at
 +38.3 ps of setup slack at SS, against release 1.5's +39.1 ps (run r15).
+
+Base layers of release 1.7
+--------------------------
+
+Release 1.7 makes every mask again from sources that hold release 1.6's
+function. Its outline, pins, macro places, power grid, floorplan and starting
+utilization are release 1.6's, so the SoC's top sees no change, and ``ID``
+still reads ``0x48455119`` (``REVISION`` 1).
+
+Source
+~~~~~~
+
+``eco/err_count/rtl.patch`` is applied to rtl/ and ``bench.patch`` to tb/
+and model/, unchanged, and ``make release-fold-check`` compares the result
+file by file with release 1.6's patched copy, made at its own commit. The
+register ``u_csr.err_count`` is now an ordinary register of the control
+registers, with the ``CTRL`` write as its enable, and synthesis maps its
+logic with the rest. The read path of ``read_data[4]``, which release 1.6
+took to +26.6 ps of setup at SS through spares, is timed and repaired like
+any other. The six faults of the change join release 1.5's nine against
+rtl/. eco/err_count and its sign-off configuration stay as the record of
+release 1.6, which is built at its commit.
+
+Hold repair
+~~~~~~~~~~~
+
+The layout of release 1.5 has 2,565 hold buffers, against 1,412 in release
+1.4. ``make hold-origin`` on release 1.5's layout, rebuilt from its commit,
+traces each buffer to the repair that inserted it and to the end that it
+serves, and times those ends on each stage's database:
+
+=====================================  =======  ====  ======  =====  ======
+Repair                                 Buffers  Ends  Shift   Data   Macro
+=====================================  =======  ====  ======  =====  ======
+after the tree                         1,439    841   456     100    285
+at global route, before the trim       874      732   283     29     420
+after the trim                         127      127   104     23     0
+post-route ECO, after the settle       125      124   123     1      0
+=====================================  =======  ====  ======  =====  ======
+
+FF binds at 1,817 of the 1,824 ends. Three causes stand behind the rise:
+
+* The balance after the tree only added pads. Pads of other heads and
+  moved gates load the branches above a head, so heads padded in the first
+  round ended late, and the store's root stood 26 ps late at SS. The repair
+  after the tree then put 680 buffers on 285 macro inputs.
+* The repair at global route ran while the store's root still had its
+  pad, and put 540 more buffers on 420 macro inputs. The trim after it took
+  that pad off, and those ends now keep 73.6 ps of hold at FF.
+* Each repair also pads ends that meet the margin narrowly. In the ECO one
+  end was under the margin after the settle (3.9 ps at FF), and the repair
+  added 121 buffers at ends that had 16.1 ps at FF on average.
+
+Judged one at a time, 2,269 of the 2,565 buffers could go and leave their
+ends above 10 ps at both corners. From release 1.7 the flow therefore
+repairs hold once, after the last move of the heads before routing, and
+only where an end misses the margin:
+
+1. The balance after the tree takes pads off a late head, as the trim
+   does, before it pads it again, in three rounds.
+2. The repair after the tree and the flow's repair at global route repair
+   setup only.
+3. After the trim, setup is repaired again and hold for the first time, to
+   10 ps at both corners, at the ends under that margin
+   (``HOLD_REPAIR_TCL``, see tools/).
+4. After the settle on the extracted wires, the ECO takes out each hold
+   buffer whose worst path still keeps the ECO's 8 ps and 2 ps more at both
+   corners without it, timing again after each, then repairs the ends under
+   8 ps. If the routed and extracted wires leave an end under 8 ps, it
+   repairs and routes once more.
+
+The hold uncertainty of 8 ps, the margins of 10 and 8 ps, the corners and
+the derates are unchanged. The target is at most 1,412 hold buffers, with
+hold at FF at least 0 by sign-off.
+
+Spares and power
+~~~~~~~~~~~~~~~~
+
+The unit shares and reach gave release 1.7's first placement 53 modules.
+The insertion now adds modules at the register farthest from any module
+until there are 56 (``SPARE_MIN_MODULES``), release 1.5's set of 616 spares,
+and every spare is free.
+
+The cells must take at most 17.75 mW on the workload by ``make
+power-split``, that is release 1.4's 17.69 mW and the spare registers'
+0.06 mW. Fewer hold buffers and fewer clock pads are where release 1.5's
+0.16 mW went (run record r14).
