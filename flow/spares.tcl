@@ -122,36 +122,44 @@ proc spare_distance {x y modules} {
   return $nearest
 }
 
+# Find the register nearest the mean of each grid square's registers
+# A module stands there, so that it lands on rows that hold logic, not at the edge of a macro or a crowd.
+proc spare_centres {registers pitch core_x core_y least} {
+  set squares [dict create]
+  foreach register $registers {
+    lassign $register x y
+    set key [list [expr {int(($x - $core_x) / $pitch)}] [expr {int(($y - $core_y) / $pitch)}]]
+    dict lappend squares $key $register
+  }
+  set centres {}
+  foreach key [lsort [dict keys $squares]] {
+    set members [dict get $squares $key]
+    if {[llength $members] < $least} {
+      continue
+    }
+    set mean_x [expr {[tcl::mathop::+ {*}[lmap register $members {lindex $register 0}]] / double([llength $members])}]
+    set mean_y [expr {[tcl::mathop::+ {*}[lmap register $members {lindex $register 1}]] / double([llength $members])}]
+    set best ""
+    set nearest 1e9
+    foreach register $members {
+      lassign $register x y
+      set distance [expr {abs($x - $mean_x) + abs($y - $mean_y)}]
+      if {$distance < $nearest} {
+        set best $register
+        set nearest $distance
+      }
+    }
+    lappend centres [lrange $best 0 1]
+  }
+  return $centres
+}
+
 # Seed one module on each grid square that holds registers
-# The module stands at the register nearest the mean of the square's registers, so that it lands on rows
-# that hold logic.
 set core [$block getCoreArea]
 set core_x [expr {[$core xMin] / double($dbu)}]
 set core_y [expr {[$core yMin] / double($dbu)}]
 set pitch $::env(SPARE_PITCH)
-set squares [dict create]
-foreach register $registers {
-  lassign $register x y
-  set key [list [expr {int(($x - $core_x) / $pitch)}] [expr {int(($y - $core_y) / $pitch)}]]
-  dict lappend squares $key $register
-}
-set modules {}
-foreach key [lsort [dict keys $squares]] {
-  set members [dict get $squares $key]
-  set mean_x [expr {[tcl::mathop::+ {*}[lmap register $members {lindex $register 0}]] / double([llength $members])}]
-  set mean_y [expr {[tcl::mathop::+ {*}[lmap register $members {lindex $register 1}]] / double([llength $members])}]
-  set best ""
-  set nearest 1e9
-  foreach register $members {
-    lassign $register x y
-    set distance [expr {abs($x - $mean_x) + abs($y - $mean_y)}]
-    if {$distance < $nearest} {
-      set best $register
-      set nearest $distance
-    }
-  }
-  lappend modules [lrange $best 0 1]
-}
+set modules [spare_centres $registers $pitch $core_x $core_y 1]
 utl::info FLW 985 "Spare modules: [llength $modules] seeded at a pitch of $pitch um."
 
 # Add modules until every register has one within reach
@@ -179,8 +187,9 @@ utl::info FLW 986 [format "Spare modules: %d added for reach, worst register %.1
 # A module serves the unit that owns most registers within the unit radius of it. A unit short of its
 # share gets a module at its register farthest from the modules that serve it, among those where it owns
 # most registers nearby.
-# Modules are then added at the register farthest from any module, and the shares checked again, until there
-# are SPARE_MIN_MODULES.
+# Modules are then added at the centre of a half-pitch square of four registers or more that lies farthest
+# from any module, and the shares checked again, until there are SPARE_MIN_MODULES. The register farthest
+# from any module stood at the edge of a crowd, where legalization took a module's cells 27 um from its tie.
 set topped 0
 while {1} {
   foreach {unit pattern} $unit_patterns {
@@ -227,17 +236,23 @@ while {1} {
   if {[llength $modules] >= $::env(SPARE_MIN_MODULES)} {
     break
   }
+  if {![info exists centres]} {
+    set centres [spare_centres $registers [expr {$pitch / 2.0}] $core_x $core_y 4]
+  }
   set farthest ""
   set worst -1
-  foreach register $registers {
-    lassign $register x y
+  foreach centre $centres {
+    lassign $centre x y
     set distance [spare_distance $x $y $modules]
     if {$distance > $worst} {
       set worst $distance
-      set farthest $register
+      set farthest $centre
     }
   }
-  lappend modules [lrange $farthest 0 1]
+  if {$farthest eq ""} {
+    utl::error FLW 995 "Spare modules: no place left for module [expr {[llength $modules] + 1}]."
+  }
+  lappend modules $farthest
   incr topped
 }
 utl::info FLW 994 [format "Spare modules: %d added to reach %d." $topped $::env(SPARE_MIN_MODULES)]
