@@ -650,10 +650,10 @@ handoff-lef-check:
 	    tail -3 $(HANDOFF_CHECKS)/lef_gds.log; echo "handoff-lef-check: FAIL"; exit 1; fi
 	@echo "handoff-lef-check: PASS"
 
-# Pins and outline of the abstract against release 1.5
-# Every pin must keep the place, layer, direction and use that it had in release 1.5, which kept those of
-# releases 1.4 back to 1.1 (tests/cases/handoff/release_1.2_pins.txt to release_1.4_pins.txt).
-HANDOFF_PIN_RELEASE = 1.5
+# Pins and outline of the abstract against release 1.6
+# Every pin must keep the place, layer, direction and use that it had in release 1.6, which kept those of
+# releases 1.5 back to 1.1 (tests/cases/handoff/release_1.2_pins.txt to release_1.5_pins.txt).
+HANDOFF_PIN_RELEASE = 1.6
 HANDOFF_PIN_REFERENCE = tests/cases/handoff/release_$(HANDOFF_PIN_RELEASE)_pins.txt
 
 handoff-pin-check:
