@@ -2,8 +2,6 @@
 
 SYNTH ?= gatesyn
 PNR_EXE ?= /usr/local/bin/laypnr
-# The layout's scripts source this for every hold repair
-export HOLD_REPAIR_TCL := $(CURDIR)/tools/hold_repair.tcl
 SIM ?= poppy
 EQUIV ?= eqcheck
 
