@@ -99,6 +99,7 @@ proc move_gates {heads target} {
     }
     set name [pin_name $pin]
     set aim [expr {$target - [dict get $::subtrees $name]}]
+    unpad_head $pin $aim
     set arrival [clock_arrival $name]
     foreach net [lrange [branch_nets $pin] 1 end] {
       if {$arrival <= $aim + $::env(CLOCK_BALANCE_TOLERANCE)} {
@@ -147,6 +148,32 @@ for {set round 1} {$round <= $::env(CLOCK_BALANCE_ROUNDS)} {incr round} {
     }
   }
 }
+
+# Remove pads that drive nothing
+# A gate moved up its branch leaves the pads below the new net behind.
+set dead 0
+while 1 {
+  set found 0
+  foreach inst [$block getInsts] {
+    if {![string match clkpad* [$inst getName]]} {
+      continue
+    }
+    set net [[$inst findITerm Y] getNet]
+    if {$net eq "NULL" || [llength [$net getITerms]] == 1} {
+      odb::dbInst_destroy $inst
+      if {$net ne "NULL"} {
+        odb::dbNet_destroy $net
+      }
+      incr dead
+      set found 1
+    }
+  }
+  if {!$found} {
+    break
+  }
+}
+{*}$::clock_estimate
+utl::info FLW 961 "Clock balance: $dead pads that drove nothing removed."
 
 # Pad the registers beside macro gates
 # A root with macros below is balanced on its macros, which come a gate's delay after its own registers.

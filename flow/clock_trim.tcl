@@ -93,11 +93,11 @@ keep_clock_tree 1
 # Repair what the trim moved, and hold
 # The flow's repair at global route ran before the trim, so paths whose clocks the trim moved are timed
 # and repaired again to the same margins. Hold is repaired here for the first time, once the heads stand
-# where they will be routed, and only at ends under the margin.
+# where they will be routed. The repair also pads ends that meet the margin narrowly, for coupling and
+# variation that sign-off does not model, and that padding is kept.
 global_route -start_incremental
 repair_timing_helper
-source $::env(HOLD_REPAIR_TCL)
-repair_hold $::env(HOLD_SLACK_MARGIN) $::env(SETUP_SLACK_MARGIN)
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -setup_margin $::env(SETUP_SLACK_MARGIN) -verbose
 detailed_placement
 global_route -end_incremental
 estimate_parasitics -global_routing

@@ -297,11 +297,12 @@ foreach name $hold_buffers {
 note "hold buffers taken out $removed_buffers of [llength $hold_buffers], each keeping $keep_margin ps at both corners"
 
 # Count hold again, since setup repair and the buffers taken out can shorten a path
-source $::env(HOLD_REPAIR_TCL)
-if {[short_count min $hold_margin] > 0} {
-  repair_hold $hold_margin $setup_margin
+# The repair pads ends that meet the margin narrowly too, for coupling and variation. It therefore runs
+# after any buffer was taken out, so that such an end gets its padding back.
+if {$removed_buffers > 0 || [short_count min $hold_margin] > 0} {
+  repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin -verbose
 } else {
-  note "hold repair skipped, no endpoint under $hold_margin ps"
+  note "hold repair skipped, no endpoint under $hold_margin ps and no hold buffer taken out"
 }
 
 route_changes $before [lsort -unique $freed_nets]
@@ -313,14 +314,14 @@ check_placement
 
 extract $results/5_4_eco.spef
 
-# Mend hold once more on the routed wires
-# The buffers were taken out on estimated wires for the nets that they joined.
-if {[short_count min $hold_margin] > 0} {
-  note [slack_line "routed" $setup_margin $hold_margin]
+# Mend hold on the routed wires
+# The buffers were taken out, and the new ones placed, on estimated wires.
+for {set pass 1} {$pass <= 3 && [short_count min $hold_margin] > 0} {incr pass} {
+  note [slack_line "routed, mend $pass" $setup_margin $hold_margin]
   set before [snapshot]
   remove_fillers
   global_route -start_incremental
-  repair_hold $hold_margin $setup_margin
+  repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin -verbose
   route_changes $before {}
   filler_placement $::env(FILL_CELLS)
   global_connect
@@ -406,6 +407,65 @@ foreach {from to} {SL L L R} {
   lassign [leakage_swaps $from $to $recover_margin $recover_load] swapped tried
   note "leakage: $swapped of $tried cells in $from with $recover_margin ps to spare and at most $recover_load fF to drive taken to $to"
 }
+
+# Take registers off the critical paths to RVT
+# A scan flop in RVT takes about 5% less internal power at its clock pin at SS than in LVT, and 3% less
+# clock pin capacitance, and registers take over a third of the cells' power on the workload. A register
+# swaps where its data and scan inputs and its output keep the recovery's setup margin, and its data and
+# scan inputs keep the ECO's hold margin and guard. Spare registers keep their master, and synchronizers
+# keep LVT for their resolution time.
+proc register_swaps {margin hold_floor} {
+  set block [ord::get_db_block]
+  set candidates {}
+  foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    set name [string map {\\ ""} [$inst getName]]
+    if {![regexp {^(SDF|DFF)[A-Za-z0-9]*_ASAP7_75t_L$} $master] || [string match spare_* $name] \
+        || [$inst isDoNotTouch] || [regexp {sync|^u_rst_} $name]} {
+      continue
+    }
+    set pins {}
+    foreach terminal {D SI SE QN Q} {
+      set pin [get_pins -quiet $name/$terminal]
+      if {$pin ne ""} {
+        lappend pins $pin
+      }
+    }
+    set slack [worst_slack_of $pins]
+    if {$slack ne "" && $slack >= $margin} {
+      lappend candidates [list $slack $inst $name $pins]
+    }
+  }
+  set swapped 0
+  foreach candidate [lsort -real -decreasing -index 0 $candidates] {
+    lassign $candidate slack inst name pins
+    set old [[$inst getMaster] getName]
+    set new [regsub {_L$} $old _R]
+    if {[[ord::get_db] findMaster $new] eq "NULL"} {
+      continue
+    }
+    replace_cell $name $new
+    set hold ""
+    foreach terminal {D SI} {
+      set pin [get_pins -quiet $name/$terminal]
+      if {$pin ne ""} {
+        set value [get_property $pin slack_min]
+        if {$value ne "" && ($hold eq "" || $value < $hold)} {
+          set hold $value
+        }
+      }
+    }
+    if {[worst_slack_of $pins] < $margin || $hold eq "" || $hold < $hold_floor} {
+      replace_cell $name $old
+    } else {
+      incr swapped
+      set ::leakage_swapped($name) $old
+    }
+  }
+  return [list $swapped [llength $candidates]]
+}
+lassign [register_swaps $recover_margin [expr {$hold_margin + $::env(ECO_HOLD_GUARD)}]] swapped tried
+note "leakage: $swapped of $tried registers in L with $recover_margin ps to spare taken to R"
 
 # Take swaps back on the worst paths
 # A swap also loads its driver's other paths, which were not timed at the swap, so the worst path gives

@@ -200,10 +200,10 @@ path-classes-selftest: flow-tool
 CTS_INPUTS = $(FLOW_RESULTS)/3_place.odb $(FLOW_RESULTS)/3_place.sdc $(FLOW_SDC) flow/config.mk \
   flow/clock_tree.tcl flow/clock_heads.tcl flow/clock_balance.tcl flow/cts_finish.tcl flow/spare_clocks.tcl
 GRT_INPUTS = $(FLOW_RESULTS)/4_cts.odb $(FLOW_RESULTS)/4_cts.sdc flow/config.mk flow/clock_heads.tcl flow/clock_trim.tcl \
-  flow/global_route_pre.tcl $(HOLD_REPAIR_TCL)
+  flow/global_route_pre.tcl
 ROUTE_INPUTS = $(FLOW_RESULTS)/5_1_grt.odb $(FLOW_RESULTS)/5_1_grt.sdc flow/config.mk
 ECO_INPUTS = $(FLOW_RESULTS)/5_3_fillcell.odb $(FLOW_RESULTS)/5_1_grt.sdc flow/config.mk flow/eco.tcl flow/clock_settle.tcl \
-  flow/clock_heads.tcl $(HOLD_REPAIR_TCL)
+  flow/clock_heads.tcl
 FINAL_INPUTS = $(FLOW_RESULTS)/5_route.odb $(FLOW_RESULTS)/5_route.sdc flow/config.mk flow/layer_rc.tcl
 
 flow_setting = $$($(ORFS) -s print-$(1) | sed 's/^$(1): //')
