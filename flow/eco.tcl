@@ -337,6 +337,9 @@ for {set pass 1} {$pass <= 3 && [short_count min $hold_margin] > 0} {incr pass} 
 proc worst_slack_of {pins} {
   set worst ""
   foreach pin $pins {
+    if {$pin eq ""} {
+      continue
+    }
     set slack [get_property $pin slack_max]
     if {$slack ne "" && ($worst eq "" || $slack < $worst)} {
       set worst $slack
@@ -358,9 +361,10 @@ proc leakage_swaps {from to margin load_limit} {
     if {$output eq "NULL"} {
       continue
     }
-    set pins [list [get_pins [string map {\\ ""} [$inst getName]]/[[$output getMTerm] getName]]]
+    set pins [list [get_pins -quiet [string map {\\ ""} [$inst getName]]/[[$output getMTerm] getName]]]
     # A pin that the timer cannot name, or a net it cannot weigh, leaves the cell as it is
-    if {[catch {get_property [get_nets -of_objects [lindex $pins 0]] capacitance} load] || $load > $load_limit} {
+    if {[lindex $pins 0] eq ""
+        || [catch {get_property [get_nets -of_objects [lindex $pins 0]] capacitance} load] || $load > $load_limit} {
       continue
     }
     foreach term [$inst getITerms] {
