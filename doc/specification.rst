@@ -1327,9 +1327,11 @@ Source
 ``eco/err_count/rtl.patch`` is applied to rtl/ and ``bench.patch`` to tb/
 and model/, unchanged, and ``make release-fold-check`` compares the result
 file by file with release 1.6's patched copy, made at its own commit. The
-register ``u_csr.err_count`` is now an ordinary register of the control
-registers, with the ``CTRL`` write as its enable, and synthesis maps its
-logic with the rest. The read path of ``read_data[4]``, which release 1.6
+register ``u_csr.err_count`` stays on the ungated core clock with the
+``CTRL`` write as its enable, as in release 1.6, so its comment still gives
+the spare register's leaf as the reason, and the sources stay equal to
+release 1.6's patched copy. Synthesis maps its logic with the rest, and it
+costs about 2 uW on the workload beside a gated register. The read path of ``read_data[4]``, which release 1.6
 took to +26.6 ps of setup at SS through spares, is timed and repaired like
 any other. The six faults of the change join release 1.5's nine against
 rtl/. eco/err_count and its sign-off configuration stay as the record of
@@ -1341,61 +1343,78 @@ Hold repair
 The layout of release 1.5 has 2,565 hold buffers, against 1,412 in release
 1.4. ``make hold-origin`` on release 1.5's layout, rebuilt from its commit,
 traces each buffer to the repair that inserted it and to the end that it
-serves, and times those ends on each stage's database:
+serves, and times those ends on each stage's database. The router's log of
+each repair gives the ends that were under the repair's margin when it
+started:
 
-=====================================  =======  ====  ======  =====  ======
-Repair                                 Buffers  Ends  Shift   Data   Macro
-=====================================  =======  ====  ======  =====  ======
-after the tree                         1,439    841   456     100    285
-at global route, before the trim       874      732   283     29     420
-after the trim                         127      127   104     23     0
-post-route ECO, after the settle       125      124   123     1      0
-=====================================  =======  ====  ======  =====  ======
+=====================================  =======  ====  ======  =====  ======  ============
+Repair                                 Buffers  Ends  Shift   Data   Macro   Under margin
+=====================================  =======  ====  ======  =====  ======  ============
+after the tree                         1,439    841   456     100    285     737
+at global route, before the trim       874      732   283     29     420     110
+after the trim                         127      127   104     23     0       9
+post-route ECO, after the settle       125      124   123     1      0       1
+=====================================  =======  ====  ======  =====  ======  ============
 
-FF binds at 1,817 of the 1,824 ends. Three causes stand behind the rise:
+FF binds at 1,817 of the 1,824 ends. The router pads every end under the
+margin, and also ends that meet it narrowly, for coupling and variation
+that sign-off does not model. So at least 967 of the 1,824 ends met the
+margin when they were padded, and each of the four repairs padded again
+the ends that the move of the heads before it had made narrow:
 
 * The balance after the tree only added pads. Pads of other heads and
   moved gates load the branches above a head, so heads padded in the first
   round ended late, and the store's root stood 26 ps late at SS. The repair
-  after the tree then put 680 buffers on 285 macro inputs.
+  after the tree put 680 buffers on 285 macro inputs.
 * The repair at global route ran while the store's root still had its
-  pad, and put 540 more buffers on 420 macro inputs. The trim after it took
-  that pad off, and those ends now keep 73.6 ps of hold at FF.
-* Each repair also pads ends that meet the margin narrowly. In the ECO one
-  end was under the margin after the settle (3.9 ps at FF), and the repair
-  added 121 buffers at ends that had 16.1 ps at FF on average.
+  pad, and put 540 more buffers on 420 macro inputs, 110 or fewer of them
+  under the margin. The trim after it took that pad off, and those ends now
+  keep 73.6 ps of hold at FF.
+* In the ECO one end was under the margin after the settle (3.9 ps at FF),
+  and the repair added 121 buffers at narrow ends with 16.1 ps at FF on
+  average.
 
-Judged one at a time, 2,269 of the 2,565 buffers could go and leave their
-ends above 10 ps at both corners. From release 1.7 the flow therefore
-repairs hold once, after the last move of the heads before routing, and
-only where an end misses the margin:
+The same flow on the folded sources (build b24 of run record r16) gave
+1,530 hold buffers, so part of release 1.5's rise came with its placement.
+From release 1.7 the flow repairs hold once, after the last move of the
+heads before routing:
 
 1. The balance after the tree takes pads off a late head, as the trim
-   does, before it pads it again, in three rounds.
+   does, before it moves or pads it again, in three rounds, and removes pads
+   that a moved gate left driving nothing.
 2. The repair after the tree and the flow's repair at global route repair
-   setup only.
+   setup only. The router still mends an end that misses hold outright.
 3. After the trim, setup is repaired again and hold for the first time, to
-   10 ps at both corners, at the ends under that margin
-   (``HOLD_REPAIR_TCL``, see tools/).
+   10 ps at both corners, with the router's padding of narrow ends.
 4. After the settle on the extracted wires, the ECO takes out each hold
    buffer whose worst path still keeps the ECO's 8 ps and 2 ps more at both
-   corners without it, timing again after each, then repairs the ends under
-   8 ps. If the routed and extracted wires leave an end under 8 ps, it
-   repairs and routes once more.
+   corners without it, timing again after each, and then repairs hold with
+   the same padding of narrow ends. Where the routed and extracted wires
+   leave an end under 8 ps, it repairs and routes again, up to three times.
 
-The hold uncertainty of 8 ps, the margins of 10 and 8 ps, the corners and
-the derates are unchanged. The target is at most 1,412 hold buffers, with
-hold at FF at least 0 by sign-off.
+The hold uncertainty of 8 ps, the margins of 10 and 8 ps, the router's
+padding of narrow ends, the corners and the derates are unchanged. The
+target is at most 1,412 hold buffers, with hold at FF at least 0 by
+sign-off.
 
 Spares and power
 ~~~~~~~~~~~~~~~~
 
-The unit shares and reach gave release 1.7's first placement 53 modules.
-The insertion now adds modules at the register farthest from any module
-until there are 56 (``SPARE_MIN_MODULES``), release 1.5's set of 616 spares,
-and every spare is free.
+The unit shares and reach gave the folded sources' first placement 53
+modules (build b24). The insertion now adds modules at the centres of the
+densest half-pitch squares of registers farthest from any module, checking
+the unit shares again after each, until there are at least 56
+(``SPARE_MIN_MODULES``), release 1.5's set of 616 spares. Every spare is
+free.
 
 The cells must take at most 17.75 mW on the workload by ``make
 power-split``, that is release 1.4's 17.69 mW and the spare registers'
-0.06 mW. Fewer hold buffers and fewer clock pads are where release 1.5's
-0.16 mW went (run record r14).
+0.06 mW. The first layout of the folded sources with the new hold repair
+(run record r16, attempt 1) took 17.85 mW: the hold buffers and the repair
+buffers took 0.39 mW less than in release 1.5, but the detector's new
+synthesis took 0.33 mW more. The post-route recovery therefore also takes
+registers to RVT where their data, scan and output pins keep the
+recovery's 36 ps of setup and their data and scan inputs keep 10 ps of
+hold. A scan flop in RVT takes about 5% less internal power at its clock
+pin at SS than in LVT, and the registers take 6.6 mW of the cells' 17.85.
+Spare registers and synchronizers keep their masters.
