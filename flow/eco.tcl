@@ -314,21 +314,6 @@ check_placement
 
 extract $results/5_4_eco.spef
 
-# Mend hold on the routed wires
-# The buffers were taken out, and the new ones placed, on estimated wires.
-for {set pass 1} {$pass <= 3 && [short_count min $hold_margin] > 0} {incr pass} {
-  note [slack_line "routed, mend $pass" $setup_margin $hold_margin]
-  set before [snapshot]
-  remove_fillers
-  global_route -start_incremental
-  repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin -verbose
-  route_changes $before {}
-  filler_placement $::env(FILL_CELLS)
-  global_connect
-  check_placement
-  extract $results/5_4_eco.spef
-}
-
 # Recover leakage where timing allows
 # A cell takes the next higher threshold, SLVT to LVT and then LVT to RVT, where the worst path through it
 # and through its drivers keeps SETUP_SLACK_MARGIN of setup slack after the swap, the margin that the
@@ -376,7 +361,10 @@ proc leakage_swaps {from to margin load_limit} {
         }
       }
     }
-    set slack [worst_slack_of $pins]
+    # A pin that the timer cannot weigh after the hold buffers were taken out leaves the cell as it is
+    if {[catch {worst_slack_of $pins} slack]} {
+      continue
+    }
     if {$slack ne "" && $slack >= $margin} {
       lappend candidates [list $slack $inst $pins]
     }
@@ -416,9 +404,10 @@ foreach {from to} {SL L L R} {
 # A scan flop in RVT takes about 5% less internal power at its clock pin at SS than in LVT, and 3% less
 # clock pin capacitance, and registers take over a third of the cells' power on the workload. A register
 # swaps where its data and scan inputs and its output keep the recovery's setup margin, and its data and
-# scan inputs keep the ECO's hold margin and guard. Spare registers keep their master, and synchronizers
-# keep LVT for their resolution time.
-proc register_swaps {margin hold_floor} {
+# scan inputs keep the ECO's hold margin and guard. The scan enable is not weighed, because sign-off's
+# functional mode holds it at 0 and shift runs at 100 MHz, while the flow times it at 800 ps. Spare
+# registers keep their master, and synchronizers keep LVT for their resolution time.
+proc register_swaps {margin hold_floor load_limit} {
   set block [ord::get_db_block]
   set candidates {}
   foreach inst [$block getInsts] {
@@ -429,13 +418,21 @@ proc register_swaps {margin hold_floor} {
       continue
     }
     set pins {}
-    foreach terminal {D SI SE QN Q} {
+    foreach terminal {D SI QN Q} {
       set pin [get_pins -quiet $name/$terminal]
       if {$pin ne ""} {
         lappend pins $pin
       }
     }
-    set slack [worst_slack_of $pins]
+    set output [$inst getFirstOutput]
+    if {$output eq "NULL" || [$output getNet] eq "NULL"
+        || [catch {get_property [get_nets -of_objects [get_pins -quiet $name/[[$output getMTerm] getName]]] capacitance} load]
+        || $load > $load_limit} {
+      continue
+    }
+    if {[catch {worst_slack_of $pins} slack]} {
+      continue
+    }
     if {$slack ne "" && $slack >= $margin} {
       lappend candidates [list $slack $inst $name $pins]
     }
@@ -468,8 +465,8 @@ proc register_swaps {margin hold_floor} {
   }
   return [list $swapped [llength $candidates]]
 }
-lassign [register_swaps $recover_margin [expr {$hold_margin + $::env(ECO_HOLD_GUARD)}]] swapped tried
-note "leakage: $swapped of $tried registers in L with $recover_margin ps to spare taken to R"
+lassign [register_swaps $recover_margin [expr {$hold_margin + $::env(ECO_HOLD_GUARD)}] $recover_load] swapped tried
+note "leakage: $swapped of $tried registers in L with $recover_margin ps to spare and at most $recover_load fF to drive taken to R"
 
 # Take swaps back on the worst paths
 # A swap also loads its driver's other paths, which were not timed at the swap, so the worst path gives
@@ -503,16 +500,39 @@ for {set round 0} {$round < 200 && [sta::worst_slack -max -corner slow] < $recov
 }
 note [format "leakage: %d swaps taken back on the worst paths, worst setup slack %.1f ps at SS for a floor of %.1f ps" \
   $restored [sta::worst_slack -max -corner slow] $recover_floor]
+# Mend hold and transitions on the routed wires
+# The buffers were taken out, and the new ones placed, on estimated wires, and a swap to a higher threshold
+# slows its cell's edges. A hold buffer whose next one in its chain was taken out drives that one's loads as
+# well, and one such HB cell gave 381 ps of transition at SS against the limit of 320 ps.
+for {set pass 1} {$pass <= 3 && ([short_count min $hold_margin] > 0 || [sta::max_slew_violation_count] > 0)} {incr pass} {
+  note [slack_line "routed, mend $pass" $setup_margin $hold_margin]
+  set before [snapshot]
+  remove_fillers
+  global_route -start_incremental
+  if {[sta::max_slew_violation_count] > 0} {
+    repair_design
+  }
+  if {[short_count min $hold_margin] > 0} {
+    repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin -verbose
+  }
+  route_changes $before {}
+  filler_placement $::env(FILL_CELLS)
+  global_connect
+  check_placement
+  extract $results/5_4_eco.spef
+}
+
 note [slack_line "after" $setup_margin $hold_margin]
 
 # Fail on any endpoint still under its margin
 set setup_left [short_count max $setup_margin]
 set hold_left [short_count min $hold_margin]
-if {$setup_left > 0 || $hold_left > 0} {
+set slew_left [sta::max_slew_violation_count]
+if {$setup_left > 0 || $hold_left > 0 || $slew_left > 0} {
   set report [open $::env(ECO_REPORT) w]
   puts $report [join $lines "\n"]
   close $report
-  error "eco: $setup_left endpoints under the setup margin and $hold_left under the hold margin remain"
+  error "eco: $setup_left endpoints under the setup margin, $hold_left under the hold margin and $slew_left pins over the transition limit remain"
 }
 
 orfs_write_db $results/5_4_eco.odb
