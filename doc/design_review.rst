@@ -10,6 +10,14 @@ argument (tb/tb_hyades_eq.sv). Sign-off's ``faults`` check plants each
 listed fault (tests/cases/faults/) in a copy of the project and requires the named
 bench run to fail. Runs of the layout are recorded in runs/.
 
+R68 onward come from a review of the plan of release 1.7 (release 1.6's
+change folded into the sources, hold repaired once after the last move of
+the clock heads, and every spare free again), worked against the plan, the
+flow's scripts and the fold before the layout work. Release 1.5's layout
+and the folded sources on the old flow (builds b23 and b24 of run record
+r16) were read from their logs and databases. No layout or sign-off was run
+for the review.
+
 R62 onward come from a review of the plan of release 1.6 (``ERR_COUNT``
 and the ``ID`` revision as a metal-only ECO on release 1.5's spares), worked
 against the requirements, the patched RTL, the hand patch and its bindings,
@@ -999,3 +1007,77 @@ already had the rule, and their tests were added.
      - None.
      - bench ``err_count`` (R62); ``make metal-eco-equivalence`` and
        ``metal-eco-golden-equivalence`` (both EQUIVALENT from reset)
+   * - R68
+     - The hold repair after the trim and in the ECO took the router's
+       option that pads only ends under the margin. The router otherwise
+       also pads ends that meet the margin narrowly, for coupling and
+       variation: in build b24 the repair after the trim found no end under
+       the margin, reported 123 ends too narrow for coupling and variation,
+       and put in 67 buffers. Sign-off does not model coupling, and the
+       ECO's removal of hold buffers at 8 ps and 2 ps would then take out
+       exactly that padding. An end with 8 to about 16 ps of hold at FF next
+       to a switching net passes sign-off and can fail in the chip.
+     - serious
+     - The option is dropped. Every hold repair keeps the router's padding
+       of narrow ends, and the ECO repairs hold again after it takes out any
+       buffer, so that an end the router judges narrow gets its padding
+       back. The plan says so beside the margins.
+     - run r16: the ECO's log (narrow ends padded after the buffers taken
+       out), hold buffers and sign-off hold at FF of the release
+   * - R69
+     - The plan's causes rest on the buffers alone. The router's log of each
+       repair of release 1.5 gives 737, 110, 9 and 1 ends under the margin,
+       against 841, 732, 127 and 124 ends padded, so at least 967 ends met
+       the margin when they were padded, and the store root's pad explains
+       at most 110 of the 420 macro inputs padded at global route. The
+       folded sources on the old flow give 1,530 buffers, not 2,565.
+     - minor
+     - The plan's table gives the ends under the margin at each repair, the
+       padding of narrow ends as the common cause, and build b24's 1,530 as
+       the baseline of the new placement.
+     - the specification's *Hold repair*; ``make hold-origin`` on each
+       layout of run record r16
+   * - R70
+     - The trim is not the last move of the heads. The settle after routing
+       pads the 16 aligner row gates (about -14 to +10 ps at SS) and moves
+       ``u_store.u_gate_live`` by about 20 ps, in builds b23 and b24, and in
+       b23 the worst hold at FF fell from 10.4 to 3.9 ps across it. Ends
+       repaired to exactly 10 ps at the trim then fall under 8 ps, and one
+       mend on the extracted wires may not be enough, so the ECO stops.
+     - minor
+     - The ECO repairs hold after the settle with the router's padding of
+       narrow ends (R68) and mends on the routed and extracted wires up to
+       three times. The record gives the ECO's hold buffers.
+     - run r16, the ECO's log
+   * - R71
+     - ``move_gates`` moves a late padded gate up its branch and leaves its
+       pads driving nothing, and ``unpad_head`` runs only after it. Build
+       b23 keeps ``clkpad9219`` on the store's root net and ``clkpad9224``
+       on a store leaf with no load, and b24 keeps three such pads in its
+       final layout.
+     - minor
+     - A gate loses its pads while that brings it nearer before it is
+       moved, and the balance removes every pad left driving nothing,
+       with a count in the log.
+     - run r16, the tree stage's log (pads that drove nothing removed)
+   * - R72
+     - The insertion stops at 56 modules or more, so reach and the unit
+       shares can give more than 56, and a share checked after the last
+       top-up can add one. The integration notes list 56 places and the
+       power target budgets 56 spare registers.
+     - minor
+     - The plan says at least 56. The flow logs the count, and the record
+       and the integration notes give the count of the release.
+     - run r16, the placement log and ``make check-spares``
+   * - R73
+     - The plan called ``u_csr.err_count`` an ordinary register of the
+       control registers. It stays on the ungated core clock with the
+       ``CTRL`` write as its enable, as release 1.6's patch made it for the
+       spare register's leaf, and its comment still gives that reason. It
+       costs about 2 uW on the workload beside a gated register, which the
+       power target does not budget.
+     - minor
+     - The plan describes it as it is. The RTL keeps release 1.6's text,
+       since the fold check requires the sources to equal release 1.6's
+       patched copy file for file.
+     - ``make release-fold-check``
