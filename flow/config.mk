@@ -161,10 +161,11 @@ export GLOBAL_ROUTE_SKIP_VT_SWAP = 1
 # 0.5% apart. Repaired to 40 ps, the two ended within 6 ps of each other (run record r08).
 export SETUP_SLACK_MARGIN = 40
 export HOLD_SLACK_MARGIN = 10
-# The threshold recovery after routing swaps where this much setup slack remains at SS, a little under the
-# repairs' margin. Sign-off read release 1.4's setup slack 3.5 ps above the flow's, and at 40 ps release
-# 1.5's cells came to 17.91 mW against their 17.9 mW.
-export RECOVERY_SLACK_MARGIN = 36
+# The threshold recovery after routing swaps where this much setup slack remains at SS, and gives the
+# repairs' margin back for power. Sign-off read release 1.4's setup slack 3.5 ps above the flow's, and the
+# layout of release 1.7's third attempt +23.0 ps for the flow's 20 ps. At 36 ps the second attempt's cells
+# took 17.87 mW, and at 20 ps the third's 17.76 mW, against their 17.75 mW (run record r16).
+export RECOVERY_SLACK_MARGIN = 20
 
 # Routing
 # Detailed routing starts only from a global route whose worst setup slack is above this, in ps.

@@ -392,12 +392,15 @@ set recover_margin $::env(RECOVERY_SLACK_MARGIN)
 # A swapped cell drives its net more weakly, so cells that drive more than this many fF keep their
 # threshold. The 322 ps of transition that a BUFx2 in RVT gave on a 39 fF net came from a net that the
 # flow's timing did not see, and weak buffers and inverters on nets over 30 fF are now taken to x4 above.
+# An LVT BUFx2 gives 16% more transition at SS than its SLVT twin, and an RVT one 23% more than the LVT,
+# so the RVT cell that gave 322 ps on 39 fF would give about 262 ps in LVT. SLVT cells that drive up to
+# 40 fF therefore take LVT, and the mend below repairs any transition over the limit.
 set recover_load 25
 set recover_floor [expr {min($recover_margin, [sta::worst_slack -max -corner slow])}]
 array set ::leakage_swapped {}
-foreach {from to} {SL L L R} {
-  lassign [leakage_swaps $from $to $recover_margin $recover_load] swapped tried
-  note "leakage: $swapped of $tried cells in $from with $recover_margin ps to spare and at most $recover_load fF to drive taken to $to"
+foreach {from to load} [list SL L 40 L R $recover_load] {
+  lassign [leakage_swaps $from $to $recover_margin $load] swapped tried
+  note "leakage: $swapped of $tried cells in $from with $recover_margin ps to spare and at most $load fF to drive taken to $to"
 }
 
 # Take registers off the critical paths to RVT
