@@ -75,8 +75,10 @@ Address    Name             Access  Reset       Fields
 =========  ===============  ======  ==========  ===================================================
 
 ``ID`` tells the firmware the block's ``TAPS`` and, from release 1.6, its
-``REVISION``, which is 1 in release 1.6 and 0 before it (``ID`` reads
-``0x48455119`` in release 1.6 and ``0x48455109`` before it, with 9 taps).
+``REVISION``, which is 1 in releases 1.6 and 1.7 and 0 before them (``ID``
+reads ``0x48455119`` in releases 1.6 and 1.7 and ``0x48455109`` before
+them, with 9 taps). Release 1.7 has release 1.6's function in new base
+layers, so firmware sees no difference between the two.
 Firmware that finds ``REVISION`` of 1 or more can use ``ERR_COUNT``. A ``TAP``
 address with ``k >= TAPS`` reads zero and ignores the data of a write.
 
