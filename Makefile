@@ -13,6 +13,8 @@ include flow/power.mk
 
 SIGNOFF_CONFIG := signoff/hyades_eq.toml
 SIGNOFF_CORES ?= 8
+# make signoff writes its figures to runs/signoff.csv; SIGNOFF_ARGS= leaves them out
+SIGNOFF_ARGS ?= --record
 PLACED_DEF = $(FLOW_RESULTS)/3_place.def
 PLACED_NETLIST = $(FLOW_RESULTS)/3_place.v
 

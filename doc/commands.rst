@@ -120,9 +120,9 @@ after it.
 Sign-off
 --------
 
-A release is signed off only when ``signoff`` reports SIGNOFF PASS. Add
-``SIGNOFF_ARGS=--record`` to ``make signoff`` to write the figures into
-runs/signoff.csv.
+A release is signed off only when ``signoff`` reports SIGNOFF PASS.
+``make signoff`` writes the run's figures into runs/signoff.csv (``--record``);
+``make signoff SIGNOFF_ARGS=`` leaves them out.
 
 .. list-table::
    :header-rows: 1
