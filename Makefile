@@ -67,7 +67,7 @@ help:
 	@echo "make metal-eco-selftest ECO_NAME=NAME  those checks on bad ECOs made from it, which must fail"
 	@echo "make handoff     GDS, LEF, Liberty for each corner, netlist, SPEF and standalone constraints of the final layout"
 	@echo "make handoff-check the hand-off views read back as an integrator would, pins against release 1.6's"
-	@echo "make release-views RELEASE=1.6 the hand-off views of release 1.0 to 1.6, built and checked at its"
+	@echo "make release-views RELEASE=1.6 the hand-off views of release 1.0 to 1.7, built and checked at its"
 	@echo "                 own commit in build/releases/RELEASE, with their checksums in build/releases/RELEASE.sha256"
 	@echo "make release-fold-check [FOLD_RELEASE=1.6] the patched copy of release 1.6 (or 1.1) against rtl/, tb/ and model/"
 	@echo "make signoff     the own checks, the whole sign-off of the final layout, its path classes and the 941 ps checks"

@@ -3,8 +3,8 @@ Commands
 
 You build and check Hyades-EQ with make from the repository root. ``make
 help`` prints a short form of the commands on this page. The main line's
-sources hold release 1.6's change, and they are laid out afresh for the next
-release. Release 1.6 and every earlier release are rebuilt at their own
+sources hold release 1.6's change, and ``make signoff`` lays them out as
+release 1.7. Release 1.6 and every earlier release are rebuilt at their own
 commits.
 
 Before you start
@@ -87,10 +87,10 @@ The project's own checks measure the targets that sign-off leaves open, and
 the results table of the README marks their figures "own check". ``make
 signoff`` runs them on the final layout before the sign-off: the floorplan,
 clock, SLVT, macro clock, detector skew and spare checks, scan and reset
-simulation of the final netlist, and the withdrawn-shape check. Release 1.6's
-sign-off ran only the ECO's spare, scan, reset and withdrawn-shape checks
-first, and run r15 ran its clock, SLVT, macro clock and detector skew checks
-after it.
+simulation of the final netlist, and the withdrawn-shape check. Release 1.7
+was signed off this way (run r16). Release 1.6, a metal-only ECO, ran only
+the ECO's spare, scan, reset and withdrawn-shape checks first, and run r15
+ran its clock, SLVT, macro clock and detector skew checks after it.
 
 .. list-table::
    :header-rows: 1
@@ -191,10 +191,10 @@ Releases and hand-off
      - the hand-off views read back: the standalone constraints against the
        project's, the block in a top at each corner, the netlist with its
        SPEF and both modes' standalone constraints at each corner, the LEF
-       against the GDS, and the outline and pins against release 1.5's,
-       which release 1.6 kept
+       against the GDS, and the outline and pins against release 1.6's
+       (tests/cases/handoff/release_1.6_pins.txt), which release 1.7 keeps
    * - ``make release-views RELEASE=1.6``
-     - the views of a release from 1.0 to 1.6, built and read
+     - the views of a release from 1.0 to 1.7, built and read
        back in a work tree of its commit under build/releases, with their
        checksums in build/releases/RELEASE.sha256
    * - ``make release-fold-check [FOLD_RELEASE=1.6]``
@@ -229,6 +229,11 @@ Reports
      - the same on the final layout with sign-off's SS extraction
    * - ``make path-classes-selftest``
      - the path class report on a small netlist, with its tap loop cut
+   * - ``make hold-origin [HOLD_ORIGIN_RESULTS=DIR]``
+     - each hold buffer of the final layout traced to the repair that
+       inserted it and to the ends that it serves, with those ends timed at
+       both corners on each stage's database, into
+       build/flow/reports/hold_origin.rpt
    * - ``make power-split POWER_RUN=DIR``
      - a sign-off run's workload power at SS by group and unit, each group
        found by query, into build/flow/reports/power_split.rpt and .csv
