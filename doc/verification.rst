@@ -636,6 +636,66 @@ project's own proofs give the ECO's netlist and the release's synthesis with
 the patch both EQUIVALENT to the patched RTL, and release 1.5's netlist and
 synthesis NOT-EQUIVALENT to it at ``reg_rdata[4]``.
 
+Release 1.7
+-----------
+
+Release 1.7 folds release 1.6's change into the sources: rtl/ holds
+``eco/err_count/rtl.patch`` and tb/ and model/ hold ``bench.patch``,
+unchanged, so the locked bench and model are release 1.6's patched ones and
+release 1.6's checks above run on the main line. ``make release-fold-check``
+builds release 1.6's patched copy at commit c0c6883 and passes only while
+rtl/, tb/ and model/ equal it file for file. Release 1.6's six faults are
+copied to tests/cases/faults/ with main-line paths and join release 1.5's
+nine in sign-off's ``faults`` check. The two bound-check faults of the error
+stage (tests/cases/checks/) were rebased on the folded gate enable, which
+now holds ``ERR_COUNT``; ``make sim-checks-selftest`` fails each of them
+with its own check.
+
+These figures are sign-off's in run r16 (commit 769223b), on rtl/, tb/ and
+model/:
+
+==========================  ================================================
+Check                       Release 1.7, run r16
+==========================  ================================================
+bench, twelve runs          pass, 6, 9 and 3 cycles, 4.00 samples a cycle
+coverage                    99.643% of lines (558 of 560), 99.091% of
+                            branches (218 of 220)
+mutants                     27 of 30, 19 of 20 in control
+faults                      15 of 15 (nine of release 1.5, six of 1.6)
+gatesim                     the synthesized and final netlists pass every
+                            run from three random starts and all ones
+equiv                       4,737 of 4,737 next states, 78 outputs
+rtl                         4,706 of 4,737 proved, 31 to 64 random runs of
+                            20,000 cycles with no difference
+==========================  ================================================
+
+The figures of bench, coverage and mutants equal the patched copy's in run
+r15. The uncovered lines are ``rtl/eq_adapt.sv`` 183 and 184, as in the
+patched copy, and the uncovered branches those lines' ``if`` and the
+aligner's select for delays over 32. The survivors are 3, 18 and 27 of all
+modules and 100 in control logic, as in the function checks of the folded
+sources before the layout:
+
+* 3 holds off the core reset of ``u_adapt.block_magnitude``, and 27
+  inverts a bit of the reset value of ``u_viterbi.y_line``. By the RTL,
+  each register is loaded again before any output reads it, so neither
+  shows at an output.
+* 18 holds the error stage's gate enable at 1 with adaptation and
+  ``ERR_COUNT`` off. The stage's registers then load every cycle, but
+  ``ERR_SUM`` adds a block only when it is marked, so no output shows it;
+  only the power does. It is the fault
+  tests/cases/checks/error_gate_open.patch, which the bound gate check
+  fails in the simulator. Sign-off's mutant figure does not count the
+  project's bound checks.
+* 100, the bank compare of the store stuck at 1 for bank 1, is release
+  1.4's control survivor, which the store's bank check of the project's own
+  kills (*Store macro clocks*).
+
+``rtl`` leaves 31 next states to random runs against 13 in release 1.6,
+all ``u_fir.g_tree[*].middle_negatives`` bits. The new synthesis of the
+FIR tree restructured those cones; ``equiv`` decides every point against
+that synthesis, and the random runs found no difference.
+
 Known gaps
 ----------
 
