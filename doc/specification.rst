@@ -1412,9 +1412,17 @@ power-split``, that is release 1.4's 17.69 mW and the spare registers'
 0.06 mW. The first layout of the folded sources with the new hold repair
 (run record r16, attempt 1) took 17.85 mW: the hold buffers and the repair
 buffers took 0.39 mW less than in release 1.5, but the detector's new
-synthesis took 0.33 mW more. The post-route recovery therefore also takes
-registers to RVT where their data, scan and output pins keep the
-recovery's 36 ps of setup and their data and scan inputs keep 10 ps of
-hold. A scan flop in RVT takes about 5% less internal power at its clock
-pin at SS than in LVT, and the registers take 6.6 mW of the cells' 17.85.
-Spare registers and synchronizers keep their masters.
+synthesis took 0.33 mW more. The post-route recovery therefore:
+
+* takes registers to RVT where their data, scan and output pins keep the
+  recovery's margin of setup and their data and scan inputs keep 10 ps of
+  hold (a scan flop in RVT takes about 5% less internal power at its clock
+  pin at SS than in LVT, and the registers take 6.6 mW of the cells');
+  spare registers and synchronizers keep their masters;
+* keeps 20 ps of setup at SS (``RECOVERY_SLACK_MARGIN``), the margin of the
+  flow's own repairs, where it kept 36 ps before;
+* lets SLVT cells that drive up to 40 fF take LVT (25 fF before).
+
+Run r16 gives 1,322 hold buffers, the cells 17.73 mW, setup +23.0 ps at SS
+and hold +10.1 ps at FF by sign-off. The lower setup slack leaves less room
+for a later metal-only ECO's wire (doc/eco.rst).
