@@ -10,6 +10,8 @@ from eco_cones import Netlist, SEQUENTIAL, is_constant, register_base
 
 
 FLOW_CELLS = re.compile(r"^(BUF|HB\d|INV|CKINV|TIE|FILLER|TAPCELL|DECAP)")
+# Cones that the router's setup repair rebuilt from the synthesized gates, under names of its own
+REBUILT_CELLS = re.compile(r"^remap\d+$")
 
 
 def fail(message):
@@ -66,13 +68,18 @@ def main():
     # The layout must descend from this synthesis
     # Every register and gate of the final netlist keeps its synthesized name, but for the buffers,
     # inverters, hold cells, ties, fill and taps that the flow adds and the spares.
+    # Rebuilt cones keep no synthesized name; sign-off's equiv proves them against this synthesis, as it
+    # did for the release itself.
     final = Netlist(args.final)
+    rebuilt = sorted(name for name in final.instances if REBUILT_CELLS.match(name) and name not in release.instances)
     missing = sorted(name for name, (master, _) in final.instances.items()
-                     if not name.startswith("spare_") and not FLOW_CELLS.match(master) and name not in release.instances)
+                     if not name.startswith("spare_") and not FLOW_CELLS.match(master) and name not in release.instances
+                     and not REBUILT_CELLS.match(name))
     if missing:
         fail(f"{len(missing)} instances of {args.final} are not in {args.release}, such as {' '.join(missing[:5])}; "
              f"the layout was not built from this synthesis")
-    note(f"{args.final} descends from {args.release}: its other instances all keep their names")
+    note(f"{args.final} descends from {args.release}: its other instances all keep their names, "
+         f"and {len(rebuilt)} are gates of cones that the setup repair rebuilt")
     patch = Netlist(args.mapped)
     bindings = json.load(open(args.bindings))
     text = open(args.release).read()
