@@ -1,7 +1,8 @@
 diff --git a/model/hyades_eq_model.sv b/model/hyades_eq_model.sv
+index 1eb9877..07b6f1c 100644
 --- a/model/hyades_eq_model.sv
 +++ b/model/hyades_eq_model.sv
-@@ -184,6 +184,8 @@ module hyades_eq_model #(
+@@ -191,6 +191,8 @@ module hyades_eq_model #(
  
      // saturation status, and the updates of the last edge that left a coefficient at a limit
      logic [1:0] saturation;
@@ -10,7 +11,7 @@ diff --git a/model/hyades_eq_model.sv b/model/hyades_eq_model.sv
      logic tap_left_at_limit;
      logic target_left_at_limit;
  
-@@ -253,7 +255,7 @@ module hyades_eq_model #(
+@@ -260,7 +262,7 @@ module hyades_eq_model #(
              8'h03: return {20'd0, (since_event < HOLDOFF_FLAG_CYCLES), live_index[9:0], live};
              8'h04: return err_sum;
              8'h05: return {15'd0, store_write_flag, 6'd0, store_index[9:0]};
@@ -19,7 +20,7 @@ diff --git a/model/hyades_eq_model.sv b/model/hyades_eq_model.sv
              [8'h08:8'h0F]: return set_buffer[32 * (address - 8'h08) +: 32];
              8'h10: return 32'(mu_c);
              8'h11: return 32'(mu_g);
-@@ -747,6 +749,15 @@ module hyades_eq_model #(
+@@ -754,6 +756,15 @@ module hyades_eq_model #(
              target_left_at_limit <= (g1_updated && at_limit(next_g1)) || (g2_updated && at_limit(next_g2));
          end
  
@@ -36,9 +37,10 @@ diff --git a/model/hyades_eq_model.sv b/model/hyades_eq_model.sv
  
          if (in_reset) begin
 diff --git a/tb/tb_hyades_eq.sv b/tb/tb_hyades_eq.sv
+index dc0d064..0687138 100644
 --- a/tb/tb_hyades_eq.sv
 +++ b/tb/tb_hyades_eq.sv
-@@ -27,6 +27,7 @@ module tb_hyades_eq;
+@@ -28,6 +28,7 @@ module tb_hyades_eq;
  
      localparam int TAP_SAT = 1;
      localparam int TARGET_SAT = 2;
@@ -46,7 +48,7 @@ diff --git a/tb/tb_hyades_eq.sv b/tb/tb_hyades_eq.sv
  
      localparam int SOURCE_ZERO = 0;
      localparam int SOURCE_CHANNEL = 1;
-@@ -447,6 +448,16 @@ module tb_hyades_eq;
+@@ -455,6 +456,16 @@ module tb_hyades_eq;
              fail($sformatf("%s: register 0x%02h read %h, expected %h", what, address, value, expected));
      endtask
  
@@ -63,7 +65,17 @@ diff --git a/tb/tb_hyades_eq.sv b/tb/tb_hyades_eq.sv
      // Coefficient sets
  
      logic [255:0] case_sets [10];
-@@ -1119,13 +1130,13 @@ module tb_hyades_eq;
+@@ -872,6 +883,9 @@ module tb_hyades_eq;
+         reg_read_word(ADDR_ERR_SUM, error_sum);
+         read_live(final_set);
+         reg_read_word(ADDR_SAT, saturation);
++        // The pass's CTRL writes hold updates off, which sets HOLDOFF_SEEN, so the passes compare the
++        // saturation bits; the comparison with the model covers the read as a whole.
++        saturation = saturation & ~32'(HOLDOFF_SEEN);
+         $display("CTRL %0d then %0d: ERR_SUM %0d, SAT %0d", first_ctrl, second_ctrl, error_sum, saturation);
+     endtask
+ 
+@@ -1218,13 +1232,13 @@ module tb_hyades_eq;
  
          // Zero steps keep the written limits through every update
          $display("saturation status in mid-traffic");
@@ -79,7 +91,7 @@ diff --git a/tb/tb_hyades_eq.sv b/tb/tb_hyades_eq.sv
  
          // Hold the reset long enough that the read is pending at its end, so
          // that the read is taken at the first edge after the reset.
-@@ -1142,7 +1153,7 @@ module tb_hyades_eq;
+@@ -1241,7 +1255,7 @@ module tb_hyades_eq;
              end
              begin
                  repeat (2) @(negedge clk_reg);
@@ -88,7 +100,7 @@ diff --git a/tb/tb_hyades_eq.sv b/tb/tb_hyades_eq.sv
                  check(ack_seen_time > release_time && release_time > 0, "reg_ack rose during the core reset");
                  check(request_raise_core_cycle < release_cycle, "the SAT read was not pending at the end of the reset");
              end
-@@ -1150,7 +1161,7 @@ module tb_hyades_eq;
+@@ -1249,7 +1263,7 @@ module tb_hyades_eq;
          $display("SAT read raised before core cycle %0d, reset pin high in cycle %0d: SAT 0", request_raise_core_cycle + 1,
                   release_cycle);
          wait_core(40);
@@ -97,7 +109,7 @@ diff --git a/tb/tb_hyades_eq.sv b/tb/tb_hyades_eq.sv
  
          // Traffic again for the resets below
          switch_set(12'h111);
-@@ -1379,9 +1390,10 @@ module tb_hyades_eq;
+@@ -1548,9 +1562,10 @@ module tb_hyades_eq;
          start_up();
          $display("register map");
          reg_expect(ADDR_STATUS, 32'h0000_0000, "STATUS after reset");
@@ -109,7 +121,7 @@ diff --git a/tb/tb_hyades_eq.sv b/tb/tb_hyades_eq.sv
          foreach (offsets[i]) begin
              reg_write_word(ADDR_OFFSET, 32'(offsets[i]));
              reg_expect(ADDR_OFFSET, 32'(offsets[i]), "OFFSET");
-@@ -1394,6 +1406,10 @@ module tb_hyades_eq;
+@@ -1563,6 +1578,10 @@ module tb_hyades_eq;
          reg_expect(ADDR_OFFSET, -32'sd1, "OFFSET -1");
          reg_write_word(ADDR_OFFSET, 32'h0000_0021);
          reg_expect(ADDR_OFFSET, 32'd32, "OFFSET 33");
@@ -120,7 +132,7 @@ diff --git a/tb/tb_hyades_eq.sv b/tb/tb_hyades_eq.sv
          reg_write_word(ADDR_TARGET1, 32'hFFFF_F800);
          reg_expect(ADDR_TARGET1, 32'hFFFF_F800, "TARGET1 sign extension");
          reg_write_word(ADDR_TARGET2, 32'h1234_57FF);
-@@ -1456,7 +1472,7 @@ module tb_hyades_eq;
+@@ -1632,7 +1651,7 @@ module tb_hyades_eq;
          reg_write_word(ADDR_TARGET1, 32'h0000_07FF);
          reg_write_word(ADDR_TARGET2, 32'hFFFF_F800);
          wait_core(30);
@@ -129,7 +141,7 @@ diff --git a/tb/tb_hyades_eq.sv b/tb/tb_hyades_eq.sv
  
          // Small taps everywhere, then one full-range tap a reader, so that
          // every sample value meets every tap slice and phase below saturation.
-@@ -1482,14 +1498,14 @@ module tb_hyades_eq;
+@@ -1658,14 +1677,14 @@ module tb_hyades_eq;
          reg_write_word(ADDR_TARGET1, 0);
          reg_write_word(ADDR_TARGET2, 0);
          reg_write_word(ADDR_MU_TAP, 63);
@@ -146,7 +158,7 @@ diff --git a/tb/tb_hyades_eq.sv b/tb/tb_hyades_eq.sv
  
          // TARGET1 now holds a written limit through the tap updates
          reg_write_word(ADDR_TARGET1, -2048);
-@@ -1499,11 +1515,11 @@ module tb_hyades_eq;
+@@ -1675,11 +1694,11 @@ module tb_hyades_eq;
              for (int k = 0; k < TAPS; k++)
                  check(set_tap(value, r, k) == 2047, $sformatf("reader %0d tap %0d reads %0d, not 2047", r, k, set_tap(value, r, k)));
          reg_write_word(ADDR_CTRL, 0);
@@ -160,7 +172,7 @@ diff --git a/tb/tb_hyades_eq.sv b/tb/tb_hyades_eq.sv
  
          $display("target saturation");
          reg_write_word(ADDR_TARGET1, -2048);
-@@ -1515,9 +1531,9 @@ module tb_hyades_eq;
+@@ -1691,9 +1710,9 @@ module tb_hyades_eq;
          reg_expect(ADDR_TARGET1, 32'hFFFF_F800, "TARGET1 held at the negative limit");
          reg_read_word(ADDR_TARGET2, target);
          check($signed(target) < 2047 && $signed(target) > 1800, "TARGET2 did not adapt");
@@ -172,7 +184,7 @@ diff --git a/tb/tb_hyades_eq.sv b/tb/tb_hyades_eq.sv
  
          tap0 = '{default: 2047};
          tap1 = '{default: 0};
-@@ -1532,7 +1548,7 @@ module tb_hyades_eq;
+@@ -1708,7 +1727,7 @@ module tb_hyades_eq;
          reg_expect(ADDR_TARGET1, 32'h0000_07FF, "TARGET1 held at the positive limit");
          reg_read_word(ADDR_TARGET2, target);
          check($signed(target) > -2048 && $signed(target) < -1800, "TARGET2 did not adapt");
@@ -181,7 +193,7 @@ diff --git a/tb/tb_hyades_eq.sv b/tb/tb_hyades_eq.sv
  
          // With zero input every update lowers the taps. A step to +8 on every
          // sample from cycle I on makes the error of the block of cycle I
-@@ -1551,7 +1567,7 @@ module tb_hyades_eq;
+@@ -1727,7 +1746,7 @@ module tb_hyades_eq;
              wait_core(10);
              reg_read_word(ADDR_SAT, saturation);
              $display("last set %0d edges after the SAT write's edge: SAT %0d", delta, saturation);
@@ -190,7 +202,7 @@ diff --git a/tb/tb_hyades_eq.sv b/tb/tb_hyades_eq.sv
                    $sformatf("SAT reads %0d after a write %0d edges before the last set", saturation, delta));
              constant_sample = '{default: '{default: 0}};
              wait_core(100);
-@@ -1575,7 +1591,7 @@ module tb_hyades_eq;
+@@ -1751,7 +1770,7 @@ module tb_hyades_eq;
              for (int k = 0; k < TAPS; k++)
                  foreach (limit_values[i]) begin
                      reg_write_word((r == 0 ? ADDR_TAP0 : ADDR_TAP1) + 8'(k), 32'(limit_values[i]));
@@ -199,7 +211,7 @@ diff --git a/tb/tb_hyades_eq.sv b/tb/tb_hyades_eq.sv
                      reg_write_word((r == 0 ? ADDR_TAP0 : ADDR_TAP1) + 8'(k), 0);
                      reg_write_word(ADDR_SAT, 0);
                  end
-@@ -1584,7 +1600,7 @@ module tb_hyades_eq;
+@@ -1760,7 +1779,7 @@ module tb_hyades_eq;
          for (int j = 0; j < 2; j++)
              foreach (limit_values[i]) begin
                  reg_write_word(ADDR_TARGET1 + 8'(j), 32'(limit_values[i]));
@@ -208,7 +220,7 @@ diff --git a/tb/tb_hyades_eq.sv b/tb/tb_hyades_eq.sv
                  reg_write_word(ADDR_TARGET1 + 8'(j), 0);
                  reg_write_word(ADDR_SAT, 0);
              end
-@@ -1636,25 +1652,25 @@ module tb_hyades_eq;
+@@ -1812,25 +1831,25 @@ module tb_hyades_eq;
          reg_write_word(ADDR_CTRL, TAP_ADAPT | TARGET_ADAPT);
          reg_write_word(ADDR_SAT, 0);
          wait_core(40);
@@ -239,7 +251,7 @@ diff --git a/tb/tb_hyades_eq.sv b/tb/tb_hyades_eq.sv
          reg_write_word(ADDR_CTRL, 0);
      endtask
  
-@@ -1736,7 +1752,7 @@ module tb_hyades_eq;
+@@ -1912,7 +1931,7 @@ module tb_hyades_eq;
  
          reg_write_word(ADDR_CTRL, 0);
          reg_write_word(ADDR_SAT, 0);
