@@ -6,15 +6,152 @@ block is a hard macro of 248.40 by 126.36 um on ASAP7, with its signal pins
 on M4 and M5 along the four edges and its supply on M9 straps. What you see at
 the ports and registers is specified in *Hyades-EQ interface*.
 
-These notes describe release 1.6 (commit c0c6883), release 1.5 with the
-firmware's ``ERR_COUNT`` and a revision field in ``ID``, taken in the metal
-and via layers on release 1.5's spare cells. Every figure on this page that
-is not a limit of the specification comes from run r15, the whole sign-off
-(``make signoff SIGNOFF_ARGS=--record``) of releases 1.5 and 1.6 at that
-commit, unless it names an earlier release. Release 1.5's figures first came
-from run r14 (commit 3908b47), release 1.4's from run r13 (commit c5de1fa),
+These notes describe release 1.7 (commit 769223b), which has release 1.6's
+function with new masks on every layer. Every figure on this page that is
+not a limit of the specification comes from run r16, the whole sign-off
+(``make signoff``) of release 1.7 at that commit, unless it names an earlier
+release. Release 1.6's figures come from run r15 (commit c0c6883), release
+1.5's from run r14 (commit 3908b47), release 1.4's from run r13 (commit c5de1fa),
 release 1.3's from run r12 (commit 951c4dd), release 1.2's from run r11
 (commit 16c5538) and release 1.1's from run r10 (commit 8416a85).
+
+Changes in release 1.7
+----------------------
+
+Release 1.7 is release 1.6's function, cycle for cycle, laid out afresh from
+sources that now hold it. Nothing changes at the ports or registers:
+``ERR_COUNT`` is ``CTRL`` bit 4 as in release 1.6, and ``ID`` reads
+``0x48455119`` in both releases (``REVISION`` 1), so firmware cannot tell
+them apart and needs no change. The outline, the 203 pins and their shapes,
+the macro places and the power grid are release 1.6's
+(``make handoff-check`` compares the abstract with
+tests/cases/handoff/release_1.6_pins.txt). Your integration changes in these
+ways:
+
+* Every mask is made again, base layers included. Take every view of
+  release 1.7 together; none of release 1.6's views fits its GDS.
+* The netlist is new. The ``ERR_COUNT`` register is ``u_csr.err_count``,
+  synthesized with the rest, and the 616 spare cells of the 56 modules
+  ``spare_00`` to ``spare_55`` are all free again: 56 registers and 560
+  gates, each module with its tie, as release 1.5 had them. The modules
+  stand at new places, listed below.
+* The scan chains are stitched afresh: chains 0 to 5 hold 662 flops, chain
+  6 663 and chain 7 87, with the 56 spare registers among them (table in
+  *Scan chains*). Regenerate the test patterns from this release's netlist
+  and chain file.
+* The block has 1,322 hold buffers against release 1.6's 2,565, and the
+  cells take 17.73 mW on the workload (17.85 mW). Power on the workload at
+  SS is 68.68 mW by sign-off (68.80 mW), and the energy 4.14 pJ a sample
+  with the macros counted once.
+* The worst setup slack at SS is +23.0 ps (+38.3 ps): the post-route
+  recovery now trades the slack above 20 ps for power. Hold at FF is
+  +10.1 ps (+10.5 ps). The mean arrival of ``clk_core`` at the port
+  registers is 252.0 ps at SS and 151.9 ps at FF (247.2 and 149.9 ps), and
+  the port registers lie within 10.7 ps of it. Shift the budgets' edge by
+  the new arrival (*Timing budgets*).
+* The static drop is 0.33% on ``VDD`` and 0.32% on ``VSS`` (0.30% and
+  0.28%).
+
+=================================  ======================  ======================
+Figure, sign-off                   Release 1.7, run r16    Release 1.6, run r15
+=================================  ======================  ======================
+Power on the workload at SS        68.681 mW               68.805 mW
+Cells on the workload              17.73 mW                17.85 mW
+Energy a sample, macros once       4.14 pJ                 4.16 pJ
+Setup slack at SS                  +23.0 ps                +38.3 ps
+Hold slack at FF                   +10.1 ps                +10.5 ps
+Shift setup, hold                  +5,404 ps, +10.1 ps     +5,629 ps, +10.5 ps
+Port registers from the mean, SS   within 10.1 ps          within 8.1 ps
+Tap update loop                    +29.7 ps                +45.2 ps
+Static drop VDD, VSS               0.33%, 0.32%            0.30%, 0.28%
+Hold buffers                       1,322                   2,565
+Spares free                        616 in 56 modules       603, 13 used
+=================================  ======================  ======================
+
+Which release's views to take:
+
+=================  ==========  =====================================================
+Product            Release     Why
+=================  ==========  =====================================================
+5.0 GS/s           1.7         signed off at 800 ps, with ``ERR_COUNT`` and every
+                               spare free for the next metal-only fix
+4.25 GS/s          1.7         timed, powered and dropped at 941 ps too (run r16):
+                               65.98 mW on the workload
+=================  ==========  =====================================================
+
+``make signoff-941`` ran sign-off's timing, power and drop checks on release
+1.7's layout with the core clock at 941 ps and the workload at that period
+(run r16). All passed: setup slack +164.0 ps at SS, hold slack +10.1 ps at
+FF, 65.98 mW on the workload, 4.23 pJ a sample at 4.25 GS/s with the
+macros counted once, and a drop of 0.29% on ``VDD`` and 0.28% on ``VSS``.
+One GDS therefore serves both products, as release 1.6's did. Release 1.6's
+views stay valid for a chip that already uses them (``make release-views
+RELEASE=1.6`` rebuilds them with run r15's checksums), and the next
+metal-only fix starts from release 1.7's base (doc/eco.rst).
+
+The spare modules stand at these places, the mean of each module's cell
+origins in the final DEF of run r16, listed by scripts/spare_places.py:
+
+============  ======  ======
+Module        x (um)  y (um)
+============  ======  ======
+``spare_00``  13.1    26.3
+``spare_01``  11.0    36.7
+``spare_02``  15.7    65.9
+``spare_03``  11.0    84.0
+``spare_04``  42.2    47.7
+``spare_05``  36.7    65.0
+``spare_06``  35.7    77.5
+``spare_07``  243.6   43.0
+``spare_08``  244.7   62.2
+``spare_09``  243.9   83.9
+``spare_10``  242.0   98.5
+``spare_11``  65.3    25.1
+``spare_12``  65.0    36.8
+``spare_13``  60.2    62.7
+``spare_14``  60.4    88.1
+``spare_15``  62.8    100.7
+``spare_16``  66.7    123.8
+``spare_17``  82.7    48.9
+``spare_18``  86.7    58.5
+``spare_19``  88.3    74.8
+``spare_20``  113.6   18.4
+``spare_21``  113.2   40.0
+``spare_22``  108.8   59.4
+``spare_23``  113.9   86.3
+``spare_24``  114.8   98.8
+``spare_25``  134.9   46.8
+``spare_26``  133.5   61.1
+``spare_27``  134.0   76.5
+``spare_28``  160.6   46.0
+``spare_29``  155.3   61.1
+``spare_30``  161.4   82.9
+``spare_31``  168.5   121.3
+``spare_32``  166.3   122.8
+``spare_33``  180.8   46.1
+``spare_34``  188.1   63.5
+``spare_35``  180.7   80.5
+``spare_36``  170.6   121.8
+``spare_37``  170.9   122.8
+``spare_38``  209.8   41.2
+``spare_39``  205.4   63.3
+``spare_40``  208.6   83.9
+``spare_41``  213.1   121.5
+``spare_42``  212.8   122.6
+``spare_43``  230.9   36.5
+``spare_44``  232.6   60.0
+``spare_45``  229.8   87.8
+``spare_46``  227.4   100.7
+``spare_47``  218.2   122.6
+``spare_48``  128.8   73.8
+``spare_49``  175.6   67.7
+``spare_50``  99.7    76.3
+``spare_51``  134.0   54.7
+``spare_52``  117.2   50.4
+``spare_53``  7.6     55.1
+``spare_54``  170.5   92.1
+``spare_55``  215.2   55.6
+============  ======  ======
 
 Changes in release 1.6
 ----------------------
@@ -410,8 +547,8 @@ with the block's insertion delay taken as a latency of the pin:
 Clock     Mean arrival, SS  Mean arrival, FF  Port registers off    Limit
                                               the mean, SS and FF
 ========  ================  ================  ====================  ==========
-clk_core  247.2 ps          149.9 ps          8.1 ps and 9.2 ps     40 ps
-clk_reg   107.2 ps          63.0 ps           0.9 ps and 1.3 ps     200 ps
+clk_core  252.0 ps          151.9 ps          10.1 ps and 10.7 ps   40 ps
+clk_reg   103.6 ps          61.2 ps           2.8 ps and 2.1 ps     200 ps
 ========  ================  ================  ====================  ==========
 
 The arrivals are those of the sign-off's timing of the functional mode, from
@@ -475,32 +612,35 @@ complement of its own state to the next. A chain of an odd length inverts from
 =====  ========  =====  =======  =================================  ==================================
 Chain  Clock     Flops  Inverts  First flop, after scan_in          Last flop, before scan_out
 =====  ========  =====  =======  =================================  ==================================
-0      clk_core  662    no       ``u_align0.captured[6]``           ``u_viterbi.backward_c2_late[34]``
-1      clk_core  662    no       ``u_align0.history[19]``           ``u_viterbi.forward_c3[9]``
-2      clk_core  663    yes      ``u_align0.captured[23]``          ``u_viterbi.forward_c2[24]``
-3      clk_core  662    no       ``u_fir.sign_line[43]``            ``u_viterbi.backward_c1_late[33]``
-4      clk_core  663    yes      ``u_align1.captured[0]``           ``u_viterbi.late_metrics[47]``
-5      clk_core  662    no       ``u_align1.captured[5]``           ``u_viterbi.forward_c0_late[31]``
-6      clk_core  663    yes      ``u_align1.captured[19]``          ``u_viterbi.forward_c0_late[6]``
-7      clk_reg   84     no       ``u_regs.u_ack_sync.first_stage``  ``u_regs.held_data[30]``
+0      clk_core  662    no       ``u_align0.captured[2]``           ``u_viterbi.forward_c0_late[8]``
+1      clk_core  662    no       ``u_align0.captured[17]``          ``u_viterbi.late_metrics[35]``
+2      clk_core  662    no       ``u_fir.sign_line[51]``            ``u_viterbi.backward_c1_late[23]``
+3      clk_core  662    no       ``u_fir.sign_line[27]``            ``u_viterbi.backward_c2[17]``
+4      clk_core  662    no       ``u_align1.history[76]``           ``u_viterbi.forward_c2[32]``
+5      clk_core  662    no       ``u_align1.history[53]``           ``u_viterbi.backward_c2_late[7]``
+6      clk_core  663    yes      ``u_align1.history[129]``          ``spare_10_reg``
+7      clk_reg   87     yes      ``u_regs.u_ack_sync.first_stage``  ``u_regs.held_data[7]``
 =====  ========  =====  =======  =================================  ==================================
 
-Release 1.5's chains hold the 56 spare registers too, 52 in chains 0 to 6
-and 4 in chain 7. In release 1.4 chains 0 to 5 held 655 flops, chain 6 655
+Release 1.7's chains hold the 56 spare registers, 49 in chains 0 to 6 and 7
+in chain 7. In release 1.5 and 1.6 chains 0, 1, 3 and 5 held 662 flops,
+chains 2, 4 and 6 663 and chain 7 84, with 52 spare registers in chains 0
+to 6 and 4 in chain 7. In release 1.4 chains 0 to 5 held 655 flops, chain 6 655
 and chain 7 80, and in release 1.1 chains 0 to 5 held 653 flops except chain
 3 with 660, and chain 6 654. Each release stitches every chain afresh on its
-own placement, so use this table and the chain file of release 1.5 for
-releases 1.5 and 1.6, and each earlier release's own for it. Release 1.6
-kept release 1.5's chains, ``spare_33_reg`` at position 454 of chain 3
-among them.
+own placement, so use this table and the chain file of release 1.7 for
+release 1.7, the chain file of release 1.5 for releases 1.5 and 1.6, and
+each earlier release's own for it. Release 1.6 kept release 1.5's chains,
+``spare_33_reg`` at position 454 of chain 3 among them.
 
 The whole order, one line a flop with its chain and position counted from
 ``scan_in``, is written to
 build/flow/results/asap7/hyades_eq/base/scan_chains.txt. In the netlist each
 name carries a suffix of the flop's kind, such as ``$_SDFF_PP0_``. A flop at
 an odd position holds the complement of the bit that entered at ``scan_in``.
-The project's scan shift simulation shifted all eight chains of both final
-netlists in that order in run r15, each with the inversion given above.
+The project's scan shift simulation shifted all eight chains of release
+1.7's final netlist in that order in run r16, each with the inversion given
+above.
 
 Power and IR drop
 -----------------
@@ -513,13 +653,13 @@ and ``clk_reg`` at 4 ns.
 ======================  ========  ==================================================
 Part                    Power     Contents
 ======================  ========  ==================================================
-standard cells          17.9 mW   internal 10.6, switching 7.0 and leakage 0.2 mW,
-                                  of which the clock tree and gates are 2.9 mW
+standard cells          17.7 mW   internal 10.4, switching 7.1 and leakage 0.2 mW,
+                                  of which the clock tree and gates are 2.8 mW
 macros, their own view  3.0 mW    the typical view of ``fakeram_256x64`` at the
                                   workload's activity, 0.18 mW a macro, of which
                                   0.13 mW is leakage
 macros, added           48.0 mW   the limits' 3 mW a macro, all active
-total                   68.8 mW
+total                   68.7 mW
 ======================  ========  ==================================================
 
 The sign-off adds the limits' 3 mW a macro to what the macro's own view gives.
@@ -537,12 +677,13 @@ your grid's share, from the pins back to the supply:
 ======  ===================  ==================  ===================
 Rail    Block, from M9 pins  Share of the limit  Left for your grid
 ======  ===================  ==================  ===================
-VDD     1.9 mV (0.30%)       10%                 17.0 mV (2.70%)
-VSS     1.8 mV (0.28%)       9%                  17.1 mV (2.72%)
+VDD     2.1 mV (0.33%)       11%                 16.8 mV (2.67%)
+VSS     2.0 mV (0.32%)       11%                 16.9 mV (2.68%)
 ======  ===================  ==================  ===================
 
-The worst drop of each rail lies at a store macro in the east half of its
-row (bank 3 slice 1 for ``VDD``, bank 2 slice 3 for ``VSS``). The figures are static and
+The worst drop of both rails lies at a leaf buffer of the detector's clock,
+``clkbuf_leaf_63_clknet_root_detector7930`` at (208.8, 82.9) um, among the
+detector's registers. The figures are static and
 count the macros' power as above, so they are on the safe side.
 
 Estimates
@@ -563,12 +704,11 @@ involves the 16 macros is therefore an estimate:
 Hand-off views
 --------------
 
-``make handoff`` builds release 1.6's views into build/handoff from its
+``make handoff`` builds release 1.7's views into build/handoff from its
 finished layout. To rebuild the views of a release at its own commit,
-``make release-views RELEASE=1.5`` (or ``1.4``, ``1.3``, ``1.2``, ``1.1``,
-``1.0``) checks out that commit as a work tree in build/releases, builds the
-views there and reads them back, and writes their checksums to
-build/releases/1.5.sha256. The GDS holds the
+``make release-views RELEASE=1.6`` (or ``1.7`` down to ``1.0``) checks out
+that commit as a work tree in build/releases, builds the views there and
+reads them back, and writes their checksums to build/releases/1.6.sha256. The GDS holds the
 time it was written, so its checksum changes with every build.
 
 ==========================  ==================================================
@@ -621,10 +761,10 @@ passes only when each of these passes:
 - ``handoff-lef-check`` compares the outline and every pin shape of the
   abstract with the GDS, and checks that each signal pin lies on an edge.
 - ``handoff-pin-check`` compares the outline and every pin's layer and shapes
-  in the abstract with those of release 1.5
-  (tests/cases/handoff/release_1.5_pins.txt, written by scripts/lef_pins.py
-  from the abstract that ``make release-views RELEASE=1.5`` built, and the
-  same as releases 1.2 to 1.4), and fails on any difference.
+  in the abstract with those of release 1.6
+  (tests/cases/handoff/release_1.6_pins.txt, written by scripts/lef_pins.py
+  from the abstract that ``make release-views RELEASE=1.6`` built, and the
+  same as releases 1.2 to 1.5), and fails on any difference.
 
 The read-back does not read the netlist, the SPEF or the shift constraints,
 and it times the top without derates. ``make handoff-check-selftest`` runs

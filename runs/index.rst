@@ -173,15 +173,26 @@ area without taps, and the macros' 11,236 um2 come on top.
      - 0
      - 37,769
      - 5,362
+   * - :doc:`r16-release-1.7`
+     - 769223b
+     - release 1.7, release 1.6's function folded into the sources and every mask made again on release 1.6's outline, pins and floorplan, from a clone whose build began empty: hold repaired once after the last move of the clock heads (1,322 hold buffers), the cells at 17.73 mW, 616 spares free in 56 modules; SIGNOFF PASS at 800 ps with the power and period goals, own checks, path classes and 941 ps checks passing, hand-off views built and read back against release 1.6's abstract, metal-only ECO rehearsed on its routed database
+     - 0 (worst +23.0)
+     - 0
+     - +10.1
+     - 0
+     - 0
+     - 35,718
+     - 5,226
 
 runs/signoff.csv holds the main figures of the last whole sign-off of each
-configuration: the rows ``hyades_eq`` for release 1.5 (run r14, which run
-r15 repeated), ``hyades_eq-err_count`` for release 1.6 (run r15) and
+configuration: the rows ``hyades_eq`` for release 1.7 (run r16; release
+1.5's, from runs r14 and r15, stand in run r14's record),
+``hyades_eq-err_count`` for release 1.6 (run r15) and
 ``hyades_eq-sat_status`` for release 1.1 (run r10). The earlier releases'
 rows were those of ``hyades_eq`` until the next release's run wrote its own,
 and their figures stand in their run records. The file is
-written by ``signoff run ... --record`` (``make signoff
-SIGNOFF_ARGS=--record``) and is not edited by hand.
+written by ``signoff run ... --record`` (``make signoff``) and is not
+edited by hand.
 
 RTL freeze
 ----------

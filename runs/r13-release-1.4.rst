@@ -404,7 +404,7 @@ Failed on the way
   67 ps later (315.8 ps). It was stopped after global route.
 * After attempt 1, the macro gates' nets were left without trees. The tree
   builder then read the macros' insertion through the gates and set the
-  store's subtree 280 ps deep (its message CTS-0927), and the balance target
+  store's subtree 280 ps deep, and the balance target
   at 400 ps. The run was stopped in the tree step.
 * Between attempts 2 and 3, the macro gates were placed at their macros'
   pins with every gate still built with a tree, and then with a BUFx24

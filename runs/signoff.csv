@@ -3,20 +3,20 @@ hyades_eq,bench_adapt_latency_cycles,9
 hyades_eq,bench_eq_latency_cycles,6
 hyades_eq,bench_load_latency_cycles,3
 hyades_eq,bench_samples_per_cycle,4
-hyades_eq,cell_area_um2,5361.61
+hyades_eq,cell_area_um2,5225.79
 hyades_eq,core_area_um2,29787.5
 hyades_eq,die_area_um2,31387.8
 hyades_eq,eq_latency_spread_cycles,0
 hyades_eq,excepted_endpoints,304
 hyades_eq,exceptions,18
-hyades_eq,hold_slack_ns,0.01045
+hyades_eq,hold_slack_ns,0.010099
 hyades_eq,max_delays_ns,14.8
 hyades_eq,period_ns,0.8
-hyades_eq,power_mw,68.8039
-hyades_eq,setup_slack_ns,0.039099
-hyades_eq,synth_cells,30713
-hyades_eq,timed_endpoints,21412
-hyades_eq,wire_length_um,327636
+hyades_eq,power_mw,68.6806
+hyades_eq,setup_slack_ns,0.022962
+hyades_eq,synth_cells,30604
+hyades_eq,timed_endpoints,21416
+hyades_eq,wire_length_um,321989
 hyades_eq-err_count,bench_adapt_latency_cycles,9
 hyades_eq-err_count,bench_eq_latency_cycles,6
 hyades_eq-err_count,bench_load_latency_cycles,3
