@@ -691,10 +691,11 @@ sources before the layout:
   1.4's control survivor, which the store's bank check of the project's own
   kills (*Store macro clocks*).
 
-``rtl`` leaves 31 next states to random runs against 13 in release 1.6,
-all ``u_fir.g_tree[*].middle_negatives`` bits. The new synthesis of the
-FIR tree restructured those cones; ``equiv`` decides every point against
-that synthesis, and the random runs found no difference.
+``rtl`` leaves 31 next states to random runs against 13 in release 1.6:
+13 ``u_fir.g_tree[*].middle_negatives`` bits and 18 detector registers of ``forward_c1``, ``forward_w3``,
+``backward_c1`` and ``backward_c3`` (``points.txt`` of the run). The
+detector's new synthesis restructured those cones; ``equiv`` decides every
+point against that synthesis, and the random runs found no difference.
 
 Known gaps
 ----------
