@@ -166,6 +166,13 @@ export HOLD_SLACK_MARGIN = 10
 # layout of release 1.7's third attempt +23.0 ps for the flow's 20 ps. At 36 ps the second attempt's cells
 # took 17.87 mW, and at 20 ps the third's 17.76 mW, against their 17.75 mW (run record r16).
 export RECOVERY_SLACK_MARGIN = 20
+# The register port's read data keeps this much more setup slack through the recovery, so that a
+# metal-only change of the register map has room for a spare and its wire at a read data register. On
+# release 1.7's first layout the recovery took those ends from 104 to 157 ps down to 22 to 36 ps, and
+# the rehearsal's patch then lost 74 ps at read_data[11] through one spare 13 um away (run record r16).
+# The read multiplexer toggles only on register reads, so its swaps saved little more than leakage.
+export RECOVERY_RESERVE_REGISTERS = u_csr.read_data*
+export RECOVERY_RESERVE = 80
 
 # Routing
 # Detailed routing starts only from a global route whose worst setup slack is above this, in ps.

@@ -396,6 +396,23 @@ set recover_margin $::env(RECOVERY_SLACK_MARGIN)
 # so the RVT cell that gave 322 ps on 39 fF would give about 262 ps in LVT. SLVT cells that drive up to
 # 40 fF therefore take LVT, and the mend below repairs any transition over the limit.
 set recover_load 25
+# The reserved registers are timed with the reserve added to their setup uncertainty at their clock pins,
+# while the recovery swaps and takes swaps back, and then with the constraints' own again.
+# The constraints' uncertainty at those pins is measured as the slack that it costs at a data input.
+set reserve_cells [get_cells -quiet $::env(RECOVERY_RESERVE_REGISTERS)]
+set reserve_pins [get_pins -quiet -of_objects $reserve_cells -filter "is_clock"]
+set reserve_data [get_pins -quiet -of_objects $reserve_cells -filter "direction == input && name == D"]
+if {[llength $reserve_pins] == 0 || [llength $reserve_data] == 0} {
+  error "eco: no clock or data pins of the reserved registers $::env(RECOVERY_RESERVE_REGISTERS)"
+}
+set reserve_probe [lindex $reserve_data 0]
+set reserve_base [get_property $reserve_probe slack_max]
+set_clock_uncertainty -setup 0 $reserve_pins
+set reserve_uncertainty [expr {[get_property $reserve_probe slack_max] - $reserve_base}]
+if {$reserve_uncertainty <= 0} {
+  error "eco: no setup uncertainty found at [get_full_name $reserve_probe]"
+}
+set_clock_uncertainty -setup [expr {$reserve_uncertainty + $::env(RECOVERY_RESERVE)}] $reserve_pins
 set recover_floor [expr {min($recover_margin, [sta::worst_slack -max -corner slow])}]
 array set ::leakage_swapped {}
 foreach {from to load} [list SL L 40 L R $recover_load] {
@@ -503,6 +520,16 @@ for {set round 0} {$round < 200 && [sta::worst_slack -max -corner slow] < $recov
 }
 note [format "leakage: %d swaps taken back on the worst paths, worst setup slack %.1f ps at SS for a floor of %.1f ps" \
   $restored [sta::worst_slack -max -corner slow] $recover_floor]
+unset_clock_uncertainty -setup $reserve_pins
+set reserve_worst ""
+foreach data $reserve_data {
+  set value [get_property $data slack_max]
+  if {$value ne "" && ($reserve_worst eq "" || $value < $reserve_worst)} {
+    set reserve_worst $value
+  }
+}
+note [format "leakage: %d registers of %s keep %.1f ps at SS at their data inputs (%.1f ps of uncertainty, reserve %d ps)" \
+  [llength $reserve_data] $::env(RECOVERY_RESERVE_REGISTERS) $reserve_worst $reserve_uncertainty $::env(RECOVERY_RESERVE)]
 # Mend hold and transitions on the routed wires
 # The buffers were taken out, and the new ones placed, on estimated wires, and a swap to a higher threshold
 # slows its cell's edges. A hold buffer whose next one in its chain was taken out drives that one's loads as
