@@ -396,8 +396,10 @@ set recover_margin $::env(RECOVERY_SLACK_MARGIN)
 # so the RVT cell that gave 322 ps on 39 fF would give about 262 ps in LVT. SLVT cells that drive up to
 # 40 fF therefore take LVT, and the mend below repairs any transition over the limit.
 set recover_load 25
-# The reserved registers are timed with the reserve added to their setup uncertainty at their clock pins,
-# while the recovery swaps and takes swaps back, and then with the constraints' own again.
+set recover_floor [expr {min($recover_margin, [sta::worst_slack -max -corner slow])}]
+# The reserved registers are timed with the reserve added to their setup uncertainty at their clock pins
+# while the recovery swaps, and with the constraints' own again when swaps are taken back on the worst
+# paths, so that the floor of those paths is the margin.
 # The constraints' uncertainty at those pins is measured as the slack that it costs at a data input.
 set reserve_cells [get_cells -quiet $::env(RECOVERY_RESERVE_REGISTERS)]
 set reserve_pins [get_pins -quiet -of_objects $reserve_cells -filter "is_clock"]
@@ -413,7 +415,6 @@ if {$reserve_uncertainty <= 0} {
   error "eco: no setup uncertainty found at [get_full_name $reserve_probe]"
 }
 set_clock_uncertainty -setup [expr {$reserve_uncertainty + $::env(RECOVERY_RESERVE)}] $reserve_pins
-set recover_floor [expr {min($recover_margin, [sta::worst_slack -max -corner slow])}]
 array set ::leakage_swapped {}
 foreach {from to load} [list SL L 40 L R $recover_load] {
   lassign [leakage_swaps $from $to $recover_margin $load] swapped tried
@@ -488,6 +489,8 @@ proc register_swaps {margin hold_floor load_limit} {
 lassign [register_swaps $recover_margin [expr {$hold_margin + $::env(ECO_HOLD_GUARD)}] $recover_load] swapped tried
 note "leakage: $swapped of $tried registers in L with $recover_margin ps to spare and at most $recover_load fF to drive taken to R"
 
+unset_clock_uncertainty -setup $reserve_pins
+
 # Take swaps back on the worst paths
 # A swap also loads its driver's other paths, which were not timed at the swap, so the worst path gives
 # the swapped cells on it and on its nets their threshold back until the worst slack is at the margin,
@@ -520,7 +523,6 @@ for {set round 0} {$round < 200 && [sta::worst_slack -max -corner slow] < $recov
 }
 note [format "leakage: %d swaps taken back on the worst paths, worst setup slack %.1f ps at SS for a floor of %.1f ps" \
   $restored [sta::worst_slack -max -corner slow] $recover_floor]
-unset_clock_uncertainty -setup $reserve_pins
 set reserve_worst ""
 foreach data $reserve_data {
   set value [get_property $data slack_max]
