@@ -598,7 +598,7 @@ register anyway.
 Release 1.7: the base of the next ECO
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Release 1.7 (commit 769223b, run r16) folds release 1.6's change into the
+Release 1.7 (commit 7be9434, run r16) folds release 1.6's change into the
 sources and makes every mask again, with all 616 spares of the 56 modules
 free. The next metal-only ECO starts from release 1.7's base layers: build
 release 1.7 (``make final`` at its commit, or ``make release-views
@@ -611,16 +611,19 @@ built at commit c0c6883 by ``make release-views RELEASE=1.6``; they do not
 apply to release 1.7's layout. ``make release-fold-check`` compares the
 main line's sources with release 1.6's patched copy, file for file.
 
-Release 1.7's base leaves less setup slack for a patch than release 1.5's:
-the post-route recovery stops at 20 ps at SS by the flow (+23.0 ps by
-sign-off), where release 1.5 kept +36.0 ps. A patch that loads a release
-net with little slack fails sooner, so ``METAL_ECO_SLACK_FLOOR`` (100 ps)
-matters more; read ``slack.txt`` before writing the hand patch.
+The post-route recovery of release 1.7 stops at 20 ps of setup at SS by
+the flow, where release 1.5's kept 36 ps, so most paths have less room for
+a patch's spares and wire. The register port's read data, where changes of
+the register map land, keeps 80 ps more (``RECOVERY_RESERVE``): its 32
+registers keep at least 98 ps by the flow. A patch that loads a register
+output still meets that register's other paths, which may have only 20 ps;
+read ``slack.txt`` and the ECO report's list of drivers that gain a load.
 
-The rehearsal ran again on release 1.7's layout in the clone of run r16
-(``make metal-eco-final metal-eco-check metal-eco-selftest
-ECO_NAME=holdoff_seen NUM_CORES=8``), after two fixes that the new base
-needed:
+The rehearsal (``eco/holdoff_seen``) ran on release 1.7's layout with
+``make metal-eco-final metal-eco-check metal-eco-selftest
+ECO_NAME=holdoff_seen`` and ``metal-eco-check-own``, in a build of its own
+with ``METAL_ECO_BASE`` and ``METAL_ECO_BASE_SYNTH`` naming run r16's
+results. Three things had to change on the way:
 
 * The setup repair after the tree now rebuilds some cones of logic, and
   199 gates of release 1.7's final netlist (``remapN``) keep no name of the
@@ -633,37 +636,34 @@ needed:
   since each pass's ``CTRL`` writes start a hold-off that sets
   ``HOLDOFF_SEEN`` (the first try failed with ``SAT 00000800 after
   ERR_COUNT alone``).
+* On release 1.7's first layout (commit 769223b), whose recovery had taken
+  the read data registers down to 22 to 36 ps, the patch took 23 spares and
+  missed setup by 37.4 ps: the old next state of ``read_data[11]`` had 36.3
+  ps, and the spare that joins it 13 um away cost 74 ps. Slack floors of 60,
+  30 and 0 ps gave -37.5, -82.7 and -77.4 ps. The reserve above followed.
 
-The patch took 22 gate spares and one spare register in 6 modules
-(``spare_25``: nand, nor; ``spare_26``: ao22, inv0, inv1, nand, nor, oa21,
-reg; ``spare_27``: nand, nor; ``spare_29``: ao21, ao22, inv0, nand, nor,
-oa21; ``spare_48``: nand, nor; ``spare_51``: ao21, inv0, nand, nor),
-touched 47 nets, 22 of them new, and added 593.2 um of wire. The instance
-check kept all 111,546 instances, the XOR found 22 layers equal with the 14
-base layers among them, the 47 nets were routed to every pin with no router
-violation, the patched bench passed its 12 runs on the ECO's netlist, and
-both proofs gave EQUIVALENT.
+On release 1.7 the patch took 13 gate spares and one spare register in 5
+modules (``spare_25``: nor; ``spare_26``: ao21, ao22, nand, nor, oa21,
+reg; ``spare_27``: nand; ``spare_29``: ao21, nand, nor; ``spare_51``:
+nand, nor, oa21), touched 32 nets, 13 of them new, and added 321.8 um of
+wire. The worst setup slack at SS by the flow went from +20.0 to +4.9 ps,
+at ``u_csr.engine[0]``, a register whose output the patch reads (+20.6 ps
+before); the old next state of ``read_data[11]`` went from +112.5 to +59.8
+ps. Hold stays +27.0 ps at SS and +10.1 ps at FF.
 
-The ECO misses setup at SS by the flow: ``u_csr.access_address[3]`` goes
-from +27.3 to -37.4 ps, on a new path of ten spares from that register
-through the address decode to ``u_csr.read_data[11]``. On release 1.5 the
-same patch reached +8.1 ps with 13 gate spares; on release 1.7's netlist
-the walk found 34 cells above the release's nets and mapped them onto 22
-gates (``logic.rpt``). A trial with ``METAL_ECO_SLACK_FLOOR=60`` (in a
-build of its own on release 1.7's layout) mapped the same 23 spares and
-ended at -37.5 ps, so the floor is not the cause. A real ECO on release 1.7
-of this kind therefore needs a hand patch that reads the release's
-``SAT`` read select, as release 1.6's trial E read the ``CTRL`` decode.
+The instance check kept all 111,546 instances, the XOR found 22 layers
+equal with the 14 base layers among them, the 32 nets were routed to every
+pin with no router violation, the patched bench passed its 12 runs on the
+ECO's netlist, and both proofs gave EQUIVALENT (``make metal-eco-check``).
+``make metal-eco-selftest`` passed: the buffer, threshold and move cases
+failed the instance and base layer checks, the unrouted net and router
+violation cases the routing check, the release's netlist the patched bench
+(``limits``), the patched synthesis taken as the release's the golden
+netlist script (926 instances missing), and the release's netlist and
+synthesis both proofs. The ECO, its checks and the self-test took 22
+minutes on 4 threads, most of it in the XOR.
 
-``make metal-eco-selftest`` passed on release 1.7's layout: the buffer,
-threshold and move cases failed the instance and base layer checks, the
-unrouted net and router violation cases the routing check, the release's
-netlist the patched bench (``limits``), the patched synthesis taken as the
-release's the golden netlist script (926 instances missing), and the
-release's netlist and synthesis both proofs. The ECO and its checks and
-self-test took 19 minutes on 8 threads, most of it in the XOR.
-
-``make metal-eco-check-own`` passed the spare check with the 23 used
+``make metal-eco-check-own`` passed the spare check with the 14 used
 spares listed and scan shift on all 8 chains, and failed the reset run:
 ``tests/reset/tb_reset.sv`` expects address 0x06 to read 0 after reset, and
 the rehearsal's ``SAT`` reads ``0x800`` there by design. An ECO that changes

@@ -1422,6 +1422,12 @@ synthesis took 0.33 mW more. The post-route recovery therefore:
 * keeps 20 ps of setup at SS (``RECOVERY_SLACK_MARGIN``), the margin of the
   flow's own repairs, where it kept 36 ps before;
 * lets SLVT cells that drive up to 40 fF take LVT (25 fF before).
+* keeps 80 ps more at the register port's read data registers
+  (``RECOVERY_RESERVE``), by timing them with that much more setup
+  uncertainty while it swaps. The first layout's recovery took those ends
+  from 104 to 157 ps down to 22 to 36 ps, and the metal-only rehearsal
+  then missed by 37.4 ps at ``read_data[11]``. The read multiplexer toggles
+  only on register reads, so the reserve costs little more than its leakage.
 
 Run r16 gives 1,322 hold buffers, the cells 17.73 mW, setup +23.0 ps at SS
 and hold +10.1 ps at FF by sign-off. The lower setup slack leaves less room
