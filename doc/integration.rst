@@ -6,7 +6,7 @@ block is a hard macro of 248.40 by 126.36 um on ASAP7, with its signal pins
 on M4 and M5 along the four edges and its supply on M9 straps. What you see at
 the ports and registers is specified in *Hyades-EQ interface*.
 
-These notes describe release 1.7 (commit 769223b), which has release 1.6's
+These notes describe release 1.7 (commit 7be9434), which has release 1.6's
 function with new masks on every layer. Every figure on this page that is
 not a limit of the specification comes from run r16, the whole sign-off
 (``make signoff``) of release 1.7 at that commit, unless it names an earlier
@@ -44,7 +44,9 @@ ways:
   SS is 68.68 mW by sign-off (68.80 mW), and the energy 4.14 pJ a sample
   with the macros counted once.
 * The worst setup slack at SS is +23.0 ps (+38.3 ps): the post-route
-  recovery now trades the slack above 20 ps for power. Hold at FF is
+  recovery now trades the slack above 20 ps for power, but for the
+  register port's read data, which keeps at least 98 ps by the flow for a
+  later metal-only fix. Hold at FF is
   +10.1 ps (+10.5 ps). The mean arrival of ``clk_core`` at the port
   registers is 252.0 ps at SS and 151.9 ps at FF (247.2 and 149.9 ps), and
   the port registers lie within 10.7 ps of it. Shift the budgets' edge by
@@ -55,7 +57,7 @@ ways:
 =================================  ======================  ======================
 Figure, sign-off                   Release 1.7, run r16    Release 1.6, run r15
 =================================  ======================  ======================
-Power on the workload at SS        68.681 mW               68.805 mW
+Power on the workload at SS        68.683 mW               68.805 mW
 Cells on the workload              17.73 mW                17.85 mW
 Energy a sample, macros once       4.14 pJ                 4.16 pJ
 Setup slack at SS                  +23.0 ps                +38.3 ps

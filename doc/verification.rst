@@ -651,7 +651,7 @@ stage (tests/cases/checks/) were rebased on the folded gate enable, which
 now holds ``ERR_COUNT``; ``make sim-checks-selftest`` fails each of them
 with its own check.
 
-These figures are sign-off's in run r16 (commit 769223b), on rtl/, tb/ and
+These figures are sign-off's in run r16 (commit 7be9434), on rtl/, tb/ and
 model/:
 
 ==========================  ================================================

@@ -8,7 +8,7 @@ RELEASE_COMMIT_1.3 := 951c4dd522f9360d71f55aeadfeb90ae24828cbd
 RELEASE_COMMIT_1.4 := c5de1fa924eb19a037cb28b744bfe04184925fe7
 RELEASE_COMMIT_1.5 := 3908b4735f1b9df4fca93ada7364a003a71f431d
 RELEASE_COMMIT_1.6 := c0c6883574d75a264af4a307b07ece8cf3ae0c12
-RELEASE_COMMIT_1.7 := 769223b0a158b9bbfa44a4e29baa854da1931331
+RELEASE_COMMIT_1.7 := 7be94340aae9074ce0a72109e4d621317b266cce
 RELEASE_NAMES := 1.0 1.1 1.2 1.3 1.4 1.5 1.6 1.7
 
 # Every release was built on 8 threads, and the flow repeats byte for byte only at the same count.

@@ -174,7 +174,7 @@ area without taps, and the macros' 11,236 um2 come on top.
      - 37,769
      - 5,362
    * - :doc:`r16-release-1.7`
-     - 769223b
+     - 7be9434
      - release 1.7, release 1.6's function folded into the sources and every mask made again on release 1.6's outline, pins and floorplan, from a clone whose build began empty: hold repaired once after the last move of the clock heads (1,322 hold buffers), the cells at 17.73 mW, 616 spares free in 56 modules; SIGNOFF PASS at 800 ps with the power and period goals, own checks, path classes and 941 ps checks passing, hand-off views built and read back against release 1.6's abstract, metal-only ECO rehearsed on its routed database
      - 0 (worst +23.0)
      - 0

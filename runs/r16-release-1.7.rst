@@ -4,17 +4,17 @@ r16: release 1.7, release 1.6's function in new base layers
 Release 1.7 has release 1.6's ``ERR_COUNT`` and ``ID`` in the sources
 (commit 9020599 applied ``eco/err_count``'s patches unchanged) and new masks
 on release 1.6's outline, pins, macros, grid and floorplan. A clone of
-769223b with build/ linked to an empty folder ran ``make signoff
-SIGNOFF_CORES=8 NUM_CORES=8`` from 12:02 to 12:55 (GDS at 12:10, own checks
-by 12:11, sign-off by 12:37, path classes and 941 ps checks by 12:55)::
+7be9434 with build/ linked to an empty folder ran ``make signoff
+SIGNOFF_CORES=8 NUM_CORES=8`` from 13:56 to 15:08 (GDS at 14:10, sign-off
+by 14:48, then path classes and the 941 ps checks)::
 
     SIGNOFF PASS hyades_eq: 29 passed; not applicable: frozen, antenna, rebuilt, levels, record
 
 It wrote the ``hyades_eq`` rows of runs/signoff.csv. The clone then ran
 ``make power-split``, ``hold-origin``, ``handoff handoff-check``,
 ``final-report`` (``final_units.png`` is doc/images/layout.png, by
-flow/place_image.py), ``release-fold-check`` and the rehearsal below, all
-with ``NUM_CORES=8``.
+flow/place_image.py) and ``release-fold-check``, all with ``NUM_CORES=8``.
+The metal-only rehearsal ran in a build of its own on this run's layout.
 
 The cause and the fix
 ---------------------
@@ -31,8 +31,9 @@ takes pads off late heads first and removes pads that drive nothing, the
 repairs after the tree and at global route repair setup only, and the ECO
 takes out each hold buffer that its path keeps 10 ps without and repairs
 again with the router's padding. Spares are topped up to 56 modules. The
-recovery takes registers to RVT, keeps 20 ps (36 before) and lets SLVT
-cells that drive up to 40 fF take LVT.
+recovery takes registers to RVT, keeps 20 ps (36 before), lets SLVT cells
+that drive up to 40 fF take LVT, and keeps 80 ps more at the register
+port's read data, for the next metal-only fix.
 
 From the reports
 ----------------
@@ -43,11 +44,12 @@ The router's own lines are in tools/logs/layout.txt. The project's:
 
     eco: hold buffers taken out 605 of 1425, each keeping 10 ps at both corners
     eco: cells added 502, resized 500, moved 0, removed 605
-    eco: leakage: 4815 of 5251 cells in SL with 20 ps to spare and at most 40 fF to drive taken to L
-    eco: leakage: 215 of 917 registers in L with 20 ps to spare and at most 25 fF to drive taken to R
+    eco: leakage: 4784 of 5241 cells in SL with 20 ps to spare and at most 40 fF to drive taken to L
+    eco: leakage: 214 of 916 registers in L with 20 ps to spare and at most 25 fF to drive taken to R
+    eco: leakage: 32 registers of u_csr.read_data* keep 98.0 ps at SS at their data inputs (...)
     eco: after, setup slow 20.0 ps (0 under 0), hold slow 27.0 ps (0 under 8), setup fast 182.1 ps ...
     hold_origin: cts 9, grt 1, trim 810, eco 502 hold buffers
-    power_split: sign-off's figure is 68.681 mW, 48.000 mW over this total (3.000 mW for each of the 16 macros)
+    power_split: sign-off's figure is 68.683 mW, 48.000 mW over this total (3.000 mW for each of the 16 macros)
 
 Release 1.7 against release 1.6
 -------------------------------
@@ -57,11 +59,11 @@ Sign-off's figures; power groups by ``make power-split``, skews by the own check
 ================================  ========================  ========================
 Figure                            Release 1.7, r16          Release 1.6, r15
 ================================  ========================  ========================
-Power on the workload, sign-off   68.681 mW                 68.805 mW
-Cells (limit 17.75 mW)            17.729 mW                 17.852 mW
+Power on the workload, sign-off   68.683 mW                 68.805 mW
+Cells (limit 17.75 mW)            17.731 mW                 17.852 mW
 Cells: registers                  6.567 mW                  6.493 mW
 Cells: hold and repair buffers    1.013 mW                  1.43 mW
-Cells: combinational              7.344 mW                  7.026 mW
+Cells: combinational              7.346 mW                  7.026 mW
 Energy a sample, 5.0 GS/s         4.14 pJ                   4.16 pJ
 Hold buffers (limit 1,412)        1,322                     2,565
 Setup at SS                       +23.0 ps                  +38.3 ps
@@ -73,7 +75,7 @@ Detector adverse skew (own)       17.0 ps                   16.3 ps
 IR drop                           0.33% VDD, 0.32% VSS      0.30% VDD, 0.28% VSS
 Cells (count), synthesis          35,718, 30,604            37,769, 30,713
 Spares                            616 in 56 modules, free   13 used, 603 left
-Register port, path classes       +28.4 ps                  +38.0 ps
+Register port, path classes       +29.1 ps                  +38.0 ps
 Tap loop, path classes            +29.7 ps, 0.5 ps credit   +45.2 ps, 0.3 ps credit
 FIR tree / ACS / block magnitude  +26.4 / +23.5 / +26.5 ps  +42.2 / +40.5 / +41.5 ps
 At 941 ps: setup SS, hold FF      +164.0 ps, +10.1 ps       +179.3 ps, +10.5 ps
@@ -82,8 +84,9 @@ At 941 ps: workload power         65.98 mW                  66.08 mW
 
 Setup is about 15 ps lower on every class, since the recovery now stops at
 20 ps. ``read_data[4]``, which release 1.6 reached through spares at +26.6
-ps by the flow, is synthesized with the rest; the register port's worst is
-``read_data[7]``, +28.4 ps by sign-off's extraction.
+ps by the flow, is synthesized with the rest, and the read data keeps at
+least 98 ps by the flow; the register port's worst is ``u_csr.buffer[61]``,
++29.1 ps by sign-off's extraction.
 
 Attempts
 --------
@@ -100,7 +103,9 @@ b24    release 1.6's flow on the folded sources                1,530    not run 
 2      the router's padding of narrow ends kept (R68); the     1,322    17.87     not       not
        recovery takes registers to RVT; margin 36 ps                              recorded  recorded
 3      recovery margin 20 ps (35664c6 with the margin)         1,322    17.756    +23.0     +10.1
-4      SLVT cells up to 40 fF may take LVT (fd24a0f), r16      1,322    17.729    +23.0     +10.1
+4      SLVT cells up to 40 fF may take LVT (769223b); the      1,322    17.729    +23.0     +10.1
+       rehearsal missed by 37.4 ps at ``read_data[11]``
+5      80 ps reserve at the read data (7be9434), r16           1,322    17.731    +23.0     +10.1
 =====  ======================================================  =======  ========  ========  =========
 
 Attempt 1 padded only ends under the margin, which left ends of 8 to 16 ps
@@ -108,7 +113,10 @@ at FF beside switching nets (R68, serious); the router's padding costs 650
 buffers. Its hold and repair buffers took 0.39 mW less than release 1.5's,
 but the detector's new synthesis 0.33 mW more. The register swaps gained
 little at 36 ps; at 20 ps, the flow's repair margin, the cells met the
-target, and the SLVT load limit gained 0.027 mW more.
+target, and the SLVT load limit gained 0.027 mW more. Attempt 4 was a whole
+``make signoff`` from an empty build (SIGNOFF PASS, 68.681 mW); its recovery
+took the read data ends from 104-157 ps to 22-36 ps, which cost the
+rehearsal its room; the reserve costs 0.002 mW.
 
 Release 1.6's views
 -------------------
@@ -135,7 +143,7 @@ Hand-off and own checks
 top at each corner, the netlist with its SPEF (40,021 nets; setup +20.0 ps
 at SS, hold +10.1 ps at FF by the flow), the LEF against the GDS, and the
 outline and 203 pins as release 1.6's. The LEF is release 1.6's byte for
-byte; the netlist view is ``6eb1f546...``, the SPEF ``03b6c79b...``.
+byte; the netlist view is ``af8bdc5d...``, the SPEF ``cbca58fc...``.
 
 The own checks passed: floorplan (start 52.45%), skew, SLVT, macro clocks
 (gates 1.25 to 2.61 um away), detector skew over 20,907 pairs, spares (672
@@ -147,17 +155,25 @@ release-fold-check`` found all 18 files equal to release 1.6's copy.
 Metal-only rehearsal on release 1.7
 -----------------------------------
 
-``make metal-eco-final metal-eco-check metal-eco-selftest
-ECO_NAME=holdoff_seen`` stopped first in the golden netlist script, on 199
-gates (``remapN``) of cones that the setup repair after the tree rebuilt
-(fixed in 7316ddd), then in ``converge`` (``SAT 00000800 after ERR_COUNT
-alone``; bench patch rebased in 00a68b2). With both files copied into the
-clone, every check and self-test case passed (1,158 s). The ECO used 23
-spares in 6 modules and 593.2 um of wire, and misses setup at SS by the
-flow: ``u_csr.access_address[3]`` fell from +27.3 to -37.4 ps through ten
-spares into ``read_data[11]`` (release 1.5: +8.1 ps). A slack floor of 60
-ps gave the same patch. ``metal-eco-check-own`` failed its reset run, which
-expects ``SAT`` to read 0 after reset. doc/eco.rst gives the details.
+On attempt 4's layout (769223b, in its clone), ``make metal-eco-final
+metal-eco-check metal-eco-selftest ECO_NAME=holdoff_seen`` stopped first in
+the golden netlist script, on 199 gates (``remapN``) of cones that the
+setup repair after the tree rebuilt (fixed in 7316ddd), then in
+``converge`` (``SAT 00000800 after ERR_COUNT alone``; bench patch rebased
+in 00a68b2). With both, every check passed, but the patch took 23 spares
+and missed setup at SS by the flow: ``read_data[11]``'s old next state had
+36.3 ps, and the spare that joins it 13 um away cost 74 ps (-37.4 ps;
+release 1.5: +8.1 ps). Slack floors of 60, 30 and 0 ps gave -37.5, -82.7
+and -77.4 ps.
+
+On this run's layout, in a clone of 7be9434 with ``METAL_ECO_BASE``
+naming its results (4 threads, 22 minutes), the ECO, ``metal-eco-check``
+and ``metal-eco-selftest`` passed. The patch took 14 spares in 5 modules
+and 321.8 um of wire; setup at SS went from +20.0 to +4.9 ps by the flow
+at ``u_csr.engine[0]``, whose output it reads, and ``read_data[11]``'s old
+next state from +112.5 to +59.8 ps. ``metal-eco-check-own`` passed spares
+and scan and failed its reset run, which expects ``SAT`` to read 0 after
+reset. doc/eco.rst gives the details.
 
 Failed on the way
 -----------------
@@ -172,14 +188,19 @@ Failed on the way
 * CI rehearsed on 769223b failed ``sim-checks-selftest``: two bound-check
   faults no longer applied to the folded adaptation unit. 1a39ca2 rebased
   them (the layout and sign-off read neither); CI on 1a39ca2 passed in 830 s.
-* A machine restart stopped the first start of this run and cleared the
-  builds of attempts 1 to 4, b23 and b24; their figures come from their logs.
+* The first start of attempt 5 set the floor of the worst paths with the
+  reserve on, took no swap back and ended at 18.4 ps by the flow; it was
+  stopped and 7be9434 fixed the order.
+* A machine restart stopped the first release run (at fd24a0f) and cleared
+  the builds of attempts 1 to 3, b23 and b24; their figures come from their
+  logs.
 
 Not checked, and weaknesses
 ---------------------------
 
-* The recovery leaves 20 ps at SS by the flow (release 1.5: 36.0 ps), less
-  for a later metal-only ECO's wire; the rehearsal misses by 37.4 ps.
+* The recovery leaves 20 ps at SS by the flow (release 1.5: 36.0 ps) outside
+  the read data; a patch that loads a register output meets its other
+  paths (the rehearsal: +4.9 ps at ``u_csr.engine[0]``).
 * The ECO takes out 605 hold buffers, puts 502 back and reroutes 1,969 nets.
 * The ECO's weak-driver step passed over 15 cells whose net load the timer
   could not read; sign-off's electrical check passed.

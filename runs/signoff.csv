@@ -12,7 +12,7 @@ hyades_eq,exceptions,18
 hyades_eq,hold_slack_ns,0.010099
 hyades_eq,max_delays_ns,14.8
 hyades_eq,period_ns,0.8
-hyades_eq,power_mw,68.6806
+hyades_eq,power_mw,68.6833
 hyades_eq,setup_slack_ns,0.022962
 hyades_eq,synth_cells,30604
 hyades_eq,timed_endpoints,21416

@@ -12,7 +12,7 @@ of each head and zone. The block is one flat level, `hyades_eq`, on ASAP7.
 cells by unit (detector red, FIR array blue, adaptation yellow, aligners purple, store green,
 other grey), spare modules magenta.*
 
-Release 1.7 is commit 769223b. It has release 1.6's function cycle for cycle (`ERR_COUNT`,
+Release 1.7 is commit 7be9434. It has release 1.6's function cycle for cycle (`ERR_COUNT`,
 `CTRL` bit 4, and `ID` `0x48455119`), now in the sources, laid out afresh on release 1.6's
 outline, pins, macro places and power grid, so every mask is new. Hold is repaired once, after
 the last move of the clock heads, and all 616 spares are free again.
@@ -20,12 +20,12 @@ the last move of the clock heads, and all 616 spares are free again.
 Closed: run r16 signed off release 1.7 from an empty build (SIGNOFF PASS at 800 ps, and
 `make signoff-941` on its layout, so one GDS serves both products), with 1,322 hold buffers,
 the cells at 17.73 mW and every target below; review R68 to R73; release 1.6's views rebuilt
-with run r15's checksums.
+with run r15's checksums; the metal-only rehearsal on its spares meets setup (+4.9 ps).
 
 Open or estimated (runs/r16-release-1.7.rst): the macros' power rests on a typical view, the
 IR drop is static, LVS is by tracing and DRC covers 65 of the 325 windows. Sign-off leaves 31
-next states to random runs, and 3 of 30 mutants survive. Setup at SS keeps +23.0 ps, and the
-metal-only rehearsal on release 1.7's spares misses setup by 37.4 ps (doc/eco.rst).
+next states to random runs, and 3 of 30 mutants survive. Setup at SS keeps +23.0 ps, less room
+for a later metal-only fix outside the register port's read data (doc/eco.rst).
 
 ## Targets and results
 | Target (specification) | Limit | Release 1.7, run r16 | Release 1.6, run r15 |
@@ -49,7 +49,7 @@ metal-only rehearsal on release 1.7's spares misses setup by 37.4 ps (doc/eco.rs
 | Spare cells | ≥ 1% of cells in modules of every kind, one ≤ 30 um from each register (own check) | 616 in 56 modules, all free, 1.88% with ties | 13 used, 603 left |
 | Outline | 248.40 by 126.36 um, release 1.6's pins | 31,388 um2, 203 pins as in release 1.6 | 31,388 um2, 203 pins as in release 1.5 |
 | Starting utilization | 52% ± 1 point | 52.4%, release 1.6's floorplan | 52.3%, release 1.5's floorplan |
-| SLVT share | ≤ 28% | 3.0% (own check) | 2.5% (own check) |
+| SLVT share | ≤ 28% | 3.1% (own check) | 2.5% (own check) |
 | Cells | ≤ 60,000 | 35,718 | 37,769 |
 | Static IR drop at SS | ≤ 3% a rail | 0.33% (2.1 mV) | 0.30% (1.9 mV) |
 | DRC, LVS | clean | 0 violations, LVS clean by tracing | the same |
@@ -58,7 +58,7 @@ metal-only rehearsal on release 1.7's spares misses setup by 37.4 ps (doc/eco.rs
 ## Releases
 | Release | Commit | Run | Change |
 | --- | --- | --- | --- |
-| 1.7 | 769223b | r16 | release 1.6's function in the sources, new masks, hold and cell power recovered, spares free |
+| 1.7 | 7be9434 | r16 | release 1.6's function in the sources, new masks, hold and cell power recovered, spares free |
 | 1.6 | c0c6883 | r15 | `ERR_COUNT` and the `ID` revision, a metal-only ECO on release 1.5's spares |
 | 1.5 | 3908b47 | r14 | release 1.4 laid out again with spare cells in its base layers |
 | 1.4 | c5de1fa | r13 | power recovery of the 1.25 GHz grade |
