@@ -10,11 +10,9 @@ by 14:48, then path classes and the 941 ps checks)::
 
     SIGNOFF PASS hyades_eq: 29 passed; not applicable: frozen, antenna, rebuilt, levels, record
 
-It wrote the ``hyades_eq`` rows of runs/signoff.csv. The clone then ran
-``make power-split``, ``hold-origin``, ``handoff handoff-check``,
-``final-report`` (``final_units.png`` is doc/images/layout.png, by
-flow/place_image.py) and ``release-fold-check``, all with ``NUM_CORES=8``.
-The metal-only rehearsal ran in a build of its own on this run's layout.
+It wrote runs/signoff.csv's ``hyades_eq`` rows. The clone then ran ``make
+power-split hold-origin handoff handoff-check final-report
+release-fold-check`` (``final_units.png`` is doc/images/layout.png).
 
 The cause and the fix
 ---------------------
@@ -38,18 +36,16 @@ port's read data, for the next metal-only fix.
 From the reports
 ----------------
 
-The router's own lines are in tools/logs/layout.txt. The project's:
+The router's own lines are in tools/logs/layout.txt.
 
 .. code-block:: text
 
     eco: hold buffers taken out 605 of 1425, each keeping 10 ps at both corners
-    eco: cells added 502, resized 500, moved 0, removed 605
     eco: leakage: 4784 of 5241 cells in SL with 20 ps to spare and at most 40 fF to drive taken to L
     eco: leakage: 214 of 916 registers in L with 20 ps to spare and at most 25 fF to drive taken to R
     eco: leakage: 32 registers of u_csr.read_data* keep 98.0 ps at SS at their data inputs (...)
     eco: after, setup slow 20.0 ps (0 under 0), hold slow 27.0 ps (0 under 8), setup fast 182.1 ps ...
     hold_origin: cts 9, grt 1, trim 810, eco 502 hold buffers
-    power_split: sign-off's figure is 68.683 mW, 48.000 mW over this total (3.000 mW for each of the 16 macros)
 
 Release 1.7 against release 1.6
 -------------------------------
@@ -133,8 +129,8 @@ final files were:
     032954cbb22f923b538366efcfa5554b42bacd712f5e1260e161817b95ad0b5d  err_count/6_final.spef
     58f7e9e1fb957fac13ca95f6b39791d13959c8d28a426a3d7150501c5cbbea47  hyades_eq.v (view)
 
-Run r15's record lists no DEF; a comparison with run r15's build folder,
-before a restart cleared it, found this DEF equal.
+Run r15's record lists no DEF; a comparison with r15's build folder, before
+a restart cleared it, found this DEF equal.
 
 Hand-off and own checks
 -----------------------
@@ -202,11 +198,10 @@ Not checked, and weaknesses
   the read data; a patch that loads a register output meets its other
   paths (the rehearsal: +4.9 ps at ``u_csr.engine[0]``).
 * The ECO takes out 605 hold buffers, puts 502 back and reroutes 1,969 nets.
-* The ECO's weak-driver step passed over 15 cells whose net load the timer
-  could not read; sign-off's electrical check passed.
-* ``u_csr.err_count`` keeps release 1.6's comment and ungated clock, so that
-  the sources equal release 1.6's patched copy.
-* ``rtl`` leaves 31 of 15,347 points to random runs (13 in release 1.6).
+* The ECO's weak-driver step passed over 15 cells whose load the timer could
+  not read (sign-off's electrical check passed). ``u_csr.err_count`` keeps
+  release 1.6's comment and ungated clock, so that the sources equal its copy.
+  ``rtl`` leaves 31 of 15,347 points to random runs (13 in release 1.6).
 * Unchanged: the macros' typical view, the 48 mW of the IR assumption,
   static IR fed at M9, LVS by tracing, DRC on 65 of 325 windows, the three
   surviving mutants and the control survivor, and ``TAPS`` other than 9
