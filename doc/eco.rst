@@ -628,9 +628,11 @@ results. Three things had to change on the way:
 * The setup repair after the tree now rebuilds some cones of logic, and
   199 gates of release 1.7's final netlist (``remapN``) keep no name of the
   synthesis. ``scripts/eco_golden.py`` refused the layout as not built from
-  its synthesis; it now accepts those gates, which sign-off's ``equiv``
-  proves against the synthesis as it did for release 1.7 itself, and still
-  fails on any other missing name.
+  its synthesis; it now accepts gates so named and still fails on any
+  other missing name. Sign-off's ``equiv`` proved those cones equal to the
+  synthesis for release 1.7 itself (4,737 of 4,737 next states); the
+  rehearsal's own sign-off was not run, and its two proofs against the
+  patched RTL gave EQUIVALENT.
 * ``eco/holdoff_seen/bench.patch`` was rebased on the folded bench: the
   ``ERR_COUNT`` passes of ``converge`` compare ``SAT``'s saturation bits,
   since each pass's ``CTRL`` writes start a hold-off that sets
