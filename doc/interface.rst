@@ -232,10 +232,14 @@ Resets
 
 A reset of one domain alone acts on its own domain only. Each reset pin must
 be held low for at least four cycles of its own clock, with that clock
-running. At power-up both resets must be applied, with both clocks running,
-because the acknowledge of the core clears only when the request from the
-register side reads low. The store's contents are not reset, so a set must be
-written through the port before it is first loaded.
+running. At power-up both resets are applied together, with both clocks
+running, and ``rst_core_n`` stays low until ``rst_reg_n`` has been low for at
+least four cycles of ``clk_reg``. The register side's request flop holds its
+power-up value until its own reset acts, so a core that leaves reset earlier
+can take that value as an access. Both resets are needed because the
+acknowledge of the core clears only when the request from the register side
+reads low. The store's contents are not reset, so a set must be written
+through the port before it is first loaded.
 
 ==========================================  ================================================================
 Case                                        Outcome
@@ -247,14 +251,16 @@ core reset with ``SAT`` set                 Both bits clear at the first reset e
                                             event, so no update can set them again before ``L+18``, and an access
                                             to ``SAT`` taken in the first cycle after the reset reads zero.
 core reset during a set load                The load is abandoned. No set is live after the reset, and the
-                                            store keeps what was written before the reset.
+                                            store keeps what was written before the reset. A write-back whose
+                                            edge 3 is the first reset edge is not done.
 core reset, access executed                 The acknowledge rose at the edge that executed the access. It and the
                                             read data hold until the request falls, so the access completes with
                                             its own data and is never executed again. A core reset at the next
                                             edge still clears ``STORE_DATA``, so a store read that it meets
                                             leaves zeros there.
-core reset, access taken but not            The engine forgets the access. After the reset it takes the access
-executed                                    again from the start, executes it once and acknowledges it. A
+core reset, access taken but not            This includes an access whose edge *L* is the first reset edge.
+executed                                    The engine forgets the access. After the reset it takes the access
+                                            again from the start, executes it once and acknowledges it. A
                                             register write is then done on the reset registers. A ``STORE_CMD``
                                             write writes the set buffer as the reset left it, all zeros, so
                                             reload the buffer and repeat the command after such a reset.
