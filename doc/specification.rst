@@ -369,11 +369,11 @@ Bits       Field
 =========  =====================================================
 107:0      reader 0 taps 0 to 8, tap *k* in bits ``12k+11:12k``
 119:108    target ``g1``
-125:120    tap step ``mu_c``
+125:120    tap step (adaptation gain) ``mu_c``
 127:126    reserved, zero
 235:128    reader 1 taps 0 to 8, tap *k* in bits ``128+12k+11:128+12k``
 247:236    target ``g2``
-253:248    target step ``mu_g``
+253:248    target step (adaptation gain) ``mu_g``
 255:254    reserved, zero
 =========  =====================================================
 
