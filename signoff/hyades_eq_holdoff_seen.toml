@@ -56,7 +56,7 @@ reason = "address, write flag and data stay held from before the request rises u
 [[crossing]]
 scheme = "qualified"
 from = ["u_csr.read_data"]
-reason = "read data is written before the acknowledge rises and held until the request falls"
+reason = "the front end copies the read data only after the acknowledge has passed its two-flop synchronizer, and the data holds until the request falls"
 
 # reset pins
 [[crossing]]
