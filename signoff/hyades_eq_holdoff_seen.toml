@@ -1,4 +1,4 @@
-# Hyades-EQ HOLDOFF_SEEN rehearsal sign-off, a metal-only ECO on the spares of release 1.5
+# Hyades-EQ HOLDOFF_SEEN rehearsal sign-off, a metal-only ECO on the spares of the base layout (METAL_ECO_BASE, the main line's by default)
 include = "signoff/hyades_eq.limits.toml"
 name = "hyades_eq-holdoff_seen"
 design = "build/eco/holdoff_seen/src/design.json"
