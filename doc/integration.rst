@@ -570,9 +570,9 @@ each other. Both resets are active low and asynchronous at the pins, and each
 passes a two-flop synchronizer inside the block, so both the assertion and the
 release of a reset act only while its clock runs. At power-up, apply both
 resets with both clocks running, as *Hyades-EQ interface*, *Resets*, gives:
-it says how long each pin is held low and why ``rst_core_n`` is released
-last. Each reset can later be applied alone, with the outcomes that the
-interface specification gives.
+it says how long each pin is held low and how long ``rst_core_n`` is held
+after ``rst_reg_n`` falls. Each reset can later be applied alone, with the
+outcomes that the interface specification gives.
 
 The synchronizer takes two edges. Counted in cycles of the reset's own clock,
 with the pin changing in cycle *k*:
